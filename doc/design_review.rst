@@ -1,0 +1,233 @@
+==========================
+Peshawar-MHA design review
+==========================
+
+The architecture plan was reviewed against the requirements before any design
+work. The reviewers worked concrete cases through it and report only faults
+they could show. The fixes are in the specification and the interface
+specification. The last column names the testbench run (by its ``+test=``
+plusarg), the Murphi model or the layout and timing run that covers the row.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Head 0 alone sends W1 to line X, which is in flight, and then W2 to line
+       Y. W1 waits, W2 is accepted and pulls W1's beats, so Y gets W1's data.
+       A second waiting request of the head has no place to wait.
+     - serious
+     - A refused request and every younger granted request of its head are
+       dropped and replayed in order from the credit queue, which keeps each
+       request until it is accepted.
+     - test=one_head_replay, make model (pipeline)
+   * - R2
+     - The sharer victim is a line whose read is still at the MC. The snoop
+       overtakes the read data, the host answers invalid and then caches the
+       line, and a later write snoops nobody.
+     - serious
+     - A way whose line matches a valid hazard entry or the bypass is never a
+       victim. With no eligible way the read is refused.
+     - make model (messages), make model (pipeline), test=collide_set
+   * - R3
+     - A host snooped for a line it is reading sends BIConflict and holds its
+       response. Taken as an ordinary request, the BIConflict waits behind the
+       write whose snoop it must resolve, and both wait for ever.
+     - serious
+     - BIConflict bypasses the credit queue and the hazard check and is
+       answered with BIConflictAck in the head's committed S2M order.
+     - make model (messages), test=biconflict
+   * - R4
+     - A release that lands between a request's P2 compare and the arming of
+       its wait is lost. The set stays free and the head waits for ever.
+     - serious
+     - The wait condition is a level on the valid flops, or a sticky flag
+       armed at P2.
+     - make model (pipeline), test=collide_line
+   * - R5
+     - A sharer victim needs a hazard entry in a set that P1 never read, and
+       both inserts may need the single write port of one way macro.
+     - serious
+     - The hazard set is the low six bits of the sharer set, so victim and
+       request share it, and an evicting read needs two free ways, which lie
+       in different macros.
+     - make model (pipeline), test=collide_set
+   * - R6
+     - One header-store read port serves completions and write issue, which
+       need about 1.5 reads per cycle at full rate. The device then moves at
+       most 0.67 lines per cycle.
+     - serious
+     - Headers are packed into 64 bits and stored twice, one copy and read
+       port for each MC.
+     - test=workload (lines_per_kcycle at least 980)
+   * - R7
+     - With request queues per head at the top, the fourth of four contending
+       requests waits 3 to 15 cycles before P1, beyond the 5-cycle limit from
+       request input to hazard decision.
+     - serious
+     - The top grants one pipeline slot per cycle ahead of the boundary, so
+       every request goes from the top input to P1 in the next cycle.
+     - test=workload (assertion of at most 5 cycles)
+   * - R8
+     - A head reset loses the snoops in flight to that head and the beats of
+       its writes still in the link FIFO. The top waits for responses and
+       beats that never come.
+     - serious
+     - On a head's reset the top clears the head's pending-snoop bits, drops
+       its unaccepted requests, retires its writes without beats and drops its
+       S2M messages before the head's link is enabled again.
+     - test=reset_head
+   * - R9
+     - Each crossing FIFO is reset from one side. After a core reset alone the
+       link side still sees 7 stale entries and replays them, and a late
+       ``ready`` takes beats during the reset.
+     - serious
+     - Both sides of every crossing are held in reset while either domain is,
+       and link ``ready`` and ``valid`` are gated by both resets.
+     - test=reset_head, test=reset_core, test=reset_cfg
+   * - R10
+     - A write that fails decode or permission leaves its two beats in the link
+       FIFO, and every later write of the head takes the data of the write
+       before it.
+     - serious
+     - A failing write discards its own beats before its error completion.
+     - test=errors
+   * - R11
+     - The head's link output budget leaves out the top's clock and port
+       buffer delay. The head passes alone and the top misses its 800 ps
+       output budget by about 500 ps.
+     - serious
+     - The head's link budgets are derived from the top's 800 ps plus the top's
+       port buffer, the top's part of the clock tree and the head's insertion.
+     - top timing run
+   * - R12
+     - Columns of four hazard regfiles (112 um) or sharer regfiles (134 um) do
+       not fit the 101 um strip, nor do columns of two under a centred buffer
+       row.
+     - serious
+     - The buffer banks stand at the west and east ends of the north edge, and
+       the regfiles in four columns of two at full strip height, pins toward
+       the pipeline.
+     - placed top floorplan
+   * - R13
+     - M7 straps two tracks wide cover reserved tracks. Only 0.032 um wires fit
+       between them, at about 17 times a wide strap's resistance.
+     - minor
+     - M7 power is pairs of 0.032 um wires on free tracks, and the top's IR
+       share is carried on sized M6 straps.
+     - placed top floorplan
+
+Second review
+=============
+
+The plan with the first fixes was reviewed again, by reading only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Head 0 has W1 queued with its beats at the front of the rwd FIFO, then
+       W2 fails decode and pops the front two beats, which are W1's. W1 then
+       writes W2's data.
+     - serious
+     - A write-order queue keeps every write header, good or bad, in order.
+       A bad write discards its own beats only when it reaches the front,
+       after every older write's beats were taken, and completes with Err
+       then.
+     - test=errors
+   * - S2
+     - Head 1's write waits for head 0's snoop response, and head 0's
+       BIConflict sits behind stalled writes on the request channel. Both heads
+       wait for ever.
+     - serious
+     - BIConflict has its own M2S channel and FIFO into the head, never behind
+       requests.
+     - test=biconflict, make model (messages)
+   * - S3
+     - In a single ordered S2M queue a snoop that the host does not take yet
+       blocks the BIConflictAck that the host needs before it takes the snoop.
+     - serious
+     - Snoops leave the ordered stream on the link side into their own queue.
+       Later NDR and DRS may pass a waiting snoop, and a snoop never passes one
+       committed before it. The top bounds the snoops outstanding to a head
+       (see C1), so that queue never blocks the stream.
+     - test=biconflict (host snoop buffer held full), make model (messages)
+   * - S4
+     - A core reset alone forgets the hosts' cached copies and the reads still
+       at the MCs. After the 128-cycle sweep a stale MC response arrives with a
+       reused ID.
+     - serious
+     - After a core reset every link stays not ready until CONTROL enables it.
+       The management controller sets the enables only after each host has
+       discarded its lines of the device and both MCs have drained or been
+       reset.
+     - test=reset_core
+   * - S5
+     - A head's reset reaches running core logic through an asynchronously
+       cleared synchronizer, so it is not synchronized on assertion.
+     - serious
+     - A reset that crosses into another domain passes through a plain
+       two-flop synchronizer for assertion and release. Only a domain's own
+       reset is asserted asynchronously.
+     - test=reset_head, test=reset_core, sign-off crossings check
+   * - S6
+     - The MC ports are said to miss setup and the hold-buffer limit because
+       550 ps of insertion comes out of the 625 ps budget and 1,024 inputs
+       each need 550 ps of hold delay.
+     - none
+     - No change. Port budgets count from the mean clock arrival at the port
+       registers, so insertion does not come out of them, and the hold need at
+       a minimum delay of 0 is the registers' spread around the mean (at most
+       30 ps) plus 10 ps.
+     - top timing run (MC port setup and hold at both corners)
+
+Later changes
+=============
+
+Two changes made after the second review change the architecture and were
+reviewed in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - row
+     - failing case
+     - severity
+     - change
+     - covered by
+   * - C1
+     - Writes to lines that head 0 holds queue more snoops for head 0 than its
+       link-side snoop queue (8) takes while its host holds ``bisnp_ready``
+       low. A snoop then stops at the front of the ordered S2M stream, and the
+       NDR and DRS behind it wait with it, as in S3. With all 16 snoop-table
+       slots taken, P3 would have to stall, which the pipeline does not do.
+     - serious
+     - A write or evicting read that needs snoops is refused when no snoop
+       slot is free or a target head's snoop queue at the top is full. Its head
+       waits until both are available.
+     - test=biconflict, make model (pipeline)
+   * - C2
+     - A write is offered and accepted before its beats reach the head, and the
+       host sends them late. The top holds the head's assembly register, the
+       write's ID and its hazard entry for an unbounded time, and the next
+       accepted write of the head has nowhere to put its beats.
+     - serious
+     - A write is offered to the top only when both its beats are in the core
+       side of the head, so its beats follow ``dn_accept`` within a few
+       cycles. A host that withholds beats blocks only its own head.
+     - test=basic, test=reset_head
