@@ -110,7 +110,7 @@
    "tb/mha_top_tb.sv"
   ],
   "inc": [],
-  "seconds": 40,
+  "seconds": 30,
   "plusargs": {
    "basic": "+test=basic",
    "collide_line": "+test=collide_line",
@@ -121,8 +121,10 @@
    "reset_head": "+test=reset_head",
    "reset_core": "+test=reset_core",
    "reset_cfg": "+test=reset_cfg",
-   "workload": "+test=workload"
-  }
+   "workload": "+test=workload",
+   "model_cases": "+test=model_cases"
+  },
+  "timescale": "1ns/1ps"
  },
  "spec": "doc/interface.rst",
  "model": "model/mha_model_pkg.sv",

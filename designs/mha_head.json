@@ -70,7 +70,7 @@
    "tb/mha_top_tb.sv"
   ],
   "inc": [],
-  "seconds": 40,
+  "seconds": 30,
   "instance": "dut.u_head0",
   "plusargs": {
    "basic": "+test=basic",
@@ -82,8 +82,10 @@
    "reset_head": "+test=reset_head",
    "reset_core": "+test=reset_core",
    "reset_cfg": "+test=reset_cfg",
-   "workload": "+test=workload"
-  }
+   "workload": "+test=workload",
+   "model_cases": "+test=model_cases"
+  },
+  "timescale": "1ns/1ps"
  },
  "spec": "doc/interface.rst",
  "model": "model/mha_model_pkg.sv",

@@ -36,3 +36,43 @@ name = "mha_head"
 lef = "build/views/mha_head/mha_head.lef"
 gds = "build/views/mha_head/mha_head.gds"
 lib = { slow = "build/views/mha_head/mha_head_slow.lib", fast = "build/views/mha_head/mha_head_fast.lib", typical = "build/views/mha_head/mha_head_typical.lib" }
+
+# clock and reset roots, driven like the data ports
+[[timing.port]]
+name = "*_clk*"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "*_rst_n*"
+driver = "BUFx2_ASAP7_75t_R"
+
+# test ports in functional mode, where scan_en and test_mode are held at 0
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+
+# shift mode: every port at 2 ns of the 10 ns test clock
+[[timing.port]]
+name = "mc*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4

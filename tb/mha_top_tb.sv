@@ -1,0 +1,1301 @@
+// Self-checking testbench of mha_top
+module mha_top_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import mha_model_pkg::*;
+  import mha_tb_pkg::*;
+
+  // Clocks and resets
+  real core_period;
+  logic core_clk;
+  logic head_clk [HEADS];
+  logic cfg_clk;
+  logic core_rst_n;
+  logic head_rst_n [HEADS];
+  logic cfg_rst_n;
+
+  // Link ports
+  logic         req_valid [HEADS];
+  logic         req_ready [HEADS];
+  logic         req_write [HEADS];
+  logic [45:0]  req_addr [HEADS];
+  logic [15:0]  req_tag [HEADS];
+  logic         rwd_valid [HEADS];
+  logic         rwd_ready [HEADS];
+  logic [255:0] rwd_data [HEADS];
+  logic         birsp_valid [HEADS];
+  logic         birsp_ready [HEADS];
+  logic [7:0]   birsp_bitag [HEADS];
+  logic         bicf_valid [HEADS];
+  logic         bicf_ready [HEADS];
+  logic [15:0]  bicf_tag [HEADS];
+  logic         ndr_valid [HEADS];
+  logic         ndr_ready [HEADS];
+  logic [1:0]   ndr_opcode [HEADS];
+  logic [15:0]  ndr_tag [HEADS];
+  logic         drs_valid [HEADS];
+  logic         drs_ready [HEADS];
+  logic [15:0]  drs_tag [HEADS];
+  logic [255:0] drs_data [HEADS];
+  logic         drs_last [HEADS];
+  logic         bisnp_valid [HEADS];
+  logic         bisnp_ready [HEADS];
+  logic [7:0]   bisnp_bitag [HEADS];
+  logic [45:0]  bisnp_addr [HEADS];
+
+  // Memory-controller ports
+  logic         mc_req_valid [2];
+  logic         mc_req_write [2];
+  logic [6:0]   mc_req_id [2];
+  logic [33:0]  mc_req_addr [2];
+  logic [511:0] mc_req_data [2];
+  logic         mc_req_credit [2];
+  logic         mc_rsp_valid [2];
+  logic         mc_rsp_write [2];
+  logic [6:0]   mc_rsp_id [2];
+  logic [511:0] mc_rsp_data [2];
+  logic         mc_rsp_credit [2];
+
+  // Register port
+  logic        reg_req;
+  logic        reg_write;
+  logic [15:0] reg_addr;
+  logic [31:0] reg_wdata;
+  logic        reg_ack;
+  logic [31:0] reg_rdata;
+
+  logic [19:0] scan_out;
+
+  mha_top dut (
+    .core_clk           (core_clk),
+    .core_rst_n         (core_rst_n),
+    .cfg_clk            (cfg_clk),
+    .cfg_rst_n          (cfg_rst_n),
+    .head_clk_0         (head_clk[0]),
+    .head_rst_n_0       (head_rst_n[0]),
+    .h0_m2s_req_valid     (req_valid[0]),
+    .h0_m2s_req_ready     (req_ready[0]),
+    .h0_m2s_req_write     (req_write[0]),
+    .h0_m2s_req_addr      (req_addr[0]),
+    .h0_m2s_req_tag       (req_tag[0]),
+    .h0_m2s_rwd_valid     (rwd_valid[0]),
+    .h0_m2s_rwd_ready     (rwd_ready[0]),
+    .h0_m2s_rwd_data      (rwd_data[0]),
+    .h0_m2s_birsp_valid   (birsp_valid[0]),
+    .h0_m2s_birsp_ready   (birsp_ready[0]),
+    .h0_m2s_birsp_bitag   (birsp_bitag[0]),
+    .h0_m2s_bicf_valid    (bicf_valid[0]),
+    .h0_m2s_bicf_ready    (bicf_ready[0]),
+    .h0_m2s_bicf_tag      (bicf_tag[0]),
+    .h0_s2m_ndr_valid     (ndr_valid[0]),
+    .h0_s2m_ndr_ready     (ndr_ready[0]),
+    .h0_s2m_ndr_opcode    (ndr_opcode[0]),
+    .h0_s2m_ndr_tag       (ndr_tag[0]),
+    .h0_s2m_drs_valid     (drs_valid[0]),
+    .h0_s2m_drs_ready     (drs_ready[0]),
+    .h0_s2m_drs_tag       (drs_tag[0]),
+    .h0_s2m_drs_data      (drs_data[0]),
+    .h0_s2m_drs_last      (drs_last[0]),
+    .h0_s2m_bisnp_valid   (bisnp_valid[0]),
+    .h0_s2m_bisnp_ready   (bisnp_ready[0]),
+    .h0_s2m_bisnp_bitag   (bisnp_bitag[0]),
+    .h0_s2m_bisnp_addr    (bisnp_addr[0]),
+    .head_clk_1         (head_clk[1]),
+    .head_rst_n_1       (head_rst_n[1]),
+    .h1_m2s_req_valid     (req_valid[1]),
+    .h1_m2s_req_ready     (req_ready[1]),
+    .h1_m2s_req_write     (req_write[1]),
+    .h1_m2s_req_addr      (req_addr[1]),
+    .h1_m2s_req_tag       (req_tag[1]),
+    .h1_m2s_rwd_valid     (rwd_valid[1]),
+    .h1_m2s_rwd_ready     (rwd_ready[1]),
+    .h1_m2s_rwd_data      (rwd_data[1]),
+    .h1_m2s_birsp_valid   (birsp_valid[1]),
+    .h1_m2s_birsp_ready   (birsp_ready[1]),
+    .h1_m2s_birsp_bitag   (birsp_bitag[1]),
+    .h1_m2s_bicf_valid    (bicf_valid[1]),
+    .h1_m2s_bicf_ready    (bicf_ready[1]),
+    .h1_m2s_bicf_tag      (bicf_tag[1]),
+    .h1_s2m_ndr_valid     (ndr_valid[1]),
+    .h1_s2m_ndr_ready     (ndr_ready[1]),
+    .h1_s2m_ndr_opcode    (ndr_opcode[1]),
+    .h1_s2m_ndr_tag       (ndr_tag[1]),
+    .h1_s2m_drs_valid     (drs_valid[1]),
+    .h1_s2m_drs_ready     (drs_ready[1]),
+    .h1_s2m_drs_tag       (drs_tag[1]),
+    .h1_s2m_drs_data      (drs_data[1]),
+    .h1_s2m_drs_last      (drs_last[1]),
+    .h1_s2m_bisnp_valid   (bisnp_valid[1]),
+    .h1_s2m_bisnp_ready   (bisnp_ready[1]),
+    .h1_s2m_bisnp_bitag   (bisnp_bitag[1]),
+    .h1_s2m_bisnp_addr    (bisnp_addr[1]),
+    .head_clk_2         (head_clk[2]),
+    .head_rst_n_2       (head_rst_n[2]),
+    .h2_m2s_req_valid     (req_valid[2]),
+    .h2_m2s_req_ready     (req_ready[2]),
+    .h2_m2s_req_write     (req_write[2]),
+    .h2_m2s_req_addr      (req_addr[2]),
+    .h2_m2s_req_tag       (req_tag[2]),
+    .h2_m2s_rwd_valid     (rwd_valid[2]),
+    .h2_m2s_rwd_ready     (rwd_ready[2]),
+    .h2_m2s_rwd_data      (rwd_data[2]),
+    .h2_m2s_birsp_valid   (birsp_valid[2]),
+    .h2_m2s_birsp_ready   (birsp_ready[2]),
+    .h2_m2s_birsp_bitag   (birsp_bitag[2]),
+    .h2_m2s_bicf_valid    (bicf_valid[2]),
+    .h2_m2s_bicf_ready    (bicf_ready[2]),
+    .h2_m2s_bicf_tag      (bicf_tag[2]),
+    .h2_s2m_ndr_valid     (ndr_valid[2]),
+    .h2_s2m_ndr_ready     (ndr_ready[2]),
+    .h2_s2m_ndr_opcode    (ndr_opcode[2]),
+    .h2_s2m_ndr_tag       (ndr_tag[2]),
+    .h2_s2m_drs_valid     (drs_valid[2]),
+    .h2_s2m_drs_ready     (drs_ready[2]),
+    .h2_s2m_drs_tag       (drs_tag[2]),
+    .h2_s2m_drs_data      (drs_data[2]),
+    .h2_s2m_drs_last      (drs_last[2]),
+    .h2_s2m_bisnp_valid   (bisnp_valid[2]),
+    .h2_s2m_bisnp_ready   (bisnp_ready[2]),
+    .h2_s2m_bisnp_bitag   (bisnp_bitag[2]),
+    .h2_s2m_bisnp_addr    (bisnp_addr[2]),
+    .head_clk_3         (head_clk[3]),
+    .head_rst_n_3       (head_rst_n[3]),
+    .h3_m2s_req_valid     (req_valid[3]),
+    .h3_m2s_req_ready     (req_ready[3]),
+    .h3_m2s_req_write     (req_write[3]),
+    .h3_m2s_req_addr      (req_addr[3]),
+    .h3_m2s_req_tag       (req_tag[3]),
+    .h3_m2s_rwd_valid     (rwd_valid[3]),
+    .h3_m2s_rwd_ready     (rwd_ready[3]),
+    .h3_m2s_rwd_data      (rwd_data[3]),
+    .h3_m2s_birsp_valid   (birsp_valid[3]),
+    .h3_m2s_birsp_ready   (birsp_ready[3]),
+    .h3_m2s_birsp_bitag   (birsp_bitag[3]),
+    .h3_m2s_bicf_valid    (bicf_valid[3]),
+    .h3_m2s_bicf_ready    (bicf_ready[3]),
+    .h3_m2s_bicf_tag      (bicf_tag[3]),
+    .h3_s2m_ndr_valid     (ndr_valid[3]),
+    .h3_s2m_ndr_ready     (ndr_ready[3]),
+    .h3_s2m_ndr_opcode    (ndr_opcode[3]),
+    .h3_s2m_ndr_tag       (ndr_tag[3]),
+    .h3_s2m_drs_valid     (drs_valid[3]),
+    .h3_s2m_drs_ready     (drs_ready[3]),
+    .h3_s2m_drs_tag       (drs_tag[3]),
+    .h3_s2m_drs_data      (drs_data[3]),
+    .h3_s2m_drs_last      (drs_last[3]),
+    .h3_s2m_bisnp_valid   (bisnp_valid[3]),
+    .h3_s2m_bisnp_ready   (bisnp_ready[3]),
+    .h3_s2m_bisnp_bitag   (bisnp_bitag[3]),
+    .h3_s2m_bisnp_addr    (bisnp_addr[3]),
+    .mc0_req_valid          (mc_req_valid[0]),
+    .mc0_req_write          (mc_req_write[0]),
+    .mc0_req_id             (mc_req_id[0]),
+    .mc0_req_addr           (mc_req_addr[0]),
+    .mc0_req_data           (mc_req_data[0]),
+    .mc0_req_credit         (mc_req_credit[0]),
+    .mc0_rsp_valid          (mc_rsp_valid[0]),
+    .mc0_rsp_write          (mc_rsp_write[0]),
+    .mc0_rsp_id             (mc_rsp_id[0]),
+    .mc0_rsp_data           (mc_rsp_data[0]),
+    .mc0_rsp_credit         (mc_rsp_credit[0]),
+    .mc1_req_valid          (mc_req_valid[1]),
+    .mc1_req_write          (mc_req_write[1]),
+    .mc1_req_id             (mc_req_id[1]),
+    .mc1_req_addr           (mc_req_addr[1]),
+    .mc1_req_data           (mc_req_data[1]),
+    .mc1_req_credit         (mc_req_credit[1]),
+    .mc1_rsp_valid          (mc_rsp_valid[1]),
+    .mc1_rsp_write          (mc_rsp_write[1]),
+    .mc1_rsp_id             (mc_rsp_id[1]),
+    .mc1_rsp_data           (mc_rsp_data[1]),
+    .mc1_rsp_credit         (mc_rsp_credit[1]),
+    .reg_req            (reg_req),
+    .reg_write          (reg_write),
+    .reg_addr           (reg_addr),
+    .reg_wdata          (reg_wdata),
+    .reg_ack            (reg_ack),
+    .reg_rdata          (reg_rdata),
+    .scan_en            (1'b0),
+    .test_mode          (1'b0),
+    .scan_in            (20'h00000),
+    .scan_out           (scan_out)
+  );
+
+  // Hosts
+  for (genvar n = 0; n < HEADS; n++) begin : g_host
+    mha_host_agent #(
+      .HEAD (n)
+    ) u_host (
+      .clk         (head_clk[n]),
+      .head_rst_n  (head_rst_n[n]),
+      .core_rst_n  (core_rst_n),
+      .req_valid   (req_valid[n]),
+      .req_ready   (req_ready[n]),
+      .req_write   (req_write[n]),
+      .req_addr    (req_addr[n]),
+      .req_tag     (req_tag[n]),
+      .rwd_valid   (rwd_valid[n]),
+      .rwd_ready   (rwd_ready[n]),
+      .rwd_data    (rwd_data[n]),
+      .birsp_valid (birsp_valid[n]),
+      .birsp_ready (birsp_ready[n]),
+      .birsp_bitag (birsp_bitag[n]),
+      .bicf_valid  (bicf_valid[n]),
+      .bicf_ready  (bicf_ready[n]),
+      .bicf_tag    (bicf_tag[n]),
+      .ndr_valid   (ndr_valid[n]),
+      .ndr_ready   (ndr_ready[n]),
+      .ndr_opcode  (ndr_opcode[n]),
+      .ndr_tag     (ndr_tag[n]),
+      .drs_valid   (drs_valid[n]),
+      .drs_ready   (drs_ready[n]),
+      .drs_tag     (drs_tag[n]),
+      .drs_data    (drs_data[n]),
+      .drs_last    (drs_last[n]),
+      .bisnp_valid (bisnp_valid[n]),
+      .bisnp_ready (bisnp_ready[n]),
+      .bisnp_bitag (bisnp_bitag[n]),
+      .bisnp_addr  (bisnp_addr[n])
+    );
+  end
+
+  // Memory controllers
+  mha_mc_model #(
+    .INDEX (0)
+  ) u_mc0 (
+    .clk        (core_clk),
+    .rst_n      (core_rst_n),
+    .req_valid  (mc_req_valid[0]),
+    .req_write  (mc_req_write[0]),
+    .req_id     (mc_req_id[0]),
+    .req_addr   (mc_req_addr[0]),
+    .req_data   (mc_req_data[0]),
+    .req_credit (mc_req_credit[0]),
+    .rsp_valid  (mc_rsp_valid[0]),
+    .rsp_write  (mc_rsp_write[0]),
+    .rsp_id     (mc_rsp_id[0]),
+    .rsp_data   (mc_rsp_data[0]),
+    .rsp_credit (mc_rsp_credit[0])
+  );
+
+  mha_mc_model #(
+    .INDEX (1)
+  ) u_mc1 (
+    .clk        (core_clk),
+    .rst_n      (core_rst_n),
+    .req_valid  (mc_req_valid[1]),
+    .req_write  (mc_req_write[1]),
+    .req_id     (mc_req_id[1]),
+    .req_addr   (mc_req_addr[1]),
+    .req_data   (mc_req_data[1]),
+    .req_credit (mc_req_credit[1]),
+    .rsp_valid  (mc_rsp_valid[1]),
+    .rsp_write  (mc_rsp_write[1]),
+    .rsp_id     (mc_rsp_id[1]),
+    .rsp_data   (mc_rsp_data[1]),
+    .rsp_credit (mc_rsp_credit[1])
+  );
+
+  // Management controller
+  mha_reg_driver u_reg (
+    .clk       (cfg_clk),
+    .rst_n     (cfg_rst_n),
+    .reg_req   (reg_req),
+    .reg_write (reg_write),
+    .reg_addr  (reg_addr),
+    .reg_wdata (reg_wdata),
+    .reg_ack   (reg_ack),
+    .reg_rdata (reg_rdata)
+  );
+
+  // Clocks
+  initial begin
+    core_period = 1.25;
+    void'($value$plusargs("period_ns=%f", core_period));
+    core_clk = 1'b0;
+    forever #(core_period / 2.0) core_clk = !core_clk;
+  end
+
+  initial begin
+    cfg_clk = 1'b0;
+    forever #5.0 cfg_clk = !cfg_clk;
+  end
+
+  // Head clocks run at one period with their own phases
+  for (genvar n = 0; n < HEADS; n++) begin : g_head_clock
+    initial begin
+      head_clk[n] = 1'b0;
+      #(0.35 + 0.4 * n);
+      forever #1.0 head_clk[n] = !head_clk[n];
+    end
+  end
+
+  // Core cycle count and stall watchdog
+  longint core_cycle;
+  realtime stall_limit;
+
+  initial begin
+    core_cycle = 0;
+    stall_limit = 20000.0;
+  end
+
+  always @(posedge core_clk) begin
+    core_cycle++;
+    if (env != null && env.outstanding_count() != 0 && $realtime - env.last_progress > stall_limit) begin
+      $display("BENCH FAIL at %0.3f ns: no request completed for %0.0f ns with %0d outstanding",
+               $realtime, stall_limit, env.outstanding_count());
+      for (int head = 0; head < HEADS; head++)
+        $display("  head %0d: %0d outstanding, %0d pending, %0d snoops held", head,
+                 env.host[head].outstanding.size(), env.host[head].pending.size(), env.host[head].snoops.size());
+      $finish;
+    end
+  end
+
+  // Run watchdog
+  initial begin
+    realtime limit;
+    limit = 300000.0;
+    void'($value$plusargs("limit_ns=%f", limit));
+    #(limit);
+    $display("BENCH FAIL at %0.3f ns: run did not finish", $realtime);
+    $finish;
+  end
+
+  // Basic steps
+  task automatic cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  function automatic void mirror(logic [15:0] addr, logic [31:0] data);
+    if (addr[15:12] >= 4'd1 && addr[15:12] <= 4'd4)
+      env.decoder[int'(addr[15:12]) - 1].write_reg(addr[11:0], data);
+  endfunction
+
+  task automatic write_register(logic [15:0] addr, logic [31:0] data);
+    logic [31:0] unused;
+    bit ok;
+    u_reg.access(1'b1, addr, data, unused, ok);
+    if (!ok)
+      env.fail($sformatf("register write to %h cut short", addr));
+    mirror(addr, data);
+  endtask
+
+  task automatic read_register(logic [15:0] addr, output logic [31:0] data);
+    bit ok;
+    u_reg.access(1'b0, addr, 32'h0, data, ok);
+    if (!ok)
+      env.fail($sformatf("register read of %h cut short", addr));
+  endtask
+
+  task automatic check_register(logic [15:0] addr, logic [31:0] expected, logic [31:0] mask = 32'hFFFF_FFFF);
+    logic [31:0] data;
+    read_register(addr, data);
+    if ((data & mask) != (expected & mask))
+      env.fail($sformatf("register %h reads %h, expected %h (mask %h)", addr, data, expected, mask));
+  endtask
+
+  // Address map of the bench
+  localparam logic [11:0] SHARED_DPA = 12'h010;
+  localparam logic [11:0] PRIVATE_DPA = 12'h020;
+
+  function automatic dpa_line_t shared_line(int index);
+    return {SHARED_DPA, 22'(index)};
+  endfunction
+
+  function automatic dpa_line_t private_line(int head, int index);
+    return {PRIVATE_DPA + 12'(head), 22'(index)};
+  endfunction
+
+  // A line of the given sharer set, near base
+  function automatic dpa_line_t set_line(dpa_line_t base, logic [6:0] set, int index);
+    dpa_line_t line;
+    line = {base[33:14], 14'h0} + (34'(index) << 7);
+    return line | 34'(sharer_set(line) ^ set);
+  endfunction
+
+  function automatic hpa_line_t host_line(int head, dpa_line_t line);
+    return env.decoder[head].reverse(line);
+  endfunction
+
+  // Host lines that fail decode or permission
+  function automatic hpa_line_t failing_line(int kind, int index);
+    case (kind % 3)
+      0: return {24'h000500, 22'(index)};
+      1: return {24'h000A00, 22'(index)};
+      default: return {24'h000F08, 22'(index)};
+    endcase
+  endfunction
+
+  int data_serial;
+
+  initial
+    data_serial = 0;
+
+  function automatic line_data_t fresh_data();
+    line_data_t data;
+    data_serial++;
+    for (int i = 0; i < 16; i++)
+      data[32*i +: 32] = {data_serial[23:0], 8'(i * 17 + 3)} ^ (32'(i) * 32'h9E37_79B9);
+    return data;
+  endfunction
+
+  function automatic mha_request read(int head, dpa_line_t line);
+    return env.host[head].queue_request(1'b0, host_line(head, line), '0);
+  endfunction
+
+  function automatic mha_request write(int head, dpa_line_t line);
+    return env.host[head].queue_request(1'b1, host_line(head, line), fresh_data());
+  endfunction
+
+  function automatic mha_request read_host(int head, hpa_line_t hpa);
+    return env.host[head].queue_request(1'b0, hpa, '0);
+  endfunction
+
+  function automatic mha_request write_host(int head, hpa_line_t hpa);
+    return env.host[head].queue_request(1'b1, hpa, fresh_data());
+  endfunction
+
+  function automatic void random_traffic(int head, int count, int write_percent, int error_percent,
+                                         dpa_line_t lines [$]);
+    for (int i = 0; i < count; i++) begin
+      bit is_write;
+      is_write = $urandom_range(99, 0) < write_percent;
+      if ($urandom_range(99, 0) < error_percent) begin
+        if (is_write)
+          void'(write_host(head, failing_line($urandom_range(2, 0), $urandom_range(4095, 0))));
+        else
+          void'(read_host(head, failing_line($urandom_range(2, 0), $urandom_range(4095, 0))));
+      end else begin
+        dpa_line_t line;
+        line = lines[$urandom_range(lines.size() - 1, 0)];
+        if (is_write)
+          void'(write(head, line));
+        else
+          void'(read(head, line));
+      end
+    end
+  endfunction
+
+  task automatic wait_idle(int limit_cycles = 200000);
+    int waited;
+    waited = 0;
+    while (!env.all_idle() && waited < limit_cycles) begin
+      cycles(1);
+      waited++;
+    end
+    if (!env.all_idle())
+      env.fail("hosts not idle in time");
+  endtask
+
+  task automatic wait_head_idle(int head);
+    while (!env.host[head].idle())
+      cycles(1);
+  endtask
+
+  function automatic void set_latency(int minimum, int maximum);
+    u_mc0.latency_min = minimum;
+    u_mc0.latency_max = maximum;
+    u_mc1.latency_min = minimum;
+    u_mc1.latency_max = maximum;
+  endfunction
+
+  function automatic void set_hosts(int ready_percent, int valid_percent, int snoop_delay_max);
+    for (int head = 0; head < HEADS; head++) begin
+      env.host[head].ready_percent = ready_percent;
+      env.host[head].valid_percent = valid_percent;
+      env.host[head].snoop_delay_max = snoop_delay_max;
+    end
+  endfunction
+
+  // Power-on and register setup
+  // Decoders 2 and 3 (a denied region and a window that overflows) are set
+  // only where failing requests are the subject, to keep register setup short.
+  task automatic program_head(int head, bit all_decoders);
+    write_register(dec_base_reg(head, 0), 32'h100 + 32'(16 * head));
+    write_register(dec_size_reg(head, 0), 32'd4);
+    write_register(dec_dpa_reg(head, 0), 32'(SHARED_DPA));
+    write_register(dec_base_reg(head, 1), 32'h800 + 32'(4 * head));
+    write_register(dec_size_reg(head, 1), 32'd1);
+    write_register(dec_dpa_reg(head, 1), 32'(PRIVATE_DPA) + 32'(head));
+    write_register(permit_reg(head, 0), 32'h0000_0006);
+    if (!all_decoders)
+      return;
+    write_register(dec_base_reg(head, 2), 32'hA00);
+    write_register(dec_size_reg(head, 2), 32'd1);
+    write_register(dec_dpa_reg(head, 2), 32'h030);
+    write_register(dec_base_reg(head, 3), 32'hF00);
+    write_register(dec_size_reg(head, 3), 32'h10);
+    write_register(dec_dpa_reg(head, 3), 32'hFF8);
+    write_register(permit_reg(head, 7), 32'h8000_0000);
+  endtask
+
+  task automatic wait_core_ready();
+    logic [31:0] status;
+    int tries;
+    tries = 0;
+    do begin
+      read_register(REG_STATUS, status);
+      tries++;
+    end while (!status[4] && tries < 100);
+    if (!status[4])
+      env.fail("STATUS never shows the core ready");
+  endtask
+
+  task automatic enable_heads();
+    for (int head = 0; head < HEADS; head++)
+      env.host[head].expect_not_ready = 0;
+    write_register(REG_CONTROL, 32'hF);
+  endtask
+
+  task automatic power_on(bit all_decoders);
+    core_rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+    for (int head = 0; head < HEADS; head++)
+      head_rst_n[head] = 1'b1;
+    #1.0;
+    core_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    for (int head = 0; head < HEADS; head++)
+      head_rst_n[head] = 1'b0;
+    env = new();
+    #60.0;
+    cfg_rst_n = 1'b1;
+    #7.3;
+    for (int head = 0; head < HEADS; head++) begin
+      head_rst_n[head] = 1'b1;
+      #3.1;
+    end
+    #11.7;
+    core_rst_n = 1'b1;
+    @(posedge cfg_clk);
+    for (int head = 0; head < HEADS; head++)
+      env.host[head].expect_not_ready = 1;
+    wait_core_ready();
+    check_register(REG_ID, ID_VALUE);
+    check_register(REG_CONTROL, 32'h0);
+    check_register(REG_FREE_IDS, 32'd128);
+    for (int head = 0; head < HEADS; head++)
+      program_head(head, all_decoders);
+    cycles(40);
+    enable_heads();
+  endtask
+
+  // Final checks and verdict
+  task automatic finish_run();
+    logic [31:0] value;
+    wait_idle();
+    cycles(200);
+    check_register(REG_FREE_IDS, 32'd128);
+    check_register(REG_STATUS, 32'h0000_0010, 32'h0000_0F1F);
+    for (int head = 0; head < HEADS; head++) begin
+      read_register(errors_reg(head), value);
+      if (env.host[head].resets_seen == 0 && value[15:0] != 16'(env.decoder[head].errors))
+        env.fail($sformatf("head %0d ERRORS reads %0d, %0d Err completions seen", head, value[15:0],
+                           env.decoder[head].errors));
+    end
+    for (int head = 0; head < HEADS; head++)
+      $display("head %0d: %0d completed, %0d errors, %0d snoops, %0d BIConflicts, %0d reads after their BIConflictAck",
+               head, env.host[head].completed, env.host[head].errors_seen, env.host[head].snoops_seen,
+               env.host[head].conflicts_sent, env.host[head].acks_before_data);
+    $display("MC0 %0d requests, MC1 %0d requests, %0d core cycles", u_mc0.requests, u_mc1.requests, core_cycle);
+    $display("highest ID at an MC %0d", u_mc0.highest_id > u_mc1.highest_id ? u_mc0.highest_id : u_mc1.highest_id);
+    if (env.failures == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d failures", env.failures);
+    $finish;
+  endtask
+
+  // Lines a head may use: the shared window and its own private window
+  function automatic void head_lines(int head, int shared_count, int private_count, int first,
+                                     ref dpa_line_t lines [$]);
+    lines.delete();
+    for (int i = 0; i < shared_count; i++)
+      lines.push_back(shared_line(first + 5 * i));
+    for (int i = 0; i < private_count; i++)
+      lines.push_back(private_line(head, first + 3 * i));
+  endfunction
+
+  // Registers, then reads and writes from every head
+  task automatic test_basic();
+    dpa_line_t lines [$];
+    check_register(16'h0010, 32'h0);
+    check_register(16'h5000, 32'h0);
+    check_register(head_reg(1, 'h400), 32'h0);
+    check_register(REG_CONTROL, 32'hF);
+    for (int head = 0; head < HEADS; head++) begin
+      check_register(dec_base_reg(head, 0), 32'h100 + 32'(16 * head));
+      check_register(dec_size_reg(head, 3), 32'h10);
+      check_register(dec_dpa_reg(head, 1), 32'(PRIVATE_DPA) + 32'(head));
+      check_register(permit_reg(head, 0), 32'h6);
+      check_register(permit_reg(head, 7), 32'h8000_0000);
+      check_register(errors_reg(head), 32'h0);
+    end
+
+    set_hosts(100, 100, 4);
+    for (int head = 0; head < HEADS; head++)
+      for (int i = 0; i < 8; i++)
+        void'(write(head, private_line(head, 37 * i + 1)));
+    wait_idle();
+    for (int head = 0; head < HEADS; head++)
+      for (int i = 0; i < 8; i++)
+        void'(read(head, private_line(head, 37 * i + 1)));
+    wait_idle();
+
+    for (int head = 0; head < HEADS; head++)
+      for (int i = 0; i < 4; i++)
+        void'(write(head, shared_line(64 * head + i)));
+    wait_idle();
+    for (int head = 0; head < HEADS; head++)
+      for (int reader = 0; reader < HEADS; reader++)
+        for (int i = 0; i < 4; i++)
+          void'(read(reader, shared_line(64 * head + i)));
+    wait_idle();
+
+    // never written, and the top window of decoder 3
+    for (int head = 0; head < HEADS; head++) begin
+      void'(read(head, shared_line(9000 + head)));
+      void'(read_host(head, {24'hF00 + 24'(head), 22'(5 * head)}));
+      void'(write_host(head, {24'hF04 + 24'(head), 22'(7 * head)}));
+    end
+    wait_idle();
+
+    set_hosts(70, 80, 10);
+    for (int head = 0; head < HEADS; head++) begin
+      head_lines(head, 40, 16, 100, lines);
+      random_traffic(head, 150, 50, 0, lines);
+    end
+    wait_idle();
+
+    // slow MCs hold every ID, so both write-buffer banks are used
+    set_hosts(100, 100, 4);
+    set_latency(150, 220);
+    for (int head = 0; head < HEADS; head++)
+      for (int i = 0; i < 48; i++) begin
+        if (i % 2 == 0)
+          void'(write(head, private_line(head, 2000 + i)));
+        else
+          void'(read(head, private_line(head, 3000 + i)));
+      end
+    wait_idle();
+    set_latency(4, 40);
+    for (int head = 0; head < HEADS; head++)
+      for (int i = 0; i < 48; i += 2)
+        void'(read(head, private_line(head, 2000 + i)));
+    wait_idle();
+  endtask
+
+  // Every head on a few lines, then ownership rounds
+  task automatic test_collide_line();
+    dpa_line_t lines [$];
+    for (int i = 0; i < 4; i++)
+      lines.push_back(shared_line(1000 + 3 * i));
+    set_hosts(80, 90, 12);
+    for (int head = 0; head < HEADS; head++)
+      random_traffic(head, 50, 50, 0, lines);
+    wait_idle();
+
+    set_hosts(100, 100, 8);
+    for (int round = 0; round < 8; round++) begin
+      dpa_line_t line;
+      int writer;
+      line = shared_line(2000 + round);
+      writer = round % HEADS;
+      for (int head = 0; head < HEADS; head++)
+        if (head != writer)
+          void'(read(head, line));
+      wait_idle();
+      if (round % 2 == 1) begin
+        void'(read(writer, line));
+        wait_idle();
+      end
+      void'(write(writer, line));
+      wait_idle();
+      for (int head = 0; head < HEADS; head++)
+        if (head != writer && env.holders.holds(head, line))
+          env.fail($sformatf("head %0d holds line %h after head %0d wrote it", head, line, writer));
+      if (env.holders.holds(writer, line) != (round % 2 == 1))
+        env.fail($sformatf("writer %0d copy of line %h wrong after its write", writer, line));
+    end
+
+    // head 3 kept its copy of the last line, so this write snoops it
+    void'(write(0, shared_line(2007)));
+    wait_idle();
+  endtask
+
+  // One hazard and sharer set from every head: refusals, replays and evictions
+  task automatic test_collide_set();
+    dpa_line_t lines [$];
+    dpa_line_t others [$];
+    for (int i = 0; i < 20; i++)
+      lines.push_back(set_line(shared_line('h8000), 7'h2A, i));
+    set_hosts(85, 90, 15);
+    set_latency(2, 50);
+    for (int head = 0; head < HEADS; head++)
+      random_traffic(head, 60, 30, 0, lines);
+    wait_idle();
+
+    // a read arrives in each cycle around the release of the line it waits for
+    set_latency(8, 8);
+    set_hosts(100, 100, 2);
+    for (int delay = 0; delay < 24; delay++) begin
+      dpa_line_t line;
+      line = lines[delay % 5];
+      void'(write(0, line));
+      cycles(delay);
+      void'(read(1, line));
+      void'(write(2, lines[5 + delay % 5]));
+      void'(read(3, line));
+      wait_idle();
+    end
+
+    // evictions into a nearly full hazard set
+    set_latency(20, 60);
+    for (int i = 0; i < 24; i++)
+      others.push_back(set_line(shared_line('h9000), 7'h15, i));
+    for (int head = 0; head < HEADS; head++)
+      for (int i = 0; i < 6; i++)
+        void'(read(head, others[6 * head + i]));
+    wait_idle();
+    for (int head = 0; head < HEADS; head++)
+      for (int i = 0; i < 6; i++)
+        void'(read(head, others[(6 * head + 7 * i + 3) % 24]));
+    for (int i = 0; i < 8; i++)
+      void'(write(i % HEADS, others[3 * i]));
+    wait_idle();
+    set_latency(4, 40);
+  endtask
+
+  // One head writes to a line in flight elsewhere, then to other lines
+  task automatic test_one_head_replay();
+    set_hosts(100, 100, 4);
+    for (int round = 0; round < 10; round++) begin
+      dpa_line_t line;
+      set_latency(60, 80);
+      line = shared_line(3000 + 11 * round);
+      void'(write(0, line));
+      cycles(25);
+      if (round % 2 == 1)
+        void'(read(1, line));
+      else
+        void'(write(1, line));
+      for (int i = 0; i < 6; i++) begin
+        if (i % 3 == 1)
+          void'(read(1, private_line(1, 500 + 8 * round + i)));
+        else
+          void'(write(1, private_line(1, 500 + 8 * round + i)));
+      end
+      void'(write(1, line));
+      wait_idle();
+      set_latency(4, 20);
+      for (int i = 0; i < 6; i++)
+        void'(read(1, private_line(1, 500 + 8 * round + i)));
+      void'(read(2, line));
+      wait_idle();
+    end
+    set_latency(4, 40);
+  endtask
+
+  // Failing requests between good ones
+  task automatic test_errors();
+    dpa_line_t lines [$];
+    set_hosts(100, 100, 4);
+    for (int head = 0; head < HEADS; head++) begin
+      dpa_line_t first;
+      dpa_line_t third;
+      first = shared_line(4000 + 16 * head);
+      third = shared_line(4001 + 16 * head);
+      set_latency(60, 80);
+      void'(write((head + 1) % HEADS, first));
+      cycles(25);
+      void'(write(head, first));
+      void'(write_host(head, failing_line(head, 7)));
+      void'(write(head, third));
+      void'(read_host(head, failing_line(head + 1, 9)));
+      void'(write(head, private_line(head, 900)));
+      wait_idle();
+      set_latency(4, 40);
+      void'(read((head + 2) % HEADS, first));
+      void'(read((head + 2) % HEADS, third));
+      void'(read(head, private_line(head, 900)));
+      wait_idle();
+    end
+
+    for (int head = 0; head < HEADS; head++)
+      for (int i = 0; i < 6; i++) begin
+        void'(write(head, private_line(head, 910 + i)));
+        void'(write_host(head, failing_line(i, i)));
+        void'(read_host(head, failing_line(i + 1, i)));
+      end
+    wait_idle();
+    for (int head = 0; head < HEADS; head++)
+      for (int i = 0; i < 6; i++)
+        void'(read(head, private_line(head, 910 + i)));
+    wait_idle();
+
+    set_hosts(80, 90, 8);
+    for (int head = 0; head < HEADS; head++) begin
+      head_lines(head, 16, 16, 950, lines);
+      random_traffic(head, 100, 50, 25, lines);
+    end
+    wait_idle();
+  endtask
+
+  // Hosts that raise BIConflict, and snoop buffers that fill up
+  task automatic test_biconflict();
+    env.evictions_possible = 0;
+    set_hosts(100, 100, 6);
+    set_latency(10, 60);
+    for (int head = 0; head < HEADS; head++) begin
+      env.host[head].conflict_mode = 1;
+      env.host[head].snoop_depth = 1 + head % 2;
+    end
+
+    // re-reads in flight when the snoop arrives
+    for (int round = 0; round < 8; round++) begin
+      dpa_line_t line;
+      int writer;
+      line = shared_line(5000 + 3 * round);
+      writer = round % HEADS;
+      for (int head = 0; head < HEADS; head++)
+        if (head != writer)
+          void'(read(head, line));
+      wait_idle();
+      void'(write(writer, line));
+      cycles(3 * round);
+      for (int head = 0; head < HEADS; head++)
+        if (head != writer) begin
+          void'(read(head, line));
+          if (round % 3 == 0)
+            void'(write(head, line));
+          for (int i = 0; i < 4; i++)
+            void'(read(head, private_line(head, 5000 + 4 * round + i)));
+        end
+      wait_idle();
+    end
+
+    // head 0 stops taking snoops; its later read data must still arrive
+    env.host[0].snoop_depth = 1;
+    for (int i = 0; i < 10; i++)
+      void'(read(0, shared_line(6000 + 5 * i)));
+    wait_idle();
+    env.host[0].snoop_hold = 1;
+    for (int i = 0; i < 10; i++)
+      void'(write(1 + i % 3, shared_line(6000 + 5 * i)));
+    cycles(300);
+    for (int i = 0; i < 6; i++)
+      void'(read(0, private_line(0, 6000 + i)));
+    wait_reads_done(0, 4000, "head 0 read data held behind snoops that the host does not take");
+    env.host[0].snoop_hold = 0;
+    wait_idle();
+
+    // a BIConflictAck passes a snoop that waits on a full buffer
+    for (int round = 0; round < 6; round++) begin
+      dpa_line_t first;
+      dpa_line_t second;
+      first = shared_line(6100 + 7 * round);
+      second = shared_line(6101 + 7 * round);
+      void'(read(0, first));
+      void'(read(0, second));
+      wait_idle();
+      void'(write(1, first));
+      void'(write(2, second));
+      cycles(2 * round);
+      void'(read(0, first));
+      void'(read(0, second));
+      wait_idle();
+    end
+  endtask
+
+  // Each head alone in reset, with snoops and writes outstanding
+  task automatic test_reset_head();
+    dpa_line_t lines [HEADS][$];
+    logic [31:0] status;
+    set_hosts(85, 90, 10);
+    for (int head = 0; head < HEADS; head++)
+      head_lines(head, 24, 16, 7100, lines[head]);
+    for (int target = 0; target < HEADS; target++) begin
+      int accepts;
+      for (int head = 0; head < HEADS; head++)
+        if (head != target)
+          random_traffic(head, 50, 50, 5, lines[head]);
+      for (int i = 0; i < 3; i++)
+        void'(read(target, shared_line(7000 + 8 * target + i)));
+      wait_head_idle(target);
+      env.host[target].snoop_hold = 1;
+      for (int i = 0; i < 3; i++)
+        void'(write((target + 1 + i) % HEADS, shared_line(7000 + 8 * target + i)));
+      for (int i = 0; i < 8; i++) begin
+        void'(write(target, private_line(target, 7000 + i)));
+        void'(read(target, shared_line(7300 + i)));
+      end
+      cycles(60 + 17 * target);
+
+      #0.37;
+      head_rst_n[target] = 1'b0;
+      $display("head %0d reset at %0.1f ns", target, $realtime);
+      cycles(30);
+      read_register(REG_STATUS, status);
+      if (!status[target])
+        env.fail($sformatf("STATUS %h does not show head %0d in reset", status, target));
+      env.holders.stale_sharers[target] = 1;
+      env.host[target].snoop_hold = 0;
+      accepts = env.host[target].first_cycle_accepts;
+      void'(read(target, private_line(target, 7000)));
+      cycles(80);
+      #0.21;
+      head_rst_n[target] = 1'b1;
+      $display("head %0d released at %0.1f ns", target, $realtime);
+      wait_idle();
+      if (env.host[target].first_cycle_accepts == accepts)
+        env.fail($sformatf("head %0d: no request taken in the first cycle of ready after its reset", target));
+
+      for (int i = 0; i < 8; i++)
+        void'(read(target, private_line(target, 7000 + i)));
+      for (int i = 0; i < 3; i++)
+        void'(read(target, shared_line(7000 + 8 * target + i)));
+      void'(write(target, shared_line(7000 + 8 * target)));
+      wait_idle();
+    end
+  endtask
+
+  // Core reset in mid-traffic
+  task automatic test_reset_core();
+    dpa_line_t lines [HEADS][$];
+    int accepts [HEADS];
+    set_hosts(85, 90, 10);
+    for (int head = 0; head < HEADS; head++) begin
+      head_lines(head, 24, 16, 8100, lines[head]);
+      random_traffic(head, 120, 50, 5, lines[head]);
+    end
+    cycles(400);
+
+    #0.41;
+    core_rst_n = 1'b0;
+    $display("core reset at %0.1f ns", $realtime);
+    for (int head = 0; head < HEADS; head++) begin
+      env.host[head].expect_not_ready = 1;
+      env.holders.stale_sharers[head] = 0;
+      accepts[head] = env.host[head].first_cycle_accepts;
+    end
+    cycles(60);
+    for (int head = 0; head < HEADS; head++)
+      env.decoder[head].reset();
+    #0.33;
+    core_rst_n = 1'b1;
+    $display("core released at %0.1f ns", $realtime);
+
+    wait_core_ready();
+    check_register(REG_CONTROL, 32'h0);
+    check_register(REG_FREE_IDS, 32'd128);
+    for (int head = 0; head < HEADS; head++) begin
+      check_register(dec_size_reg(head, 0), 32'h0);
+      check_register(permit_reg(head, 0), 32'h0);
+      check_register(errors_reg(head), 32'h0);
+      program_head(head, 1'b0);
+    end
+    for (int head = 0; head < HEADS; head++)
+      random_traffic(head, 40, 50, 0, lines[head]);
+    cycles(50);
+    enable_heads();
+    wait_idle();
+    for (int head = 0; head < HEADS; head++)
+      if (env.host[head].first_cycle_accepts == accepts[head])
+        env.fail($sformatf("head %0d: no request taken in the first cycle of ready after the core reset", head));
+
+    for (int head = 0; head < HEADS; head++)
+      for (int i = 0; i < lines[head].size(); i++)
+        void'(read(head, lines[head][i]));
+    wait_idle();
+  endtask
+
+  // Register port reset during an access and during traffic
+  task automatic test_reset_cfg();
+    dpa_line_t lines [HEADS][$];
+    logic [31:0] value;
+    set_hosts(85, 90, 10);
+    for (int head = 0; head < HEADS; head++) begin
+      head_lines(head, 24, 16, 8500, lines[head]);
+      random_traffic(head, 150, 50, 5, lines[head]);
+    end
+    $display("traffic from %0.1f ns", $realtime);
+    cycles(100);
+
+    // a read cut short
+    fork
+      begin
+        logic [31:0] unused;
+        bit ok;
+        u_reg.access(1'b0, REG_STATUS, 32'h0, unused, ok);
+      end
+    join_none
+    @(posedge cfg_clk);
+    #1.3;
+    cfg_rst_n = 1'b0;
+    $display("cfg reset during a read at %0.1f ns", $realtime);
+    repeat (6) @(posedge cfg_clk);
+    #0.5;
+    cfg_rst_n = 1'b1;
+    check_register(REG_CONTROL, 32'hF);
+
+    // a write cut short may land or not
+    fork
+      begin
+        logic [31:0] unused;
+        bit ok;
+        u_reg.access(1'b1, permit_reg(2, 5), 32'h1234_5678, unused, ok);
+      end
+    join_none
+    repeat (2) @(posedge cfg_clk);
+    #2.1;
+    cfg_rst_n = 1'b0;
+    $display("cfg reset during a write at %0.1f ns", $realtime);
+    repeat (5) @(posedge cfg_clk);
+    #0.5;
+    cfg_rst_n = 1'b1;
+    read_register(permit_reg(2, 5), value);
+    if (value != 32'h0 && value != 32'h1234_5678)
+      env.fail($sformatf("PERMIT_5 of head 2 reads %h after a write cut short", value));
+    mirror(permit_reg(2, 5), value);
+
+    // idle port, traffic running
+    cycles(200);
+    #3.3;
+    cfg_rst_n = 1'b0;
+    $display("cfg reset at %0.1f ns", $realtime);
+    repeat (8) @(posedge cfg_clk);
+    #0.5;
+    cfg_rst_n = 1'b1;
+    check_register(REG_CONTROL, 32'hF);
+    for (int head = 0; head < HEADS; head++) begin
+      check_register(dec_base_reg(head, 0), 32'h100 + 32'(16 * head));
+      check_register(dec_dpa_reg(head, 1), 32'(PRIVATE_DPA) + 32'(head));
+      check_register(permit_reg(head, 0), 32'h6);
+    end
+    wait_idle();
+  endtask
+
+  // Sustained traffic for the throughput figure
+  task automatic test_workload();
+    int warm_up;
+    int window;
+    int first_lines;
+    longint first_cycle;
+    realtime first_time;
+    warm_up = 1500;
+    window = 6000;
+    void'($value$plusargs("window=%d", window));
+    set_hosts(100, 100, 2);
+    set_latency(8, 24);
+    // Each head re-reads a pool of 128 lines, one per sharer set, and writes
+    // 256 lines that nobody holds. The eight streams start 8 hazard sets apart,
+    // so heads that run in step never meet in a hazard set.
+    for (int head = 0; head < HEADS; head++)
+      for (int step = 0; step < (warm_up + window) / 8 + 150; step++) begin
+        void'(read(head, set_line(private_line(head, 0), 7'(16 * head + step % 128), 0)));
+        void'(write(head, set_line(private_line(head, 'h4000), 7'(16 * head + 8 + step % 128), 1 + step % 256 / 128)));
+      end
+    cycles(warm_up);
+    first_lines = env.total_lines;
+    first_cycle = core_cycle;
+    first_time = $realtime;
+    cycles(window);
+    $display("FIGURE lines_per_kcycle %0d", (env.total_lines - first_lines) * 1000 / int'(core_cycle - first_cycle));
+    $display("FIGURE cycles %0d", core_cycle - first_cycle);
+    $display("FIGURE window_start_ns %0d", longint'(first_time));
+    $display("FIGURE window_end_ns %0d", longint'($realtime));
+    wait_idle();
+  endtask
+
+  // Lines of one sharer set
+  function automatic void set_lines(logic [6:0] set, int base, int count, ref dpa_line_t lines [$]);
+    lines.delete();
+    for (int i = 0; i < count; i++)
+      lines.push_back(set_line(shared_line(base), set, i));
+  endfunction
+
+  // Fill the eight sharer ways in order, the first with one head and the rest with another
+  task automatic fill_set(dpa_line_t lines [$], int first_head, int other_head);
+    void'(read(first_head, lines[0]));
+    wait_idle();
+    for (int i = 1; i < 8; i++)
+      void'(read(other_head, lines[i]));
+    wait_idle();
+  endtask
+
+  task automatic wait_reads_done(int head, int limit, string what);
+    for (int waited = 0; waited < limit && env.host[head].outstanding.size() + env.host[head].pending.size() != 0; waited++)
+      cycles(1);
+    if (env.host[head].outstanding.size() + env.host[head].pending.size() != 0)
+      env.fail(what);
+  endtask
+
+  // Counterexamples and collision scenarios of the protocol models
+  task automatic test_model_cases();
+    dpa_line_t lines [$];
+    dpa_line_t extra [$];
+    int conflicts;
+    longint start;
+    set_hosts(100, 100, 4);
+    set_latency(4, 20);
+    env.host[0].conflict_mode = 1;
+    env.host[1].conflict_mode = 1;
+
+    // BIConflict for a victim behind the head's own read of it
+    set_lines(7'h11, 'h20000, 9, lines);
+    fill_set(lines, 1, 2);
+    env.holders.forget(1, lines[0]);
+    conflicts = env.host[1].conflicts_sent;
+    void'(read(1, lines[8]));
+    void'(read(1, lines[0]));
+    for (int i = 0; i < 12; i++)
+      void'(read(1, private_line(1, 'h100 + i)));
+    wait_idle();
+    if (env.host[1].conflicts_sent == conflicts)
+      env.fail("head 1 sent no BIConflict for the victim it was reading");
+
+    // evicting read while the victim's holder and the reader both want it
+    set_lines(7'h22, 'h21000, 9, lines);
+    fill_set(lines, 1, 2);
+    set_lines(7'h62, 'h22000, 3, extra);
+    set_latency(120, 120);
+    for (int i = 0; i < 3; i++)
+      void'(write(3, extra[i]));
+    cycles(40);
+    set_latency(4, 20);
+    void'(read(0, lines[8]));
+    cycles(5);
+    void'(read(0, lines[0]));
+    void'(write(0, lines[0]));
+    void'(read(1, lines[0]));
+    void'(read(1, lines[0]));
+    wait_idle();
+    void'(read(2, lines[0]));
+    wait_idle();
+
+    // refusal drops the younger requests of the head
+    set_lines(7'h44, 'h24000, 4, extra);
+    set_latency(100, 100);
+    for (int i = 0; i < 4; i++)
+      void'(read(2, extra[i]));
+    cycles(30);
+    set_latency(4, 20);
+    void'(write(0, set_line(shared_line('h25000), 7'h04, 0)));
+    void'(write(0, private_line(0, 'h300)));
+    void'(read(0, set_line(shared_line('h25000), 7'h04, 1)));
+    void'(write(0, private_line(0, 'h301)));
+    void'(read(0, private_line(0, 'h302)));
+    wait_idle();
+    void'(read(3, set_line(shared_line('h25000), 7'h04, 0)));
+    void'(read(0, private_line(0, 'h300)));
+    void'(read(0, private_line(0, 'h301)));
+    wait_idle();
+
+    // an acknowledge passes a snoop that waits for a one-entry buffer
+    env.host[1].snoop_depth = 1;
+    for (int round = 0; round < 3; round++) begin
+      set_lines(7'h55 + 7'(round), 'h26000, 9, lines);
+      fill_set(lines, 1, 2);
+      void'(write(1, lines[8]));
+      wait_idle();
+      void'(read(1, lines[0]));
+      void'(read(1, lines[8]));
+      void'(read(0, lines[8]));
+      cycles(10 + 5 * round);
+      void'(write(0, lines[8]));
+      wait_idle();
+    end
+    env.host[1].snoop_depth = 4;
+
+    // a victim whose read is still at the MC, released around the eviction
+    for (int round = 0; round < 8; round++) begin
+      set_lines(7'h08 + 7'(round), 'h27000, 9, lines);
+      set_latency(150, 150);
+      void'(read(1, lines[0]));
+      start = core_cycle;
+      cycles(30);
+      set_latency(2, 6);
+      for (int i = 1; i < 8; i++)
+        void'(read(2, lines[i]));
+      wait_head_idle(2);
+      while (core_cycle < start + 150 + 3 * round)
+        cycles(1);
+      void'(read(round % 2, lines[8]));
+      wait_idle();
+    end
+    set_latency(4, 20);
+
+    // two reads of one line two slots apart, with a read of the same hazard set between
+    for (int round = 0; round < 4; round++) begin
+      set_latency(40, 40);
+      void'(read(1, set_line(shared_line('h28000), 7'h33, round)));
+      void'(read(0, set_line(shared_line('h28000), 7'h73, round)));
+      void'(read(1, set_line(shared_line('h28000), 7'h33, round)));
+      wait_idle();
+    end
+    set_latency(4, 20);
+
+    // release of the blocking read in each cycle around the write's refusal
+    set_latency(2, 2);
+    for (int delay = 0; delay < 20; delay++) begin
+      void'(read(0, shared_line('h29000 + delay)));
+      cycles(delay);
+      void'(write(1, shared_line('h29000 + delay)));
+      wait_idle();
+    end
+    set_latency(4, 20);
+
+    // snoop committed while the read data still waits on the link
+    env.host[0].ready_percent = 15;
+    for (int round = 0; round < 4; round++) begin
+      void'(read(0, shared_line('h2A000 + 3 * round)));
+      cycles(12 + 4 * round);
+      void'(write(1, shared_line('h2A000 + 3 * round)));
+      wait_idle();
+      void'(read(0, shared_line('h2A000 + 3 * round)));
+      void'(read(1, shared_line('h2A000 + 3 * round)));
+      wait_idle();
+    end
+    env.host[0].ready_percent = 100;
+
+    // more snoops for one head than its snoop queue and credits hold
+    for (int i = 0; i < 12; i++)
+      void'(read(1, shared_line('h2B000 + 5 * i)));
+    wait_idle();
+    env.host[1].snoop_hold = 1;
+    for (int i = 0; i < 12; i++)
+      void'(write(0, shared_line('h2B000 + 5 * i)));
+    cycles(200);
+    for (int i = 0; i < 4; i++)
+      void'(read(1, private_line(1, 'h400 + i)));
+    wait_reads_done(1, 3000, "head 1 read data held behind snoops that the host does not take");
+    env.host[1].snoop_hold = 0;
+    wait_idle();
+  endtask
+
+  // Run selection
+  initial begin
+    string test;
+    test = "basic";
+    void'($value$plusargs("test=%s", test));
+    power_on(test == "basic" || test == "errors");
+    case (test)
+      "basic": test_basic();
+      "collide_line": test_collide_line();
+      "collide_set": test_collide_set();
+      "one_head_replay": test_one_head_replay();
+      "errors": test_errors();
+      "biconflict": test_biconflict();
+      "reset_head": test_reset_head();
+      "reset_core": test_reset_core();
+      "reset_cfg": test_reset_cfg();
+      "workload": test_workload();
+      "model_cases": test_model_cases();
+      default: env.fail($sformatf("no test named %s", test));
+    endcase
+    finish_run();
+  end
+
+endmodule
