@@ -4,7 +4,7 @@
 // follow the write-order queue. S2M messages from the top and local Err completions
 // merge into one crossing FIFO that feeds the link in committed order.
 module mha_head #(
-  parameter int CREDIT_DEPTH = 16
+  parameter int CREDIT_DEPTH = 12
 ) (
   input  logic          core_clk,
   input  logic          core_rst_n,
@@ -483,33 +483,28 @@ module mha_head #(
   );
 
   // S2M link outputs
-  // The valid flops reset at the next head_clk edge, so each valid is also gated by the
-  // asynchronously asserted head reset: no message is offered while the link is in reset.
-  logic held_ndr_valid;
-  logic held_drs_valid;
-  logic held_bisnp_valid;
-
-  assign s2m_ndr_valid = held_ndr_valid && head_rst_n_sync;
-  assign s2m_drs_valid = held_drs_valid && head_rst_n_sync;
-  assign s2m_bisnp_valid = held_bisnp_valid && head_rst_n_sync;
-
+  // The head reset, asserted at once by its synchronizer, also clears the output flops,
+  // so every S2M valid is low from the first head_clk edge after head_rst_n falls, a
+  // cycle ahead of link_side_rst_n.
+  // A combinational gate on the valids would put the reset port on a path to a link
+  // output, which the output budget cannot hold.
   mha_head_s2m_link u_s2m_link (
     .clk             (head_clk),
-    .rst_n           (link_side_rst_n),
+    .rst_n           (link_side_rst_n && head_rst_n_sync),
     .scan_en         (scan_en),
     .fifo_valid      (s2m_valid),
     .fifo_data       (s2m_front),
     .fifo_pop        (s2m_pop),
-    .s2m_ndr_valid   (held_ndr_valid),
+    .s2m_ndr_valid   (s2m_ndr_valid),
     .s2m_ndr_ready   (link_ndr_ready),
     .s2m_ndr_opcode  (s2m_ndr_opcode),
     .s2m_ndr_tag     (s2m_ndr_tag),
-    .s2m_drs_valid   (held_drs_valid),
+    .s2m_drs_valid   (s2m_drs_valid),
     .s2m_drs_ready   (link_drs_ready),
     .s2m_drs_tag     (s2m_drs_tag),
     .s2m_drs_data    (s2m_drs_data),
     .s2m_drs_last    (s2m_drs_last),
-    .s2m_bisnp_valid (held_bisnp_valid),
+    .s2m_bisnp_valid (s2m_bisnp_valid),
     .s2m_bisnp_ready (link_bisnp_ready),
     .s2m_bisnp_bitag (s2m_bisnp_bitag),
     .s2m_bisnp_addr  (s2m_bisnp_addr)

@@ -1,0 +1,71 @@
+# mha_head clocks, boundary and crossings, with scan_en and test_mode left free
+
+source /opt/signoff/sdc.tcl
+
+# Clocks
+create_clock -name core_clk -period 1250 [get_ports core_clk]
+create_clock -name head_clk -period 2000 [get_ports head_clk]
+set_clock_uncertainty -setup 37.5 [get_clocks core_clk]
+set_clock_uncertainty -setup 60 [get_clocks head_clk]
+set_clock_uncertainty -hold 10 [get_clocks {core_clk head_clk}]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Link ports, head_clk
+# The top times these ports against the head_clk source, not against a register of its
+# own, and our registers are clocked up to 100 ps (its part) plus about 300 ps (ours)
+# after that source. Its 800 ps and port buffer (50 ps) then leave outputs
+# 800 + 50 + 100 + 300 = 1250 ps outside our mean arrival, and inputs between
+# 0 - 100 - 300 = -400 and 800 + 50 - 300 = 550 ps. Inputs are captured on the falling
+# edge, so the -400 ps minimum costs no hold delay.
+set link_clock [at_mean_arrival head_clk]
+set link_inputs [get_ports {m2s_* s2m_*} -filter "direction == input"]
+set link_outputs [get_ports {m2s_* s2m_*} -filter "direction == output"]
+set_input_delay {*}$link_clock -max 550 $link_inputs
+set_input_delay {*}$link_clock -min -400 $link_inputs
+set_output_delay {*}$link_clock -max 1250 $link_outputs
+set_output_delay {*}$link_clock -min 0 $link_outputs
+
+# Core-side ports, core_clk
+set core_clock [at_mean_arrival core_clk]
+set_input_delay {*}$core_clock -max 750 [get_ports dn_*]
+set_input_delay {*}$core_clock -min 0 [get_ports dn_*]
+set_output_delay {*}$core_clock -max 750 [get_ports up_*]
+set_output_delay {*}$core_clock -min 0 [get_ports up_*]
+
+# Scan ports
+# They sit on the north edge with the core side and take its split, 60% of their chain's
+# clock period outside. scan_en and test_mode get no delay: the sign-off modes hold them
+# constant, and the flow leaves them free only so that the scan paths get hold repair.
+set_input_delay {*}$core_clock -max 750 [get_ports {scan_in[0] scan_in[1]}]
+set_input_delay {*}$core_clock -min 0 [get_ports {scan_in[0] scan_in[1]}]
+set_output_delay {*}$core_clock -max 750 [get_ports {scan_out[0] scan_out[1]}]
+set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[0] scan_out[1]}]
+set_input_delay {*}$link_clock -max 1200 [get_ports {scan_in[2] scan_in[3]}]
+set_input_delay {*}$link_clock -min 0 [get_ports {scan_in[2] scan_in[3]}]
+set_output_delay {*}$link_clock -max 1200 [get_ports {scan_out[2] scan_out[3]}]
+set_output_delay {*}$link_clock -min 0 [get_ports {scan_out[2] scan_out[3]}]
+
+# Resets
+# Both are asserted asynchronously and released through synchronizers, so only a bound on
+# their wire delay is kept.
+set_max_delay 1250 -ignore_clock_latency -from [get_ports {core_rst_n head_rst_n}]
+# A reset edge is never sampled against a clock edge at the port, so it has no hold check.
+set_false_path -hold -from [get_ports {core_rst_n head_rst_n}]
+
+# Crossings between core_clk and head_clk
+# Gray pointers, reset handshakes and FIFO words cross through synchronizers. The bound
+# keeps the bits of a pointer within one core_clk period of each other.
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks head_clk]
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks head_clk] -to [get_clocks core_clk]
+# The clocks are asynchronous, so a hold check between them means nothing.
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks head_clk]
+set_false_path -hold -from [get_clocks head_clk] -to [get_clocks core_clk]

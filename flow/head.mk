@@ -1,0 +1,86 @@
+# mha_head through placement, one ORFS stage at a time
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+HEAD_VARIANT ?= base
+
+HEAD_CONFIG = flow/mha_head/config.mk
+HEAD_SDC = constraints/mha_head_flow.sdc
+HEAD_WORK = build/flow/mha_head
+HEAD_RESULTS = $(HEAD_WORK)/results/asap7/mha_head/$(HEAD_VARIANT)
+HEAD_STAMPS = $(HEAD_WORK)/stamps/$(HEAD_VARIANT)
+HEAD_SOURCES = $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/head/*.sv))
+
+# The platform sets DONT_USE_CELLS with '=', so only the command line can add DFFHQx4 and
+# DFFLQx4, which have no scan twin.
+HEAD_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+
+HEAD_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(HEAD_CONFIG) WORK_HOME=$(HEAD_WORK) FLOW_VARIANT=$(HEAD_VARIANT) \
+  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(HEAD_DONT_USE)'
+
+.PHONY: head-synth head-floorplan head-gpl head-place head-force
+head-synth: $(HEAD_RESULTS)/1_synth.odb
+head-floorplan: $(HEAD_RESULTS)/2_floorplan.odb
+head-gpl: $(HEAD_RESULTS)/3_3_place_gp.odb
+head-place: $(HEAD_RESULTS)/3_place.odb
+
+# Content stamps
+# A stamp is rewritten only when the hash of its inputs changes, and each stage depends
+# on its stamp alone, so a checkout or a touched file with the same content reruns nothing.
+define head_stamp
+	@mkdir -p $(@D)
+	@{ echo '$(HEAD_DONT_USE)'; cat $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F) changed"; fi
+endef
+
+HEAD_SYNTH_INPUTS = $(HEAD_SOURCES) $(HEAD_SDC) $(HEAD_CONFIG)
+HEAD_FLOORPLAN_INPUTS = $(HEAD_RESULTS)/1_2_yosys.v $(HEAD_RESULTS)/1_synth.sdc $(HEAD_CONFIG) \
+  flow/scripts/head_scan_swap.tcl flow/scripts/head_tapcell.tcl flow/scripts/head_pdn.tcl
+HEAD_GPL_INPUTS = $(HEAD_STAMPS)/floorplan.hash $(HEAD_CONFIG) flow/scripts/head_pins.tcl
+HEAD_PLACE_INPUTS = $(HEAD_STAMPS)/gpl.hash $(HEAD_CONFIG)
+
+$(HEAD_STAMPS)/synth.hash: head-force
+	$(call head_stamp,$(HEAD_SYNTH_INPUTS))
+
+$(HEAD_STAMPS)/floorplan.hash: $(HEAD_RESULTS)/1_synth.odb head-force
+	$(call head_stamp,$(HEAD_FLOORPLAN_INPUTS))
+
+$(HEAD_STAMPS)/gpl.hash: $(HEAD_STAMPS)/floorplan.hash head-force
+	$(call head_stamp,$(HEAD_GPL_INPUTS))
+
+$(HEAD_STAMPS)/place.hash: $(HEAD_STAMPS)/gpl.hash head-force
+	$(call head_stamp,$(HEAD_PLACE_INPUTS))
+
+# Stages
+$(HEAD_RESULTS)/1_synth.odb: $(HEAD_STAMPS)/synth.hash
+	$(HEAD_ORFS) clean_synth
+	$(HEAD_ORFS) synth
+
+$(HEAD_RESULTS)/2_floorplan.odb: $(HEAD_STAMPS)/floorplan.hash
+	$(HEAD_ORFS) do-floorplan
+
+$(HEAD_RESULTS)/3_3_place_gp.odb: $(HEAD_STAMPS)/gpl.hash | $(HEAD_RESULTS)/2_floorplan.odb
+	$(HEAD_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(HEAD_RESULTS)/3_place.odb: $(HEAD_STAMPS)/place.hash | $(HEAD_RESULTS)/3_3_place_gp.odb
+	$(HEAD_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+head-force:
+
+# Placed picture and worst paths
+HEAD_SLOW_LIBS = $(foreach flavor,LVT RVT SLVT,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(flavor)_SS_nldm_2*.lib*))
+
+.PHONY: head-place-report
+head-place-report: runs/mha_head_placed.png
+
+runs/mha_head_place_paths.txt: $(HEAD_RESULTS)/3_place.odb flow/scripts/head_place_report.tcl
+	HEAD_ODB=$(HEAD_RESULTS)/3_place.odb HEAD_SDC_PLACED=$(HEAD_RESULTS)/3_place.sdc \
+	HEAD_SLOW_LIBS='$(HEAD_SLOW_LIBS)' HEAD_PATHS=$@.new HEAD_DEF=$(HEAD_RESULTS)/3_place.def \
+	FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init -threads $(NUM_CORES) flow/scripts/head_place_report.tcl \
+	  > $(HEAD_WORK)/place_report.log 2>&1
+	mv $@.new $@
+
+runs/mha_head_placed.png: runs/mha_head_place_paths.txt flow/scripts/head_picture.py
+	klayout -zz -rd def_file=$(HEAD_RESULTS)/3_place.def -rd png_file=$@ \
+	  -rd width=500 -rd height=1000 -r flow/scripts/head_picture.py

@@ -1,0 +1,65 @@
+# mha_top on ASAP7, read by OpenROAD-flow-scripts
+
+CONFIG_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
+PROJECT_ROOT ?= $(realpath $(CONFIG_DIR)../..)
+TOP_SCRIPTS = $(PROJECT_ROOT)/flow/scripts
+
+export DESIGN_NAME = mha_top
+export DESIGN_NICKNAME = mha_top
+export PLATFORM = asap7
+
+# Macro views
+HEAD_VIEWS ?= $(PROJECT_ROOT)/build/views/mha_head
+MACRO_NAMES = fakeram7_64x256 fakeregfile_128x64 fakeregfile_64x64
+export ADDITIONAL_LEFS = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(name).lef) \
+                         $(HEAD_VIEWS)/mha_head.lef
+SRAM_LIBS = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
+export ADDITIONAL_LIBS = $(SRAM_LIBS) $(HEAD_VIEWS)/mha_head_slow.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# Synthesis
+# The SRAM and head Liberty views stand in for their RTL here. The head is left out of
+# the sources because a black box made from its RTL keeps CREDIT_DEPTH, which OpenROAD
+# does not accept on a macro.
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT_ROOT)/rtl/top/*.sv)) \
+                       $(sort $(wildcard $(PROJECT_ROOT)/rtl/common/*.sv)) \
+                       $(sort $(wildcard $(PROJECT_ROOT)/rtl/mem/mha_*.sv))
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 1250
+export CORNER = WC
+
+# Constraints
+export CONSTRAINTS_DIR = $(PROJECT_ROOT)/constraints
+export SDC_FILE = $(CONSTRAINTS_DIR)/mha_top_flow.sdc
+
+# Floorplan
+export CORE_UTILIZATION = 52
+export CORE_ASPECT_RATIO = 0.625
+export CORE_MARGIN = 1.08
+export MAKE_TRACKS = $(TOP_SCRIPTS)/top_tracks.tcl
+export PRE_FLOORPLAN_TCL = $(TOP_SCRIPTS)/head_scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(TOP_SCRIPTS)/top_macros.tcl
+export IO_CONSTRAINTS = $(TOP_SCRIPTS)/top_pins.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(TOP_SCRIPTS)/top_pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.55
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
+
+# Timing repair at both corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(HEAD_VIEWS)/mha_head_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(HEAD_VIEWS)/mha_head_fast.lib
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 0
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

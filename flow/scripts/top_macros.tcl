@@ -1,0 +1,138 @@
+# Heads and SRAM macros of mha_top, found by master and instance path
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_x0 [expr {double([$core xMin]) / $dbu}]
+set core_y0 [expr {double([$core yMin]) / $dbu}]
+set core_x1 [expr {double([$core xMax]) / $dbu}]
+set core_y1 [expr {double([$core yMax]) / $dbu}]
+set die_y0 [expr {double([[$block getDieArea] yMin]) / $dbu}]
+
+proc instances_of {master} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master} {
+            lappend found [$inst getName]
+        }
+    }
+    return [lsort -dictionary $found]
+}
+
+proc size_of {master} {
+    set cell [[ord::get_db] findMaster $master]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [list [expr {double([$cell getWidth]) / $dbu}] [expr {double([$cell getHeight]) / $dbu}]]
+}
+
+proc expect {what names count} {
+    if {[llength $names] != $count} {
+        error "top_macros: expected $count $what, found [llength $names]: $names"
+    }
+}
+
+proc place {name x y orientation} {
+    place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+    set inst [[ord::get_db_block] findInst $name]
+    $inst setPlacementStatus FIRM
+    set box [$inst getBBox]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    puts [format "top_macros: %-48s %-5s %8.3f %8.3f %8.3f %8.3f" $name $orientation \
+        [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+        [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+    return [expr {double([$box yMax]) / $dbu}]
+}
+
+# Heads
+# A row along the south edge, 4 um above the die edge, so that one band of port
+# buffers fits under each head, with 12 um channels between neighbours.
+set heads [instances_of mha_head]
+expect "heads" $heads 4
+lassign [size_of mha_head] head_width head_height
+set channel 12.0
+set row_width [expr {4 * $head_width + 3 * $channel}]
+set head_x [expr {$core_x0 + ($core_x1 - $core_x0 - $row_width) / 2}]
+set head_y [expr {$die_y0 + 4.0}]
+if {$head_x - $core_x0 < 14.0} {
+    error "top_macros: the head row ($row_width um) leaves [expr {$head_x - $core_x0}] um at the core's side edges, under 14 um"
+}
+foreach name {u_head0 u_head1 u_head2 u_head3} {
+    if {$name ni $heads} {
+        error "top_macros: no head instance $name among $heads"
+    }
+    place $name $head_x $head_y R0
+    set head_x [expr {$head_x + $head_width + $channel}]
+}
+set strip_y0 [expr {$head_y + $head_height}]
+
+# The channels between heads carry top wiring only.
+set channel_x [expr {$core_x0 + ($core_x1 - $core_x0 - $row_width) / 2 + $head_width}]
+for {set index 0} {$index < 3} {incr index} {
+    set x0 [expr {round($channel_x * $dbu)}]
+    set x1 [expr {round(($channel_x + $channel) * $dbu)}]
+    odb::dbBlockage_create $block $x0 [expr {round($head_y * $dbu)}] $x1 [expr {round($strip_y0 * $dbu)}]
+    set channel_x [expr {$channel_x + $head_width + $channel}]
+}
+
+# Write buffer banks
+# Each bank is a mirrored pair at one end of the north edge, flush with the core corner,
+# with both pin edges facing a 24 um channel that holds the bank's read and write registers.
+set buffers [instances_of fakeram7_64x256]
+expect "write buffer macros" $buffers 4
+lassign [size_of fakeram7_64x256] ram_width ram_height
+set bank_channel 24.0
+set bank_width [expr {2 * $ram_width + $bank_channel}]
+set ram_y [expr {$core_y1 - $ram_height}]
+foreach {west east} $buffers bank_x [list $core_x0 [expr {$core_x1 - $bank_width}]] {
+    place $west $bank_x $ram_y MY
+    place $east [expr {$bank_x + $ram_width + $bank_channel}] $ram_y R0
+}
+
+# Hazard and sharer regfiles
+# Four upright columns of two in the centre of the strip: sharer macros outside, hazard
+# macros inside, and every pin edge facing the request pipeline between the inner columns.
+set hazards [instances_of fakeregfile_64x64]
+expect "hazard macros" $hazards 4
+set sharers {}
+set headers {}
+foreach name [instances_of fakeregfile_128x64] {
+    if {[string match *pipe* $name]} {
+        lappend sharers $name
+    } else {
+        lappend headers $name
+    }
+}
+expect "sharer macros" $sharers 4
+expect "header macros" $headers 2
+lassign [size_of fakeregfile_64x64] regfile_width hazard_height
+lassign [size_of fakeregfile_128x64] regfile_width sharer_height
+
+set column_gap 10.0
+set pipeline_width 40.0
+set group_width [expr {4 * $regfile_width + 2 * $column_gap + $pipeline_width}]
+set strip_height [expr {$core_y1 - $strip_y0}]
+if {2 * $sharer_height > $strip_height} {
+    error "top_macros: a sharer column ([expr {2 * $sharer_height}] um) does not fit the $strip_height um strip"
+}
+set sharer_y [expr {$strip_y0 + ($strip_height - 2 * $sharer_height) / 2}]
+set hazard_y [expr {$strip_y0 + ($strip_height - 2 * $hazard_height) / 2}]
+set x [expr {($core_x0 + $core_x1 - $group_width) / 2}]
+set columns [list \
+    [lrange $sharers 0 1] $sharer_y MY $column_gap \
+    [lrange $hazards 0 1] $hazard_y MY $pipeline_width \
+    [lrange $hazards 2 3] $hazard_y R0 $column_gap \
+    [lrange $sharers 2 3] $sharer_y R0 0]
+foreach {pair y orientation gap} $columns {
+    foreach name $pair {
+        set y [place $name $x $y $orientation]
+    }
+    set x [expr {$x + $regfile_width + $gap}]
+}
+
+# Header store
+# One copy beside each MC's request logic, between its bank and the centre, 14 um in
+# from the bank and the north edge, pins facing the MC logic.
+lassign $headers header_west header_east
+set header_y [expr {$core_y1 - 14.0 - $sharer_height}]
+place $header_west [expr {$core_x0 + $bank_width + 14.0}] $header_y MY
+place $header_east [expr {$core_x1 - $bank_width - 14.0 - $regfile_width}] $header_y R0
