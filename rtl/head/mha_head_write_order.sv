@@ -89,8 +89,10 @@ module mha_head_write_order #(
 
   assign front_claimed = (count != unclaimed);
   assign front_good = entry[front][16];
-  assign send_beat = front_claimed && front_good && (accepted != '0);
-  assign drop_beat = front_claimed && !front_good && !dropped;
+  // beat_valid only matters in the cycle where the rwd FIFO's read side is already in
+  // reset and we are not yet: a claimed beat is otherwise always there.
+  assign send_beat = front_claimed && front_good && (accepted != '0) && beat_valid;
+  assign drop_beat = front_claimed && !front_good && !dropped && beat_valid;
   assign beat_pop = send_beat || drop_beat;
 
   assign error_valid = front_claimed && !front_good && dropped;
