@@ -85,6 +85,15 @@ module mha_free_ids (
     end
 
     // buffer free to credit: the counter moves in the next cycle
-    assert property (@(posedge clk) disable iff (!rst_n) (!available && free_valid != 2'd0) |=> count > $past(count));
+    logic freed_while_empty;
+    logic [7:0] count_before;
+
+    always_ff @(posedge clk) begin
+        freed_while_empty <= rst_n && !available && free_valid != 2'd0;
+        count_before <= count;
+        if (rst_n) begin
+            assert (!freed_while_empty || count > count_before) else $error("a freed ID did not reach the counter");
+        end
+    end
 
 endmodule

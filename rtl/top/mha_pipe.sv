@@ -326,10 +326,16 @@ module mha_pipe (
         p3_after_hazard <= p2_set[5:0] == p3_set[5:0];
         p3_after_sharer <= p2_set == p3_set;
         p3_hazard_match <= p2_hazard_match;
-        p3_sharer_word <= p2_word;
+        for (int k = 0; k < 4; k++) begin
+            p3_sharer_word[k] <= p2_word[k];
+        end
         p3_sharer_hit <= p2_sharer_hit;
-        p3_sharer_busy <= p2_sharer_busy;
-        p3_check_hazard <= p2_hazard;
+        for (int k = 0; k < 8; k++) begin
+            p3_sharer_busy[k] <= p2_sharer_busy[k];
+        end
+        for (int k = 0; k < 4; k++) begin
+            p3_check_hazard[k] <= p2_hazard[k];
+        end
         p3_same_line <= p2_line == p3_line;
         for (int w = 0; w < 4; w++) begin
             p3_row[w] <= hazard_valid[p2_set[5:0]][w] && !hazard_clear[w*64 + 32'(p2_set[5:0])];
@@ -557,7 +563,9 @@ module mha_pipe (
     end
 
     always_ff @(posedge clk) begin
-        p4_hazard_data <= hazard_data;
+        for (int k = 0; k < 4; k++) begin
+            p4_hazard_data[k] <= hazard_data[k];
+        end
         for (int w = 0; w < 4; w++) begin
             p4_victim_way[w] <= evict && victim_way == 2'(w);
         end
@@ -930,11 +938,26 @@ module mha_pipe (
     end
 
     // request input to decision: exactly 3 cycles
-    assert property (@(posedge clk) disable iff (!rst_n) in_valid |=> p1_valid);
-    assert property (@(posedge clk) disable iff (!rst_n) p1_valid |=> p2_valid);
-    assert property (@(posedge clk) disable iff (!rst_n) p2_valid |=> p3_valid && (accept || refuse || pipe_drop));
-
     // buffer free to credit: counter at t+1, dn_grant at t+2
-    assert property (@(posedge clk) disable iff (!rst_n) any_candidate |=> dn_grant != 4'd0);
+    // Written as immediate assertions on the previous cycle's flags, which every
+    // simulator of the project reads; the flags feed nothing else.
+    logic in_valid_before;
+    logic p1_valid_before;
+    logic p2_valid_before;
+    logic candidate_before;
+
+    always_ff @(posedge clk) begin
+        in_valid_before <= rst_n && in_valid;
+        p1_valid_before <= rst_n && p1_valid;
+        p2_valid_before <= rst_n && p2_valid;
+        candidate_before <= rst_n && any_candidate;
+        if (rst_n) begin
+            assert (!in_valid_before || p1_valid) else $error("request left the input without reaching P1");
+            assert (!p1_valid_before || p2_valid) else $error("request left P1 without reaching P2");
+            assert (!p2_valid_before || (p3_valid && (accept || refuse || pipe_drop)))
+                else $error("request reached no decision 3 cycles after the input");
+            assert (!candidate_before || dn_grant != 4'd0) else $error("an eligible head got no grant");
+        end
+    end
 
 endmodule

@@ -93,7 +93,7 @@ module mha_reg_port (
         end
         Access: begin
           if (access_done) begin
-            state <= cfg_running ? Acknowledge : Idle;
+            state <= state_t'(cfg_running ? Acknowledge : Idle);
             ack_level <= cfg_running;
           end
         end
