@@ -198,8 +198,9 @@ The plan with the first fixes was reviewed again, by reading only.
 Later changes
 =============
 
-Two changes made after the second review change the architecture and were
-reviewed in the same way.
+The changes below were made after the second review. They change the
+architecture and were reviewed in the same way, from the specification and the
+RTL as built.
 
 .. list-table::
    :header-rows: 1
@@ -231,3 +232,92 @@ reviewed in the same way.
        side of the head, so its beats follow ``dn_accept`` within a few
        cycles. A host that withholds beats blocks only its own head.
      - test=basic, test=reset_head
+   * - C3
+     - While fewer than 64 IDs are in use, P1 takes the lowest free ID and
+       bank 0 gets nearly every line. At 0.5 writes per cycle, each with one
+       buffer write and one read, the single-port bank 0 needs one access per
+       cycle before any spilled read data, so the MC ports wait for it.
+     - serious
+     - The bank of an ID is ``ID[0]``, the same as the line's MC (``set[0]``),
+       and P1 takes the lowest free ID of the request's bank. There is a free
+       map and a counter per bank. A grant holds one ID of each bank until P1
+       keeps the one it needs, so a grant needs both counters above zero, and
+       FREE_IDS reads their sum. Buffer free to credit stays at 4 cycles.
+     - test=workload, RTL assertion on the bank of every committed ID
+   * - C4
+     - Head 1 has two writes accepted in consecutive cycles. The first's line
+       waits in the head's assembly register because its bank is busy with a
+       spill and reads. Beat 0 of the second write arrives and overwrites it.
+     - serious
+     - The ``dn_accept`` of a write waits until the head's previous line has
+       been written into the buffer. Later answers and a refusal queue behind
+       it in order (up to 7), a head with a queued refusal gets no grant, and a
+       head is granted only while its requests in flight plus queued answers
+       number fewer than 7. The cost is a single head's write rate: about one
+       line every 6 core cycles for a head that only writes, against the 0.31
+       lines per core cycle of its link. This is an open weakness. The
+       workload's 0.125 writes per cycle per head are not affected.
+     - test=workload, test=one_head_replay, RTL assertion on a beat arriving
+       while a line waits
+   * - C5
+     - The top times the link ports from the ``head_clk`` source, while the
+       head's registers are clocked about 400 ps later (the top's part and the
+       head's insertion). An input that changes at the die pin right after the
+       source edge reaches a rising-edge register about 400 ps before its
+       clock, so each of the 350 input bits of a head needs about 400 ps of
+       hold delay, beyond the hold-buffer limit. Found while deriving the
+       head's budgets.
+     - serious
+     - Every link input of the head is sampled on the falling edge of
+       ``head_clk`` before the rising-edge logic. The hold check gets half a
+       period, and the input path keeps about 365 ps. Seen from the link, a
+       transfer still happens at a rising edge.
+     - head timing run at both corners, top timing run with the head's views
+   * - C6
+     - An MC response arrives while its head's S2M dispatch has no credit.
+       The MC port has no ready, and holding responses in flops costs 8
+       responses of 520 bits for each MC.
+     - minor
+     - Read data that the head cannot take is written into the read's own
+       buffer line (its bank is the MC's) and retried later, and a write
+       completion that finds no room is parked and retried. Each MC port keeps
+       a two-entry queue of committed reads. A parked Cmp enters the S2M order
+       after its hazard release, so a later write's snoop for the same line can
+       reach the host first. The host then sends BIConflict and drops the line,
+       which the interface specification requires of it.
+     - test=workload, test=biconflict
+   * - C7
+     - The plan refuses an evicting read when no sharer way is eligible as a
+       victim. This refusal can never happen: a hazard set holds at most four
+       valid entries, one per way at most, so at most four of the eight
+       tracker ways are ineligible.
+     - none
+     - The refusal is removed and an RTL assertion checks that an eligible way
+       exists. Hazard entry bits [38:35] hold whether the line is in the
+       tracker and its way, so a busy way is found without a tag compare.
+     - test=collide_set, RTL assertion
+   * - C8
+     - The top takes every BIConflict without backpressure. A host that holds
+       8 snoops may send 8 BIConflicts while the head's dispatch is busy with
+       read data, and a shallower queue overflows.
+     - serious
+     - Each head's S2M dispatch has a 4-entry completion queue and an 8-entry
+       BIConflictAck queue. Beat 0 of a read line goes out in the cycle it is
+       delivered and beat 1 is held, so a line needs one free S2M credit when
+       claimed. The read's ID is freed and its hazard entry released when the
+       line enters the dispatch register, which fixes its place in the S2M
+       order.
+     - test=biconflict, RTL assertion on queue overflow
+   * - C9
+     - Head 0 writes line X, which head 1 holds, and is reset before its beats
+       reach the buffer. The write is retired at once: its ID is freed and its
+       hazard entry released while the snoop slot still waits for head 1. A new
+       snooped write that takes the same ID is reported ready when the old
+       slot empties, and a new snoop with the same BITag to head 1 is cleared
+       by the answer to the old one.
+     - serious
+     - A retired write that snooped other heads keeps its ID and hazard entry
+       until its snoop slot has no response outstanding (the specification,
+       section Head reset alone). The transaction table now retires a dropped
+       write only once its snoop slot has reported it ready.
+     - test=reset_head with a snooped write and a reset before its beats

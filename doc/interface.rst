@@ -223,6 +223,14 @@ committed when the BIConflict reaches the core. BIConflict is never held behind
 requests. A host sends at most one BIConflict for each BISnp it holds, so no
 more than 8 are unanswered at a time.
 
+After a BIConflict the host answers the snoop once the BIConflictAck has
+arrived, and it drops the line in either case, also when the completion of its
+own request comes after the BIConflictAck. A write's Cmp can reach the host
+after a snoop for the same line sent on behalf of a later write by another
+head (see Where requests meet), and this rule keeps the host's copy coherent
+then. While it holds snoops or BIRsp, the host must keep taking NDR and DRS,
+because the BIConflictAck comes on ``ndr``.
+
 Memory-controller protocol
 ==========================
 
@@ -237,10 +245,11 @@ request gets exactly one response with its ID, and responses may come in any
 order. A write's response carries ``mcM_rsp_write`` = 1 and no data.
 
 The IDs of requests outstanding at the two MCs are distinct, so the MC can
-return an ID unchanged without checking it. The top never has two requests for
+return an ID unchanged without checking it. Every ID sent to MC M has
+``ID[0]`` = M. The top never has two requests for
 one line outstanding at the MCs, so a read returns the data of the last write to
-that line that the MC has answered. The MC's credit counts must restart with
-``core_rst_n``.
+that line that the MC has answered. Both MCs are reset with ``core_rst_n``, and their
+credit counts restart with it.
 
 Register protocol
 =================
@@ -267,7 +276,8 @@ offset   name      access  reset       meaning
 0x004    CONTROL   RW      0           [3:0] link enable of head N (bit N)
 0x008    STATUS    RO                  [3:0] head N in reset, [4] core ready (tracker sweep done),
                                        [11:8] head N has transactions in flight
-0x00C    FREE_IDS  RO      128         free-ID counter (0 to 128)
+0x00C    FREE_IDS  RO      128         sum of the two bank counters of free IDs (0 to 128),
+                                       128 only when no grant or transaction is in flight
 =======  ========  ======  ==========  ================================================================
 
 Head registers
@@ -324,8 +334,12 @@ failing request                         Err in any order against other completio
                                         after the beats of every older write of its head have been taken.
 register write and requests             Requests decoded after ``reg_ack`` rises use the new value. Requests that
                                         enter while the access is pending may use either.
-requests from several heads for IDs,    No request fails for lack of an ID, a hazard way, a sharer victim or a
-hazard ways, victims or snoop slots     snoop slot. It waits and is replayed, and the order among heads is free.
+requests from several heads for IDs,    No request fails for lack of an ID, a hazard way or a snoop slot. It
+hazard ways or snoop slots              waits and is replayed, and the order among heads is free. An evicting
+                                        read always finds a victim.
+Cmp of a head's write and a BISnp to    Either order. The snoop may reach the host before the Cmp, and the host
+that head from a later write of the     then sends BIConflict and drops the line.
+same line by another head
 BIRsp from several heads for one write  Any order.
 BIRsp and BIConflict of one head        Independent channels, any order.
 MC responses                            Any order of IDs.
@@ -359,6 +373,14 @@ cfg_rst_n          An access in progress, whose write     Register values are ke
                    may or may not have taken effect.
 =================  =====================================  ============================================================
 
+After ``head_rst_n_N`` falls, head N's M2S readys drop at once and its S2M
+valids are low from the first rising edge of ``head_clk_N``. After
+``core_rst_n`` falls, the reset reaches each link side through a two-flop
+synchronizer, so every link port is quiet after at most four rising edges of
+its ``head_clk_N``. A transfer in those first edges is lost with the rest of
+the traffic. After ``cfg_rst_n`` falls, ``reg_ack`` is low from the first
+rising edge of ``cfg_clk``.
+
 During a core reset the register port holds a new access until the reset
 ends, and then completes it. During a head reset the links of the other heads,
 the MC ports and the register port run normally.
@@ -366,14 +388,14 @@ the MC ports and the register port run normally.
 Head partition ports
 ====================
 
-``mha_head`` has one parameter, ``CREDIT_DEPTH`` (16, legal 12 to 24). Its link
+``mha_head`` has one parameter, ``CREDIT_DEPTH`` (12, legal 12 to 24). Its link
 ports are those of the top's head table without the ``hN_`` prefix
 (``m2s_req_valid`` to ``s2m_bisnp_addr``), in ``head_clk``. It also has
 ``core_clk``, ``core_rst_n``, ``head_clk``, ``head_rst_n``, ``scan_en``,
 ``test_mode``, ``scan_in[3:0]`` and ``scan_out[3:0]`` (bits 0 and 1 on
 ``core_clk``, 2 and 3 on ``head_clk``), and the core-side boundary below. The
-budgets of the head's ports are derived in the specification, sections Head
-boundary and Link budgets.
+budgets of the head's ports are given in the specification, section Link
+budgets. Every link input is sampled on the falling edge of ``head_clk``.
 
 Core-side boundary
 ------------------

@@ -14,7 +14,9 @@ flight, so a line has exactly one transaction in the whole device at a time and
 a second request to it waits. The sharer tracker records which heads may cache
 a line. A write by one head to a line that other heads hold sends each of them a
 back-invalidate snoop (BISnp) and completes only after every response (BIRsp) is
-back. Ports, protocols and registers are given in the interface specification.
+back. Ports, protocols and registers are given in the interface specification,
+and what the chip team needs to place and connect the block is in the
+integration notes.
 
 Levels and sizes
 ================
@@ -22,23 +24,35 @@ Levels and sizes
 The device is built in ASAP7 as one top level holding four copies of one
 hardened head partition and 14 SRAM macros.
 
-============  ===========================  ==========================  ====================================================
-level         instances                    plan estimate               contents
-============  ===========================  ==========================  ====================================================
-``mha_head``  4 (``u_head0`` to            25,000 cells                link-side ports, async FIFOs, HDM decode, pool
-              ``u_head3``), one GDS                                    permission, credit queue, S2M landing buffer,
+============  ===========================  ========  ================  ====================================================
+level         instances                    plan      synthesis         contents
+============  ===========================  ========  ================  ====================================================
+``mha_head``  4 (``u_head0`` to            25,000    39,187 cells      link-side ports, async FIFOs, HDM decode, pool
+              ``u_head3``), one GDS        cells                       permission, credit queue, S2M landing buffer,
                                                                        reverse decode for snoops, head registers
-``mha_top``   1                            18,000 cells, 14 macros     request pipeline, shared free-ID counter, hazard
-                                                                       table, sharer tracker, snoop table, write buffer,
-                                                                       header store, MC ports, register port
-============  ===========================  ==========================  ====================================================
+``mha_top``   1                            18,000    64,219 cells,     request pipeline, free-ID counters, hazard
+                                           cells     14 macros         table, sharer tracker, snoop table, write buffer,
+                                                                       header store, MC ports, S2M dispatch, register port
+============  ===========================  ========  ================  ====================================================
 
-The head has one parameter, ``CREDIT_DEPTH`` (credit-queue entries), 16 by
-default and legal from 12 to 24. The top instantiates the heads without an
-override, so the value in ``mha_head`` is the one that is built. At the first
-synthesis the cells are counted and the parameter is set, inside its range, to
-the value nearest 25,000 cells per head. If the count is still off, the
-estimate is corrected. Nothing is padded or cut to reach it.
+The head count comes from the synthesis of flow run base of ``mha_head`` at
+``CREDIT_DEPTH`` 12. The top count comes from the synthesis of flow run base
+of ``mha_top``, which reports 64,237 instances, of which 4 are heads and 14 are
+macros. Both are counts of mapped cells before scan insertion and timing
+repair.
+
+The head has one parameter, ``CREDIT_DEPTH`` (credit-queue entries), legal from
+12 to 24. The top instantiates the heads without an override, so the default
+in ``mha_head`` is the one that is built. The first synthesis of the head, at
+``CREDIT_DEPTH`` 16, gave 40,503 cells (flow run base of ``mha_head``). A
+deeper queue only adds entries, and 12 already gives 39,187, so every legal
+value lies above the plan's 25,000 and the nearest one is 12. The default is
+therefore 12, and the estimate is corrected to the measured count of about
+40,000 cells a head. Nothing is padded or cut to reach a figure. The top's own
+count is likewise corrected from 18,000 to the measured 64,000. Most of it is
+storage that the plan did not count: the per-ID transaction state (128
+entries), four write assembly registers of 512 bits, the MC response and
+request registers (512 bits each way per MC) and the S2M dispatch of each head.
 
 Data flow
 =========
@@ -78,27 +92,42 @@ cycle in which the request sits in the top's input register.
 =======  =====  ======================================================================================
 stage    cycle  work
 =======  =====  ======================================================================================
-G        -3     slot granted to one head, free-ID counter decremented, ``dn_grant`` register set
+G        -3     ``dn_grant`` register high at the top's output, both bank counters already decremented
 input    0      the head's oldest unsent request in the top's input register, stale epochs dropped
-P1       1      ID taken from the free list, set index presented to the hazard and sharer read ports
-P2       2      read data merged with the P3 and P4 bypass, lines compared, victim chosen
-P3       3      accept or refuse, table updates written from the P3 registers
+P1       1      ID taken from the free list of the line's bank, set index presented to the hazard and
+                sharer read ports
+P2       2      read data merged with the P4 update, lines and tracker ways compared
+P3       3      accept or refuse from the P2 compares and the update of the request ahead, table
+                updates written from the P3 registers
 P4       4      updates held one more cycle for the bypass
 =======  =====  ======================================================================================
 
-The grant register, the head's input and output registers and the top's input
-register put exactly three cycles between G and input, because the boundary is
+The choice of head is made in cycle -4 from registered counts and lands in the
+grant register and the counters at the edge that starts cycle -3. The grant
+register, the head's input and output registers and the top's input register
+then put exactly three cycles between G and input, because the boundary is
 registered on both sides. The hazard decision falls 3 cycles after the top
-input (limit 5). A free ID counted at cycle *t* is in the counter at *t* + 1
-and can be in the grant register at *t* + 2, which the head registers at
-*t* + 3 (limit 4 for a freed buffer line to reach the head's port as a credit).
+input (limit 5). An ID freed at cycle *t* is in its bank counter at *t* + 1,
+can be chosen for a grant in that cycle and is at the head's port as
+``dn_grant`` at *t* + 2, which the head registers at *t* + 3 (limit 4 from a
+freed buffer line to a credit at the partition port).
 
 The slot goes round robin to a head that has an offered and unsent request, no
-wait condition, its link enabled and its side out of reset. Heads that were just
-woken from a wait go first. A grant also needs the free-ID counter above zero.
-That counter (0 to 128) changes in every cycle by the grant, the IDs returned by
-dropped or refused requests and the IDs freed by completions, from all four
-heads at once. The free list is a 128-bit map, and P1 takes its lowest free ID.
+wait condition, no refusal still queued for it, its link enabled and its side
+out of reset. Heads that were just woken from a wait go first. A head is also
+granted only while its requests in flight plus its queued answers (see Write
+path) number fewer than 7.
+
+Transaction IDs come in two banks, one for each MC. The bank of an ID is
+``ID[0]``, and the request's MC is ``set[0]`` (see below), so every transaction
+uses an ID of its own MC's bank. The grant comes before the line is known, so
+a grant holds one ID of each bank. At P1 the request takes the lowest free ID
+of its bank from that bank's 64-bit free map, and the ID of the other bank goes
+back. A grant therefore needs both bank counters above zero. Each counter (0
+to 64) changes in every cycle by the grant, the ID returned at P1, the IDs of
+requests dropped at the input or at P3, and the IDs freed by completions of
+its bank. FREE_IDS reads the sum of the two, which is 128 when the device is
+idle.
 
 Set index
 ---------
@@ -107,12 +136,12 @@ The 34-bit line address (DPA[39:6]) is folded into a 7-bit sharer set::
 
     set[6:0] = line[6:0] ^ line[13:7] ^ line[20:14] ^ line[27:21] ^ {1'b0, line[33:28]}
 
-The hazard set is ``set[5:0]``, the MC is ``set[0]`` and the sharer tag is
-``line[33:7]``. Since ``line[6:0]`` can be recovered from the tag and the set,
-the tracker stores only the tag and a victim's full line address is still
-known. Because the hazard set is the low six bits of the sharer set, a sharer
-victim always falls into the requesting line's own hazard set, and one P2
-compare covers both lines.
+The hazard set is ``set[5:0]``, the MC and the ID bank are ``set[0]`` and the
+sharer tag is ``line[33:7]``. Since ``line[6:0]`` can be recovered from the
+tag and the set, the tracker stores only the tag and a victim's full line
+address is still known. Because the hazard set is the low six bits of the
+sharer set, a sharer victim always falls into the requesting line's own hazard
+set, and one compare covers both lines.
 
 Pipeline hazards
 ----------------
@@ -125,34 +154,41 @@ pipeline could act on stale state, and how it is handled.
 ==========================================  ================================================================
 case                                        handling
 ==========================================  ================================================================
-request at P2, older request at P3 on       the macro data is older than the P3 update, so P2 merges the P3
-the same set                                registers (bypass)
-request at P2, older request at P4 on       its P1 read met the P3 write in the same cycle and returned the
-the same set                                old word, so P3's update is held in P4 and merged too
-two requests for one line in P2 and P3/P4   the younger hits the older's bypassed entry and is refused
-release between a P2 compare and the        the wait condition is a level on the valid flops, or a sticky flag
-P3 refusal                                  armed at P2, so the release wakes the head at once
-victim whose line is still in flight        a way whose line matches a valid hazard entry or the bypass is
-                                            never a victim, so a snoop never overtakes read data at an MC
+request at P2, request two ahead at P4 on   its P1 read met that request's P3 write in the same cycle and
+the same set                                returned the old word, so P2 merges the P4 update
+request at P3, request directly ahead now   the P2 compare could not see an update decided in the same
+in P4 on the same set                       cycle, so P3 merges the P4 update into the registered compares,
+                                            selected by set compares made a cycle early
+two requests for one line in P2 and P3/P4   the younger hits the older's merged entry and is refused
+valid bits                                  read at P2 from the flops, with the releases of that cycle, and
+                                            the ways written by the request in P4 added at P3
+release between a P2 compare and the        the wait condition is a level on the valid flops, so the release
+P3 refusal                                  wakes the head in the next cycle
+victim whose line is still in flight        a way whose line has a valid hazard entry, or was changed by the
+                                            P4 update, is never a victim, so a snoop never overtakes read
+                                            data at an MC
 evicting read needs two hazard entries      it needs two free ways, which lie in two way macros, so each
                                             macro takes at most one write per cycle
 younger requests of a refused head          dropped at any stage up to P3 by the head's epoch, IDs returned
-grant, drop and free in one cycle           the free-ID counter sums all of them every cycle
+grant, drop and free in one cycle           each bank counter sums all of them every cycle
 ==========================================  ================================================================
 
 Hazard table
 ------------
 
 The hazard table has 64 sets of 4 ways, one ``fakeregfile_64x64`` per way. An
-entry holds the full line address, the head and the write bit. The valid bits,
-a 4-bit pending-snoop vector and a 4-bit snoop-to-issue vector for each entry
-are flops, so a release never needs a macro write port. An entry is named by
-its index ``{way[1:0], set[5:0]}``, which is also the BITag of every snoop sent
-on behalf of that entry.
+entry is 39 bits: whether the line is in the tracker (1), its tracker way (3),
+``set[6]`` (1) and the full line address (34). A line cannot change tracker way
+while its entry is valid, so a tracker way is known to be busy from a 3-bit
+compare instead of a tag compare. The valid bits are flops, so a release never
+needs a macro write port, and the responses that an entry still awaits are kept
+in its snoop-table slot. An entry is named by its index
+``{way[1:0], set[5:0]}``, which is also the BITag of every snoop sent on behalf
+of that entry.
 
-An accepted request takes a free way of its set, and an evicting read takes
-two, one for its own line and one for the victim. Releases come from
-completions (up to two per cycle, one for each MC path) and from the snoop
+An accepted request takes the lowest free way of its set, and an evicting read
+takes two, one for its own line and one for the victim. Releases come from
+completions (up to two per cycle, one for each MC port) and from the snoop
 table.
 
 Sharer tracker
@@ -175,6 +211,12 @@ write, line present                         every other holder is snooped, then 
                                             alone if the writer held the line, and is freed otherwise
 ==========================================  ================================================================
 
+A way is eligible as a victim unless its line has a valid hazard entry or was
+changed by the update in P4. A hazard set holds at most four valid entries,
+and the P4 update's way belongs to one of them, so at most four of the eight
+ways are ineligible and an evicting read always finds a victim. The RTL
+asserts this, and no refusal exists for it.
+
 After a core reset the tracker is swept with 128 writes of zero before any
 port becomes ready. A head that is reset alone may keep sharer bits set, because
 a host that does not hold a line answers a snoop with an invalid response.
@@ -187,21 +229,23 @@ dropped at the top, and their IDs return. The top sends ``dn_refuse``, the head
 rewinds its send pointer to the oldest unaccepted request and flips its replay
 epoch, and requests that still arrive with the old epoch are dropped. The head
 then replays its requests in order, so requests of one head are always accepted
-in their link order.
+in their link order. A grant that reaches the head in the same cycle as
+``dn_refuse`` is served first, with the old epoch, and its request is dropped
+at the top input too.
 
-While refused, the head gets no grant until its wait condition holds. Other
-heads go on, so one waiting head costs no throughput.
+While refused, the head gets no grant until its wait condition holds. Every
+condition is a level checked in every cycle. Other heads go on, so one waiting
+head costs no throughput.
 
 ==============================================  ==============================================================
 refusal cause                                   wait condition
 ==============================================  ==============================================================
-line hits a valid hazard entry (any head)       that entry's valid flop is clear (level)
-line hits the P3 or P4 bypass                   the entry taken by that request is clear (level)
-no free way in the hazard set (two for an       a release in that hazard set (sticky flag armed at P2)
+line hits a valid hazard entry or the P4        that entry's valid flop is clear
+update (any head)
+no free way in the hazard set (two for an       the set has a free way (two for an evicting read)
 evicting read)
-read needs a victim and no way is eligible      a release in that hazard set (sticky flag armed at P2)
 snooping request and no snoop-table slot        a free slot and room in every target head's snoop queue
-free, or a target head's snoop queue full       (level)
+free, or a target head's snoop queue full
 ==============================================  ==============================================================
 
 Snoop table and snoop queues
@@ -209,10 +253,11 @@ Snoop table and snoop queues
 
 A write that must snoop, and every evicting read, take one of 16 snoop-table
 slots (flops) at P3. A slot holds the hazard entry, the write's ID or a victim
-flag, and a 4-bit vector of responses still awaited. A BIRsp finds its slot by
-its BITag. When the vector of a write's slot empties, the write is reported
-ready for its MC write. When a victim's vector empties, the victim's hazard
-entry is released. Either way the slot is freed.
+flag, and a 4-bit vector of responses still awaited. A BIRsp clears its head's
+bit in every slot whose entry equals its BITag. When the vector of a write's
+slot empties, the write is reported ready for its MC write. When a victim's
+vector empties, the victim's hazard entry is released. Either way the slot is
+freed.
 
 Each head has a snoop queue of 8 entries ({BITag, line}) at the top. A snoop
 leaves it into the head's committed S2M order only while the top holds one of
@@ -228,15 +273,25 @@ Write path
 A write's two beats wait in the head's rwd FIFO. The head offers the write to
 the top only when both beats are in the core side of that FIFO. On
 ``dn_accept`` it sends the beats on ``up_wdata`` in order of the accepted
-writes, at most one beat per cycle. The top assembles them into the head's 512-bit
-register and writes the line into the buffer bank ``ID[6]`` at index
-``ID[5:0]`` in one cycle.
+writes, at most one beat per cycle. The top pairs them in the head's assembly
+registers and writes the line into the write buffer: bank ``ID[0]``, index
+``ID[6:1]``. A bank is two ``fakeram7_64x256`` side by side and does one
+512-bit access per cycle.
+
+The assembly holds one line. A beat that arrived while the previous line still
+waited for its bank would overwrite it, so the top sends a write's
+``dn_accept`` only after the head's previous line has been written into the
+buffer. The head's later answers queue behind a delayed accept in order, up to
+7 of them, and a refusal goes out only after every earlier accept. This is why
+a head is granted only while its requests in flight and queued answers number
+fewer than 7. One assembled line is written per cycle, taken in turn from the
+heads whose bank is free.
 
 If the write snooped, it waits for every response. When the responses are back
-and the line is in the buffer, the top reads the line and sends it to the MC.
-The MC's write-done response produces NDR Cmp, which is placed in the head's
-committed order. The ID is freed when that Cmp is queued to the head, and the
-hazard entry is released at the MC completion.
+and the line is in the buffer, the MC port reads the line and sends it to the
+MC. The MC's write-done response releases the hazard entry and produces NDR
+Cmp, which is placed in the head's committed order. The ID is freed when that
+Cmp enters the head's S2M dispatch.
 
 A write that failed decode or permission is still kept in order with the head's
 other writes in the head's write-order queue, which records every write header
@@ -244,22 +299,32 @@ with its tag. The beats at the front of the rwd FIFO always belong to the front
 entry. A failing front entry pops and discards its two beats and then completes
 with NDR Err. A good front entry waits for ``dn_accept``. With W1 good, W2 bad
 and W3 good, W1's beats go to the top, W2's are discarded after them, and W3's
-go to the top next.
+go to the top next. Beats may therefore reach the top later than two cycles
+after ``dn_accept``, and the top takes them whenever they come.
 
 Read path
 ---------
 
-An accepted read goes to its MC at once. The 512-bit response is split into two
-DRS beats (bytes 0 to 31, then 32 to 63), which are queued to the head back to
-back. When the second beat is queued, the ID is freed and the read's hazard
-entry is released. A snoop for that line to the same head is therefore always
-committed after the data.
+An accepted read goes to its MC from P4, straight into the MC request register
+or, while a write issue holds that register, through a two-entry queue of
+committed reads. A read that finds the queue full is issued later from the
+transaction table. The 512-bit response is claimed for the head's S2M dispatch
+a cycle ahead, and in the delivery cycle beat 0 goes to the head and beat 1 is
+held for the next message slot. When the line enters the head's dispatch
+register, its ID is freed and its hazard entry released. A snoop for that line
+to the same head is therefore always committed after the data.
+
+When the head's dispatch cannot take the line, the read data is written into
+the read's own buffer line, whose bank is the MC's bank, and the read is
+retried from the transaction table. Only the MC port of a bank writes spilled
+data into it, so a spill always gets the bank. The read keeps its ID and its
+hazard entry until the retried line is delivered.
 
 For an evicting read, say head 3 reads line Y and Y's sharer set is full. Way 2
 holds line Z, which head 0 caches, and no hazard entry holds Z, so way 2 is the
 victim. The read takes two hazard entries (Y and Z), Y replaces Z in way 2 with
 head 3 alone, and a BISnp for Z goes to head 0. Y's entry is released when its
-data is queued, and Z's when head 0's BIRsp arrives.
+data is delivered, and Z's when head 0's BIRsp arrives.
 
 BIConflict
 ----------
@@ -268,19 +333,37 @@ A host that receives a snoop for a line it is reading sends BIConflict and may
 hold its response until it is answered. BIConflict therefore has its own channel
 and FIFO in the head, bypasses the credit queue and the hazard check, and is
 answered with NDR BIConflictAck, which is placed in the head's committed S2M
-order when the BIConflict reaches the top.
+order when the BIConflict reaches the top. The top takes every BIConflict into
+an 8-entry queue per head, which is enough because a host holds at most 8
+snoops and sends at most one BIConflict for each.
 
 S2M order
 ---------
 
-The top places every S2M message of a head in one committed order and hands
-it to the head's 4-entry landing buffer through ``dn_s2m``, on 4 credits for
-each head. The head merges its own error completions into that stream and sends
-it into ``head_clk`` through one async FIFO. At the FIFO's front, NDR and DRS
-leave on their channels in order. A BISnp at the front moves into an 8-entry
-snoop queue on the link side and leaves on ``bisnp``. Later NDR and DRS may pass
-a waiting snoop, but a snoop never leaves before an NDR or DRS committed ahead
-of it.
+Each head has one S2M dispatch at the top. It hands one message per cycle to
+the head's 4-entry landing buffer through ``dn_s2m``, on 4 credits for each
+head. The order in which messages enter the dispatch register is the head's
+committed S2M order. In each cycle the dispatch sends, in this priority: beat 0
+of a line delivered in that cycle, a held beat 1, a completion from the
+4-entry NDR queue, a BIConflictAck from the 8-entry BIConflict queue, and a
+snoop from the top snoop queue. A line is claimed only when a credit will be
+free for its beat 0 and no beat is held, so the two beats of a read go out
+back to back, and a snoop waits while a line is claimed or held.
+
+Completions are claimed a cycle ahead like lines. A write completion that
+finds no room in the NDR queue is parked in the transaction table and retried,
+so it enters the committed order later than its hazard release. A later write
+to the same line by another head can then send this head a snoop before the
+Cmp. The host sees a snoop for a line with its own write outstanding, sends
+BIConflict and drops the line, which is the host rule in the interface
+specification, so the data stay coherent.
+
+The head merges its own error completions into the stream from the landing
+buffer and sends it into ``head_clk`` through one async FIFO. At the FIFO's
+front, NDR and DRS leave on their channels in order. A BISnp at the front
+moves into an 8-entry snoop queue on the link side and leaves on ``bisnp``.
+Later NDR and DRS may pass a waiting snoop, but a snoop never leaves before an
+NDR or DRS committed ahead of it.
 
 Memories
 ========
@@ -293,15 +376,20 @@ derate and figures that rest on them are estimates.
 =================  ======================  =====  ===============  ======================================================
 function           macro                   count  wrapper          organization
 =================  ======================  =====  ===============  ======================================================
-write buffer       ``fakeram7_64x256``     4      mha_ram_64x256   2 banks (ID[6]) of 2 macros side by side, one 512-bit
-                   (1RW)                                           line read or written per bank and cycle
+write buffer       ``fakeram7_64x256``     4      mha_ram_64x256   2 banks (``ID[0]``, one per MC) of 2 macros side by
+                   (1RW)                                           side, index ``ID[6:1]``, one 512-bit access per bank
+                                                                   and cycle
 header store       ``fakeregfile_128x64``  2      mha_rf_128x64    two copies indexed by ID, one read port for each MC:
                    (1R1W)                                          head 2, tag 16, write 1, line 34, hazard entry 8 bits
-hazard table       ``fakeregfile_64x64``   4      mha_rf_64x64     one macro per way, 64 sets, line 34, head 2, write 1
-                   (1R1W)
+hazard table       ``fakeregfile_64x64``   4      mha_rf_64x64     one macro per way, 64 sets, 39-bit entry (in tracker,
+                   (1R1W)                                          tracker way, ``set[6]``, line)
 sharer tracker     ``fakeregfile_128x64``  4      mha_rf_128x64    128 sets of 8 ways, two 32-bit ways per word
                    (1R1W)
 =================  ======================  =====  ===============  ======================================================
+
+A bank of the write buffer serves, in this priority, the spill of its MC port,
+the port's reads for MC writes and retried lines, and one assembled line. A
+line that has lost to reads for four cycles goes ahead of them.
 
 The models follow the macros. With ``ce_in`` at a clock edge the RAM writes if
 ``we_in`` is high and reads otherwise, and the read data stay on ``rd_out``
@@ -335,6 +423,11 @@ domain's synchronized reset, so it maps to a scan flop without an asynchronous
 reset. The synchronizer flops use the kit's asynchronous-reset flop and stay out
 of scan.
 
+Every link input of a head (the M2S valids and payloads and the S2M readys) is
+sampled on the falling edge of ``head_clk`` before the rising-edge logic. The
+reason is given under Link budgets. Seen from the link, a transfer still takes
+place at a rising edge with ``valid`` and ``ready`` high.
+
 Resets
 ======
 
@@ -352,44 +445,59 @@ ever drives running logic of another domain.
 Both sides of every crossing FIFO are held in reset while either domain is in
 reset, and a side is released only after both sides have seen the reset. Link
 ``ready`` and ``valid`` are gated by both resets, so no link port accepts or
-offers a transfer while the logic behind it is in reset.
+offers a transfer while the logic behind it is in reset. The head's replay
+epoch returns to 0 on a head or a core reset, and the top resets its copy when
+it sees the head in reset.
 
 Head reset alone
 ----------------
 
-``head_rst_n_N`` resets head N's link side and both sides of its FIFOs. Head
-N's core side sees the reset through its synchronizer and drops what belongs to
-the link: the decode pipeline, credit queue, write-order queue and landing
-buffer. The head's registers are kept, since they are ``core_clk`` flops
-reset only by the core reset. The head reports the reset to the top on
-``up_in_reset``. On seeing it, the top:
+``head_rst_n_N`` resets head N's link side and both sides of its FIFOs. The
+M2S readys drop as soon as the reset is asserted, and the S2M valids are low
+from the first rising edge of ``head_clk`` after it. Head N's core side sees
+the reset through the FIFO handshakes and drops what belongs to the link: the
+decode pipeline, credit queue, write-order queue and landing buffer. The head's
+registers are kept, since they are ``core_clk`` flops reset only by the core
+reset. The head reports the reset to the top on ``up_in_reset``. On seeing it,
+the top:
 
-* clears N's bit in every pending-snoop and snoop-to-issue vector, as if N had
-  answered invalid, and returns N's 8 snoop credits,
-* drops N's unsent and unaccepted requests, so its count goes to zero and the
+* clears N's bit in every snoop-table slot, as if N had answered invalid,
+  empties N's snoop queue and returns N's 8 snoop credits,
+* drops N's unsent and unaccepted requests, so its counts go to zero and the
   IDs of those already granted return,
-* retires N's accepted writes whose beats were not pulled, without an MC write.
-  Each such write's Cmp is dropped and its ID freed, and its hazard entry is
-  released once its snoop slot has no response outstanding from another head,
-* drops N's queued S2M messages and snoops and restores N's 4 landing-buffer
-  credits.
+* clears N's write assembly, answer queue, S2M dispatch queues and held beat,
+  and restores N's 4 landing-buffer credits,
+* marks every transaction of N in the transaction table as dropped.
 
-Transactions of head N already at an MC complete and their responses are
-discarded. ``dn_link_enable`` for N stays low until no transaction of N is in
-flight and CONTROL's enable bit for N is set, so no stale completion reaches
-the host after its reset.
+A dropped transaction then ends as follows. A write whose line is already in
+the write buffer still goes to its MC, and its Cmp is discarded. A read or
+write already at an MC completes there, and its response is discarded. A write
+whose line never reached the buffer, a read still waiting to be sent to its MC
+and a parked completion or spilled read are retired: the ID is freed and the
+hazard entry released without an MC access. A retired write that snooped
+other heads keeps its ID and hazard entry until its snoop slot has no response
+outstanding, because that slot still names both.
+
+``dn_link_enable`` for N stays low until no transaction of N is in flight and
+CONTROL's enable bit for N is set, so no stale completion reaches the host
+after its reset.
 
 Core reset
 ----------
 
 On ``core_rst_n`` every transaction in flight is lost, every crossing FIFO is
-reset on both sides and every link port is held not ready. After release the top
-clears the hazard valid bits and sweeps the sharer tracker (128 writes of zero)
-before any port may become ready. The registers are ``core_clk`` flops and
-return to their reset values, so CONTROL's enable bits are 0. The management
-controller sets them only after each host has discarded its cached lines of
-the device and both MCs have drained or been reset. The MCs' request credits
-restart from 0 and their response credits from 8.
+reset on both sides and every link port is held not ready. The reset reaches
+the link side of each head through a two-flop synchronizer and a register, so
+the link ports are quiet after at most four rising edges of ``head_clk``. Both
+MCs are reset together with ``core_rst_n``, and their credit state returns to
+its reset values.
+
+After release the top clears the hazard valid bits and sweeps the sharer
+tracker (128 writes of zero) before any port may become ready. The registers
+are ``core_clk`` flops and return to their reset values, so CONTROL's enable
+bits are 0. The management controller sets them only after each host has
+discarded its cached lines of the device and both MCs have drained or been
+reset.
 
 Register-port reset
 -------------------
@@ -400,47 +508,75 @@ access. Register values live in ``core_clk`` and are kept.
 Floorplan
 =========
 
-The heads stand in a row along the south edge of the top, about 4 um above the
-die edge, with 12 um channels between them. Each head's link ports sit on the
-die's south edge directly below it, with one row of port buffers in the 4 um
-strip. The strip above the heads (about 101 um) holds the core logic.
+The heads stand in a row along the south edge of the top, 4 um above the die
+edge, with 12 um channels between them and the row centred in the core. Each
+head's link ports sit on the die's south edge directly below it, spread over
+the head and half of each channel beside it, with one row of port buffers in
+the 4 um strip. The strip above the heads holds the core logic. The floorplan
+script places every macro by query and stops when a rule cannot be met.
 
 =============  ==================================  ===========  ======================================
-level          die (plan estimate)                 utilization  layers
+level          die                                 utilization  layers
 =============  ==================================  ===========  ======================================
-``mha_head``   62 x 124 um, 1:2, link ports        58%          M1 to M6, power pins on M6
-               south, core side north
-``mha_top``    366 x 229 um, 1.6:1                 52%, macros  M1 to M7, every third M7 track kept free
+``mha_head``   72.8 x 143.4 um (flow run base),    58%          M1 to M6, power pins on M6
+               1:2, link ports south, core side
+               north
+``mha_top``    set by the floorplan run, 1.6:1     52%, macros  M1 to M7, every third M7 track kept free
                                                    and heads
                                                    included
 =============  ==================================  ===========  ======================================
 
-MC0's pins take the west half of the north edge and MC1's the east half. Write
-buffer bank 0 stands at the west end of the north edge and bank 1 at the east
-end, each as a mirrored pair of RAMs whose pin edges face one channel that
-holds the bank's read and write registers. The request pipeline takes the
-centre of the strip at full height. The eight hazard and sharer regfiles stand
-there upright in four columns of two (56 and 67.2 um tall), pins toward the
-pipeline, because a column of four (112 or 134.4 um) does not fit the strip.
-Each header copy sits beside its MC's request logic, and the register port and
-``cfg_clk`` logic sit at the west edge. Macros are flush with a core edge or at
-least 14 um from it, so no short row is left without taps. The channels between
-heads carry top wiring and hold no cells.
+The top's placement rules are:
 
-Inside a head the link FIFOs sit along the south edge, the credit queue, decode
-and core-side registers along the north edge, and the crossing in the middle.
+* The head row must leave at least 14 um to the core's side edges. The
+  channels between heads carry placement blockages and hold top wiring only.
+* Write buffer bank 0 stands in the north-west corner of the core and bank 1 in
+  the north-east corner, each as a mirrored pair of RAMs flush with the core
+  edges, whose pin edges face a 24 um channel that holds the bank's read and
+  write registers.
+* The eight hazard and sharer regfiles stand upright in four columns of two in
+  the centre of the strip, sharer macros outside and hazard macros inside, with
+  10 um between a sharer and a hazard column and 40 um for the request pipeline
+  between the two hazard columns. Every pin edge faces the pipeline. A column
+  of four (112 or 134.4 um) does not fit the strip.
+* Each header copy stands beside its MC's request logic, 14 um in from its bank
+  and from the north edge, pins facing the MC logic.
+* Macros are flush with a core edge or at least 14 um from it, so no short row
+  is left without taps.
+
+MC0's pins take the west half of the north edge and MC1's the east half, with
+``core_clk`` and ``core_rst_n`` between them. The register port, ``cfg_clk``,
+the scan ports and ``test_mode`` are on the west edge.
+
+Inside a head the M2S ports take the west half of the south edge and the S2M
+ports the east half, because the link FIFOs sit below their own halves of the
+core. The credit queue, decode and core-side registers are along the north
+edge with the core-side and scan ports, and the crossing is in the middle.
 
 Power
 =====
 
-Each head has M1 and M2 rails and M5 and M6 straps, and the M6 straps are its
-power pins. The top has the same lower grid. Its M7 power is pairs of
-minimum-width (0.032 um) wires on the two free tracks between reserved ones,
-because any wider M7 wire would cover a reserved track. The top's own drop is
-therefore carried mainly by its M6 straps, which are sized for it, and the top
-reaches each head's M6 pins from its M7 wires with vias only. SRAM power for IR uses
-the requirements' estimates (1.6 mW per 64x256, 1.1 mW per 128x64 and 0.8 mW
-per 64x64).
+============  =====  =========================================================  ==================================
+level         layer  straps                                                     role
+============  =====  =========================================================  ==================================
+both          M1/M2  0.018 um rails on every row                                cell rails
+both          M5     0.12 um, every 5.4 um                                      rails to M6
+``mha_head``  M6     0.288 um VDD and VSS side by side, every 5.4 um, across    head grid and power pins
+                     the full core width
+``mha_top``   M6     0.288 um, every 10.8 um for each net                       top grid, carries the top's drop
+``mha_top``   M7     pairs of 0.032 um wires on the two free tracks between     power pins, joined to the heads'
+                     reserved ones, every 21.504 um for each net, VDD and VSS   M6 pins and to the top's M6
+                     half a pitch apart
+============  =====  =========================================================  ==================================
+
+Any M7 wire wider than 0.032 um would cover a reserved track. The reserved
+tracks (x = 0.016 + 0.192\ *k* um) are taken out of the top's M7 track grid, so
+the router sees two thirds of M7 and the top's abstract carries no obstruction
+over the buses. The power-grid script fails when an M7 supply wire lies off a
+free track. The SRAM macros have their rails on M4, reached from the top's M5
+straps. V6 cuts use a 78 nm pitch, because the default 34 nm spacing breaks the
+deck's 45 nm rule. SRAM power for IR uses the requirements' estimates (1.6 mW
+per 64x256, 1.1 mW per 128x64 and 0.8 mW per 64x64).
 
 Clock trees
 ===========
@@ -457,9 +593,10 @@ clock           insertion limit            split                                
 The top tree balances its own sinks against each head's clock pin plus that
 head's internal insertion, as the head's timing view gives it. SRAM clock pins
 are taken off the tree builder's macro tree and hung on the register tree. A
-scheduled offset (at most 150 ps, inside the insertion limit) is listed with
-its paths and hold cost. The hazard and sharer loops are designed to close
-without one, because an early macro clock returns as hold at the fast corner.
+scheduled offset (at most 150 ps, inside the insertion limit) would be listed
+with its paths and hold cost. None is scheduled so far. The hazard and sharer
+loops are designed to close without one, because an early macro clock returns
+as hold at the fast corner.
 
 Sizes and margins
 =================
@@ -486,15 +623,30 @@ cycles over the measured window, with all four heads saturated and half reads.
 The goal is at least 980, which leaves 2% for the waits that the design must
 make on colliding lines.
 
+Write rate of one head
+----------------------
+
+A head's next write can be accepted only after its previous line is in the
+buffer. From one write's accept at P3 to the next one's, the answer crosses to
+the head, the beats come back and the line is written: about 6 core cycles. A
+head that only writes is therefore held to about one line every 6 cycles
+(0.17 lines per cycle), while its link could carry 0.31 (250 M lines/s). The
+workload needs 0.125 writes per cycle from each head, so the throughput goal is
+not affected, but a single head streaming writes reaches only about half of its
+link rate. This is an open weakness of the design as built.
+
 Transaction IDs
 ---------------
 
-By Little's law, 128 IDs carry one transaction per cycle while the mean ID
-lifetime stays under 128 cycles. An ID is held from the grant to the completion
-queued to the head. Inside the top a read spends about 8 cycles (3 to the
-input, 3 to P3, 1 to the MC, 1 back) and a write about 17 (the same, plus the
-beat pull, the buffer write and read, and the Cmp), 13 on average. The MC round
-trip can therefore average up to about 115 cycles (144 ns). A snooping write
+Each bank has 64 IDs and carries half the traffic, 0.5 transactions per cycle.
+A grant holds one ID of each bank for the 4 cycles from G to P1, so about 4
+IDs of each bank are held by grants. By Little's law the other 60 carry the
+bank's traffic while the mean ID lifetime stays under 120 cycles. An ID is held
+from P1 to the completion entering the head's dispatch. Inside the top a read
+spends about 8 cycles (3 to P3, 2 to the MC, 3 back through the response and
+dispatch registers) and a write about 17 (the same, plus the accept, the beat
+pull, the buffer write and read, and the Cmp), 13 on average. The MC round
+trip can therefore average up to about 105 cycles (130 ns). A snooping write
 also holds its ID for the snoop round trip.
 
 Header store
@@ -502,15 +654,18 @@ Header store
 
 Each MC's header copy is read for its read completions, its write issues and
 its write completions, 0.25 each per cycle at full rate, so 0.75 reads per
-cycle of one port. A single shared copy would need 1.5.
+cycle of one port. Reads go to the MC from the commit registers and need no
+header read unless the read queue was full. A single shared copy would need
+1.5.
 
 Write buffer
 ------------
 
-Every write makes one buffer write and one buffer read, so 0.5 writes per cycle
-make one bank access per cycle over two banks. Because P1 takes the lowest free
-ID, bank 0 takes nearly all lines while fewer than 64 IDs are in use and then
-runs close to one access per cycle.
+Every write makes one buffer write and one buffer read in its MC's bank. At
+full rate each bank sees 0.25 line writes and 0.25 reads per cycle, plus the
+spills and retried lines of reads that their head could not take, so a bank
+runs at about half its access rate. Because the bank is the MC, the banks share
+the traffic as the MCs do, whatever IDs are in use.
 
 Hazard table occupancy
 ----------------------
@@ -554,10 +709,11 @@ Credit queue and link FIFOs
 A head offers 0.25 requests per cycle. From offer to accept a request spends
 about 15 cycles (the push to the top, up to 4 cycles of round robin, 3 to the
 input, 3 to P3 and 2 for ``dn_accept`` to reach the head), so about 4 entries
-are busy in steady state. The rest of the queue absorbs the host's bursts while
-the head waits after a refusal. This is why 12 to 24 entries give the same
-throughput. The rwd FIFO (16 beats) holds the data of 8 writes, against about
-2 waiting at 0.125 writes per cycle.
+are busy in steady state, and the limit of 7 requests in flight or answered
+per head is not reached. The rest of the 12 entries absorbs the host's bursts
+while the head waits after a refusal. This is why 12 to 24 entries give the
+same throughput. The rwd FIFO (16 beats) holds the data of 8 writes, against
+about 2 waiting at 0.125 writes per cycle.
 
 Head boundary
 -------------
@@ -565,31 +721,40 @@ Head boundary
 The core-side boundary is registered on both sides, so every path across it
 runs from a flop in one level to a flop in the other. Of the 1,250 ps period the
 head keeps 40% (500 ps) for its flop and output buffer or its input wire and
-setup, and the top's channel gets 60% (750 ps). The head's SDC sets 750 ps input
-and output delay on these ports, counted from the mean clock arrival at its
-registers. The longest channel, from the pipeline in the centre to the north
-edge of an outer head, is about 160 um.
+setup, and the top's channel gets 60% (750 ps). The longest channel, from the
+pipeline in the centre to the north edge of an outer head, is about 160 um.
 
 Link budgets
 ------------
 
 At the top, ``head_clk_N`` reaches no register of the top's own, so the top's
 800 ps link budgets count from the clock's source. A head's registers see the
-clock after the top's part of the tree (up to 100 ps) and the head's own
-insertion (300 ps planned, limit 400 ps), and its outputs pass a top port buffer
-(up to 50 ps).
+clock after the top's part of the tree (*T*, up to 100 ps) and the head's own
+insertion (*M*, 300 ps planned, limit 400 ps), and its ports pass a top port
+buffer (*B*, up to 50 ps). The head's SDC counts from the mean clock arrival at
+its registers, which gives the head's budgets below (review row R11).
 
-For an output the head's SDC, which counts from the mean arrival at the head's
-registers, must set 800 + 50 + 100 + 300 = 1,250 ps outside. This leaves
-2,000 - 1,250 - 60 = 690 ps for the head's flop and output path. For an input
-the late clock at the head helps setup, and we give it no credit, so the head
-sets 800 + 50 = 850 ps and keeps 1,090 ps. For hold the late clock works
-against us. Input data can change at the die pin right after the source edge
-(minimum 0), which is about 400 ps before the head's registers are clocked, so
-the head's SDC sets its minimum input delay to minus the top's part and its own
-insertion (about -400 ps), and the hold delay is found inside the head or with a scheduled early clock on the
-input registers. If the head's tree comes out longer than 300 ps, these figures
-move with it. The top timing run with the heads' timing views judges the result.
+==========================  ========  =======  =========================================
+ports of ``mha_head``       clock     delay    derivation
+==========================  ========  =======  =========================================
+link outputs, max           head_clk  1250 ps  800 + *B* + *T* + *M*
+link outputs, min           head_clk  0 ps
+link inputs, max            head_clk  550 ps   800 + *B* - *M*, no credit taken for *T*
+link inputs, min            head_clk  -400 ps  0 - *T* - *M*
+core-side ports, max        core_clk  750 ps   60% of the period for the top's channel
+core-side ports, min        core_clk  0 ps
+==========================  ========  =======  =========================================
+
+An output keeps 2,000 - 1,250 - 60 = 690 ps inside the head. For an input the
+minimum of -400 ps means that data can change about 400 ps before a
+rising-edge register in the head is clocked, so a rising-edge capture would
+need about 400 ps of hold delay on each of the 350 input bits of a head. We
+found this while deriving the budgets and capture every link input on the
+falling edge instead (review row C5). The hold check then has half a period
+of margin, and the input path keeps 1,000 - 550 - 60 = 390 ps, about 365 ps
+after the flop's setup. If the head's tree comes out longer or shorter than
+300 ps, these figures move with it, and the top timing run with the heads'
+timing views judges the result.
 
 The MC ports and the register port are different because their registers are
 the top's own. Their budgets count from the mean arrival at those registers,
@@ -603,49 +768,73 @@ Clock insertion and skew
 For ``core_clk`` the top's 300 ps to a head pin and the head's 250 ps give
 550 ps, 45 ps inside the 595 ps limit. For ``head_clk`` the pin sits on the
 south edge below its head, so the top's part is 100 ps, and the head keeps
-400 ps for its large FIFO storage, 500 ps in all. The top balances its ``core_clk`` sinks to
-80 ps among themselves and to 100 ps against the heads' registers, which it
-sees through each head's timing view.
+400 ps for its large FIFO storage, 500 ps in all. The top balances its
+``core_clk`` sinks to 80 ps among themselves and to 100 ps against the heads'
+registers, which it sees through each head's timing view.
 
 IR drop
 -------
 
 The heads' rails hang from the top's grid, so a cell in a head sees the top's
 drop at the head's M6 pins plus the head's own. The 3% limit is therefore
-shared out as 1.0% inside a head and 2.0% at the top. The top gets the larger
-share because it carries the current of four heads and 14 macros over the whole
-die on M7 pairs of minimum width, about 17 times the resistance of a wide strap.
+shared out as 1.0% inside a head and 2.0% at the top (6.3 and 12.6 mV at
+0.63 V).
+
+No power run exists yet, so the estimate below rests on two assumptions: 100 mW
+for the whole die, spread evenly over the estimated core of about 114,000 um²
+(1.4 uA/um² at 0.63 V), and a chip grid that reaches every M7 pair at least
+every 20 um along it. The 100 mW is an allowance of about 1.3 times the sum of
+the SRAM estimates (16 mW) and 0.5 uW of clock and 0.5 uW of data power for
+each of the about 61,000 flops of the die. Wire resistances are the kit's
+per-micron figures scaled to the strap width (M7 12.5 ohm/um at 0.032 um,
+M6 1.32 ohm/um at 0.288 um, M5 3.86 ohm/um at 0.12 um). Each segment is fed at
+both ends and loaded evenly, which gives a drop of *J w L*\ :sup:`2` *r* / 8
+for a strap serving a band *w* wide between feeds *L* apart.
+
+=====  ===================================================  ============  ================
+level  segment                                              drop          share of 0.63 V
+=====  ===================================================  ============  ================
+top    M7 pair (21.5 um band), chip feeds 20 um apart       9.4 mV        1.5%
+top    M6 strap (10.8 um band), M7 pairs 21.5 um apart      1.1 mV        0.2%
+top    M5 strap (5.4 um band), M6 straps 10.8 um apart      0.4 mV        0.1%
+top    rails and total                                      about 11 mV   1.7% (limit 2.0%)
+head   M6 strap (5.4 um band), M7 pairs 21.5 um apart       0.6 mV        0.1%
+head   M5, rails and total                                  about 0.8 mV  0.1% (limit 1.0%)
+=====  ===================================================  ============  ================
+
+The M7 term dominates and grows with the square of the feed spacing, so at
+22 um the top would reach its 2.0%. The head keeps its share even at three
+times the mean current density. These figures are estimates until the IR-drop
+run of the routed database replaces them.
 
 M7 reservation
 --------------
 
-M7 is vertical with a 64 nm pitch, so the 366 um top has about 5,720 M7 tracks.
-One in three (about 1,906) is kept free for the chip's DDR-to-fabric buses,
-leaving about 3,812, from which the power pairs are taken. The north edge
-carries about 1,078 MC pins per half (556 outputs and 522 inputs per MC), one
-every 0.17 um, which M5 (48 nm pitch) and the free M7 tracks hold with room to
-spare. A head's south edge carries about 700 link pins on 62 um, one every
-0.09 um, which needs both M3 and M5.
+M7 is vertical with a 64 nm pitch, so each 100 um of the top's width holds
+about 1,560 M7 tracks. One in three is kept free for the chip's DDR-to-fabric
+buses, and the power pairs take 4 of the remaining tracks in every 336 (two
+pairs every 21.504 um), so the signal router keeps about 65% of M7. The north
+edge carries about 1,078 MC pins per half (556 outputs and 522 inputs per MC),
+which M5 (48 nm pitch) holds with room to spare. A head's south edge carries
+704 link, clock and reset pins on its 72.8 um plus 6 um on either side, about
+one pin every 0.12 um, which M5 and M3 hold inside the head and M5 at the top.
 
 Areas
 -----
 
-Areas are estimated at 0.36 um² per scan flop and 0.09 um² per other cell, and
-are plan estimates until the first synthesis. The three macro types measure
-33.25 x 46.8 um (``fakeram7_64x256``), 8.36 x 33.6 um (``fakeregfile_128x64``)
-and 8.36 x 28.0 um (``fakeregfile_64x64``), 8,846 um² for all 14.
+The head's synthesized cells cover 5,790 um² (flow run base of ``mha_head``,
+39,187 cells, 59% of it in 11,700 flops), and its floorplan at 58% gives the
+72.8 x 143.4 um die. The top's own cells cover about 8,580 um² at synthesis
+(flow run base of ``mha_top``, 13,962 flops), which is the synthesized 43,689
+um² less the heads' and macros' timing-view areas. The three macro types
+measure 33.25 x 46.8 um (``fakeram7_64x256``), 8.36 x 33.6 um
+(``fakeregfile_128x64``) and 8.36 x 28.0 um (``fakeregfile_64x64``),
+8,846 um² for all 14.
 
-The plan's head die (62 x 124 um = 7,688 um²) holds 4,459 um² of cells at 58%,
-which is 25,000 cells with about 8,200 flops. The top die (366 x 229 um =
-83,814 um²) holds 43,583 um² at 52%. Four heads take 30,752 um² and the macros
-8,846 um², leaving 3,985 um² for the top's own 18,000 cells, which is about
-8,800 flops. The heads' row is 4 x 62 + 3 x 12 = 284 um wide, leaving 41 um on
-either side, and the strip above it is 229 - 4 - 124 = 101 um tall.
-
-The storage that this specification keeps in flops is larger than these
-shares. A head holds about 12,000 flop bits (the rwd FIFO alone 4,096, the S2M
-FIFO and landing buffer 3,324, the boundary registers 698). At 12,000 flops a
-head needs 5,490 um² of cells and about 69 x 138 um at 58%. The top holds about
-12,000 bits before the MC response holding (8 responses of 520 bits for each
-MC). The floorplan starts from the plan's dies, and both are resized from the
-first synthesis.
+At 52%, with four heads of 10,441 um² each and the macros counted at their
+full size, these figures give a core of about 114,000 um², or about 430 x
+270 um at 1.6:1. This is an estimate from the synthesis counts until the
+top's floorplan run reports the die. The head row is then 4 x 72.8 + 3 x 12 =
+327 um wide, leaving about 50 um on either side, and the strip above the heads
+is about 120 um tall, which holds the columns of two regfiles (67.2 um) but not
+a column of four.

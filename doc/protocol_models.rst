@@ -223,14 +223,17 @@ the testbench.
   cannot be allocated again for two cycles (a P2 compare must first see it
   free), so the waiting head always sees the level. A sticky flag works as
   well if it is armed at P2 and also takes a release in the P2 cycle itself.
-  We propose the level, which needs no extra flops.
+  The RTL uses levels for every wait, which need no extra flops.
 * The slot grant works from registered state, so a head can be granted in the
   cycle in which it is refused. The head serves that grant with the old epoch
   and the top drops the request at its input.
-* The ID of a request dropped at the input returns to the free-ID counter
-  there. IDs of requests dropped in P1 and P2 return with the refusal.
+* The ID of a request dropped at the input returns to the free-ID count
+  there (in the RTL, one to each bank counter). IDs of requests dropped in P1
+  and P2 return with the refusal.
 * The P2 merge takes the P3 update only when P3 accepts in that cycle. The
-  snoop-slot check is made at P3 from the flops.
+  RTL makes the same merge a cycle later, at P3, from compares registered at
+  P2, so the decision sees the same state. The snoop-slot check is made at P3
+  from the flops.
 * A refusal for a missing snoop slot or a full snoop queue waits on the level
   of both.
 * A tracker entry never holds an empty sharer vector (a write by a head that
@@ -259,3 +262,13 @@ two, so a head cannot push a request while others of its own are in
 flight. Fairness is not checked. A head can be overtaken again and again by
 the other head on the same line, and the model only shows that it is never
 stuck.
+
+Neither model has the parts of the RTL that came after them: the two ID banks,
+the delayed ``dn_accept`` of a write and the answer queue behind it, and the
+MC ports' spilled read data and parked completions. A parked write completion
+enters the head's S2M order after the write's hazard entry is released, which
+the message model does not allow, because there a completion enters the order
+when the memory finishes. The case this opens (a later write's snoop reaching
+the host before the Cmp) is resolved by the host rule that a host drops the
+line after a BIConflict in either case, which the message model's hosts
+follow, but it has not been model-checked.

@@ -121,8 +121,12 @@ module mha_transaction_table (
     assign issue_wanted = busy[id] && state == BeforeMc
                           && (id_write[id] ? filled[id] && ready[id] : !id_drop[id]);
     assign id_parked[id] = busy[id] && state == Parked;
+    // A dropped write that snooped keeps its ID, and so its hazard entry and BITag, until
+    // its snoop slot has no response outstanding: reused at once, a late BIRsp to the old
+    // snoop would clear a bit of the new one.
     assign id_retire[id] = busy[id] && id_drop[id]
-                           && ((state == BeforeMc && !(id_write[id] && filled[id])) || state == Parked);
+                           && ((state == BeforeMc && !(id_write[id] && filled[id]) && (!id_write[id] || ready[id]))
+                               || state == Parked);
     assign work[id] = issue_wanted || (id_parked[id] && !id_drop[id]) || id_retire[id];
 
     always_ff @(posedge clk) begin

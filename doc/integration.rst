@@ -1,0 +1,151 @@
+=================================
+Peshawar-MHA integration notes
+=================================
+
+Peshawar-MHA is delivered as one hard block, ``mha_top``, which holds four
+placed copies of the hardened head partition ``mha_head`` and 14 SRAM macros.
+The chip sees only ``mha_top``. The head views are handed over as well,
+because the top's timing and abstract are built from them. Ports, protocols
+and registers are given in the interface specification, and the design with
+its budgets in the specification.
+
+Views
+=====
+
+=============  ============================================  ===========================  ===============================
+view           ``mha_head``                                  ``mha_top``                  make target
+=============  ============================================  ===========================  ===============================
+GDS            ``build/views/mha_head/mha_head.gds``         not built yet                ``make head-views``
+LEF abstract   ``build/views/mha_head/mha_head.lef``         not built yet                ``make head-views``
+Liberty        ``mha_head_slow.lib``, ``mha_head_fast.lib``  not built yet                ``make head-views``
+               and ``mha_head_typical.lib``, one per
+               corner, each written in a session of its own
+netlist        ``build/views/mha_head/mha_head.v``           not built yet                ``make head-views``
+SPEF           ``build/views/mha_head/mha_head.spef``        not built yet                ``make head-views``
+SDC, func      ``constraints/mha_head_func.sdc``             ``constraints/               in the repository
+                                                             mha_top_func.sdc``
+SDC, shift     ``constraints/mha_head_shift.sdc``            ``constraints/               in the repository
+                                                             mha_top_shift.sdc``
+=============  ============================================  ===========================  ===============================
+
+The head views of ``make head-views`` come from the routed database. Until the
+head is routed, ``make top-head-views`` writes its LEF and Liberty from the
+placed database, and the top is built through placement (``make top-place``)
+with those. The top's own hand-off views have no make target yet. Timing
+figures that rest on the SRAM models are estimates, because the kit's SRAM
+Liberty views are typical-only.
+
+Pins
+====
+
+Every signal port sits on one edge.
+
+=========================================================  ======  =====================================  ======
+ports                                                      level   edge                                   layers
+=========================================================  ======  =====================================  ======
+``m2s_*``, ``head_clk``, ``head_rst_n``                    head    south, west half                       M3, M5
+``s2m_*``                                                  head    south, east half                       M3, M5
+``up_*``, ``dn_*``, ``core_clk``, ``core_rst_n``,          head    north                                  M3, M5
+``scan_*``, ``test_mode``
+``hN_*``, ``head_clk_N``, ``head_rst_n_N``                 top     south, below head N and 6 um of each   M5
+                                                                   channel beside it
+``mc0_*``                                                  top     north, west half                       M5
+``core_clk``, ``core_rst_n``                               top     north, 6 um at the middle              M5
+``mc1_*``                                                  top     north, east half                       M5
+``reg_*``, ``cfg_clk``, ``cfg_rst_n``, ``scan_*``,         top     west                                   M4
+``test_mode``
+=========================================================  ======  =====================================  ======
+
+The top uses M1 to M7 and the head M1 to M6. Every third M7 track of the top
+(x = 0.016 + 0.192\ *k* um from the die origin) is left free for the chip's
+DDR-to-fabric buses. These tracks are taken out of the top's track grid, so
+the top's abstract carries no obstruction over them and the chip router may
+use them across the block.
+
+Power
+=====
+
+The top's supply pins are VDD and VSS on M7, as pairs of 0.032 um wires on the
+two free tracks between reserved ones, one pair for each net every 21.504 um,
+with VDD and VSS half a pitch apart. The chip grid must reach every M7 pair at
+least every 20 um along it, because the top's share of the IR drop assumes
+this spacing (the specification, section IR drop). Inside the block the M7
+pairs land on the top's M6 straps and on each head's M6 power pins, which are
+0.288 um VDD and VSS straps every 5.4 um across the head's full width.
+
+The 3% static IR-drop limit is shared out as 1.0% inside a head and 2.0% at
+the top, since the drops add. The chip's own drop down to the top's M7 pins
+is outside this budget.
+
+Clocks
+======
+
+==============  ===============================  ===========  =====================================
+clock           root pin                         frequency    notes
+==============  ===============================  ===========  =====================================
+``core_clk``    north edge, middle               800 MHz      device PLL, balanced across the
+                                                              hierarchy
+``head_clk_N``  south edge, below head N         500 MHz      from head N's link controller,
+                                                              asynchronous to all others
+``cfg_clk``     west edge                        100 MHz      from the management controller
+==============  ===============================  ===========  =====================================
+
+In scan shift one 100 MHz ``test_clk`` drives every root, with ``scan_en`` and
+``test_mode`` high. No scheduled skew offset exists so far, so the chip can
+treat every root as an ordinary balanced tree with the insertion and skew
+limits of the specification. The link ports of head N are timed from the
+``head_clk_N`` root pin (800 ps each way), the MC ports from ``core_clk``
+(625 ps) and the register port from ``cfg_clk`` (5.5 ns).
+
+Reset and enable
+================
+
+The management controller brings the block up as follows:
+
+1. Hold ``core_rst_n`` low and reset both MCs with it. Release both after the
+   clocks run. The MCs give their request credits anew after the reset.
+2. Wait until STATUS bit 4 (core ready) reads 1, which follows the tracker
+   sweep of 128 cycles.
+3. Program each head's decoders (DEC_BASE, DEC_SIZE, DEC_DPA) and PERMIT
+   bitmap.
+4. Make sure that every host has discarded its cached lines of the device and
+   that both MCs have drained or been reset since the last core reset.
+5. Set CONTROL bit N for each head whose link may run.
+
+After every core reset CONTROL is 0, and steps 2 to 5 must be repeated. A head
+reset alone needs no action: CONTROL keeps its bit, and the head's link comes
+back once STATUS shows no transaction of that head in flight (bits 11:8). A
+register access that is pending during a core reset completes after it.
+
+Host links
+==========
+
+A host attached to head N must follow these rules, which the interface
+specification states in full:
+
+* Send BIConflict on its own channel (``bicf``), never behind requests, at
+  most one for each BISnp it holds, so at most 8 are unanswered.
+* Answer every BISnp with exactly one BIRsp carrying its BITag, also for a
+  line it does not hold, but never for a snoop received before a reset of its
+  head.
+* After a BIConflict, answer the snoop once the BIConflictAck has arrived and
+  drop the line in either case.
+* Keep taking NDR and DRS while it holds snoops or BIRsp. The device never has
+  more than 8 snoops outstanding to a host, and the head's own 8-entry snoop
+  queue lets NDR and DRS pass a snoop that the host does not take.
+* Expect NDR and DRS in the device's committed order, the two DRS beats of a
+  read back to back, and a BISnp only after every NDR and DRS committed before
+  it.
+* Send a write's beats on ``rwd`` without waiting for its header to be taken.
+
+Memory controllers
+==================
+
+* Each MC is reset with ``core_rst_n``, and its credit state returns to its
+  reset values.
+* The MC grants request credits by pulsing ``mcM_req_credit``, up to 16, and
+  the top sends a request only while it holds one.
+* The top gives 8 response credits after reset and one more for each response
+  it takes. The MC sends a response only while it holds one.
+* Every request gets exactly one response with its ID, in any order. IDs at
+  MC M always have ``ID[0]`` = M.
