@@ -58,28 +58,51 @@ module mha_head_regs (
   assign is_errors = aligned && (access_word == 8'h80);
 
   // storage
+  // Fields are kept as arrays and indexed whole, so every tool reads the same writes.
   logic [15:0] errors;
+  logic [23:0] base_field [4];
+  logic [23:0] size_field [4];
+  logic [11:0] dpa_field [4];
+  logic [31:0] permit_field [8];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      dec_base <= '0;
-      dec_size <= '0;
-      dec_dpa <= '0;
-      permit <= '0;
+      for (int d = 0; d < 4; d++) begin
+        base_field[d] <= '0;
+        size_field[d] <= '0;
+        dpa_field[d] <= '0;
+      end
+      for (int w = 0; w < 8; w++) begin
+        permit_field[w] <= '0;
+      end
     end else if (access && access_write) begin
-      if (in_decoders && field == 2'd0) begin
-        dec_base[decoder*24 +: 24] <= access_wdata[23:0];
+      for (int d = 0; d < 4; d++) begin
+        if (in_decoders && decoder == 2'(d) && field == 2'd0) begin
+          base_field[d] <= access_wdata[23:0];
+        end
+        if (in_decoders && decoder == 2'(d) && field == 2'd1) begin
+          size_field[d] <= access_wdata[23:0];
+        end
+        if (in_decoders && decoder == 2'(d) && field == 2'd2) begin
+          dpa_field[d] <= access_wdata[11:0];
+        end
       end
-      if (in_decoders && field == 2'd1) begin
-        dec_size[decoder*24 +: 24] <= access_wdata[23:0];
-      end
-      if (in_decoders && field == 2'd2) begin
-        dec_dpa[decoder*12 +: 12] <= access_wdata[11:0];
-      end
-      if (in_permit) begin
-        permit[permit_word*32 +: 32] <= access_wdata;
+      for (int w = 0; w < 8; w++) begin
+        if (in_permit && permit_word == 3'(w)) begin
+          permit_field[w] <= access_wdata;
+        end
       end
     end
+  end
+
+  for (genvar d = 0; d < 4; d++) begin : g_decoder
+    assign dec_base[d*24 +: 24] = base_field[d];
+    assign dec_size[d*24 +: 24] = size_field[d];
+    assign dec_dpa[d*12 +: 12] = dpa_field[d];
+  end
+
+  for (genvar w = 0; w < 8; w++) begin : g_permit
+    assign permit[w*32 +: 32] = permit_field[w];
   end
 
   always_ff @(posedge clk) begin
@@ -97,13 +120,13 @@ module mha_head_regs (
     read_data = '0;
     if (in_decoders) begin
       case (field)
-        2'd0: read_data = {8'h00, dec_base[decoder*24 +: 24]};
-        2'd1: read_data = {8'h00, dec_size[decoder*24 +: 24]};
-        2'd2: read_data = {20'h00000, dec_dpa[decoder*12 +: 12]};
+        2'd0: read_data = {8'h00, base_field[decoder]};
+        2'd1: read_data = {8'h00, size_field[decoder]};
+        2'd2: read_data = {20'h00000, dpa_field[decoder]};
         default: read_data = '0;
       endcase
     end else if (in_permit) begin
-      read_data = permit[permit_word*32 +: 32];
+      read_data = permit_field[permit_word];
     end else if (is_errors) begin
       read_data = {16'h0000, errors};
     end
