@@ -42,7 +42,8 @@ module mha_host_agent #(
   import mha_model_pkg::*;
   import mha_tb_pkg::*;
 
-  // Edges after a core reset before the link side must have seen it
+  // A core reset reaches the link side through the crossing handshakes, so the link
+  // ports may stay active for up to 4 head_clk edges after core_rst_n falls.
   localparam int CORE_RESET_GRACE = 4;
 
   mha_host host;
@@ -80,10 +81,48 @@ module mha_host_agent #(
     return req_ready || rwd_ready || birsp_ready || bicf_ready || ndr_valid || drs_valid || bisnp_valid;
   endfunction
 
+  function automatic bit any_ready();
+    return req_ready || rwd_ready || birsp_ready || bicf_ready;
+  endfunction
+
+  function automatic bit any_valid();
+    return ndr_valid || drs_valid || bisnp_valid;
+  endfunction
+
   function automatic string active_ports();
     return $sformatf("req_ready %b rwd_ready %b birsp_ready %b bicf_ready %b ndr_valid %b drs_valid %b bisnp_valid %b",
                      req_ready, rwd_ready, birsp_ready, bicf_ready, ndr_valid, drs_valid, bisnp_valid);
   endfunction
+
+  // Head reset at the link
+  // The M2S readies must be low as soon as head_rst_n falls. The S2M valids clear
+  // through their flops' reset, so they must be low from the first rising head_clk
+  // edge after the fall. Both are checked 1 ps after every change, once the DUT has
+  // settled in zero time.
+  bit s2m_cleared;
+
+  initial
+    s2m_cleared = 1'b0;
+
+  always @(negedge head_rst_n)
+    s2m_cleared = 1'b0;
+
+  always @(posedge clk) begin
+    if (!head_rst_n)
+      s2m_cleared = 1'b1;
+  end
+
+  always @(head_rst_n, s2m_cleared, req_ready, rwd_ready, birsp_ready, bicf_ready,
+           ndr_valid, drs_valid, bisnp_valid) begin
+    #0.001;
+    if (env != null && head_rst_n === 1'b0) begin
+      if (any_ready())
+        env.fail($sformatf("head %0d: M2S ready while head_rst_n_%0d is low (%s)", HEAD, HEAD, active_ports()));
+      if (s2m_cleared && any_valid())
+        env.fail($sformatf("head %0d: S2M valid after the first head_clk edge of head_rst_n_%0d low (%s)",
+                           HEAD, HEAD, active_ports()));
+    end
+  end
 
   always @(posedge clk) begin
     realtime now;
@@ -97,9 +136,7 @@ module mha_host_agent #(
       else
         core_reset_edges = 0;
 
-      // ports quiet in reset
-      if (!head_rst_n && any_port_active())
-        env.fail($sformatf("head %0d: port active while head_rst_n_%0d is low (%s)", HEAD, HEAD, active_ports()));
+      // ports quiet in a core reset
       if (!core_rst_n && core_reset_edges > CORE_RESET_GRACE && any_port_active())
         env.fail($sformatf("head %0d: port active %0d head cycles into a core reset (%s)",
                            HEAD, core_reset_edges, active_ports()));

@@ -39,10 +39,11 @@ module mha_mc_model #(
   line_data_t memory [dpa_line_t];
   mc_entry_t queue [$];
 
-  // latency knobs, in core cycles
+  // latency knobs, in core cycles, and the credits handed out after reset
   int latency_min;
   int latency_max;
   int credit_delay_max;
+  int request_credits;
 
   longint cycle;
   int credits_held;
@@ -63,6 +64,7 @@ module mha_mc_model #(
     latency_min = 4;
     latency_max = 40;
     credit_delay_max = 2;
+    request_credits = REQUEST_CREDITS;
     cycle = 0;
     credits_held = 0;
     credits_to_return = 0;
@@ -106,7 +108,7 @@ module mha_mc_model #(
         rsp_valid <= 1'b0;
       end else begin
         if (was_in_reset) begin
-          for (int i = 0; i < REQUEST_CREDITS; i++)
+          for (int i = 0; i < request_credits; i++)
             credit_due.push_back(cycle + 2 + longint'(i));
           was_in_reset = 1'b0;
         end

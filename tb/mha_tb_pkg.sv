@@ -41,6 +41,8 @@ package mha_tb_pkg;
 
   typedef class mha_env;
 
+  localparam int SNOOPS_OUTSTANDING = 8;
+
   // One host and its link controller
   class mha_host;
     int head;
@@ -295,7 +297,15 @@ package mha_tb_pkg;
       problem = env.order[head].snoop(env.holders.may_be_snooped(head, entry.dpa));
       if (problem != "")
         env.fail($sformatf("head %0d: %s (line %h)", head, problem, entry.dpa));
+      foreach (snoops[i])
+        if (snoops[i].bitag == bitag)
+          env.fail($sformatf("head %0d: BISnp BITag %h while a snoop with that BITag is unanswered", head, bitag));
+      foreach (responses[i])
+        if (responses[i] == bitag)
+          env.fail($sformatf("head %0d: BISnp BITag %h before its BIRsp was sent", head, bitag));
       snoops.push_back(entry);
+      if (snoops.size() + responses.size() > SNOOPS_OUTSTANDING)
+        env.fail($sformatf("head %0d: %0d snoops outstanding", head, snoops.size() + responses.size()));
     endfunction
 
     // Work on the oldest snoop: answer it, or first raise a BIConflict
@@ -458,6 +468,16 @@ package mha_tb_pkg;
         end
       end
       return oldest;
+    endfunction
+
+    // A snoop address is the reverse decode at the time of the snoop, so the map
+    // follows every change of the head's decoders.
+    function void remap_snoops(int head);
+      dpa_line_t lines [hpa_line_t];
+      lines = snoop_map[head];
+      snoop_map[head].delete();
+      foreach (lines[hpa])
+        snoop_map[head][decoder[head].reverse(lines[hpa])] = lines[hpa];
     endfunction
 
     function bit snoop_target(int head, hpa_line_t hpa, output dpa_line_t line);

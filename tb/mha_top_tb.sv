@@ -66,6 +66,7 @@ module mha_top_tb;
   logic        reg_ack;
   logic [31:0] reg_rdata;
 
+  logic        test_mode;
   logic [19:0] scan_out;
 
   mha_top dut (
@@ -218,7 +219,7 @@ module mha_top_tb;
     .reg_ack            (reg_ack),
     .reg_rdata          (reg_rdata),
     .scan_en            (1'b0),
-    .test_mode          (1'b0),
+    .test_mode          (test_mode),
     .scan_in            (20'h00000),
     .scan_out           (scan_out)
   );
@@ -369,8 +370,10 @@ module mha_top_tb;
   endtask
 
   function automatic void mirror(logic [15:0] addr, logic [31:0] data);
-    if (addr[15:12] >= 4'd1 && addr[15:12] <= 4'd4)
+    if (addr[15:12] >= 4'd1 && addr[15:12] <= 4'd4) begin
       env.decoder[int'(addr[15:12]) - 1].write_reg(addr[11:0], data);
+      env.remap_snoops(int'(addr[15:12]) - 1);
+    end
   endfunction
 
   task automatic write_register(logic [15:0] addr, logic [31:0] data);
@@ -522,6 +525,10 @@ module mha_top_tb;
     write_register(permit_reg(head, 0), 32'h0000_0006);
     if (!all_decoders)
       return;
+
+    // Region 0 is allowed so that decoder 3's overflow, which wraps into it, fails only
+    // for the overflow itself.
+    write_register(permit_reg(head, 0), 32'h0000_0007);
     write_register(dec_base_reg(head, 2), 32'hA00);
     write_register(dec_size_reg(head, 2), 32'd1);
     write_register(dec_dpa_reg(head, 2), 32'h030);
@@ -549,7 +556,10 @@ module mha_top_tb;
     write_register(REG_CONTROL, 32'hF);
   endtask
 
+  // test_mode is high for the first half of the power-on reset, where it passes each
+  // reset port straight through, and low well before the release.
   task automatic power_on(bit all_decoders);
+    test_mode = 1'b1;
     core_rst_n = 1'b1;
     cfg_rst_n = 1'b1;
     for (int head = 0; head < HEADS; head++)
@@ -560,7 +570,9 @@ module mha_top_tb;
     for (int head = 0; head < HEADS; head++)
       head_rst_n[head] = 1'b0;
     env = new();
-    #60.0;
+    #30.0;
+    test_mode = 1'b0;
+    #30.0;
     cfg_rst_n = 1'b1;
     #7.3;
     for (int head = 0; head < HEADS; head++) begin
@@ -608,14 +620,16 @@ module mha_top_tb;
     $finish;
   endtask
 
+  typedef dpa_line_t line_list_t [$];
+
   // Lines a head may use: the shared window and its own private window
-  function automatic void head_lines(int head, int shared_count, int private_count, int first,
-                                     ref dpa_line_t lines [$]);
-    lines.delete();
+  function automatic line_list_t head_lines(int head, int shared_count, int private_count, int first);
+    line_list_t lines;
     for (int i = 0; i < shared_count; i++)
       lines.push_back(shared_line(first + 5 * i));
     for (int i = 0; i < private_count; i++)
       lines.push_back(private_line(head, first + 3 * i));
+    return lines;
   endfunction
 
   // Registers, then reads and writes from every head
@@ -629,7 +643,7 @@ module mha_top_tb;
       check_register(dec_base_reg(head, 0), 32'h100 + 32'(16 * head));
       check_register(dec_size_reg(head, 3), 32'h10);
       check_register(dec_dpa_reg(head, 1), 32'(PRIVATE_DPA) + 32'(head));
-      check_register(permit_reg(head, 0), 32'h6);
+      check_register(permit_reg(head, 0), 32'h7);
       check_register(permit_reg(head, 7), 32'h8000_0000);
       check_register(errors_reg(head), 32'h0);
     end
@@ -664,7 +678,7 @@ module mha_top_tb;
 
     set_hosts(70, 80, 10);
     for (int head = 0; head < HEADS; head++) begin
-      head_lines(head, 40, 16, 100, lines);
+      lines = head_lines(head, 40, 16, 100);
       random_traffic(head, 150, 50, 0, lines);
     end
     wait_idle();
@@ -680,9 +694,22 @@ module mha_top_tb;
           void'(read(head, private_line(head, 3000 + i)));
       end
     wait_idle();
+
+    // the same with reads and writes swapped, and slow hosts, so every ID also
+    // carries the other kind and read data waits parked in the buffer
+    set_hosts(30, 100, 4);
+    for (int head = 0; head < HEADS; head++)
+      for (int i = 0; i < 48; i++) begin
+        if (i % 2 == 1)
+          void'(write(head, private_line(head, 2000 + i)));
+        else
+          void'(read(head, private_line(head, 2000 + i)));
+      end
+    wait_idle();
+    set_hosts(100, 100, 4);
     set_latency(4, 40);
     for (int head = 0; head < HEADS; head++)
-      for (int i = 0; i < 48; i += 2)
+      for (int i = 0; i < 48; i++)
         void'(read(head, private_line(head, 2000 + i)));
     wait_idle();
   endtask
@@ -723,6 +750,27 @@ module mha_top_tb;
     // head 3 kept its copy of the last line, so this write snoops it
     void'(write(0, shared_line(2007)));
     wait_idle();
+
+    // Four lines in each of the 64 hazard sets, with slow MCs so that every way of every
+    // set is in flight at some time. Heads 0 and 1 walk the lines in one order and heads 2
+    // and 3 in another, so the pairs meet on each line.
+    lines.delete();
+    for (int i = 0; i < 4; i++)
+      for (int set = 0; set < 64; set++)
+        lines.push_back(set_line(shared_line('h3000 + 'h400 * i), 7'(set + 64 * (i % 2)), i));
+    set_hosts(100, 100, 4);
+    set_latency(40, 80);
+    for (int step = 0; step < lines.size(); step++)
+      for (int head = 0; head < HEADS; head++) begin
+        dpa_line_t line;
+        line = lines[head < 2 ? step : (step * 37 + 11) % lines.size()];
+        if ((step + head) % 2 == 0)
+          void'(write(head, line));
+        else
+          void'(read(head, line));
+      end
+    wait_idle();
+    set_latency(4, 40);
   endtask
 
   // One hazard and sharer set from every head: refusals, replays and evictions
@@ -837,11 +885,83 @@ module mha_top_tb;
 
     set_hosts(80, 90, 8);
     for (int head = 0; head < HEADS; head++) begin
-      head_lines(head, 16, 16, 950, lines);
+      lines = head_lines(head, 16, 16, 950);
       random_traffic(head, 100, 50, 25, lines);
     end
     wait_idle();
+
+    // Err completions pile up in the head while its host takes no S2M message
+    for (int head = 0; head < HEADS; head++) begin
+      env.host[head].ready_percent = 0;
+      for (int i = 0; i < 12; i++) begin
+        void'(read_host(head, failing_line(i, 100 + i)));
+        if (i % 3 == 0)
+          void'(read(head, private_line(head, 910 + i / 3)));
+      end
+    end
+    cycles(400);
+    set_hosts(100, 100, 4);
+    wait_idle();
+
+    // random windows and permission maps
+    set_hosts(85, 90, 8);
+    for (int round = 0; round < 2; round++) begin
+      for (int head = 0; head < HEADS; head++)
+        random_decoders(head);
+      for (int head = 0; head < HEADS; head++)
+        random_requests(head, 60);
+      wait_idle();
+    end
   endtask
+
+  // Decoder d's device window stays inside DPA[39:28] = 0x400 * d to 0x400 * d + 0x3FF,
+  // so no two windows of a head share a line. Decoder 3 may run past 0xFFF and then
+  // fails with an overflow.
+  task automatic random_decoders(int head);
+    for (int d = 0; d < 4; d++) begin
+      logic [23:0] base;
+      logic [23:0] size;
+      logic [11:0] dpa;
+      base = 24'($urandom);
+      case ($urandom_range(2, 0))
+        0: size = 24'd1;
+        1: size = 24'($urandom_range(63, 2));
+        default: size = 24'($urandom_range(1023, 512));
+      endcase
+      if (d == 1 && $urandom_range(1, 0) == 1)
+        base = env.decoder[head].base[0] + env.decoder[head].size[0] / 2;
+      if (d == 3 && $urandom_range(1, 0) == 1)
+        size = 24'($urandom_range(24'hFF_FFFF, 24'h1000));
+      if (d == 3)
+        dpa = 12'hC00 + 12'($urandom_range(1023, 0));
+      else
+        dpa = 12'(d * 1024) + 12'($urandom_range(1024 - int'(size), 0));
+      write_register(dec_base_reg(head, d), 32'(base));
+      write_register(dec_size_reg(head, d), 32'(size));
+      write_register(dec_dpa_reg(head, d), 32'(dpa));
+    end
+    for (int w = 0; w < 8; w++)
+      write_register(permit_reg(head, w), $urandom | $urandom);
+  endtask
+
+  // Requests in and just beyond the windows, and some anywhere
+  function automatic void random_requests(int head, int count);
+    for (int i = 0; i < count; i++) begin
+      int d;
+      logic [23:0] window;
+      hpa_line_t hpa;
+      d = $urandom_range(3, 0);
+      window = env.decoder[head].base[d] + 24'($urandom_range(env.decoder[head].size[d] > 1024 ? 1027
+                                                                : int'(env.decoder[head].size[d]) + 2, 0));
+      if ($urandom_range(9, 0) == 0)
+        window = 24'($urandom);
+      hpa = {window, 22'($urandom_range(15, 0))};
+      if ($urandom_range(1, 0) == 1)
+        void'(write_host(head, hpa));
+      else
+        void'(read_host(head, hpa));
+    end
+  endfunction
 
   // Hosts that raise BIConflict, and snoop buffers that fill up
   task automatic test_biconflict();
@@ -915,7 +1035,7 @@ module mha_top_tb;
     logic [31:0] status;
     set_hosts(85, 90, 10);
     for (int head = 0; head < HEADS; head++)
-      head_lines(head, 24, 16, 7100, lines[head]);
+      lines[head] = head_lines(head, 24, 16, 7100);
     for (int target = 0; target < HEADS; target++) begin
       int accepts;
       for (int head = 0; head < HEADS; head++)
@@ -931,8 +1051,11 @@ module mha_top_tb;
         void'(write(target, private_line(target, 7000 + i)));
         void'(read(target, shared_line(7300 + i)));
       end
-      cycles(60 + 17 * target);
+      cycles(40 + 17 * target);
+      env.host[target].ready_percent = 0;
+      cycles(20);
 
+      // S2M messages held on the link when the reset falls
       #0.37;
       head_rst_n[target] = 1'b0;
       $display("head %0d reset at %0.1f ns", target, $realtime);
@@ -942,6 +1065,7 @@ module mha_top_tb;
         env.fail($sformatf("STATUS %h does not show head %0d in reset", status, target));
       env.holders.stale_sharers[target] = 1;
       env.host[target].snoop_hold = 0;
+      env.host[target].ready_percent = 85;
       accepts = env.host[target].first_cycle_accepts;
       void'(read(target, private_line(target, 7000)));
       cycles(80);
@@ -967,7 +1091,7 @@ module mha_top_tb;
     int accepts [HEADS];
     set_hosts(85, 90, 10);
     for (int head = 0; head < HEADS; head++) begin
-      head_lines(head, 24, 16, 8100, lines[head]);
+      lines[head] = head_lines(head, 24, 16, 8100);
       random_traffic(head, 120, 50, 5, lines[head]);
     end
     cycles(400);
@@ -1017,7 +1141,7 @@ module mha_top_tb;
     logic [31:0] value;
     set_hosts(85, 90, 10);
     for (int head = 0; head < HEADS; head++) begin
-      head_lines(head, 24, 16, 8500, lines[head]);
+      lines[head] = head_lines(head, 24, 16, 8500);
       random_traffic(head, 150, 50, 5, lines[head]);
     end
     $display("traffic from %0.1f ns", $realtime);
@@ -1110,10 +1234,11 @@ module mha_top_tb;
   endtask
 
   // Lines of one sharer set
-  function automatic void set_lines(logic [6:0] set, int base, int count, ref dpa_line_t lines [$]);
-    lines.delete();
+  function automatic line_list_t set_lines(logic [6:0] set, int base, int count);
+    line_list_t lines;
     for (int i = 0; i < count; i++)
       lines.push_back(set_line(shared_line(base), set, i));
+    return lines;
   endfunction
 
   // Fill the eight sharer ways in order, the first with one head and the rest with another
@@ -1143,8 +1268,34 @@ module mha_top_tb;
     env.host[0].conflict_mode = 1;
     env.host[1].conflict_mode = 1;
 
+    // Way 0's line is still at the MC when its set fills, so the victim must be way 1.
+    // Writes to the other sharer set of the hazard set first push the read's entry
+    // into hazard way k, and are done before the evicting read. This runs first,
+    // while every sharer set is empty.
+    for (int k = 0; k < 4; k++) begin
+      lines = set_lines(7'h19 + 7'(k) + 7'(64 * (k % 2)), 'h27800, 9);
+      extra = set_lines(7'h59 + 7'(k) - 7'(64 * (k % 2)), 'h27C00, 3);
+      set_latency(100, 100);
+      for (int i = 0; i < k; i++)
+        void'(write(3, extra[i]));
+      cycles(60);
+      set_latency(400, 400);
+      void'(read(1, lines[0]));
+      cycles(30);
+      set_latency(2, 6);
+      wait_head_idle(3);
+      for (int i = 1; i < 8; i++)
+        void'(read(2, lines[i]));
+      wait_head_idle(2);
+      void'(read(0, lines[8]));
+      wait_idle();
+      if (env.holders.holds(2, lines[1]))
+        env.fail($sformatf("line %h in way 1 was not the victim while way 0 was at the MC", lines[1]));
+    end
+    set_latency(4, 20);
+
     // BIConflict for a victim behind the head's own read of it
-    set_lines(7'h11, 'h20000, 9, lines);
+    lines = set_lines(7'h11, 'h20000, 9);
     fill_set(lines, 1, 2);
     env.holders.forget(1, lines[0]);
     conflicts = env.host[1].conflicts_sent;
@@ -1157,9 +1308,9 @@ module mha_top_tb;
       env.fail("head 1 sent no BIConflict for the victim it was reading");
 
     // evicting read while the victim's holder and the reader both want it
-    set_lines(7'h22, 'h21000, 9, lines);
+    lines = set_lines(7'h22, 'h21000, 9);
     fill_set(lines, 1, 2);
-    set_lines(7'h62, 'h22000, 3, extra);
+    extra = set_lines(7'h62, 'h22000, 3);
     set_latency(120, 120);
     for (int i = 0; i < 3; i++)
       void'(write(3, extra[i]));
@@ -1176,7 +1327,7 @@ module mha_top_tb;
     wait_idle();
 
     // refusal drops the younger requests of the head
-    set_lines(7'h44, 'h24000, 4, extra);
+    extra = set_lines(7'h44, 'h24000, 4);
     set_latency(100, 100);
     for (int i = 0; i < 4; i++)
       void'(read(2, extra[i]));
@@ -1196,7 +1347,7 @@ module mha_top_tb;
     // an acknowledge passes a snoop that waits for a one-entry buffer
     env.host[1].snoop_depth = 1;
     for (int round = 0; round < 3; round++) begin
-      set_lines(7'h55 + 7'(round), 'h26000, 9, lines);
+      lines = set_lines(7'h55 + 7'(round), 'h26000, 9);
       fill_set(lines, 1, 2);
       void'(write(1, lines[8]));
       wait_idle();
@@ -1211,7 +1362,7 @@ module mha_top_tb;
 
     // a victim whose read is still at the MC, released around the eviction
     for (int round = 0; round < 8; round++) begin
-      set_lines(7'h08 + 7'(round), 'h27000, 9, lines);
+      lines = set_lines(7'h08 + 7'(round), 'h27000, 9);
       set_latency(150, 150);
       void'(read(1, lines[0]));
       start = core_cycle;
@@ -1260,18 +1411,37 @@ module mha_top_tb;
     end
     env.host[0].ready_percent = 100;
 
-    // more snoops for one head than its snoop queue and credits hold
-    for (int i = 0; i < 12; i++)
+    // More snoops for one head than its credits and snoop queue hold (8 + 8), so
+    // the last writes are refused until head 1 answers. The host takes every snoop
+    // offered, so the limit of 8 outstanding is the device's own.
+    for (int i = 0; i < 20; i++)
       void'(read(1, shared_line('h2B000 + 5 * i)));
     wait_idle();
+    env.host[1].snoop_depth = 32;
     env.host[1].snoop_hold = 1;
-    for (int i = 0; i < 12; i++)
+    for (int i = 0; i < 20; i++)
       void'(write(0, shared_line('h2B000 + 5 * i)));
     cycles(200);
     for (int i = 0; i < 4; i++)
       void'(read(1, private_line(1, 'h400 + i)));
     wait_reads_done(1, 3000, "head 1 read data held behind snoops that the host does not take");
     env.host[1].snoop_hold = 0;
+    wait_idle();
+    env.host[1].snoop_depth = 4;
+
+    // all 16 snoop-table slots taken by snoops spread over three heads
+    for (int head = 1; head < HEADS; head++)
+      for (int i = 0; i < 7; i++)
+        void'(read(head, shared_line('h2C000 + 8 * i + head)));
+    wait_idle();
+    for (int head = 1; head < HEADS; head++)
+      env.host[head].snoop_hold = 1;
+    for (int head = 1; head < HEADS; head++)
+      for (int i = 0; i < 7; i++)
+        void'(write(0, shared_line('h2C000 + 8 * i + head)));
+    cycles(300);
+    for (int head = 1; head < HEADS; head++)
+      env.host[head].snoop_hold = 0;
     wait_idle();
   endtask
 
@@ -1280,6 +1450,17 @@ module mha_top_tb;
     string test;
     test = "basic";
     void'($value$plusargs("test=%s", test));
+
+    // Some controllers hold fewer than the 16 request credits that the top can take
+    if (test == "collide_line") begin
+      u_mc0.request_credits = 8;
+      u_mc1.request_credits = 8;
+    end
+    if (test == "one_head_replay") begin
+      u_mc0.request_credits = 3;
+      u_mc1.request_credits = 12;
+    end
+
     power_on(test == "basic" || test == "errors");
     case (test)
       "basic": test_basic();
