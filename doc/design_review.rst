@@ -321,3 +321,18 @@ RTL as built.
        section Head reset alone). The transaction table now retires a dropped
        write only once its snoop slot has reported it ready.
      - test=reset_head with a snooped write and a reset before its beats
+   * - C10
+     - Host 2 sends a request in the same ``head_clk_2`` cycle in which
+       ``core_rst_n`` falls. The core reset reaches head 2's link side only
+       through a two-flop synchronizer, so ``m2s_req_ready`` is still high for
+       up to two edges and the request is taken into a FIFO whose core side is
+       already in reset, and lost. The requirements say that no port accepts a
+       transfer while the logic behind it is in reset.
+     - minor
+     - None yet. Dropping ready at once would let the raw core reset act on
+       running ``head_clk`` logic, which second-review row S5 forbids. A core
+       reset loses every transaction in flight anyway and the management
+       controller restarts the hosts, so the lost request is one of those. The
+       window (at most four ``head_clk`` edges) is stated in the interface
+       specification. Open.
+     - test=reset_core (grace of four edges)

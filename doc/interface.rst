@@ -374,7 +374,8 @@ cfg_rst_n          An access in progress, whose write     Register values are ke
 =================  =====================================  ============================================================
 
 After ``head_rst_n_N`` falls, head N's M2S readys drop at once and its S2M
-valids are low from the first rising edge of ``head_clk_N``. After
+valids are low from the first rising edge of ``head_clk_N``. A host that sees
+an S2M valid at that first edge is itself in reset and must drop the message. After
 ``core_rst_n`` falls, the reset reaches each link side through a two-flop
 synchronizer, so every link port is quiet after at most four rising edges of
 its ``head_clk_N``. A transfer in those first edges is lost with the rest of
