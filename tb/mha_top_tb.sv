@@ -632,6 +632,60 @@ module mha_top_tb;
     return lines;
   endfunction
 
+  // Writes to reserved, unmapped and read-only words of every block. The word after
+  // each DEC_DPA_d gets the inverse of that DPA in its low bits, so a write that lands
+  // in a neighbouring field always changes it.
+  task automatic check_unmapped_writes();
+    int offsets [$];
+    logic [31:0] data;
+
+    for (int head = 0; head < HEADS; head++) begin
+      offsets.delete();
+      for (int d = 0; d < 4; d++)
+        offsets.push_back(16 * d + 'hC);
+      offsets.push_back('h040 + 4 * $urandom_range(47, 0));
+      offsets.push_back('h0FC);
+      offsets.push_back('h120 + 4 * $urandom_range(55, 0));
+      offsets.push_back('h200);
+      offsets.push_back('h204 + 4 * $urandom_range(126, 0));
+      offsets.push_back('h3FC);
+      foreach (offsets[i]) begin
+        data = $urandom;
+        if (offsets[i] < 'h40)
+          data[11:0] = ~env.decoder[head].dpa_base[offsets[i] / 16];
+        write_register(head_reg(head, offsets[i]), data);
+      end
+
+      for (int d = 0; d < 4; d++) begin
+        check_register(dec_base_reg(head, d), env.decoder[head].read_reg(12'(16 * d)));
+        check_register(dec_size_reg(head, d), env.decoder[head].read_reg(12'(16 * d + 4)));
+        check_register(dec_dpa_reg(head, d), env.decoder[head].read_reg(12'(16 * d + 8)));
+      end
+      for (int w = 0; w < 8; w++)
+        check_register(permit_reg(head, w), env.decoder[head].read_reg(12'('h100 + 4 * w)));
+      foreach (offsets[i])
+        if (offsets[i] != 'h200)
+          check_register(head_reg(head, offsets[i]), 32'h0);
+      check_register(errors_reg(head), 32'h0);
+    end
+
+    // top block and the blocks past head 3
+    offsets = '{'h000, 'h008, 'h00C, 'h010, 'h014, 'h010 + 4 * $urandom_range(1019, 0), 'hFFC};
+    offsets.push_back('h5000 + 4 * $urandom_range(1023, 0));
+    offsets.push_back('hF000 + 4 * $urandom_range(1023, 0));
+    foreach (offsets[i])
+      write_register(16'(offsets[i]), $urandom);
+    check_register(REG_ID, ID_VALUE);
+    check_register(REG_CONTROL, 32'hF);
+    check_register(REG_STATUS, 32'h0000_0010, 32'h0000_0F1F);
+    check_register(REG_FREE_IDS, 32'd128);
+    for (int i = 3; i < offsets.size(); i++)
+      check_register(16'(offsets[i]), 32'h0);
+
+    // The stall watchdog counts from the last completion, and this took longer than its limit.
+    env.progress($realtime);
+  endtask
+
   // Registers, then reads and writes from every head
   task automatic test_basic();
     dpa_line_t lines [$];
@@ -647,6 +701,7 @@ module mha_top_tb;
       check_register(permit_reg(head, 7), 32'h8000_0000);
       check_register(errors_reg(head), 32'h0);
     end
+    check_unmapped_writes();
 
     set_hosts(100, 100, 4);
     for (int head = 0; head < HEADS; head++)
