@@ -10,7 +10,11 @@ set_clock_uncertainty -setup 60 [get_clocks head_clk]
 set_clock_uncertainty -hold 10 [get_clocks {core_clk head_clk}]
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The timing views are written with undriven inputs (head_views set), because
+# write_timing_model counts a port's driving cell into every arc from that port.
+if {![info exists ::head_views]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # On-chip variation
@@ -49,7 +53,9 @@ set_input_delay {*}$core_clock -max 750 [get_ports {scan_in[0] scan_in[1]}]
 set_input_delay {*}$core_clock -min 0 [get_ports {scan_in[0] scan_in[1]}]
 set_output_delay {*}$core_clock -max 750 [get_ports {scan_out[0] scan_out[1]}]
 set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[0] scan_out[1]}]
-set_input_delay {*}$link_clock -max 1200 [get_ports {scan_in[2] scan_in[3]}]
+# The head_clk chains begin with the falling-edge capture flops, which leave half a
+# period from scan_in, so those inputs get 500 ps outside instead of 1200.
+set_input_delay {*}$link_clock -max 500 [get_ports {scan_in[2] scan_in[3]}]
 set_input_delay {*}$link_clock -min 0 [get_ports {scan_in[2] scan_in[3]}]
 set_output_delay {*}$link_clock -max 1200 [get_ports {scan_out[2] scan_out[3]}]
 set_output_delay {*}$link_clock -min 0 [get_ports {scan_out[2] scan_out[3]}]

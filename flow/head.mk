@@ -1,4 +1,4 @@
-# mha_head through placement, one ORFS stage at a time
+# mha_head to GDS and its hand-off views, one ORFS stage at a time
 
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
@@ -19,11 +19,15 @@ HEAD_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(HEAD_CONFIG) WORK_HOME=$(HEAD_WORK) FLOW_VARIANT=$(HEAD_VARIANT) \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(HEAD_DONT_USE)'
 
-.PHONY: head-synth head-floorplan head-gpl head-place head-force
+.PHONY: head-synth head-floorplan head-gpl head-place head-cts head-grt head-route head-final head-force
 head-synth: $(HEAD_RESULTS)/1_synth.odb
 head-floorplan: $(HEAD_RESULTS)/2_floorplan.odb
 head-gpl: $(HEAD_RESULTS)/3_3_place_gp.odb
 head-place: $(HEAD_RESULTS)/3_place.odb
+head-cts: $(HEAD_RESULTS)/4_cts.odb
+head-grt: $(HEAD_RESULTS)/5_1_grt.odb
+head-route: $(HEAD_RESULTS)/5_route.odb
+head-final: $(HEAD_RESULTS)/6_final.gds
 
 # Content stamps
 # A stamp is rewritten only when the hash of its inputs changes, and each stage depends
@@ -37,8 +41,13 @@ endef
 HEAD_SYNTH_INPUTS = $(HEAD_SOURCES) $(HEAD_SDC) $(HEAD_CONFIG)
 HEAD_FLOORPLAN_INPUTS = $(HEAD_RESULTS)/1_2_yosys.v $(HEAD_RESULTS)/1_synth.sdc $(HEAD_CONFIG) \
   flow/scripts/head_scan_swap.tcl flow/scripts/head_tapcell.tcl flow/scripts/head_pdn.tcl
-HEAD_GPL_INPUTS = $(HEAD_STAMPS)/floorplan.hash $(HEAD_CONFIG) flow/scripts/head_pins.tcl
-HEAD_PLACE_INPUTS = $(HEAD_STAMPS)/gpl.hash $(HEAD_CONFIG)
+HEAD_GPL_INPUTS = $(HEAD_STAMPS)/floorplan.hash $(HEAD_CONFIG) flow/scripts/head_pins.tcl \
+  flow/scripts/head_scan_chains.tcl flow/scripts/scan_stitch.tcl flow/scripts/head_rc.tcl
+HEAD_PLACE_INPUTS = $(HEAD_STAMPS)/gpl.hash $(HEAD_CONFIG) flow/scripts/head_connect.tcl
+HEAD_CTS_INPUTS = $(HEAD_STAMPS)/place.hash $(HEAD_CONFIG) $(HEAD_SDC) flow/scripts/head_post_cts.tcl
+HEAD_GRT_INPUTS = $(HEAD_STAMPS)/cts.hash $(HEAD_CONFIG)
+HEAD_ROUTE_INPUTS = $(HEAD_STAMPS)/grt.hash $(HEAD_CONFIG)
+HEAD_FINAL_INPUTS = $(HEAD_STAMPS)/route.hash $(HEAD_CONFIG)
 
 $(HEAD_STAMPS)/synth.hash: head-force
 	$(call head_stamp,$(HEAD_SYNTH_INPUTS))
@@ -51,6 +60,18 @@ $(HEAD_STAMPS)/gpl.hash: $(HEAD_STAMPS)/floorplan.hash head-force
 
 $(HEAD_STAMPS)/place.hash: $(HEAD_STAMPS)/gpl.hash head-force
 	$(call head_stamp,$(HEAD_PLACE_INPUTS))
+
+$(HEAD_STAMPS)/cts.hash: $(HEAD_STAMPS)/place.hash head-force
+	$(call head_stamp,$(HEAD_CTS_INPUTS))
+
+$(HEAD_STAMPS)/grt.hash: $(HEAD_STAMPS)/cts.hash head-force
+	$(call head_stamp,$(HEAD_GRT_INPUTS))
+
+$(HEAD_STAMPS)/route.hash: $(HEAD_STAMPS)/grt.hash head-force
+	$(call head_stamp,$(HEAD_ROUTE_INPUTS))
+
+$(HEAD_STAMPS)/final.hash: $(HEAD_STAMPS)/route.hash head-force
+	$(call head_stamp,$(HEAD_FINAL_INPUTS))
 
 # Stages
 $(HEAD_RESULTS)/1_synth.odb: $(HEAD_STAMPS)/synth.hash
@@ -66,7 +87,47 @@ $(HEAD_RESULTS)/3_3_place_gp.odb: $(HEAD_STAMPS)/gpl.hash | $(HEAD_RESULTS)/2_fl
 $(HEAD_RESULTS)/3_place.odb: $(HEAD_STAMPS)/place.hash | $(HEAD_RESULTS)/3_3_place_gp.odb
 	$(HEAD_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
+$(HEAD_RESULTS)/4_cts.odb: $(HEAD_STAMPS)/cts.hash | $(HEAD_RESULTS)/3_place.odb
+	$(HEAD_ORFS) do-cts
+
+# Global routing is judged on its own (overflow, slack after its repairs) before the
+# much longer detailed routing starts.
+$(HEAD_RESULTS)/5_1_grt.odb: $(HEAD_STAMPS)/grt.hash | $(HEAD_RESULTS)/4_cts.odb
+	$(HEAD_ORFS) do-5_1_grt
+
+$(HEAD_RESULTS)/5_route.odb: $(HEAD_STAMPS)/route.hash | $(HEAD_RESULTS)/5_1_grt.odb
+	$(HEAD_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(HEAD_RESULTS)/6_final.gds: $(HEAD_STAMPS)/final.hash | $(HEAD_RESULTS)/5_route.odb
+	$(HEAD_ORFS) do-finish
+	$(HEAD_ORFS) do-gds
+
 head-force:
+
+# Hand-off views
+# Each corner's timing model is written in a session of its own: with several corners
+# loaded, every model gets the slow clock-to-output and hides hold at the top.
+HEAD_VIEWS ?= build/views/mha_head
+HEAD_VIEW_SDC = constraints/mha_head_func.sdc
+HEAD_VIEWS_INPUTS = $(HEAD_STAMPS)/final.hash $(HEAD_VIEW_SDC) $(HEAD_SDC) flow/scripts/top_head_views.tcl
+
+.PHONY: head-views
+head-views: $(HEAD_VIEWS)/mha_head.gds
+
+$(HEAD_STAMPS)/views.hash: $(HEAD_STAMPS)/final.hash head-force
+	$(call head_stamp,$(HEAD_VIEWS_INPUTS))
+
+$(HEAD_VIEWS)/mha_head.gds: $(HEAD_STAMPS)/views.hash | $(HEAD_RESULTS)/6_final.gds
+	@mkdir -p $(HEAD_VIEWS)
+	for corner in slow fast typical; do \
+	  HEAD_ODB=$(HEAD_RESULTS)/6_final.odb HEAD_SDC=$(HEAD_VIEW_SDC) HEAD_SPEF=$(HEAD_RESULTS)/6_final.spef \
+	    VIEW_CORNER=$$corner VIEW_DIR=$(HEAD_VIEWS) \
+	    openroad -exit -no_init -threads $(NUM_CORES) flow/scripts/top_head_views.tcl \
+	    > $(HEAD_VIEWS)/mha_head_$$corner.log 2>&1 || exit 1; \
+	done
+	cp $(HEAD_RESULTS)/6_final.v $(HEAD_VIEWS)/mha_head.v
+	cp $(HEAD_RESULTS)/6_final.spef $(HEAD_VIEWS)/mha_head.spef
+	cp $(HEAD_RESULTS)/6_final.gds $(HEAD_VIEWS)/mha_head.gds
 
 # Placed picture and worst paths
 HEAD_SLOW_LIBS = $(foreach flavor,LVT RVT SLVT,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(flavor)_SS_nldm_2*.lib*))
@@ -84,3 +145,12 @@ runs/mha_head_place_paths.txt: $(HEAD_RESULTS)/3_place.odb flow/scripts/head_pla
 runs/mha_head_placed.png: runs/mha_head_place_paths.txt flow/scripts/head_picture.py
 	klayout -zz -rd def_file=$(HEAD_RESULTS)/3_place.def -rd png_file=$@ \
 	  -rd width=500 -rd height=1000 -r flow/scripts/head_picture.py
+
+# Routed picture
+.PHONY: head-route-report
+head-route-report: runs/mha_head_routed.png
+
+runs/mha_head_routed.png: $(HEAD_STAMPS)/final.hash scripts/placement_dump.tcl scripts/placement_png.py | $(HEAD_RESULTS)/6_final.gds
+	ODB=$(HEAD_RESULTS)/6_final.odb OUT=$(HEAD_WORK)/routed_dump.txt \
+	  openroad -exit -no_init scripts/placement_dump.tcl > $(HEAD_WORK)/routed_dump.log 2>&1
+	klayout -zz -r scripts/placement_png.py -rd dump=$(HEAD_WORK)/routed_dump.txt -rd out=$@ -rd width=500

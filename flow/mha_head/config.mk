@@ -39,11 +39,36 @@ export POST_FLOORPLAN_TCL = $(MHA_SCRIPTS)/head_scan_swap.tcl
 export TAPCELL_TCL = $(MHA_SCRIPTS)/head_tapcell.tcl
 export PDN_TCL = $(MHA_SCRIPTS)/head_pdn.tcl
 
+# Estimates
+export LAYER_PARASITICS_FILE = $(MHA_SCRIPTS)/head_rc.tcl
+
 # Placement
+# Chains are stitched by location once global placement has placed the flops,
+# core_clk on scan_in/scan_out 0 and 1, head_clk on 2 and 3.
 export PRE_IO_PLACEMENT_TCL = $(MHA_SCRIPTS)/head_pins.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5 M3
 export PLACE_DENSITY = 0.66
+export SCAN_CHAINS = core_clk {0 1} head_clk {2 3}
+export POST_GLOBAL_PLACE_TCL = $(MHA_SCRIPTS)/head_scan_chains.tcl
+export POST_RESIZE_TCL = $(MHA_SCRIPTS)/head_connect.tcl
+export POST_DETAIL_PLACE_TCL = $(MHA_SCRIPTS)/head_connect.tcl
 
-# Clock tree and later stages
-export HOLD_SLACK_MARGIN = 15
+# Clock tree
+# An SLVT BUFx12 tree keeps core_clk inside its 250 ps, which the LVT tree missed by
+# about 20 ps.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(MHA_SCRIPTS)/head_post_cts.tcl
+export HEAD_TIMING_SDC = $(MHA_ROOT)/constraints/mha_head_flow.sdc
+export FUNCTIONAL_HOLD_MARGIN = 5
+export HOLD_SLACK_MARGIN = 2
+
+# Routing
+# The incremental global route after the stage's own repairs stopped twice on a corrupt
+# edge usage at the north edge (GRT-0228, usage 65535), so those repairs are skipped and
+# the hold of the scan links rests on the repair after the tree.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(MHA_SCRIPTS)/head_connect.tcl
+export POST_DETAIL_ROUTE_TCL = $(MHA_SCRIPTS)/head_connect.tcl
+export POST_FILLCELL_TCL = $(MHA_SCRIPTS)/head_connect.tcl

@@ -39,19 +39,32 @@ export SDC_FILE = $(CONSTRAINTS_DIR)/mha_top_flow.sdc
 export CORE_UTILIZATION = 52
 export CORE_ASPECT_RATIO = 0.625
 export CORE_MARGIN = 1.08
-export MAKE_TRACKS = $(TOP_SCRIPTS)/top_tracks.tcl
 export PRE_FLOORPLAN_TCL = $(TOP_SCRIPTS)/head_scan_swap.tcl
 export POST_FLOORPLAN_TCL = $(TOP_SCRIPTS)/top_macros.tcl
 export IO_CONSTRAINTS = $(TOP_SCRIPTS)/top_pins.tcl
+# The 4 um strip under the heads must hold about 700 port buffers a head, so rows
+# come within 0.5 um of a macro's top and bottom edges.
 export MACRO_ROWS_HALO_X = 2
-export MACRO_ROWS_HALO_Y = 2
+export MACRO_ROWS_HALO_Y = 0.5
 export PDN_TCL = $(TOP_SCRIPTS)/top_pdn.tcl
+export POST_PDN_TCL = $(TOP_SCRIPTS)/top_pdn_check.tcl
 
 # Placement
 export PLACE_DENSITY = 0.55
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
+
+# Port and repair buffers come without supply connections.
+export POST_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/top_connect.tcl
+export POST_RESIZE_TCL = $(TOP_SCRIPTS)/top_connect.tcl
+
+# Clock tree
+# Timing repair waits for POST_CTS_TCL, which reads the SDC again once the tree exists.
+export PRE_CTS_TCL = $(TOP_SCRIPTS)/top_cts_pre.tcl
+export POST_CTS_TCL = $(TOP_SCRIPTS)/top_cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TOP_FLOW_SDC = $(SDC_FILE)
 
 # Timing repair at both corners
 export CORNERS = slow fast
@@ -60,6 +73,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(HEAD_VIEWS)/mha_head
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 
-# Routing layers
+# Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export POST_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/top_connect.tcl

@@ -1,4 +1,4 @@
-# Head abstract and timing model for one corner, from the head's placed database
+# Head abstract and timing model for one corner
 
 set corner $::env(VIEW_CORNER)
 set platform /opt/orfs/flow/platforms/asap7
@@ -11,13 +11,22 @@ foreach vt {L R SL} {
     }
     read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${flavor}_nldm_*.lib] 0]
 }
-read_sdc $::env(HEAD_SDC)
-source $platform/setRC.tcl
-estimate_parasitics -placement
 
-# write_timing_model puts an input's driving cell into every arc from it, the clock's
-# too, so the model is written with ideal drivers.
-set_drive 0 [all_inputs]
+# Routed head: propagated clocks and extracted parasitics. The constraints are read
+# with undriven inputs, because write_timing_model counts a driving cell into every
+# arc from its port (set_drive 0 does not remove one).
+if {[info exists ::env(HEAD_SPEF)] && $::env(HEAD_SPEF) ne ""} {
+    set ::clock_tree_built 1
+    set ::head_views 1
+    read_sdc $::env(HEAD_SDC)
+    set_propagated_clock [all_clocks]
+    read_spef $::env(HEAD_SPEF)
+} else {
+    read_sdc $::env(HEAD_SDC)
+    source $platform/setRC.tcl
+    estimate_parasitics -placement
+    set_drive 0 [all_inputs]
+}
 set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -library_name mha_head_$corner $::env(VIEW_DIR)/mha_head_$corner.lib

@@ -45,33 +45,38 @@ proc place {name x y orientation} {
 
 # Heads
 # A row along the south edge, 4 um above the die edge, so that one band of port
-# buffers fits under each head, with 12 um channels between neighbours.
+# buffers fits under each head. place_macro snaps to a 0.144 um grid, so each head is
+# placed from the last one's real edge with a channel a little under the 12 um limit.
 set heads [instances_of mha_head]
 expect "heads" $heads 4
 lassign [size_of mha_head] head_width head_height
-set channel 12.0
+set channel 11.9
 set row_width [expr {4 * $head_width + 3 * $channel}]
 set head_x [expr {$core_x0 + ($core_x1 - $core_x0 - $row_width) / 2}]
 set head_y [expr {$die_y0 + 4.0}]
 if {$head_x - $core_x0 < 14.0} {
     error "top_macros: the head row ($row_width um) leaves [expr {$head_x - $core_x0}] um at the core's side edges, under 14 um"
 }
+set channel_edges {}
 foreach name {u_head0 u_head1 u_head2 u_head3} {
     if {$name ni $heads} {
         error "top_macros: no head instance $name among $heads"
     }
     place $name $head_x $head_y R0
-    set head_x [expr {$head_x + $head_width + $channel}]
+    set box [[$block findInst $name] getBBox]
+    lappend channel_edges [$box xMin] [$box xMax]
+    set head_x [expr {double([$box xMax]) / $dbu + $channel}]
 }
-set strip_y0 [expr {$head_y + $head_height}]
+set strip_y0 [expr {double([$box yMax]) / $dbu}]
+foreach {x0 x1} [lrange $channel_edges 1 end-1] {
+    if {$x1 - $x0 > round(12.0 * $dbu)} {
+        error "top_macros: a head channel is [expr {double($x1 - $x0) / $dbu}] um wide, over 12 um"
+    }
+}
 
 # The channels between heads carry top wiring only.
-set channel_x [expr {$core_x0 + ($core_x1 - $core_x0 - $row_width) / 2 + $head_width}]
-for {set index 0} {$index < 3} {incr index} {
-    set x0 [expr {round($channel_x * $dbu)}]
-    set x1 [expr {round(($channel_x + $channel) * $dbu)}]
-    odb::dbBlockage_create $block $x0 [expr {round($head_y * $dbu)}] $x1 [expr {round($strip_y0 * $dbu)}]
-    set channel_x [expr {$channel_x + $head_width + $channel}]
+foreach {x0 x1} [lrange $channel_edges 1 end-1] {
+    odb::dbBlockage_create $block $x0 [$box yMin] $x1 [$box yMax]
 }
 
 # Write buffer banks
@@ -130,9 +135,10 @@ foreach {pair y orientation gap} $columns {
 }
 
 # Header store
-# One copy beside each MC's request logic, between its bank and the centre, 14 um in
-# from the bank and the north edge, pins facing the MC logic.
+# One copy beside each MC's request logic, between its bank and the centre, pins facing
+# the MC logic. It stands 14.5 um below the north edge, so that the snap to the row grid
+# keeps it at least 14 um away.
 lassign $headers header_west header_east
-set header_y [expr {$core_y1 - 14.0 - $sharer_height}]
+set header_y [expr {$core_y1 - 14.5 - $sharer_height}]
 place $header_west [expr {$core_x0 + $bank_width + 14.0}] $header_y MY
 place $header_east [expr {$core_x1 - $bank_width - 14.0 - $regfile_width}] $header_y R0

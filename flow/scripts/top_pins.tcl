@@ -21,12 +21,11 @@ proc constrain {ports region} {
 }
 
 # Head links
-# Each head's link ports, clock and reset sit on the south edge right below the head,
-# spread over the head and half of each channel beside it.
+# Each head's link ports, clock and reset sit on the south edge right below the head.
 foreach head {0 1 2 3} {
     set box [[$block findInst u_head$head] getBBox]
-    set x0 [expr {double([$box xMin]) / $dbu - 6.0}]
-    set x1 [expr {double([$box xMax]) / $dbu + 6.0}]
+    set x0 [expr {double([$box xMin]) / $dbu + 0.2}]
+    set x1 [expr {double([$box xMax]) / $dbu - 0.2}]
     constrain [get_ports "h${head}_* head_clk_$head head_rst_n_$head"] bottom:$x0-$x1
 }
 

@@ -1,0 +1,2 @@
+# Supplies of cells added by this step
+global_connect
