@@ -14,7 +14,7 @@ include flow/head.mk
 include flow/top.mk
 include murphi/model.mk
 
-.PHONY: help ci bench early-head early-top check-floorplan-head signoff
+.PHONY: help ci bench early-head early-top signoff signoff-head signoff-top views
 
 help:
 	@echo "make ci            what continuous integration runs"
@@ -22,6 +22,8 @@ help:
 	@echo "make model         Murphi protocol models (outside CI)"
 	@echo "make head-place    mha_head through detailed placement"
 	@echo "make top-place     mha_top through detailed placement"
+	@echo "make views         hand-off views of every level"
+	@echo "make signoff       every level to GDS, then the sign-off and our own checks (hours)"
 
 # testbench on the RTL
 bench:
@@ -29,10 +31,36 @@ bench:
 
 # constraints and taps before routing
 early-head: head-gpl
-	$(SIGNOFF) run signoff/mha_head.toml --early $(HEAD_GPL_ODB) --out $(BUILD)/signoff/early_head
+	$(SIGNOFF) run signoff/mha_head.toml --early $(HEAD_RESULTS)/3_3_place_gp.odb --out $(BUILD)/signoff/early_head
 
 early-top: top-synth
-	$(SIGNOFF) run signoff/mha_top.toml --early $(TOP_SYNTH_V) --out $(BUILD)/signoff/early_top
+	$(SIGNOFF) run signoff/mha_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(BUILD)/signoff/early_top
+
+# hand-off views
+views: head-views top-views
+
+# The top's flow ends at global route, so its final stages and views have no recipe yet.
+top-final top-views:
+	@echo "mha_top: the flow is scripted through global route (make top-grt); detailed routing, GDS and views are not"
+	@exit 1
+
+# Every level from a clean checkout to GDS, then the sign-off command and our own checks.
+# Each check runs even when an earlier one fails, and the target fails if any did.
+HEAD_CHECKS = \
+  "$(SIGNOFF) run signoff/mha_head.toml --out $(BUILD)/signoff/mha_head" \
+  "env LEVEL=mha_head ODB=$(HEAD_RESULTS)/6_final.odb CONFIG=flow/mha_head/config.mk CHAINS=$(HEAD_WORK)/reports/asap7/mha_head/$(HEAD_VARIANT)/scan_chains.txt openroad -exit -no_init scripts/check_floorplan.tcl" \
+  "env ODB=$(HEAD_RESULTS)/6_final.odb SPEF=$(HEAD_RESULTS)/6_final.spef SDC=constraints/mha_head_func.sdc openroad -exit -no_init scripts/check_head_tree.tcl" \
+  "bash scripts/shift_sim.sh head" \
+  "bash scripts/reset_x_check.sh"
+
+signoff: signoff-head signoff-top
+
+signoff-head: head-views head-route-report
+	@failed=0; for check in $(HEAD_CHECKS); do echo "== $$check"; $$check || failed=$$((failed + 1)); done; \
+	  echo "signoff-head: $$failed checks failed"; [ $$failed -eq 0 ]
+
+signoff-top: top-final
+	$(SIGNOFF) run signoff/mha_top.toml --out $(BUILD)/signoff/mha_top
 
 ci:
 	bash scripts/ci.sh

@@ -52,7 +52,7 @@ TOP_SYNTH_INPUTS = $(TOP_SOURCES) $(TOP_SDC) $(TOP_CONFIG) $(HEAD_VIEWS)/mha_hea
 TOP_FLOORPLAN_INPUTS = $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.sdc $(TOP_CONFIG) \
   $(HEAD_VIEW_FILES) flow/scripts/head_scan_swap.tcl flow/scripts/top_tracks.tcl \
   flow/scripts/top_macros.tcl flow/scripts/top_pins.tcl flow/scripts/top_pdn.tcl \
-  flow/scripts/top_pdn_check.tcl
+  flow/scripts/top_pdn_check.tcl flow/scripts/top_tapcell.tcl
 TOP_PLACE_INPUTS = $(TOP_STAMPS)/floorplan.hash $(TOP_CONFIG) flow/scripts/top_connect.tcl
 TOP_CTS_INPUTS = $(TOP_STAMPS)/place.hash $(TOP_CONFIG) $(TOP_SDC) \
   flow/scripts/top_cts_pre.tcl flow/scripts/top_cts_post.tcl

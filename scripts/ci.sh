@@ -44,6 +44,7 @@ if [ -f "$head_results/3_3_place_gp.odb" ]; then
   verdict "early mha_head" "$out/early_head.log"
 
   LEVEL=mha_head ODB="$head_results/3_3_place_gp.odb" CONFIG=flow/mha_head/config.mk \
+    CHAINS=build/flow/mha_head/reports/asap7/mha_head/base/scan_chains.txt \
     openroad -exit -no_init scripts/check_floorplan.tcl > "$out/floorplan_head.log" 2>&1
   floorplan=$?
   grep -E '^(PASS|FAIL) |check_floorplan' "$out/floorplan_head.log"

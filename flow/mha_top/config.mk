@@ -42,10 +42,12 @@ export CORE_MARGIN = 1.08
 export PRE_FLOORPLAN_TCL = $(TOP_SCRIPTS)/head_scan_swap.tcl
 export POST_FLOORPLAN_TCL = $(TOP_SCRIPTS)/top_macros.tcl
 export IO_CONSTRAINTS = $(TOP_SCRIPTS)/top_pins.tcl
+
 # The 4 um strip under the heads must hold about 700 port buffers a head, so rows
 # come within 0.5 um of a macro's top and bottom edges.
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 0.5
+export TAPCELL_TCL = $(TOP_SCRIPTS)/top_tapcell.tcl
 export PDN_TCL = $(TOP_SCRIPTS)/top_pdn.tcl
 export POST_PDN_TCL = $(TOP_SCRIPTS)/top_pdn_check.tcl
 
