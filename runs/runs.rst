@@ -1,0 +1,26 @@
+==========
+Run table
+==========
+
+One row per flow run that decided something, newest last. Slack is at the slow
+corner (SS, 0.63 V, 100 C) with the run's own parasitics. Records of the runs
+are in the files named in the last column.
+
+.. csv-table::
+   :header: "level", "run", "commit", "stage reached", "WNS (ps)", "TNS (ps)", "hold", "overflow", "DRC", "area (um2)", "record"
+
+   "head", "base", "51e0203", "detailed placement", "reset group -138.7; core_clk +137.5; head_clk +309 (ideal clocks)", "-390", "not run", "not run", "not run", "6,665 cells in 10,204 core", "01_head_trial_placement.rst"
+   "head", "base", "f9cce76", "synthesis", "", "", "", "", "", "5,797 cells", "01_head_trial_placement.rst"
+   "top", "Yosys count", "9721949", "synthesis", "", "", "", "", "", "79,751 to 52,254 cells (count)", "02_top_rtl_size_and_throughput.rst"
+   "top", "base", "1b1066c", "detailed placement, one manual fix", "core_clk -102.7 on the top's own paths (ideal clocks)", "-41,400", "not run", "GPL congestion 1.25", "not run", "10,857 cells in 115,767 core", "this page"
+
+The top run of commit 1b1066c reached detailed placement only after its rows
+under the head channels were removed from the database by hand, because their
+end caps stopped the detailed placer (DPL-0033). The flow now removes those rows
+before tap insertion (``flow/scripts/top_tapcell.tcl``), so its figures are not
+yet rebuilt from committed files alone. Paths through a head are left out of its
+slack because the head views it used came from a head without a clock tree,
+whose timing model gave each head pin 1.6 to 3.4 ns of clock insertion. Its
+worst own path runs from ``u_mc_port1.response_valid`` through about 20 logic
+levels and 5 repeaters to the write data of a bank-1 buffer macro, which needs
+another pipeline stage in the RTL.
