@@ -12,6 +12,8 @@ are in the files named in the last column.
    "head", "base", "51e0203", "detailed placement", "reset group -138.7; core_clk +137.5; head_clk +309 (ideal clocks)", "-390", "not run", "not run", "not run", "6,665 cells in 10,204 core", "01_head_trial_placement.rst"
    "head", "base", "f9cce76", "synthesis", "", "", "", "", "", "5,797 cells", "01_head_trial_placement.rst"
    "top", "Yosys count", "9721949", "synthesis", "", "", "", "", "", "79,751 to 52,254 cells (count)", "02_top_rtl_size_and_throughput.rst"
+   "head", "base", "1b1066c", "clock tree and hold repair", "setup +74, hold +1.6 (flow's estimate, both corners)", "0", "6,645 buffers, 6.2% of cell area", "", "", "7,811 cells, 78.3% of the core", "mha_head_route.rst"
+   "head", "base", "1b1066c", "global route (stopped at GRT-0228, rerun with its repairs skipped)", "setup +42, hold -2.9", "0", "", "0", "15,582 after the first detailed pass", "", "mha_head_route.rst"
    "top", "base", "1b1066c", "detailed placement, one manual fix", "core_clk -102.7 on the top's own paths (ideal clocks)", "-41,400", "not run", "GPL congestion 1.25", "not run", "10,857 cells in 115,767 core", "this page"
 
 The top run of commit 1b1066c reached detailed placement only after its rows

@@ -55,8 +55,8 @@ export POST_RESIZE_TCL = $(MHA_SCRIPTS)/head_connect.tcl
 export POST_DETAIL_PLACE_TCL = $(MHA_SCRIPTS)/head_connect.tcl
 
 # Clock tree
-# An SLVT BUFx12 tree keeps core_clk inside its 250 ps, which the LVT tree missed by
-# about 20 ps.
+# The SLVT BUFx12 tree reached the latest core_clk register 22 ps sooner than the LVT
+# one, which core_clk's 250 ps of insertion needs.
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(MHA_SCRIPTS)/head_post_cts.tcl

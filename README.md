@@ -8,7 +8,7 @@ The picture is the head partition after detailed placement (run `base` of `mha_h
 
 ## Status
 
-**Not signed off.** RTL freeze is not declared. The design is at the trial-netlist stage: full RTL, testbench and protocol models, constraints for both modes, and the head placed at 800 MHz. The clock tree, routing, GDS and the whole sign-off run of either level are not done yet. Open items are listed below and in `signoff/pending`.
+**Not signed off.** RTL freeze is not declared. The design is at the trial-netlist stage: full RTL, testbench and protocol models, constraints for both modes, both levels placed at 800 MHz and the head's clock tree and global route done. Detailed routing, GDS and the whole sign-off run of either level are not done yet. Open items are listed below and in `signoff/pending`.
 
 The table holds the specification's targets against what has been measured. Each figure names its run and the commit whose files made it; "not run" means no run has measured it yet.
 
@@ -24,9 +24,11 @@ The table holds the specification's targets against what has been measured. Each
 | cells, head (synthesized) | 25,000 planned | 39,530 (`CREDIT_DEPTH` 12) | `mha_head` base, f9cce76 |
 | cells, top's own (synthesized, sign-off count) | 18,000 planned, at most 54,000 | **59,047** | `mha_top` base, 1b1066c |
 | utilization | head 58%, top 52% at the start | head 58%, 66.9% placed; top 52%, 53.3% placed | `mha_head` base, `mha_top` base |
-| SLVT cells | at most 35% a level | head 2.1% after placement | `mha_head` base, f9cce76 |
-| clock insertion and skew | 595 ps; 80 ps (100 ps across the hierarchy) | not run | |
-| hold buffers | under 8% (head), 10% (top) of cell area | not run | |
+| SLVT cells | at most 35% a level | head 5.8% after the tree | `mha_head` base, 1b1066c |
+| clock insertion and skew, head | 250 ps of core_clk and 400 ps of head_clk inside the head; skew 80 ps | core_clk 301 ps, skew 46 ps; head_clk 300 ps, skew 54 ps, both with about 55 ps of the port driver in them (placement estimate, before hold repair) | `mha_head` base, 1b1066c |
+| clock insertion and skew, top and across the hierarchy | 595 ps; 80 ps (100 ps across the hierarchy) | not run | |
+| hold buffers | under 8% (head), 10% (top) of cell area | head 6.2% after the tree | `mha_head` base, 1b1066c |
+| global route, head | no overflow | overflow 0, setup +42 ps, hold -2.9 ps (flow's estimate) | `mha_head` base, 1b1066c |
 | static IR drop | 1.0% head, 2.0% top | not run (estimates in the specification) | |
 | RTL line and branch coverage | at least 90% | 100%, 100% | sign-off `coverage`, 372a86f |
 | mutants caught | 85% of 30, 70% of 20 in control | 86.7%, 85% | sign-off `mutants`, 372a86f |
@@ -47,7 +49,8 @@ Open (each is in `signoff/pending` or in the review table):
 - The top's synthesized netlist holds 59,047 cells against the sign-off's bound of 54,000.
 - A head that only writes reaches about half its link's write rate (review row C4).
 - After a core reset a link port can still take a transfer for up to four `head_clk` edges (review row C10).
-- Clock trees, routing, GDS, hand-off views and the whole sign-off run of both levels; flat timing, insertion, skew, hold-buffer share and IR drop are therefore not measured. The head is in routing; the top's flow is scripted through global route but has not run past placement.
+- Detailed routing, GDS, hand-off views and the whole sign-off run of both levels; flat timing, extracted timing, the top's clock tree and IR drop are therefore not measured. The head has its clock tree and a global route without overflow, and its detailed routing had 15,582 violations after the first pass when this README was written; the top's flow is scripted through global route but has not run past placement.
+- The head's core_clk insertion (about 250 ps without the port driver) sits at its 250 ps share; it is measured from the pins only once the head is routed (`scripts/check_head_tree.tcl`, not yet run).
 - The top's scan chains are about twice as long as a head's, and the fixed chain map cannot balance them.
 
 ## Running it
