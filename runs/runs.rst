@@ -26,3 +26,14 @@ whose timing model gave each head pin 1.6 to 3.4 ns of clock insertion. Its
 worst own path runs from ``u_mc_port1.response_valid`` through about 20 logic
 levels and 5 repeaters to the write data of a bank-1 buffer macro, which needs
 another pipeline stage in the RTL.
+
+A clean rerun of ``make top-place`` on the flow files of commit 00b90fd, with
+no hand edit, reached detailed placement: the channel rows are now removed
+before tap insertion and the detailed placer no longer stops. Our floorplan
+check then passed 21 of 22 items and failed ``macro_legal``: the four write
+buffer macros stand 0.018 um past the core's top edge (core top at y = 270.270
+um, macro tops at 270.288 um), because their placement snaps the flush position
+upward. The macro placement must round that position down. The rerun's slack
+(WNS -1,325.7 ps, TNS -1,518,765 ps in the flow's report) again includes the
+paths through heads whose views have no clock tree, so it says nothing of the
+top's own paths.

@@ -52,6 +52,7 @@ Open (each is in `signoff/pending` or in the review table):
 - Detailed routing, GDS, hand-off views and the whole sign-off run of both levels; flat timing, extracted timing, the top's clock tree and IR drop are therefore not measured. The head has its clock tree and a global route without overflow, and its detailed routing had 15,582 violations after the first pass when this README was written; the top's flow is scripted through global route but has not run past placement.
 - The head's core_clk insertion (about 250 ps without the port driver) sits at its 250 ps share; it is measured from the pins only once the head is routed (`scripts/check_head_tree.tcl`, not yet run).
 - The top's scan chains are about twice as long as a head's, and the fixed chain map cannot balance them.
+- A clean rerun of the top's placement from committed files reaches detailed placement, but its four write-buffer macros stand 0.018 um past the core's top edge, which the floorplan check fails (see the run table).
 
 ## Running it
 
