@@ -33,7 +33,7 @@ The table holds the specification's targets against what has been measured. Each
 | RTL line and branch coverage | at least 90% | 100%, 100% | sign-off `coverage`, 372a86f |
 | mutants caught | 85% of 30, 70% of 20 in control | 86.7%, 85% | sign-off `mutants`, 372a86f |
 | protocol models | under 5 minutes each | 153 s and 46 s, no error | `make model`, a6daf08 |
-| placed floorplan and scan targets | pins, layers, macros, chains, M7 reservation | head 15 of 15, top 22 of 22 | `scripts/check_floorplan.tcl` |
+| placed floorplan and scan targets | pins, layers, macros, chains, M7 reservation | head 15 of 15; top 22 of 22 on the hand-fixed run, 21 of 22 on the clean rerun | `scripts/check_floorplan.tcl`, 1b1066c and 00b90fd |
 
 ## What is closed and what is open
 
