@@ -129,6 +129,25 @@ $(HEAD_VIEWS)/mha_head.gds: $(HEAD_STAMPS)/views.hash | $(HEAD_RESULTS)/6_final.
 	cp $(HEAD_RESULTS)/6_final.spef $(HEAD_VIEWS)/mha_head.spef
 	cp $(HEAD_RESULTS)/6_final.gds $(HEAD_VIEWS)/mha_head.gds
 
+# Views from the head's clock-tree database, on placement estimates, so that the top can
+# build its own tree and routes before the head is routed. They are estimates only.
+HEAD_VIEWS_CTS ?= build/views/mha_head_cts
+
+.PHONY: head-views-cts
+head-views-cts: $(HEAD_VIEWS_CTS)/mha_head.lef
+
+$(HEAD_STAMPS)/views_cts.hash: $(HEAD_STAMPS)/cts.hash head-force
+	$(call head_stamp,$(HEAD_STAMPS)/cts.hash $(HEAD_VIEW_SDC) $(HEAD_SDC) flow/scripts/top_head_views.tcl)
+
+$(HEAD_VIEWS_CTS)/mha_head.lef: $(HEAD_STAMPS)/views_cts.hash | $(HEAD_RESULTS)/4_cts.odb
+	@mkdir -p $(HEAD_VIEWS_CTS)
+	for corner in slow fast typical; do \
+	  HEAD_ODB=$(HEAD_RESULTS)/4_cts.odb HEAD_SDC=$(HEAD_VIEW_SDC) HEAD_TREE=1 \
+	    VIEW_CORNER=$$corner VIEW_DIR=$(HEAD_VIEWS_CTS) \
+	    openroad -exit -no_init -threads $(NUM_CORES) flow/scripts/top_head_views.tcl \
+	    > $(HEAD_VIEWS_CTS)/mha_head_$$corner.log 2>&1 || exit 1; \
+	done
+
 # Placed picture and worst paths
 HEAD_SLOW_LIBS = $(foreach flavor,LVT RVT SLVT,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(flavor)_SS_nldm_2*.lib*))
 

@@ -101,9 +101,10 @@ foreach bterm [$block getBTerms] {
 result pin_layers [expr {[llength $high_pins] == 0}] "[llength $high_pins] pins above $top_layer [lrange $high_pins 0 4]"
 
 # utilization
-set utilization [setting CORE_UTILIZATION]
-if {$level eq "mha_top" && $utilization eq ""} {
-  set utilization [setting MHA_TOP_UTILIZATION]
+# The head's core is sized for its scanned netlist, and names that figure apart.
+set utilization [setting [string toupper $level]_UTILIZATION]
+if {$utilization eq ""} {
+  set utilization [setting CORE_UTILIZATION]
 }
 result utilization_setting [expr {$utilization eq $utilization_setting}] "starting utilization $utilization% (wanted $utilization_setting%)"
 set cell_area 0.0

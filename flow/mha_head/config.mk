@@ -29,7 +29,11 @@ export SYNTH_ARGS = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 1250
 
 # Floorplan
-export CORE_UTILIZATION = 58
+# The floorplan hook swaps 11,557 flops for scan flops, which adds 14.5% to the
+# synthesized area (5,797 to 6,647 um2). The core is sized so that the scanned
+# netlist, the one placed, starts at 58%: 58 x 5,797 / 6,647 = 50.6% of synthesis.
+export MHA_HEAD_UTILIZATION = 58
+export CORE_UTILIZATION = 50.6
 export CORE_ASPECT_RATIO = 2
 export CORE_MARGIN = 1.08
 export MIN_ROUTING_LAYER = M2

@@ -12,7 +12,8 @@ foreach vt {L R SL} {
     read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${flavor}_nldm_*.lib] 0]
 }
 
-# Routed head: propagated clocks and extracted parasitics. The constraints are read
+# Routed head: propagated clocks and extracted parasitics. A head with its tree but
+# not yet routed (HEAD_TREE=1) gets propagated clocks on placement estimates. The constraints are read
 # with undriven inputs, because write_timing_model counts a driving cell into every
 # arc from its port (set_drive 0 does not remove one).
 if {[info exists ::env(HEAD_SPEF)] && $::env(HEAD_SPEF) ne ""} {
@@ -21,6 +22,13 @@ if {[info exists ::env(HEAD_SPEF)] && $::env(HEAD_SPEF) ne ""} {
     read_sdc $::env(HEAD_SDC)
     set_propagated_clock [all_clocks]
     read_spef $::env(HEAD_SPEF)
+} elseif {[info exists ::env(HEAD_TREE)] && $::env(HEAD_TREE)} {
+    set ::clock_tree_built 1
+    set ::head_views 1
+    read_sdc $::env(HEAD_SDC)
+    set_propagated_clock [all_clocks]
+    source $platform/setRC.tcl
+    estimate_parasitics -placement
 } else {
     read_sdc $::env(HEAD_SDC)
     source $platform/setRC.tcl
