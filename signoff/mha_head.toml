@@ -4,8 +4,8 @@ design = "designs/mha_head.json"
 
 [files]
 synth = "build/flow/mha_head/results/asap7/mha_head/base/1_2_yosys.v"
-odb = "build/flow/mha_head/results/asap7/mha_head/base/6_final.odb"
-gds = "build/flow/mha_head/results/asap7/mha_head/base/6_final.gds"
+odb = "build/flow/mha_head/results/asap7/mha_head/eco/6_final.odb"
+gds = "build/flow/mha_head/results/asap7/mha_head/eco/6_final.gds"
 
 [[mode]]
 name = "func"
