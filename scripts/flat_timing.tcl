@@ -1,0 +1,356 @@
+# Flat timing of mha_top with its four heads, one mode and corner a session
+
+set failures 0
+set checks 0
+
+proc result {name ok detail} {
+  global failures checks
+  incr checks
+  if {$ok} {
+    puts "PASS $name: $detail"
+  } else {
+    puts "FAIL $name: $detail"
+    incr failures
+  }
+}
+
+proc stop {detail} {
+  puts "FAIL inputs: $detail"
+  exit 1
+}
+
+proc quietly {script} {
+  sta::redirect_string_begin
+  set failed [catch {uplevel 1 $script} message]
+  set text [sta::redirect_string_end]
+  if {$failed} {
+    append text "\nError: $message"
+  }
+  return $text
+}
+
+# Warnings and errors in a command's output, as sta or openroad prints them. A SPEF
+# port connection to a head pin that the top leaves open (Warning 1655) loses nothing,
+# so it is not counted.
+proc complaints {text} {
+  set lines {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^(Warning|Error|\[WARNING|\[ERROR)} $line]} {
+      continue
+    }
+    set open_pin {(Warning 1655:|\[WARNING STA-1655\]) .* not connected to net (u_head[0-3])/(\S+)\.$}
+    if {[regexp "^$open_pin" $line -> code head port]} {
+      set pin [get_pins -quiet "$head/$port"]
+      if {[llength $pin] == 1 && [$pin net] eq "NULL"} {
+        continue
+      }
+    }
+    lappend lines $line
+  }
+  return $lines
+}
+
+# Drivers left without parasitics. One that loads nothing (a tree builder's dummy load,
+# a dangling repair buffer) changes no delay, so only loaded ones and partly annotated
+# nets count. Loads are counted on the timing graph, which sees through the hierarchy.
+proc annotation {} {
+  set text [quietly {report_parasitic_annotation -report_unannotated}]
+  set counts {}
+  set listed {}
+  set kind ""
+  set unread {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers\.$} $line -> count kind]} {
+      dict set counts $kind $count
+      continue
+    }
+    if {[string trim $line] eq ""} {
+      continue
+    }
+    # Drivers are indented by one space, the loads of a partly annotated net by two.
+    if {[regexp {^  +\S+$} $line]} {
+      continue
+    }
+    if {$kind eq "" || ![regexp {^ (\S+)$} $line -> name]} {
+      lappend unread $line
+      continue
+    }
+    dict lappend listed $kind $name
+  }
+  set loaded {}
+  set idle 0
+  foreach name [expr {[dict exists $listed unannotated] ? [dict get $listed unannotated] : {}}] {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} {
+      lappend unread $name
+      continue
+    }
+    set vertex [lindex [$pin vertices] 0]
+    if {$vertex eq "" || $vertex eq "NULL"} {
+      lappend unread $name
+      continue
+    }
+    set loads 0
+    set edges [$vertex out_edge_iterator]
+    while {[$edges has_next]} {
+      if {[[$edges next] role] eq "wire"} {
+        incr loads
+      }
+    }
+    $edges finish
+    if {$loads > 0} {
+      lappend loaded $name
+    } else {
+      incr idle
+    }
+  }
+  set partial {}
+  if {[dict exists $listed {partially unannotated}]} {
+    set partial [dict get $listed {partially unannotated}]
+  }
+  if {[dict size $counts] != 2 || [llength $unread] > 0} {
+    result annotation 0 "report_parasitic_annotation not read: counts $counts, unread [lrange $unread 0 2]"
+  } else {
+    set partly [dict get $counts {partially unannotated}]
+    result annotation [expr {[llength $loaded] == 0 && $partly == 0}] \
+      "[llength $loaded] loaded drivers without parasitics {[lrange $loaded 0 2]},\
+       $partly partly without {[lrange $partial 0 2]}, $idle without that drive no load"
+  }
+}
+
+proc ps {seconds} {
+  return [expr {$seconds * 1e12}]
+}
+
+# Inputs
+foreach name {MODE CORNER FLOW_HOME TOP_NETLIST HEAD_NETLIST} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    stop "$name is not set"
+  }
+}
+set mode $::env(MODE)
+set corner $::env(CORNER)
+if {$mode ni {func shift}} {
+  stop "MODE is $mode, not func or shift"
+}
+if {![dict exists {slow SS fast FF} $corner]} {
+  stop "CORNER is $corner, not slow or fast"
+}
+set estimate [expr {[info exists ::env(ESTIMATE)] && $::env(ESTIMATE) eq "1"}]
+set sdc constraints/mha_top_$mode.sdc
+set spefs {}
+foreach name {TOP_SPEF HEAD_SPEF} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    dict set spefs $name $::env($name)
+  } elseif {!$estimate} {
+    stop "$name is not set (ESTIMATE=1 times without it)"
+  }
+}
+foreach path [list $::env(TOP_NETLIST) $::env(HEAD_NETLIST) $sdc {*}[dict values $spefs]] {
+  if {![file readable $path]} {
+    stop "$path cannot be read"
+  }
+}
+set tag $mode/$corner
+
+# Libraries of the corner
+# Standard cells come first, so that the session keeps their picosecond unit.
+set flavor [dict get {slow SS fast FF} $corner]
+set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set libraries {}
+set groups {
+  AO 211120 .lib.gz
+  INVBUF 220122 .lib.gz
+  OA 211120 .lib.gz
+  SIMPLE 211120 .lib.gz
+  SEQ 220123 .lib
+}
+foreach vt {L R SL} {
+  foreach {group date suffix} $groups {
+    lappend libraries $library_dir/asap7sc7p5t_${group}_${vt}VT_${flavor}_nldm_$date$suffix
+  }
+}
+lappend libraries {*}[lsort [glob -nocomplain $library_dir/fake*.lib]]
+foreach library $libraries {
+  if {![file readable $library]} {
+    stop "$library cannot be read"
+  }
+  read_liberty $library
+}
+set_cmd_units -time ps -capacitance fF
+
+# Netlists
+set text [quietly {
+  read_verilog $::env(HEAD_NETLIST)
+  read_verilog $::env(TOP_NETLIST)
+  link_design mha_top
+}]
+set link_faults [complaints $text]
+if {[llength $link_faults] > 0} {
+  stop "linking mha_top: [llength $link_faults] messages, [lrange $link_faults 0 2]"
+}
+set head_cells [llength [get_cells -quiet u_head0/*]]
+foreach head {0 1 2 3} {
+  set cell [get_cells -quiet u_head$head]
+  if {[llength $cell] != 1} {
+    result link/u_head$head 0 "no instance u_head$head in $::env(TOP_NETLIST)"
+    continue
+  }
+  set reference [get_property $cell ref_name]
+  set leaves [llength [get_cells -quiet u_head$head/*]]
+  result link/u_head$head [expr {$reference eq "mha_head" && $leaves > 0 && $leaves == $head_cells}] \
+    "$reference with $leaves cells from $::env(HEAD_NETLIST)"
+}
+if {$failures > 0} {
+  puts "flat_timing $tag: $checks checks, $failures failed, stopped before timing"
+  exit 1
+}
+
+# Parasitics
+# Each head copy gets the head's own SPEF under its instance path.
+if {[dict exists $spefs HEAD_SPEF]} {
+  foreach head {0 1 2 3} {
+    set faults [complaints [quietly {read_spef -path u_head$head [dict get $spefs HEAD_SPEF]}]]
+    result spef/u_head$head [expr {[llength $faults] == 0}] \
+      "[dict get $spefs HEAD_SPEF], [llength $faults] messages [lrange $faults 0 2]"
+  }
+}
+if {[dict exists $spefs TOP_SPEF]} {
+  set faults [complaints [quietly {read_spef [dict get $spefs TOP_SPEF]}]]
+  result spef/mha_top [expr {[llength $faults] == 0}] \
+    "[dict get $spefs TOP_SPEF], [llength $faults] messages [lrange $faults 0 2]"
+}
+if {$failures > 0} {
+  puts "flat_timing $tag: $checks checks, $failures failed, stopped before timing"
+  exit 1
+}
+annotation
+if {$failures > 0 && !$estimate} {
+  puts "flat_timing $tag: $checks checks, $failures failed, stopped before timing"
+  exit 1
+}
+
+# Constraints
+# Port budgets take a reference pin at the mean clock arrival, as after the tree.
+set ::clock_tree_built 1
+set faults [complaints [quietly {read_sdc $sdc}]]
+result sdc [expr {[llength $faults] == 0}] "$sdc, [llength $faults] messages [lrange $faults 0 2]"
+set_propagated_clock [all_clocks]
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Crossings inside the heads
+# Flat, the heads' core_clk/head_clk crossings meet the top's clocks, which the top's
+# constraints never relate because no top register uses head_clk_N. Each gets the
+# bound that the head's own constraints give it: Gray pointers and handshakes through
+# two-flop synchronizers, one core period apart at most, and no hold check.
+if {$mode eq "func"} {
+  foreach head {0 1 2 3} {
+    set link_clock [get_clocks head_clk_$head]
+    set_max_delay 1250 -ignore_clock_latency -from [get_clocks core_clk] -to $link_clock
+    set_max_delay 1250 -ignore_clock_latency -from $link_clock -to [get_clocks core_clk]
+    set_false_path -hold -from [get_clocks core_clk] -to $link_clock
+    set_false_path -hold -from $link_clock -to [get_clocks core_clk]
+  }
+}
+
+# Setup and hold by path group
+# A group is a capture clock, or the recovery/removal, path-delay or clock-gating checks.
+sta::worst_slack_cmd max
+foreach {check delay} {setup max hold min} {
+  foreach group [sta::path_group_names] {
+    if {$group eq "unconstrained"} {
+      continue
+    }
+    set worst [find_timing_paths -path_group [list $group] -path_delay $delay -group_path_count 1]
+    if {[llength $worst] == 0} {
+      continue
+    }
+    set wns [get_property [lindex $worst 0] slack]
+    set tns 0.0
+    set violations 0
+    if {$wns < 0} {
+      foreach path [find_timing_paths -path_group [list $group] -path_delay $delay \
+                      -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0] {
+        set slack [get_property $path slack]
+        if {$slack < 0} {
+          set tns [expr {$tns + $slack}]
+          incr violations
+        }
+      }
+    }
+    result "$check/$tag/[string map {" " _} $group]" [expr {$wns >= 0}] \
+      [format "WNS %+.1f ps, TNS %.1f ps, %d endpoints violated" $wns $tns $violations]
+  }
+  set overall [sta::time_sta_ui [sta::worst_slack_cmd $delay]]
+  result "$check/$tag/all" [expr {$overall >= 0}] \
+    [format "worst %+.1f ps over every group" $overall]
+}
+
+# Budgets from the clock source
+# The top has no head_clk_N register, so the sign-off of the top alone counts the
+# budgets of head N's link ports and link-side scan ports from the clock source. Flat,
+# the same constraints take a head register at the mean arrival as reference, which
+# moves outputs and input hold later by that register's arrival. That arrival, late
+# side, is taken off again here.
+if {$mode eq "func"} {
+  foreach head {0 1 2 3} {
+    set clock head_clk_$head
+    set words [at_mean_arrival $clock]
+    set index [lsearch $words -reference_pin]
+    if {$index < 0} {
+      result source/$tag/h$head 0 "no reference register for $clock"
+      continue
+    }
+    set reference [lindex $words [expr {$index + 1}]]
+    set vertex [lindex [$reference vertices] 0]
+    set late {}
+    dict for {key seconds} [::clock_arrival::edges $vertex rise max] {
+      if {[lindex $key 0] eq $clock} {
+        lappend late [ps $seconds]
+      }
+    }
+    if {[llength $late] == 0} {
+      result source/$tag/h$head 0 "no arrival of $clock at [get_full_name $reference]"
+      continue
+    }
+    set shift [tcl::mathfunc::max {*}$late]
+    set first [expr {4 * $head + 2}]
+    set second [expr {4 * $head + 3}]
+    set patterns [list "h${head}_m2s_*" "h${head}_s2m_*" "scan_in\[$first\]" "scan_in\[$second\]" \
+                    "scan_out\[$first\]" "scan_out\[$second\]"]
+    set outputs [get_ports -quiet -filter "direction == output" $patterns]
+    set inputs [get_ports -quiet -filter "direction == input" $patterns]
+    # A path found is freed by the next search, so its slack is read at once.
+    set output_setup {}
+    set input_hold {}
+    if {[llength $outputs] > 0} {
+      foreach path [find_timing_paths -to $outputs -path_delay max -group_path_count 1] {
+        set output_setup [expr {[get_property $path slack] - $shift}]
+        set output_port [get_full_name [get_property $path endpoint]]
+      }
+    }
+    if {[llength $inputs] > 0} {
+      foreach path [find_timing_paths -from $inputs -path_delay min -group_path_count 1] {
+        set input_hold [expr {[get_property $path slack] - $shift}]
+        set input_port [get_full_name [get_property $path startpoint]]
+      }
+    }
+    if {$output_setup eq "" || $input_hold eq ""} {
+      result source/$tag/h$head 0 "no timed path through [llength $outputs] outputs or [llength $inputs] inputs"
+      continue
+    }
+    result source/$tag/h$head [expr {$output_setup >= 0 && $input_hold >= 0}] \
+      [format "output setup %+.1f ps (%s), input hold %+.1f ps (%s), reference %s at %.1f ps taken off" \
+        $output_setup $output_port $input_hold $input_port [get_full_name $reference] $shift]
+  }
+}
+
+puts "flat_timing $tag: $checks checks, $failures failed"
+if {$estimate} {
+  puts "FAIL estimate: ESTIMATE=1, read [expr {[dict size $spefs] ? [join [dict values $spefs] {, }] : {no SPEF}}], so these figures are no sign-off result"
+  exit 1
+}
+exit [expr {$failures > 0 || $checks == 0}]
