@@ -99,23 +99,31 @@ module mha_host_agent #(
   // through their flops' reset, so they must be low from the first rising head_clk
   // edge after the fall. Both are checked 1 ps after every change, once the DUT has
   // settled in zero time.
+  // A reset that is already low at time 0 has no falling edge, and gate-level runs
+  // start from random flop values, so nothing is judged before the first head_clk
+  // edge in reset.
   bit s2m_cleared;
+  bit reset_acted;
 
-  initial
+  initial begin
     s2m_cleared = 1'b0;
+    reset_acted = 1'b0;
+  end
 
   always @(negedge head_rst_n)
     s2m_cleared = 1'b0;
 
   always @(posedge clk) begin
-    if (!head_rst_n)
+    if (!head_rst_n) begin
       s2m_cleared = 1'b1;
+      reset_acted = 1'b1;
+    end
   end
 
   always @(head_rst_n, s2m_cleared, req_ready, rwd_ready, birsp_ready, bicf_ready,
            ndr_valid, drs_valid, bisnp_valid) begin
     #0.001;
-    if (env != null && head_rst_n === 1'b0) begin
+    if (env != null && reset_acted && head_rst_n === 1'b0) begin
       if (any_ready())
         env.fail($sformatf("head %0d: M2S ready while head_rst_n_%0d is low (%s)", HEAD, HEAD, active_ports()));
       if (s2m_cleared && any_valid())

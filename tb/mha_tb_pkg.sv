@@ -83,7 +83,7 @@ package mha_tb_pkg;
       head = index;
       env = owner;
       next_tag = 16'h0000;
-      next_conflict_tag = 16'h8000;
+      next_conflict_tag = 16'h5A3C ^ 16'(index);
       accepted_count = 0;
       snoop_depth = 4;
       snoop_delay_max = 20;
@@ -108,6 +108,17 @@ package mha_tb_pkg;
         tag = next_tag;
         next_tag = (next_tag + 16'd1) & 16'h7FFF;
       end while (outstanding.exists(tag));
+      return tag;
+    endfunction
+
+    // BIConflict tags come from a 16-bit congruential sequence, so every bit of the
+    // tag path takes both values within a few conflicts.
+    function logic [15:0] take_conflict_tag();
+      logic [15:0] tag;
+      do begin
+        tag = next_conflict_tag;
+        next_conflict_tag = next_conflict_tag * 16'h6255 + 16'h3619;
+      end while (conflict_wait.exists(tag));
       return tag;
     endfunction
 
@@ -318,8 +329,7 @@ package mha_tb_pkg;
         return;
       if (conflict_mode && !entry.conflict_sent && has_open_request(entry.dpa)) begin
         entry.conflict_sent = 1;
-        entry.conflict_tag = next_conflict_tag;
-        next_conflict_tag = next_conflict_tag == 16'hFFFF ? 16'h8000 : next_conflict_tag + 16'd1;
+        entry.conflict_tag = take_conflict_tag();
         conflict_wait[entry.conflict_tag] = entry;
         conflicts.push_back(entry.conflict_tag);
         conflicts_sent++;

@@ -536,6 +536,11 @@ module mha_top_tb;
     write_register(dec_size_reg(head, 3), 32'h10);
     write_register(dec_dpa_reg(head, 3), 32'hFF8);
     write_register(permit_reg(head, 7), 32'h8000_0000);
+
+    // Words 1 to 6 cover regions that no test line uses. Each gets its own value, so a
+    // write or a reset that lands on the wrong word shows in a read-back.
+    for (int w = 1; w < 7; w++)
+      write_register(permit_reg(head, w), 32'h1111_1111 * 32'(w) ^ 32'(head));
   endtask
 
   task automatic wait_core_ready();
@@ -558,19 +563,17 @@ module mha_top_tb;
 
   // test_mode is high for the first half of the power-on reset, where it passes each
   // reset port straight through, and low well before the release.
+  // Every reset is low from time 0, because gate-level runs start from random flop
+  // values. A reset still high at the first clock edge lets the top's unreset check
+  // flops be judged on those values.
   task automatic power_on(bit all_decoders);
     test_mode = 1'b1;
-    core_rst_n = 1'b1;
-    cfg_rst_n = 1'b1;
-    for (int head = 0; head < HEADS; head++)
-      head_rst_n[head] = 1'b1;
-    #1.0;
     core_rst_n = 1'b0;
     cfg_rst_n = 1'b0;
     for (int head = 0; head < HEADS; head++)
       head_rst_n[head] = 1'b0;
     env = new();
-    #30.0;
+    #31.0;
     test_mode = 1'b0;
     #30.0;
     cfg_rst_n = 1'b1;
@@ -592,6 +595,13 @@ module mha_top_tb;
       program_head(head, all_decoders);
     cycles(40);
     enable_heads();
+  endtask
+
+  // A run that cannot go on ends at once
+  task automatic give_up(string what);
+    env.fail(what);
+    $display("BENCH FAIL: %0d failures", env.failures);
+    $finish;
   endtask
 
   // Final checks and verdict
@@ -767,6 +777,48 @@ module mha_top_tb;
       for (int i = 0; i < 48; i++)
         void'(read(head, private_line(head, 2000 + i)));
     wait_idle();
+
+    snoop_windows();
+  endtask
+
+  // Snoop addresses through each decoder window
+  // Decoder 2 is moved onto decoder 0's device window. A line read through either
+  // alias is snooped with decoder 0's host address, because the first window wins.
+  // Decoder 3 is the top window, and a line read through it is snooped once more
+  // after its head has switched decoder 3 off, with the device line as the address.
+  task automatic snoop_windows();
+    hpa_line_t upper;
+    int snoops;
+    for (int head = 0; head < HEADS; head++)
+      write_register(dec_dpa_reg(head, 2), 32'(SHARED_DPA));
+    for (int head = 0; head < HEADS; head++)
+      for (int i = 0; i < 3; i++) begin
+        void'(read_host(head, {24'hA00, 22'(12000 + 8 * i + head)}));
+        void'(read(head, shared_line(12100 + 8 * i + head)));
+        void'(read_host(head, {24'hF00 + 24'(i), 22'(12200 + head)}));
+      end
+    wait_idle();
+    for (int head = 0; head < HEADS; head++)
+      for (int i = 0; i < 3; i++) begin
+        void'(write((head + 1) % HEADS, shared_line(12000 + 8 * i + head)));
+        void'(write((head + 2) % HEADS, shared_line(12100 + 8 * i + head)));
+        void'(write_host((head + 3) % HEADS, {24'hF00 + 24'(i), 22'(12200 + head)}));
+      end
+    wait_idle();
+
+    upper = {24'hF07, 22'(12300)};
+    void'(read_host(0, upper));
+    wait_idle();
+    write_register(dec_size_reg(0, 3), 32'h0);
+    snoops = env.host[0].snoops_seen;
+    void'(write_host(1, upper));
+    wait_idle();
+    if (env.host[0].snoops_seen != snoops + 1)
+      env.fail($sformatf("head 0 saw %0d snoops for a line outside its windows, expected 1",
+                         env.host[0].snoops_seen - snoops));
+    write_register(dec_size_reg(0, 3), 32'h10);
+    for (int head = 0; head < HEADS; head++)
+      write_register(dec_dpa_reg(head, 2), 32'h030);
   endtask
 
   // Every head on a few lines, then ownership rounds
@@ -945,10 +997,12 @@ module mha_top_tb;
     end
     wait_idle();
 
-    // Err completions pile up in the head while its host takes no S2M message
+    // Err completions pile up in the head while its host takes no S2M message. The
+    // 20 failing reads are more than the NDR register, the crossing FIFO and the head's
+    // Err queue hold together, so decode must stall on a full Err queue.
     for (int head = 0; head < HEADS; head++) begin
       env.host[head].ready_percent = 0;
-      for (int i = 0; i < 12; i++) begin
+      for (int i = 0; i < 20; i++) begin
         void'(read_host(head, failing_line(i, 100 + i)));
         if (i % 3 == 0)
           void'(read(head, private_line(head, 910 + i / 3)));
@@ -1140,10 +1194,53 @@ module mha_top_tb;
     end
   endtask
 
+  // Every head register at its reset value
+  task automatic check_head_reset_values(int head);
+    for (int d = 0; d < 4; d++) begin
+      check_register(dec_base_reg(head, d), 32'h0);
+      check_register(dec_size_reg(head, d), 32'h0);
+      check_register(dec_dpa_reg(head, d), 32'h0);
+    end
+    for (int w = 0; w < 8; w++)
+      check_register(permit_reg(head, w), 32'h0);
+    check_register(errors_reg(head), 32'h0);
+  endtask
+
+  task automatic wait_idle_or_core_reset();
+    while (!env.all_idle() && core_rst_n)
+      cycles(1);
+  endtask
+
+  // Core reset on a BIConflict handshake
+  // Once armed, the next BIConflict transfer on any link asserts the core reset 0.2 ns
+  // later. The BIConflict is then still in its crossing FIFO and must be lost with the
+  // rest of the traffic.
+  bit conflict_reset_armed;
+  int conflict_reset_head;
+
+  initial begin
+    conflict_reset_armed = 1'b0;
+    conflict_reset_head = 0;
+  end
+
+  for (genvar n = 0; n < HEADS; n++) begin : g_conflict_reset
+    always @(posedge head_clk[n]) begin
+      if (conflict_reset_armed && core_rst_n && head_rst_n[n] && bicf_valid[n] && bicf_ready[n]) begin
+        conflict_reset_armed = 1'b0;
+        conflict_reset_head = n;
+        #0.2;
+        core_rst_n = 1'b0;
+        $display("core reset at %0.1f ns, right after a BIConflict of head %0d", $realtime, n);
+      end
+    end
+  end
+
   // Core reset in mid-traffic
   task automatic test_reset_core();
     dpa_line_t lines [HEADS][$];
     int accepts [HEADS];
+    int late_head;
+    int taken;
     set_hosts(85, 90, 10);
     for (int head = 0; head < HEADS; head++) begin
       lines[head] = head_lines(head, 24, 16, 8100);
@@ -1170,9 +1267,7 @@ module mha_top_tb;
     check_register(REG_CONTROL, 32'h0);
     check_register(REG_FREE_IDS, 32'd128);
     for (int head = 0; head < HEADS; head++) begin
-      check_register(dec_size_reg(head, 0), 32'h0);
-      check_register(permit_reg(head, 0), 32'h0);
-      check_register(errors_reg(head), 32'h0);
+      check_head_reset_values(head);
       program_head(head, 1'b0);
     end
     for (int head = 0; head < HEADS; head++)
@@ -1188,6 +1283,81 @@ module mha_top_tb;
       for (int i = 0; i < lines[head].size(); i++)
         void'(read(head, lines[head][i]));
     wait_idle();
+
+    // Re-reads in flight when the snoop of another head's write arrives, until a
+    // BIConflict crosses a link and sets off the core reset
+    for (int head = 0; head < HEADS; head++)
+      env.host[head].conflict_mode = 1;
+    set_hosts(100, 100, 2);
+    set_latency(30, 60);
+    conflict_reset_armed = 1'b1;
+    for (int round = 0; round < 16 && core_rst_n; round++) begin
+      dpa_line_t line;
+      int writer;
+      line = shared_line(8800 + 3 * round);
+      writer = round % HEADS;
+      for (int head = 0; head < HEADS; head++)
+        if (head != writer)
+          void'(read(head, line));
+      wait_idle_or_core_reset();
+      if (!core_rst_n)
+        break;
+      void'(write(writer, line));
+      cycles(2);
+      for (int head = 0; head < HEADS; head++)
+        if (head != writer) begin
+          void'(read(head, line));
+          void'(read(head, private_line(head, 8800 + round)));
+        end
+      wait_idle_or_core_reset();
+    end
+    conflict_reset_armed = 1'b0;
+    if (core_rst_n)
+      env.fail("no BIConflict crossed a link, so no core reset was timed on one");
+
+    // Another head goes into reset during the core reset and comes out after it, so its
+    // crossings see the core side released first.
+    late_head = (conflict_reset_head + 2) % HEADS;
+    for (int head = 0; head < HEADS; head++) begin
+      env.host[head].expect_not_ready = 1;
+      env.host[head].conflict_mode = 0;
+      env.holders.stale_sharers[head] = 0;
+      accepts[head] = env.host[head].first_cycle_accepts;
+    end
+    cycles(20);
+    #0.27;
+    head_rst_n[late_head] = 1'b0;
+    $display("head %0d reset at %0.1f ns", late_head, $realtime);
+    cycles(40);
+    for (int head = 0; head < HEADS; head++)
+      env.decoder[head].reset();
+    #0.33;
+    core_rst_n = 1'b1;
+    $display("core released at %0.1f ns", $realtime);
+    cycles(40);
+    #0.19;
+    head_rst_n[late_head] = 1'b1;
+    $display("head %0d released at %0.1f ns", late_head, $realtime);
+
+    wait_core_ready();
+    check_register(REG_FREE_IDS, 32'd128);
+    for (int head = 0; head < HEADS; head++)
+      program_head(head, 1'b0);
+    set_latency(4, 40);
+    set_hosts(85, 90, 10);
+    for (int head = 0; head < HEADS; head++)
+      random_traffic(head, 30, 50, 0, lines[head]);
+    cycles(50);
+    taken = env.host[late_head].accepted_count;
+    enable_heads();
+    for (int waited = 0; waited < 3000 && env.host[late_head].accepted_count == taken; waited++)
+      cycles(1);
+    if (env.host[late_head].accepted_count == taken)
+      give_up($sformatf("head %0d takes no request 3000 cycles after the links were enabled", late_head));
+    wait_idle();
+    for (int head = 0; head < HEADS; head++)
+      if (env.host[head].first_cycle_accepts == accepts[head])
+        env.fail($sformatf("head %0d: no request taken in the first cycle of ready after the core reset", head));
   endtask
 
   // Register port reset during an access and during traffic
@@ -1516,7 +1686,7 @@ module mha_top_tb;
       u_mc1.request_credits = 12;
     end
 
-    power_on(test == "basic" || test == "errors");
+    power_on(test == "basic" || test == "errors" || test == "reset_core");
     case (test)
       "basic": test_basic();
       "collide_line": test_collide_line();
