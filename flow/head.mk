@@ -120,10 +120,13 @@ head-eco: $(HEAD_ECO_RESULTS)/6_final.gds
 $(HEAD_ECO_STAMPS)/eco.hash: $(HEAD_STAMPS)/final.hash head-force
 	$(call head_stamp,$(HEAD_STAMPS)/final.hash flow/scripts/head_eco.tcl constraints/mha_head_shift.sdc)
 
-$(HEAD_ECO_RESULTS)/6_final.gds: $(HEAD_ECO_STAMPS)/eco.hash | $(HEAD_RESULTS)/6_final.gds
+$(HEAD_ECO_RESULTS)/6_1_fill.odb: $(HEAD_ECO_STAMPS)/eco.hash | $(HEAD_RESULTS)/6_final.gds
 	$(HEAD_ECO_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/head_eco.tcl) RUN_LOG_NAME_STEM=6_0_eco \
 	  HEAD_ECO_FROM=$(abspath $(HEAD_RESULTS)) HEAD_ECO_SDC=$(abspath constraints/mha_head_shift.sdc)
-	$(HEAD_ECO_ORFS) do-6_final.sdc do-6_report
+
+$(HEAD_ECO_RESULTS)/6_final.gds: $(HEAD_ECO_RESULTS)/6_1_fill.odb
+	cp $(HEAD_ECO_RESULTS)/6_1_fill.sdc $(HEAD_ECO_RESULTS)/6_final.sdc
+	$(HEAD_ECO_ORFS) do-6_report
 	$(HEAD_ECO_ORFS) do-gds
 
 
