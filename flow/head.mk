@@ -105,30 +105,41 @@ $(HEAD_RESULTS)/6_final.gds: $(HEAD_STAMPS)/final.hash | $(HEAD_RESULTS)/5_route
 head-force:
 
 # ECO on the routed head
-# Port buffers and hold repair in the shift mode on base's routed database, written as
-# 6_1_fill.odb of variant eco, which the flow's final report and GDS steps then finish.
-# The sign-off and the views read this variant.
-HEAD_ECO_RESULTS = $(HEAD_WORK)/results/asap7/mha_head/eco
-HEAD_ECO_STAMPS = $(HEAD_WORK)/stamps/eco
+# Two rounds on base's routed database, each a variant that the flow's final report and
+# GDS steps then finish. The first reads the shift constraints, buffers the unbuffered
+# ports, repairs hold and routes every net again. The second repairs what the
+# sign-off's own extraction of the first still finds, and routes only the nets it
+# touched. The sign-off and the views read the second.
 HEAD_ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(HEAD_CONFIG) WORK_HOME=$(HEAD_WORK) FLOW_VARIANT=eco \
-  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(HEAD_DONT_USE)'
+  DESIGN_CONFIG=$(HEAD_CONFIG) WORK_HOME=$(HEAD_WORK) \
+  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(HEAD_DONT_USE)' \
+  RUN_SCRIPT=$(abspath flow/scripts/head_eco.tcl) RUN_LOG_NAME_STEM=6_0_eco \
+  HEAD_ECO_SDC=$(abspath constraints/mha_head_shift.sdc)
+HEAD_ECO_INPUTS = flow/scripts/head_eco.tcl constraints/mha_head_shift.sdc
+HEAD_SIGNED = $(HEAD_WORK)/results/asap7/mha_head/eco2
+HEAD_SIGNED_STAMP = $(HEAD_WORK)/stamps/eco2/eco.hash
 
 .PHONY: head-eco
-head-eco: $(HEAD_ECO_RESULTS)/6_final.gds
+head-eco: $(HEAD_SIGNED)/6_final.gds
 
-$(HEAD_ECO_STAMPS)/eco.hash: $(HEAD_STAMPS)/final.hash head-force
-	$(call head_stamp,$(HEAD_STAMPS)/final.hash flow/scripts/head_eco.tcl constraints/mha_head_shift.sdc)
+$(HEAD_WORK)/stamps/eco/eco.hash: $(HEAD_STAMPS)/final.hash head-force
+	$(call head_stamp,$(HEAD_STAMPS)/final.hash $(HEAD_ECO_INPUTS))
 
-$(HEAD_ECO_RESULTS)/6_1_fill.odb: $(HEAD_ECO_STAMPS)/eco.hash | $(HEAD_RESULTS)/6_final.gds
-	$(HEAD_ECO_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/head_eco.tcl) RUN_LOG_NAME_STEM=6_0_eco \
-	  HEAD_ECO_FROM=$(abspath $(HEAD_RESULTS)) HEAD_ECO_SDC=$(abspath constraints/mha_head_shift.sdc)
+$(HEAD_WORK)/stamps/eco2/eco.hash: $(HEAD_WORK)/stamps/eco/eco.hash head-force
+	$(call head_stamp,$(HEAD_WORK)/stamps/eco/eco.hash $(HEAD_ECO_INPUTS))
 
-$(HEAD_ECO_RESULTS)/6_final.gds: $(HEAD_ECO_RESULTS)/6_1_fill.odb
-	cp $(HEAD_ECO_RESULTS)/6_1_fill.sdc $(HEAD_ECO_RESULTS)/6_final.sdc
-	$(HEAD_ECO_ORFS) do-6_report
-	$(HEAD_ECO_ORFS) do-gds
+$(HEAD_WORK)/results/asap7/mha_head/eco/6_1_fill.odb: $(HEAD_WORK)/stamps/eco/eco.hash | $(HEAD_RESULTS)/6_final.gds
+	$(HEAD_ECO_ORFS) FLOW_VARIANT=eco run HEAD_ECO_FROM=$(abspath $(HEAD_RESULTS)) HEAD_ECO_REROUTE=all HEAD_ECO_HOLD_MARGIN=6
 
+$(HEAD_WORK)/results/asap7/mha_head/eco2/6_1_fill.odb: $(HEAD_WORK)/stamps/eco2/eco.hash | $(HEAD_WORK)/results/asap7/mha_head/eco/6_final.gds
+	$(SIGNOFF) run signoff/mha_head.toml -D variant=eco --only parasitics --out $(BUILD)/signoff/head_eco_parasitics
+	$(HEAD_ECO_ORFS) FLOW_VARIANT=eco2 run HEAD_ECO_FROM=$(abspath $(HEAD_WORK)/results/asap7/mha_head/eco) \
+	  HEAD_ECO_SPEF_DIR=$(abspath $(BUILD)/signoff/head_eco_parasitics/parasitics) HEAD_ECO_REROUTE=touched HEAD_ECO_HOLD_MARGIN=12
+
+$(HEAD_WORK)/results/asap7/mha_head/%/6_final.gds: $(HEAD_WORK)/results/asap7/mha_head/%/6_1_fill.odb
+	cp $(<D)/6_1_fill.sdc $(<D)/6_final.sdc
+	$(HEAD_ECO_ORFS) FLOW_VARIANT=$* do-6_report
+	$(HEAD_ECO_ORFS) FLOW_VARIANT=$* do-gds
 
 # Hand-off views
 # They come from the ECO variant, the head as signed off.
@@ -136,25 +147,25 @@ $(HEAD_ECO_RESULTS)/6_final.gds: $(HEAD_ECO_RESULTS)/6_1_fill.odb
 # loaded, every model gets the slow clock-to-output and hides hold at the top.
 HEAD_VIEWS ?= build/views/mha_head
 HEAD_VIEW_SDC = constraints/mha_head_func.sdc
-HEAD_VIEWS_INPUTS = $(HEAD_ECO_STAMPS)/eco.hash $(HEAD_VIEW_SDC) $(HEAD_SDC) flow/scripts/top_head_views.tcl
+HEAD_VIEWS_INPUTS = $(HEAD_SIGNED_STAMP) $(HEAD_VIEW_SDC) $(HEAD_SDC) flow/scripts/top_head_views.tcl
 
 .PHONY: head-views
 head-views: $(HEAD_VIEWS)/mha_head.gds
 
-$(HEAD_STAMPS)/views.hash: $(HEAD_ECO_STAMPS)/eco.hash head-force
+$(HEAD_STAMPS)/views.hash: $(HEAD_SIGNED_STAMP) head-force
 	$(call head_stamp,$(HEAD_VIEWS_INPUTS))
 
-$(HEAD_VIEWS)/mha_head.gds: $(HEAD_STAMPS)/views.hash | $(HEAD_ECO_RESULTS)/6_final.gds
+$(HEAD_VIEWS)/mha_head.gds: $(HEAD_STAMPS)/views.hash | $(HEAD_SIGNED)/6_final.gds
 	@mkdir -p $(HEAD_VIEWS)
 	for corner in slow fast typical; do \
-	  HEAD_ODB=$(HEAD_ECO_RESULTS)/6_final.odb HEAD_SDC=$(HEAD_VIEW_SDC) HEAD_SPEF=$(HEAD_ECO_RESULTS)/6_final.spef \
+	  HEAD_ODB=$(HEAD_SIGNED)/6_final.odb HEAD_SDC=$(HEAD_VIEW_SDC) HEAD_SPEF=$(HEAD_SIGNED)/6_final.spef \
 	    VIEW_CORNER=$$corner VIEW_DIR=$(HEAD_VIEWS) \
 	    openroad -exit -no_init -threads $(NUM_CORES) flow/scripts/top_head_views.tcl \
 	    > $(HEAD_VIEWS)/mha_head_$$corner.log 2>&1 || exit 1; \
 	done
-	cp $(HEAD_ECO_RESULTS)/6_final.v $(HEAD_VIEWS)/mha_head.v
-	cp $(HEAD_ECO_RESULTS)/6_final.spef $(HEAD_VIEWS)/mha_head.spef
-	cp $(HEAD_ECO_RESULTS)/6_final.gds $(HEAD_VIEWS)/mha_head.gds
+	cp $(HEAD_SIGNED)/6_final.v $(HEAD_VIEWS)/mha_head.v
+	cp $(HEAD_SIGNED)/6_final.spef $(HEAD_VIEWS)/mha_head.spef
+	cp $(HEAD_SIGNED)/6_final.gds $(HEAD_VIEWS)/mha_head.gds
 
 # Views from the head's clock-tree database, on placement estimates, so that the top can
 # build its own tree and routes before the head is routed. They are estimates only.
@@ -200,10 +211,10 @@ HEAD_REPORTS = $(HEAD_WORK)/reports/asap7/mha_head/$(HEAD_VARIANT)
 .PHONY: head-route-report
 head-route-report: runs/mha_head_routed.png runs/mha_head_routed_units.png
 
-runs/mha_head_routed.png: $(HEAD_ECO_STAMPS)/eco.hash | $(HEAD_ECO_RESULTS)/6_final.gds
-	convert $(HEAD_WORK)/reports/asap7/mha_head/eco/final_routing.webp.png -resize 50% -colors 64 $@
+runs/mha_head_routed.png: $(HEAD_SIGNED_STAMP) | $(HEAD_SIGNED)/6_final.gds
+	convert $(HEAD_WORK)/reports/asap7/mha_head/eco2/final_routing.webp.png -resize 50% -colors 64 $@
 
-runs/mha_head_routed_units.png: $(HEAD_ECO_STAMPS)/eco.hash scripts/placement_dump.tcl scripts/placement_png.py | $(HEAD_ECO_RESULTS)/6_final.gds
-	ODB=$(HEAD_ECO_RESULTS)/6_final.odb OUT=$(HEAD_WORK)/routed_dump.txt \
+runs/mha_head_routed_units.png: $(HEAD_SIGNED_STAMP) scripts/placement_dump.tcl scripts/placement_png.py | $(HEAD_SIGNED)/6_final.gds
+	ODB=$(HEAD_SIGNED)/6_final.odb OUT=$(HEAD_WORK)/routed_dump.txt \
 	  openroad -exit -no_init scripts/placement_dump.tcl > $(HEAD_WORK)/routed_dump.log 2>&1
 	klayout -zz -r scripts/placement_png.py -rd dump=$(HEAD_WORK)/routed_dump.txt -rd out=$@ -rd width=500

@@ -2,10 +2,14 @@
 include = "signoff/mha_head.limits.toml"
 design = "designs/mha_head.json"
 
+# the routed head after its two ECO rounds; the second round reads the first with -D variant=eco
+[vars]
+variant = "eco2"
+
 [files]
 synth = "build/flow/mha_head/results/asap7/mha_head/base/1_2_yosys.v"
-odb = "build/flow/mha_head/results/asap7/mha_head/eco/6_final.odb"
-gds = "build/flow/mha_head/results/asap7/mha_head/eco/6_final.gds"
+odb = "build/flow/mha_head/results/asap7/mha_head/$variant/6_final.odb"
+gds = "build/flow/mha_head/results/asap7/mha_head/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
