@@ -30,29 +30,32 @@ level         instances                    plan      synthesis         contents
 ``mha_head``  4 (``u_head0`` to            25,000    39,187 cells      link-side ports, async FIFOs, HDM decode, pool
               ``u_head3``), one GDS        cells                       permission, credit queue, S2M landing buffer,
                                                                        reverse decode for snoops, head registers
-``mha_top``   1                            18,000    64,219 cells,     request pipeline, free-ID counters, hazard
+``mha_top``   1                            18,000    54,482 cells,     request pipeline, free-ID counters, hazard
                                            cells     14 macros         table, sharer tracker, snoop table, write buffer,
                                                                        header store, MC ports, S2M dispatch, register port
 ============  ===========================  ========  ================  ====================================================
 
 The head count comes from the synthesis of flow run base of ``mha_head`` at
-``CREDIT_DEPTH`` 12. The top count comes from the synthesis of flow run base
-of ``mha_top``, which reports 64,237 instances, of which 4 are heads and 14 are
-macros. Both are counts of mapped cells before scan insertion and timing
-repair.
+``CREDIT_DEPTH`` 12. The top count comes from the flow's synthesis of
+``mha_top`` in the run record "mha_top: size and response path", which reports
+54,500 instances, of which 4 are heads and 14 are macros. Both are counts of
+mapped cells before scan insertion and timing repair. Without its buffers and
+ties, which the sign-off's size check leaves out, the top's netlist has 49,051
+cells against the specification's bound of 54,000 (1.5 times its 36,000).
 
 The head has one parameter, ``CREDIT_DEPTH`` (credit-queue entries), legal from
-12 to 24. The top instantiates the heads without an override, so the default
-in ``mha_head`` is the one that is built. The first synthesis of the head, at
+12 to 24. The top instantiates the heads without an override, so the default in
+``mha_head`` is the one that is built. The first synthesis of the head, at
 ``CREDIT_DEPTH`` 16, gave 40,503 cells (flow run base of ``mha_head``). A
 deeper queue only adds entries, and 12 already gives 39,187, so every legal
 value lies above the plan's 25,000 and the nearest one is 12. The default is
 therefore 12, and the estimate is corrected to the measured count of about
 40,000 cells a head. Nothing is padded or cut to reach a figure. The top's own
-count is likewise corrected from 18,000 to the measured 64,000. Most of it is
-storage that the plan did not count: the per-ID transaction state (128
-entries), four write assembly registers of 512 bits, the MC response and
-request registers (512 bits each way per MC) and the S2M dispatch of each head.
+count is likewise corrected from 18,000 to the measured 54,500, of which about
+14,000 are flops. Most of it is storage that the plan did not count: the per-ID
+transaction state (128 entries), four write assembly registers of 512 bits, the
+MC response and request registers (512 bits each way per MC) and the S2M
+dispatch of each head.
 
 Data flow
 =========
@@ -235,7 +238,11 @@ at the top input too.
 
 While refused, the head gets no grant until its wait condition holds. Every
 condition is a level checked in every cycle. Other heads go on, so one waiting
-head costs no throughput.
+head costs no throughput. For the two hazard-table conditions, each head keeps
+its own copy of the four valid bits of its set. The copy is taken from the P3
+row at the refusal and then takes the same writes and releases as the valid
+flops, so it always equals them, and no head needs a 64-way select of the
+valid flops.
 
 ==============================================  ==============================================================
 refusal cause                                   wait condition
@@ -285,13 +292,15 @@ buffer. The head's later answers queue behind a delayed accept in order, up to
 7 of them, and a refusal goes out only after every earlier accept. This is why
 a head is granted only while its requests in flight and queued answers number
 fewer than 7. One assembled line is written per cycle, taken in turn from the
-heads whose bank is free.
+heads whose bank is free (see Memories for the order of a bank's accesses).
 
 If the write snooped, it waits for every response. When the responses are back
-and the line is in the buffer, the MC port reads the line and sends it to the
-MC. The MC's write-done response releases the hazard entry and produces NDR
-Cmp, which is placed in the head's committed order. The ID is freed when that
-Cmp enters the head's S2M dispatch.
+and the line is in the buffer, the MC port picks the write, reads its header in
+one cycle (stage A of the port), reads its line from the bank in the next
+(stage B) and loads the MC request register in the third (stage C). The MC's
+write-done response releases the hazard entry and produces NDR Cmp, which is
+placed in the head's committed order. The ID is freed when that Cmp enters the
+head's S2M dispatch.
 
 A write that failed decode or permission is still kept in order with the head's
 other writes in the head's write-order queue, which records every write header
@@ -387,9 +396,15 @@ sharer tracker     ``fakeregfile_128x64``  4      mha_rf_128x64    128 sets of 8
                    (1R1W)
 =================  ======================  =====  ===============  ======================================================
 
-A bank of the write buffer serves, in this priority, the spill of its MC port,
-the port's reads for MC writes and retried lines, and one assembled line. A
-line that has lost to reads for four cycles goes ahead of them.
+A bank of the write buffer does one access per cycle and serves, in this
+order, the spill of its MC port, the port's read of a line for an MC write, the
+port's read of a retried line, and one assembled line. The spill and the
+write-issue read come from flops of the port's stage B and never meet, because
+a spill follows a response in stage A and a write-issue read follows a picked
+item there. The assembled line is chosen from flops alone, among the heads
+whose bank has neither. A retried line is requested from stage A in the same
+cycle, so it can only hold the chosen line back, and that line is offered
+again in the next cycle.
 
 The models follow the macros. With ``ce_in`` at a clock edge the RAM writes if
 ``we_in`` is high and reads otherwise, and the read data stay on ``rd_out``
@@ -639,15 +654,15 @@ Transaction IDs
 ---------------
 
 Each bank has 64 IDs and carries half the traffic, 0.5 transactions per cycle.
-A grant holds one ID of each bank for the 4 cycles from G to P1, so about 4
-IDs of each bank are held by grants. By Little's law the other 60 carry the
-bank's traffic while the mean ID lifetime stays under 120 cycles. An ID is held
-from P1 to the completion entering the head's dispatch. Inside the top a read
-spends about 8 cycles (3 to P3, 2 to the MC, 3 back through the response and
-dispatch registers) and a write about 17 (the same, plus the accept, the beat
-pull, the buffer write and read, and the Cmp), 13 on average. The MC round
-trip can therefore average up to about 105 cycles (130 ns). A snooping write
-also holds its ID for the snoop round trip.
+A grant holds one ID of each bank for the 4 cycles from G to P1, so about 4 IDs
+of each bank are held by grants. By Little's law the other 60 carry the bank's
+traffic while the mean ID lifetime stays under 120 cycles. An ID is held from
+P1 to the completion entering the head's dispatch. Inside the top a read spends
+about 8 cycles (3 to P3, 2 to the MC, 3 back through the response and dispatch
+registers) and a write about 18 (the same, plus the accept, the beat pull, the
+buffer write, the buffer read in its own stage, and the Cmp), 13 on average.
+The MC round trip can therefore average up to about 105 cycles (130 ns). A
+snooping write also holds its ID for the snoop round trip.
 
 Header store
 ------------

@@ -1,7 +1,8 @@
 // One memory-controller port with its own write-buffer bank (IDs with ID[0] equal to
 // the MC). Committed reads go to the MC at once or through a two-entry read queue.
 // Responses and picked work items share one header read per cycle (stage A) and finish
-// a cycle later (stage B). Read data that its head cannot take at B is spilled into the
+// a cycle later (stage B). A write issue reads its line from the bank at B and goes to
+// the MC from stage C. Read data that its head cannot take at B is spilled into the
 // read's own buffer line, and a write completion that finds no room is parked; both are
 // retried later. Only this port spills into its bank, so a spill always gets the bank.
 module mha_mc_port #(
@@ -48,7 +49,9 @@ module mha_mc_port #(
 
   output logic          read_valid,
   output logic [5:0]    read_index,
-  input  logic          read_grant,
+  output logic          retry_valid,
+  output logic [5:0]    retry_index,
+  input  logic          retry_grant,
   input  logic [511:0]  bank_data,
   output logic          spill_valid,
   output logic [5:0]    spill_index,
@@ -183,6 +186,25 @@ module mha_mc_port #(
     pick_index <= upper_found ? upper_index : any_index;
   end
 
+  // The picked item is looked up by the pick register alone, so the response register
+  // reaches the bank request through one gate only.
+  logic  pick_write;
+  logic  pick_parked;
+  kind_t pick_kind;
+
+  assign pick_write = own_write[pick_index];
+  assign pick_parked = own_parked[pick_index];
+
+  always_comb begin
+    if (own_retire[pick_index]) begin
+      pick_kind = Retire;
+    end else if (pick_parked) begin
+      pick_kind = Retry;
+    end else begin
+      pick_kind = Issue;
+    end
+  end
+
   // stage A
   logic       item;
   logic [6:0] stage_id;
@@ -190,7 +212,6 @@ module mha_mc_port #(
   logic [1:0] stage_head;
   logic       stage_write;
   logic       stage_drop;
-  logic       stage_parked;
   kind_t      stage_kind;
   logic       stage_go;
   logic       can_issue;
@@ -199,29 +220,29 @@ module mha_mc_port #(
   assign stage_index = response_valid ? response_id[6:1] : pick_index;
   assign stage_id = {stage_index, BANK};
   assign stage_head = id_head[2*stage_id +: 2];
-  assign stage_write = response_valid ? response_write : own_write[stage_index];
+  assign stage_write = response_valid ? response_write : pick_write;
   assign stage_drop = own_drop[stage_index];
-  assign stage_parked = own_parked[stage_index];
   assign can_issue = request_credits != '0;
 
   always_comb begin
     if (response_valid) begin
       stage_kind = Response;
-    end else if (own_retire[stage_index]) begin
-      stage_kind = Retire;
-    end else if (stage_parked) begin
-      stage_kind = Retry;
     end else begin
-      stage_kind = Issue;
+      stage_kind = pick_kind;
     end
   end
 
   assign header_read_enable = response_valid || pick_valid;
   assign header_read_address = stage_id;
 
-  assign read_valid = item && ((stage_kind == Retry && !stage_write)
-                               || (stage_kind == Issue && stage_write && can_issue));
-  assign read_index = stage_index;
+  // A retried line is read at once and may lose its bank, while a write issue reads its
+  // line in stage B, where its registered request always gets the bank. The retry is
+  // found from one selected bit, which keeps the kind selects off the bank request.
+  logic [63:0] retry_read;
+
+  assign retry_read = own_parked & ~own_retire & ~own_write;
+  assign retry_valid = item && retry_read[pick_index];
+  assign retry_index = pick_index;
 
   assign claim_head = stage_head;
   // A retried line claims its head slot before the bank answers, so the bank arbiter is
@@ -234,8 +255,8 @@ module mha_mc_port #(
   always_comb begin
     case (stage_kind)
       Retire:  stage_go = 1'b1;
-      Retry:   stage_go = claim_grant && (stage_write || read_grant);
-      Issue:   stage_go = can_issue && (!stage_write || read_grant);
+      Retry:   stage_go = claim_grant && (stage_write || retry_grant);
+      Issue:   stage_go = can_issue;
       default: stage_go = 1'b0;
     endcase
   end
@@ -243,7 +264,7 @@ module mha_mc_port #(
   assign launch_valid = item && stage_go;
   assign launch_id = stage_id;
   assign launch_issue = stage_kind == Issue;
-  assign issue_launch = item && stage_kind == Issue && can_issue && (!stage_write || read_grant);
+  assign issue_launch = item && stage_kind == Issue && can_issue;
 
   // stage B
   logic         b_valid;
@@ -254,16 +275,24 @@ module mha_mc_port #(
   logic         b_drop;
   logic         b_direct;
   logic         b_parked;
+  logic         b_stored;
   logic [511:0] b_data;
+  logic [511:0] b_data_n;
   logic         b_issue;
   logic         b_release;
   logic         b_finish;
 
+  // The bank requests of stage B get flops of their own, so the buffer's line choice
+  // starts from a register.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       b_valid <= 1'b0;
+      read_valid <= 1'b0;
+      spill_valid <= 1'b0;
     end else begin
       b_valid <= response_valid || launch_valid;
+      read_valid <= issue_launch && stage_write;
+      spill_valid <= response_valid && !stage_drop && !stage_write && !claim_grant;
     end
     b_kind <= stage_kind;
     b_id <= stage_id;
@@ -271,9 +300,14 @@ module mha_mc_port #(
     b_write <= stage_write;
     b_drop <= stage_drop;
     b_direct <= claim_grant;
-    b_parked <= stage_parked;
-    b_data <= response_data;
+    b_parked <= pick_parked;
+    b_stored <= !response_valid;
+    b_data_n <= ~response_data;
   end
+
+  // The line is kept inverted because the flops we map to (DFFHQN) have only an
+  // inverted output, so no inverter is needed on either side of this register.
+  assign b_data = ~b_data_n;
 
   assign deliver_head = b_head;
   assign deliver_tag = header_read_data[58:43];
@@ -281,12 +315,12 @@ module mha_mc_port #(
                         && !(b_kind == Response && b_drop);
   assign deliver_ndr = b_valid && b_write && b_direct && (b_kind == Response || b_kind == Retry)
                        && !(b_kind == Response && b_drop);
-  assign deliver_data = b_kind == Response ? b_data : bank_data;
+  assign deliver_data = ({512{!b_stored}} & b_data) | ({512{b_stored}} & bank_data);
 
   assign b_issue = b_valid && b_kind == Issue;
+  assign read_index = b_id[6:1];
 
   // Undelivered read data goes into the read's own line, which no one else uses.
-  assign spill_valid = b_valid && b_kind == Response && !b_drop && !b_write && !b_direct;
   assign spill_index = b_id[6:1];
   assign spill_data = b_data;
 
@@ -334,6 +368,23 @@ module mha_mc_port #(
     release_entry <= header_read_data[7:0];
   end
 
+  // stage C, where a write issue has its line from the bank
+  logic        c_issue;
+  logic        c_write;
+  logic [6:0]  c_id;
+  logic [33:0] c_line;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      c_issue <= 1'b0;
+    end else begin
+      c_issue <= b_issue;
+    end
+    c_write <= b_write;
+    c_id <= b_id;
+    c_line <= header_read_data[41:8];
+  end
+
   // Committed reads wait here while a write issue holds the request register. A read
   // that finds both entries taken is offered again through the table.
   logic [40:0] read_queue [2];
@@ -342,7 +393,7 @@ module mha_mc_port #(
   logic        push_commit;
   logic        request_free;
 
-  assign request_free = !b_issue && request_credits > {4'd0, issue_launch};
+  assign request_free = !c_issue && request_credits > {4'd0, issue_launch};
   assign send_commit = commit_read && queue_count == 2'd0 && request_free;
   assign read_send = send_commit || (queue_count != 2'd0 && request_free);
   assign push_commit = commit_read && !send_commit && (queue_count != 2'd2 || read_send);
@@ -366,24 +417,28 @@ module mha_mc_port #(
     end
   end
 
-  // MC request register
+  // MC request register, write data kept inverted like the B register
+  logic [511:0] request_data_n;
+
+  assign mc_req_data = ~request_data_n;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mc_req_valid <= 1'b0;
     end else begin
-      mc_req_valid <= b_issue || read_send;
+      mc_req_valid <= c_issue || read_send;
     end
-    mc_req_write <= b_issue && b_write;
-    if (b_issue) begin
-      mc_req_id <= b_id;
-      mc_req_addr <= header_read_data[41:8];
+    mc_req_write <= c_issue && c_write;
+    if (c_issue) begin
+      mc_req_id <= c_id;
+      mc_req_addr <= c_line;
     end else if (send_commit) begin
       mc_req_id <= commit_id;
       mc_req_addr <= commit_line;
     end else begin
       {mc_req_id, mc_req_addr} <= read_queue[0];
     end
-    mc_req_data <= b_issue && b_write ? bank_data : '0;
+    request_data_n <= ~({512{c_issue && c_write}} & bank_data);
   end
 
   always_ff @(posedge clk) begin
@@ -400,6 +455,10 @@ module mha_mc_port #(
         else $error("MC port: read committed with an ID of the other bank");
       assert (credits_owed <= 4'd8)
         else $error("MC port: response credit count above 8");
+      assert (read_valid == (b_issue && b_write))
+        else $error("MC port: bank read flop differs from stage B");
+      assert (spill_valid == (b_valid && b_kind == Response && !b_drop && !b_write && !b_direct))
+        else $error("MC port: spill flop differs from stage B");
     end
   end
 

@@ -108,6 +108,8 @@ module mha_pipe (
     logic [6:0]  new_id;
     logic        ids_available;
     logic [6:0]  sweep_address;
+    logic [5:0]  wait_set [4];
+    logic [3:0]  watched_release [6];
 
     // ------------------------------------------------------------------
     // grant tracking: a granted request reaches the input flops 3 cycles after dn_grant
@@ -338,7 +340,7 @@ module mha_pipe (
         end
         p3_same_line <= p2_line == p3_line;
         for (int w = 0; w < 4; w++) begin
-            p3_row[w] <= hazard_valid[p2_set[5:0]][w] && !hazard_clear[w*64 + 32'(p2_set[5:0])];
+            p3_row[w] <= hazard_valid[p2_set[5:0]][w] && !watched_release[0][w];
         end
     end
 
@@ -632,6 +634,31 @@ module mha_pipe (
     // ------------------------------------------------------------------
     // hazard valid bits
 
+    // Ways released in this cycle in the sets watched by P2 (0), P3 (1) and the
+    // waiting heads (2 to 5)
+    logic [5:0] watched_set [6];
+
+    assign watched_set[0] = p2_set[5:0];
+    assign watched_set[1] = p3_hazard_set;
+
+    for (genvar n = 0; n < 4; n++) begin : g_watched
+        assign watched_set[n+2] = wait_set[n];
+    end
+
+    for (genvar k = 0; k < 6; k++) begin : g_release
+        always_comb begin
+            watched_release[k] = '0;
+            for (int m = 0; m < 2; m++) begin
+                if (release_valid[m] && release_entry[m*8 +: 6] == watched_set[k]) begin
+                    watched_release[k][release_entry[m*8+6 +: 2]] = 1'b1;
+                end
+            end
+            if (victim_release_valid && victim_release_entry[5:0] == watched_set[k]) begin
+                watched_release[k][victim_release_entry[7:6]] = 1'b1;
+            end
+        end
+    end
+
     always_comb begin
         hazard_clear = '0;
         for (int m = 0; m < 2; m++) begin
@@ -663,21 +690,19 @@ module mha_pipe (
     // epochs and wait conditions
 
     logic [1:0] wait_kind [4];
-    logic [5:0] wait_set [4];
     logic [1:0] wait_way [4];
     logic       wait_two [4];
     logic [3:0] wait_targets [4];
+    logic [3:0] wait_row [4];
     logic [3:0] wait_over;
 
     always_comb begin
         for (int n = 0; n < 4; n++) begin
-            logic [3:0] wait_row;
-            wait_row = hazard_valid[wait_set[n]];
             unique case (wait_kind[n])
-                WaitEntry: wait_over[n] = !wait_row[wait_way[n]];
-                WaitWays: wait_over[n] = wait_two[n] ? (3'(!wait_row[0]) + 3'(!wait_row[1]) + 3'(!wait_row[2])
-                                                        + 3'(!wait_row[3])) >= 3'd2
-                                                     : wait_row != 4'b1111;
+                WaitEntry: wait_over[n] = !wait_row[n][wait_way[n]];
+                WaitWays: wait_over[n] = wait_two[n] ? (3'(!wait_row[n][0]) + 3'(!wait_row[n][1])
+                                                        + 3'(!wait_row[n][2]) + 3'(!wait_row[n][3])) >= 3'd2
+                                                     : wait_row[n] != 4'b1111;
                 WaitSnoop: wait_over[n] = slot_available && (wait_targets[n] & queue_full) == 4'd0;
                 default: wait_over[n] = 1'b1;
             endcase
@@ -711,7 +736,9 @@ module mha_pipe (
     end
 
     // Both waits on the hazard table are levels on the valid flops, so a release in the
-    // refusal cycle is seen in the next one.
+    // refusal cycle is seen in the next one. Each head watches a copy of its set's valid
+    // row instead of a 64-way select: the copy is taken from the P3 row at the refusal and
+    // then sees the same writes and releases as the flops, so it always equals them.
     always_ff @(posedge clk) begin
         for (int n = 0; n < 4; n++) begin
             if (refuse && p3_head == 2'(n)) begin
@@ -719,6 +746,15 @@ module mha_pipe (
                 wait_way[n] <= hit_way;
                 wait_two[n] <= evict;
                 wait_targets[n] <= targets;
+                wait_row[n] <= row & ~watched_release[1];
+            end else begin
+                for (int w = 0; w < 4; w++) begin
+                    if (hazard_write[w] && p3_hazard_set == wait_set[n]) begin
+                        wait_row[n][w] <= 1'b1;
+                    end else if (watched_release[n+2][w]) begin
+                        wait_row[n][w] <= 1'b0;
+                    end
+                end
             end
         end
     end
@@ -893,15 +929,31 @@ module mha_pipe (
         .release_entry     (victim_release_entry)
     );
 
+    // Pushes are registered at P4 to keep the queues off the P3 decision path. One copy
+    // of the snoop serves every target head.
+    logic [3:0]  snoop_push;
+    logic [7:0]  snoop_push_bitag;
+    logic [33:0] snoop_push_line;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            snoop_push <= '0;
+        end else begin
+            snoop_push <= {4{accept}} & targets & ~head_reset;
+        end
+        snoop_push_bitag <= snoop_entry;
+        snoop_push_line <= snoop_target_line;
+    end
+
     for (genvar n = 0; n < 4; n++) begin : g_snoop_queue
         mha_snoop_queue u_queue (
             .clk           (clk),
             .rst_n         (rst_n),
             .scan_en       (scan_en),
             .flush         (head_reset[n]),
-            .push          (accept && targets[n]),
-            .push_bitag    (snoop_entry),
-            .push_line     (snoop_target_line),
+            .push          (snoop_push[n]),
+            .push_bitag    (snoop_push_bitag),
+            .push_line     (snoop_push_line),
             .pop           (snoop_taken[n]),
             .credit_return (birsp_valid_q[n]),
             .valid         (snoop_valid[n]),
@@ -927,6 +979,12 @@ module mha_pipe (
                 else $error("victim equals the request line");
             assert (!(fresh && evict && eligible == 8'd0))
                 else $error("no eligible sharer victim in set %h", p3_set);
+            assert (!(accept && (targets & queue_full) != 4'd0))
+                else $error("snoop pushed into a full queue");
+            for (int n = 0; n < 4; n++) begin
+                assert (!(waiting[n] && wait_row[n] != hazard_valid[wait_set[n]]))
+                    else $error("head %0d wait row differs from the valid flops of set %0d", n, wait_set[n]);
+            end
             for (int n = 0; n < 4; n++) begin
                 assert (!(req_valid_q[n] && !head_reset[n] && !(expect_valid[3] && in_head == 2'(n))))
                     else $error("request from head %0d arrived without a grant", n);

@@ -63,12 +63,8 @@ module mha_s2m_dispatch (
   logic [255:0] beat_data;
   logic         beat_clk;
   logic         line_now;
-  logic [15:0]  line_tag;
-  logic [511:0] line_data;
 
   assign line_now = deliver_line != '0;
-  assign line_tag = deliver_line[1] ? deliver_tag[31:16] : deliver_tag[15:0];
-  assign line_data = deliver_line[1] ? deliver_data[1023:512] : deliver_data[511:0];
 
   // completion tags
   logic        ndr_valid;
@@ -165,8 +161,9 @@ module mha_s2m_dispatch (
   );
 
   always_ff @(posedge beat_clk) begin
-    beat_tag <= line_tag;
-    beat_data <= line_data[511:256];
+    beat_tag <= deliver_line[1] ? deliver_tag[31:16] : deliver_tag[15:0];
+    beat_data <= ({256{deliver_line[0]}} & deliver_data[511:256])
+                 | ({256{deliver_line[1]}} & deliver_data[1023:768]);
   end
 
   // Both ports can deliver a completion in one cycle, so the queue takes two.
@@ -196,7 +193,13 @@ module mha_s2m_dispatch (
   end
 
   assign ndr_valid = ndr_count != '0;
-  assign ndr_tag = ndr_queue[ndr_head];
+
+  always_comb begin
+    ndr_tag = '0;
+    for (int entry = 0; entry < 4; entry++) begin
+      ndr_tag = ndr_tag | ({16{ndr_head == 2'(entry)}} & ndr_queue[entry]);
+    end
+  end
 
   // BIConflict queue, one gated clock per entry
   logic [2:0]  bicf_head;
@@ -234,7 +237,13 @@ module mha_s2m_dispatch (
   end
 
   assign bicf_valid = bicf_count != '0;
-  assign bicf_tag = bicf_queue[bicf_head];
+
+  always_comb begin
+    bicf_tag = '0;
+    for (int entry = 0; entry < 8; entry++) begin
+      bicf_tag = bicf_tag | ({16{bicf_head == 3'(entry)}} & bicf_queue[entry]);
+    end
+  end
 
   // S2M credits, all four restored while the head is in reset
   always_ff @(posedge clk) begin
@@ -245,36 +254,43 @@ module mha_s2m_dispatch (
     end
   end
 
-  // output register
+  // Output register. Its sources never meet in one cycle (one port delivers to a head at
+  // a time, and never while a beat is held), so each is ANDed with its own select and ORed.
+  logic [255:0] data_out;
+  logic [15:0]  tag_out;
+  logic [255:0] data_n;
+
+  assign data_out = ({256{deliver_line[0]}} & deliver_data[255:0])
+                    | ({256{deliver_line[1]}} & deliver_data[767:512])
+                    | ({256{send_beat}} & beat_data)
+                    | ({256{send_snoop}} & {214'd0, snoop_bitag, snoop_line});
+  assign tag_out = ({16{deliver_line[0]}} & deliver_tag[15:0])
+                   | ({16{deliver_line[1]}} & deliver_tag[31:16])
+                   | ({16{send_beat}} & beat_tag)
+                   | ({16{send_ndr}} & ndr_tag)
+                   | ({16{send_bicf}} & bicf_tag);
+
+  // The data are kept inverted because the flops we map to (DFFHQN) have only an
+  // inverted output, so the flop drives the boundary without an inverter.
+  assign dn_s2m_data = ~data_n;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       dn_s2m_valid <= 1'b0;
     end else begin
       dn_s2m_valid <= any_send && !head_reset;
     end
-    dn_s2m_kind <= KindNdr;
-    dn_s2m_opcode <= OpcodeCmp;
-    dn_s2m_tag <= '0;
-    dn_s2m_last <= 1'b0;
-    dn_s2m_data <= '0;
-    if (line_now) begin
+    if (line_now || send_beat) begin
       dn_s2m_kind <= KindDrs;
-      dn_s2m_tag <= line_tag;
-      dn_s2m_data <= line_data[255:0];
-    end else if (send_beat) begin
-      dn_s2m_kind <= KindDrs;
-      dn_s2m_tag <= beat_tag;
-      dn_s2m_last <= 1'b1;
-      dn_s2m_data <= beat_data;
-    end else if (send_ndr) begin
-      dn_s2m_tag <= ndr_tag;
-    end else if (send_bicf) begin
-      dn_s2m_opcode <= OpcodeConflictAck;
-      dn_s2m_tag <= bicf_tag;
     end else if (send_snoop) begin
       dn_s2m_kind <= KindSnoop;
-      dn_s2m_data <= {214'd0, snoop_bitag, snoop_line};
+    end else begin
+      dn_s2m_kind <= KindNdr;
     end
+    dn_s2m_opcode <= send_bicf ? OpcodeConflictAck : OpcodeCmp;
+    dn_s2m_last <= send_beat;
+    dn_s2m_tag <= tag_out;
+    data_n <= ~data_out;
   end
 
   always_ff @(posedge clk) begin

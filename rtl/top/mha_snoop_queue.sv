@@ -23,27 +23,22 @@ module mha_snoop_queue (
     logic [3:0]  credits;
     logic        write;
     logic        read;
-    logic        held;
-    logic [7:0]  held_bitag;
-    logic [33:0] held_line;
 
-    // The push is registered here to keep it off the P3 decision path, so a held push
-    // already counts against the room seen by the next request.
-    always_ff @(posedge clk) begin
-        if (!rst_n || flush) begin
-            held <= 1'b0;
-        end else begin
-            held <= push;
-        end
-        held_bitag <= push_bitag;
-        held_line <= push_line;
-    end
-
-    assign write = held && !flush;
+    // A push arrives a cycle after its P3 decision, so it already counts against the room
+    // seen by the next request.
+    assign write = push && !flush;
     assign read = pop && valid;
-    assign full = count + 4'(held) >= 4'd8;
+    assign full = count + 4'(push) >= 4'd8;
     assign valid = count != 4'd0 && credits != 4'd0;
-    assign {bitag, line} = entries[read_pointer];
+
+    always_comb begin
+        logic [41:0] front;
+        front = '0;
+        for (int i = 0; i < 8; i++) begin
+            front = front | ({42{read_pointer == 3'(i)}} & entries[i]);
+        end
+        {bitag, line} = front;
+    end
 
     // entry storage, one gated clock per entry
     for (genvar i = 0; i < 8; i++) begin : g_entry
@@ -58,7 +53,7 @@ module mha_snoop_queue (
         );
 
         always_ff @(posedge entry_clk) begin
-            entry <= {held_bitag, held_line};
+            entry <= {push_bitag, push_line};
         end
 
         assign entries[i] = entry;
@@ -87,8 +82,7 @@ module mha_snoop_queue (
 
     always_ff @(posedge clk) begin
         if (rst_n && !flush) begin
-            assert (!(push && full)) else $error("snoop pushed into a full queue");
-            assert (!(held && count == 4'd8)) else $error("snoop queue overflow");
+            assert (!(push && count == 4'd8)) else $error("snoop queue overflow");
             assert (!(pop && !valid)) else $error("snoop taken with none ready");
         end
     end

@@ -87,19 +87,28 @@ module mha_snoop_table (
     end
 
     // one completion per cycle
+    logic [15:0] done_payload;
+
+    always_comb begin
+        done_payload = '0;
+        for (int i = 0; i < 16; i++) begin
+            done_payload = done_payload | ({16{done_slot == 4'(i)}} & payload[i]);
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             write_ready_valid <= 1'b0;
             release_valid <= 1'b0;
         end else begin
-            write_ready_valid <= any_done && payload[done_slot][0];
-            release_valid <= any_done && !payload[done_slot][0];
+            write_ready_valid <= any_done && done_payload[0];
+            release_valid <= any_done && !done_payload[0];
         end
     end
 
     always_ff @(posedge clk) begin
-        write_ready_id <= payload[done_slot][7:1];
-        release_entry <= payload[done_slot][15:8];
+        write_ready_id <= done_payload[7:1];
+        release_entry <= done_payload[15:8];
     end
 
     always_ff @(posedge clk) begin

@@ -523,6 +523,7 @@ module mha_top (
   // request pipeline
   logic [3:0]    line_valid;
   logic [27:0]   line_id;
+  logic [3:0]    line_bank;
   logic [2047:0] line_data;
   logic [3:0]    line_grant;
   logic         commit_valid;
@@ -681,6 +682,7 @@ module mha_top (
       .up_wdata       (up_wdata[256*head +: 256]),
       .line_valid     (line_valid[head]),
       .line_id        (line_id[7*head +: 7]),
+      .line_bank      (line_bank[head]),
       .line_data      (line_data[512*head +: 512]),
       .line_grant     (line_grant[head])
     );
@@ -692,7 +694,9 @@ module mha_top (
   logic [1023:0] spill_data;
   logic [1:0]    read_valid;
   logic [11:0]   read_index;
-  logic [1:0]    read_grant;
+  logic [1:0]    retry_valid;
+  logic [11:0]   retry_index;
+  logic [1:0]    retry_grant;
   logic [1023:0] bank_data;
 
   mha_write_buffer u_write_buffer (
@@ -703,11 +707,14 @@ module mha_top (
     .spill_data  (spill_data),
     .line_valid  (line_valid),
     .line_id     (line_id),
+    .line_bank   (line_bank),
     .line_data   (line_data),
     .line_grant  (line_grant),
     .read_valid  (read_valid),
     .read_index  (read_index),
-    .read_grant  (read_grant),
+    .retry_valid (retry_valid),
+    .retry_index (retry_index),
+    .retry_grant (retry_grant),
     .bank_data   (bank_data),
     .fill_valid  (fill_valid),
     .fill_id     (fill_id)
@@ -763,7 +770,9 @@ module mha_top (
     .header_read_data    (header_read_data[60:0]),
     .read_valid          (read_valid[0]),
     .read_index          (read_index[5:0]),
-    .read_grant          (read_grant[0]),
+    .retry_valid         (retry_valid[0]),
+    .retry_index         (retry_index[5:0]),
+    .retry_grant         (retry_grant[0]),
     .bank_data           (bank_data[511:0]),
     .spill_valid         (spill_valid[0]),
     .spill_index         (spill_index[5:0]),
@@ -822,7 +831,9 @@ module mha_top (
     .header_read_data    (header_read_data[121:61]),
     .read_valid          (read_valid[1]),
     .read_index          (read_index[11:6]),
-    .read_grant          (read_grant[1]),
+    .retry_valid         (retry_valid[1]),
+    .retry_index         (retry_index[11:6]),
+    .retry_grant         (retry_grant[1]),
     .bank_data           (bank_data[1023:512]),
     .spill_valid         (spill_valid[1]),
     .spill_index         (spill_index[11:6]),

@@ -1,9 +1,8 @@
 // Write-beat assembly for one head.
 // The IDs of committed writes wait in a queue, and each pair of beats takes the front ID.
-// Beat 0 moves from the input register into the low half when beat 1 arrives, and the
-// line then waits in both registers until its bank takes it. The pipeline sends the head
-// a write's accept only when no other line of the head is waiting here, so no beat can
-// arrive while a line waits.
+// Each beat goes from the boundary straight into its half of the line, and the line then
+// waits there until its bank takes it. The pipeline sends the head a write's accept only
+// when no other line of the head is waiting here, so no beat can arrive while a line waits.
 module mha_write_assembly (
   input  logic         clk,
   input  logic         rst_n,
@@ -18,55 +17,52 @@ module mha_write_assembly (
 
   output logic         line_valid,
   output logic [6:0]   line_id,
+  output logic         line_bank,
   output logic [511:0] line_data,
   input  logic         line_grant
 );
 
-  logic         beat_valid;
-  logic         second_beat;
+  logic         high_next;
+  logic         line_done;
   logic         line_held;
-  logic [255:0] beat_data;
   logic [255:0] low_half;
-  logic         beat_clk;
+  logic [255:0] high_half;
   logic         low_clk;
+  logic         high_clk;
 
-  // boundary input register, loaded only with a beat
-  mha_clock_gate u_beat_gate (
-    .clk         (clk),
-    .enable      (up_wdata_valid),
-    .test_enable (scan_en),
-    .gclk        (beat_clk)
-  );
-
-  always_ff @(posedge beat_clk) begin
-    beat_data <= up_wdata;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || head_reset) begin
-      beat_valid <= 1'b0;
-    end else begin
-      beat_valid <= up_wdata_valid;
-    end
-  end
-
-  // beat pairing
+  // boundary input registers, one for each beat of a line
   mha_clock_gate u_low_gate (
     .clk         (clk),
-    .enable      (beat_valid && !second_beat),
+    .enable      (up_wdata_valid && !high_next),
     .test_enable (scan_en),
     .gclk        (low_clk)
   );
 
+  mha_clock_gate u_high_gate (
+    .clk         (clk),
+    .enable      (up_wdata_valid && high_next),
+    .test_enable (scan_en),
+    .gclk        (high_clk)
+  );
+
   always_ff @(posedge low_clk) begin
-    low_half <= beat_data;
+    low_half <= up_wdata;
   end
 
+  always_ff @(posedge high_clk) begin
+    high_half <= up_wdata;
+  end
+
+  // beat pairing
   always_ff @(posedge clk) begin
     if (!rst_n || head_reset) begin
-      second_beat <= 1'b0;
-    end else if (beat_valid) begin
-      second_beat <= !second_beat;
+      high_next <= 1'b0;
+      line_done <= 1'b0;
+    end else begin
+      if (up_wdata_valid) begin
+        high_next <= !high_next;
+      end
+      line_done <= up_wdata_valid && high_next;
     end
   end
 
@@ -95,6 +91,25 @@ module mha_write_assembly (
     end
   end
 
+  // The front ID's bank has a flop of its own, so the buffer's line choice starts from a
+  // register and not from the queue select.
+  logic next_bank;
+
+  always_comb begin
+    next_bank = 1'b0;
+    for (int entry = 0; entry < 8; entry++) begin
+      next_bank = next_bank | (queue_head + 3'd1 == 3'(entry) && id_queue[entry][0]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (line_grant && queue_count > 4'd1) begin
+      line_bank <= next_bank;
+    end else if (commit_valid && queue_count == 4'(line_grant)) begin
+      line_bank <= commit_id[0];
+    end
+  end
+
   // assembled line
   always_ff @(posedge clk) begin
     if (!rst_n || head_reset) begin
@@ -104,16 +119,24 @@ module mha_write_assembly (
     end
   end
 
-  assign line_valid = (beat_valid && second_beat) || line_held;
-  assign line_id = id_queue[queue_head];
-  assign line_data = {beat_data, low_half};
+  assign line_valid = line_done || line_held;
+
+  always_comb begin
+    line_id = '0;
+    for (int entry = 0; entry < 8; entry++) begin
+      line_id = line_id | ({7{queue_head == 3'(entry)}} & id_queue[entry]);
+    end
+  end
+  assign line_data = {high_half, low_half};
 
   always_ff @(posedge clk) begin
     if (rst_n && !head_reset) begin
-      assert (!(line_held && beat_valid))
+      assert (!(up_wdata_valid && line_valid && !line_grant))
         else $error("write assembly: beat arrived while a line waits for its bank write");
       assert (!(line_valid && queue_count == 4'd0))
         else $error("write assembly: beat without a committed write");
+      assert (!(queue_count != 4'd0 && line_bank != line_id[0]))
+        else $error("write assembly: bank flop differs from the front ID");
       assert (!(commit_valid && !line_grant && queue_count == 4'd8))
         else $error("write assembly: ID queue overflow");
     end
