@@ -15,6 +15,10 @@ are in the files named in the last column.
    "head", "base", "1b1066c", "clock tree and hold repair", "setup +74, hold +1.6 (flow's estimate, both corners)", "0", "6,645 buffers, 6.2% of cell area", "", "", "7,811 cells, 78.3% of the core", "mha_head_route.rst"
    "head", "base", "1b1066c", "global route (stopped at GRT-0228, rerun with its repairs skipped)", "setup +42, hold -2.9", "0", "", "0", "15,582 after the first detailed pass", "", "mha_head_route.rst"
    "top", "base", "1b1066c", "detailed placement, one manual fix", "core_clk -102.7 on the top's own paths (ideal clocks)", "-41,400", "not run", "GPL congestion 1.25", "not run", "10,857 cells in 115,767 core", "this page"
+   "head", "base", "f438df8", "GDS", "core_clk +96 (flow's report)", "0", "5,115 hold buffers, 4.84%", "0", "0 router violations", "7,767 um2 of cells in 11,439 core (67.9%)", "08_head_routed_signoff.rst"
+   "head", "base, sign-off", "f438df8", "whole sign-off run", "setup +96.0; hold func FF -3.2, shift SS -53.7", "", "", "", "0 (DRC windows)", "", "08_head_routed_signoff.rst"
+   "head", "eco", "68acb74", "ECO round 1, whole sign-off run at 8c1984c", "setup +96.0; hold -3.3 (FF, 100 scan links)", "", "84 hold buffers added", "", "0 router violations", "", "08_head_routed_signoff.rst"
+   "top", "base", "e765a1e", "synthesis", "MC response to buffer macros 10 levels (was 18)", "", "", "", "", "49,051 cells (flow's count)", "04_top_size_and_response_path.rst"
 
 The top run of commit 1b1066c reached detailed placement only after its rows
 under the head channels were removed from the database by hand, because their

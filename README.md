@@ -2,36 +2,39 @@
 
 Peshawar-MHA is the four-head port arbiter of a CXL pooled-memory expander. It sits between four host links (CXL.mem, 256-bit beats at 500 MHz each) and two DDR5 memory controllers (512-bit lines), keeps the pooled memory coherent for the four hosts with a hazard table and a sharer tracker that back-invalidates other holders on a write, and accepts one request and moves one 64 B line per 800 MHz core cycle. It is built in ASAP7 as one top level, `mha_top`, with four copies of one hardened head partition, `mha_head`, and 14 SRAM macros, with OpenROAD-flow-scripts and our own Tcl hooks.
 
-![mha_head after placement, coloured by unit](runs/mha_head_placed.png)
+![mha_head routed](runs/mha_head_routed.png)
 
-The picture is the head partition after detailed placement (run `base` of `mha_head`), coloured by unit: the write-data FIFO fills the west half, the S2M FIFO the east half, and the credit queue, registers and landing buffer sit along the north edge toward the top.
+The picture is the routed head partition (run `eco2` of `mha_head`, 77.8 x 153.5 um): the link ports along the south edge, the core-side ports along the north edge toward the top, and the write-data and S2M FIFOs filling most of the area between them (`runs/mha_head_routed_units.png` colours the cells by unit).
 
 ## Status
 
-**Not signed off.** RTL freeze is not declared. The design is at the trial-netlist stage: full RTL, testbench and protocol models, constraints for both modes, both levels placed at 800 MHz and the head's clock tree and global route done. Detailed routing, GDS and the whole sign-off run of either level are not done yet. Open items are listed below and in `signoff/pending`.
+**Not signed off.** RTL freeze is not declared, because the top has not yet been timed with a clock tree or routed, and its runs may still call for RTL changes. The head partition is routed to GDS and passes every check of its whole sign-off run but hold, which misses by 3.3 ps on 100 scan links at the fast corner; a second ECO round for those was still in progress at the commit of this README (see below). The top is synthesized at 49,051 cells (under its 54,000 bound) and placed; its clock tree, routing, GDS and sign-off are open. Open items are listed below and in `signoff/pending`.
 
 The table holds the specification's targets against what has been measured. Each figure names its run and the commit whose files made it; "not run" means no run has measured it yet.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core_clk, head, after placement | 1.25 ns at SS, 0.63 V, 100 C | WNS +137.5 ps, TNS 0 (ideal clocks) | `mha_head` base, 51e0203 |
-| head_clk, head, after placement | 2.0 ns | WNS +309 ps, TNS 0 | `mha_head` base, 51e0203 |
-| core_clk, top's own paths, after placement | within about 5% (-62 ps) | **WNS -102.7 ps**, TNS -41.4 ns | `mha_top` base, 1b1066c |
-| paths through a head at the top | | not judged: the head views have no clock tree yet | |
-| throughput | at least 980 lines per 1,000 cycles | 1000 | `test=workload`, 372a86f |
-| request input to hazard decision | at most 5 core cycles | 3, asserted in every run | RTL assertion, 372a86f |
-| buffer free to credit at the partition port | at most 4 core cycles | 2, asserted in every run | RTL assertion, 372a86f |
-| cells, head (synthesized) | 25,000 planned | 39,530 (`CREDIT_DEPTH` 12) | `mha_head` base, f9cce76 |
-| cells, top's own (synthesized, sign-off count) | 18,000 planned, at most 54,000 | **59,047** | `mha_top` base, 1b1066c |
-| utilization | head 58%, top 52% at the start | head 58%, 66.9% placed; top 52%, 53.3% placed | `mha_head` base, `mha_top` base |
-| SLVT cells | at most 35% a level | head 5.8% after the tree | `mha_head` base, 1b1066c |
-| clock insertion and skew, head | 250 ps of core_clk and 400 ps of head_clk inside the head; skew 80 ps | core_clk 301 ps, skew 46 ps; head_clk 300 ps, skew 54 ps, both with about 55 ps of the port driver in them (placement estimate, before hold repair) | `mha_head` base, 1b1066c |
-| clock insertion and skew, top and across the hierarchy | 595 ps; 80 ps (100 ps across the hierarchy) | not run | |
-| hold buffers | under 8% (head), 10% (top) of cell area | head 6.2% after the tree | `mha_head` base, 1b1066c |
-| global route, head | no overflow | overflow 0, setup +42 ps, hold -2.9 ps (flow's estimate) | `mha_head` base, 1b1066c |
-| static IR drop | 1.0% head, 2.0% top | not run (estimates in the specification) | |
-| RTL line and branch coverage | at least 90% | 100%, 100% | sign-off `coverage`, 372a86f |
-| mutants caught | 85% of 30, 70% of 20 in control | 86.7%, 85% | sign-off `mutants`, 372a86f |
+| core_clk setup, head, routed | 1.25 ns at SS, 0.63 V, 100 C | WNS +96.0 ps (sign-off, extracted) | `mha_head` eco, 8c1984c |
+| hold, head, routed | 0 at FF and at every corner, both modes | **-3.3 ps**, 100 scan links at FF (func and shift); every other hold and removal check met | `mha_head` eco, 8c1984c |
+| core_clk, top's own paths, after placement | within about 5% (-62 ps) | WNS -102.7 ps on the RTL before commit e765a1e, whose MC response path fell from 18 to 10 logic levels; not yet placed again | `mha_top` base, 1b1066c |
+| paths through a head at the top | | not judged: no top clock tree yet | |
+| throughput | at least 980 lines per 1,000 cycles | 999 | `test=workload`, e765a1e |
+| request input to hazard decision | at most 5 core cycles | 3, asserted in every run | RTL assertion, e765a1e |
+| buffer free to credit at the partition port | at most 4 core cycles | 2, asserted in every run | RTL assertion, e765a1e |
+| cells, head (synthesized) | 25,000 planned, at most 75,000 | 39,530 (`CREDIT_DEPTH` 12) | sign-off `size`, 8c1984c |
+| cells, top's own (synthesized) | 18,000 planned, at most 54,000 | 49,051 (flow's count; the sign-off's `size` not yet run on it) | flow synthesis, e765a1e |
+| utilization | head 58%, top 52% at the start | head 58% of the scanned netlist at the start, 67.9% routed; top 52%, 53% placed | `mha_head` eco, `mha_top` base |
+| SLVT cells | at most 35% a level | head 6.1% | `scripts/check_cells.tcl`, `mha_head` base |
+| clock insertion and skew, head | 250 ps of core_clk and 400 ps of head_clk inside the head; skew 80 ps | core_clk 222.8 ps, skew 33.8 ps; head_clk 223.8 ps, skew 33.2 ps (from the pins, extracted) | `scripts/check_tree.tcl`, `mha_head` base |
+| clock insertion and skew, top and across the hierarchy | 595 ps; 80 ps (100 ps across the hierarchy) | not run (no top clock tree) | |
+| hold buffers | under 8% (head), 10% (top) of cell area | head 4.84% before the ECO rounds | `scripts/check_cells.tcl`, `mha_head` base |
+| static IR drop | 1.0% head, 2.0% top | head 0.32% | sign-off `ir`, `mha_head` eco |
+| DRC, LVS, routing, antenna | clean | head: 0 DRC in the deck's windows, LVS and routing pass, no antenna rules in the kit | sign-off, `mha_head` eco |
+| power, head, workload | | 8.29 mW | sign-off `power`, `mha_head` base |
+| RTL line and branch coverage | at least 90% | 100%, 100% | sign-off `coverage`, 5c77425 |
+| mutants caught, head | 85% of 30, 70% of 20 in control | 90%, 85% | sign-off `mutants`, 5c77425 |
+| mutants caught, top | 85% of 30, 70% of 20 in control | **83.3%** (25 of 30), 85% | sign-off `mutants`, e765a1e |
+| gate-level runs, head | every run from four starts, both netlists | 22 of 22 | sign-off `gatesim`, 5c77425 |
 | protocol models | under 5 minutes each | 153 s and 46 s, no error | `make model`, a6daf08 |
 | placed floorplan and scan targets | pins, layers, macros, chains, M7 reservation | head 15 of 15; top 22 of 22 on the hand-fixed run, 21 of 22 on the clean rerun | `scripts/check_floorplan.tcl`, 1b1066c and 00b90fd |
 
@@ -40,19 +43,21 @@ The table holds the specification's targets against what has been measured. Each
 Closed:
 - Specification, interface, integration notes and the design-review table (`doc/`), with the review's thirteen rows, the six cases of a second review and ten later changes.
 - Murphi models of the messages and of the top pipeline, each checked in under five minutes, with seven planted faults each rejected.
-- The full RTL at full size, the reference model and the self-checking testbench (eleven runs, 21 s together), with coverage and mutants passing.
+- The full RTL at full size, the reference model and the self-checking testbench (eleven runs, about 25 s together).
 - Constraints by mode for both levels, the flow with our own hooks, scan swap and stitching by location, the shift simulation and the four-state reset check.
-- Both levels placed at 800 MHz; the head's early sign-off, floorplan check and scan chains pass in CI.
+- The head partition routed to GDS (0 router violations), with two scripted ECO rounds on the routed database (`make head-eco`), its hand-off views (`make head-views`), and a whole sign-off run that passes lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement, grid, routing, parasitics, corners, electrical, clocks, sdc, constrained, exceptions, power, IR, DRC and LVS.
+- Our own checks of what the sign-off does not judge: flat timing (`scripts/flat_timing.tcl`), clock insertion and skew at each level and across the hierarchy (`scripts/check_tree.tcl`), hold-buffer and SLVT shares and utilization (`scripts/check_cells.tcl`), each seen to fail on a bad input.
 
 Open (each is in `signoff/pending` or in the review table):
-- The top's own timing after placement misses the 5% mark by 41 ps on the MC response to write-buffer path, which needs another pipeline stage.
-- The top's synthesized netlist holds 59,047 cells against the sign-off's bound of 54,000.
+- Head hold: 100 scan links miss by up to 3.3 ps at the fast corner in the first ECO round's database; the second round repairs them on the sign-off's own extraction and was still running at this commit.
+- The top's mutants: 25 of 30 are caught against 26 needed, so CI's function check fails until the bench catches one more (survivors in `mha_pipe`, `mha_transaction_table`, a head decoder offset bit, a head synchronizer reset and a head Err turn flag).
+- The top's clock tree, routing, GDS, views and whole sign-off run; therefore flat timing, the top's insertion and skew, IR drop and hold-buffer share at the top are not measured. The top's flow is scripted through global route, with detailed routing and GDS being added.
+- The top's own timing with the new RTL is not measured after placement yet.
 - A head that only writes reaches about half its link's write rate (review row C4).
 - After a core reset a link port can still take a transfer for up to four `head_clk` edges (review row C10).
-- Detailed routing, GDS, hand-off views and the whole sign-off run of both levels; flat timing, extracted timing, the top's clock tree and IR drop are therefore not measured. The head has its clock tree and a global route without overflow, and its detailed routing had 15,582 violations after the first pass when this README was written; the top's flow is scripted through global route but has not run past placement.
-- The head's core_clk insertion (about 250 ps without the port driver) sits at its 250 ps share; it is measured from the pins only once the head is routed (`scripts/check_head_tree.tcl`, not yet run).
+- In shift, one test clock drives every tree, so the heads' `core_clk` to `head_clk` synchronizer flops get hold checks that grow with the difference of the two trees' insertion at the head pins, up to about 200 ps with the plan's budgets (found on a stand-in top by `scripts/flat_timing.tcl`). The top's scan ports of the `head_clk` chains are also budgeted 800 ps outside where the head allows 500.
 - The top's scan chains are about twice as long as a head's, and the fixed chain map cannot balance them.
-- A clean rerun of the top's placement from committed files reaches detailed placement, but its four write-buffer macros stand 0.018 um past the core's top edge, which the floorplan check fails (see the run table).
+- `runs/signoff.csv` is not recorded yet, so the sign-off's `record` check fails.
 
 ## Running it
 
@@ -60,13 +65,16 @@ The test command, which continuous integration runs through `.ci/run`, is
 
     make ci
 
-It runs the sign-off's function checks (lock, design, bench, mutants) on the RTL, the head partition through global placement with its early sign-off and our floorplan check, and the top's synthesis with its early sign-off. Other targets:
+It runs the sign-off's function checks (lock, design, bench, coverage, mutants) on the RTL, the head partition through global placement with its early sign-off and our floorplan check, and the top's synthesis with its early sign-off. Other targets:
 
 | target | what it does |
 |---|---|
 | `make bench` | the testbench on the RTL through the sign-off (`--only lock,design,bench`) |
 | `make model` | the two Murphi protocol models (not in CI; needs the Debian package `rumur`) |
 | `make head-place`, `make top-place` | one level through detailed placement, a database saved after each stage |
+| `make head-final`, `make head-eco` | the head to GDS, then its two ECO rounds on the routed database |
+| `make head-views` | the head's LEF abstract, Liberty per corner (one corner a session), netlist, SPEF and GDS |
+| `make signoff` | every level to GDS, then the sign-off command and our own checks (hours) |
 | `bash scripts/reset_x_check.sh` | four-state Icarus reset check of the RTL |
 | `bash scripts/shift_sim.sh head` | scan shift simulation through every chain of a stitched netlist |
 
