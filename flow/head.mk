@@ -107,15 +107,16 @@ head-force:
 # ECO on the routed head
 # Two rounds on base's routed database, each a variant that the flow's final report and
 # GDS steps then finish. The first reads the shift constraints, buffers the unbuffered
-# ports, repairs hold and routes every net again. The second repairs what the
-# sign-off's own extraction of the first still finds, and routes only the nets it
-# touched. The sign-off and the views read the second.
+# ports, repairs hold and routes every net again. The second reads the functional
+# constraints, repairs what the sign-off's own extraction of the first still finds,
+# and routes only the nets it touched. In shift, scan_en holds every clock gate's SE
+# at 1, and OpenSTA then passes no clock edge through the gate, so the flops behind
+# gates are timed only in the functional mode here. The sign-off and the views read the second.
 HEAD_ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(HEAD_CONFIG) WORK_HOME=$(HEAD_WORK) \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(HEAD_DONT_USE)' \
-  RUN_SCRIPT=$(abspath flow/scripts/head_eco.tcl) RUN_LOG_NAME_STEM=6_0_eco \
-  HEAD_ECO_SDC=$(abspath constraints/mha_head_shift.sdc)
-HEAD_ECO_INPUTS = flow/scripts/head_eco.tcl constraints/mha_head_shift.sdc
+  RUN_SCRIPT=$(abspath flow/scripts/head_eco.tcl) RUN_LOG_NAME_STEM=6_0_eco
+HEAD_ECO_INPUTS = flow/scripts/head_eco.tcl constraints/mha_head_shift.sdc constraints/mha_head_func.sdc
 HEAD_SIGNED = $(HEAD_WORK)/results/asap7/mha_head/eco2
 HEAD_SIGNED_STAMP = $(HEAD_WORK)/stamps/eco2/eco.hash
 
@@ -129,12 +130,14 @@ $(HEAD_WORK)/stamps/eco2/eco.hash: $(HEAD_WORK)/stamps/eco/eco.hash head-force
 	$(call head_stamp,$(HEAD_WORK)/stamps/eco/eco.hash $(HEAD_ECO_INPUTS))
 
 $(HEAD_WORK)/results/asap7/mha_head/eco/6_1_fill.odb: $(HEAD_WORK)/stamps/eco/eco.hash | $(HEAD_RESULTS)/6_final.gds
-	$(HEAD_ECO_ORFS) FLOW_VARIANT=eco run HEAD_ECO_FROM=$(abspath $(HEAD_RESULTS)) HEAD_ECO_REROUTE=all HEAD_ECO_HOLD_MARGIN=6
+	$(HEAD_ECO_ORFS) FLOW_VARIANT=eco run HEAD_ECO_FROM=$(abspath $(HEAD_RESULTS)) HEAD_ECO_REROUTE=all HEAD_ECO_HOLD_MARGIN=6 \
+	  HEAD_ECO_SDC=$(abspath constraints/mha_head_shift.sdc)
 
 $(HEAD_WORK)/results/asap7/mha_head/eco2/6_1_fill.odb: $(HEAD_WORK)/stamps/eco2/eco.hash | $(HEAD_WORK)/results/asap7/mha_head/eco/6_final.gds
 	$(SIGNOFF) run signoff/mha_head.toml -D variant=eco --only parasitics --out $(BUILD)/signoff/head_eco_parasitics
 	$(HEAD_ECO_ORFS) FLOW_VARIANT=eco2 run HEAD_ECO_FROM=$(abspath $(HEAD_WORK)/results/asap7/mha_head/eco) \
-	  HEAD_ECO_SPEF_DIR=$(abspath $(BUILD)/signoff/head_eco_parasitics/parasitics) HEAD_ECO_REROUTE=touched HEAD_ECO_HOLD_MARGIN=12
+	  HEAD_ECO_SPEF_DIR=$(abspath $(BUILD)/signoff/head_eco_parasitics/parasitics) HEAD_ECO_REROUTE=touched HEAD_ECO_HOLD_MARGIN=1 \
+	  HEAD_ECO_SDC=$(abspath constraints/mha_head_func.sdc)
 
 $(HEAD_WORK)/results/asap7/mha_head/%/6_final.gds: $(HEAD_WORK)/results/asap7/mha_head/%/6_1_fill.odb
 	cp $(<D)/6_1_fill.sdc $(<D)/6_final.sdc

@@ -24,11 +24,11 @@ if {[info exists ::env(HEAD_ECO_SPEF_DIR)] && $::env(HEAD_ECO_SPEF_DIR) ne ""} {
   }
 }
 
-# Shift-mode constraints
-# The test clock drives both trees, so every same-clock hold check of the functional
-# mode is here too, and so are the ones that only shift has: the tester's reset removal
+# Constraints of one mode
+# The shift mode has the hold checks that only shift has: the tester's reset removal
 # at the reset synchronizers and the core_clk to head_clk flops, which the functional
-# mode leaves to the synchronizers.
+# mode leaves to the synchronizers. The functional mode times the flops behind clock
+# gates, which OpenSTA leaves untimed in shift, where scan_en holds each gate's SE at 1.
 set ::clock_tree_built 1
 read_sdc $::env(HEAD_ECO_SDC)
 set_propagated_clock [all_clocks]
@@ -77,10 +77,10 @@ foreach bterm [$block getBTerms] {
 }
 
 # Hold
-# HEAD_ECO_HOLD_MARGIN leaves 5 ps for flat timing at the top, which reads a block's hold
-# 4 to 6 ps worse than the block alone. On the sign-off's extraction this session still
-# read 6 to 7 ps more hold slack than the sign-off's own timing of the same scan links,
-# so the second round's margin covers that too.
+# The first round's 6 ps margin leaves room for flat timing at the top, which reads a
+# block's hold 4 to 6 ps worse than the block alone. The second round, in the
+# functional mode, keeps to 1 ps: about 7,000 scan links lie within 5 ps of zero there,
+# and a buffer on each would take the hold buffers past 8% of the cell area.
 repair_timing -hold -hold_margin $::env(HEAD_ECO_HOLD_MARGIN) -verbose
 
 # Legal placement
