@@ -142,6 +142,54 @@ simulated), errors (4.2 s) and reset_core (3.7 s). In the top's run, coverage
 stays at 100% (1,284 of 1,284 lines, 516 of 516 branches) and the workload prints
 ``FIGURE lines_per_kcycle 1000``.
 
+Top mutant 13 after the decode change
+=====================================
+
+The top's mutant check caught 25 of its 30 mutants with this bench, one short of
+the 26 it needs. Mutant 13 (``u_head3.u_decode.s1_offset[33]`` stuck at 0, which
+is bit 9 of decoder 2's window offset in head 3) was caught before the change and
+now survives. The bit is 1 only for a request at least 0x200 windows into
+decoder 2, and only the random windows of the errors run open one that wide. The
+new power-on sequence and the longer Err stall above both come before those windows
+and shift the random numbers they are drawn from, so head 3 no longer gets a wide
+decoder 2. We did not trace the draw itself.
+
+The errors run now ends with a directed pass (``wide_windows``). Each decoder in
+turn is opened alone in every head, over 0x400 windows onto its own quarter of the
+device space, with every PERMIT bit set. Each head writes one line at every
+single-bit offset from 0x001 to 0x200 and at 0x3FF, and the next head reads it
+back. A lost offset bit sends the write to another device line, which the
+memory-controller check reports as a write that no open write carries. Nothing
+before the new pass changed, so the random stream of the earlier runs and the head
+mutants that they catch are kept.
+
+``signoff run signoff/mha_top.toml --only lock,design,bench,coverage`` passes (19
+of 19 bench items, 3 of 3 coverage items). The errors run grows from 4.2 s to 8.4 s
+(56 us simulated), and the 11 runs take 30.2 s together, against 25.5 s before.
+
+``signoff run signoff/mha_top.toml --only mutants`` then reports::
+
+    PASS  mutants      2 of 2 items passed, 754 s
+            all: 86.667 % (at least 85), 26 of 30 caught
+            control: 85 % (at least 70), 17 of 20 caught
+
+=====================================  ================  ================
+top check                              before            after
+=====================================  ================  ================
+mutants, all                           25 of 30 (83.3%)  26 of 30 (86.7%)
+RTL simulation time of the 11 runs     25.5 s            30.2 s
+=====================================  ================  ================
+
+The four survivors are the other four of the earlier five: the inverted set bit 6
+in ``p2_sharer_busy``, ``!id_write[id]`` stuck at 0 in ``id_retire`` of MC port 0,
+the unreset ``u_sync_to_rd`` of head 2's request FIFO and the inverted
+``error_turn`` of head 2. The check passes with no margin, and none of these four
+was looked into here.
+
+With the new pass, ``signoff run signoff/mha_head.toml --only gatesim`` still passes
+22 of 22 items (366 s), and ``--only mutants`` still catches 27 of 30 (90%) and 17
+of 20 in the control group (85%), with the same six survivors as above.
+
 Not checked
 ===========
 

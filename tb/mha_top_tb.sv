@@ -1021,7 +1021,43 @@ module mha_top_tb;
         random_requests(head, 60);
       wait_idle();
     end
+
+    wide_windows();
   endtask
+
+  // Offset bits 0 to 9 of every decoder
+  // The random windows above reach offsets past 0x1FF only when the draw gives a head
+  // a wide window, so each decoder is opened alone here over 1024 lines of its own
+  // quarter of the device space. A line written and read back at each single-bit offset
+  // (and at 0x3FF) lands on the wrong device line if any offset bit is lost.
+  task automatic wide_windows();
+    set_hosts(100, 100, 4);
+    for (int d = 0; d < 4; d++) begin
+      for (int head = 0; head < HEADS; head++) begin
+        for (int other = 0; other < 4; other++)
+          write_register(dec_size_reg(head, other), 32'h0);
+        write_register(dec_base_reg(head, d), 32'h30_0000 + 32'(d * 'h1000));
+        write_register(dec_dpa_reg(head, d), 32'(d * 'h400));
+        write_register(dec_size_reg(head, d), 32'h400);
+        for (int w = 0; w < 8; w++)
+          write_register(permit_reg(head, w), 32'hFFFF_FFFF);
+      end
+      for (int bit_index = 0; bit_index <= 10; bit_index++)
+        for (int head = 0; head < HEADS; head++)
+          void'(write_host(head, wide_line(d, bit_index, head)));
+      wait_idle();
+      for (int bit_index = 0; bit_index <= 10; bit_index++)
+        for (int head = 0; head < HEADS; head++)
+          void'(read_host((head + 1) % HEADS, wide_line(d, bit_index, head)));
+      wait_idle();
+    end
+  endtask
+
+  function automatic hpa_line_t wide_line(int d, int bit_index, int head);
+    logic [23:0] offset;
+    offset = bit_index == 10 ? 24'h3FF : 24'h1 << bit_index;
+    return {24'h30_0000 + 24'(d * 'h1000) + offset, 22'(13000 + 4 * bit_index + head)};
+  endfunction
 
   // Decoder d's device window stays inside DPA[39:28] = 0x400 * d to 0x400 * d + 0x3FF,
   // so no two windows of a head share a line. Decoder 3 may run past 0xFFF and then
