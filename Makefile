@@ -48,8 +48,9 @@ top-final top-views:
 # Each check runs even when an earlier one fails, and the target fails if any did.
 HEAD_CHECKS = \
   "$(SIGNOFF) run signoff/mha_head.toml --out $(BUILD)/signoff/mha_head" \
-  "env LEVEL=mha_head ODB=$(HEAD_RESULTS)/6_final.odb CONFIG=flow/mha_head/config.mk CHAINS=$(HEAD_WORK)/reports/asap7/mha_head/$(HEAD_VARIANT)/scan_chains.txt openroad -exit -no_init scripts/check_floorplan.tcl" \
-  "env ODB=$(HEAD_RESULTS)/6_final.odb SPEF=$(HEAD_RESULTS)/6_final.spef SDC=constraints/mha_head_func.sdc openroad -exit -no_init scripts/check_head_tree.tcl" \
+  "env LEVEL=mha_head ODB=$(HEAD_SIGNED)/6_final.odb CONFIG=flow/mha_head/config.mk CHAINS=$(HEAD_WORK)/reports/asap7/mha_head/$(HEAD_VARIANT)/scan_chains.txt openroad -exit -no_init scripts/check_floorplan.tcl" \
+  "env LEVEL=mha_head ODB=$(HEAD_SIGNED)/6_final.odb SPEF=$(HEAD_SIGNED)/6_final.spef openroad -exit -no_init scripts/check_tree.tcl" \
+  "env LEVEL=mha_head ODB=$(HEAD_SIGNED)/6_final.odb openroad -exit -no_init scripts/check_cells.tcl" \
   "bash scripts/shift_sim.sh head" \
   "bash scripts/reset_x_check.sh"
 

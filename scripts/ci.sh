@@ -27,7 +27,7 @@ verdict() {
 }
 
 # function checks, beside the flow
-signoff run signoff/mha_top.toml --only lock,design,bench,mutants --out "$out/function" \
+signoff run signoff/mha_top.toml --only lock,design,bench,coverage,mutants --out "$out/function" \
   > "$out/function.log" 2>&1 &
 function_job=$!
 
