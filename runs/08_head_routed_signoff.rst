@@ -128,7 +128,7 @@ figure                 base             eco                 eco2
 hold buffers added     5,115            84                  318
 ports buffered                          4                   4 (reset ports and
                                                             two scan outputs)
-worst hold, sign-off   -53.7 ps         -3.3 ps             see below
+worst hold, sign-off   -53.7 ps         -3.3 ps             +0.8 ps (FF)
 router violations      0                0                   0
 =====================  ===============  ==================  ==================
 
@@ -146,3 +146,22 @@ The first round's database was made by the script of commit 68acb74, which let
 detailed placement move any cell; the committed script holds existing cells in
 place, so a rebuild of that round will differ in placement detail.
 
+
+Last sign-off run
+=================
+
+The whole run on ``eco2`` (commit ab7af6d, with the bench of commit 9009956) took
+about 30 minutes on a loaded machine and recorded ``runs/signoff.csv``::
+
+    FAIL  slack        42 of 43 items passed
+            fail pending/*: nothing fails under the pending row mha_head:slack: remove the row
+    FAIL  record       0 of 1 items passed
+            fail pending/*: nothing fails under the pending row mha_head:record: remove the row
+    SIGNOFF FAIL mha_head (not signed off): 25 passed; failed: slack, record
+
+Every timing item passed (setup +96.6 ps, hold +0.8 ps at FF, +8.6 ps in shift at
+SS), as did gatesim (22 of 22), mutants (90% and 85%), DRC, LVS, routing, power
+(8.41 mW) and IR drop (0.32%). Both rows are removed from the pending list. The run
+was not repeated afterwards, so SIGNOFF PASS on the head is expected but not shown.
+Our own cell check on the same database: 5,517 hold buffers (5.34% of the cell
+area), 6.0% SLVT cells, 68.3% utilization.

@@ -8,33 +8,33 @@ The picture is the routed head partition (run `eco2` of `mha_head`, 77.8 x 153.5
 
 ## Status
 
-**Not signed off.** RTL freeze is not declared, because the top has not yet been timed with a clock tree or routed, and its runs may still call for RTL changes. The head partition is routed to GDS and passes every check of its whole sign-off run but hold, which misses by 3.3 ps on 100 scan links at the fast corner; a second ECO round for those was still in progress at the commit of this README (see below). The top is synthesized at 49,051 cells (under its 54,000 bound) and placed; its clock tree, routing, GDS and sign-off are open. Open items are listed below and in `signoff/pending`.
+**Not signed off.** RTL freeze is not declared, because the top has not yet been timed with a clock tree or routed, and its runs may still call for RTL changes. The head partition is routed to GDS with two scripted ECO rounds, and its last whole sign-off run (variant `eco2`, commit ab7af6d) passed every check of the head; that run's verdict was FAIL only because the pending list still named the slack and record items, which no longer miss, and both rows are now removed. A rerun to show SIGNOFF PASS on the head has not been made. The top is synthesized at 49,051 cells (under its 54,000 bound); its placement on that RTL, clock tree, routing, GDS and sign-off are open. Open items are listed below and in `signoff/pending`.
 
 The table holds the specification's targets against what has been measured. Each figure names its run and the commit whose files made it; "not run" means no run has measured it yet.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core_clk setup, head, routed | 1.25 ns at SS, 0.63 V, 100 C | WNS +96.0 ps (sign-off, extracted) | `mha_head` eco, 8c1984c |
-| hold, head, routed | 0 at FF and at every corner, both modes | **-3.3 ps**, 100 scan links at FF (func and shift); every other hold and removal check met | `mha_head` eco, 8c1984c |
+| core_clk setup, head, routed | 1.25 ns at SS, 0.63 V, 100 C | WNS +96.6 ps (sign-off, extracted) | `mha_head` eco2, ab7af6d |
+| hold, head, routed | 0 at every corner, both modes | +0.8 ps worst (FF), +8.6 ps shift at SS | `mha_head` eco2, ab7af6d |
 | core_clk, top's own paths, after placement | within about 5% (-62 ps) | WNS -102.7 ps on the RTL before commit e765a1e, whose MC response path fell from 18 to 10 logic levels; not yet placed again | `mha_top` base, 1b1066c |
 | paths through a head at the top | | not judged: no top clock tree yet | |
 | throughput | at least 980 lines per 1,000 cycles | 999 | `test=workload`, e765a1e |
 | request input to hazard decision | at most 5 core cycles | 3, asserted in every run | RTL assertion, e765a1e |
 | buffer free to credit at the partition port | at most 4 core cycles | 2, asserted in every run | RTL assertion, e765a1e |
-| cells, head (synthesized) | 25,000 planned, at most 75,000 | 39,530 (`CREDIT_DEPTH` 12) | sign-off `size`, 8c1984c |
+| cells, head (synthesized) | 25,000 planned, at most 75,000 | 39,530 (`CREDIT_DEPTH` 12) | sign-off `size`, ab7af6d |
 | cells, top's own (synthesized) | 18,000 planned, at most 54,000 | 49,051 (flow's count; the sign-off's `size` not yet run on it) | flow synthesis, e765a1e |
-| utilization | head 58%, top 52% at the start | head 58% of the scanned netlist at the start, 67.9% routed; top 52%, 53% placed | `mha_head` eco, `mha_top` base |
-| SLVT cells | at most 35% a level | head 6.1% | `scripts/check_cells.tcl`, `mha_head` base |
-| clock insertion and skew, head | 250 ps of core_clk and 400 ps of head_clk inside the head; skew 80 ps | core_clk 222.8 ps, skew 33.8 ps; head_clk 223.8 ps, skew 33.2 ps (from the pins, extracted) | `scripts/check_tree.tcl`, `mha_head` base |
+| utilization | head 58%, top 52% at the start | head 58% of the scanned netlist at the start, 68.3% routed; top 52%, 53% placed (old RTL) | `mha_head` eco2, `mha_top` base |
+| SLVT cells | at most 35% a level | head 6.0% | `scripts/check_cells.tcl`, `mha_head` eco2 |
+| clock insertion and skew, head | 250 ps of core_clk and 400 ps of head_clk inside the head; skew 80 ps | core_clk 222.8 ps, skew 33.8 ps; head_clk 223.8 ps, skew 33.2 ps (from the pins, extracted, before the ECO rounds, which left the trees alone) | `scripts/check_tree.tcl`, `mha_head` base |
 | clock insertion and skew, top and across the hierarchy | 595 ps; 80 ps (100 ps across the hierarchy) | not run (no top clock tree) | |
-| hold buffers | under 8% (head), 10% (top) of cell area | head 4.84% before the ECO rounds | `scripts/check_cells.tcl`, `mha_head` base |
-| static IR drop | 1.0% head, 2.0% top | head 0.32% | sign-off `ir`, `mha_head` eco |
-| DRC, LVS, routing, antenna | clean | head: 0 DRC in the deck's windows, LVS and routing pass, no antenna rules in the kit | sign-off, `mha_head` eco |
-| power, head, workload | | 8.29 mW | sign-off `power`, `mha_head` base |
+| hold buffers | under 8% (head), 10% (top) of cell area | head 5.34% (5,517 buffers) | `scripts/check_cells.tcl`, `mha_head` eco2 |
+| static IR drop | 1.0% head, 2.0% top | head 0.32% | sign-off `ir`, `mha_head` eco2 |
+| DRC, LVS, routing, antenna | clean | head: 0 DRC in the deck's windows, LVS and routing pass, no antenna rules in the kit | sign-off, `mha_head` eco2 |
+| power, head, workload | | 8.41 mW | sign-off `power`, `mha_head` eco2 |
 | RTL line and branch coverage | at least 90% | 100%, 100% | sign-off `coverage`, 5c77425 |
-| mutants caught, head | 85% of 30, 70% of 20 in control | 90%, 85% | sign-off `mutants`, 5c77425 |
-| mutants caught, top | 85% of 30, 70% of 20 in control | **83.3%** (25 of 30), 85% | sign-off `mutants`, e765a1e |
-| gate-level runs, head | every run from four starts, both netlists | 22 of 22 | sign-off `gatesim`, 5c77425 |
+| mutants caught, head | 85% of 30, 70% of 20 in control | 90%, 85% | sign-off `mutants`, `mha_head` eco2 |
+| mutants caught, top | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 85%, on the RTL before e765a1e; 25 of 30 on e765a1e with the earlier bench | sign-off `mutants`, 9009956 |
+| gate-level runs, head | every run from four starts, both netlists | 22 of 22 | sign-off `gatesim`, `mha_head` eco2 |
 | protocol models | under 5 minutes each | 153 s and 46 s, no error | `make model`, a6daf08 |
 | placed floorplan and scan targets | pins, layers, macros, chains, M7 reservation | head 15 of 15; top 22 of 22 on the hand-fixed run, 21 of 22 on the clean rerun | `scripts/check_floorplan.tcl`, 1b1066c and 00b90fd |
 
@@ -49,15 +49,16 @@ Closed:
 - Our own checks of what the sign-off does not judge: flat timing (`scripts/flat_timing.tcl`), clock insertion and skew at each level and across the hierarchy (`scripts/check_tree.tcl`), hold-buffer and SLVT shares and utilization (`scripts/check_cells.tcl`), each seen to fail on a bad input.
 
 Open (each is in `signoff/pending` or in the review table):
-- Head hold: 100 scan links miss by up to 3.3 ps at the fast corner in the first ECO round's database; the second round repairs them on the sign-off's own extraction and was still running at this commit.
-- The top's mutants: 25 of 30 are caught against 26 needed, so CI's function check fails until the bench catches one more (survivors in `mha_pipe`, `mha_transaction_table`, a head decoder offset bit, a head synchronizer reset and a head Err turn flag).
-- The top's clock tree, routing, GDS, views and whole sign-off run; therefore flat timing, the top's insertion and skew, IR drop and hold-buffer share at the top are not measured. The top's flow is scripted through global route, with detailed routing and GDS being added.
-- The top's own timing with the new RTL is not measured after placement yet.
+- The top's mutants stand at 26 of 30 with no margin, measured on the RTL before the top's size change (commit e765a1e); on e765a1e with the earlier bench they were 25. The CI run of each landing measures them on the current RTL.
+- The top's clock tree, routing, GDS, views and whole sign-off run; therefore flat timing, the top's insertion and skew, IR drop and hold-buffer share at the top are not measured. The top's flow is scripted through global route.
+- The top's own timing on the new RTL is not measured after placement (the last figure, -102.7 ps, is from the old RTL), and the sign-off's `size` check has not run on the new netlist.
 - A head that only writes reaches about half its link's write rate (review row C4).
 - After a core reset a link port can still take a transfer for up to four `head_clk` edges (review row C10).
 - In shift, one test clock drives every tree, so the heads' `core_clk` to `head_clk` synchronizer flops get hold checks that grow with the difference of the two trees' insertion at the head pins, up to about 200 ps with the plan's budgets (found on a stand-in top by `scripts/flat_timing.tcl`). The top's scan ports of the `head_clk` chains are also budgeted 800 ps outside where the head allows 500.
+- The head's hold was repaired to a 1 ps margin in the functional mode, so flat timing at the top, which reads a block's hold 4 to 6 ps worse, can still find misses on scan links.
 - The top's scan chains are about twice as long as a head's, and the fixed chain map cannot balance them.
-- `runs/signoff.csv` is not recorded yet, so the sign-off's `record` check fails.
+
+`runs/signoff.csv` is written by `signoff run signoff/mha_head.toml --record` and holds the head's figures of the run named above.
 
 ## Running it
 
