@@ -33,7 +33,7 @@ The table holds the specification's targets against what has been measured. Each
 | power, head, workload | | 8.41 mW | sign-off `power`, `mha_head` eco2 |
 | RTL line and branch coverage | at least 90% | 100%, 100% | sign-off `coverage`, 5c77425 |
 | mutants caught, head | 85% of 30, 70% of 20 in control | 90%, 85% | sign-off `mutants`, `mha_head` eco2 |
-| mutants caught, top | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 85%, on the RTL before e765a1e; 25 of 30 on e765a1e with the earlier bench | sign-off `mutants`, 9009956 |
+| mutants caught, top | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 85% | sign-off `mutants` in a CI trial, c6bdf76 |
 | gate-level runs, head | every run from four starts, both netlists | 22 of 22 | sign-off `gatesim`, `mha_head` eco2 |
 | protocol models | under 5 minutes each | 153 s and 46 s, no error | `make model`, a6daf08 |
 | placed floorplan and scan targets | pins, layers, macros, chains, M7 reservation | head 15 of 15; top 22 of 22 on the hand-fixed run, 21 of 22 on the clean rerun | `scripts/check_floorplan.tcl`, 1b1066c and 00b90fd |
@@ -49,7 +49,7 @@ Closed:
 - Our own checks of what the sign-off does not judge: flat timing (`scripts/flat_timing.tcl`), clock insertion and skew at each level and across the hierarchy (`scripts/check_tree.tcl`), hold-buffer and SLVT shares and utilization (`scripts/check_cells.tcl`), each seen to fail on a bad input.
 
 Open (each is in `signoff/pending` or in the review table):
-- The top's mutants stand at 26 of 30 with no margin, measured on the RTL before the top's size change (commit e765a1e); on e765a1e with the earlier bench they were 25. The CI run of each landing measures them on the current RTL.
+- The top's mutants stand at 26 of 30, exactly at the bar (CI trial on commit c6bdf76); survivors in `mha_pipe` (P2 sharer-busy set compare), `mha_transaction_table` (`id_retire`), a head synchronizer reset and a head Err turn flag need better tests for margin.
 - The top's clock tree, routing, GDS, views and whole sign-off run; therefore flat timing, the top's insertion and skew, IR drop and hold-buffer share at the top are not measured. The top's flow is scripted through global route.
 - The top's own timing on the new RTL is not measured after placement (the last figure, -102.7 ps, is from the old RTL), and the sign-off's `size` check has not run on the new netlist.
 - A head that only writes reaches about half its link's write rate (review row C4).
