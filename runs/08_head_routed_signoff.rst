@@ -161,7 +161,21 @@ about 30 minutes on a loaded machine and recorded ``runs/signoff.csv``::
 
 Every timing item passed (setup +96.6 ps, hold +0.8 ps at FF, +8.6 ps in shift at
 SS), as did gatesim (22 of 22), mutants (90% and 85%), DRC, LVS, routing, power
-(8.41 mW) and IR drop (0.32%). Both rows are removed from the pending list. The run
-was not repeated afterwards, so SIGNOFF PASS on the head is expected but not shown.
+(8.41 mW) and IR drop (0.32%). Both rows are removed from the pending list.
 Our own cell check on the same database: 5,517 hold buffers (5.34% of the cell
 area), 6.0% SLVT cells, 68.3% utilization.
+
+Whole run without pending rows
+==============================
+
+The same database was run whole again on commit c72c739, with the pending list
+that no longer names the head (6 threads, 31 minutes, beside other runs)::
+
+    PASS  slack        42 of 42 items passed, 204 s
+    PASS  drc          3 of 3 items passed, 1665 s
+    PASS  mutants      2 of 2 items passed, 1868 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS mha_head: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+Its figures equal the recorded ones: setup +96.6 ps, hold +0.8 ps, 8.41 mW, 39,530
+synthesized cells, 7,750.9 um2 of cells in a die of 11,952 um2.
