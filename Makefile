@@ -39,11 +39,6 @@ early-top: top-synth
 # hand-off views
 views: head-views top-views
 
-# The top's flow ends at global route, so its final stages and views have no recipe yet.
-top-final top-views:
-	@echo "mha_top: the flow is scripted through global route (make top-grt); detailed routing, GDS and views are not"
-	@exit 1
-
 # Every level from a clean checkout to GDS, then the sign-off command and our own checks.
 # Each check runs even when an earlier one fails, and the target fails if any did.
 HEAD_CHECKS = \
@@ -51,7 +46,7 @@ HEAD_CHECKS = \
   "env LEVEL=mha_head ODB=$(HEAD_SIGNED)/6_final.odb CONFIG=flow/mha_head/config.mk CHAINS=$(HEAD_WORK)/reports/asap7/mha_head/$(HEAD_VARIANT)/scan_chains.txt openroad -exit -no_init scripts/check_floorplan.tcl" \
   "env LEVEL=mha_head ODB=$(HEAD_SIGNED)/6_final.odb SPEF=$(HEAD_SIGNED)/6_final.spef openroad -exit -no_init scripts/check_tree.tcl" \
   "env LEVEL=mha_head ODB=$(HEAD_SIGNED)/6_final.odb openroad -exit -no_init scripts/check_cells.tcl" \
-  "bash scripts/shift_sim.sh head" \
+  "env HEAD_NETLIST=$(HEAD_SIGNED)/6_final.v bash scripts/shift_sim.sh head" \
   "bash scripts/reset_x_check.sh"
 
 signoff: signoff-head signoff-top
@@ -60,8 +55,14 @@ signoff-head: head-views head-route-report
 	@failed=0; for check in $(HEAD_CHECKS); do echo "== $$check"; $$check || failed=$$((failed + 1)); done; \
 	  echo "signoff-head: $$failed checks failed"; [ $$failed -eq 0 ]
 
-signoff-top: top-final
-	$(SIGNOFF) run signoff/mha_top.toml --out $(BUILD)/signoff/mha_top
+TOP_CHECKS = \
+  "$(SIGNOFF) run signoff/mha_top.toml --out $(BUILD)/signoff/mha_top" \
+  "env LEVEL=mha_top ODB=$(TOP_RESULTS)/6_final.odb CONFIG=flow/mha_top/config.mk openroad -exit -no_init scripts/check_floorplan.tcl" \
+  "env HEAD_NETLIST=$(HEAD_SIGNED)/6_final.v bash scripts/shift_sim.sh top"
+
+signoff-top: top-views top-route-report
+	@failed=0; for check in $(TOP_CHECKS); do echo "== $$check"; $$check || failed=$$((failed + 1)); done; \
+	  echo "signoff-top: $$failed checks failed"; [ $$failed -eq 0 ]
 
 ci:
 	bash scripts/ci.sh

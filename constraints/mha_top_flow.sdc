@@ -11,3 +11,17 @@ unset_case_analysis [get_ports test_mode]
 # the register crossing, which no mode does: they are held at 0 in function and have the
 # whole 10 ns test clock in shift. Only their hold is kept.
 set_false_path -setup -from [get_ports {scan_en test_mode}]
+
+# The test controls carry one input delay under each clock, and their hold is checked only
+# against that clock's registers. Timed from one clock's delay into another clock's
+# registers, they asked for about 500 ps of delay at every SE pin, a case that no mode
+# has: the clocks are asynchronous, and both controls are static in function.
+set clocks {core_clk head_clk_0 head_clk_1 head_clk_2 head_clk_3 cfg_clk}
+foreach launch $clocks {
+    foreach capture $clocks {
+        if {$launch ne $capture} {
+            set_false_path -hold -from [get_clocks $launch] -through [get_ports {scan_en test_mode}] \
+                -to [get_clocks $capture]
+        }
+    }
+}

@@ -63,8 +63,12 @@ set_output_delay {*}$outside -min 0 $outputs
 # Scan ports
 # Each chain keeps its own clock (scan_in[4N+0..1] head N core side, [4N+2..3] head N
 # link side, [16..18] top core, [19] top cfg), at 40% of that clock's period each way.
-proc constrain_chain {clock indices} {
-    set budget [expr {0.4 * [get_property [get_clocks $clock] period]}]
+# A head's link-side chains start at a falling-edge flop, so they get the head's own
+# 500 ps. At 800 ps, the path from the west edge to head 3 missed by 71 ps.
+proc constrain_chain {clock indices {budget ""}} {
+    if {$budget eq ""} {
+        set budget [expr {0.4 * [get_property [get_clocks $clock] period]}]
+    }
     set outside [at_mean_arrival $clock]
     foreach index $indices {
         set_input_delay {*}$outside -max $budget [get_ports "scan_in\[$index\]"]
@@ -75,7 +79,7 @@ proc constrain_chain {clock indices} {
 }
 foreach head {0 1 2 3} {
     constrain_chain core_clk [list [expr {4 * $head}] [expr {4 * $head + 1}]]
-    constrain_chain head_clk_$head [list [expr {4 * $head + 2}] [expr {4 * $head + 3}]]
+    constrain_chain head_clk_$head [list [expr {4 * $head + 2}] [expr {4 * $head + 3}]] 500
 }
 constrain_chain core_clk {16 17 18}
 constrain_chain cfg_clk {19}

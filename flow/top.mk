@@ -1,4 +1,4 @@
-# mha_top through placement, one ORFS stage at a time
+# mha_top to GDS and its hand-off views, one ORFS stage at a time
 
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
@@ -7,13 +7,17 @@ TOP_CONFIG = flow/mha_top/config.mk
 TOP_WORK = build/flow/mha_top
 TOP_RESULTS = $(TOP_WORK)/results/asap7/mha_top/base
 TOP_STAMPS = $(TOP_WORK)/stamps
+TOP_VIEWS ?= build/views/mha_top
 TOP_SOURCES = $(sort $(wildcard rtl/top/*.sv)) $(sort $(wildcard rtl/common/*.sv)) \
   $(sort $(wildcard rtl/mem/mha_*.sv))
 TOP_SDC = constraints/mha_top_func.sdc constraints/mha_top_flow.sdc
 
 # Head views
-# Until the head is routed, its abstract and timing models come from its placed database.
+# The head's own flow delivers its views into HEAD_VIEWS (make head-views, or head-views-cts
+# for estimates from its clock tree), and nothing here writes into that folder. Views from
+# the placed head go to a folder of their own, which CI picks with HEAD_VIEWS.
 HEAD_VIEWS ?= build/views/mha_head
+HEAD_VIEWS_PLACED ?= build/views/mha_head_placed
 HEAD_PLACED ?= build/flow/mha_head/results/asap7/mha_head/base/3_place.odb
 HEAD_PLACED_SDC ?= $(HEAD_PLACED:.odb=.sdc)
 HEAD_VIEW_FILES = $(HEAD_VIEWS)/mha_head.lef $(HEAD_VIEWS)/mha_head_slow.lib \
@@ -29,67 +33,107 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS='$(TOP_DONT_USE)' MAKE_TRACKS=$(TOP_TRACKS) \
   HEAD_VIEWS=$(abspath $(HEAD_VIEWS))
 
-.PHONY: top-head-views top-synth top-floorplan top-place top-place-report top-cts top-grt top-force
-top-head-views: $(HEAD_VIEWS)/mha_head.lef
+.PHONY: top-head-views top-synth top-floorplan top-place top-place-report top-cts top-grt \
+  top-route top-final top-views top-route-report top-force
+top-head-views: $(HEAD_VIEWS_PLACED)/mha_head.lef
 top-synth: $(TOP_RESULTS)/1_synth.odb
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-place: $(TOP_RESULTS)/3_place.odb
 top-place-report: runs/mha_top_placed.png
 top-cts: $(TOP_RESULTS)/4_cts.odb
 top-grt: $(TOP_RESULTS)/5_1_grt.odb
+top-route: $(TOP_RESULTS)/5_route.odb
+top-final: $(TOP_RESULTS)/6_final.gds
+top-views: $(TOP_VIEWS)/mha_top.gds
+top-route-report: runs/mha_top_routed.png
 
 # Content stamps
 # A stamp is rewritten only when the hash of its inputs changes, and each stage depends
 # on its stamp alone, so a checkout or a touched file with the same content reruns nothing.
+# The second argument is a command whose output is hashed as well.
+# Each make writes its own temporary file, so that two targets run side by side can
+# check one stamp at once.
 define top_stamp
 	@mkdir -p $(@D)
-	@{ echo '$(TOP_DONT_USE) $(NUM_CORES)'; cat $(1); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F) changed"; fi
+	@{ echo '$(TOP_DONT_USE)'; cat $(1); $(if $(2),$(2);) } | sha256sum > $@.new.$$PPID
+	@if cmp -s $@.new.$$PPID $@; then rm $@.new.$$PPID; else mv $@.new.$$PPID $@; echo "$(@F) changed"; fi
 endef
 
+# The settings are arranged by stage, and a stage hashes them down to the heading of the
+# next one, so that a later stage's settings rerun nothing before it.
+top_settings = awk -v stop="\# $(1)" '$$0 == stop {exit} {print}' $(TOP_CONFIG)
+
+# Synthesis sees the head as a black box, so it hashes the head's pins and not its timing.
+TOP_HEAD_PINS = grep -E '^ *(pin|bus|direction) *[(:]' $(HEAD_VIEWS)/mha_head_slow.lib
+
 TOP_HEAD_INPUTS = $(HEAD_PLACED) $(HEAD_PLACED_SDC) flow/scripts/top_head_views.tcl
-TOP_SYNTH_INPUTS = $(TOP_SOURCES) $(TOP_SDC) $(TOP_CONFIG) $(HEAD_VIEWS)/mha_head_slow.lib
-TOP_FLOORPLAN_INPUTS = $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.sdc $(TOP_CONFIG) \
+TOP_SYNTH_INPUTS = $(TOP_SOURCES) $(TOP_SDC)
+TOP_FLOORPLAN_INPUTS = $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.sdc \
   $(HEAD_VIEW_FILES) flow/scripts/head_scan_swap.tcl flow/scripts/top_tracks.tcl \
   flow/scripts/top_macros.tcl flow/scripts/top_pins.tcl flow/scripts/top_pdn.tcl \
   flow/scripts/top_pdn_check.tcl flow/scripts/top_tapcell.tcl
-TOP_PLACE_INPUTS = $(TOP_STAMPS)/floorplan.hash $(TOP_CONFIG) flow/scripts/top_connect.tcl
-TOP_CTS_INPUTS = $(TOP_STAMPS)/place.hash $(TOP_CONFIG) $(TOP_SDC) \
-  flow/scripts/top_cts_pre.tcl flow/scripts/top_cts_post.tcl
-TOP_GRT_INPUTS = $(TOP_STAMPS)/cts.hash $(TOP_CONFIG)
+TOP_PLACE_INPUTS = $(TOP_STAMPS)/floorplan.hash flow/scripts/top_connect.tcl \
+  flow/scripts/top_scan_chains.tcl flow/scripts/scan_stitch.tcl
+TOP_CTS_INPUTS = $(TOP_STAMPS)/place.hash $(TOP_SDC) \
+  flow/scripts/top_cts_pre.tcl flow/scripts/top_cts_post.tcl flow/scripts/top_head_balance.tcl
+TOP_GRT_INPUTS = $(TOP_STAMPS)/cts.hash flow/scripts/top_grt_pre.tcl flow/scripts/top_connect.tcl
+TOP_ROUTE_INPUTS = $(TOP_STAMPS)/grt.hash flow/scripts/top_m7_check.tcl flow/scripts/top_connect.tcl
+TOP_GDS_INPUTS = $(TOP_STAMPS)/final.hash $(HEAD_VIEWS)/mha_head.gds
 TOP_REPORT_INPUTS = $(TOP_STAMPS)/place.hash flow/scripts/top_place_report.tcl constraints/mha_top_func.sdc \
   scripts/placement_dump.tcl scripts/placement_png.py
 
 $(TOP_STAMPS)/head.hash: top-force
 	$(call top_stamp,$(TOP_HEAD_INPUTS))
 
-$(TOP_STAMPS)/synth.hash: $(HEAD_VIEWS)/mha_head.lef top-force
-	$(call top_stamp,$(TOP_SYNTH_INPUTS))
+# Only the head's flow delivers its views, so a missing one stops the top here. Views from
+# the placed head are made on demand.
+ifeq ($(abspath $(HEAD_VIEWS)),$(abspath $(HEAD_VIEWS_PLACED)))
+$(TOP_STAMPS)/synth.hash: $(HEAD_VIEWS_PLACED)/mha_head.lef
+endif
+
+$(TOP_STAMPS)/synth.hash: top-force
+	@for view in $(HEAD_VIEW_FILES); do \
+	  [ -s $$view ] || { echo "mha_top: no head view $$view. The head's flow delivers them" \
+	    "(make head-views), or pass HEAD_VIEWS=$(HEAD_VIEWS_PLACED) for views from the placed head." >&2; exit 1; }; \
+	done
+	$(call top_stamp,$(TOP_SYNTH_INPUTS),$(call top_settings,Timing corners); $(TOP_HEAD_PINS))
 
 $(TOP_STAMPS)/floorplan.hash: $(TOP_RESULTS)/1_synth.odb top-force
-	$(call top_stamp,$(TOP_FLOORPLAN_INPUTS))
+	$(call top_stamp,$(TOP_FLOORPLAN_INPUTS),$(call top_settings,Placement))
 
 $(TOP_STAMPS)/place.hash: $(TOP_RESULTS)/2_floorplan.odb top-force
-	$(call top_stamp,$(TOP_PLACE_INPUTS))
+	$(call top_stamp,$(TOP_PLACE_INPUTS),$(call top_settings,Clock tree))
 
 $(TOP_STAMPS)/cts.hash: $(TOP_RESULTS)/3_place.odb top-force
-	$(call top_stamp,$(TOP_CTS_INPUTS))
+	$(call top_stamp,$(TOP_CTS_INPUTS),$(call top_settings,Global route))
 
 $(TOP_STAMPS)/grt.hash: $(TOP_RESULTS)/4_cts.odb top-force
-	$(call top_stamp,$(TOP_GRT_INPUTS))
+	$(call top_stamp,$(TOP_GRT_INPUTS),$(call top_settings,Detailed route))
+
+$(TOP_STAMPS)/route.hash: $(TOP_RESULTS)/5_1_grt.odb top-force
+	$(call top_stamp,$(TOP_ROUTE_INPUTS),$(call top_settings,Finishing))
+
+$(TOP_STAMPS)/final.hash: $(TOP_RESULTS)/5_route.odb top-force
+	$(call top_stamp,$(TOP_STAMPS)/route.hash,cat $(TOP_CONFIG))
+
+$(TOP_STAMPS)/gds.hash: $(TOP_RESULTS)/6_final.odb top-force
+	@[ -s $(HEAD_VIEWS)/mha_head.gds ] || { echo "mha_top: no head GDS $(HEAD_VIEWS)/mha_head.gds." \
+	  "The top's GDS needs the routed head's views (make head-views)." >&2; exit 1; }
+	$(call top_stamp,$(TOP_GDS_INPUTS))
 
 $(TOP_STAMPS)/report.hash: $(TOP_RESULTS)/3_place.odb top-force
 	$(call top_stamp,$(TOP_REPORT_INPUTS))
 
-# Head abstract and one timing model per corner
-# Each corner gets a session of its own: with several loaded, every model gets the
-# slow corner's clock-to-output and hides hold at the top.
-$(HEAD_VIEWS)/mha_head.lef: $(TOP_STAMPS)/head.hash
-	@mkdir -p $(HEAD_VIEWS)
+# Placed head views
+# An abstract and one timing model per corner from the placed head, for CI and for a top run
+# ahead of the head's tree. Each corner gets a session of its own: with several loaded, every
+# model gets the slow corner's clock-to-output and hides hold at the top.
+$(HEAD_VIEWS_PLACED)/mha_head.lef: $(TOP_STAMPS)/head.hash
+	@mkdir -p $(HEAD_VIEWS_PLACED)
 	for corner in slow fast typical; do \
-	  HEAD_ODB=$(HEAD_PLACED) HEAD_SDC=$(HEAD_PLACED_SDC) VIEW_CORNER=$$corner VIEW_DIR=$(HEAD_VIEWS) \
+	  HEAD_ODB=$(HEAD_PLACED) HEAD_SDC=$(HEAD_PLACED_SDC) VIEW_CORNER=$$corner VIEW_DIR=$(HEAD_VIEWS_PLACED) \
 	    openroad -exit -no_init -threads $(NUM_CORES) flow/scripts/top_head_views.tcl \
-	    > $(HEAD_VIEWS)/mha_head_$$corner.log 2>&1 || exit 1; \
+	    > $(HEAD_VIEWS_PLACED)/mha_head_$$corner.log 2>&1 || exit 1; \
 	done
 
 # Stages
@@ -107,8 +151,42 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_STAMPS)/place.hash
 $(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts.hash
 	$(TOP_ORFS) do-cts
 
+# Global routing is judged on its own (overflow and slack) before the
+# much longer detailed routing starts.
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/grt.hash
-	$(TOP_ORFS) do-grt
+	$(TOP_ORFS) do-5_1_grt
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route.hash
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# The final report and the routed picture need no head GDS, only the merge does.
+$(TOP_RESULTS)/6_final.odb: $(TOP_STAMPS)/final.hash
+	$(TOP_ORFS) do-finish
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/gds.hash
+	$(TOP_ORFS) do-gds
+
+# Hand-off views
+# The abstract and one timing model per corner come from the routed top with its own
+# parasitics, each corner in a session of its own like the head's.
+TOP_VIEWS_INPUTS = $(TOP_STAMPS)/gds.hash constraints/mha_top_func.sdc constraints/mha_top_shift.sdc \
+  $(HEAD_VIEW_FILES) flow/scripts/top_views.tcl
+
+$(TOP_STAMPS)/views.hash: $(TOP_RESULTS)/6_final.gds top-force
+	$(call top_stamp,$(TOP_VIEWS_INPUTS),cat $(TOP_CONFIG))
+
+$(TOP_VIEWS)/mha_top.gds: $(TOP_STAMPS)/views.hash
+	@mkdir -p $(TOP_VIEWS)
+	for corner in slow fast typical; do \
+	  TOP_ODB=$(TOP_RESULTS)/6_final.odb TOP_SPEF=$(TOP_RESULTS)/6_final.spef TOP_SDC=constraints/mha_top_func.sdc \
+	    HEAD_VIEWS=$(HEAD_VIEWS) VIEW_CORNER=$$corner VIEW_DIR=$(TOP_VIEWS) \
+	    openroad -exit -no_init -threads $(NUM_CORES) flow/scripts/top_views.tcl \
+	    > $(TOP_VIEWS)/mha_top_$$corner.log 2>&1 || exit 1; \
+	done
+	cp $(TOP_RESULTS)/6_final.v $(TOP_VIEWS)/mha_top.v
+	cp $(TOP_RESULTS)/6_final.spef $(TOP_VIEWS)/mha_top.spef
+	cp constraints/mha_top_func.sdc constraints/mha_top_shift.sdc $(TOP_VIEWS)/
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_VIEWS)/mha_top.gds
 
 # Placed picture and the worst setup paths at the slow corner
 # The GUI cannot save an image offscreen, so the picture is drawn by klayout from a list of
@@ -121,5 +199,25 @@ runs/mha_top_placed.png: $(TOP_STAMPS)/report.hash
 	ODB=$(TOP_RESULTS)/3_place.odb OUT=$(TOP_WORK)/placement.txt \
 	  openroad -exit -no_init scripts/placement_dump.tcl > $(TOP_WORK)/placement_dump.log 2>&1
 	klayout -zz -r scripts/placement_png.py -rd dump=$(TOP_WORK)/placement.txt -rd out=$@ -rd width=800
+
+# Routed picture
+runs/mha_top_routed.png: $(TOP_STAMPS)/final.hash scripts/placement_dump.tcl scripts/placement_png.py \
+  | $(TOP_RESULTS)/6_final.odb
+	ODB=$(TOP_RESULTS)/6_final.odb OUT=$(TOP_WORK)/routed_dump.txt \
+	  openroad -exit -no_init scripts/placement_dump.tcl > $(TOP_WORK)/routed_dump.log 2>&1
+	klayout -zz -r scripts/placement_png.py -rd dump=$(TOP_WORK)/routed_dump.txt -rd out=$@ -rd width=800
+
+# Global route of the placed top without its tree
+# Judges the floorplan's congestion before the tree and its repairs, which take well over
+# an hour, are spent on it. The placed database stands in for the tree's in a variant of
+# its own, and the stage's repairs are skipped. Its overflow and congestion report are
+# the result; a run that still overflows fails.
+TOP_PROBE = $(TOP_WORK)/results/asap7/mha_top/probe
+.PHONY: top-grt-probe
+top-grt-probe: $(TOP_RESULTS)/3_place.odb
+	@mkdir -p $(TOP_PROBE)
+	cp $(TOP_RESULTS)/3_place.odb $(TOP_PROBE)/4_cts.odb
+	cp $(TOP_RESULTS)/3_place.sdc $(TOP_PROBE)/4_cts.sdc
+	$(TOP_ORFS) FLOW_VARIANT=probe SKIP_INCREMENTAL_REPAIR=1 SKIP_ANTENNA_REPAIR=1 do-5_1_grt
 
 top-force:

@@ -19,6 +19,11 @@ are in the files named in the last column.
    "head", "base, sign-off", "f438df8", "whole sign-off run", "setup +96.0; hold func FF -3.2, shift SS -53.7", "", "", "", "0 (DRC windows)", "", "08_head_routed_signoff.rst"
    "head", "eco", "68acb74", "ECO round 1, whole sign-off run at 8c1984c", "setup +96.0; hold -3.3 (FF, 100 scan links)", "", "84 hold buffers added", "", "0 router violations", "", "08_head_routed_signoff.rst"
    "top", "base", "e765a1e", "synthesis", "MC response to buffer macros 10 levels (was 18)", "", "", "", "", "49,051 cells (flow's count)", "04_top_size_and_response_path.rst"
+   "top", "base, abutted regfile columns", "230da1c RTL, work tree", "global route without the tree, stopped", "core_clk -161.0 at placement (ideal clocks)", "-99,923", "not run", "14,750 after 10 iterations, rising", "not run", "85,592 instances, 53.1% of the core", "06_top_route.rst"
+   "top", "base, 20 um passage", "230da1c RTL, work tree", "clock tree, stopped in hold repair", "-191 after the tree, before repair", "", "-514 (test controls across clocks)", "4,607 after 10 iterations (without the tree)", "not run", "85,506 instances, 53.1% of the core", "06_top_route.rst"
+   "top", "base, 28.5 um passage", "230da1c RTL, work tree", "clock tree and repair", "-47.0 (write buffer data)", "-3,279", "+2.4 (FF), 6,168 hold buffers (1.2%)", "345 after 15 iterations (without the tree)", "not run", "85,692 instances, 53.1% of the core", "06_top_route.rst"
+   "head", "eco2, sign-off", "c72c739", "whole sign-off run, SIGNOFF PASS", "setup +96.6; hold +0.8 (FF)", "0", "", "", "0", "7,751 cells in 11,952 die", "08_head_routed_signoff.rst"
+   "top", "base, stitched", "e765a1e RTL, work tree", "detailed placement", "core_clk 0.0 own paths; -4.3 through head 3 (ideal clocks)", "-4.3", "not repaired (-20.4)", "GPL congestion 1.30", "not run", "10,626 um2 of cells, 53.2% of the core", "06_top_route.rst"
 
 The top run of commit 1b1066c reached detailed placement only after its rows
 under the head channels were removed from the database by hand, because their

@@ -15,7 +15,6 @@ export ADDITIONAL_LEFS = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(nam
                          $(HEAD_VIEWS)/mha_head.lef
 SRAM_LIBS = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
 export ADDITIONAL_LIBS = $(SRAM_LIBS) $(HEAD_VIEWS)/mha_head_slow.lib
-export GDS_ALLOW_EMPTY = fake.*
 
 # Synthesis
 # The SRAM and head Liberty views stand in for their RTL here. The head is left out of
@@ -35,10 +34,18 @@ export CORNER = WC
 export CONSTRAINTS_DIR = $(PROJECT_ROOT)/constraints
 export SDC_FILE = $(CONSTRAINTS_DIR)/mha_top_flow.sdc
 
+# Timing corners
+# Every repair works at both corners, with the macros' views in each.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(HEAD_VIEWS)/mha_head_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(HEAD_VIEWS)/mha_head_fast.lib
+
 # Floorplan
 export CORE_UTILIZATION = 52
 export CORE_ASPECT_RATIO = 0.625
 export CORE_MARGIN = 1.08
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
 export PRE_FLOORPLAN_TCL = $(TOP_SCRIPTS)/head_scan_swap.tcl
 export POST_FLOORPLAN_TCL = $(TOP_SCRIPTS)/top_macros.tcl
 export IO_CONSTRAINTS = $(TOP_SCRIPTS)/top_pins.tcl
@@ -57,25 +64,46 @@ export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
 
-# Port and repair buffers come without supply connections.
-export POST_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/top_connect.tcl
+# The top's flops are stitched into scan_in/scan_out 16 to 18 (core_clk) and 19 (cfg_clk)
+# by location after global placement. Port and repair buffers come without supply
+# connections.
+export SCAN_CHAINS = core_clk {16 17 18} cfg_clk {19}
+export POST_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/top_scan_chains.tcl
 export POST_RESIZE_TCL = $(TOP_SCRIPTS)/top_connect.tcl
 
 # Clock tree
-# Timing repair waits for POST_CTS_TCL, which reads the SDC again once the tree exists.
+# A BUFx12 tree in SLVT, like the head's. Timing repair waits for POST_CTS_TCL, which
+# hangs the SRAM clock pins on the register tree and reads the SDC again once the tree
+# exists. Functional paths get FUNCTIONAL_HOLD_MARGIN there, and the scan links only
+# HOLD_SLACK_MARGIN.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
 export PRE_CTS_TCL = $(TOP_SCRIPTS)/top_cts_pre.tcl
 export POST_CTS_TCL = $(TOP_SCRIPTS)/top_cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_FLOW_SDC = $(SDC_FILE)
-
-# Timing repair at both corners
-export CORNERS = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(HEAD_VIEWS)/mha_head_slow.lib
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(HEAD_VIEWS)/mha_head_fast.lib
-export HOLD_SLACK_MARGIN = 15
+# Buffers in front of each head's core_clk pin bring the heads' registers to the top's
+# mean arrival, with the pin at most this far after the root (the plan allows 300 ps).
+export TOP_HEAD_VIEWS = $(HEAD_VIEWS)
+export HEAD_PIN_DELAY_CELL = BUFx4_ASAP7_75t_SL
+export HEAD_PIN_LATENCY_LIMIT = 290
+export FUNCTIONAL_HOLD_MARGIN = 15
+export HOLD_SLACK_MARGIN = 2
 export SETUP_SLACK_MARGIN = 0
 
-# Routing
-export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M7
+# Global route
+# The kit has no antenna rules, so the repair after global routing is kept for form and
+# finds nothing.
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/top_grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/top_connect.tcl
+
+# Detailed route
+# The router has no rule for the reserved M7 tracks beyond the track grid, so the stage
+# fails when a signal wire comes near one.
+export POST_DETAIL_ROUTE_TCL = $(TOP_SCRIPTS)/top_m7_check.tcl
+export POST_FILLCELL_TCL = $(TOP_SCRIPTS)/top_connect.tcl
+
+# Finishing
+# The fakeram and fakeregfile GDS are empty stubs.
+export ADDITIONAL_GDS = $(HEAD_VIEWS)/mha_head.gds
+export GDS_ALLOW_EMPTY = fake.*

@@ -67,11 +67,32 @@ source $::env(TOP_FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Setup and hold at both corners
-repair_timing_helper
-detailed_placement
-global_connect
-estimate_parasitics -placement
-report_clock_skew -setup
+# Heads against the top's registers
+source [file join [file dirname [info script]] top_head_balance.tcl]
+
+# A head's clock pin counts with the insertion inside the head that its timing view gives.
+report_clock_latency -include_internal_latency -digits 1
+report_clock_skew -setup -include_internal_latency -digits 1
 report_worst_slack -max
 report_worst_slack -min
+
+# Functional hold at both corners
+# Case analysis on scan_en does not switch the scan links' SI checks off, so they are
+# disabled for this pass and get HOLD_SLACK_MARGIN in the repair below. A link between
+# neighbours needs little delay, and the functional margin would pad every one of them.
+set scan_flops [get_lib_cells */SDF*]
+set_disable_timing -from CLK -to SI $scan_flops
+repair_timing -hold -hold_margin $::env(FUNCTIONAL_HOLD_MARGIN) -verbose
+unset_disable_timing -from CLK -to SI $scan_flops
+
+# Setup, and hold of the scan links
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+report_clock_skew -setup -include_internal_latency -digits 1
+report_worst_slack -max
+report_worst_slack -min
+report_tns

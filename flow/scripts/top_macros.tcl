@@ -31,16 +31,35 @@ proc expect {what names count} {
     }
 }
 
+# place_macro snaps the origin to the grid of the macro's pin tracks, which can put a
+# macro that is flush with a core edge a few nm outside it. We move the request inward
+# by the overshoot until the snapped box lies inside the core. A placed macro is taken
+# for an overlap with itself (MPL-0041), so every attempt starts from an unplaced one.
 proc place {name x y orientation} {
-    place_macro -macro_name $name -location [list $x $y] -orientation $orientation
-    set inst [[ord::get_db_block] findInst $name]
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set inst [$block findInst $name]
+    set dbu [$block getDbUnitsPerMicron]
+    for {set attempt 0} {$attempt < 20} {incr attempt} {
+        $inst setPlacementStatus NONE
+        place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+        set box [$inst getBBox]
+        set step_x [expr {max(0, [$core xMin] - [$box xMin]) - max(0, [$box xMax] - [$core xMax])}]
+        set step_y [expr {max(0, [$core yMin] - [$box yMin]) - max(0, [$box yMax] - [$core yMax])}]
+        if {$step_x == 0 && $step_y == 0} {
+            break
+        }
+        set x [expr {$x + double($step_x) / $dbu}]
+        set y [expr {$y + double($step_y) / $dbu}]
+    }
+    set edges [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set edges [lmap edge $edges {expr {double($edge) / $dbu}}]
+    if {$step_x != 0 || $step_y != 0} {
+        error "top_macros: $name stays outside the core at $edges"
+    }
     $inst setPlacementStatus FIRM
-    set box [$inst getBBox]
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    puts [format "top_macros: %-48s %-5s %8.3f %8.3f %8.3f %8.3f" $name $orientation \
-        [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
-        [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
-    return [expr {double([$box yMax]) / $dbu}]
+    puts [format "top_macros: %-48s %-5s %8.3f %8.3f %8.3f %8.3f" $name $orientation {*}$edges]
+    return [lindex $edges 3]
 }
 
 # Heads
@@ -112,15 +131,22 @@ expect "header macros" $headers 2
 lassign [size_of fakeregfile_64x64] regfile_width hazard_height
 lassign [size_of fakeregfile_128x64] regfile_width sharer_height
 
+# The regfiles block M1 to M4, so a column leaves only M6 to the traffic that crosses it
+# from east to west. With the two macros of a column abutted, global routing overflowed
+# over every column, by about 500 wires over each sharer column, and a 20 um passage
+# between them cut that by more than half. The passage between the two macros of each
+# column now takes what the strip leaves beyond 15 um above and below a sharer column, up
+# to 30 um, and a soft blockage keeps the placer out of it.
 set column_gap 10.0
 set pipeline_width 40.0
-set group_width [expr {4 * $regfile_width + 2 * $column_gap + $pipeline_width}]
 set strip_height [expr {$core_y1 - $strip_y0}]
-if {2 * $sharer_height > $strip_height} {
-    error "top_macros: a sharer column ([expr {2 * $sharer_height}] um) does not fit the $strip_height um strip"
+set passage [expr {min(30.0, $strip_height - 2 * $sharer_height - 30.0)}]
+if {$passage < 10.0} {
+    error "top_macros: the $strip_height um strip leaves a passage of $passage um through the regfile columns"
 }
-set sharer_y [expr {$strip_y0 + ($strip_height - 2 * $sharer_height) / 2}]
-set hazard_y [expr {$strip_y0 + ($strip_height - 2 * $hazard_height) / 2}]
+set group_width [expr {4 * $regfile_width + 2 * $column_gap + $pipeline_width}]
+set sharer_y [expr {$strip_y0 + ($strip_height - 2 * $sharer_height - $passage) / 2}]
+set hazard_y [expr {$strip_y0 + ($strip_height - 2 * $hazard_height - $passage) / 2}]
 set x [expr {($core_x0 + $core_x1 - $group_width) / 2}]
 set columns [list \
     [lrange $sharers 0 1] $sharer_y MY $column_gap \
@@ -128,9 +154,13 @@ set columns [list \
     [lrange $hazards 2 3] $hazard_y R0 $column_gap \
     [lrange $sharers 2 3] $sharer_y R0 0]
 foreach {pair y orientation gap} $columns {
-    foreach name $pair {
-        set y [place $name $x $y $orientation]
-    }
+    lassign $pair lower upper
+    place $lower $x $y $orientation
+    set low_box [[$block findInst $lower] getBBox]
+    place $upper $x [expr {double([$low_box yMax]) / $dbu + $passage}] $orientation
+    set up_box [[$block findInst $upper] getBBox]
+    set blockage [odb::dbBlockage_create $block [$low_box xMin] [$low_box yMax] [$low_box xMax] [$up_box yMin]]
+    $blockage setSoft
     set x [expr {$x + $regfile_width + $gap}]
 }
 

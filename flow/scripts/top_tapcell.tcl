@@ -8,6 +8,9 @@ cut_rows -halo_width_x $::env(MACRO_ROWS_HALO_X) -halo_width_y $::env(MACRO_ROWS
 set block [ord::get_db_block]
 set removed 0
 foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} {
+        continue
+    }
     set channel [$blockage getBBox]
     foreach row [$block getRows] {
         set box [$row getBBox]
