@@ -81,10 +81,16 @@ export PRE_CTS_TCL = $(TOP_SCRIPTS)/top_cts_pre.tcl
 export POST_CTS_TCL = $(TOP_SCRIPTS)/top_cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_FLOW_SDC = $(SDC_FILE)
-# Buffers in front of each head's core_clk pin bring the heads' registers to the top's
-# mean arrival, with the pin at most this far after the root (the plan allows 300 ps).
+# Clock gates whose registers' mean lies more than GATE_BALANCE_TOLERANCE ps from the
+# free tree's get delay buffers or move up the tree by at most MAX_GATE_MOVE um. Delay
+# buffers in front of each head's core_clk pin then bring the heads' registers to the
+# top's mean arrival, with the pin at most HEAD_PIN_LATENCY_LIMIT ps after the root (the
+# plan allows 300 ps).
+export CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_SL
+export GATE_BALANCE_TOLERANCE = 12
+export MAX_GATE_MOVE = 60
+export CLOCK_WIRE_DELAY = 0.55
 export TOP_HEAD_VIEWS = $(HEAD_VIEWS)
-export HEAD_PIN_DELAY_CELL = BUFx4_ASAP7_75t_SL
 export HEAD_PIN_LATENCY_LIMIT = 290
 export FUNCTIONAL_HOLD_MARGIN = 15
 export HOLD_SLACK_MARGIN = 2

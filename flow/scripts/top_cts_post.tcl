@@ -67,7 +67,8 @@ source $::env(TOP_FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Heads against the top's registers
+# Gated branches, then the heads, against the top's free tree
+source [file join [file dirname [info script]] top_gate_balance.tcl]
 source [file join [file dirname [info script]] top_head_balance.tcl]
 
 # A head's clock pin counts with the insertion inside the head that its timing view gives.

@@ -63,7 +63,7 @@ foreach head [lsort $heads] {
     set arrival [pin_arrival $pin_name core_clk slow]
     # One buffer adds about 20 ps, so a pin within 15 ps of its aim is left alone.
     while {$pin_target - $arrival > 15.0 && $added < 12} {
-        insert_buffer -buffer_cell $::env(HEAD_PIN_DELAY_CELL) -load_pins [get_pins $pin_name] \
+        insert_buffer -buffer_cell $::env(CLOCK_DELAY_CELL) -load_pins [get_pins $pin_name] \
             -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu + 1.0}]] \
             -buffer_name ${head}_clk_delay_$added -net_name ${head}_clk_delay_$added
         incr added

@@ -133,10 +133,12 @@ lassign [size_of fakeregfile_128x64] regfile_width sharer_height
 
 # The regfiles block M1 to M4, so a column leaves only M6 to the traffic that crosses it
 # from east to west. With the two macros of a column abutted, global routing overflowed
-# over every column, by about 500 wires over each sharer column, and a 20 um passage
-# between them cut that by more than half. The passage between the two macros of each
-# column now takes what the strip leaves beyond 15 um above and below a sharer column, up
-# to 30 um, and a soft blockage keeps the placer out of it.
+# over every column, and a passage of up to 30 um between the two macros, with a soft
+# blockage that keeps the placer out of it, cut that by more than half. The rest of the
+# overflow lay over the lower macros of the west columns and in the 15 um band between
+# them and the heads, where the north ports of heads 1 and 2 escape. The upper macros
+# now stand flush with the core's top edge, and the lower ones a passage below the upper
+# sharers, which doubles that band.
 set column_gap 10.0
 set pipeline_width 40.0
 set strip_height [expr {$core_y1 - $strip_y0}]
@@ -145,19 +147,18 @@ if {$passage < 10.0} {
     error "top_macros: the $strip_height um strip leaves a passage of $passage um through the regfile columns"
 }
 set group_width [expr {4 * $regfile_width + 2 * $column_gap + $pipeline_width}]
-set sharer_y [expr {$strip_y0 + ($strip_height - 2 * $sharer_height - $passage) / 2}]
-set hazard_y [expr {$strip_y0 + ($strip_height - 2 * $hazard_height - $passage) / 2}]
+set passage_top [expr {$core_y1 - $sharer_height}]
 set x [expr {($core_x0 + $core_x1 - $group_width) / 2}]
 set columns [list \
-    [lrange $sharers 0 1] $sharer_y MY $column_gap \
-    [lrange $hazards 0 1] $hazard_y MY $pipeline_width \
-    [lrange $hazards 2 3] $hazard_y R0 $column_gap \
-    [lrange $sharers 2 3] $sharer_y R0 0]
-foreach {pair y orientation gap} $columns {
+    [lrange $sharers 0 1] $sharer_height MY $column_gap \
+    [lrange $hazards 0 1] $hazard_height MY $pipeline_width \
+    [lrange $hazards 2 3] $hazard_height R0 $column_gap \
+    [lrange $sharers 2 3] $sharer_height R0 0]
+foreach {pair height orientation gap} $columns {
     lassign $pair lower upper
-    place $lower $x $y $orientation
+    place $upper $x [expr {$core_y1 - $height}] $orientation
+    place $lower $x [expr {$passage_top - $passage - $height}] $orientation
     set low_box [[$block findInst $lower] getBBox]
-    place $upper $x [expr {double([$low_box yMax]) / $dbu + $passage}] $orientation
     set up_box [[$block findInst $upper] getBBox]
     set blockage [odb::dbBlockage_create $block [$low_box xMin] [$low_box yMax] [$low_box xMax] [$up_box yMin]]
     $blockage setSoft
