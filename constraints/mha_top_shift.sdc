@@ -40,11 +40,11 @@ set_output_delay {*}$outside -max 2000 $functional_outputs
 set_output_delay {*}$outside -min 0 $functional_outputs
 
 # Resets
-# The resets are asserted asynchronously, so each is bounded to one core period
-# instead of timed to the test clock.
+# test_mode hands every reset to the tester, here and inside the heads, so in shift
+# they are timed like any other tester input, as the heads' own shift SDC times them.
 set resets [get_ports {core_rst_n head_rst_n_* cfg_rst_n}]
-set_max_delay 1250 -ignore_clock_latency -from $resets
-set_false_path -hold -from $resets
+set_input_delay {*}$outside -max 2000 $resets
+set_input_delay {*}$outside -min 0 $resets
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay

@@ -57,7 +57,8 @@ if [ -f "$head_results/3_3_place_gp.odb" ]; then
   # The top is synthesized against the head's views, here from the globally placed head.
   if make top-synth NUM_CORES=6 HEAD_VIEWS=build/views/mha_head_placed HEAD_PLACED="$head_results/3_3_place_gp.odb" \
        HEAD_PLACED_SDC="$head_results/2_floorplan.sdc" > "$out/top_flow.log" 2>&1; then
-    signoff run signoff/mha_top.toml --early "$top_results/1_2_yosys.v" --out "$out/early_top" \
+    signoff run signoff/mha_top.toml --early "$top_results/1_2_yosys.v" -D head_views=build/views/mha_head_placed \
+      --out "$out/early_top" \
       > "$out/early_top.log" 2>&1
     verdict "early mha_top" "$out/early_top.log"
   else
