@@ -311,7 +311,32 @@ if {$level eq "mha_top"} {
   result head_row [expr {[llength $head_boxes] == 4 && [llength $row_faults] == 0}] "[llength $head_boxes] heads, faults: [lrange $row_faults 0 3]"
 
   # SRAM pin edges face the logic: the pins of fakeram and fakeregfile are on the
-  # master's left edge, so the pin edge after orientation must lie nearer the die centre.
+  # master's left edge, so the pin edge after orientation must lie nearer the die centre,
+  # or face a mirrored twin's pin edge across a channel of at most 12 um.
+  proc pins_left {inst} {
+    return [expr {[$inst getOrient] in {R0 MX}}]
+  }
+  proc facing_twin {inst macros} {
+    set box [$inst getBBox]
+    foreach other $macros {
+      if {$other eq $inst || [[$other getMaster] getName] ne [[$inst getMaster] getName]} {
+        continue
+      }
+      set other_box [$other getBBox]
+      if {[$other_box yMax] != [$box yMax] || [pins_left $other] == [pins_left $inst]} {
+        continue
+      }
+      if {[pins_left $inst]} {
+        set gap [expr {[$box xMin] - [$other_box xMax]}]
+      } else {
+        set gap [expr {[$other_box xMin] - [$box xMax]}]
+      }
+      if {$gap > 0 && [um $gap] <= 12.0} {
+        return 1
+      }
+    }
+    return 0
+  }
   set centre [expr {$die_w / 2}]
   set facing {}
   foreach inst $macros {
@@ -327,7 +352,7 @@ if {$level eq "mha_top"} {
     set is_bank [string match fakeram7* [$master getName]]
     # A buffer bank is a mirrored pair whose pin edges face one channel, so one of
     # the pair faces away from the centre by design: judge banks by their pairing.
-    if {!$is_bank && abs($pin_x - $centre) > abs($far_x - $centre)} {
+    if {!$is_bank && abs($pin_x - $centre) > abs($far_x - $centre) && ![facing_twin $inst $macros]} {
       lappend facing "[$inst getName] ($orient)"
     }
   }

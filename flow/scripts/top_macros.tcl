@@ -113,8 +113,12 @@ foreach {west east} $buffers bank_x [list $core_x0 [expr {$core_x1 - $bank_width
 }
 
 # Hazard and sharer regfiles
-# Four upright columns of two in the centre of the strip: sharer macros outside, hazard
-# macros inside, and every pin edge facing the request pipeline between the inner columns.
+# One row of four mirrored pairs, flush with the core's top edge and centred over the
+# request pipeline, each pair's pin edges facing a channel that holds its read and write
+# registers. A regfile blocks M1 to M4, so an upright column leaves only M6 to the
+# traffic that crosses it from east to west. Four columns of two at full strip height
+# overflowed global routing over the columns, with or without a passage through them,
+# so the row now leaves the 92 um of the strip below it free for that traffic.
 set hazards [instances_of fakeregfile_64x64]
 expect "hazard macros" $hazards 4
 set sharers {}
@@ -131,38 +135,19 @@ expect "header macros" $headers 2
 lassign [size_of fakeregfile_64x64] regfile_width hazard_height
 lassign [size_of fakeregfile_128x64] regfile_width sharer_height
 
-# The regfiles block M1 to M4, so a column leaves only M6 to the traffic that crosses it
-# from east to west. With the two macros of a column abutted, global routing overflowed
-# over every column, and a passage of up to 30 um between the two macros, with a soft
-# blockage that keeps the placer out of it, cut that by more than half. The rest of the
-# overflow lay over the lower macros of the west columns and in the 15 um band between
-# them and the heads, where the north ports of heads 1 and 2 escape. The upper macros
-# now stand flush with the core's top edge, and the lower ones a passage below the upper
-# sharers, which doubles that band.
-set column_gap 10.0
-set pipeline_width 40.0
-set strip_height [expr {$core_y1 - $strip_y0}]
-set passage [expr {min(30.0, $strip_height - 2 * $sharer_height - 30.0)}]
-if {$passage < 10.0} {
-    error "top_macros: the $strip_height um strip leaves a passage of $passage um through the regfile columns"
-}
-set group_width [expr {4 * $regfile_width + 2 * $column_gap + $pipeline_width}]
-set passage_top [expr {$core_y1 - $sharer_height}]
-set x [expr {($core_x0 + $core_x1 - $group_width) / 2}]
-set columns [list \
-    [lrange $sharers 0 1] $sharer_height MY $column_gap \
-    [lrange $hazards 0 1] $hazard_height MY $pipeline_width \
-    [lrange $hazards 2 3] $hazard_height R0 $column_gap \
-    [lrange $sharers 2 3] $sharer_height R0 0]
-foreach {pair height orientation gap} $columns {
-    lassign $pair lower upper
-    place $upper $x [expr {$core_y1 - $height}] $orientation
-    place $lower $x [expr {$passage_top - $passage - $height}] $orientation
-    set low_box [[$block findInst $lower] getBBox]
-    set up_box [[$block findInst $upper] getBBox]
-    set blockage [odb::dbBlockage_create $block [$low_box xMin] [$low_box yMax] [$low_box xMax] [$up_box yMin]]
-    $blockage setSoft
-    set x [expr {$x + $regfile_width + $gap}]
+set pair_channel 10.0
+set pair_width [expr {2 * $regfile_width + $pair_channel}]
+set x [expr {($core_x0 + $core_x1) / 2 - 2 * $pair_width}]
+set pairs [list \
+    [lrange $sharers 0 1] $sharer_height \
+    [lrange $hazards 0 1] $hazard_height \
+    [lrange $hazards 2 3] $hazard_height \
+    [lrange $sharers 2 3] $sharer_height]
+foreach {pair height} $pairs {
+    lassign $pair west east
+    place $west $x [expr {$core_y1 - $height}] MY
+    place $east [expr {$x + $regfile_width + $pair_channel}] [expr {$core_y1 - $height}] R0
+    set x [expr {$x + $pair_width}]
 }
 
 # Header store
