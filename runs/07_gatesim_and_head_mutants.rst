@@ -190,12 +190,98 @@ With the new pass, ``signoff run signoff/mha_head.toml --only gatesim`` still pa
 22 of 22 items (366 s), and ``--only mutants`` still catches 27 of 30 (90%) and 17
 of 20 in the control group (85%), with the same six survivors as above.
 
+Top survivors of the last mutant run
+====================================
+
+The top's last mutant check left seven survivors, 2, 7, 16 and 23 in the main
+group and 94, 95 and 109 in the control group. We followed each one to the cells
+that it changes in the check's mutated netlist. Only 95 changes what the ports
+can show.
+
+Mutant 95 inverts the reset term of one hazard valid bit, way 1 of hazard set 6.
+In operation the bit is then cleared in every cycle after the one that sets it, so
+the entry of the second line in flight in that set is gone a cycle after it is
+written. The 64-set pass of ``collide_line`` never had a request meet a line held
+in that way. The run now ends with a pass over every way of every hazard set
+(``every_hazard_way``). The four heads read four lines of one set four cycles
+apart, with the MCs answering after 60 cycles, so the reads take the set's four
+ways. Each head then writes the line that the next head read. That write is its
+head's only unaccepted request, so a lost entry lets it through at once. With
+mutant 95 the run fails at 14.7 us::
+
+    BENCH FAIL at 14743.750 ns: head 1: BISnp address 0000440100a3 is the reverse decode of no line that this head read
+
+The write went ahead of the read and snooped the reader before its data arrived.
+
+The other six cannot be seen at the ports:
+
+* 2 changes only the busy bit of tracker way 7 against hazard way 2. The victim
+  is the lowest eligible way, and a read evicts only when all eight ways are
+  valid. At most four of them are then ineligible, one busy way for each hazard
+  way, since the way changed by the request in P4 holds a line whose hazard entry
+  that request wrote. No way above 4 ever decides.
+* 7 ties ``!id_write`` to 0 in the retire term of one ID of MC port 0, which
+  leaves ``ready`` alone in its place. Only a write that snoops is committed with
+  ``ready`` clear, and ``ready`` is only ever set after that, so for a busy read
+  both terms are 1.
+* 23 inverts the turn flag between head 2's Err queue and its landing buffer, so
+  the source that went last keeps the FIFO while it has messages. Every Err
+  still leaves once the landing buffer runs empty. The interface specification
+  leaves Err free against other completions and gives no bound on its delay, so
+  the bench has nothing to hold the order to. The head's own check has the same
+  survivor (97 above).
+* 16 keeps the core-side handshake synchronizer of head 2's request FIFO out of
+  reset, and 94 drops the done flag of head 2's S2M FIFO write side one cycle
+  after it rises. Both only change when one crossing leaves its reset handshake.
+  The head's core side stays in reset until all five crossings have left theirs,
+  and the other four run the same handshake through the same synchronizer delays,
+  so they still hold it until the unmutated time. Until then the core side pushes
+  and pops nothing, and the link stays not ready until CONTROL enables it.
+* 109 ties ``!wr_ack_in`` to 1 in the done flag of head 0's request FIFO link
+  side, so that side leaves its handshake early. ``m2s_req_ready`` also needs the
+  link enable, which returns only after the top has seen the head leave reset.
+  This is the head's control survivor 109 above.
+
+For 16 and 94 we still added the reset case that the bench lacked. ``reset_core``
+now ends with ``head_resets_inside_core_reset``. Every head reset starts in
+mid-traffic, a core reset starts 10 cycles after the last of them, the head
+resets end inside it, and a second core reset starts 6 cycles after the first
+ends, while the crossings still run the first one's handshakes. A request waits
+on every link for the first cycle of ready. The run passes on the RTL and with
+mutants 16, 94 and 23 switched on, as the analysis above expects.
+
+``signoff run signoff/mha_top.toml --only lock,design,bench,coverage`` passes
+(19 of 19 bench items, 100% of 1,317 lines and 518 branches, ``FIGURE
+lines_per_kcycle 999``). ``collide_line`` grows from 14 us to 30 us simulated and
+``reset_core`` from 30 us to 34 us. The 11 runs take 31.2 s together.
+
+``signoff run signoff/mha_top.toml --only mutants`` on the same tree then
+reports::
+
+    PASS  mutants      2 of 2 items passed, 1257 s
+            all: 86.667 % (at least 85), 26 of 30 caught
+            control: 90 % (at least 70), 18 of 20 caught
+
+=====================================  ================  ================
+top check                              before            after
+=====================================  ================  ================
+mutants, all                           26 of 30 (86.7%)  26 of 30 (86.7%)
+mutants, control                       17 of 20 (85%)    18 of 20 (90%)
+RTL simulation time of the 11 runs     30.2 s            31.2 s
+=====================================  ================  ================
+
+Mutant 95 is now caught by ``collide_line``, and the other six survive as
+expected. The main group still passes with no margin, and by the reasoning above
+no further mutant of this draw can be shown at the ports.
+
 Not checked
 ===========
 
 The top's RTL is being changed in the working tree, and none of these runs saw
 those changes. The final netlist simulated is that of run ``base``, and the ECO
 variant's netlist was not simulated. The top's own mutants and gate-level runs
-were not part of these runs. A head reset that ends before an overlapping core reset
-ends is only seen at power-on, never in mid-traffic. Mutant 22 shows that a
-replay of old BIRsp after a head reset would go unseen by the bench.
+were not part of these runs. Mutant 22 shows that a replay of old BIRsp after a
+head reset would go unseen by the bench. The reasons given for the top's six
+survivors come from reading the RTL and the mutated netlist, and none of them was
+proved. The gate-level runs were not repeated with the new passes of
+``collide_line`` and ``reset_core``.

@@ -877,7 +877,31 @@ module mha_top_tb;
           void'(read(head, line));
       end
     wait_idle();
+
+    every_hazard_way();
     set_latency(4, 40);
+  endtask
+
+  // Every way of every hazard set held by a read at the MC
+  // The four heads read four lines of one set a few cycles apart, so the reads take
+  // the set's four hazard ways. Each head then writes the line that the next head
+  // read. The write is the writer's only unaccepted request, so a hazard entry that
+  // drops early lets it reach the MC beside the read of its line.
+  task automatic every_hazard_way();
+    set_hosts(100, 100, 4);
+    set_latency(60, 60);
+    for (int set = 0; set < 64; set++) begin
+      dpa_line_t lines [HEADS];
+      for (int head = 0; head < HEADS; head++) begin
+        lines[head] = set_line(shared_line('h10000), 7'(set + 64 * (set % 2)), head);
+        void'(read(head, lines[head]));
+        cycles(4);
+      end
+      cycles(8);
+      for (int head = 0; head < HEADS; head++)
+        void'(write(head, lines[(head + 1) % HEADS]));
+      wait_idle();
+    end
   endtask
 
   // One hazard and sharer set from every head: refusals, replays and evictions
@@ -1394,6 +1418,70 @@ module mha_top_tb;
     for (int head = 0; head < HEADS; head++)
       if (env.host[head].first_cycle_accepts == accepts[head])
         env.fail($sformatf("head %0d: no request taken in the first cycle of ready after the core reset", head));
+
+    head_resets_inside_core_reset(lines);
+  endtask
+
+  // Every head reset starts in mid-traffic and ends inside a core reset, so the
+  // crossings see the link sides released first. A second core reset then starts while
+  // the first one's crossing handshakes are still running.
+  task automatic head_resets_inside_core_reset(line_list_t lines [HEADS]);
+    int accepts [HEADS];
+    for (int head = 0; head < HEADS; head++)
+      random_traffic(head, 60, 50, 0, lines[head]);
+    cycles(150);
+    for (int head = 0; head < HEADS; head++) begin
+      #0.23;
+      head_rst_n[head] = 1'b0;
+      $display("head %0d reset at %0.1f ns", head, $realtime);
+      cycles(3);
+    end
+    cycles(10);
+    #0.41;
+    core_rst_n = 1'b0;
+    $display("core reset at %0.1f ns", $realtime);
+    for (int head = 0; head < HEADS; head++) begin
+      env.host[head].expect_not_ready = 1;
+      env.holders.stale_sharers[head] = 0;
+      accepts[head] = env.host[head].first_cycle_accepts;
+    end
+    cycles(20);
+    for (int head = 0; head < HEADS; head++) begin
+      #0.17;
+      head_rst_n[head] = 1'b1;
+      $display("head %0d released at %0.1f ns", head, $realtime);
+      cycles(2);
+    end
+    cycles(20);
+    for (int head = 0; head < HEADS; head++)
+      env.decoder[head].reset();
+    #0.33;
+    core_rst_n = 1'b1;
+    $display("core released at %0.1f ns", $realtime);
+
+    // the second core reset, in the handshakes of the first
+    cycles(6);
+    #0.29;
+    core_rst_n = 1'b0;
+    $display("core reset at %0.1f ns", $realtime);
+    cycles(30);
+    #0.31;
+    core_rst_n = 1'b1;
+    $display("core released at %0.1f ns", $realtime);
+
+    wait_core_ready();
+    check_register(REG_CONTROL, 32'h0);
+    check_register(REG_FREE_IDS, 32'd128);
+    for (int head = 0; head < HEADS; head++)
+      program_head(head, 1'b0);
+    for (int head = 0; head < HEADS; head++)
+      random_traffic(head, 30, 50, 0, lines[head]);
+    cycles(50);
+    enable_heads();
+    wait_idle();
+    for (int head = 0; head < HEADS; head++)
+      if (env.host[head].first_cycle_accepts == accepts[head])
+        env.fail($sformatf("head %0d: no request taken in the first cycle of ready after two core resets", head));
   endtask
 
   // Register port reset during an access and during traffic
