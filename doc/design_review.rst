@@ -113,10 +113,11 @@ First review
        not fit the 101 um strip, nor do columns of two under a centred buffer
        row.
      - serious
-     - The buffer banks stand at the west and east ends of the north edge, and
-       the regfiles in four columns of two at full strip height, pins toward
-       the pipeline.
-     - placed top floorplan
+     - The buffer banks stand at the west and east ends of the north edge. The
+       regfiles first stood in four columns of two at full strip height, pins
+       toward the pipeline, which overflowed global routing over the columns.
+       They now stand in one row of four mirrored pairs at the north edge.
+     - placed top floorplan, global route of the placed top
    * - R13
      - M7 straps two tracks wide cover reserved tracks. Only 0.032 um wires fit
        between them, at about 17 times a wide strap's resistance.

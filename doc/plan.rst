@@ -549,11 +549,14 @@ The top's placement rules are:
   the north-east corner, each as a mirrored pair of RAMs flush with the core
   edges, whose pin edges face a 24 um channel that holds the bank's read and
   write registers.
-* The eight hazard and sharer regfiles stand upright in four columns of two in
-  the centre of the strip, sharer macros outside and hazard macros inside, with
-  10 um between a sharer and a hazard column and 40 um for the request pipeline
-  between the two hazard columns. Every pin edge faces the pipeline. A column
-  of four (112 or 134.4 um) does not fit the strip.
+* The eight hazard and sharer regfiles stand in one row of four mirrored pairs,
+  flush with the core's top edge and centred over the request pipeline, sharer
+  pairs outside and hazard pairs inside. Each pair's pin edges face a 10 um
+  channel that holds its read and write registers. A regfile blocks M1 to M4, so
+  an upright column leaves only M6 to the traffic that crosses it. Four columns
+  of two at full strip height, with or without a passage through each, overflowed
+  global routing over the columns, and the row leaves the 92 um of the strip
+  below it free.
 * Each header copy stands beside its MC's request logic, 14 um in from its bank
   and from the north edge, pins facing the MC logic.
 * Macros are flush with a core edge or at least 14 um from it, so no short row
@@ -851,5 +854,5 @@ full size, these figures give a core of about 114,000 um², or about 430 x
 270 um at 1.6:1. This is an estimate from the synthesis counts until the
 top's floorplan run reports the die. The head row is then 4 x 72.8 + 3 x 12 =
 327 um wide, leaving about 50 um on either side, and the strip above the heads
-is about 120 um tall, which holds the columns of two regfiles (67.2 um) but not
-a column of four.
+is about 120 um tall. The placed top's die is 451.955 x 283.282 um, and its strip
+is 125.7 um tall, of which the regfile row takes the top 33.6 um.
