@@ -48,7 +48,19 @@ only M6 to the east-west traffic that crosses it, wherever the passage is.
 The regfiles now stand in one row of four mirrored pairs, flush with the core's top
 edge and centred over the request pipeline, with each pair's pin edges facing a
 10 um channel (commit 3ac3d50). That leaves the 92 um of the strip below the row free
-for the traffic between the west and east halves.
+for the traffic between the west and east halves. The same probe then converged:
+
+=========  ===================  =================  ==============
+iteration  centred columns      upper macros       regfile row
+                                flush              
+=========  ===================  =================  ==============
+5          2,691                4,261              392
+10         1,358                not run            41
+15         657                  not run            1
+=========  ===================  =================  ==============
+
+The placed row floorplan has WNS -3.5 ps with ideal clocks, all five macro items of
+our floorplan check pass on it, and its picture is ``runs/mha_top_placed.png``.
 
 The first tree
 ==============
@@ -82,3 +94,41 @@ delayed 10 gates and moved 40, but it let gates move 120 um onto trunk nets, and
 new wire cost as much as the move gained (0.55 ps per um): the write assembly
 groups stayed 60 ps late, and the registers then spread from 486.7 to 605.2 ps. The
 step now counts that wire delay and moves a gate at most 60 um.
+
+The tree on the regfile row
+===========================
+
+On the row floorplan the tree step took 24 minutes. The balancing step delayed 9
+gates and moved 26, and left 21 late gates where they were, because no clock net
+within 60 um arrived early enough (most of them snoop queue and snoop table gates of
+15 to 42 flops, 16 to 43 ps late)::
+
+    [INFO FLW-0930] core_clk: 8741 free registers at 491.5 ps on average, 92 clock gates
+    [INFO FLW-0934] core_clk: 9 gates delayed, 26 moved; gated means now -27.3 to +36.8 ps from the free tree, registers from 469.3 to 534.9 ps
+    [INFO FLW-0927] u_head0/core_clk: 3 delay buffers, pin at 289.3 ps, registers inside at 473.0 to 518.5 ps
+
+Each head pin got two or three delay buffers and stands at 288.6 to 291.6 ps, so the
+heads' registers arrive at 472.3 to 520.8 ps by their views. With placement
+parasitics the top's registers then span 65.6 ps and the whole hierarchy about the
+same, against 80 and 100 ps; the extracted figures come from our tree check on the
+routed top.
+
+The repair after the tree left setup +52.6 ps and hold +1.4 ps. It inserted 9,340
+hold buffers for the functional paths at a 15 ps margin and then 6,964 more, mostly
+on scan links between neighbours in different gated groups, at a 2 ps margin.
+
+Checks on the tree's database
+=============================
+
+Our floorplan check passes all 23 items on the top after its tree, with the chains
+by domain (three of ``core_clk``, one of ``cfg_clk``) and the M7 reservation kept.
+Its new rule, that a regfile may face a mirrored twin across at most 12 um instead
+of the die centre, was seen to fail on a copy of the floorplan with one sharer
+macro moved 10 um east (``macro_orientation`` and ``macro_legal`` both failed).
+
+Our cell check, on placement estimates, reads 10.05% of the top's cell area in hold
+buffers (16,304 BUFx2, 1,188.6 of 11,831.1 um²), just over the 10% limit, 6.6% SLVT
+cells and 54.4% utilization. The shift simulation of the top's netlist after the
+tree with the heads' signed-off netlist flushes 256 bits through each of the 20
+chains with no error (``SHIFT PASS: 20 chains``; the top's own chains are 4,655,
+4,656, 4,656 and 83 flops long).

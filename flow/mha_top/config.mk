@@ -100,6 +100,9 @@ export SETUP_SLACK_MARGIN = 0
 # The kit has no antenna rules, so the repair after global routing is kept for form and
 # finds nothing.
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+# The placed top without its tree needed about 10 extra iterations, and the tree and
+# its hold buffers add to the same channels, so the router gets 50 instead of 30.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/top_grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/top_connect.tcl
 
