@@ -132,3 +132,29 @@ cells and 54.4% utilization. The shift simulation of the top's netlist after the
 tree with the heads' signed-off netlist flushes 256 bits through each of the 20
 chains with no error (``SHIFT PASS: 20 chains``; the top's own chains are 4,655,
 4,656, 4,656 and 83 flops long).
+
+Global route with the tree
+==========================
+
+Global routing of the row floorplan with its tree and hold buffers
+(``make top-grt``, 50 extra iterations allowed) converged slowly, each iteration
+taking 2 to 7 minutes on one thread::
+
+    iteration    overflow
+    10           198
+    20           21
+    30           5
+
+The five left after 30 iterations were single gcells, one wire each, over the
+regfile row's channels and near head 2's north edge. The run was still going when
+this record was written, so its repairs at global-route parasitics, detailed
+routing, the GDS merge and the top's sign-off have not run.
+
+Not checked
+===========
+
+The top has no routed database yet, so nothing here is extracted: the skew figures
+are the flow's placement estimates, and the hold-buffer share is our cell check on
+the tree's database with ``ESTIMATE=1``. The 21 late gates that the balancing step
+could not move are not yet measured after routing. Flat timing of the hierarchy, the
+top's IR drop and power, and its sign-off run in either mode were not run.

@@ -23,8 +23,12 @@ are in the files named in the last column.
    "top", "base, 20 um passage", "230da1c RTL, work tree", "clock tree, stopped in hold repair", "-191 after the tree, before repair", "", "-514 (test controls across clocks)", "4,607 after 10 iterations (without the tree)", "not run", "85,506 instances, 53.1% of the core", "06_top_route.rst"
    "top", "base, 28.5 um passage", "230da1c RTL, work tree", "clock tree and repair", "-47.0 (write buffer data)", "-3,279", "+2.4 (FF), 6,168 hold buffers (1.2%)", "345 after 15 iterations (without the tree)", "not run", "85,692 instances, 53.1% of the core", "06_top_route.rst"
    "head", "eco2, sign-off", "c72c739", "whole sign-off run, SIGNOFF PASS", "setup +96.6; hold +0.8 (FF)", "0", "", "", "0", "7,751 cells in 11,952 die", "08_head_routed_signoff.rst"
-   "top", "base, stitched", "e765a1e RTL, work tree", "detailed placement", "core_clk 0.0 own paths; -4.3 through head 3 (ideal clocks)", "-4.3", "not repaired (-20.4)", "GPL congestion 1.30", "not run", "10,626 um2 of cells, 53.2% of the core", "06_top_route.rst"
-
+   "top", "base, stitched, centred columns", "6c0fb66", "detailed placement; global route probe without the tree, stopped", "core_clk 0.0 own paths; -4.3 through head 3 (ideal clocks)", "-4.3", "not repaired (-20.4)", "2,691, 1,358, 657 at iterations 5, 10, 15", "not run", "10,626 um2 of cells, 53.2% of the core", "09_top_new_rtl_floorplan_tree.rst"
+   "top", "base, centred columns", "6c0fb66", "clock tree and repair (first balancing of the heads' pins only)", "+10.7", "0", "+0.8 (FF), 6,695 hold buffers", "", "", "registers 466.5 to 598.1 ps", "09_top_new_rtl_floorplan_tree.rst"
+   "top", "base, upper regfiles flush north", "58381ef", "global route probe without the tree, stopped", "", "", "", "4,261 at iteration 5", "", "", "09_top_new_rtl_floorplan_tree.rst"
+   "top", "base, regfile row", "3ac3d50", "detailed placement; global route probe without the tree", "-3.5 through head 3 (ideal clocks)", "-3.5", "", "392, 41, 1 at iterations 5, 10, 15", "", "52.3% of the core", "09_top_new_rtl_floorplan_tree.rst"
+   "top", "base, regfile row", "3ac3d50", "clock tree, balancing and repair", "+52.6", "0", "+1.4 (FF), 16,304 hold buffers, 10.05%", "", "", "54.4% of the core; registers 469.3 to 534.9 ps", "09_top_new_rtl_floorplan_tree.rst"
+   "top", "base, regfile row", "3d39e0a", "global route with the tree, still running", "", "", "", "198, 21, 5 at iterations 10, 20, 30", "", "", "09_top_new_rtl_floorplan_tree.rst"
 The top run of commit 1b1066c reached detailed placement only after its rows
 under the head channels were removed from the database by hand, because their
 end caps stopped the detailed placer (DPL-0033). The flow now removes those rows
