@@ -126,6 +126,10 @@ Its new rule, that a regfile may face a mirrored twin across at most 12 um inste
 of the die centre, was seen to fail on a copy of the floorplan with one sharer
 macro moved 10 um east (``macro_orientation`` and ``macro_legal`` both failed).
 
+The sign-off's early run on the same database (``--early`` on ``4_cts.odb``) passes
+what it judges there: lock, taps over all 82,661 cells, exceptions (3 of 3),
+constrained (19 of 19) and sdc (27 of 27), on 70,496 timed endpoints.
+
 Our cell check, on placement estimates, reads 10.05% of the top's cell area in hold
 buffers (16,304 BUFx2, 1,188.6 of 11,831.1 um²), just over the 10% limit, 6.6% SLVT
 cells and 54.4% utilization. The shift simulation of the top's netlist after the
