@@ -100,9 +100,12 @@ export SETUP_SLACK_MARGIN = 0
 # The kit has no antenna rules, so the repair after global routing is kept for form and
 # finds nothing.
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
-# The placed top without its tree needed about 10 extra iterations, and the tree and
-# its hold buffers add to the same channels, so the router gets 50 instead of 30.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose
+# With the tree and its hold buffers, the router's extra iterations left 198, 21 and 5
+# gcells one track over after 10, 20 and 30 of them, at two spots (above head 2's core
+# ports and under the regfile row), while each iteration took longer, 4 to 6 minutes
+# past the 30th. The route stops after 20 and leaves the last single-track overflows to
+# the detailed router, whose own violation count is the check.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_step 5 -allow_congestion -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/top_grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/top_connect.tcl
 

@@ -1,6 +1,11 @@
 # Before global routing of mha_top
 
-# M6 is the only horizontal layer over the regfile columns, and the overflow of the first
-# runs was all there. M6 has no pins and few vias to leave room for, so it gets 15% of
-# derating instead of the platform's 25%.
+# Every routing layer keeps the platform's 25% of derating for pins, vias and the
+# detailed router's detours, except M6. M6 is the only horizontal layer over the regfile
+# row and has no pins and few vias to leave room for, so it gets 15%. The per-layer call
+# comes after the range, since a later call overwrites an earlier one (the first runs set
+# them the other way round, which left M6 at 25%).
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
 set_global_routing_layer_adjustment M6 0.15
+set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
