@@ -106,6 +106,10 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 # past the 30th. The route stops after 20 and leaves the last single-track overflows to
 # the detailed router, whose own violation count is the check.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_step 5 -allow_congestion -verbose
+# Each incremental route after a repair runs the extra iterations again over the whole
+# top (over 35 minutes after repair_design alone), so the repairs wait for the routed
+# database.
+export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/top_grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/top_connect.tcl
 
