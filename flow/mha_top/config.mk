@@ -101,14 +101,15 @@ export SETUP_SLACK_MARGIN = 0
 # finds nothing.
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 # With the tree and its hold buffers, the router's extra iterations left 198, 21 and 5
-# gcells one track over after 10, 20 and 30 of them, at two spots (above head 2's core
-# ports and under the regfile row), while each iteration took longer, 4 to 6 minutes
-# past the 30th. The route stops after 20 and leaves the last single-track overflows to
-# the detailed router, whose own violation count is the check.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_step 5 -allow_congestion -verbose
-# Each incremental route after a repair runs the extra iterations again over the whole
-# top (over 35 minutes after repair_design alone), so the repairs wait for the routed
-# database.
+# gcells over after 10, 20 and 30 of them, one or two tracks each and mostly at two
+# spots (above head 2's core ports and under the regfile row), while each iteration
+# took longer, 4 to 6 minutes past the 30th. The route stops after 10 and leaves the
+# rest to the detailed router, whose own violation count is the check. The flow's
+# incremental routes take 5 iterations and leave the overflow they find.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+export GLOBAL_ROUTE_INCREMENTAL_ARGS = -congestion_iterations 5 -allow_congestion
+# Slew, capacitance and timing are repaired on the routed database (make top-eco), which
+# saves the 22 minutes of repair_design here and the incremental routes after it.
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/top_grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/top_connect.tcl

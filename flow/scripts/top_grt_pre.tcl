@@ -9,3 +9,18 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 set_global_routing_layer_adjustment M6 0.15
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Incremental routes
+# Every call of global_route sets its iterations and -allow_congestion afresh, so the
+# flow's incremental routes after its repairs ran 50 iterations over the whole top and
+# stopped on the overflow that the first route leaves (GRT-0116). They get
+# GLOBAL_ROUTE_INCREMENTAL_ARGS instead.
+if {[info commands ::global_route_stock] eq ""} {
+    rename ::global_route ::global_route_stock
+    proc ::global_route {args} {
+        if {"-end_incremental" in $args} {
+            lappend args {*}$::env(GLOBAL_ROUTE_INCREMENTAL_ARGS)
+        }
+        uplevel 1 [list ::global_route_stock {*}$args]
+    }
+}
