@@ -6,13 +6,15 @@ design = "design.json"
 patience = 3
 
 # the heads' hand-off views; CI synthesizes the top against views of the placed head
+# the routed top, or its ECO round (-D variant=eco)
 [vars]
 head_views = "build/views/mha_head"
+variant = "base"
 
 [files]
 synth = "build/flow/mha_top/results/asap7/mha_top/base/1_2_yosys.v"
-odb = "build/flow/mha_top/results/asap7/mha_top/base/6_final.odb"
-gds = "build/flow/mha_top/results/asap7/mha_top/base/6_final.gds"
+odb = "build/flow/mha_top/results/asap7/mha_top/$variant/6_final.odb"
+gds = "build/flow/mha_top/results/asap7/mha_top/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
