@@ -45,12 +45,69 @@ the check (commit 9fd3ca3). That run ended in 54 minutes::
     Total         10833561       2720142           25.11%             2 /  0 / 10
     [INFO GRT-0018] Total wirelength: 1777884 um
 
-Repairs at global route
-=======================
+Repairs and incremental routes
+==============================
 
 The flow's repair after global routing found 381 slew and 5 capacitance
 violations and fixed them with 515 buffers and 26 resized cells in 22 minutes.
-Its incremental route of the changed nets then ran the extra iterations again
-over the whole top, since the overflow was still there, and had not ended after
-more than an hour, with the timing repair and a second incremental route still to
-come.
+Its incremental route of the changed nets then ran for over an hour without
+ending. Every call of ``global_route`` sets its iteration count (50 by default)
+and ``-allow_congestion`` afresh, so the incremental route ran the full overflow
+iterations again over the whole top, disabling the tree's non-default rules one
+net after the other. That run was stopped.
+
+A second run skipped the repairs (``SKIP_INCREMENTAL_REPAIR``), but the stage's
+incremental route after power recovery stopped on the same overflow, an hour in,
+with no database written::
+
+    global_route -end_incremental -congestion_report_file .../congestion_post_recover_power.rpt
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+``flow/scripts/top_grt_pre.tcl`` now hands every ``-end_incremental`` call of the
+flow five iterations and ``-allow_congestion`` (commit 5ba81e8). The first route
+stops after 10 iterations, where the earlier runs had 198 gcells over by one or
+two tracks, and the repairs move to the ECO round on the routed database
+(``make top-eco``).
+
+=====================================  ============================  ==============
+run                                    global route                  result
+=====================================  ============================  ==============
+50 iterations (two runs)               5 gcells over after 30        stopped at 38
+                                                                     and at 28
+20 iterations, allow congestion,       10 edges over after 20        incremental route
+repairs                                (54 min)                      not ended after 1 h
+20 iterations, allow congestion,       10 edges over after 20        GRT-0116 in the
+repairs skipped                        (58 min)                      incremental route
+10 iterations, allow congestion on     running                       running
+every route, repairs skipped
+=====================================  ============================  ==============
+
+Flat timing on the tree's netlist
+=================================
+
+While the routes ran, ``scripts/flat_timing.tcl`` timed the top's netlist after
+its tree (as the sign-off's early run wrote it) flat with the four routed heads
+(``eco2`` netlist and SPEF), in the functional and shift modes at the fast corner.
+The top's own wires had no parasitics (``ESTIMATE=1``), so the top's clock and
+port figures say nothing, and both runs end in ``FAIL estimate``. Inside the heads
+the figures hold, since each head carries its own extraction:
+
+======================================  =============  ===========================
+group (func, FF)                        worst hold     endpoints
+======================================  =============  ===========================
+``head_clk_0`` to ``head_clk_3``        -3.1 ps each   12 in each head
+``core_clk`` inside the heads           met            none
+======================================  =============  ===========================
+
+The twelve misses in each head are scan links, timed in the functional mode
+because the scan flop's SI arc has no condition on SE. The worst runs from
+``u_s2m_link.s2m_drs_data[225]``, behind the ``u_drs_gate`` clock gate, into
+``link_side_rst_n``, whose clock arrives 30 ps later on the free tree. The head alone
+passed every hold check with at least +0.8 ps. The shift run had 1,564 hold misses down to
+-174.7 ps, the synchronizer flops that already stand in the pending list.
+
+Not run
+=======
+
+Detailed routing, the GDS, the top's views, the ECO round, the sign-off run and
+our own checks on the routed top have not run.

@@ -8,7 +8,7 @@ The picture is the routed head partition (run `eco2` of `mha_head`, 77.8 x 153.5
 
 ## Status
 
-**Not signed off.** The head partition is signed off: its whole sign-off run on the routed head after two ECO rounds (`eco2`) gives SIGNOFF PASS (commit c72c739). The top is placed on the current RTL with its own scan chains, its clock tree is built and balanced, and its global routing with the tree was down to 5 overflowing gcells after 30 of its 50 iterations, still running, when these figures were taken. Its detailed routing, GDS, sign-off run, views and our flat timing have not run. RTL freeze is not declared, because the top has not been timed after routing. Open items are listed below and in `signoff/pending`.
+**Not signed off.** The head partition is signed off: its whole sign-off run on the routed head after two ECO rounds (`eco2`) gives SIGNOFF PASS (commit c72c739). The top is placed on the current RTL with its own scan chains and its clock tree is built and balanced. Its global route leaves a few gcells one or two tracks over however long it iterates, and the flow's incremental routes stopped on that overflow, so the top is not yet routed (`runs/10_top_route.rst`). The route now stops after 10 iterations and every incremental route accepts the overflow (commit 5ba81e8), and slew and timing repairs move to a scripted ECO round on the routed top (`make top-eco`, commit 0be1f64), which has not run. Its detailed routing, GDS, sign-off run, views and our flat timing with its own parasitics have not run. RTL freeze is not declared, because the top has not been timed after routing. Open items are listed below and in `signoff/pending`.
 
 The table holds the specification's targets against what has been measured. Each figure names its run and the commit whose files made it; "not run" means no run has measured it yet. Top figures come from the flow's own timer unless a check is named.
 
@@ -18,7 +18,7 @@ The table holds the specification's targets against what has been measured. Each
 | hold, head, routed | 0 at every corner, both modes | +0.8 ps worst (FF), +8.6 ps shift at SS | `mha_head` eco2, c72c739 |
 | core_clk, top's own paths, after placement | within about 5% (-62 ps) | WNS 0.0 ps (ideal clocks); -3.5 ps on one path through head 3 | `mha_top` base, 3ac3d50 |
 | top after the tree | 1.25 ns; hold 0 | setup +52.6 ps, hold +1.4 ps (placement parasitics, both corners) | `mha_top` base, 3ac3d50 |
-| top global route | no overflow | with the tree 198, 21, 5 overflowing gcells after 10, 20, 30 iterations (not finished); without the tree 1 after 15 | `mha_top` base, 3d39e0a and 3ac3d50 |
+| top global route | no overflow | with the tree 198, 21, 5 overflowing gcells after 10, 20, 30 iterations, still 5 at 38; 10 edges one track over after 20 with overflow allowed; without the tree 1 after 15 | `mha_top` base, 3d39e0a, 9fd3ca3 and 3ac3d50 |
 | throughput | at least 980 lines per 1,000 cycles | 999 | `test=workload`, 10a1ed1 |
 | request input to hazard decision | at most 5 core cycles | 3, asserted in every run | RTL assertion, e765a1e |
 | buffer free to credit at the partition port | at most 4 core cycles | 2, asserted in every run | RTL assertion, e765a1e |
@@ -52,8 +52,9 @@ Closed:
 - Our own checks of what the sign-off does not judge: flat timing (`scripts/flat_timing.tcl`), clock insertion and skew at each level and across the hierarchy (`scripts/check_tree.tcl`), hold-buffer and SLVT shares and utilization (`scripts/check_cells.tcl`), each seen to fail on a bad input.
 
 Open (each is in `signoff/pending` or in the review table):
-- The top's global route with its tree had 5 overflowing gcells left after 30 of 50 iterations; its repairs at global route, detailed routing, GDS and hand-off views have not run.
-- The top's sign-off run, its views and our flat timing of the whole hierarchy, its extracted insertion and skew and its IR drop have not run, so RTL freeze is not declared.
+- The top is not routed. Its global route leaves single-track overflow at two spots (above head 2's core-side ports and under the west end of the regfile row), and the flow's incremental routes stopped on it; with the fix of commit 5ba81e8 the route has not yet been run to its end. Detailed routing, GDS, the ECO round (`make top-eco`, scripted and tried only on the tree's database) and the top's views have not run.
+- The top's sign-off run, our flat timing of the whole hierarchy with the top's own parasitics, its extracted insertion and skew and its IR drop have not run, so RTL freeze is not declared.
+- Flat timing of the top's netlist after its tree with the routed heads (the top's own wires without parasitics) finds 12 scan links in each head that miss hold by up to 3.1 ps in the functional mode, which the head alone passes with +0.8 ps.
 - Hold buffers are 10.05% of the top's cell area after its tree, just over the 10% limit; most of the second repair's 6,964 sit on scan links between gated groups.
 - The top's mutants stand at 26 of 30, exactly at the bar. The six survivors are traced in `runs/07_gatesim_and_head_mutants.rst`: two are equivalent, one changes an order that the interface leaves free, and three change a reset handshake that the other crossings hide.
 - A head that only writes reaches about half its link's write rate (review row C4).
@@ -79,6 +80,7 @@ It runs the sign-off's function checks (lock, design, bench, coverage, mutants) 
 | `make head-place`, `make top-place` | one level through detailed placement, a database saved after each stage |
 | `make top-grt-probe` | global route of the placed top without its tree, to judge the floorplan |
 | `make top-cts`, `make top-grt`, `make top-route`, `make top-final`, `make top-views` | the top's later stages, its GDS and its hand-off views |
+| `make top-eco` | the top's ECO round on its routed database: hold-buffer trim, slew and timing repair, incremental routing |
 | `make head-final`, `make head-eco` | the head to GDS, then its two ECO rounds on the routed database |
 | `make head-views` | the head's LEF abstract, Liberty per corner (one corner a session), netlist, SPEF and GDS |
 | `make signoff` | every level to GDS, then the sign-off command and our own checks (hours) |
