@@ -180,6 +180,7 @@ TOP_ECO_SPEF = $(BUILD)/signoff/top_parasitics/parasitics
 TOP_ECO_SLACK = $(TOP_WORK)/eco_slack
 TOP_ECO_KEEP = 20
 TOP_ECO_INPUTS = $(TOP_STAMPS)/final.hash flow/scripts/top_eco.tcl flow/scripts/top_eco_slack.tcl \
+  flow/scripts/top_libraries.tcl \
   flow/scripts/top_grt_pre.tcl flow/scripts/top_m7_check.tcl constraints/mha_top_func.sdc \
   constraints/mha_top_shift.sdc
 
@@ -212,7 +213,7 @@ $(TOP_ECO)/6_final.gds: $(TOP_ECO)/6_1_fill.odb
 # The abstract and one timing model per corner come from the routed top with its own
 # parasitics, each corner in a session of its own like the head's.
 TOP_VIEWS_INPUTS = $(TOP_STAMPS)/gds.hash constraints/mha_top_func.sdc constraints/mha_top_shift.sdc \
-  $(HEAD_VIEW_FILES) flow/scripts/top_views.tcl
+  $(HEAD_VIEW_FILES) flow/scripts/top_views.tcl flow/scripts/top_libraries.tcl
 
 $(TOP_STAMPS)/views.hash: $(TOP_RESULTS)/6_final.gds top-force
 	$(call top_stamp,$(TOP_VIEWS_INPUTS),cat $(TOP_CONFIG))

@@ -4,20 +4,9 @@
 
 set corner $::env(ECO_CORNER)
 set mode $::env(ECO_MODE)
-set platform $::env(FLOW_HOME)/platforms/asap7
-set flavor [dict get {slow SS fast FF} $corner]
 
 read_db $::env(ECO_ODB)
-foreach vt {L R SL} {
-  foreach group {AO INVBUF OA SIMPLE} {
-    read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${flavor}_nldm_*.lib.gz] 0]
-  }
-  read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${flavor}_nldm_*.lib] 0]
-}
-foreach macro {fakeram7_64x256 fakeregfile_128x64 fakeregfile_64x64} {
-  read_liberty $platform/lib/NLDM/$macro.lib
-}
-read_liberty $::env(HEAD_VIEWS)/mha_head_$corner.lib
+source [file join [file dirname [info script]] top_libraries.tcl]
 
 # Parasitics come first, since the port budgets follow the built tree.
 read_spef $::env(ECO_SPEF)
