@@ -7,6 +7,17 @@
 # them the other way round, which left M6 at 25%).
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
 set_global_routing_layer_adjustment M6 0.15
+
+# Clock nets without their rule
+# The tree builder gives 203 clock nets double spacing (CTS_NDR_*). With overflow left
+# after its iterations, the router takes the rule off one net at a time and runs every
+# iteration again, 13 minutes a round, so the rules come off before it starts.
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+    }
+}
+
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
