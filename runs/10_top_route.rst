@@ -69,18 +69,29 @@ stops after 10 iterations, where the earlier runs had 198 gcells over by one or
 two tracks, and the repairs move to the ECO round on the routed database
 (``make top-eco``).
 
-=====================================  ============================  ==============
-run                                    global route                  result
-=====================================  ============================  ==============
-50 iterations (two runs)               5 gcells over after 30        stopped at 38
-                                                                     and at 28
-20 iterations, allow congestion,       10 edges over after 20        incremental route
-repairs                                (54 min)                      not ended after 1 h
-20 iterations, allow congestion,       10 edges over after 20        GRT-0116 in the
-repairs skipped                        (58 min)                      incremental route
-10 iterations, allow congestion on     running                       running
-every route, repairs skipped
-=====================================  ============================  ==============
+The first run with that fix showed why the incremental routes never ended. Nine
+iterations into its route the router took the double spacing off one clock net
+(``clknet_0_core_clk``) and ran all ten iterations again, and after those the
+next net's (``delaynet_61_core_clk``)::
+
+    [INFO GRT-0102] Start extra iteration 9/10
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_core_clk
+    [INFO GRT-0102] Start extra iteration 1/10
+
+The tree builder gives 203 clock nets such a rule (``CTS_NDR_0`` to ``CTS_NDR_94``),
+and each round took about 13 minutes. ``top_grt_pre.tcl`` now takes the rules off
+every net before the router starts (commit 21bb6ed). The plan asks for no rule on
+the clock nets, and the detailed router then keeps them at the default spacing.
+
+============================================  ==========================  =========================================
+run                                           global route                result
+============================================  ==========================  =========================================
+50 iterations (two runs)                      5 gcells over after 30      stopped at 38 and at 28
+20 iterations, overflow allowed, repairs      10 edges over, 54 min       incremental route not ended after 1 h
+20 iterations, overflow allowed, no repairs   10 edges over, 58 min       GRT-0116 in the incremental route
+10 iterations, every route allowing it        third round of iterations   stopped after 40 min
+the same, clock rules taken off first         running                     running
+============================================  ==========================  =========================================
 
 Flat timing on the tree's netlist
 =================================
