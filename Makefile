@@ -57,15 +57,15 @@ signoff-head: head-views head-route-report
 
 TOP_CHECKS = \
   "$(SIGNOFF) run signoff/mha_top.toml --out $(BUILD)/signoff/mha_top" \
-  "env LEVEL=mha_top ODB=$(TOP_RESULTS)/6_final.odb CONFIG=flow/mha_top/config.mk openroad -exit -no_init scripts/check_floorplan.tcl" \
-  "env HEAD_NETLIST=$(HEAD_SIGNED)/6_final.v bash scripts/shift_sim.sh top" \
-  "env LEVEL=mha_top ODB=$(TOP_RESULTS)/6_final.odb openroad -exit -no_init scripts/check_cells.tcl" \
+  "env LEVEL=mha_top ODB=$(TOP_SIGNED)/6_final.odb CONFIG=flow/mha_top/config.mk openroad -exit -no_init scripts/check_floorplan.tcl" \
+  "env HEAD_NETLIST=$(HEAD_SIGNED)/6_final.v TOP_NETLIST=$(TOP_SIGNED)/6_final.v bash scripts/shift_sim.sh top" \
+  "env LEVEL=mha_top ODB=$(TOP_SIGNED)/6_final.odb openroad -exit -no_init scripts/check_cells.tcl" \
   "env $(TOP_FLAT) LEVEL=mha_top sta -no_init -exit scripts/check_tree.tcl" \
   $(foreach mode,func shift,$(foreach corner,slow fast, \
     "env $(TOP_FLAT) MODE=$(mode) CORNER=$(corner) sta -no_init -exit scripts/flat_timing.tcl"))
 
 # The whole hierarchy flat: each level's final netlist and SPEF
-TOP_FLAT = TOP_NETLIST=$(TOP_RESULTS)/6_final.v TOP_SPEF=$(TOP_RESULTS)/6_final.spef \
+TOP_FLAT = TOP_NETLIST=$(TOP_SIGNED)/6_final.v TOP_SPEF=$(TOP_SIGNED)/6_final.spef \
   HEAD_NETLIST=$(HEAD_SIGNED)/6_final.v HEAD_SPEF=$(HEAD_SIGNED)/6_final.spef
 
 signoff-top: top-views top-route-report

@@ -179,6 +179,7 @@ TOP_ECO = $(TOP_WORK)/results/asap7/mha_top/eco
 TOP_ECO_SPEF = $(BUILD)/signoff/top_parasitics/parasitics
 TOP_ECO_SLACK = $(TOP_WORK)/eco_slack
 TOP_ECO_KEEP = 20
+TOP_SIGNED = $(TOP_ECO)
 TOP_ECO_INPUTS = $(TOP_STAMPS)/final.hash flow/scripts/top_eco.tcl flow/scripts/top_eco_slack.tcl \
   flow/scripts/top_libraries.tcl \
   flow/scripts/top_grt_pre.tcl flow/scripts/top_m7_check.tcl constraints/mha_top_func.sdc \
@@ -191,7 +192,7 @@ $(TOP_STAMPS)/eco.hash: $(TOP_STAMPS)/final.hash top-force
 	$(call top_stamp,$(TOP_ECO_INPUTS),echo $(TOP_ECO_KEEP))
 
 $(TOP_ECO)/6_1_fill.odb: $(TOP_STAMPS)/eco.hash | $(TOP_RESULTS)/6_final.gds
-	$(SIGNOFF) run signoff/mha_top.toml --only parasitics --out $(BUILD)/signoff/top_parasitics
+	$(SIGNOFF) run signoff/mha_top.toml -D variant=base --only parasitics --out $(BUILD)/signoff/top_parasitics
 	@mkdir -p $(TOP_ECO_SLACK)
 	pids=""; for mode in func shift; do for corner in slow fast; do \
 	  spef=$(TOP_ECO_SPEF)/$$([ $$corner = slow ] && echo SS || echo FF).spef; \
@@ -210,26 +211,27 @@ $(TOP_ECO)/6_final.gds: $(TOP_ECO)/6_1_fill.odb
 	$(TOP_ORFS) FLOW_VARIANT=eco do-gds
 
 # Hand-off views
-# The abstract and one timing model per corner come from the routed top with its own
-# parasitics, each corner in a session of its own like the head's.
-TOP_VIEWS_INPUTS = $(TOP_STAMPS)/gds.hash constraints/mha_top_func.sdc constraints/mha_top_shift.sdc \
+# The abstract and one timing model per corner come from the top after its ECO round with
+# its own parasitics, each corner in a session of its own like the head's.
+TOP_VIEWS_INPUTS = $(TOP_STAMPS)/gds.hash $(TOP_STAMPS)/eco.hash constraints/mha_top_func.sdc \
+  constraints/mha_top_shift.sdc \
   $(HEAD_VIEW_FILES) flow/scripts/top_views.tcl flow/scripts/top_libraries.tcl
 
-$(TOP_STAMPS)/views.hash: $(TOP_RESULTS)/6_final.gds top-force
+$(TOP_STAMPS)/views.hash: $(TOP_SIGNED)/6_final.gds top-force
 	$(call top_stamp,$(TOP_VIEWS_INPUTS),cat $(TOP_CONFIG))
 
 $(TOP_VIEWS)/mha_top.gds: $(TOP_STAMPS)/views.hash
 	@mkdir -p $(TOP_VIEWS)
 	for corner in slow fast typical; do \
-	  TOP_ODB=$(TOP_RESULTS)/6_final.odb TOP_SPEF=$(TOP_RESULTS)/6_final.spef TOP_SDC=constraints/mha_top_func.sdc \
+	  TOP_ODB=$(TOP_SIGNED)/6_final.odb TOP_SPEF=$(TOP_SIGNED)/6_final.spef TOP_SDC=constraints/mha_top_func.sdc \
 	    HEAD_VIEWS=$(HEAD_VIEWS) VIEW_CORNER=$$corner VIEW_DIR=$(TOP_VIEWS) \
 	    openroad -exit -no_init -threads $(NUM_CORES) flow/scripts/top_views.tcl \
 	    > $(TOP_VIEWS)/mha_top_$$corner.log 2>&1 || exit 1; \
 	done
-	cp $(TOP_RESULTS)/6_final.v $(TOP_VIEWS)/mha_top.v
-	cp $(TOP_RESULTS)/6_final.spef $(TOP_VIEWS)/mha_top.spef
+	cp $(TOP_SIGNED)/6_final.v $(TOP_VIEWS)/mha_top.v
+	cp $(TOP_SIGNED)/6_final.spef $(TOP_VIEWS)/mha_top.spef
 	cp constraints/mha_top_func.sdc constraints/mha_top_shift.sdc $(TOP_VIEWS)/
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_VIEWS)/mha_top.gds
+	cp $(TOP_SIGNED)/6_final.gds $(TOP_VIEWS)/mha_top.gds
 
 # Placed picture and the worst setup paths at the slow corner
 # The GUI cannot save an image offscreen, so the picture is drawn by klayout from a list of
@@ -244,9 +246,9 @@ runs/mha_top_placed.png: $(TOP_STAMPS)/report.hash
 	klayout -zz -r scripts/placement_png.py -rd dump=$(TOP_WORK)/placement.txt -rd out=$@ -rd width=800
 
 # Routed picture
-runs/mha_top_routed.png: $(TOP_STAMPS)/final.hash scripts/placement_dump.tcl scripts/placement_png.py \
-  | $(TOP_RESULTS)/6_final.odb
-	ODB=$(TOP_RESULTS)/6_final.odb OUT=$(TOP_WORK)/routed_dump.txt \
+runs/mha_top_routed.png: $(TOP_STAMPS)/eco.hash scripts/placement_dump.tcl scripts/placement_png.py \
+  | $(TOP_SIGNED)/6_final.gds
+	ODB=$(TOP_SIGNED)/6_final.odb OUT=$(TOP_WORK)/routed_dump.txt \
 	  openroad -exit -no_init scripts/placement_dump.tcl > $(TOP_WORK)/routed_dump.log 2>&1
 	klayout -zz -r scripts/placement_png.py -rd dump=$(TOP_WORK)/routed_dump.txt -rd out=$@ -rd width=800
 

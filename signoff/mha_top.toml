@@ -6,10 +6,10 @@ design = "design.json"
 patience = 3
 
 # the heads' hand-off views; CI synthesizes the top against views of the placed head
-# the routed top, or its ECO round (-D variant=eco)
+# the routed top after its ECO round; the round reads base's extraction with -D variant=base
 [vars]
 head_views = "build/views/mha_head"
-variant = "base"
+variant = "eco"
 
 [files]
 synth = "build/flow/mha_top/results/asap7/mha_top/base/1_2_yosys.v"
