@@ -117,6 +117,21 @@ because the scan flop's SI arc has no condition on SE. The worst runs from
 passed every hold check with at least +0.8 ps. The shift run had 1,564 hold misses down to
 -174.7 ps, the synchronizer flops that already stand in the pending list.
 
+ECO round
+=========
+
+The repairs that the global-route stage no longer runs, and the trim of hold
+buffers that the top needs to come under 10% of its cell area, are scripted as one
+round on the routed database (``make top-eco``, ``flow/scripts/top_eco.tcl``).
+It lists the hold slack through each of the 16,304 hold buffers in both modes at
+both corners on the sign-off's extraction, removes the buffers whose chain keeps
+20 ps in every mode and corner without them, repairs slew, capacitance, setup and
+hold, and routes the touched nets again. The selection and removal were tried on
+the tree's database with placement parasitics: 550 buffers in 9,185 chains were
+chosen and removed. That trial estimated the clock wires with the platform's
+default resistance, which left older hold misses that its repair then filled, so
+its counts say nothing of the routed top.
+
 Not run
 =======
 
