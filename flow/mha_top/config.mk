@@ -97,9 +97,10 @@ export HOLD_SLACK_MARGIN = 2
 export SETUP_SLACK_MARGIN = 0
 
 # Global route
-# The kit has no antenna rules, so the repair after global routing is kept for form and
-# finds nothing.
-export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+# The kit has no antenna rules, so the antenna repair after global routing finds nothing.
+# With overflow left it also drops the global routes, and the stage then stops on the
+# next parasitics estimate (EST-0005), so it is skipped.
+export SKIP_ANTENNA_REPAIR = 1
 # With the tree and its hold buffers, the router's extra iterations left 198, 21 and 5
 # gcells over after 10, 20 and 30 of them, one or two tracks each and mostly at two
 # spots (above head 2's core ports and under the regfile row), while each iteration
