@@ -90,8 +90,32 @@ run                                           global route                result
 20 iterations, overflow allowed, repairs      10 edges over, 54 min       incremental route not ended after 1 h
 20 iterations, overflow allowed, no repairs   10 edges over, 58 min       GRT-0116 in the incremental route
 10 iterations, every route allowing it        third round of iterations   stopped after 40 min
-the same, clock rules taken off first         running                     running
+the same, clock rules taken off first         116 edges over, 24 min      EST-0005 after the antenna repair
+the same, antenna repair skipped              running                     running
+CUGR (``-use_cugr``), overflow allowed        3 min, 145,575 overflow     not used
 ============================================  ==========================  =========================================
+
+With the rules off, the 10-iteration route ended in 24 minutes, and the
+incremental route after power recovery passed with the overflow allowed::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             1941350        518531           26.71%             2 /  0 / 20
+    M4             1918966        585186           30.49%             3 /  1 / 42
+    M6             1609405        460797           28.63%             3 /  0 / 40
+    Total         10833561       2677462           24.71%             8 /  7 / 116
+    [INFO GRT-0018] Total wirelength: 1747333 um
+
+The antenna repair that follows then dropped the global routes, and the stage
+stopped on the next parasitics estimate without writing its database::
+
+    [INFO ANT-0002] Found 0 net violations.
+    [ERROR EST-0005] Run global_route before estimating parasitics for global routing.
+
+The kit has no antenna rules, so the repair is now skipped (commit 4568816).
+
+The CUGR router, tried once in a scratch copy of the flow with the clock rules
+still on, routed the top in 3 minutes but left 53,045 nets with overflow (145,575
+in all, down to -22.7 tracks at its bottleneck), so it was not taken further.
 
 Flat timing on the tree's netlist
 =================================

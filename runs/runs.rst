@@ -31,6 +31,7 @@ are in the files named in the last column.
    "top", "base, regfile row", "3d39e0a", "global route with the tree, still running", "", "", "", "198, 21, 5 at iterations 10, 20, 30", "", "", "09_top_new_rtl_floorplan_tree.rst"
    "top", "base, regfile row", "9fd3ca3", "global route (20 iterations, overflow allowed) and repair_design; incremental route stopped after 1 h", "", "", "", "10 edges at iteration 20", "", "515 buffers from repair_design", "10_top_route.rst"
    "top", "base, regfile row", "5555686", "global route (20 iterations), repairs skipped; GRT-0116 in the incremental route", "", "", "", "10 edges at iteration 20", "", "", "10_top_route.rst"
+   "top", "base, regfile row", "21bb6ed", "global route (10 iterations, clock rules off); EST-0005 after the antenna repair", "", "", "", "116 edges at iteration 10, at most 3 tracks", "", "1,747,333 um of wire", "10_top_route.rst"
 
 The top run of commit 1b1066c reached detailed placement only after its rows
 under the head channels were removed from the database by hand, because their

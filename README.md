@@ -8,7 +8,7 @@ The picture is the routed head partition (run `eco2` of `mha_head`, 77.8 x 153.5
 
 ## Status
 
-**Not signed off.** The head partition is signed off: its whole sign-off run on the routed head after two ECO rounds (`eco2`) gives SIGNOFF PASS (commit c72c739). The top is placed on the current RTL with its own scan chains and its clock tree is built and balanced. Its global route leaves a few gcells one or two tracks over however long it iterates, and the flow's incremental routes stopped on that overflow, so the top is not yet routed (`runs/10_top_route.rst`). The route now stops after 10 iterations and every incremental route accepts the overflow (commit 5ba81e8), and slew and timing repairs move to a scripted ECO round on the routed top (`make top-eco`, commit 0be1f64), which has not run. Its detailed routing, GDS, sign-off run, views and our flat timing with its own parasitics have not run. RTL freeze is not declared, because the top has not been timed after routing. Open items are listed below and in `signoff/pending`.
+**Not signed off.** The head partition is signed off: its whole sign-off run on the routed head after two ECO rounds (`eco2`) gives SIGNOFF PASS (commit c72c739). The top is placed on the current RTL with its own scan chains and its clock tree is built and balanced, but it is not yet routed. Its global route now ends (116 edges over by at most 3 tracks after 10 iterations, 24.7% usage, commit 21bb6ed) once the flow's incremental routes accept the overflow and the tree's clock rules come off first, and the last stage fault, an antenna repair that dropped the routes, is skipped from commit 4568816, whose global route had not finished when these figures were taken (`runs/10_top_route.rst`). Slew and timing repairs and a hold-buffer trim move to a scripted ECO round on the routed top (`make top-eco`), which has not run on a routed database. Detailed routing, GDS, the sign-off run, the views and our flat timing with the top's own parasitics have not run. RTL freeze is not declared, because the top has not been timed after routing. Open items are listed below and in `signoff/pending`.
 
 The table holds the specification's targets against what has been measured. Each figure names its run and the commit whose files made it; "not run" means no run has measured it yet. Top figures come from the flow's own timer unless a check is named.
 
@@ -18,7 +18,7 @@ The table holds the specification's targets against what has been measured. Each
 | hold, head, routed | 0 at every corner, both modes | +0.8 ps worst (FF), +8.6 ps shift at SS | `mha_head` eco2, c72c739 |
 | core_clk, top's own paths, after placement | within about 5% (-62 ps) | WNS 0.0 ps (ideal clocks); -3.5 ps on one path through head 3 | `mha_top` base, 3ac3d50 |
 | top after the tree | 1.25 ns; hold 0 | setup +52.6 ps, hold +1.4 ps (placement parasitics, both corners) | `mha_top` base, 3ac3d50 |
-| top global route | no overflow | with the tree 198, 21, 5 overflowing gcells after 10, 20, 30 iterations, still 5 at 38; 10 edges one track over after 20 with overflow allowed; without the tree 1 after 15 | `mha_top` base, 3d39e0a, 9fd3ca3 and 3ac3d50 |
+| top global route | no overflow | 116 edges over (at most 3 tracks) after 10 iterations with the clock rules off; with them, 198, 21, 5 overflowing gcells after 10, 20, 30 iterations and still 5 at 38; without the tree 1 after 15 | `mha_top` base, 21bb6ed, 3d39e0a and 3ac3d50 |
 | throughput | at least 980 lines per 1,000 cycles | 999 | `test=workload`, 10a1ed1 |
 | request input to hazard decision | at most 5 core cycles | 3, asserted in every run | RTL assertion, e765a1e |
 | buffer free to credit at the partition port | at most 4 core cycles | 2, asserted in every run | RTL assertion, e765a1e |
@@ -52,7 +52,7 @@ Closed:
 - Our own checks of what the sign-off does not judge: flat timing (`scripts/flat_timing.tcl`), clock insertion and skew at each level and across the hierarchy (`scripts/check_tree.tcl`), hold-buffer and SLVT shares and utilization (`scripts/check_cells.tcl`), each seen to fail on a bad input.
 
 Open (each is in `signoff/pending` or in the review table):
-- The top is not routed. Its global route leaves single-track overflow at two spots (above head 2's core-side ports and under the west end of the regfile row), and the flow's incremental routes stopped on it; with the fix of commit 5ba81e8 the route has not yet been run to its end. Detailed routing, GDS, the ECO round (`make top-eco`, scripted and tried only on the tree's database) and the top's views have not run.
+- The top is not routed. Its global route leaves overflow of one to three tracks, mostly above head 2's core-side ports and under the west end of the regfile row, which the detailed router must clear. No run of the committed flow has yet written the global route's database. Detailed routing, GDS, the ECO round (`make top-eco`, scripted and tried only on the tree's database) and the top's views have not run.
 - The top's sign-off run, our flat timing of the whole hierarchy with the top's own parasitics, its extracted insertion and skew and its IR drop have not run, so RTL freeze is not declared.
 - Flat timing of the top's netlist after its tree with the routed heads (the top's own wires without parasitics) finds 12 scan links in each head that miss hold by up to 3.1 ps in the functional mode, which the head alone passes with +0.8 ps.
 - Hold buffers are 10.05% of the top's cell area after its tree, just over the 10% limit; most of the second repair's 6,964 sit on scan links between gated groups.
