@@ -8,7 +8,7 @@ The picture is the routed head partition (run `eco2` of `mha_head`, 77.8 x 153.5
 
 ## Status
 
-**Not signed off.** The head partition is signed off: its whole sign-off run on the routed head after two ECO rounds (`eco2`) gives SIGNOFF PASS (commit c72c739). The top is placed on the current RTL with its own scan chains and its clock tree is built and balanced, but it is not yet routed. Its global route now ends (116 edges over by at most 3 tracks after 10 iterations, 24.7% usage, commit 21bb6ed) once the flow's incremental routes accept the overflow and the tree's clock rules come off first, and the last stage fault, an antenna repair that dropped the routes, is skipped from commit 4568816, whose global route had not finished when these figures were taken (`runs/10_top_route.rst`). Slew and timing repairs and a hold-buffer trim move to a scripted ECO round on the routed top (`make top-eco`), which has not run on a routed database. Detailed routing, GDS, the sign-off run, the views and our flat timing with the top's own parasitics have not run. RTL freeze is not declared, because the top has not been timed after routing. Open items are listed below and in `signoff/pending`.
+**Not signed off.** The head partition is signed off: its whole sign-off run on the routed head after two ECO rounds (`eco2`) gives SIGNOFF PASS (commit c72c739). The top is placed on the current RTL with its own scan chains and its clock tree is built and balanced, but it is not yet routed. Faults of the global-route stage kept it from ending (`runs/10_top_route.rst`). With their fixes the route ended with 116 edges over by at most 3 tracks after 10 iterations (commit 21bb6ed), and the stage then stopped in an antenna repair that dropped the routes. That repair is skipped from commit 4568816, whose global route had not finished when these figures were taken. Slew and timing repairs and a hold-buffer trim move to a scripted ECO round on the routed top (`make top-eco`), which has not run on a routed database. Detailed routing, GDS, the sign-off run, the views and our flat timing with the top's own parasitics have not run. RTL freeze is not declared, because the top has not been timed after routing. Open items are listed below and in `signoff/pending`.
 
 The table holds the specification's targets against what has been measured. Each figure names its run and the commit whose files made it; "not run" means no run has measured it yet. Top figures come from the flow's own timer unless a check is named.
 
@@ -54,13 +54,12 @@ Closed:
 Open (each is in `signoff/pending` or in the review table):
 - The top is not routed. Its global route leaves overflow of one to three tracks, mostly above head 2's core-side ports and under the west end of the regfile row, which the detailed router must clear. No run of the committed flow has yet written the global route's database. Detailed routing, GDS, the ECO round (`make top-eco`, scripted and tried only on the tree's database) and the top's views have not run.
 - The top's sign-off run, our flat timing of the whole hierarchy with the top's own parasitics, its extracted insertion and skew and its IR drop have not run, so RTL freeze is not declared.
-- Flat timing of the top's netlist after its tree with the routed heads (the top's own wires without parasitics) finds 12 scan links in each head that miss hold by up to 3.1 ps in the functional mode, which the head alone passes with +0.8 ps.
+- Flat timing of the top's netlist after its tree with the routed heads (the top's own wires without parasitics) finds 12 scan links in each head that miss hold by up to 3.1 ps in the functional mode, which the head alone passes with +0.8 ps. The head's functional hold was repaired to a 1 ps margin only, because a larger one would take its hold buffers past 8%.
 - Hold buffers are 10.05% of the top's cell area after its tree, just over the 10% limit; most of the second repair's 6,964 sit on scan links between gated groups.
 - The top's mutants stand at 26 of 30, exactly at the bar. The six survivors are traced in `runs/07_gatesim_and_head_mutants.rst`: two are equivalent, one changes an order that the interface leaves free, and three change a reset handshake that the other crossings hide.
 - A head that only writes reaches about half its link's write rate (review row C4).
 - After a core reset a link port can still take a transfer for up to four `head_clk` edges (review row C10).
-- In shift, one test clock drives every tree, so the heads' `core_clk` to `head_clk` synchronizer flops get hold checks that grow with the difference of the two trees' insertion at the head pins, up to about 200 ps with the plan's budgets (found on a stand-in top by `scripts/flat_timing.tcl`). Not yet measured on the routed top.
-- The head's hold was repaired to a 1 ps margin in the functional mode, so flat timing at the top, which reads a block's hold 4 to 6 ps worse, can still find misses on scan links.
+- In shift, one test clock drives every tree, so the heads' `core_clk` to `head_clk` synchronizer flops get hold checks that grow with the difference of the two trees' insertion at the head pins, up to about 200 ps with the plan's budgets (found on a stand-in top by `scripts/flat_timing.tcl`). Flat on the top's netlist after its tree, without the top's own parasitics, 1,564 such flops miss by up to 174.7 ps at the fast corner. Not yet measured on the routed top.
 - The top's scan chains are about 1.6 times as long as a head's (4,656 flops against 2,940), and the fixed chain map cannot balance them.
 
 `runs/signoff.csv` is written by `signoff run signoff/mha_head.toml --record` and holds the head's figures of the run named above.
