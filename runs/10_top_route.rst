@@ -91,7 +91,7 @@ run                                           global route                result
 20 iterations, overflow allowed, no repairs   10 edges over, 58 min       GRT-0116 in the incremental route
 10 iterations, every route allowing it        third round of iterations   stopped after 40 min
 the same, clock rules taken off first         116 edges over, 24 min      EST-0005 after the antenna repair
-the same, antenna repair skipped              running                     running
+the same, antenna repair skipped              116 edges over, 45 min      database written (4568816)
 CUGR (``-use_cugr``), overflow allowed        3 min, 145,575 overflow     not used
 ============================================  ==========================  =========================================
 
@@ -112,6 +112,20 @@ stopped on the next parasitics estimate without writing its database::
     [ERROR EST-0005] Run global_route before estimating parasitics for global routing.
 
 The kit has no antenna rules, so the repair is now skipped (commit 4568816).
+
+With the antenna repair skipped, the stage wrote its database after 45 minutes
+on the same 116 edges (commit 4568816). Its timing, on global-route parasitics
+and without the repairs, is far from closed::
+
+    wns max -218.82     (u_mc_port1.spill_valid to u_write_buffer.g_bank[1].u_low.u_macro)
+    tns max -46341.08
+    hold -86.75         (scan link g_dispatch[1].u_s2m_dispatch.data_n[37] to
+                         g_dispatch[0].u_s2m_dispatch.beat_tag[15], through two hold buffers)
+
+After the tree, on placement parasitics with its repairs, setup was +52.6 ps and
+hold +1.4 ps. The ECO round's setup and hold repair has to recover this on the
+routed top, and detailed routing was started on it only as this record was
+written.
 
 The CUGR router, tried once in a scratch copy of the flow with the clock rules
 still on, routed the top in 3 minutes but left 53,045 nets with overflow (145,575
@@ -159,5 +173,6 @@ its counts say nothing of the routed top.
 Not run
 =======
 
-Detailed routing, the GDS, the top's views, the ECO round, the sign-off run and
-our own checks on the routed top have not run.
+Detailed routing had just started when this record was written and did not
+finish. The GDS, the top's views, the ECO round, the sign-off run and our own
+checks on the routed top have not run.

@@ -32,6 +32,7 @@ are in the files named in the last column.
    "top", "base, regfile row", "9fd3ca3", "global route (20 iterations, overflow allowed) and repair_design; incremental route stopped after 1 h", "", "", "", "10 edges at iteration 20", "", "515 buffers from repair_design", "10_top_route.rst"
    "top", "base, regfile row", "5555686", "global route (20 iterations), repairs skipped; GRT-0116 in the incremental route", "", "", "", "10 edges at iteration 20", "", "", "10_top_route.rst"
    "top", "base, regfile row", "21bb6ed", "global route (10 iterations, clock rules off); EST-0005 after the antenna repair", "", "", "", "116 edges at iteration 10, at most 3 tracks", "", "1,747,333 um of wire", "10_top_route.rst"
+   "top", "base, regfile row", "4568816", "global route (10 iterations, clock rules off, antenna repair skipped), no repair", "-218.8 (spill_valid to a bank-1 buffer macro)", "-46,341", "-86.8 (scan link)", "116 edges at iteration 10, at most 3 tracks", "", "1,747,333 um of wire", "10_top_route.rst"
 
 The top run of commit 1b1066c reached detailed placement only after its rows
 under the head channels were removed from the database by hand, because their

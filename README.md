@@ -8,7 +8,7 @@ The picture is the routed head partition (run `eco2` of `mha_head`, 77.8 x 153.5
 
 ## Status
 
-**Not signed off.** The head partition is signed off: its whole sign-off run on the routed head after two ECO rounds (`eco2`) gives SIGNOFF PASS (commit c72c739). The top is placed on the current RTL with its own scan chains and its clock tree is built and balanced, but it is not yet routed. Faults of the global-route stage kept it from ending (`runs/10_top_route.rst`). With their fixes the route ended with 116 edges over by at most 3 tracks after 10 iterations (commit 21bb6ed), and the stage then stopped in an antenna repair that dropped the routes. That repair is skipped from commit 4568816, whose global route had not finished when these figures were taken. Slew and timing repairs and a hold-buffer trim move to a scripted ECO round on the routed top (`make top-eco`), which has not run on a routed database. Detailed routing, GDS, the sign-off run, the views and our flat timing with the top's own parasitics have not run. RTL freeze is not declared, because the top has not been timed after routing. Open items are listed below and in `signoff/pending`.
+**Not signed off.** The head partition is signed off: its whole sign-off run on the routed head after two ECO rounds (`eco2`) gives SIGNOFF PASS (commit c72c739). The top is placed on the current RTL with its own scan chains and its clock tree is built and balanced, but it is not yet routed. Faults of the global-route stage kept it from ending (`runs/10_top_route.rst`). With their fixes the route ended with 116 edges over by at most 3 tracks after 10 iterations (commit 21bb6ed), and the stage then stopped in an antenna repair that dropped the routes. With that repair skipped (commit 4568816) the stage writes its database, with setup at -218.8 ps and hold at -86.8 ps on global-route parasitics before any repair. Slew and timing repairs and a hold-buffer trim move to a scripted ECO round on the routed top (`make top-eco`), which has not run on a routed database. Detailed routing, GDS, the sign-off run, the views and our flat timing with the top's own parasitics have not run. RTL freeze is not declared, because the top has not been timed after routing. Open items are listed below and in `signoff/pending`.
 
 The table holds the specification's targets against what has been measured. Each figure names its run and the commit whose files made it; "not run" means no run has measured it yet. Top figures come from the flow's own timer unless a check is named.
 
@@ -52,7 +52,7 @@ Closed:
 - Our own checks of what the sign-off does not judge: flat timing (`scripts/flat_timing.tcl`), clock insertion and skew at each level and across the hierarchy (`scripts/check_tree.tcl`), hold-buffer and SLVT shares and utilization (`scripts/check_cells.tcl`), each seen to fail on a bad input.
 
 Open (each is in `signoff/pending` or in the review table):
-- The top is not routed. Its global route leaves overflow of one to three tracks, mostly above head 2's core-side ports and under the west end of the regfile row, which the detailed router must clear. No run of the committed flow has yet written the global route's database. Detailed routing, GDS, the ECO round (`make top-eco`, scripted and tried only on the tree's database) and the top's views have not run.
+- The top is not routed. Its global route leaves overflow of one to three tracks, mostly above head 2's core-side ports and under the west end of the regfile row, which the detailed router must clear. The global route's database of commit 4568816 misses setup by 218.8 ps and hold by 86.8 ps before repair. Detailed routing, GDS, the ECO round (`make top-eco`, scripted and tried only on the tree's database) and the top's views have not run.
 - The top's sign-off run, our flat timing of the whole hierarchy with the top's own parasitics, its extracted insertion and skew and its IR drop have not run, so RTL freeze is not declared.
 - Flat timing of the top's netlist after its tree with the routed heads (the top's own wires without parasitics) finds 12 scan links in each head that miss hold by up to 3.1 ps in the functional mode, which the head alone passes with +0.8 ps. The head's functional hold was repaired to a 1 ps margin only, because a larger one would take its hold buffers past 8%.
 - Hold buffers are 10.05% of the top's cell area after its tree, just over the 10% limit; most of the second repair's 6,964 sit on scan links between gated groups.
