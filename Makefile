@@ -56,7 +56,7 @@ signoff-head: head-views head-route-report
 	  echo "signoff-head: $$failed checks failed"; [ $$failed -eq 0 ]
 
 TOP_CHECKS = \
-  "$(SIGNOFF) run signoff/mha_top.toml --out $(BUILD)/signoff/mha_top" \
+  "$(SIGNOFF) run signoff/mha_top.toml -D variant=$(TOP_SIGNED_VARIANT) --out $(BUILD)/signoff/mha_top" \
   "env LEVEL=mha_top ODB=$(TOP_SIGNED)/6_final.odb CONFIG=flow/mha_top/config.mk openroad -exit -no_init scripts/check_floorplan.tcl" \
   "env HEAD_NETLIST=$(HEAD_SIGNED)/6_final.v TOP_NETLIST=$(TOP_SIGNED)/6_final.v bash scripts/shift_sim.sh top" \
   "env LEVEL=mha_top ODB=$(TOP_SIGNED)/6_final.odb openroad -exit -no_init scripts/check_cells.tcl" \

@@ -179,7 +179,13 @@ TOP_ECO = $(TOP_WORK)/results/asap7/mha_top/eco
 TOP_ECO_SPEF = $(BUILD)/signoff/top_parasitics/parasitics
 TOP_ECO_SLACK = $(TOP_WORK)/eco_slack
 TOP_ECO_KEEP = 20
-TOP_SIGNED = $(TOP_ECO)
+
+# The signed variant: base, the routed top as the flow leaves it, or eco after the ECO
+# round (TOP_SIGNED_VARIANT=eco). The sign-off, the views, the routed picture and our
+# own checks all read it.
+TOP_SIGNED_VARIANT ?= base
+TOP_SIGNED = $(TOP_WORK)/results/asap7/mha_top/$(TOP_SIGNED_VARIANT)
+TOP_SIGNED_STAMP = $(TOP_STAMPS)/$(if $(filter eco,$(TOP_SIGNED_VARIANT)),eco,gds).hash
 TOP_ECO_INPUTS = $(TOP_STAMPS)/final.hash flow/scripts/top_eco.tcl flow/scripts/top_eco_slack.tcl \
   flow/scripts/top_libraries.tcl \
   flow/scripts/top_grt_pre.tcl flow/scripts/top_m7_check.tcl constraints/mha_top_func.sdc \
@@ -211,9 +217,9 @@ $(TOP_ECO)/6_final.gds: $(TOP_ECO)/6_1_fill.odb
 	$(TOP_ORFS) FLOW_VARIANT=eco do-gds
 
 # Hand-off views
-# The abstract and one timing model per corner come from the top after its ECO round with
-# its own parasitics, each corner in a session of its own like the head's.
-TOP_VIEWS_INPUTS = $(TOP_STAMPS)/gds.hash $(TOP_STAMPS)/eco.hash constraints/mha_top_func.sdc \
+# The abstract and one timing model per corner come from the signed variant with its own
+# parasitics, each corner in a session of its own like the head's.
+TOP_VIEWS_INPUTS = $(TOP_STAMPS)/gds.hash $(TOP_SIGNED_STAMP) constraints/mha_top_func.sdc \
   constraints/mha_top_shift.sdc \
   $(HEAD_VIEW_FILES) flow/scripts/top_views.tcl flow/scripts/top_libraries.tcl
 
@@ -246,7 +252,7 @@ runs/mha_top_placed.png: $(TOP_STAMPS)/report.hash
 	klayout -zz -r scripts/placement_png.py -rd dump=$(TOP_WORK)/placement.txt -rd out=$@ -rd width=800
 
 # Routed picture
-runs/mha_top_routed.png: $(TOP_STAMPS)/eco.hash scripts/placement_dump.tcl scripts/placement_png.py \
+runs/mha_top_routed.png: $(TOP_SIGNED_STAMP) scripts/placement_dump.tcl scripts/placement_png.py \
   | $(TOP_SIGNED)/6_final.gds
 	ODB=$(TOP_SIGNED)/6_final.odb OUT=$(TOP_WORK)/routed_dump.txt \
 	  openroad -exit -no_init scripts/placement_dump.tcl > $(TOP_WORK)/routed_dump.log 2>&1

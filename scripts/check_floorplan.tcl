@@ -107,10 +107,16 @@ if {$utilization eq ""} {
   set utilization [setting CORE_UTILIZATION]
 }
 result utilization_setting [expr {$utilization eq $utilization_setting}] "starting utilization $utilization% (wanted $utilization_setting%)"
+# Fill and decaps, which fill the core of a finished database, do not count.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  set master_name [$master getName]
+  if {[$master getType] eq "CORE_SPACER" || [string match FILLER* $master_name] ||
+      [string match DECAP* $master_name]} {
+    continue
+  }
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]

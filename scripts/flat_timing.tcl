@@ -224,10 +224,12 @@ if {$failures > 0} {
   puts "flat_timing $tag: $checks checks, $failures failed, stopped before timing"
   exit 1
 }
+# Missing parasitics fail the run, but timing still goes on so that its figures can be
+# read: a net that crosses a head's edge carries the top's SPEF on one side and the
+# head's on the other, and OpenSTA joins them only where both name the same driver.
 annotation
 if {$failures > 0 && !$estimate} {
-  puts "flat_timing $tag: $checks checks, $failures failed, stopped before timing"
-  exit 1
+  puts "flat_timing $tag: $checks checks, $failures failed before timing; timing goes on, and the run fails"
 }
 
 # Constraints

@@ -6,10 +6,11 @@ design = "design.json"
 patience = 3
 
 # the heads' hand-off views; CI synthesizes the top against views of the placed head
-# the routed top after its ECO round; the round reads base's extraction with -D variant=base
+# the signed variant: base, the routed top as the flow leaves it, or eco after the ECO round
+# (make TOP_SIGNED_VARIANT=eco), which reads base's extraction
 [vars]
 head_views = "build/views/mha_head"
-variant = "eco"
+variant = "base"
 
 [files]
 synth = "build/flow/mha_top/results/asap7/mha_top/base/1_2_yosys.v"

@@ -200,7 +200,19 @@ foreach net [dict values $touched] {
   }
 }
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+
+# An ECO's detailed route on a routed block can stop with DRT-1231 (a pin without an
+# access point) on a net that was not touched, as the head's did. The run then routes
+# every signal net again from the global routes.
+if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1} message]} {
+  utl::warn FLW 973 "detailed routing of the touched nets stopped ($message), so every signal net is routed again"
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+}
 source $script_dir/top_m7_check.tcl
 
 # Fill and supplies
