@@ -45,7 +45,7 @@ top-grt: $(TOP_RESULTS)/5_1_grt.odb
 top-route: $(TOP_RESULTS)/5_route.odb
 top-final: $(TOP_RESULTS)/6_final.gds
 top-views: $(TOP_VIEWS)/mha_top.gds
-top-route-report: runs/mha_top_routed.png
+top-route-report: runs/mha_top_routed.png runs/mha_top_routed_clocks.png runs/mha_top_routed_units.png
 
 # Content stamps
 # A stamp is rewritten only when the hash of its inputs changes, and each stage depends
@@ -251,8 +251,17 @@ runs/mha_top_placed.png: $(TOP_STAMPS)/report.hash
 	  openroad -exit -no_init scripts/placement_dump.tcl > $(TOP_WORK)/placement_dump.log 2>&1
 	klayout -zz -r scripts/placement_png.py -rd dump=$(TOP_WORK)/placement.txt -rd out=$@ -rd width=800
 
-# Routed picture
-runs/mha_top_routed.png: $(TOP_SIGNED_STAMP) scripts/placement_dump.tcl scripts/placement_png.py \
+# Routed pictures
+# The wires and the clock nets come from the flow's own final images, scaled down; the
+# units from a list of placed instances drawn by klayout.
+TOP_SIGNED_REPORTS = $(TOP_WORK)/reports/asap7/mha_top/$(TOP_SIGNED_VARIANT)
+runs/mha_top_routed.png: $(TOP_SIGNED_STAMP) | $(TOP_SIGNED)/6_final.gds
+	convert $(TOP_SIGNED_REPORTS)/final_routing.webp.png -resize 50% -colors 64 $@
+
+runs/mha_top_routed_clocks.png: $(TOP_SIGNED_STAMP) | $(TOP_SIGNED)/6_final.gds
+	convert $(TOP_SIGNED_REPORTS)/final_clocks.webp.png -resize 50% -colors 64 $@
+
+runs/mha_top_routed_units.png: $(TOP_SIGNED_STAMP) scripts/placement_dump.tcl scripts/placement_png.py \
   | $(TOP_SIGNED)/6_final.gds
 	ODB=$(TOP_SIGNED)/6_final.odb OUT=$(TOP_WORK)/routed_dump.txt \
 	  openroad -exit -no_init scripts/placement_dump.tcl > $(TOP_WORK)/routed_dump.log 2>&1

@@ -33,6 +33,8 @@ are in the files named in the last column.
    "top", "base, regfile row", "5555686", "global route (20 iterations), repairs skipped; GRT-0116 in the incremental route", "", "", "", "10 edges at iteration 20", "", "", "10_top_route.rst"
    "top", "base, regfile row", "21bb6ed", "global route (10 iterations, clock rules off); EST-0005 after the antenna repair", "", "", "", "116 edges at iteration 10, at most 3 tracks", "", "1,747,333 um of wire", "10_top_route.rst"
    "top", "base, regfile row", "4568816", "global route (10 iterations, clock rules off, antenna repair skipped), no repair", "-218.8 (spill_valid to a bank-1 buffer macro)", "-46,341", "-86.8 (scan link)", "116 edges at iteration 10, at most 3 tracks", "", "1,747,333 um of wire", "10_top_route.rst"
+   "top", "base, regfile row", "102824b", "detailed route (12 threads, 2 h 02 min), final report and GDS, no repair since the tree", "-315.6 (spill_valid to a bank-1 buffer macro, flow's extraction)", "-217,015", "-105.6 (FF, scan link behind a 111 um clock wire)", "116 edges at global route, cleared", "0 router violations", "1,543,037 um of wire; 54.4% of the core", "11_top_routed_signoff.rst"
+   "top", "scratch: SKIP_INCREMENTAL_REPAIR = 0", "102824b and that change", "global route with repair_design and repair_timing (3 threads, 3 h 12 min of repairs)", "-73.2 (global-route parasitics)", "-73.2", "-7.8 (FF), 19,815 hold buffers", "116 edges; overflow left in the incremental routes", "", "387 + 36 buffers", "11_top_routed_signoff.rst"
 
 The top run of commit 1b1066c reached detailed placement only after its rows
 under the head channels were removed from the database by hand, because their

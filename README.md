@@ -6,9 +6,13 @@ Peshawar-MHA is the four-head port arbiter of a CXL pooled-memory expander. It s
 
 The picture is the routed head partition (run `eco2` of `mha_head`, 77.8 x 153.5 um): the link ports along the south edge, the core-side ports along the north edge toward the top, and the write-data and S2M FIFOs filling most of the area between them (`runs/mha_head_routed_units.png` colours the cells by unit).
 
+![mha_top routed](runs/mha_top_routed.png)
+
+The second picture is the routed top (flow files of commit 102824b, 452.0 x 283.3 um) as the flow's final report drew it: the four heads along the south edge, the regfile row and the write-buffer banks along the north edge, and the top's logic between them. `runs/mha_top_routed_clocks.png` shows its clock nets and `runs/mha_top_routed_units.png` its cells by unit. That database was not kept and is being rebuilt.
+
 ## Status
 
-**Not signed off.** The head partition is signed off: its whole sign-off run on the routed head after two ECO rounds (`eco2`) gives SIGNOFF PASS (commit c72c739). The top is placed on the current RTL with its own scan chains and its clock tree is built and balanced, but it is not yet routed. Faults of the global-route stage kept it from ending (`runs/10_top_route.rst`). With their fixes the route ended with 116 edges over by at most 3 tracks after 10 iterations (commit 21bb6ed), and the stage then stopped in an antenna repair that dropped the routes. With that repair skipped (commit 4568816) the stage writes its database, with setup at -218.8 ps and hold at -86.8 ps on global-route parasitics before any repair. Slew and timing repairs and a hold-buffer trim move to a scripted ECO round on the routed top (`make top-eco`), which has not run on a routed database. Detailed routing, GDS, the sign-off run, the views and our flat timing with the top's own parasitics have not run. RTL freeze is not declared, because the top has not been timed after routing. Open items are listed below and in `signoff/pending`.
+**Not signed off.** The head partition is signed off: its whole sign-off run on the routed head after two ECO rounds (`eco2`) gives SIGNOFF PASS (commit c72c739). The top was routed to GDS with 0 router violations (flow files of commit 102824b, `runs/11_top_routed_signoff.rst`), with no repair since its tree: the global-route stage skips its repairs and the ECO round (`make top-eco`) has not run. Its first whole sign-off run (checks of commit 8b62c1b) was cut off by a machine stop before its verdict, after lock, size, design, bench, coverage, mutants and ten layout, logic and timing checks had passed and gatesim, electrical, slack, ir and rtl had failed. The routed top misses setup by 315.6 ps on the MC response to write-buffer path and hold by up to 107.1 ps on scan links (400.4 ps in shift). Most of the hold comes from the clock tree on routed wires: the top's `core_clk` registers spread from 502.1 to 669.0 ps (166.9 ps against 80), because some branches of the gated trees end in long unbuffered wires. A scratch run of the global route with its repairs on brought setup to -73.2 ps, at the cost of 3,511 more hold buffers. RTL freeze is not declared, because the top's timing and its static drop are not met and its gate-level and RTL comparison failures have not been traced. Open items are listed below and in `signoff/pending`.
 
 The table holds the specification's targets against what has been measured. Each figure names its run and the commit whose files made it; "not run" means no run has measured it yet. Top figures come from the flow's own timer unless a check is named.
 
@@ -19,26 +23,27 @@ The table holds the specification's targets against what has been measured. Each
 | core_clk, top's own paths, after placement | within about 5% (-62 ps) | WNS 0.0 ps (ideal clocks); -3.5 ps on one path through head 3 | `mha_top` base, 3ac3d50 |
 | top after the tree | 1.25 ns; hold 0 | setup +52.6 ps, hold +1.4 ps (placement parasitics, both corners) | `mha_top` base, 3ac3d50 |
 | top global route | no overflow | 116 edges over (at most 3 tracks) after 10 iterations with the clock rules off; with them, 198, 21, 5 overflowing gcells after 10, 20, 30 iterations and still 5 at 38; without the tree 1 after 15 | `mha_top` base, 21bb6ed, 3d39e0a and 3ac3d50 |
+| top routed | 1.25 ns; hold 0 | setup -315.6 ps (TNS -217,015 ps), hold -105.6 ps at FF, no repair since the tree (flow's extraction); sign-off: setup -315.64 ps, hold func -107.1 ps (FF), shift -400.4 ps (SS), output hold in shift -287.3 ps | `mha_top` base, 102824b |
 | throughput | at least 980 lines per 1,000 cycles | 999 | `test=workload`, 10a1ed1 |
 | request input to hazard decision | at most 5 core cycles | 3, asserted in every run | RTL assertion, e765a1e |
 | buffer free to credit at the partition port | at most 4 core cycles | 2, asserted in every run | RTL assertion, e765a1e |
 | cells, head (synthesized) | 25,000 planned, at most 75,000 | 39,530 (`CREDIT_DEPTH` 12) | sign-off `size`, c72c739 |
 | cells, top's own (synthesized) | 18,000 planned, at most 54,000 | 49,051 cells, buffers and ties aside (54,482 with them), by the sign-off's `size` check in a trial run, which passed | sign-off `size`, 6c0fb66 |
-| utilization | head 58%, top 52% at the start | head 58% of the scanned netlist at the start, 68.3% routed; top 52%, 54.4% after the tree | `mha_head` eco2, `mha_top` base |
-| SLVT cells | at most 35% a level | head 6.0%; top 6.6% after the tree | `scripts/check_cells.tcl` |
+| utilization | head 58%, top 52% at the start | head 58% of the scanned netlist at the start, 68.3% routed; top 52%, 54.4% routed | `mha_head` eco2, `mha_top` routed (102824b) |
+| SLVT cells | at most 35% a level | head 6.0%; top 6.6% routed | `scripts/check_cells.tcl` |
 | clock insertion and skew, head | 250 ps of core_clk and 400 ps of head_clk inside the head; skew 80 ps | core_clk 222.8 ps, skew 33.8 ps; head_clk 223.8 ps, skew 33.2 ps (from the pins, extracted, before the ECO rounds, which left the trees alone) | `scripts/check_tree.tcl`, `mha_head` base |
-| clock insertion and skew, top and across the hierarchy | 595 ps; 80 ps (100 ps across the hierarchy) | top registers 469.3 to 534.9 ps (65.6 ps), heads' registers 472.3 to 520.8 ps by their views, placement parasitics; not yet measured extracted | flow's tree step, 3ac3d50 |
-| hold buffers | under 8% (head), 10% (top) of cell area | head 5.34% (5,517 buffers); top 10.05% after the tree (16,304 buffers, placement estimate) | `scripts/check_cells.tcl` |
-| static IR drop | 1.0% head, 2.0% top | head 0.32%; top not run | sign-off `ir`, `mha_head` eco2 |
-| DRC, LVS, routing, antenna | clean | head: 0 DRC in the deck's windows, LVS and routing pass, no antenna rules in the kit; top not run | sign-off, `mha_head` eco2 |
+| clock insertion and skew, top and across the hierarchy | 595 ps; 80 ps (100 ps across the hierarchy) | routed: top registers 502.1 to 669.0 ps (166.9 ps), every `core_clk` register 475.5 to 669.0 ps, 193.5 ps across the hierarchy, SRAM clock pins up to 603.2 ps; after the tree (placement parasitics) 469.3 to 534.9 ps | `scripts/check_tree.tcl` on the routed top, 102824b flow, 8b62c1b checks |
+| hold buffers | under 8% (head), 10% (top) of cell area | head 5.34% (5,517 buffers); top 10.05% (16,304 buffers), routed | `scripts/check_cells.tcl`, routed top of 102824b |
+| static IR drop | 1.0% head, 2.0% top | head 0.32%; top VDD 3.531%, VSS 4.411%, at the hazard regfiles | sign-off `ir`, `mha_head` eco2; routed top of 102824b |
+| DRC, LVS, routing, antenna | clean | head: 0 DRC in the deck's windows, LVS and routing pass, no antenna rules in the kit; top: 0 router violations, LVS passes, DRC and routing checks cut off before their result | sign-off, `mha_head` eco2; routed top of 102824b |
 | power, head, workload | | 8.41 mW | sign-off `power`, `mha_head` eco2 |
 | RTL line and branch coverage | at least 90% | 100%, 100% | sign-off `coverage`, 10a1ed1 |
 | mutants caught, head | 85% of 30, 70% of 20 in control | 90%, 85% | sign-off `mutants`, `mha_head` eco2 |
 | mutants caught, top | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 90% (18 of 20) | sign-off `mutants`, 10a1ed1 |
-| gate-level runs, head | every run from four starts, both netlists | 22 of 22 | sign-off `gatesim`, `mha_head` eco2 |
-| scan shift through every chain | every chain of both levels | 20 of 20 chains of the top with its heads, 256 bits each, on the top's netlist after the tree | `scripts/shift_sim.sh top`, 3ac3d50 |
+| gate-level runs | every run from four starts, both netlists | head 22 of 22; top 0 of 22 (from three of the four starts, head RTL assertions fire at the first clock edge) | sign-off `gatesim`, `mha_head` eco2; routed top of 102824b |
+| scan shift through every chain | every chain of both levels | 20 of 20 chains of the top with its heads, 256 bits each, on the routed top's netlist | `scripts/shift_sim.sh top`, routed top of 102824b |
 | protocol models | under 5 minutes each | 153 s and 46 s, no error | `make model`, a6daf08 |
-| placed floorplan and scan targets | pins, layers, macros, chains, M7 reservation | head 15 of 15; top macro items 5 of 5 on the regfile-row floorplan | `scripts/check_floorplan.tcl` |
+| placed floorplan and scan targets | pins, layers, macros, chains, M7 reservation | head 15 of 15; top 22 of 22 on the routed top | `scripts/check_floorplan.tcl`, routed top of 102824b, 8b62c1b |
 
 ## What is closed and what is open
 
@@ -49,17 +54,21 @@ Closed:
 - Constraints by mode for both levels, the flow with our own hooks, scan swap and stitching by location at both levels, the shift simulation and the four-state reset check.
 - The head partition signed off: routed to GDS (0 router violations), two scripted ECO rounds on the routed database (`make head-eco`), its hand-off views (`make head-views`), and a whole sign-off run with SIGNOFF PASS.
 - The top placed on the current RTL with its own paths meeting 1.25 ns (ideal clocks), its three `core_clk` chains and one `cfg_clk` chain stitched, and its tree built with the gated branches and the heads' clock pins balanced against the free tree (`flow/scripts/top_gate_balance.tcl`, `flow/scripts/top_head_balance.tcl`).
+- The top routed once to GDS with 0 router violations, its M7 reservation kept (flow files of commit 102824b), and our floorplan check and the shift simulation through all 20 chains passing on it.
 - Our own checks of what the sign-off does not judge: flat timing (`scripts/flat_timing.tcl`), clock insertion and skew at each level and across the hierarchy (`scripts/check_tree.tcl`), hold-buffer and SLVT shares and utilization (`scripts/check_cells.tcl`), each seen to fail on a bad input.
 
 Open (each is in `signoff/pending` or in the review table):
-- The top is not routed. Its global route leaves overflow of one to three tracks, mostly above head 2's core-side ports and under the west end of the regfile row, which the detailed router must clear. The global route's database of commit 4568816 misses setup by 218.8 ps and hold by 86.8 ps before repair. Detailed routing, GDS, the ECO round (`make top-eco`, scripted and tried only on the tree's database) and the top's views have not run.
-- The top's sign-off run, our flat timing of the whole hierarchy with the top's own parasitics, its extracted insertion and skew and its IR drop have not run, so RTL freeze is not declared.
-- Flat timing of the top's netlist after its tree with the routed heads (the top's own wires without parasitics) finds 12 scan links in each head that miss hold by up to 3.1 ps in the functional mode, which the head alone passes with +0.8 ps. The head's functional hold was repaired to a 1 ps margin only, because a larger one would take its hold buffers past 8%.
+- The top's routed database is not kept: it stands in `runs/11_top_routed_signoff.rst` with its figures, and must be rebuilt. Its sign-off run was cut off before the `clocks`, `sdc`, `constrained`, `exceptions`, `drc`, `routing`, `levels`, `goals`, `faults` and `record` checks reported.
+- Top timing: setup -315.6 ps on the MC response to write-buffer path (no repair since the tree), hold -107.1 ps on scan links and -400.4 ps in shift between the `cfg_clk` and `core_clk` trees, and 1,893 pins over the slew limit. The clock tree spreads 166.9 ps over the top's registers on routed wires.
+- The top's static drop is 3.531% (VDD) and 4.411% (VSS) at the hazard regfiles, against 2%.
+- The top's gate-level runs fail from three of the four starts at the first clock edge, in assertions of the heads' RTL, and the sign-off's comparison of the routed netlist with the RTL finds 1,439 registers that differ or go unmatched. Neither has been traced.
+- Our flat timing and tree script fail at the top on 5,523 head-boundary nets whose parasitics come from one side's SPEF each, and go on to measure.
+- Flat with the top, each head's `head_clk` scan links miss hold by up to 3.1 ps in the functional mode (12 endpoints a head), which the head alone passes with +0.8 ps. The head's functional hold was repaired to a 1 ps margin only, because a larger one would take its hold buffers past 8%.
 - Hold buffers are 10.05% of the top's cell area after its tree, just over the 10% limit; most of the second repair's 6,964 sit on scan links between gated groups.
 - The top's mutants stand at 26 of 30, exactly at the bar. The six survivors are traced in `runs/07_gatesim_and_head_mutants.rst`: two are equivalent, one changes an order that the interface leaves free, and three change a reset handshake that the other crossings hide.
 - A head that only writes reaches about half its link's write rate (review row C4).
 - After a core reset a link port can still take a transfer for up to four `head_clk` edges (review row C10).
-- In shift, one test clock drives every tree, so the heads' `core_clk` to `head_clk` synchronizer flops get hold checks that grow with the difference of the two trees' insertion at the head pins, up to about 200 ps with the plan's budgets (found on a stand-in top by `scripts/flat_timing.tcl`). Flat on the top's netlist after its tree, without the top's own parasitics, 1,564 such flops miss by up to 174.7 ps at the fast corner. Not yet measured on the routed top.
+- In shift, one test clock drives every tree, so the heads' `core_clk` to `head_clk` synchronizer flops get hold checks that grow with the difference of the two trees' insertion at the head pins, up to about 200 ps with the plan's budgets (found on a stand-in top by `scripts/flat_timing.tcl`). Flat on the routed top, shift hold misses by up to 400.4 ps at SS (704 endpoints) and 278.5 ps at FF (1,230).
 - The top's scan chains are about 1.6 times as long as a head's (4,656 flops against 2,940), and the fixed chain map cannot balance them.
 
 `runs/signoff.csv` is written by `signoff run signoff/mha_head.toml --record` and holds the head's figures of the run named above.
@@ -79,6 +88,7 @@ It runs the sign-off's function checks (lock, design, bench, coverage, mutants) 
 | `make head-place`, `make top-place` | one level through detailed placement, a database saved after each stage |
 | `make top-grt-probe` | global route of the placed top without its tree, to judge the floorplan |
 | `make top-cts`, `make top-grt`, `make top-route`, `make top-final`, `make top-views` | the top's later stages, its GDS and its hand-off views |
+| `make top-route-report` | the routed top's pictures in `runs/` |
 | `make top-eco` | the top's ECO round on its routed database: hold-buffer trim, slew and timing repair, incremental routing |
 | `make head-final`, `make head-eco` | the head to GDS, then its two ECO rounds on the routed database |
 | `make head-views` | the head's LEF abstract, Liberty per corner (one corner a session), netlist, SPEF and GDS |
