@@ -30,7 +30,8 @@ module mha_write_buffer (
   output logic [13:0]   fill_id
 );
 
-  // one line per cycle, rotating among the heads
+  // one line per cycle, rotating among the heads; the choice across both banks sets the
+  // grant and the fill, and each bank takes its data from its own candidate below
   logic [1:0]   bank_taken;
   logic [1:0]   line_here;
   logic [3:0]   line_offer;
@@ -89,14 +90,41 @@ module mha_write_buffer (
     assign line_here[bank] = line_chosen && chosen_bank == bank[0] && !retry_valid[bank];
     assign retry_grant[bank] = retry_valid[bank] && !bank_taken[bank];
 
+    // The bank's own candidate: the first head in turn whose line is for this bank. It
+    // depends on no spill or read, and whenever the bank writes an assembled line it is
+    // the chosen line, since a chosen line's bank is free and every line for a free bank
+    // is ready. So the spill selects the macro's data through one multiplexer, not
+    // through the rotation and the 512-bit choice behind it.
+    logic [3:0]   bank_offer;
+    logic [5:0]   bank_index;
+    logic [511:0] bank_line;
+
+    always_comb begin
+      bank_offer = '0;
+      for (int step = 3; step >= 0; step--) begin
+        if (line_valid[(int'(head_turn) + step) % 4] && line_bank[(int'(head_turn) + step) % 4] == bank[0]) begin
+          bank_offer = '0;
+          bank_offer[(int'(head_turn) + step) % 4] = 1'b1;
+        end
+      end
+      bank_index = '0;
+      bank_line = '0;
+      for (int head = 0; head < 4; head++) begin
+        if (bank_offer[head]) begin
+          bank_index = line_id[7*head+1 +: 6];
+          bank_line = line_data[512*head +: 512];
+        end
+      end
+    end
+
     // macro port
     assign enable = bank_taken[bank] || line_here[bank] || retry_grant[bank];
     assign write = spill_valid[bank] || line_here[bank];
     assign address = spill_valid[bank] ? spill_index[6*bank +: 6]
                    : read_valid[bank] ? read_index[6*bank +: 6]
-                   : line_here[bank] ? chosen_id[6:1]
+                   : line_here[bank] ? bank_index
                    : retry_index[6*bank +: 6];
-    assign write_data = spill_valid[bank] ? spill_data[512*bank +: 512] : chosen_data;
+    assign write_data = spill_valid[bank] ? spill_data[512*bank +: 512] : bank_line;
 
     mha_ram_64x256 u_low (
       .clk        (clk),
@@ -125,6 +153,8 @@ module mha_write_buffer (
       if (rst_n) begin
         assert (!(spill_valid[bank] && read_valid[bank]))
           else $error("write buffer: spill and write-issue read in one cycle on bank %0d", bank);
+        assert (!line_here[bank] || (bank_offer == line_offer && bank_line == chosen_data))
+          else $error("write buffer: bank %0d writes another line than the chosen one", bank);
       end
     end
   end
