@@ -77,6 +77,13 @@ export POST_RESIZE_TCL = $(TOP_SCRIPTS)/top_connect.tcl
 # exists. Functional paths get FUNCTIONAL_HOLD_MARGIN there, and the scan links only
 # HOLD_SLACK_MARGIN.
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
+# On the routed top of commit 102824b a gated branch ended in a 111 um wire with no
+# buffer, which the tree step's estimate put at about 40 ps and the extraction at 118 ps.
+# Buffers every 40 um, and at branch ends farther than that, keep each clock wire short
+# enough for the estimate to hold. CTS_ARGS replaces the flow's own arguments, so they
+# are repeated here.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) \
+  -distance_between_buffers 40 -branching_point_buffers_distance 40
 export PRE_CTS_TCL = $(TOP_SCRIPTS)/top_cts_pre.tcl
 export POST_CTS_TCL = $(TOP_SCRIPTS)/top_cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -85,10 +92,12 @@ export TOP_FLOW_SDC = $(SDC_FILE)
 # free tree's get delay buffers or move up the tree by at most MAX_GATE_MOVE um. Delay
 # buffers in front of each head's core_clk pin then bring the heads' registers to the
 # top's mean arrival, with the pin at most HEAD_PIN_LATENCY_LIMIT ps after the root (the
-# plan allows 300 ps).
+# plan allows 300 ps). A move adds an unbuffered wire at CLOCK_WIRE_DELAY ps per um,
+# which routed clock wires exceed beyond about 30 um. Delay buffers at the cfg_clk root
+# bring its registers to core_clk's mean, for hold in shift.
 export CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_SL
 export GATE_BALANCE_TOLERANCE = 12
-export MAX_GATE_MOVE = 60
+export MAX_GATE_MOVE = 30
 export CLOCK_WIRE_DELAY = 0.55
 export TOP_HEAD_VIEWS = $(HEAD_VIEWS)
 export HEAD_PIN_LATENCY_LIMIT = 290
@@ -113,7 +122,7 @@ export GLOBAL_ROUTE_INCREMENTAL_ARGS = -congestion_iterations 5 -allow_congestio
 # saves the 22 minutes of repair_design here and the incremental routes after it.
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/top_grt_pre.tcl
-export POST_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/top_connect.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/top_grt_post.tcl
 
 # Detailed route
 # The router has no rule for the reserved M7 tracks beyond the track grid, so the stage

@@ -67,9 +67,10 @@ source $::env(TOP_FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Gated branches, then the heads, against the top's free tree
+# Gated branches, the heads and cfg_clk against the top's free tree
 source [file join [file dirname [info script]] top_gate_balance.tcl]
 source [file join [file dirname [info script]] top_head_balance.tcl]
+source [file join [file dirname [info script]] top_cfg_balance.tcl]
 
 # A head's clock pin counts with the insertion inside the head that its timing view gives.
 report_clock_latency -include_internal_latency -digits 1
