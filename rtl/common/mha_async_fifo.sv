@@ -216,15 +216,27 @@ module mha_async_fifo #(
   end
 
   // checks
+  // A reset that is low from the start makes no falling edge in simulation, so the
+  // handshake flops keep their start values until the first edge of their clock.
+  // Nothing is judged on a side before its reset has been low at an edge.
+  logic rd_reset_seen = 1'b0;
+  logic wr_reset_seen = 1'b0;
+
   always_ff @(posedge rd_clk) begin
-    if (!rd_block) begin
+    if (!rd_rst_n) begin
+      rd_reset_seen <= 1'b1;
+    end
+    if (rd_reset_seen && !rd_block) begin
       assert (!rd_pop || rd_valid)
         else $error("mha_async_fifo: pop from an empty FIFO");
     end
   end
 
   always_ff @(posedge wr_clk) begin
-    if (!wr_block) begin
+    if (!wr_rst_n) begin
+      wr_reset_seen <= 1'b1;
+    end
+    if (wr_reset_seen && !wr_block) begin
       assert (!wr_push || ((wr_bin - rd_bin_at_wr) < PW'(DEPTH)))
         else $error("mha_async_fifo: push into a full FIFO");
     end

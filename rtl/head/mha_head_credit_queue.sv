@@ -154,8 +154,15 @@ module mha_head_credit_queue #(
   end
 
   // checks
+  // rst_n can be a register without a reset of its own, which holds its start value at
+  // the first edge, so nothing is judged before rst_n has been low at an edge.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen) begin
       assert (!(push && full))
         else $error("mha_head_credit_queue: push into a full queue");
       assert (!(grant && (count - unoffered - in_flight == '0)))

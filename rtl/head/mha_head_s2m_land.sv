@@ -192,8 +192,15 @@ module mha_head_s2m_land (
   end
 
   // checks
+  // rst_n can be a register without a reset of its own, which holds its start value at
+  // the first edge, so nothing is judged before rst_n has been low at an edge.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen) begin
       assert (!(in_valid && land_full && !land_pop))
         else $error("mha_head_s2m_land: S2M message without a landing credit");
       assert (!(read_error && error_full))

@@ -61,7 +61,8 @@ Open (each is in `signoff/pending` or in the review table):
 - The top's routed database is not kept: it stands in `runs/11_top_routed_signoff.rst` with its figures, and must be rebuilt. Its sign-off run was cut off before the `clocks`, `sdc`, `constrained`, `exceptions`, `drc`, `routing`, `levels`, `goals`, `faults` and `record` checks reported.
 - Top timing: setup -315.6 ps on the MC response to write-buffer path (no repair since the tree), hold -107.1 ps on scan links and -400.4 ps in shift between the `cfg_clk` and `core_clk` trees, and 1,893 pins over the slew limit. The clock tree spreads 166.9 ps over the top's registers on routed wires.
 - The top's static drop is 3.531% (VDD) and 4.411% (VSS) at the hazard regfiles, against 2%.
-- The top's gate-level runs fail from three of the four starts at the first clock edge, in assertions of the heads' RTL, and the sign-off's comparison of the routed netlist with the RTL finds 1,439 registers that differ or go unmatched. Neither has been traced.
+- The top's gate-level runs failed from three of the four starts at the first clock edge, in assertions of the heads' RTL that judged start values before reset had acted. The assertions now wait until their reset has been low at an edge, and the synthesized netlist passes all 11 runs from all four starts; the routed half has not run. The sign-off's comparison of the routed netlist with the RTL found 1,439 registers that differ or go unmatched, not yet traced.
+- The head's RTL changed after its sign-off run in those assertion guards only, and its synthesized netlist changes with them (39,270 cells against 39,530), so the head needs a new whole run on a rebuilt head.
 - Our flat timing and tree script fail at the top on 5,523 head-boundary nets whose parasitics come from one side's SPEF each, and go on to measure.
 - Flat with the top, each head's `head_clk` scan links miss hold by up to 3.1 ps in the functional mode (12 endpoints a head), which the head alone passes with +0.8 ps. The head's functional hold was repaired to a 1 ps margin only, because a larger one would take its hold buffers past 8%.
 - Hold buffers are 10.05% of the top's cell area after its tree, just over the 10% limit; most of the second repair's 6,964 sit on scan links between gated groups.
