@@ -77,13 +77,6 @@ export POST_RESIZE_TCL = $(TOP_SCRIPTS)/top_connect.tcl
 # exists. Functional paths get FUNCTIONAL_HOLD_MARGIN there, and the scan links only
 # HOLD_SLACK_MARGIN.
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
-# On the routed top of commit 102824b a gated branch ended in a 111 um wire with no
-# buffer, which the tree step's estimate put at about 40 ps and the extraction at 118 ps.
-# Buffers every 40 um, and at branch ends farther than that, keep each clock wire short
-# enough for the estimate to hold. CTS_ARGS replaces the flow's own arguments, so they
-# are repeated here.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) \
-  -distance_between_buffers 40 -branching_point_buffers_distance 40
 export PRE_CTS_TCL = $(TOP_SCRIPTS)/top_cts_pre.tcl
 export POST_CTS_TCL = $(TOP_SCRIPTS)/top_cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -110,6 +103,11 @@ export SETUP_SLACK_MARGIN = 0
 # With overflow left it also drops the global routes, and the stage then stops on the
 # next parasitics estimate (EST-0005), so it is skipped.
 export SKIP_ANTENNA_REPAIR = 1
+# Clock nets keep to M5 and above. On M4 and below they shared the crowded layers with
+# the data, and at global route some leaf nets took detours of 60 um or more past their
+# sinks, which spread the registers' clock by 160 to 190 ps against 60 at the tree. M7
+# carries 4% of the demand.
+export MIN_CLK_ROUTING_LAYER = M5
 # With the tree and its hold buffers, the router's extra iterations left 198, 21 and 5
 # gcells over after 10, 20 and 30 of them, one or two tracks each and mostly at two
 # spots (above head 2's core ports and under the regfile row), while each iteration
