@@ -23,9 +23,64 @@ set dbu [$block getDbUnitsPerMicron]
 set core_x0 [expr {double([[$block getCoreArea] xMin]) / $dbu}]
 set pair_pitch 10.752
 set first_free [expr {0.080 + 0.192 * ceil(($core_x0 + 1.0 - 0.080) / 0.192)}]
-foreach net {VDD VSS} start [list $first_free [expr {$first_free + $pair_pitch / 2}]] {
+set pair_starts [dict create VDD $first_free VSS [expr {$first_free + $pair_pitch / 2}]]
+dict for {net start} $pair_starts {
     add_pdn_stripe -grid top -layer M7 -nets [list $net $net] -width 0.032 -spacing 0.032 \
         -pitch $pair_pitch -offset [expr {$start - $core_x0}]
+}
+
+# Regfile feeds
+# A regfile (8.36 um) is narrower than the pair pitch, so some have no pair of one supply
+# over their middle half and draw that supply along up to 5 um of M6, which gave the
+# top's worst drop. Each of those gets one more pair of that supply on the free tracks
+# nearest its centre, clear of the pairs there.
+proc free_group {x} {
+    return [expr {round(($x - 0.080) / 0.192)}]
+}
+
+foreach inst [$block getInsts] {
+    if {![string match fakeregfile_* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set left [expr {double([$box xMin]) / $dbu}]
+    set right [expr {double([$box xMax]) / $dbu}]
+    set centre [expr {($left + $right) / 2}]
+    set taken {}
+    dict for {net start} $pair_starts {
+        lappend taken [free_group [expr {$start + $pair_pitch * round(($centre - $start) / $pair_pitch)}]]
+    }
+    dict for {net start} $pair_starts {
+        set quarter [expr {($right - $left) / 4}]
+        set first [expr {$start + $pair_pitch * ceil(($left + $quarter - $start) / $pair_pitch)}]
+        if {$first + 0.096 < $right - $quarter} {
+            continue
+        }
+        set group [free_group [expr {$centre - 0.032}]]
+        while {$group in $taken} {
+            incr group
+        }
+        lappend taken $group
+        add_pdn_stripe -grid top -layer M7 -nets [list $net $net] -width 0.032 -spacing 0.032 \
+            -pitch $pair_pitch -offset [expr {0.080 + 0.192 * $group - $core_x0}] -number_of_straps 1
+    }
+}
+
+# Row ends beside the header copies
+# Rows stop 2 um short of a macro's sides, and the top's M5 pitch can leave the last
+# 5 um of a row there on M1/M2 alone. Beside the header copies that gave the worst drop
+# of the top's own cells, so each of their sides gets an M5 pair just outside the row halo.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeregfile_128x64" || [string match *pipe* [$inst getName]]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set left [expr {double([$box xMin]) / $dbu}]
+    set right [expr {double([$box xMax]) / $dbu}]
+    foreach centre [list [expr {$left - 2.302}] [expr {$right + 2.11}]] {
+        add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 \
+            -offset [expr {$centre - $core_x0}] -number_of_straps 1
+    }
 }
 
 # V6 cuts at the default 34 nm spacing break the deck's 45 nm rule, so every M6-M7
@@ -35,11 +90,23 @@ add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
 add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.078 0.078}
 
-# SRAM macros
-# Their rails are on M4, reached from the top's M5 straps.
-define_pdn_grid -name sram -macro -cells {fakeram7_64x256 fakeregfile_128x64 fakeregfile_64x64} \
-    -halo {2 2 2 2} -voltage_domains CORE
+# Write buffer macros
+# Their rails are on M4, reached from the top's M5 straps. Rows come within 0.5 um of a
+# macro's top and bottom edges, so the halo covers only its sides, or those rows would
+# lose every M2-M5 via under the macro.
+define_pdn_grid -name sram -macro -cells fakeram7_64x256 -halo {2 0 2 0} -voltage_domains CORE
 add_pdn_connect -grid sram -layers {M4 M5}
+
+# Regfiles
+# Each regfile gets three M5 pairs of its own, 2.7 um apart from 1.45 um inside its left
+# edge in either orientation, in place of the one or two top straps that cross it. The
+# halo is zero because mirrored pairs abut, and pdngen drops a strap that lies in a
+# neighbour's halo.
+define_pdn_grid -name regfile -macro -cells {fakeregfile_128x64 fakeregfile_64x64} \
+    -halo {0 0 0 0} -voltage_domains CORE
+add_pdn_stripe -grid regfile -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.45
+add_pdn_connect -grid regfile -layers {M4 M5}
+add_pdn_connect -grid regfile -layers {M5 M6}
 
 # Heads
 # A head's M6 straps are its power pins, joined from the M7 pairs that cross it.
