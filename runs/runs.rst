@@ -35,6 +35,10 @@ are in the files named in the last column.
    "top", "base, regfile row", "4568816", "global route (10 iterations, clock rules off, antenna repair skipped), no repair", "-218.8 (spill_valid to a bank-1 buffer macro)", "-46,341", "-86.8 (scan link)", "116 edges at iteration 10, at most 3 tracks", "", "1,747,333 um of wire", "10_top_route.rst"
    "top", "base, regfile row", "102824b", "detailed route (12 threads, 2 h 02 min), final report and GDS, no repair since the tree", "-315.6 (spill_valid to a bank-1 buffer macro, flow's extraction)", "-217,015", "-105.6 (FF, scan link behind a 111 um clock wire)", "116 edges at global route, cleared", "0 router violations", "1,543,037 um of wire; 54.4% of the core", "11_top_routed_signoff.rst"
    "top", "scratch: SKIP_INCREMENTAL_REPAIR = 0", "102824b and that change", "global route with repair_design and repair_timing (3 threads, 3 h 12 min of repairs)", "-73.2 (global-route parasitics)", "-73.2", "-7.8 (FF), 19,815 hold buffers", "116 edges; overflow left in the incremental routes", "", "387 + 36 buffers", "11_top_routed_signoff.rst"
+   "top", "base, per-bank write data", "3efe20c RTL, 182d9eb flow", "detailed placement (head views from its tree)", "0.0 own paths; -31.6 through head 3 (ideal clocks)", "0", "", "", "", "56,020 cells synthesized (50,257 without buffers and ties)", "12_top_tree_and_grid.rst"
+   "top", "base, 40 um clock buffer distance", "182d9eb", "clock tree and repair, global route without repair", "+1.4 after the tree (placement parasitics)", "0", "+0.6, 16,785 hold buffers (10.19%); core_clk registers 610.9 to 774.4 ps at global route", "282", "", "", "12_top_tree_and_grid.rst"
+   "top", "scratch: tree builder's own arguments", "182d9eb and that change", "clock tree and repair, global route without repair", "+0.1 after the tree (placement parasitics)", "0", "+0.4, 13,323 hold buffers (8.27%); core_clk registers 583.6 to 777.9 ps at global route", "256", "", "", "12_top_tree_and_grid.rst"
+   "top", "scratch: ec93027 flow, routed head's views", "ec93027", "clock tree and repair, global route without repair, on the 182d9eb placement", "+5.4 after the tree; -204.0 at global route (line_done to a bank-0 buffer macro, long unrepaired wires)", "-20,614", "+1.0 after the tree, 13,987 hold buffers (8.65%); core_clk registers 515.8 to 661.4 ps at global route", "291", "", "54.2% of the core", "12_top_tree_and_grid.rst"
 
 The top run of commit 1b1066c reached detailed placement only after its rows
 under the head channels were removed from the database by hand, because their

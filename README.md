@@ -12,7 +12,7 @@ The second picture is the routed top (flow files of commit 102824b, 452.0 x 283.
 
 ## Status
 
-**Not signed off.** The head partition is signed off: its whole sign-off run on the routed head after two ECO rounds (`eco2`) gives SIGNOFF PASS (commit c72c739). The top was routed to GDS with 0 router violations (flow files of commit 102824b, `runs/11_top_routed_signoff.rst`), with no repair since its tree: the global-route stage skips its repairs and the ECO round (`make top-eco`) has not run. Its first whole sign-off run (checks of commit 8b62c1b) was cut off by a machine stop before its verdict, after lock, size, design, bench, coverage, mutants and ten layout, logic and timing checks had passed and gatesim, electrical, slack, ir and rtl had failed. The routed top misses setup by 315.6 ps on the MC response to write-buffer path and hold by up to 107.1 ps on scan links (400.4 ps in shift). Most of the hold comes from the clock tree on routed wires: the top's `core_clk` registers spread from 502.1 to 669.0 ps (166.9 ps against 80), because some branches of the gated trees end in long unbuffered wires. A scratch run of the global route with its repairs on brought setup to -73.2 ps, at the cost of 3,511 more hold buffers. RTL freeze is not declared, because the top's timing and its static drop are not met and its gate-level and RTL comparison failures have not been traced. Open items are listed below and in `signoff/pending`.
+**Not signed off.** The head partition passed its whole sign-off run (SIGNOFF PASS, `eco2`, commit c72c739); its RTL has since changed in assertion guards only, which changes its synthesized netlist, so that run must be repeated on a rebuilt head. The top was routed to GDS once with 0 router violations (flow files of commit 102824b, `runs/11_top_routed_signoff.rst`), missing setup by 315.6 ps and hold by up to 107.1 ps (400.4 ps in shift) with no repair since its tree, and its whole sign-off run was cut off by a machine stop before its verdict. That database was not kept. The top has since been rebuilt through global routing on the current RTL and flow (`runs/12_top_tree_and_grid.rst`): the write-buffer path now has its own candidate line per bank, `cfg_clk` is delayed to `core_clk`'s mean (the cause of the shift hold), clock nets route on M5 to M7, and the gate-level runs pass on the synthesized netlist. Its tree still spreads the top's registers over 145.6 ps at global route against 80, with the latest 66 ps past the 595 ps limit, and the new power grid (1.34% worst drop in our own estimate, against 3.5% and 4.4% before) has not yet been through placement and routing. RTL freeze is not declared. Open items are listed below and in `signoff/pending`. Each figure in the table names its run and commit; the newest come from the flow of commit ec93027 on the placement of 182d9eb.
 
 The table holds the specification's targets against what has been measured. Each figure names its run and the commit whose files made it; "not run" means no run has measured it yet. Top figures come from the flow's own timer unless a check is named.
 
@@ -20,27 +20,27 @@ The table holds the specification's targets against what has been measured. Each
 |---|---|---|---|
 | core_clk setup, head, routed | 1.25 ns at SS, 0.63 V, 100 C | WNS +96.6 ps (sign-off, extracted) | `mha_head` eco2, c72c739 |
 | hold, head, routed | 0 at every corner, both modes | +0.8 ps worst (FF), +8.6 ps shift at SS | `mha_head` eco2, c72c739 |
-| core_clk, top's own paths, after placement | within about 5% (-62 ps) | WNS 0.0 ps (ideal clocks); -3.5 ps on one path through head 3 | `mha_top` base, 3ac3d50 |
-| top after the tree | 1.25 ns; hold 0 | setup +52.6 ps, hold +1.4 ps (placement parasitics, both corners) | `mha_top` base, 3ac3d50 |
-| top global route | no overflow | 116 edges over (at most 3 tracks) after 10 iterations with the clock rules off; with them, 198, 21, 5 overflowing gcells after 10, 20, 30 iterations and still 5 at 38; without the tree 1 after 15 | `mha_top` base, 21bb6ed, 3d39e0a and 3ac3d50 |
+| core_clk, top's own paths, after placement | within about 5% (-62 ps) | WNS 0.0 ps (ideal clocks); the worst path into a write-buffer macro has +85.1 ps; -31.6 ps on one path through head 3 (head views from its tree) | `mha_top` base, 3efe20c RTL, 182d9eb flow |
+| top after the tree | 1.25 ns; hold 0 | setup +5.4 ps, hold +1.0 ps (placement parasitics, both corners), with the routed head's views | scratch run of the ec93027 flow on the 182d9eb placement |
+| top global route | no overflow | 291 gcell overflow, at most 5 tracks, with the clock nets on M5 to M7 (ec93027 scratch run); with the clock nets on M2 and up, 282 (182d9eb) and 116 edges over, at most 3 tracks (4568816) | `mha_top`, see `runs/12_top_tree_and_grid.rst` |
 | top routed | 1.25 ns; hold 0 | setup -315.6 ps (TNS -217,015 ps), hold -105.6 ps at FF, no repair since the tree (flow's extraction); sign-off: setup -315.64 ps, hold func -107.1 ps (FF), shift -400.4 ps (SS), output hold in shift -287.3 ps | `mha_top` base, 102824b |
 | throughput | at least 980 lines per 1,000 cycles | 999 | `test=workload`, 10a1ed1 |
 | request input to hazard decision | at most 5 core cycles | 3, asserted in every run | RTL assertion, e765a1e |
 | buffer free to credit at the partition port | at most 4 core cycles | 2, asserted in every run | RTL assertion, e765a1e |
 | cells, head (synthesized) | 25,000 planned, at most 75,000 | 39,530 (`CREDIT_DEPTH` 12) | sign-off `size`, c72c739 |
-| cells, top's own (synthesized) | 18,000 planned, at most 54,000 | 49,051 cells, buffers and ties aside (54,482 with them), by the sign-off's `size` check in a trial run, which passed | sign-off `size`, 6c0fb66 |
+| cells, top's own (synthesized) | 18,000 planned, at most 54,000 | 50,257 cells, buffers and ties aside (56,020 with them), by the flow's count; 49,051 before the write-buffer change, by the sign-off's `size` check | flow 3efe20c; sign-off `size`, 6c0fb66 |
 | utilization | head 58%, top 52% at the start | head 58% of the scanned netlist at the start, 68.3% routed; top 52%, 54.4% routed | `mha_head` eco2, `mha_top` routed (102824b) |
-| SLVT cells | at most 35% a level | head 6.0%; top 6.6% routed | `scripts/check_cells.tcl` |
+| SLVT cells | at most 35% a level | head 6.0%; top 6.6% routed (102824b), 8.3% after the tree (ec93027 scratch run) | `scripts/check_cells.tcl` |
 | clock insertion and skew, head | 250 ps of core_clk and 400 ps of head_clk inside the head; skew 80 ps | core_clk 222.8 ps, skew 33.8 ps; head_clk 223.8 ps, skew 33.2 ps (from the pins, extracted, before the ECO rounds, which left the trees alone) | `scripts/check_tree.tcl`, `mha_head` base |
-| clock insertion and skew, top and across the hierarchy | 595 ps; 80 ps (100 ps across the hierarchy) | routed: top registers 502.1 to 669.0 ps (166.9 ps), every `core_clk` register 475.5 to 669.0 ps, 193.5 ps across the hierarchy, SRAM clock pins up to 603.2 ps; after the tree (placement parasitics) 469.3 to 534.9 ps | `scripts/check_tree.tcl` on the routed top, 102824b flow, 8b62c1b checks |
-| hold buffers | under 8% (head), 10% (top) of cell area | head 5.34% (5,517 buffers); top 10.05% (16,304 buffers), routed | `scripts/check_cells.tcl`, routed top of 102824b |
-| static IR drop | 1.0% head, 2.0% top | head 0.32%; top VDD 3.531%, VSS 4.411%, at the hazard regfiles | sign-off `ir`, `mha_head` eco2; routed top of 102824b |
+| clock insertion and skew, top and across the hierarchy | 595 ps; 80 ps (100 ps across the hierarchy) | global route, no repair: top registers 515.8 to 661.4 ps (145.6 ps), heads' registers 461.1 to 514.8 ps by their views at the tree; routed top of 102824b: top registers 502.1 to 669.0 ps (166.9 ps), 193.5 ps across the hierarchy, SRAM clock pins up to 603.2 ps | `top_grt_post.tcl` (ec93027 scratch run); `scripts/check_tree.tcl` on the routed top of 102824b |
+| hold buffers | under 8% (head), 10% (top) of cell area | head 5.34% (5,517 buffers); top 8.65% after the tree (13,987 buffers, placement estimate), 10.05% on the routed top of 102824b | `scripts/check_cells.tcl` |
+| static IR drop | 1.0% head, 2.0% top | head 0.32%; top VDD 3.531%, VSS 4.411% at the hazard regfiles on the routed top of 102824b; the new grid reads 1.34% at worst in our own estimate on the placed top, not yet routed or signed off | sign-off `ir`, `mha_head` eco2 and routed top of 102824b; `analyze_power_grid`, 81847ad grid |
 | DRC, LVS, routing, antenna | clean | head: 0 DRC in the deck's windows, LVS and routing pass, no antenna rules in the kit; top: 0 router violations, LVS passes, DRC and routing checks cut off before their result | sign-off, `mha_head` eco2; routed top of 102824b |
 | power, head, workload | | 8.41 mW | sign-off `power`, `mha_head` eco2 |
 | RTL line and branch coverage | at least 90% | 100%, 100% | sign-off `coverage`, 10a1ed1 |
 | mutants caught, head | 85% of 30, 70% of 20 in control | 90%, 85% | sign-off `mutants`, `mha_head` eco2 |
 | mutants caught, top | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 90% (18 of 20) | sign-off `mutants`, 10a1ed1 |
-| gate-level runs | every run from four starts, both netlists | head 22 of 22; top 0 of 22 (from three of the four starts, head RTL assertions fire at the first clock edge) | sign-off `gatesim`, `mha_head` eco2; routed top of 102824b |
+| gate-level runs | every run from four starts, both netlists | head 22 of 22; top synthesized netlist 11 of 11 runs from all four starts, final netlist not run (0 of 22 on the routed top of 102824b, before the assertion guards) | sign-off `gatesim`, `mha_head` eco2; 1801513 |
 | scan shift through every chain | every chain of both levels | 20 of 20 chains of the top with its heads, 256 bits each, on the routed top's netlist | `scripts/shift_sim.sh top`, routed top of 102824b |
 | protocol models | under 5 minutes each | 153 s and 46 s, no error | `make model`, a6daf08 |
 | placed floorplan and scan targets | pins, layers, macros, chains, M7 reservation | head 15 of 15; top 22 of 22 on the routed top | `scripts/check_floorplan.tcl`, routed top of 102824b, 8b62c1b |
@@ -55,17 +55,18 @@ Closed:
 - The head partition signed off: routed to GDS (0 router violations), two scripted ECO rounds on the routed database (`make head-eco`), its hand-off views (`make head-views`), and a whole sign-off run with SIGNOFF PASS.
 - The top placed on the current RTL with its own paths meeting 1.25 ns (ideal clocks), its three `core_clk` chains and one `cfg_clk` chain stitched, and its tree built with the gated branches and the heads' clock pins balanced against the free tree (`flow/scripts/top_gate_balance.tcl`, `flow/scripts/top_head_balance.tcl`).
 - The top routed once to GDS with 0 router violations, its M7 reservation kept (flow files of commit 102824b), and our floorplan check and the shift simulation through all 20 chains passing on it.
+- The top's write-buffer banks each take their own candidate line, so a spill reaches the macros through one multiplexer; the tree step delays `cfg_clk` to `core_clk`'s mean, which puts the register port's flops within 25 ps of it at global route; the heads' and FIFOs' assertions wait until their reset has acted, and the top's synthesized netlist passes all gate-level runs.
 - Our own checks of what the sign-off does not judge: flat timing (`scripts/flat_timing.tcl`), clock insertion and skew at each level and across the hierarchy (`scripts/check_tree.tcl`), hold-buffer and SLVT shares and utilization (`scripts/check_cells.tcl`), each seen to fail on a bad input.
 
 Open (each is in `signoff/pending` or in the review table):
-- The top's routed database is not kept: it stands in `runs/11_top_routed_signoff.rst` with its figures, and must be rebuilt. Its sign-off run was cut off before the `clocks`, `sdc`, `constrained`, `exceptions`, `drc`, `routing`, `levels`, `goals`, `faults` and `record` checks reported.
-- Top timing: setup -315.6 ps on the MC response to write-buffer path (no repair since the tree), hold -107.1 ps on scan links and -400.4 ps in shift between the `cfg_clk` and `core_clk` trees, and 1,893 pins over the slew limit. The clock tree spreads 166.9 ps over the top's registers on routed wires.
-- The top's static drop is 3.531% (VDD) and 4.411% (VSS) at the hazard regfiles, against 2%.
-- The top's gate-level runs failed from three of the four starts at the first clock edge, in assertions of the heads' RTL that judged start values before reset had acted. The assertions now wait until their reset has been low at an edge, and the synthesized netlist passes all 11 runs from all four starts; the routed half has not run. The sign-off's comparison of the routed netlist with the RTL found 1,439 registers that differ or go unmatched, not yet traced.
+- The top on the current files has reached global routing only (ec93027 scratch run on the 182d9eb placement): setup -204.0 ps on long unrepaired wires, 291 gcells of overflow, and `core_clk` registers from 515.8 to 661.4 ps. The spread comes from gated subtrees whose leaf nets span tens of microns (`g_dispatch[0/1].beat_clk`), and the insertion from about 220 ps of padding at the root that balances the registers against the heads on the macro tree. Detailed routing, the ECO round, the views and the sign-off have not run on it.
+- The routed top of commit 102824b, whose database was not kept, missed setup by 315.6 ps, hold by 107.1 ps and, in shift, by 400.4 ps, and had 1,893 pins over the slew limit. Its sign-off run was cut off before the `clocks`, `sdc`, `constrained`, `exceptions`, `drc`, `routing`, `levels`, `goals`, `faults` and `record` checks reported.
+- The top's static drop was 3.531% (VDD) and 4.411% (VSS) at the hazard regfiles, against 2%. The grid of commit 81847ad reads 1.34% at worst in our own estimate on the placed top, and has not been routed, checked by DRC or signed off.
+- The top's gate-level runs have not run on a final netlist since the assertion guards. The sign-off's comparison of the routed netlist of 102824b with the RTL found 1,439 registers that differ or go unmatched, not yet traced.
 - The head's RTL changed after its sign-off run in those assertion guards only, and its synthesized netlist changes with them (39,270 cells against 39,530), so the head needs a new whole run on a rebuilt head.
 - Our flat timing and tree script fail at the top on 5,523 head-boundary nets whose parasitics come from one side's SPEF each, and go on to measure.
 - Flat with the top, each head's `head_clk` scan links miss hold by up to 3.1 ps in the functional mode (12 endpoints a head), which the head alone passes with +0.8 ps. The head's functional hold was repaired to a 1 ps margin only, because a larger one would take its hold buffers past 8%.
-- Hold buffers are 10.05% of the top's cell area after its tree, just over the 10% limit; most of the second repair's 6,964 sit on scan links between gated groups.
+- Hold buffers were 10.05% of the routed top's cell area (102824b), just over the 10% limit; after the current tree they are 8.65% by placement estimate, before any repair at global route.
 - The top's mutants stand at 26 of 30, exactly at the bar. The six survivors are traced in `runs/07_gatesim_and_head_mutants.rst`: two are equivalent, one changes an order that the interface leaves free, and three change a reset handshake that the other crossings hide.
 - A head that only writes reaches about half its link's write rate (review row C4).
 - After a core reset a link port can still take a transfer for up to four `head_clk` edges (review row C10).
