@@ -183,7 +183,9 @@ and 1,155 free M7 tracks. Its M7 wires pass our M7 check and both nets pass
 ``check_power_grid``. It has not been routed, and DRC has not run on it. The
 estimate uses default activity and no tree or hold buffers, and it read VSS 26%
 lower than the sign-off did on the routed top, so the margin on VSS must be
-confirmed by the sign-off.
+confirmed by the sign-off. The analysis was scratch work in a copy of the
+database and its scripts are not in the repository, so the sign-off's ``ir`` check
+on the next routed top is the measure of this grid.
 
 Gate-level runs
 ===============
