@@ -12,7 +12,7 @@ The second picture is the routed top (flow files of commit 102824b, 452.0 x 283.
 
 ## Status
 
-**Not signed off.** The head partition passed its whole sign-off run (SIGNOFF PASS, `eco2`, commit c72c739); its RTL has since changed in assertion guards only, which changes its synthesized netlist, so that run must be repeated on a rebuilt head. The top was routed to GDS once with 0 router violations (flow files of commit 102824b, `runs/11_top_routed_signoff.rst`), missing setup by 315.6 ps and hold by up to 107.1 ps (400.4 ps in shift) with no repair since its tree, and its whole sign-off run was cut off by a machine stop before its verdict. That database was not kept. The top has since been rebuilt through global routing on the current RTL and flow (`runs/12_top_tree_and_grid.rst`): the write-buffer path now has its own candidate line per bank, `cfg_clk` is delayed to `core_clk`'s mean (the cause of the shift hold), clock nets route on M5 to M7, and the gate-level runs pass on the synthesized netlist. Its tree still spreads the top's registers over 145.6 ps at global route against 80, with the latest 66 ps past the 595 ps limit, and the new power grid (1.34% worst drop in our own estimate, against 3.5% and 4.4% before) has not yet been through placement and routing. RTL freeze is not declared. Open items are listed below and in `signoff/pending`. Each figure in the table names its run and commit; the newest come from the flow of commit ec93027 on the placement of 182d9eb.
+**Not signed off.** The head partition passed its whole sign-off run (SIGNOFF PASS, `eco2`, commit c72c739); its RTL has since changed in assertion guards only, which changes its synthesized netlist, so that run must be repeated on a rebuilt head. The top was routed to GDS once with 0 router violations (flow files of commit 102824b, `runs/11_top_routed_signoff.rst`), missing setup by 315.6 ps and hold by up to 107.1 ps (400.4 ps in shift) with no repair since its tree, and its whole sign-off run was cut off by a machine stop before its verdict. That database was not kept. The top has since been rebuilt through global routing (`runs/12_top_tree_and_grid.rst`, RTL of commit 3efe20c, whose top netlist the later assertion guards leave unchanged, and the flow of ec93027, before the new grid): the write-buffer path now has its own candidate line per bank, `cfg_clk` is delayed to `core_clk`'s mean (its 490 ps lead caused the shift hold), clock nets route on M5 to M7, and the gate-level runs pass on the synthesized netlist. Its tree still spreads the top's registers over 145.6 ps at global route against 80, with the latest 66 ps past the 595 ps limit, and the new power grid (1.34% worst drop in our own estimate, against 3.5% and 4.4% before) has not yet been through placement and routing. RTL freeze is not declared. Open items are listed below and in `signoff/pending`. Each figure in the table names its run and commit; the newest come from the flow of commit ec93027 on the placement of 182d9eb.
 
 The table holds the specification's targets against what has been measured. Each figure names its run and the commit whose files made it; "not run" means no run has measured it yet. Top figures come from the flow's own timer unless a check is named.
 
