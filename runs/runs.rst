@@ -39,6 +39,7 @@ are in the files named in the last column.
    "top", "base, 40 um clock buffer distance", "182d9eb", "clock tree and repair, global route without repair", "+1.4 after the tree (placement parasitics)", "0", "+0.6, 16,785 hold buffers (10.19%); core_clk registers 610.9 to 774.4 ps at global route", "282", "", "", "12_top_tree_and_grid.rst"
    "top", "scratch: tree builder's own arguments", "182d9eb and that change", "clock tree and repair, global route without repair", "+0.1 after the tree (placement parasitics)", "0", "+0.4, 13,323 hold buffers (8.27%); core_clk registers 583.6 to 777.9 ps at global route", "256", "", "", "12_top_tree_and_grid.rst"
    "top", "scratch: ec93027 flow, routed head's views", "ec93027", "clock tree and repair, global route without repair, on the 182d9eb placement", "+5.4 after the tree; -204.0 at global route (line_done to a bank-0 buffer macro, long unrepaired wires)", "-20,614", "+1.0 after the tree, 13,987 hold buffers (8.65%); core_clk registers 515.8 to 661.4 ps at global route", "291", "", "54.2% of the core", "12_top_tree_and_grid.rst"
+   "top", "rtl-check fix, synthesized and scan-swapped netlist", "work tree on 5937efa", "synthesis; sign-off rtl check", "", "", "", "", "", "55,523 cells; rtl 6 of 6, 0 of 13,920 registers differ", "13_top_rtl_check.rst"
 
 The top run of commit 1b1066c reached detailed placement only after its rows
 under the head channels were removed from the database by hand, because their

@@ -368,10 +368,10 @@ module mha_mc_port #(
     release_entry <= header_read_data[7:0];
   end
 
-  // stage C, where a write issue has its line from the bank
+  // Stage C, where a write issue has its line from the bank. Its ID is free_id, which is
+  // loaded from b_id every cycle.
   logic        c_issue;
   logic        c_write;
-  logic [6:0]  c_id;
   logic [33:0] c_line;
 
   always_ff @(posedge clk) begin
@@ -381,13 +381,14 @@ module mha_mc_port #(
       c_issue <= b_issue;
     end
     c_write <= b_write;
-    c_id <= b_id;
     c_line <= header_read_data[41:8];
   end
 
   // Committed reads wait here while a write issue holds the request register. A read
   // that finds both entries taken is offered again through the table.
-  logic [40:0] read_queue [2];
+  // Packed, because Yosys makes a memory of a small unpacked array and then names its
+  // flops by merged word.
+  logic [1:0][40:0] read_queue;
   logic [1:0]  queue_count;
   logic        send_commit;
   logic        push_commit;
@@ -430,7 +431,7 @@ module mha_mc_port #(
     end
     mc_req_write <= c_issue && c_write;
     if (c_issue) begin
-      mc_req_id <= c_id;
+      mc_req_id <= free_id;
       mc_req_addr <= c_line;
     end else if (send_commit) begin
       mc_req_id <= commit_id;

@@ -115,7 +115,7 @@ module mha_pipe (
     // grant tracking: a granted request reaches the input flops 3 cycles after dn_grant
 
     logic [3:0] expect_valid;
-    logic [3:0] expect_live;
+    logic [3:1] expect_live;
     logic [1:0] expect_head [4];
     logic [1:0] grant_head;
 
@@ -134,8 +134,9 @@ module mha_pipe (
             expect_live <= '0;
         end else begin
             expect_valid <= {expect_valid[2:0], grant_next != 4'd0};
-            expect_live[0] <= grant_next != 4'd0;
-            for (int s = 1; s < 4; s++) begin
+            // A grant starts out live, so expect_valid[0] stands for stage 0 of the live bits.
+            expect_live[1] <= expect_valid[0] && !head_reset[expect_head[0]];
+            for (int s = 2; s < 4; s++) begin
                 expect_live[s] <= expect_live[s-1] && !head_reset[expect_head[s-1]];
             end
         end
@@ -213,7 +214,9 @@ module mha_pipe (
     logic [33:0] p2_line;
     logic [15:0] p2_tag;
     logic [6:0]  p2_set;
-    logic [6:0]  p2_id;
+    // An ID's bank bit is the set's bit 0, because P1 takes the ID from bank p1_set[0].
+    // Only ID[6:1] is staged, and ID[0] is read from the set.
+    logic [6:1]  p2_id;
     // set compares with the request ahead, made a cycle early for the bypass selects
     logic        p2_after_hazard;
     logic        p2_after_sharer;
@@ -236,7 +239,7 @@ module mha_pipe (
         p2_line <= p1_line;
         p2_tag <= p1_tag;
         p2_set <= p1_set;
-        p2_id <= new_id;
+        p2_id <= new_id[6:1];
     end
 
     // regfile read data and the P4 update records
@@ -244,6 +247,8 @@ module mha_pipe (
     logic [63:0] sharer_read [4];
     logic [3:0]  p4_hazard_write;
     logic [38:0] p4_hazard_data [4];
+    logic [37:0] p4_hazard_fields [4];
+    logic        p4_set_msb;
     logic [3:0]  p4_victim_way;
     logic [3:0]  p4_sharer_write;
     logic [2:0]  p4_sharer_way;
@@ -258,11 +263,13 @@ module mha_pipe (
     logic [33:0] p3_line;
     logic [15:0] p3_tag;
     logic [6:0]  p3_set;
-    logic [6:0]  p3_id;
+    logic [6:1]  p3_id;
     logic [3:0]  p3_hazard_match;
     logic [63:0] p3_sharer_word [4];
     logic [7:0]  p3_sharer_hit;
-    logic [3:0]  p3_sharer_busy [8];
+    // Packed, because Yosys makes a memory of a small unpacked array and then names its
+    // flops by merged word.
+    logic [7:0][3:0] p3_sharer_busy;
     logic [38:0] p3_check_hazard [4];
     logic        p3_same_line;
     logic [3:0]  p3_row;
@@ -552,6 +559,8 @@ module mha_pipe (
     // ------------------------------------------------------------------
     // P4 records, commit and head answers
 
+    logic [6:1] commit_id_high;
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             p4_hazard_write <= '0;
@@ -564,16 +573,25 @@ module mha_pipe (
         end
     end
 
+    // Every hazard way written in one cycle gets bit 6 of the request's set, so the P4
+    // record keeps that bit once.
+    always_comb begin
+        for (int k = 0; k < 4; k++) begin
+            p4_hazard_data[k] = {p4_hazard_fields[k][37:34], p4_set_msb, p4_hazard_fields[k][33:0]};
+        end
+    end
+
     always_ff @(posedge clk) begin
         for (int k = 0; k < 4; k++) begin
-            p4_hazard_data[k] <= hazard_data[k];
+            p4_hazard_fields[k] <= {hazard_data[k][38:35], hazard_data[k][33:0]};
         end
+        p4_set_msb <= p3_set[6];
         for (int w = 0; w < 4; w++) begin
             p4_victim_way[w] <= evict && victim_way == 2'(w);
         end
         p4_sharer_way <= change_index;
         p4_sharer_data <= change_word;
-        commit_id <= p3_id;
+        commit_id_high <= p3_id;
         commit_head <= p3_head;
         commit_write <= p3_write;
         commit_line <= p3_line;
@@ -581,6 +599,8 @@ module mha_pipe (
         commit_entry <= request_entry;
         commit_snooped <= p3_write && needs_snoop;
     end
+
+    assign commit_id = {commit_id_high, commit_entry[0]};
 
     // ------------------------------------------------------------------
     // regfiles: four hazard ways, four sharer words of two ways each
@@ -842,9 +862,9 @@ module mha_pipe (
 
     // A head whose refusal is still queued has not rewound, so it gets no grant yet.
     assign head_ready = head_enable & ~waiting & ~refuse_waiting & {4{sweep_done}};
-    // P3 outcomes reach the counts one cycle late, which only delays a grant.
+    // P3 outcomes reach the counts one cycle late, which only delays a grant. commit_id
+    // is loaded at every P3, so it also holds the ID of a dropped request.
     logic       p4_drop;
-    logic [6:0] p4_drop_id;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -856,10 +876,6 @@ module mha_pipe (
             drop_pipe_head <= {4{pipe_drop && p3_live}} & me & ~head_reset;
             p4_drop <= pipe_drop;
         end
-    end
-
-    always_ff @(posedge clk) begin
-        p4_drop_id <= p3_id;
     end
 
     assign drop_input_head = {4{in_drop && expect_live[3]}} & (4'b0001 << in_head);
@@ -891,7 +907,7 @@ module mha_pipe (
         .take_id      (new_id),
         .input_drop   (in_drop),
         .pipe_drop    (p4_drop),
-        .pipe_drop_id (p4_drop_id),
+        .pipe_drop_id (commit_id),
         .free_valid   (free_valid),
         .free_id      (free_id),
         .available    (ids_available),
@@ -930,9 +946,10 @@ module mha_pipe (
     );
 
     // Pushes are registered at P4 to keep the queues off the P3 decision path. One copy
-    // of the snoop serves every target head.
+    // of the snoop serves every target head. A snoop's hazard set is the request's own,
+    // so its BITag takes the set bits from commit_entry.
     logic [3:0]  snoop_push;
-    logic [7:0]  snoop_push_bitag;
+    logic [1:0]  snoop_push_way;
     logic [33:0] snoop_push_line;
 
     always_ff @(posedge clk) begin
@@ -941,7 +958,7 @@ module mha_pipe (
         end else begin
             snoop_push <= {4{accept}} & targets & ~head_reset;
         end
-        snoop_push_bitag <= snoop_entry;
+        snoop_push_way <= snoop_entry[7:6];
         snoop_push_line <= snoop_target_line;
     end
 
@@ -952,7 +969,7 @@ module mha_pipe (
             .scan_en       (scan_en),
             .flush         (head_reset[n]),
             .push          (snoop_push[n]),
-            .push_bitag    (snoop_push_bitag),
+            .push_bitag    ({snoop_push_way, commit_entry[5:0]}),
             .push_line     (snoop_push_line),
             .pop           (snoop_taken[n]),
             .credit_return (birsp_valid_q[n]),

@@ -6,7 +6,7 @@ module mha_snoop_table (
     input  logic        scan_en,
     input  logic        alloc,
     input  logic [7:0]  alloc_entry,
-    input  logic [6:0]  alloc_id,
+    input  logic [6:1]  alloc_id,
     input  logic        alloc_write,
     input  logic [3:0]  alloc_targets,
     input  logic [3:0]  response_valid,
@@ -20,8 +20,11 @@ module mha_snoop_table (
 );
 
     logic [15:0] slot_valid;
-    logic [3:0]  pending [16];
-    logic [15:0] payload [16];
+    // Four bits a slot in one flat vector, because Yosys makes a memory of an unpacked array
+    // and then names its flops by merged word. Icarus rejects a bit write into a packed 2-D
+    // array.
+    logic [63:0] pending;
+    logic [14:0] payload [16];
     logic [3:0]  free_slot;
     logic [15:0] done;
     logic [3:0]  done_slot;
@@ -29,7 +32,7 @@ module mha_snoop_table (
 
     always_comb begin
         for (int i = 0; i < 16; i++) begin
-            done[i] = slot_valid[i] && pending[i] == 4'd0;
+            done[i] = slot_valid[i] && pending[i*4 +: 4] == 4'd0;
         end
     end
 
@@ -45,10 +48,11 @@ module mha_snoop_table (
         .index (done_slot)
     );
 
-    // slot payload {entry, id, write}, gated per slot
+    // Slot payload {entry, ID[6:1], write}, gated per slot. ID[0] is the set's bit 0, which
+    // the entry already holds.
     for (genvar i = 0; i < 16; i++) begin : g_slot
         logic        slot_clk;
-        logic [15:0] stored;
+        logic [14:0] stored;
 
         mha_clock_gate u_gate (
             .clk         (clk),
@@ -69,14 +73,14 @@ module mha_snoop_table (
         for (int i = 0; i < 16; i++) begin
             if (!rst_n) begin
                 slot_valid[i] <= 1'b0;
-                pending[i] <= '0;
+                pending[i*4 +: 4] <= '0;
             end else if (alloc && free_slot == 4'(i)) begin
                 slot_valid[i] <= 1'b1;
-                pending[i] <= alloc_targets & ~head_reset;
+                pending[i*4 +: 4] <= alloc_targets & ~head_reset;
             end else begin
                 for (int n = 0; n < 4; n++) begin
-                    if (head_reset[n] || (response_valid[n] && response_bitag[n*8 +: 8] == payload[i][15:8])) begin
-                        pending[i][n] <= 1'b0;
+                    if (head_reset[n] || (response_valid[n] && response_bitag[n*8 +: 8] == payload[i][14:7])) begin
+                        pending[i*4 + n] <= 1'b0;
                     end
                 end
                 if (any_done && done_slot == 4'(i)) begin
@@ -87,12 +91,13 @@ module mha_snoop_table (
     end
 
     // one completion per cycle
-    logic [15:0] done_payload;
+    logic [14:0] done_payload;
+    logic [6:1]  write_ready_id_high;
 
     always_comb begin
         done_payload = '0;
         for (int i = 0; i < 16; i++) begin
-            done_payload = done_payload | ({16{done_slot == 4'(i)}} & payload[i]);
+            done_payload = done_payload | ({15{done_slot == 4'(i)}} & payload[i]);
         end
     end
 
@@ -107,9 +112,11 @@ module mha_snoop_table (
     end
 
     always_ff @(posedge clk) begin
-        write_ready_id <= done_payload[7:1];
-        release_entry <= done_payload[15:8];
+        write_ready_id_high <= done_payload[6:1];
+        release_entry <= done_payload[14:7];
     end
+
+    assign write_ready_id = {write_ready_id_high, release_entry[0]};
 
     always_ff @(posedge clk) begin
         if (rst_n) begin

@@ -28,7 +28,7 @@ The table holds the specification's targets against what has been measured. Each
 | request input to hazard decision | at most 5 core cycles | 3, asserted in every run | RTL assertion, e765a1e |
 | buffer free to credit at the partition port | at most 4 core cycles | 2, asserted in every run | RTL assertion, e765a1e |
 | cells, head (synthesized) | 25,000 planned, at most 75,000 | 39,530 (`CREDIT_DEPTH` 12) | sign-off `size`, c72c739 |
-| cells, top's own (synthesized) | 18,000 planned, at most 54,000 | 50,257 cells, buffers and ties aside (56,020 with them), by the flow's count; 49,051 before the write-buffer change, by the sign-off's `size` check | flow 3efe20c; sign-off `size`, 6c0fb66 |
+| cells, top's own (synthesized) | 18,000 planned, at most 54,000 | 55,523 cells with buffers and ties by the flow's count (56,020 before the rtl-check fix, 50,257 of them without buffers and ties); 49,051 before the write-buffer change, by the sign-off's `size` check | flow, rtl-check fix (`runs/13_top_rtl_check.rst`) and 3efe20c; sign-off `size`, 6c0fb66 |
 | utilization | head 58%, top 52% at the start | head 58% of the scanned netlist at the start, 68.3% routed; top 52%, 54.4% routed | `mha_head` eco2, `mha_top` routed (102824b) |
 | SLVT cells | at most 35% a level | head 6.0%; top 6.6% routed (102824b), 8.3% after the tree (ec93027 scratch run) | `scripts/check_cells.tcl` |
 | clock insertion and skew, head | 250 ps of core_clk and 400 ps of head_clk inside the head; skew 80 ps | core_clk 222.8 ps, skew 33.8 ps; head_clk 223.8 ps, skew 33.2 ps (from the pins, extracted, before the ECO rounds, which left the trees alone) | `scripts/check_tree.tcl`, `mha_head` base |
@@ -56,13 +56,14 @@ Closed:
 - The top placed on the current RTL with its own paths meeting 1.25 ns (ideal clocks), its three `core_clk` chains and one `cfg_clk` chain stitched, and its tree built with the gated branches and the heads' clock pins balanced against the free tree (`flow/scripts/top_gate_balance.tcl`, `flow/scripts/top_head_balance.tcl`).
 - The top routed once to GDS with 0 router violations, its M7 reservation kept (flow files of commit 102824b), and our floorplan check and the shift simulation through all 20 chains passing on it.
 - The top's write-buffer banks each take their own candidate line, so a spill reaches the macros through one multiplexer; the tree step delays `cfg_clk` to `core_clk`'s mean, which puts the register port's flops within 25 ps of it at global route; the heads' and FIFOs' assertions wait until their reset has acted, and the top's synthesized netlist passes all gate-level runs.
+- The top's RTL matches its netlist in the sign-off's `rtl` check (6 of 6 on the synthesized, scan-swapped netlist): three small flop arrays that synthesis turned into memories are packed, and 51 flops that always equal another are read from that one (`runs/13_top_rtl_check.rst`). Bench, coverage and mutants (26 of 30, 18 of 20) are unchanged.
 - Our own checks of what the sign-off does not judge: flat timing (`scripts/flat_timing.tcl`), clock insertion and skew at each level and across the hierarchy (`scripts/check_tree.tcl`), hold-buffer and SLVT shares and utilization (`scripts/check_cells.tcl`), each seen to fail on a bad input.
 
 Open (each is in `signoff/pending` or in the review table):
 - The top on the current files has reached global routing only (ec93027 scratch run on the 182d9eb placement): setup -204.0 ps on long unrepaired wires, 291 gcells of overflow, and `core_clk` registers from 515.8 to 661.4 ps. The spread comes from gated subtrees whose leaf nets span tens of microns (`g_dispatch[0/1].beat_clk`), and the insertion from about 220 ps of padding at the root that balances the registers against the heads on the macro tree. Detailed routing, the ECO round, the views and the sign-off have not run on it.
 - The routed top of commit 102824b, whose database was not kept, missed setup by 315.6 ps, hold by 107.1 ps and, in shift, by 400.4 ps, and had 1,893 pins over the slew limit. Its sign-off run was cut off before the `clocks`, `sdc`, `constrained`, `exceptions`, `drc`, `routing`, `levels`, `goals`, `faults` and `record` checks reported.
 - The top's static drop was 3.531% (VDD) and 4.411% (VSS) at the hazard regfiles, against 2%. The grid of commit 81847ad reads 1.34% at worst in our own estimate on the placed top, and has not been routed, checked by DRC or signed off.
-- The top's gate-level runs have not run on a final netlist since the assertion guards. The sign-off's comparison of the routed netlist of 102824b with the RTL found 1,439 registers that differ or go unmatched, not yet traced.
+- The top's gate-level runs have not run on a final netlist since the assertion guards. The sign-off's `rtl` check passes on the synthesized netlist of the current RTL but has not run on a routed top of it (every routed top so far is of the RTL before that fix).
 - The head's RTL changed after its sign-off run in those assertion guards only, and its synthesized netlist changes with them (39,270 cells against 39,530), so the head needs a new whole run on a rebuilt head.
 - Our flat timing and tree script fail at the top on 5,523 head-boundary nets whose parasitics come from one side's SPEF each, and go on to measure.
 - Flat with the top, each head's `head_clk` scan links miss hold by up to 3.1 ps in the functional mode (12 endpoints a head), which the head alone passes with +0.8 ps. The head's functional hold was repaired to a 1 ps margin only, because a larger one would take its hold buffers past 8%.
