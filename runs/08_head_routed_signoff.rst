@@ -179,3 +179,44 @@ that no longer names the head (6 threads, 31 minutes, beside other runs)::
 
 Its figures equal the recorded ones: setup +96.6 ps, hold +0.8 ps, 8.41 mW, 39,530
 synthesized cells, 7,750.9 um2 of cells in a die of 11,952 um2.
+
+Rebuilt on the guarded RTL
+==========================
+
+The assertion guards of commit 1801513 change the head's synthesized netlist
+(39,270 cells against 39,530), so the head was built again from synthesis with the
+same flow files (``make head-views head-route-report NUM_CORES=5``, beside the top's
+runs): detailed route in 1 h 38 min to 0 violations, the two ECO rounds (79 and
+225 hold buffers), the views, and then ``make signoff-head`` on commit 9e0145e,
+whose head RTL is that of 1801513::
+
+    PASS  slack        42 of 42 items passed, 237 s
+    PASS  gatesim      22 of 22 items passed, 985 s
+    PASS  drc          3 of 3 items passed, 1039 s
+    PASS  mutants      2 of 2 items passed, 1106 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS mha_head: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+===========================  ================  ================
+figure                       c72c739           rebuilt
+===========================  ================  ================
+synthesized cells            39,530            39,270
+setup, func SS               +96.6 ps          +87.5 ps
+hold, func FF                +0.8 ps           +0.9 ps
+hold, shift SS               +8.6 ps           +7.3 ps
+power, workload              8.41 mW           8.46 mW
+static drop, VDD and VSS     0.32%             0.21%, 0.22%
+mutants                      90%, 85%          90%, 90%
+hold buffers                 5.34%             6.33% (6,692)
+SLVT cells                   6.0%              6.4%
+utilization, routed          68.3%             69.1%
+core_clk tree, latest, skew  222.8, 33.8 ps     232.3, 40.2 ps
+head_clk tree, latest, skew  223.8, 33.2 ps     225.4, 36.5 ps
+===========================  ================  ================
+
+The whole run's figures stay within 2% of ``runs/signoff.csv``, so its record check
+passes and the file was not written again. Our own checks passed on the same
+database: floorplan, tree, cells, the shift simulation through all four chains
+(256 bits each, no error) and the reset check. The LEF abstract of the rebuilt
+head differs from the previous one, and the top of ``14_top_routed_grid.rst`` was
+built with the previous head's views.

@@ -40,6 +40,10 @@ are in the files named in the last column.
    "top", "scratch: tree builder's own arguments", "182d9eb and that change", "clock tree and repair, global route without repair", "+0.1 after the tree (placement parasitics)", "0", "+0.4, 13,323 hold buffers (8.27%); core_clk registers 583.6 to 777.9 ps at global route", "256", "", "", "12_top_tree_and_grid.rst"
    "top", "scratch: ec93027 flow, routed head's views", "ec93027", "clock tree and repair, global route without repair, on the 182d9eb placement", "+5.4 after the tree; -204.0 at global route (line_done to a bank-0 buffer macro, long unrepaired wires)", "-20,614", "+1.0 after the tree, 13,987 hold buffers (8.65%); core_clk registers 515.8 to 661.4 ps at global route", "291", "", "54.2% of the core", "12_top_tree_and_grid.rst"
    "top", "rtl-check fix, synthesized and scan-swapped netlist", "work tree on 5937efa", "synthesis; sign-off rtl check", "", "", "", "", "", "55,523 cells; rtl 6 of 6, 0 of 13,920 registers differ", "13_top_rtl_check.rst"
+   "head", "base, eco, eco2 rebuilt on the assertion guards; sign-off", "1801513 RTL, signed on 9e0145e", "whole sign-off run, SIGNOFF PASS", "setup +87.5; hold +0.9 (FF), +7.3 shift SS", "0", "6,692 hold buffers, 6.33%", "0", "0 router violations; DRC 0 in the deck's windows", "39,270 cells synthesized; 69.1% of the core routed", "08_head_routed_signoff.rst"
+   "top", "base, regfile grid", "5937efa", "clock tree and repair", "+11.0", "0", "+1.2 (FF), 14,053 hold buffers", "", "", "registers 487.1 to 562.3 ps at the tree", "14_top_routed_grid.rst"
+   "top", "base, regfile grid", "5937efa", "global route without repair", "-292.0 (line_done to a bank-0 buffer macro)", "-13,553", "-122.5 (FF)", "310", "", "core_clk registers 515.5 to 685.7 ps", "14_top_routed_grid.rst"
+   "top", "base, regfile grid", "5937efa", "detailed route (10 threads, 2 h 41 min), finish and GDS, no repair since the tree", "-259.8 (flow's extraction)", "-41,231", "-99.2 (FF, port mc0_rsp_data[93])", "310 at global route, cleared", "0 router violations", "8.68% hold buffers, 54.2% of the core", "14_top_routed_grid.rst"
 
 The top run of commit 1b1066c reached detailed placement only after its rows
 under the head channels were removed from the database by hand, because their

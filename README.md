@@ -8,42 +8,42 @@ The picture is the routed head partition (run `eco2` of `mha_head`, 77.8 x 153.5
 
 ![mha_top routed](runs/mha_top_routed.png)
 
-The second picture is the routed top (flow files of commit 102824b, 452.0 x 283.3 um) as the flow's final report drew it: the four heads along the south edge, the regfile row and the write-buffer banks along the north edge, and the top's logic between them. `runs/mha_top_routed_clocks.png` shows its clock nets and `runs/mha_top_routed_units.png` its cells by unit. That database was not kept and is being rebuilt.
+The second picture is the routed top (files of commit 5937efa, 452.7 x 283.7 um) as the flow's final report drew it: the four heads along the south edge, the regfile row and the write-buffer banks along the north edge, and the top's logic between them. `runs/mha_top_routed_clocks.png` shows its clock nets and `runs/mha_top_routed_units.png` its cells by unit.
 
 ## Status
 
-**Not signed off.** The head partition passed its whole sign-off run (SIGNOFF PASS, `eco2`, commit c72c739); its RTL has since changed in assertion guards only, which changes its synthesized netlist, so that run must be repeated on a rebuilt head. The top was routed to GDS once with 0 router violations (flow files of commit 102824b, `runs/11_top_routed_signoff.rst`), missing setup by 315.6 ps and hold by up to 107.1 ps (400.4 ps in shift) with no repair since its tree, and its whole sign-off run was cut off by a machine stop before its verdict. That database was not kept. The top has since been rebuilt through global routing (`runs/12_top_tree_and_grid.rst`, RTL of commit 3efe20c, whose top netlist the later assertion guards leave unchanged, and the flow of ec93027, before the new grid): the write-buffer path now has its own candidate line per bank, `cfg_clk` is delayed to `core_clk`'s mean (its 490 ps lead caused the shift hold), clock nets route on M5 to M7, and the gate-level runs pass on the synthesized netlist. Its tree still spreads the top's registers over 145.6 ps at global route against 80, with the latest 66 ps past the 595 ps limit, and the new power grid (1.34% worst drop in our own estimate, against 3.5% and 4.4% before) has not yet been through placement and routing. RTL freeze is not declared. Open items are listed below and in `signoff/pending`. Each figure in the table names its run and commit; the newest come from the flow of commit ec93027 on the placement of 182d9eb.
+**Not signed off.** The head partition passes its whole sign-off run on the current RTL (SIGNOFF PASS, `eco2` of the head rebuilt on the assertion guards, run on commit 9e0145e; `runs/08_head_routed_signoff.rst`). The top was routed to GDS again with 0 router violations on the files of commit 5937efa, with the regfile grid of 81847ad, the per-bank write data and `cfg_clk` delayed to `core_clk`'s mean, and the views of the head as signed off at c72c739 (`runs/14_top_routed_grid.rst`). With no repair since its tree it misses setup by 259.8 ps and hold by 99.2 ps in the flow's own report, and its clock tree spreads the top's registers over 170.2 ps at global route against 80 ps allowed. The sign-off checks of that routed top ran in groups (`--only`), not as one whole run; their results are in the table and in `signoff/pending`. After that top was built, the top's RTL changed once more so that the sign-off's `rtl` check matches it (`runs/13_top_rtl_check.rst`), so the next top run starts from synthesis. RTL freeze is not declared. Each figure in the table names its run and commit.
 
 The table holds the specification's targets against what has been measured. Each figure names its run and the commit whose files made it; "not run" means no run has measured it yet. Top figures come from the flow's own timer unless a check is named.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core_clk setup, head, routed | 1.25 ns at SS, 0.63 V, 100 C | WNS +96.6 ps (sign-off, extracted) | `mha_head` eco2, c72c739 |
-| hold, head, routed | 0 at every corner, both modes | +0.8 ps worst (FF), +8.6 ps shift at SS | `mha_head` eco2, c72c739 |
+| core_clk setup, head, routed | 1.25 ns at SS, 0.63 V, 100 C | WNS +87.5 ps (sign-off, extracted) | `mha_head` eco2 rebuilt, signed on 9e0145e |
+| hold, head, routed | 0 at every corner, both modes | +0.9 ps worst (FF), +7.3 ps shift at SS | `mha_head` eco2 rebuilt, signed on 9e0145e |
 | core_clk, top's own paths, after placement | within about 5% (-62 ps) | WNS 0.0 ps (ideal clocks); the worst path into a write-buffer macro has +85.1 ps; -31.6 ps on one path through head 3 (head views from its tree) | `mha_top` base, 3efe20c RTL, 182d9eb flow |
-| top after the tree | 1.25 ns; hold 0 | setup +5.4 ps, hold +1.0 ps (placement parasitics, both corners), with the routed head's views | scratch run of the ec93027 flow on the 182d9eb placement |
-| top global route | no overflow | 291 gcell overflow, at most 5 tracks, with the clock nets on M5 to M7 (ec93027 scratch run); with the clock nets on M2 and up, 282 (182d9eb) and 116 edges over, at most 3 tracks (4568816) | `mha_top`, see `runs/12_top_tree_and_grid.rst` |
-| top routed | 1.25 ns; hold 0 | setup -315.6 ps (TNS -217,015 ps), hold -105.6 ps at FF, no repair since the tree (flow's extraction); sign-off: setup -315.64 ps, hold func -107.1 ps (FF), shift -400.4 ps (SS), output hold in shift -287.3 ps | `mha_top` base, 102824b |
+| top after the tree | 1.25 ns; hold 0 | setup +11.0 ps, hold +1.2 ps (placement parasitics, both corners), with the signed head's views of c72c739 | `mha_top` base, 5937efa |
+| top global route | no overflow | 310 gcells over after 10 iterations (M6 159, M4 76, M2 48), at most 12 tracks, cleared by the detailed router | `mha_top` base, 5937efa |
+| top routed | 1.25 ns; hold 0 | setup -259.8 ps (TNS -41,231 ps), hold -99.2 ps at FF, no repair since the tree (flow's extraction); earlier routed top of 102824b: sign-off setup -315.64 ps, hold -107.1 ps func FF, -400.4 ps shift SS | `mha_top` base, 5937efa; 102824b |
 | throughput | at least 980 lines per 1,000 cycles | 999 | `test=workload`, 10a1ed1 |
 | request input to hazard decision | at most 5 core cycles | 3, asserted in every run | RTL assertion, e765a1e |
 | buffer free to credit at the partition port | at most 4 core cycles | 2, asserted in every run | RTL assertion, e765a1e |
-| cells, head (synthesized) | 25,000 planned, at most 75,000 | 39,530 (`CREDIT_DEPTH` 12) | sign-off `size`, c72c739 |
+| cells, head (synthesized) | 25,000 planned, at most 75,000 | 39,270 (`CREDIT_DEPTH` 12) | sign-off `size`, `mha_head` eco2 rebuilt, signed on 9e0145e |
 | cells, top's own (synthesized) | 18,000 planned, at most 54,000 | 55,523 cells with buffers and ties by the flow's count (56,020 before the rtl-check fix, 50,257 of them without buffers and ties); 49,051 before the write-buffer change, by the sign-off's `size` check | flow, rtl-check fix (`runs/13_top_rtl_check.rst`) and 3efe20c; sign-off `size`, 6c0fb66 |
-| utilization | head 58%, top 52% at the start | head 58% of the scanned netlist at the start, 68.3% routed; top 52%, 54.4% routed | `mha_head` eco2, `mha_top` routed (102824b) |
-| SLVT cells | at most 35% a level | head 6.0%; top 6.6% routed (102824b), 8.3% after the tree (ec93027 scratch run) | `scripts/check_cells.tcl` |
-| clock insertion and skew, head | 250 ps of core_clk and 400 ps of head_clk inside the head; skew 80 ps | core_clk 222.8 ps, skew 33.8 ps; head_clk 223.8 ps, skew 33.2 ps (from the pins, extracted, before the ECO rounds, which left the trees alone) | `scripts/check_tree.tcl`, `mha_head` base |
-| clock insertion and skew, top and across the hierarchy | 595 ps; 80 ps (100 ps across the hierarchy) | global route, no repair: top registers 515.8 to 661.4 ps (145.6 ps), heads' registers 461.1 to 514.8 ps by their views at the tree; routed top of 102824b: top registers 502.1 to 669.0 ps (166.9 ps), 193.5 ps across the hierarchy, SRAM clock pins up to 603.2 ps | `top_grt_post.tcl` (ec93027 scratch run); `scripts/check_tree.tcl` on the routed top of 102824b |
-| hold buffers | under 8% (head), 10% (top) of cell area | head 5.34% (5,517 buffers); top 8.65% after the tree (13,987 buffers, placement estimate), 10.05% on the routed top of 102824b | `scripts/check_cells.tcl` |
-| static IR drop | 1.0% head, 2.0% top | head 0.32%; top VDD 3.531%, VSS 4.411% at the hazard regfiles on the routed top of 102824b; the new grid reads 1.34% at worst in our own estimate on the placed top, not yet routed or signed off | sign-off `ir`, `mha_head` eco2 and routed top of 102824b; `analyze_power_grid`, 81847ad grid |
-| DRC, LVS, routing, antenna | clean | head: 0 DRC in the deck's windows, LVS and routing pass, no antenna rules in the kit; top: 0 router violations, LVS passes, DRC and routing checks cut off before their result | sign-off, `mha_head` eco2; routed top of 102824b |
-| power, head, workload | | 8.41 mW | sign-off `power`, `mha_head` eco2 |
+| utilization | head 58%, top 52% at the start | head 58% of the scanned netlist at the start, 69.1% routed; top 52%, 54.2% routed | `scripts/check_cells.tcl`, `mha_head` eco2 rebuilt, signed on 9e0145e; `mha_top` base, 5937efa |
+| SLVT cells | at most 35% a level | head 6.4%; top 8.3% routed | `scripts/check_cells.tcl`, `mha_head` eco2 rebuilt, signed on 9e0145e; `mha_top` base, 5937efa |
+| clock insertion and skew, head | 250 ps of core_clk and 400 ps of head_clk inside the head; skew 80 ps | core_clk 192.1 to 232.3 ps, skew 40.2 ps; head_clk 189.0 to 225.4 ps, skew 36.5 ps (extracted, after the ECO rounds) | `scripts/check_tree.tcl`, `mha_head` eco2 rebuilt, signed on 9e0145e |
+| clock insertion and skew, top and across the hierarchy | 595 ps; 80 ps (100 ps across the hierarchy) | global route, no repair: top registers 515.5 to 685.7 ps (170.2 ps), heads' registers 460.4 to 515.5 ps by their views at the tree; routed top of 102824b: top registers 502.1 to 669.0 ps, 193.5 ps across the hierarchy | `top_grt_post.tcl`, `mha_top` base, 5937efa; `scripts/check_tree.tcl` on the routed top of 102824b |
+| hold buffers | under 8% (head), 10% (top) of cell area | head 6.33% (6,692 buffers); top 8.68% routed (14,053 buffers) | `scripts/check_cells.tcl`, `mha_head` eco2 rebuilt, signed on 9e0145e; `mha_top` base, 5937efa |
+| static IR drop | 1.0% head, 2.0% top | head 0.21% (VDD), 0.22% (VSS); top VDD 3.531%, VSS 4.411% at the hazard regfiles on the routed top of 102824b; the new grid reads 1.34% at worst in our own estimate on the placed top, not yet routed or signed off | sign-off `ir`, `mha_head` eco2 rebuilt (9e0145e) and routed top of 102824b; `analyze_power_grid`, 81847ad grid |
+| DRC, LVS, routing, antenna | clean | head: 0 DRC in the deck's windows, LVS and routing pass, no antenna rules in the kit; top: 0 router violations, LVS passes, DRC and routing checks cut off before their result | sign-off, `mha_head` eco2 rebuilt (9e0145e); routed top of 102824b |
+| power, head, workload | | 8.46 mW | sign-off `power`, `mha_head` eco2 rebuilt, signed on 9e0145e |
 | RTL line and branch coverage | at least 90% | 100%, 100% | sign-off `coverage`, 10a1ed1 |
-| mutants caught, head | 85% of 30, 70% of 20 in control | 90%, 85% | sign-off `mutants`, `mha_head` eco2 |
-| mutants caught, top | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 90% (18 of 20) | sign-off `mutants`, 10a1ed1 |
-| gate-level runs | every run from four starts, both netlists | head 22 of 22; top synthesized netlist 11 of 11 runs from all four starts, final netlist not run (0 of 22 on the routed top of 102824b, before the assertion guards) | sign-off `gatesim`, `mha_head` eco2; 1801513 |
+| mutants caught, head | 85% of 30, 70% of 20 in control | 90%, 90% | sign-off `mutants`, `mha_head` eco2 rebuilt, signed on 9e0145e |
+| mutants caught, top | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 90% (18 of 20), also on the RTL of the rtl-check fix | sign-off `mutants`, 10a1ed1 and 9e0145e |
+| gate-level runs | every run from four starts, both netlists | head 22 of 22; top synthesized netlist 11 of 11 runs from all four starts, final netlist not run (0 of 22 on the routed top of 102824b, before the assertion guards) | sign-off `gatesim`, `mha_head` eco2 rebuilt (9e0145e); 1801513 |
 | scan shift through every chain | every chain of both levels | 20 of 20 chains of the top with its heads, 256 bits each, on the routed top's netlist | `scripts/shift_sim.sh top`, routed top of 102824b |
 | protocol models | under 5 minutes each | 153 s and 46 s, no error | `make model`, a6daf08 |
-| placed floorplan and scan targets | pins, layers, macros, chains, M7 reservation | head 15 of 15; top 22 of 22 on the routed top | `scripts/check_floorplan.tcl`, routed top of 102824b, 8b62c1b |
+| placed floorplan and scan targets | pins, layers, macros, chains, M7 reservation | head 15 of 15; top 22 of 22 on the routed top | `scripts/check_floorplan.tcl`, `mha_head` eco2 rebuilt, signed on 9e0145e; `mha_top` base, 5937efa |
 
 ## What is closed and what is open
 
