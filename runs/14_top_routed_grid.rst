@@ -79,6 +79,53 @@ over long wires that no repair has touched. The worst hold in the final report i
 net (``clknet_leaf_127_core_clk_regs``, 13 loads, 40.0 fF) adds 86.3 ps and reaches
 the flop with a 259 ps slew.
 
+Sign-off checks
+===============
+
+The sign-off's checks ran on the routed ``base`` database in five groups side by
+side (``signoff run signoff/mha_top.toml -D variant=base -D
+head_views=build/views/mha_head_pre --only ...``, each with an output folder of its
+own), from a work tree at commit 5937efa, so that they read the RTL and the
+constraints that built this top. Being split, they make no whole run and give no
+verdict, and the ``lock`` and ``mutants`` checks were left to CI, which passed on
+2be0f42. Results, with the pending rows that were then in force:
+
+===========  ===========  =======================================================
+check        result       figures
+===========  ===========  =======================================================
+design,      PASS         bench 19 of 19, coverage 100% of lines and branches
+bench,
+coverage
+gatesim      PASS         22 of 22 items: every run from all four starts on the
+                          synthesized and the final netlist. The item that failed
+                          is the pending row, which no longer covered a miss
+size,        PASS         power 108.4 mW on the workload (70.1 mW of it in the
+structure,                macros' Liberty figures, 11.5 mW in the clock)
+equiv,
+crossings,
+placement,
+grid, lvs,
+corners,
+parasitics,
+macros,
+power
+routing      PASS         0 opens, 0 shorts and 0 rule violations over 87,945
+                          signal nets; the item that failed is the pending row
+ir           PASS         VDD 1.15%, VSS 1.27% against 2% (3.531% and 4.411% on
+                          the old grid); the item that failed is the pending row
+rtl          fail         1,440 of 13,842 registers and 406 of 5,264 macro inputs
+                          differ, as on the routed top of 102824b. This top is of
+                          the RTL before the rtl-check fix
+slack        fail 35      setup func SS -259.8 ps (988 endpoints); hold func FF
+             of 48        -100.4 ps (2,190); hold shift SS -92.0 ps (384), against
+                          -400.4 ps before the ``cfg_clk`` delay; output hold in
+                          shift -185.1 ps at the heads' S2M ports; ``cfg_rst_n``
+                          removal in shift -18.5 ps
+electrical   fail 0       712 pins over the slew limit at SS (worst 0.903 ns
+             of 13        against 0.32 ns), 2 over capacitance (57.2 fF against
+                          46.08 fF)
+===========  ===========  =======================================================
+
 Our own checks
 ==============
 
@@ -90,7 +137,12 @@ check                    result    figures
 ``check_cells.tcl``      PASS      hold buffers 8.68% of standard-cell area (14,053),
                                    SLVT 8.3% of cells, utilization 54.2% of the core
 ``check_floorplan.tcl``  PASS      22 of 22
+``shift_sim.sh top``     PASS      all 20 chains of the top with its heads, 256 bits
+                                   each, no error
 =======================  ========  ===================================================
+
+Our flat timing and the tree script across the hierarchy were not run on this
+top.
 
 A stop in the flow
 ==================

@@ -34,14 +34,14 @@ The table holds the specification's targets against what has been measured. Each
 | clock insertion and skew, head | 250 ps of core_clk and 400 ps of head_clk inside the head; skew 80 ps | core_clk 192.1 to 232.3 ps, skew 40.2 ps; head_clk 189.0 to 225.4 ps, skew 36.5 ps (extracted, after the ECO rounds) | `scripts/check_tree.tcl`, `mha_head` eco2 rebuilt, signed on 9e0145e |
 | clock insertion and skew, top and across the hierarchy | 595 ps; 80 ps (100 ps across the hierarchy) | global route, no repair: top registers 515.5 to 685.7 ps (170.2 ps), heads' registers 460.4 to 515.5 ps by their views at the tree; routed top of 102824b: top registers 502.1 to 669.0 ps, 193.5 ps across the hierarchy | `top_grt_post.tcl`, `mha_top` base, 5937efa; `scripts/check_tree.tcl` on the routed top of 102824b |
 | hold buffers | under 8% (head), 10% (top) of cell area | head 6.33% (6,692 buffers); top 8.68% routed (14,053 buffers) | `scripts/check_cells.tcl`, `mha_head` eco2 rebuilt, signed on 9e0145e; `mha_top` base, 5937efa |
-| static IR drop | 1.0% head, 2.0% top | head 0.21% (VDD), 0.22% (VSS); top VDD 3.531%, VSS 4.411% at the hazard regfiles on the routed top of 102824b; the new grid reads 1.34% at worst in our own estimate on the placed top, not yet routed or signed off | sign-off `ir`, `mha_head` eco2 rebuilt (9e0145e) and routed top of 102824b; `analyze_power_grid`, 81847ad grid |
-| DRC, LVS, routing, antenna | clean | head: 0 DRC in the deck's windows, LVS and routing pass, no antenna rules in the kit; top: 0 router violations, LVS passes, DRC and routing checks cut off before their result | sign-off, `mha_head` eco2 rebuilt (9e0145e); routed top of 102824b |
+| static IR drop | 1.0% head, 2.0% top | head 0.21% (VDD), 0.22% (VSS); top 1.15% (VDD), 1.27% (VSS) with the regfile grid, against 3.531% and 4.411% on the old grid (102824b) | sign-off `ir`, `mha_head` eco2 rebuilt (9e0145e); routed top of 5937efa |
+| DRC, LVS, routing, antenna | clean | head: 0 DRC in the deck's windows, LVS and routing pass, no antenna rules in the kit; top: 0 router violations, and the sign-off's `routing` (0 opens, shorts or rule violations over 87,945 nets) and `lvs` pass; its DRC deck had not reported when these figures were taken | sign-off, `mha_head` eco2 rebuilt (9e0145e); routed top of 5937efa |
 | power, head, workload | | 8.46 mW | sign-off `power`, `mha_head` eco2 rebuilt, signed on 9e0145e |
 | RTL line and branch coverage | at least 90% | 100%, 100% | sign-off `coverage`, 10a1ed1 |
 | mutants caught, head | 85% of 30, 70% of 20 in control | 90%, 90% | sign-off `mutants`, `mha_head` eco2 rebuilt, signed on 9e0145e |
 | mutants caught, top | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 90% (18 of 20), also on the RTL of the rtl-check fix | sign-off `mutants`, 10a1ed1 and 9e0145e |
-| gate-level runs | every run from four starts, both netlists | head 22 of 22; top synthesized netlist 11 of 11 runs from all four starts, final netlist not run (0 of 22 on the routed top of 102824b, before the assertion guards) | sign-off `gatesim`, `mha_head` eco2 rebuilt (9e0145e); 1801513 |
-| scan shift through every chain | every chain of both levels | 20 of 20 chains of the top with its heads, 256 bits each, on the routed top's netlist | `scripts/shift_sim.sh top`, routed top of 102824b |
+| gate-level runs | every run from four starts, both netlists | head 22 of 22; top 22 of 22 (synthesized and final netlists) | sign-off `gatesim`, `mha_head` eco2 rebuilt (9e0145e); routed top of 5937efa |
+| scan shift through every chain | every chain of both levels | head 4 of 4; top with its heads 20 of 20, 256 bits each, on the routed netlists | `scripts/shift_sim.sh`, `mha_head` eco2 rebuilt (9e0145e); routed top of 5937efa |
 | protocol models | under 5 minutes each | 153 s and 46 s, no error | `make model`, a6daf08 |
 | placed floorplan and scan targets | pins, layers, macros, chains, M7 reservation | head 15 of 15; top 22 of 22 on the routed top | `scripts/check_floorplan.tcl`, `mha_head` eco2 rebuilt, signed on 9e0145e; `mha_top` base, 5937efa |
 
@@ -52,29 +52,27 @@ Closed:
 - Murphi models of the messages and of the top pipeline, each checked in under five minutes, with seven planted faults each rejected.
 - The full RTL at full size, the reference model and the self-checking testbench (eleven runs, about 31 s together).
 - Constraints by mode for both levels, the flow with our own hooks, scan swap and stitching by location at both levels, the shift simulation and the four-state reset check.
-- The head partition signed off: routed to GDS (0 router violations), two scripted ECO rounds on the routed database (`make head-eco`), its hand-off views (`make head-views`), and a whole sign-off run with SIGNOFF PASS.
+- The head partition signed off on the current RTL: routed to GDS (0 router violations), two scripted ECO rounds on the routed database (`make head-eco`), its hand-off views (`make head-views`), and a whole sign-off run with SIGNOFF PASS (rebuilt after the assertion guards, run on commit 9e0145e), with our own floorplan, tree, cell, shift and reset checks passing on it.
 - The top placed on the current RTL with its own paths meeting 1.25 ns (ideal clocks), its three `core_clk` chains and one `cfg_clk` chain stitched, and its tree built with the gated branches and the heads' clock pins balanced against the free tree (`flow/scripts/top_gate_balance.tcl`, `flow/scripts/top_head_balance.tcl`).
-- The top routed once to GDS with 0 router violations, its M7 reservation kept (flow files of commit 102824b), and our floorplan check and the shift simulation through all 20 chains passing on it.
+- The top routed to GDS with 0 router violations and its M7 reservation kept, first on the flow files of 102824b and again on the files of 5937efa with the regfile grid, and our floorplan check, cell check and the shift simulation through all 20 chains passing on it. On the second, the sign-off's `ir` check passes (VDD 1.15%, VSS 1.27% against 2%), and so do `gatesim` (22 of 22, synthesized and final netlists from all four starts), `routing`, `lvs`, `equiv`, `crossings`, `structure`, `power` (108.4 mW on the workload), `grid` and `macros`.
 - The top's write-buffer banks each take their own candidate line, so a spill reaches the macros through one multiplexer; the tree step delays `cfg_clk` to `core_clk`'s mean, which puts the register port's flops within 25 ps of it at global route; the heads' and FIFOs' assertions wait until their reset has acted, and the top's synthesized netlist passes all gate-level runs.
 - The top's RTL matches its netlist in the sign-off's `rtl` check (6 of 6 on the synthesized, scan-swapped netlist): three small flop arrays that synthesis turned into memories are packed, and 51 flops that always equal another are read from that one (`runs/13_top_rtl_check.rst`). Bench, coverage and mutants (26 of 30, 18 of 20) are unchanged.
 - Our own checks of what the sign-off does not judge: flat timing (`scripts/flat_timing.tcl`), clock insertion and skew at each level and across the hierarchy (`scripts/check_tree.tcl`), hold-buffer and SLVT shares and utilization (`scripts/check_cells.tcl`), each seen to fail on a bad input.
 
 Open (each is in `signoff/pending` or in the review table):
-- The top on the current files has reached global routing only (ec93027 scratch run on the 182d9eb placement): setup -204.0 ps on long unrepaired wires, 291 gcells of overflow, and `core_clk` registers from 515.8 to 661.4 ps. The spread comes from gated subtrees whose leaf nets span tens of microns (`g_dispatch[0/1].beat_clk`), and the insertion from about 220 ps of padding at the root that balances the registers against the heads on the macro tree. Detailed routing, the ECO round, the views and the sign-off have not run on it.
-- The routed top of commit 102824b, whose database was not kept, missed setup by 315.6 ps, hold by 107.1 ps and, in shift, by 400.4 ps, and had 1,893 pins over the slew limit. Its sign-off run was cut off before the `clocks`, `sdc`, `constrained`, `exceptions`, `drc`, `routing`, `levels`, `goals`, `faults` and `record` checks reported.
-- The top's static drop was 3.531% (VDD) and 4.411% (VSS) at the hazard regfiles, against 2%. The grid of commit 81847ad reads 1.34% at worst in our own estimate on the placed top, and has not been routed, checked by DRC or signed off.
-- The top's gate-level runs have not run on a final netlist since the assertion guards. The sign-off's `rtl` check passes on the synthesized netlist of the current RTL but has not run on a routed top of it (every routed top so far is of the RTL before that fix).
-- The head's RTL changed after its sign-off run in those assertion guards only, and its synthesized netlist changes with them (39,270 cells against 39,530), so the head needs a new whole run on a rebuilt head.
+- The routed top of 5937efa has had no repair since its tree: setup misses by 259.8 ps into the buffer macros' write data (988 endpoints), functional hold by 100.4 ps at FF (2,190, scan links behind long leaf clock wires), shift hold by 92.0 ps and output hold in shift by 185.1 ps, and 712 pins are over the slew limit. The ECO round (`make top-eco`) has not run on it.
+- Its tree spreads the top's registers from 515.5 to 685.7 ps at global route (170.2 ps against 80 ps, the latest 91 ps past 595 ps). The late ones sit behind long wires inside gated branches (`g_dispatch[0].beat_clk`), and every path carries about 180 ps of delay buffers that balance the registers against the heads' pins plus the heads' own insertion.
+- The sign-off ran on that top in groups, not as one whole run, and its `drc`, `clocks`, `sdc`, `constrained` and `exceptions` checks had not reported when these figures were taken; the top was built on the views of the head signed off at c72c739, so its `levels` check cannot pass.
+- The sign-off's `rtl` check passes on the synthesized netlist of the current RTL but has not run on a routed top of it. Every routed top so far is of the RTL before that fix, and fails it (1,440 registers).
 - Our flat timing and tree script fail at the top on 5,523 head-boundary nets whose parasitics come from one side's SPEF each, and go on to measure.
-- Flat with the top, each head's `head_clk` scan links miss hold by up to 3.1 ps in the functional mode (12 endpoints a head), which the head alone passes with +0.8 ps. The head's functional hold was repaired to a 1 ps margin only, because a larger one would take its hold buffers past 8%.
-- Hold buffers were 10.05% of the routed top's cell area (102824b), just over the 10% limit; after the current tree they are 8.65% by placement estimate, before any repair at global route.
+- Flat with the routed top of 102824b, each head's `head_clk` scan links missed hold by up to 3.1 ps in the functional mode (12 endpoints a head), which the head alone passed with +0.8 ps (+0.9 ps rebuilt); not measured on the newer tops. The head's functional hold was repaired to a 1 ps margin only, because a larger one would take its hold buffers past 8%.
 - The top's mutants stand at 26 of 30, exactly at the bar. The six survivors are traced in `runs/07_gatesim_and_head_mutants.rst`: two are equivalent, one changes an order that the interface leaves free, and three change a reset handshake that the other crossings hide.
 - A head that only writes reaches about half its link's write rate (review row C4).
 - After a core reset a link port can still take a transfer for up to four `head_clk` edges (review row C10).
-- In shift, one test clock drives every tree, so the heads' `core_clk` to `head_clk` synchronizer flops get hold checks that grow with the difference of the two trees' insertion at the head pins, up to about 200 ps with the plan's budgets (found on a stand-in top by `scripts/flat_timing.tcl`). Flat on the routed top, shift hold misses by up to 400.4 ps at SS (704 endpoints) and 278.5 ps at FF (1,230).
+- In shift, one test clock drives every tree, so the heads' `core_clk` to `head_clk` synchronizer flops get hold checks that grow with the difference of the two trees' insertion at the head pins, up to about 200 ps with the plan's budgets (found on a stand-in top by `scripts/flat_timing.tcl`). Flat on the routed top of 102824b, shift hold missed by up to 400.4 ps at SS; on the routed top of 5937efa, with `cfg_clk` delayed, the sign-off reads -92.0 ps at SS (384 endpoints).
 - The top's scan chains are about 1.6 times as long as a head's (4,656 flops against 2,940), and the fixed chain map cannot balance them.
 
-`runs/signoff.csv` is written by `signoff run signoff/mha_head.toml --record` and holds the head's figures of the run named above.
+`runs/signoff.csv` is written by `signoff run signoff/mha_head.toml --record` and holds the head's figures of its run at c72c739; the rebuilt head's run stays within 2% of them, so its `record` check passes.
 
 ## Running it
 
