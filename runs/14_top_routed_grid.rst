@@ -88,7 +88,9 @@ head_views=build/views/mha_head_pre --only ...``, each with an output folder of 
 own), from a work tree at commit 5937efa, so that they read the RTL and the
 constraints that built this top. Being split, they make no whole run and give no
 verdict, and the ``lock`` and ``mutants`` checks were left to CI, which passed on
-2be0f42. Results, with the pending rows that were then in force:
+2be0f42. The ``drc``, ``clocks``, ``sdc``, ``constrained`` and ``exceptions``
+checks had not reported when this record was written (the DRC deck had finished
+87 of its windows). Results, with the pending rows that were then in force:
 
 ===========  ===========  =======================================================
 check        result       figures
@@ -141,8 +143,29 @@ check                    result    figures
                                    each, no error
 =======================  ========  ===================================================
 
-Our flat timing and the tree script across the hierarchy were not run on this
-top.
+The tree script and our flat timing then ran on the routed top with the four
+heads of ``build/views/mha_head_pre`` (their netlist and SPEF), functional mode at
+the fast corner and shift mode at the slow corner only. Both fail first on the
+5,524 head-boundary nets whose parasitics come from one side's SPEF each, and go
+on to measure:
+
+=================================  ==================================================
+figure                             routed top of 5937efa
+=================================  ==================================================
+``core_clk``, top registers        523.6 to 679.5 ps, skew 155.9 ps (at most 80)
+``core_clk``, across the           466.2 to 679.5 ps, 213.3 ps (at most 100)
+hierarchy
+heads' ``core_clk`` pins           287.1 to 357.2 ps (at most 300), 218 ps inside
+SRAM clock pins                    551.7 to 634.1 ps (at most 595)
+``head_clk`` in every head         190.6 to 227.9 ps, skew 37.2 ps, 7.8 ps to the pin
+flat hold, func, fast              ``core_clk`` -103.4 ps (3,654 endpoints), each
+                                   head's ``head_clk`` -2.6 ps (10 endpoints), heads
+                                   2 and 3 scan inputs -94.4 and -92.8 ps
+flat hold, shift, slow             -301.3 ps (849 endpoints)
+flat setup, func, fast             +81.7 ps worst
+=================================  ==================================================
+
+The shift and functional flat runs at the other corners were not made.
 
 A stop in the flow
 ==================

@@ -32,7 +32,7 @@ The table holds the specification's targets against what has been measured. Each
 | utilization | head 58%, top 52% at the start | head 58% of the scanned netlist at the start, 69.1% routed; top 52%, 54.2% routed | `scripts/check_cells.tcl`, `mha_head` eco2 rebuilt, signed on 9e0145e; `mha_top` base, 5937efa |
 | SLVT cells | at most 35% a level | head 6.4%; top 8.3% routed | `scripts/check_cells.tcl`, `mha_head` eco2 rebuilt, signed on 9e0145e; `mha_top` base, 5937efa |
 | clock insertion and skew, head | 250 ps of core_clk and 400 ps of head_clk inside the head; skew 80 ps | core_clk 192.1 to 232.3 ps, skew 40.2 ps; head_clk 189.0 to 225.4 ps, skew 36.5 ps (extracted, after the ECO rounds) | `scripts/check_tree.tcl`, `mha_head` eco2 rebuilt, signed on 9e0145e |
-| clock insertion and skew, top and across the hierarchy | 595 ps; 80 ps (100 ps across the hierarchy) | global route, no repair: top registers 515.5 to 685.7 ps (170.2 ps), heads' registers 460.4 to 515.5 ps by their views at the tree; routed top of 102824b: top registers 502.1 to 669.0 ps, 193.5 ps across the hierarchy | `top_grt_post.tcl`, `mha_top` base, 5937efa; `scripts/check_tree.tcl` on the routed top of 102824b |
+| clock insertion and skew, top and across the hierarchy | 595 ps; 80 ps (100 ps across the hierarchy) | routed, no repair since the tree: top registers 523.6 to 679.5 ps (155.9 ps), 213.3 ps across the hierarchy, heads' pins 287.1 to 357.2 ps, SRAM clock pins up to 634.1 ps; at global route 515.5 to 685.7 ps | `scripts/check_tree.tcl` and `top_grt_post.tcl`, routed top of 5937efa |
 | hold buffers | under 8% (head), 10% (top) of cell area | head 6.33% (6,692 buffers); top 8.68% routed (14,053 buffers) | `scripts/check_cells.tcl`, `mha_head` eco2 rebuilt, signed on 9e0145e; `mha_top` base, 5937efa |
 | static IR drop | 1.0% head, 2.0% top | head 0.21% (VDD), 0.22% (VSS); top 1.15% (VDD), 1.27% (VSS) with the regfile grid, against 3.531% and 4.411% on the old grid (102824b) | sign-off `ir`, `mha_head` eco2 rebuilt (9e0145e); routed top of 5937efa |
 | DRC, LVS, routing, antenna | clean | head: 0 DRC in the deck's windows, LVS and routing pass, no antenna rules in the kit; top: 0 router violations, and the sign-off's `routing` (0 opens, shorts or rule violations over 87,945 nets) and `lvs` pass; its DRC deck had not reported when these figures were taken | sign-off, `mha_head` eco2 rebuilt (9e0145e); routed top of 5937efa |
@@ -64,12 +64,12 @@ Open (each is in `signoff/pending` or in the review table):
 - Its tree spreads the top's registers from 515.5 to 685.7 ps at global route (170.2 ps against 80 ps, the latest 91 ps past 595 ps). The late ones sit behind long wires inside gated branches (`g_dispatch[0].beat_clk`), and every path carries about 180 ps of delay buffers that balance the registers against the heads' pins plus the heads' own insertion.
 - The sign-off ran on that top in groups, not as one whole run, and its `drc`, `clocks`, `sdc`, `constrained` and `exceptions` checks had not reported when these figures were taken; the top was built on the views of the head signed off at c72c739, so its `levels` check cannot pass.
 - The sign-off's `rtl` check passes on the synthesized netlist of the current RTL but has not run on a routed top of it. Every routed top so far is of the RTL before that fix, and fails it (1,440 registers).
-- Our flat timing and tree script fail at the top on 5,523 head-boundary nets whose parasitics come from one side's SPEF each, and go on to measure.
-- Flat with the routed top of 102824b, each head's `head_clk` scan links missed hold by up to 3.1 ps in the functional mode (12 endpoints a head), which the head alone passed with +0.8 ps (+0.9 ps rebuilt); not measured on the newer tops. The head's functional hold was repaired to a 1 ps margin only, because a larger one would take its hold buffers past 8%.
+- Our flat timing and tree script fail at the top on 5,524 head-boundary nets whose parasitics come from one side's SPEF each, and go on to measure.
+- Flat with the routed top of 5937efa, each head's `head_clk` links miss hold by 2.6 ps in the functional mode (10 endpoints a head), which the head alone passes with +0.9 ps; the scan inputs of heads 2 and 3 miss by 94.4 and 92.8 ps, and the top's own `core_clk` hold by 103.4 ps before repair. The head's functional hold was repaired to a 1 ps margin only, because a larger one would take its hold buffers past 8%.
 - The top's mutants stand at 26 of 30, exactly at the bar. The six survivors are traced in `runs/07_gatesim_and_head_mutants.rst`: two are equivalent, one changes an order that the interface leaves free, and three change a reset handshake that the other crossings hide.
 - A head that only writes reaches about half its link's write rate (review row C4).
 - After a core reset a link port can still take a transfer for up to four `head_clk` edges (review row C10).
-- In shift, one test clock drives every tree, so the heads' `core_clk` to `head_clk` synchronizer flops get hold checks that grow with the difference of the two trees' insertion at the head pins, up to about 200 ps with the plan's budgets (found on a stand-in top by `scripts/flat_timing.tcl`). Flat on the routed top of 102824b, shift hold missed by up to 400.4 ps at SS; on the routed top of 5937efa, with `cfg_clk` delayed, the sign-off reads -92.0 ps at SS (384 endpoints).
+- In shift, one test clock drives every tree, so the heads' `core_clk` to `head_clk` synchronizer flops get hold checks that grow with the difference of the two trees' insertion at the head pins, up to about 200 ps with the plan's budgets (found on a stand-in top by `scripts/flat_timing.tcl`). Flat on the routed top of 102824b, shift hold missed by up to 400.4 ps at SS; on the routed top of 5937efa, with `cfg_clk` delayed, the sign-off reads -92.0 ps at SS (384 endpoints) and our flat timing with the heads -301.3 ps (849), because the heads' `core_clk` pins arrive at 287 to 357 ps.
 - The top's scan chains are about 1.6 times as long as a head's (4,656 flops against 2,940), and the fixed chain map cannot balance them.
 
 `runs/signoff.csv` is written by `signoff run signoff/mha_head.toml --record` and holds the head's figures of its run at c72c739; the rebuilt head's run stays within 2% of them, so its `record` check passes.
