@@ -610,7 +610,11 @@ clock           insertion limit            split                                
 
 The top tree balances its own sinks against each head's clock pin plus that
 head's internal insertion, as the head's timing view gives it. SRAM clock pins
-are taken off the tree builder's macro tree and hung on the register tree. A
+are taken off the tree builder's macro tree and hung on the register tree. The
+heads' ``core_clk`` pins are off the tree while it is built too: each then hangs
+on the clock port's net through repeaters, and delay buffers on that net, in
+front of both of the tree builder's roots, bring the top's registers to the
+latest head; earlier heads get delay buffers at their pins. A
 scheduled offset (at most 150 ps, inside the insertion limit) would be listed
 with its paths and hold cost. None is scheduled so far. The hazard and sharer
 loops are designed to close without one, because an early macro clock returns

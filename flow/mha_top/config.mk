@@ -82,13 +82,17 @@ export POST_CTS_TCL = $(TOP_SCRIPTS)/top_cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_FLOW_SDC = $(SDC_FILE)
 # Clock gates whose registers' mean lies more than GATE_BALANCE_TOLERANCE ps from the
-# free tree's get delay buffers or move up the tree by at most MAX_GATE_MOVE um. Delay
-# buffers in front of each head's core_clk pin then bring the heads' registers to the
-# top's mean arrival, with the pin at most HEAD_PIN_LATENCY_LIMIT ps after the root (the
-# plan allows 300 ps). A move adds an unbuffered wire at CLOCK_WIRE_DELAY ps per um,
+# free tree's get delay buffers or move up the tree by at most MAX_GATE_MOVE um. The
+# heads' core_clk pins are off the tree while it is built; each then hangs on an early
+# net of it through CLOCK_ROOT_CELL repeaters every CLOCK_REPEATER_DISTANCE um, and
+# delay buffers in front of the pin bring the heads' registers to the top's mean
+# arrival, with the pin at most HEAD_PIN_LATENCY_LIMIT ps after the root (the plan
+# allows 300 ps). A move adds an unbuffered wire at CLOCK_WIRE_DELAY ps per um,
 # which routed clock wires exceed beyond about 30 um. Delay buffers at the cfg_clk root
 # bring its registers to core_clk's mean, for hold in shift.
 export CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_SL
+export CLOCK_ROOT_CELL = BUFx12_ASAP7_75t_SL
+export CLOCK_REPEATER_DISTANCE = 60
 export GATE_BALANCE_TOLERANCE = 12
 export MAX_GATE_MOVE = 30
 export CLOCK_WIRE_DELAY = 0.55
@@ -116,9 +120,18 @@ export MIN_CLK_ROUTING_LAYER = M5
 # incremental routes take 5 iterations and leave the overflow they find.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 export GLOBAL_ROUTE_INCREMENTAL_ARGS = -congestion_iterations 5 -allow_congestion
-# Slew, capacitance and timing are repaired on the routed database (make top-eco), which
-# saves the 22 minutes of repair_design here and the incremental routes after it.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Slew, capacitance and timing are repaired here on the global routes. On the routed top
+# of commit 5937efa, which left them to the routed database, setup read -292.0 ps at
+# global route on the write data into the buffer macros: a 128 um net at the regfile
+# row that the router laid 184 um on M2 (with 85 um on M3) took 359 ps, where placement
+# had estimated the platform's average layer and found the path met (+85.1 ps).
+export SKIP_INCREMENTAL_REPAIR = 0
+# Clock nets that span more than CLOCK_SPLIT_SPAN um get buffers before the route
+# (top_clock_split.tcl); 0 leaves the tree as the clock tree stage built it. On the tree
+# of commit 5937efa two nets spanned more than 120 um, both inside the S2M dispatch's
+# gated beat clocks (226 and 138 um), and the next longest were the tree builder's own
+# delay chains (117 and 107 um).
+export CLOCK_SPLIT_SPAN = 120
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/top_grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/top_grt_post.tcl
 

@@ -68,8 +68,10 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Gated branches, the heads and cfg_clk against the top's free tree
-source [file join [file dirname [info script]] top_gate_balance.tcl]
+# The heads' pins go back on the tree first, so that the gates are balanced on the
+# tree's final loads.
 source [file join [file dirname [info script]] top_head_balance.tcl]
+source [file join [file dirname [info script]] top_gate_balance.tcl]
 source [file join [file dirname [info script]] top_cfg_balance.tcl]
 
 # A head's clock pin counts with the insertion inside the head that its timing view gives.

@@ -22,6 +22,7 @@ set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # Incremental routes
+source [file join [file dirname [info script]] top_clock_report.tcl]
 # Every call of global_route sets its iterations and -allow_congestion afresh, so the
 # flow's incremental routes after its repairs ran 50 iterations over the whole top and
 # stopped on the overflow that the first route leaves (GRT-0116). They get
@@ -33,5 +34,17 @@ if {[info commands ::global_route_stock] eq ""} {
             lappend args {*}$::env(GLOBAL_ROUTE_INCREMENTAL_ARGS)
         }
         uplevel 1 [list ::global_route_stock {*}$args]
+        # After the first route, and before the stage's repairs, the clock's arrivals
+        # on the global routes.
+        if {"-start_incremental" ni $args && "-end_incremental" ni $args} {
+            set_propagated_clock [all_clocks]
+            estimate_parasitics -global_routing
+            top_clock_arrivals
+        }
     }
+}
+
+# Long clock nets split (CLOCK_SPLIT_SPAN um; 0 leaves the tree as it is)
+if {$::env(CLOCK_SPLIT_SPAN) > 0} {
+    source [file join [file dirname [info script]] top_clock_split.tcl]
 }

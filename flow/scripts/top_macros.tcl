@@ -65,11 +65,12 @@ proc place {name x y orientation} {
 # Heads
 # A row along the south edge, 4 um above the die edge, so that one band of port
 # buffers fits under each head. place_macro snaps to a 0.144 um grid, so each head is
-# placed from the last one's real edge with a channel a little under the 12 um limit.
+# placed from the last one's real edge with a channel of 11.8 um, which the snap
+# widens by up to 0.144 um (12.001 um with 11.9 on the head of commit 9e0145e).
 set heads [instances_of mha_head]
 expect "heads" $heads 4
 lassign [size_of mha_head] head_width head_height
-set channel 11.9
+set channel 11.8
 set row_width [expr {4 * $head_width + 3 * $channel}]
 set head_x [expr {$core_x0 + ($core_x1 - $core_x0 - $row_width) / 2}]
 set head_y [expr {$die_y0 + 4.0}]
