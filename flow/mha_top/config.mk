@@ -120,7 +120,8 @@ export MIN_CLK_ROUTING_LAYER = M5
 # incremental routes take 5 iterations and leave the overflow they find.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 export GLOBAL_ROUTE_INCREMENTAL_ARGS = -congestion_iterations 5 -allow_congestion
-# Slew, capacitance and timing are repaired here on the global routes. On the routed top
+# Slew, capacitance and setup are repaired here on the global routes, and hold on the
+# routed database (top_grt_pre.tcl says why). On the routed top
 # of commit 5937efa, which left them to the routed database, setup read -292.0 ps at
 # global route on the write data into the buffer macros: a 128 um net at the regfile
 # row that the router laid 184 um on M2 (with 85 um on M3) took 359 ps, where placement

@@ -78,7 +78,18 @@ foreach entry $long_nets {
         incr added
         incr made
     }
-    utl::info FLW 937 [format "%s: %d loads over %.1f um, %d buffers" $net_name [llength $loads] $span $made]
+    # insert_buffer does nothing with pins that it cannot find by name, so the net's
+    # loads are counted again.
+    set remaining 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr remaining
+        }
+    }
+    if {$remaining > [llength $loads] - $made} {
+        utl::error FLW 905 "$net_name kept $remaining of its [llength $loads] loads after $made buffers"
+    }
+    utl::info FLW 937 [format "%s: %d loads over %.1f um, %d buffers, %d loads left on it" $net_name [llength $loads] $span $made $remaining]
 }
 utl::info FLW 938 "$added buffers on [llength $long_nets] clock nets over $span_limit um"
 if {$added > 0} {

@@ -38,26 +38,71 @@ proc register_leaves {root_net} {
 }
 
 # SRAM clock pins on the register tree
+# Each SRAM's clock pins hang on the net above the leaf nearest to them, through one
+# CLOCK_ROOT_CELL of their own beside that leaf's buffer, so that they arrive with the
+# leaf's registers. An SRAM clock pin loads 25 fF: hung on the leaf itself, as on the
+# first trees, six of them on one leaf took it to 164.6 fF at global route and its
+# registers 60 ps past the top's mean.
+set leaves_of {}
+set srams {}
 foreach entry $::top_sram_clocks {
     lassign $entry inst_name pin_name net_name
+    if {![dict exists $leaves_of $net_name]} {
+        dict set leaves_of $net_name [register_leaves [$block findNet $net_name]]
+    }
+    dict lappend srams [list $inst_name $net_name] $pin_name
+}
+set dbu [$block getDbUnitsPerMicron]
+set sram_hangs {}
+dict for {key pin_names} $srams {
+    lassign $key inst_name net_name
     set inst [$block findInst $inst_name]
-    set iterm [$inst findITerm $pin_name]
-    set root [$block findNet $net_name]
-    lassign [$iterm getAvgXY] found pin_x pin_y
-    set best $root
+    lassign [[$inst findITerm [lindex $pin_names 0]] getAvgXY] found pin_x pin_y
+    set best ""
     set best_distance inf
-    foreach leaf [register_leaves $root] {
+    foreach leaf [dict get $leaves_of $net_name] {
         lassign $leaf net x y
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         if {$distance < $best_distance} {
-            set best $net
+            set best [list $net $x $y]
             set best_distance $distance
         }
     }
-    $iterm connect $best
-    utl::info FLW 922 [format "%s/%s on %s, %.1f um from its driver" $inst_name $pin_name \
-        [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+    if {$best eq ""} {
+        utl::error FLW 939 "no register leaf under $net_name for $inst_name"
+    }
+    lassign $best leaf x y
+    set leaf_driver [[$leaf getFirstOutput] getInst]
+    set parent [[$leaf_driver findITerm A] getNet]
+    foreach pin_name $pin_names {
+        [$inst findITerm $pin_name] connect $parent
+    }
+    lappend sram_hangs [list $inst_name $pin_names $x $y]
+    utl::info FLW 922 [format "%s (%s) on %s, above %s, %.1f um from its buffer" $inst_name \
+        [join $pin_names ", "] [$parent getName] [$leaf getName] [expr {$best_distance / double($dbu)}]]
 }
+# The buffers are made in the database: insert_buffer takes pins by their timing
+# names, and it found none for the SRAMs' escaped names and inserted nothing, which
+# left six SRAM pins on one net (184.6 fF) on the first try.
+set root_master [[ord::get_db] findMaster $::env(CLOCK_ROOT_CELL)]
+set index 0
+foreach hang $sram_hangs {
+    lassign $hang inst_name pin_names x y
+    set inst [$block findInst $inst_name]
+    set parent [[$inst findITerm [lindex $pin_names 0]] getNet]
+    set buffer [odb::dbInst_create $block $root_master sram_clk_buf_$index]
+    set net [odb::dbNet_create $block sram_clk_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    foreach pin_name $pin_names {
+        [$inst findITerm $pin_name] connect $net
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr index
+}
+utl::info FLW 904 "$index SRAM clock buffers"
 
 # Port budgets from the built tree
 # The flow's SDC is read again now, because at_mean_arrival gives each port a reference

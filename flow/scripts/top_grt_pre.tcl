@@ -48,3 +48,16 @@ if {[info commands ::global_route_stock] eq ""} {
 if {$::env(CLOCK_SPLIT_SPAN) > 0} {
     source [file join [file dirname [info script]] top_clock_split.tcl]
 }
+
+# Setup only
+# The stage's timing repair works on global-route parasitics, which it estimates again
+# for each net that it changes. Setup took under 10 minutes there on the tree of commit
+# 14b9648 (436 endpoints, -206.2 ps to +2.0 ps), but hold went at about three endpoints a
+# minute (1,093 endpoints from -48.7 ps, most of them the write data of the buffer
+# macros), so hold is left to the ECO round on the routed database (make top-eco).
+if {[info commands ::repair_timing_helper_stock] eq ""} {
+    rename ::repair_timing_helper ::repair_timing_helper_stock
+    proc ::repair_timing_helper {args} {
+        uplevel 1 [list ::repair_timing_helper_stock -setup {*}$args]
+    }
+}

@@ -94,8 +94,18 @@ foreach head $heads {
     lassign [[[$block findInst $head] findITerm core_clk] getAvgXY] found pin_x pin_y
     set x $port_x
     set y $port_y
+    # The first repeater stands at the port, so that the port's own driver sees four
+    # short stubs: with the first one 60 um away, the port's net took 45.1 fF and its
+    # edge 162.3 ps, with a slew of 347.9 ps, against 69 ps before.
     set index 0
     while {1} {
+        insert_buffer -buffer_cell $::env(CLOCK_ROOT_CELL) -load_pins $pin \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name ${head}_clk_root_$index -net_name ${head}_clk_root_$index
+        incr index
+        if {abs($pin_x - $x) + abs($pin_y - $y) <= $step} {
+            break
+        }
         # The next repeater stands CLOCK_REPEATER_DISTANCE further on, across first.
         set dx [expr {$pin_x - $x}]
         if {abs($dx) >= $step} {
@@ -105,13 +115,6 @@ foreach head $heads {
             set x $pin_x
             set dy [expr {$pin_y - $y}]
             set y [expr {$y + ($dy > 0 ? min($rest, $dy) : max(-$rest, $dy))}]
-        }
-        insert_buffer -buffer_cell $::env(CLOCK_ROOT_CELL) -load_pins $pin \
-            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-            -buffer_name ${head}_clk_root_$index -net_name ${head}_clk_root_$index
-        incr index
-        if {abs($pin_x - $x) + abs($pin_y - $y) <= $step} {
-            break
         }
     }
     utl::info FLW 928 [format "%s/core_clk on %s through %d repeaters" $head [$root_net getName] $index]
@@ -129,8 +132,10 @@ foreach head $heads {
     set latest [expr {max($latest, [pin_arrival $head/core_clk core_clk slow])}]
 }
 set latest [expr {min($latest, $::env(HEAD_PIN_LATENCY_LIMIT))}]
-set first_load [$block findITerm [lindex $tree_loads 0]]
-lassign [[$first_load getInst] getLocation] root_x root_y
+# They stand at the port too, so that the port's driver sees only short stubs and the
+# last of them, a CLOCK_ROOT_CELL, drives the wire to both roots.
+set root_x $port_x
+set root_y $port_y
 set padded 0
 set pad_input ""
 while {$latest + $inside - $top_mean > 15.0 && $padded < 16} {
