@@ -1,6 +1,6 @@
-=====================================================
+=======================================================
 mha_top: the heads off the tree, repair at global route
-=====================================================
+=======================================================
 
 The routed top of 5937efa (``14_top_routed_grid.rst``) left three causes open: its
 registers spread 170.2 ps at global route, every clock path carried about 180 ps
@@ -126,4 +126,53 @@ shows both::
 Tree 2
 ======
 
-Not yet measured when this record was written.
+The first try of the second form (files of 1ad8d25 before its last change) hung
+the SRAMs' clock pins on the nets above their leaves, but ``insert_buffer``
+found none of the pins by the names it was given and inserted nothing, without
+a message: six SRAM pins stood on one net of 184.6 fF, and on placement
+parasitics its registers reached 716 ps and setup read -107.6 ps before repair.
+The buffers are now made in the database, and the clock split counts each net's
+loads after its buffers. ``make top-grt`` on 1ad8d25 rebuilt the tree:
+
+==================================  =============================================
+top registers before any balance    340.4 ps on average
+delay buffers on the port's net     9, top registers then at 485.8 ps on average
+heads' pins                         263.9 to 273.9 ps (3 to 5 repeaters and 3 to
+                                    7 delay buffers), registers inside 451.5 to
+                                    509.3 ps by the view
+SRAM clock buffers                  14, one for each SRAM
+gates' balance                      35 gates delayed, 1 moved; registers 472.3 to
+                                    524.3 ps (52.0 ps), 451.5 to 524.3 ps (72.8
+                                    ps) with the heads'
+==================================  =============================================
+
+against 487.1 to 562.3 ps on the tree of 5937efa and 486.5 to 591.3 ps on tree
+1, all on placement parasitics. ``cfg_clk`` got 19 delay buffers (mean 491.0 ps
+against ``core_clk``'s 491.7 ps). Before the tree's repair setup read +49.6 ps
+and hold -90.3 ps; the repair inserted 12,691 hold buffers (14,185 on tree 1)
+and left setup +19.2 ps and hold +1.6 ps.
+
+Global route of tree 2 took 18 minutes and left 38 gcells over after 10
+iterations (M6 26, M4 7, the rest 2 or fewer), against 330 on tree 1. The
+clock's arrivals after the route, before any repair::
+
+    core_clk at the slow corner: 13973 registers from 498.1 to 596.9 ps, mean 520.7 ps
+    cfg_clk at the slow corner: 87 registers from 503.5 to 509.4 ps, mean 506.0 ps
+
+The mean came down by 12.9 ps and the latest register by 8.9 ps against tree 1,
+but the spread is 98.8 ps against 80 allowed and the latest stays 1.9 ps past
+595 ps: the earliest registers are now a snoop-queue entry (498.1 ps), and the
+latest the same group of ``u_mc_port1`` registers as on tree 1 (596.8 ps on tree
+2, 598.2 ps on tree 1, 608.9 ps on tree 1 without the clock split), which moves
+with the tree's root but not with its fixes, so its own branch is the next to
+read. The stage's repairs were still running when this record was committed.
+
+What comes next
+===============
+
+* Read the clock path of the ``u_mc_port1`` group and of the earliest snoop-queue
+  entry on tree 2's global routes, and fix their branches at the tree.
+* Let global route finish its repairs of slew, capacitance and setup on tree 2,
+  then route, finish, write the views, run the ECO round for hold, and run the
+  whole sign-off of the top with our own checks.
+

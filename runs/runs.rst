@@ -44,6 +44,11 @@ are in the files named in the last column.
    "top", "base, regfile grid", "5937efa", "clock tree and repair", "+11.0", "0", "+1.2 (FF), 14,053 hold buffers", "", "", "registers 487.1 to 562.3 ps at the tree", "14_top_routed_grid.rst"
    "top", "base, regfile grid", "5937efa", "global route without repair", "-292.0 (line_done to a bank-0 buffer macro)", "-13,553", "-122.5 (FF)", "310", "", "core_clk registers 515.5 to 685.7 ps", "14_top_routed_grid.rst"
    "top", "base, regfile grid", "5937efa", "detailed route (10 threads, 2 h 41 min), finish and GDS, no repair since the tree", "-259.8 (flow's extraction)", "-41,231", "-99.2 (FF, port mc0_rsp_data[93])", "310 at global route, cleared", "0 router violations", "8.68% hold buffers, 54.2% of the core", "14_top_routed_grid.rst"
+   "top", "base, heads' pins on the port's net (tree 1)", "14b9648 (RTL of 9e0145e)", "clock tree and repair", "+2.8", "", "+1.6, 14,185 hold buffers", "", "", "registers 486.5 to 591.3 ps at the tree", "15_top_tree_heads_off.rst"
+   "top", "base, tree 1", "14b9648", "global route with clock split, repair_design and setup repair; hold repair stopped after 30 endpoints", "-206.2 after repair_design, +2.0 after setup repair (global-route parasitics)", "-13,862.9 to 0", "-48.7 (1,093 endpoints, not repaired)", "330 after 10 iterations", "", "core_clk registers 512.2 to 605.8 ps before repair", "15_top_tree_heads_off.rst"
+   "top", "scratch: tree 1 without the clock split", "14b9648 and CLOCK_SPLIT_SPAN = 0", "global route, no repair", "", "", "", "", "", "core_clk registers 512.8 to 608.9 ps", "15_top_tree_heads_off.rst"
+   "top", "base, tree 2 (SRAM clock buffers, repeaters at the port)", "1ad8d25", "clock tree and repair", "+19.2", "0", "+1.6, 12,691 hold buffers", "", "", "registers 472.3 to 524.3 ps at the tree", "15_top_tree_heads_off.rst"
+   "top", "base, tree 2", "1ad8d25", "global route (repairs still running when recorded)", "", "", "", "38 after 10 iterations", "", "core_clk registers 498.1 to 596.9 ps before repair", "15_top_tree_heads_off.rst"
 
 The top run of commit 1b1066c reached detailed placement only after its rows
 under the head channels were removed from the database by hand, because their

@@ -12,7 +12,7 @@ The second picture is the routed top (files of commit 5937efa, 452.7 x 283.7 um)
 
 ## Status
 
-**Not signed off.** The head partition passes its whole sign-off run on the current RTL (SIGNOFF PASS, `eco2` of the head rebuilt on the assertion guards, run on commit 9e0145e; `runs/08_head_routed_signoff.rst`). The top was routed to GDS again with 0 router violations on the files of commit 5937efa, with the regfile grid of 81847ad, the per-bank write data and `cfg_clk` delayed to `core_clk`'s mean, and the views of the head as signed off at c72c739 (`runs/14_top_routed_grid.rst`). With no repair since its tree it misses setup by 259.8 ps and hold by 99.2 ps in the flow's own report, and its clock tree spreads the top's registers over 170.2 ps at global route against 80 ps allowed. The sign-off checks of that routed top ran in groups (`--only`), not as one whole run; their results are in the table and in `signoff/pending`. After that top was built, the top's RTL changed once more so that the sign-off's `rtl` check matches it (`runs/13_top_rtl_check.rst`), so the next top run starts from synthesis. RTL freeze is not declared. Each figure in the table names its run and commit.
+**Not signed off.** The head partition passes its whole sign-off run on the current RTL (SIGNOFF PASS, `eco2` of the head rebuilt on the assertion guards, run on commit 9e0145e; `runs/08_head_routed_signoff.rst`). **RTL freeze is declared at the RTL of commit 9e0145e**: the last miss that could have called for an RTL change, setup into the buffer macros' write data, closes by repair at global route on the current RTL (-206.2 ps to +2.0 ps, `runs/15_top_tree_heads_off.rst`). The last routed top is still the one of commit 5937efa, built on the RTL before the rtl-check fix with the views of the head as signed off at c72c739 (`runs/14_top_routed_grid.rst`): with no repair since its tree it misses setup by 259.8 ps and hold by 99.2 ps in the flow's own report, and its sign-off checks ran in groups (`--only`), not as one whole run; their results are in the table and in `signoff/pending`. The top on the current RTL and the rebuilt head's views has reached global route with a new clock tree (the heads' pins off the tree while it is built, then hung on the clock port's net): its registers spread from 512.2 to 605.8 ps at global route, against 515.5 to 685.7 ps before, and still over the 80 ps and 595 ps allowed. A second form of that tree (commit 1ad8d25) puts the top's registers at 472.3 to 524.3 ps after the tree, against 486.5 to 591.3 ps for the first, and at 498.1 to 596.9 ps at global route (98.8 ps), with 38 gcells over against 330; its repairs at global route were still running when these figures were taken. Each figure in the table names its run and commit.
 
 The table holds the specification's targets against what has been measured. Each figure names its run and the commit whose files made it; "not run" means no run has measured it yet. Top figures come from the flow's own timer unless a check is named.
 
@@ -21,8 +21,8 @@ The table holds the specification's targets against what has been measured. Each
 | core_clk setup, head, routed | 1.25 ns at SS, 0.63 V, 100 C | WNS +87.5 ps (sign-off, extracted) | `mha_head` eco2 rebuilt, signed on 9e0145e |
 | hold, head, routed | 0 at every corner, both modes | +0.9 ps worst (FF), +7.3 ps shift at SS | `mha_head` eco2 rebuilt, signed on 9e0145e |
 | core_clk, top's own paths, after placement | within about 5% (-62 ps) | WNS 0.0 ps (ideal clocks); the worst path into a write-buffer macro has +85.1 ps; -31.6 ps on one path through head 3 (head views from its tree) | `mha_top` base, 3efe20c RTL, 182d9eb flow |
-| top after the tree | 1.25 ns; hold 0 | setup +11.0 ps, hold +1.2 ps (placement parasitics, both corners), with the signed head's views of c72c739 | `mha_top` base, 5937efa |
-| top global route | no overflow | 310 gcells over after 10 iterations (M6 159, M4 76, M2 48), at most 12 tracks, cleared by the detailed router | `mha_top` base, 5937efa |
+| top after the tree | 1.25 ns; hold 0 | current RTL, tree 2: setup +19.2 ps, hold +1.6 ps (placement parasitics, both corners), 12,691 hold buffers, registers 472.3 to 524.3 ps; tree 1: setup +2.8 ps, hold +1.6 ps, 14,185 hold buffers; 5937efa: setup +11.0 ps, hold +1.2 ps, 14,053 hold buffers | `mha_top` base, 1ad8d25 and 14b9648 (RTL of 9e0145e); 5937efa |
+| top global route | no overflow; 1.25 ns | current RTL, tree 2: 38 gcells over after 10 iterations (M6 26, M4 7), repairs not finished when committed; tree 1: 330 gcells over after 10 iterations (M4 146, M6 113, M2 47); setup -206.2 ps after repair_design, +2.0 ps after setup repair (global-route parasitics); hold -48.7 ps on 1,093 endpoints, not repaired there. 5937efa: 310 gcells over, cleared by the detailed router | `mha_top` base, 1ad8d25 and 14b9648; 5937efa |
 | top routed | 1.25 ns; hold 0 | setup -259.8 ps (TNS -41,231 ps), hold -99.2 ps at FF, no repair since the tree (flow's extraction); earlier routed top of 102824b: sign-off setup -315.64 ps, hold -107.1 ps func FF, -400.4 ps shift SS | `mha_top` base, 5937efa; 102824b |
 | throughput | at least 980 lines per 1,000 cycles | 999 | `test=workload`, 10a1ed1 |
 | request input to hazard decision | at most 5 core cycles | 3, asserted in every run | RTL assertion, e765a1e |
@@ -32,7 +32,7 @@ The table holds the specification's targets against what has been measured. Each
 | utilization | head 58%, top 52% at the start | head 58% of the scanned netlist at the start, 69.1% routed; top 52%, 54.2% routed | `scripts/check_cells.tcl`, `mha_head` eco2 rebuilt, signed on 9e0145e; `mha_top` base, 5937efa |
 | SLVT cells | at most 35% a level | head 6.4%; top 8.3% routed | `scripts/check_cells.tcl`, `mha_head` eco2 rebuilt, signed on 9e0145e; `mha_top` base, 5937efa |
 | clock insertion and skew, head | 250 ps of core_clk and 400 ps of head_clk inside the head; skew 80 ps | core_clk 192.1 to 232.3 ps, skew 40.2 ps; head_clk 189.0 to 225.4 ps, skew 36.5 ps (extracted, after the ECO rounds) | `scripts/check_tree.tcl`, `mha_head` eco2 rebuilt, signed on 9e0145e |
-| clock insertion and skew, top and across the hierarchy | 595 ps; 80 ps (100 ps across the hierarchy) | routed, no repair since the tree: top registers 523.6 to 679.5 ps (155.9 ps), 213.3 ps across the hierarchy, heads' pins 287.1 to 357.2 ps, SRAM clock pins up to 634.1 ps; at global route 515.5 to 685.7 ps | `scripts/check_tree.tcl` and `top_grt_post.tcl`, routed top of 5937efa |
+| clock insertion and skew, top and across the hierarchy | 595 ps; 80 ps (100 ps across the hierarchy) | current RTL at global route: tree 2, top registers 498.1 to 596.9 ps (98.8 ps), heads' pins 263.9 to 273.9 ps at the tree; tree 1, 512.2 to 605.8 ps (93.6 ps), heads' pins 275.2 to 297.9 ps. Routed top of 5937efa, no repair since the tree: top registers 523.6 to 679.5 ps (155.9 ps), 213.3 ps across the hierarchy, heads' pins 287.1 to 357.2 ps, SRAM clock pins up to 634.1 ps; 515.5 to 685.7 ps at global route | `top_grt_pre.tcl` report, 1ad8d25 and 14b9648; `scripts/check_tree.tcl` and `top_grt_post.tcl`, routed top of 5937efa |
 | hold buffers | under 8% (head), 10% (top) of cell area | head 6.33% (6,692 buffers); top 8.68% routed (14,053 buffers) | `scripts/check_cells.tcl`, `mha_head` eco2 rebuilt, signed on 9e0145e; `mha_top` base, 5937efa |
 | static IR drop | 1.0% head, 2.0% top | head 0.21% (VDD), 0.22% (VSS); top 1.15% (VDD), 1.27% (VSS) with the regfile grid, against 3.531% and 4.411% on the old grid (102824b) | sign-off `ir`, `mha_head` eco2 rebuilt (9e0145e); routed top of 5937efa |
 | DRC, LVS, routing, antenna | clean | head: 0 DRC in the deck's windows, LVS and routing pass, no antenna rules in the kit; top: 0 router violations, and the sign-off's `routing` (0 opens, shorts or rule violations over 87,945 nets) and `lvs` pass; its DRC deck had not reported when these figures were taken | sign-off, `mha_head` eco2 rebuilt (9e0145e); routed top of 5937efa |
@@ -57,11 +57,14 @@ Closed:
 - The top routed to GDS with 0 router violations and its M7 reservation kept, first on the flow files of 102824b and again on the files of 5937efa with the regfile grid, and our floorplan check, cell check and the shift simulation through all 20 chains passing on it. On the second, the sign-off's `ir` check passes (VDD 1.15%, VSS 1.27% against 2%), and so do `gatesim` (22 of 22, synthesized and final netlists from all four starts), `routing`, `lvs`, `equiv`, `crossings`, `structure`, `power` (108.4 mW on the workload), `grid` and `macros`.
 - The top's write-buffer banks each take their own candidate line, so a spill reaches the macros through one multiplexer; the tree step delays `cfg_clk` to `core_clk`'s mean, which puts the register port's flops within 25 ps of it at global route; the heads' and FIFOs' assertions wait until their reset has acted, and the top's synthesized netlist passes all gate-level runs.
 - The top's RTL matches its netlist in the sign-off's `rtl` check (6 of 6 on the synthesized, scan-swapped netlist): three small flop arrays that synthesis turned into memories are packed, and 51 flops that always equal another are read from that one (`runs/13_top_rtl_check.rst`). Bench, coverage and mutants (26 of 30, 18 of 20) are unchanged.
+- RTL freeze, declared at the RTL of commit 9e0145e. On the current RTL the top's setup into the buffer macros' write data, the last miss that could have called for a pipeline stage, closes by the flow's repair at global route (-206.2 ps after repair_design to +2.0 ps, `runs/15_top_tree_heads_off.rst`). The head partition was signed off on this RTL. Review rows C4 and C10 stay open as stated limits of this RTL (below).
+- The top's tree no longer carries the tree builder's 180 ps of delay at its root: the heads' `core_clk` pins are off the tree while it is built and hang on the clock port's net through repeaters, with delay buffers in front of both of the builder's roots (`flow/scripts/top_head_balance.tcl`); on the current RTL its registers spread from 512.2 to 605.8 ps at global route, against 515.5 to 685.7 ps on the tree of 5937efa.
 - Our own checks of what the sign-off does not judge: flat timing (`scripts/flat_timing.tcl`), clock insertion and skew at each level and across the hierarchy (`scripts/check_tree.tcl`), hold-buffer and SLVT shares and utilization (`scripts/check_cells.tcl`), each seen to fail on a bad input.
 
 Open (each is in `signoff/pending` or in the review table):
+- The top on the current RTL has reached global route only (`runs/15_top_tree_heads_off.rst`): its detailed route, GDS, views, ECO round and whole sign-off run have not run. On tree 1 its hold missed by 48.7 ps on 1,093 endpoints at global route (mostly the buffer macros' write data), which the stage now leaves to the ECO round; tree 2 left 38 gcells over after 10 iterations, and its repairs at global route had not finished when this was committed.
 - The routed top of 5937efa has had no repair since its tree: setup misses by 259.8 ps into the buffer macros' write data (988 endpoints), functional hold by 100.4 ps at FF (2,190, scan links behind long leaf clock wires), shift hold by 92.0 ps and output hold in shift by 185.1 ps, and 712 pins are over the slew limit. The ECO round (`make top-eco`) has not run on it.
-- Its tree spreads the top's registers from 515.5 to 685.7 ps at global route (170.2 ps against 80 ps, the latest 91 ps past 595 ps). The late ones sit behind long wires inside gated branches (`g_dispatch[0].beat_clk`), and every path carries about 180 ps of delay buffers that balance the registers against the heads' pins plus the heads' own insertion.
+- The top's tree misses its limits at global route: on the current RTL (tree 1) its registers spread from 512.2 to 605.8 ps (93.6 ps against 80 ps, the latest 10.8 ps past 595 ps); the latest sat on a leaf that six regfile clock pins loaded to 164.6 fF, and the clock port's net carried the heads' first repeaters 60 um away (162.3 ps). Both are changed in a second form of the tree (1ad8d25), which reads 498.1 to 596.9 ps at global route (98.8 ps, the latest 1.9 ps past 595 ps): its latest registers are the same `u_mc_port1` group as on tree 1, whose branch has not been read yet. On the tree of 5937efa the spread was 515.5 to 685.7 ps.
 - The sign-off ran on that top in groups, not as one whole run, and its `drc`, `clocks`, `sdc`, `constrained` and `exceptions` checks had not reported when these figures were taken; the top was built on the views of the head signed off at c72c739, so its `levels` check cannot pass.
 - The sign-off's `rtl` check passes on the synthesized netlist of the current RTL but has not run on a routed top of it. Every routed top so far is of the RTL before that fix, and fails it (1,440 registers).
 - Our flat timing and tree script fail at the top on 5,524 head-boundary nets whose parasitics come from one side's SPEF each, and go on to measure.
