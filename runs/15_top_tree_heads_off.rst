@@ -165,14 +165,17 @@ but the spread is 98.8 ps against 80 allowed and the latest stays 1.9 ps past
 latest the same group of ``u_mc_port1`` registers as on tree 1 (596.8 ps on tree
 2, 598.2 ps on tree 1, 608.9 ps on tree 1 without the clock split), which moves
 with the tree's root but not with its fixes, so its own branch is the next to
-read. The stage's repairs were still running when this record was committed.
+read. The stage's repairs on tree 2: ``repair_design`` found 206 slew
+violations and inserted 368 buffers in 205 nets (546 s); setup repair took 317
+endpoints from -175.3 ps to +4.4 ps (106 cells resized, 93 of them by threshold
+voltage; 14 buffers in, 18 out, one gate cloned). The stage's final report and
+its database were still being written when this record was committed.
 
 What comes next
 ===============
 
 * Read the clock path of the ``u_mc_port1`` group and of the earliest snoop-queue
   entry on tree 2's global routes, and fix their branches at the tree.
-* Let global route finish its repairs of slew, capacitance and setup on tree 2,
-  then route, finish, write the views, run the ECO round for hold, and run the
-  whole sign-off of the top with our own checks.
+* Route tree 2's global-route database, finish, write the views, run the ECO
+  round for hold, and run the whole sign-off of the top with our own checks.
 

@@ -48,7 +48,7 @@ are in the files named in the last column.
    "top", "base, tree 1", "14b9648", "global route with clock split, repair_design and setup repair; hold repair stopped after 30 endpoints", "-206.2 after repair_design, +2.0 after setup repair (global-route parasitics)", "-13,862.9 to 0", "-48.7 (1,093 endpoints, not repaired)", "330 after 10 iterations", "", "core_clk registers 512.2 to 605.8 ps before repair", "15_top_tree_heads_off.rst"
    "top", "scratch: tree 1 without the clock split", "14b9648 and CLOCK_SPLIT_SPAN = 0", "global route, no repair", "", "", "", "", "", "core_clk registers 512.8 to 608.9 ps", "15_top_tree_heads_off.rst"
    "top", "base, tree 2 (SRAM clock buffers, repeaters at the port)", "1ad8d25", "clock tree and repair", "+19.2", "0", "+1.6, 12,691 hold buffers", "", "", "registers 472.3 to 524.3 ps at the tree", "15_top_tree_heads_off.rst"
-   "top", "base, tree 2", "1ad8d25", "global route (repairs still running when recorded)", "", "", "", "38 after 10 iterations", "", "core_clk registers 498.1 to 596.9 ps before repair", "15_top_tree_heads_off.rst"
+   "top", "base, tree 2", "1ad8d25", "global route with clock split, repair_design and setup repair", "-175.3 after repair_design, +4.4 after setup repair (global-route parasitics)", "-10,892.9 to 0", "not repaired at this stage", "38 after 10 iterations", "", "core_clk registers 498.1 to 596.9 ps before repair", "15_top_tree_heads_off.rst"
 
 The top run of commit 1b1066c reached detailed placement only after its rows
 under the head channels were removed from the database by hand, because their

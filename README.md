@@ -12,7 +12,7 @@ The second picture is the routed top (files of commit 5937efa, 452.7 x 283.7 um)
 
 ## Status
 
-**Not signed off.** The head partition passes its whole sign-off run on the current RTL (SIGNOFF PASS, `eco2` of the head rebuilt on the assertion guards, run on commit 9e0145e; `runs/08_head_routed_signoff.rst`). **RTL freeze is declared at the RTL of commit 9e0145e**: the last miss that could have called for an RTL change, setup into the buffer macros' write data, closes by repair at global route on the current RTL (-206.2 ps to +2.0 ps, `runs/15_top_tree_heads_off.rst`). The last routed top is still the one of commit 5937efa, built on the RTL before the rtl-check fix with the views of the head as signed off at c72c739 (`runs/14_top_routed_grid.rst`): with no repair since its tree it misses setup by 259.8 ps and hold by 99.2 ps in the flow's own report, and its sign-off checks ran in groups (`--only`), not as one whole run; their results are in the table and in `signoff/pending`. The top on the current RTL and the rebuilt head's views has reached global route with a new clock tree (the heads' pins off the tree while it is built, then hung on the clock port's net): its registers spread from 512.2 to 605.8 ps at global route, against 515.5 to 685.7 ps before, and still over the 80 ps and 595 ps allowed. A second form of that tree (commit 1ad8d25) puts the top's registers at 472.3 to 524.3 ps after the tree, against 486.5 to 591.3 ps for the first, and at 498.1 to 596.9 ps at global route (98.8 ps), with 38 gcells over against 330; its repairs at global route were still running when these figures were taken. Each figure in the table names its run and commit.
+**Not signed off.** The head partition passes its whole sign-off run on the current RTL (SIGNOFF PASS, `eco2` of the head rebuilt on the assertion guards, run on commit 9e0145e; `runs/08_head_routed_signoff.rst`). **RTL freeze is declared at the RTL of commit 9e0145e**: the last miss that could have called for an RTL change, setup into the buffer macros' write data, closes by repair at global route on the current RTL (-206.2 ps to +2.0 ps, `runs/15_top_tree_heads_off.rst`). The last routed top is still the one of commit 5937efa, built on the RTL before the rtl-check fix with the views of the head as signed off at c72c739 (`runs/14_top_routed_grid.rst`): with no repair since its tree it misses setup by 259.8 ps and hold by 99.2 ps in the flow's own report, and its sign-off checks ran in groups (`--only`), not as one whole run; their results are in the table and in `signoff/pending`. The top on the current RTL and the rebuilt head's views has reached global route with a new clock tree (the heads' pins off the tree while it is built, then hung on the clock port's net): its registers spread from 512.2 to 605.8 ps at global route, against 515.5 to 685.7 ps before, and still over the 80 ps and 595 ps allowed. A second form of that tree (commit 1ad8d25) puts the top's registers at 472.3 to 524.3 ps after the tree, against 486.5 to 591.3 ps for the first, and at 498.1 to 596.9 ps at global route (98.8 ps), with 38 gcells over against 330; its setup closes there by repair (-175.3 ps to +4.4 ps), and its hold, left to the ECO round, is not measured yet. Each figure in the table names its run and commit.
 
 The table holds the specification's targets against what has been measured. Each figure names its run and the commit whose files made it; "not run" means no run has measured it yet. Top figures come from the flow's own timer unless a check is named.
 
@@ -22,7 +22,7 @@ The table holds the specification's targets against what has been measured. Each
 | hold, head, routed | 0 at every corner, both modes | +0.9 ps worst (FF), +7.3 ps shift at SS | `mha_head` eco2 rebuilt, signed on 9e0145e |
 | core_clk, top's own paths, after placement | within about 5% (-62 ps) | WNS 0.0 ps (ideal clocks); the worst path into a write-buffer macro has +85.1 ps; -31.6 ps on one path through head 3 (head views from its tree) | `mha_top` base, 3efe20c RTL, 182d9eb flow |
 | top after the tree | 1.25 ns; hold 0 | current RTL, tree 2: setup +19.2 ps, hold +1.6 ps (placement parasitics, both corners), 12,691 hold buffers, registers 472.3 to 524.3 ps; tree 1: setup +2.8 ps, hold +1.6 ps, 14,185 hold buffers; 5937efa: setup +11.0 ps, hold +1.2 ps, 14,053 hold buffers | `mha_top` base, 1ad8d25 and 14b9648 (RTL of 9e0145e); 5937efa |
-| top global route | no overflow; 1.25 ns | current RTL, tree 2: 38 gcells over after 10 iterations (M6 26, M4 7), repairs not finished when committed; tree 1: 330 gcells over after 10 iterations (M4 146, M6 113, M2 47); setup -206.2 ps after repair_design, +2.0 ps after setup repair (global-route parasitics); hold -48.7 ps on 1,093 endpoints, not repaired there. 5937efa: 310 gcells over, cleared by the detailed router | `mha_top` base, 1ad8d25 and 14b9648; 5937efa |
+| top global route | no overflow; 1.25 ns | current RTL, tree 2: 38 gcells over after 10 iterations (M6 26, M4 7); setup -175.3 ps after repair_design, +4.4 ps after setup repair (global-route parasitics); tree 1: 330 gcells over after 10 iterations (M4 146, M6 113, M2 47); setup -206.2 ps after repair_design, +2.0 ps after setup repair (global-route parasitics); hold -48.7 ps on 1,093 endpoints, not repaired there. 5937efa: 310 gcells over, cleared by the detailed router | `mha_top` base, 1ad8d25 and 14b9648; 5937efa |
 | top routed | 1.25 ns; hold 0 | setup -259.8 ps (TNS -41,231 ps), hold -99.2 ps at FF, no repair since the tree (flow's extraction); earlier routed top of 102824b: sign-off setup -315.64 ps, hold -107.1 ps func FF, -400.4 ps shift SS | `mha_top` base, 5937efa; 102824b |
 | throughput | at least 980 lines per 1,000 cycles | 999 | `test=workload`, 10a1ed1 |
 | request input to hazard decision | at most 5 core cycles | 3, asserted in every run | RTL assertion, e765a1e |
@@ -62,7 +62,7 @@ Closed:
 - Our own checks of what the sign-off does not judge: flat timing (`scripts/flat_timing.tcl`), clock insertion and skew at each level and across the hierarchy (`scripts/check_tree.tcl`), hold-buffer and SLVT shares and utilization (`scripts/check_cells.tcl`), each seen to fail on a bad input.
 
 Open (each is in `signoff/pending` or in the review table):
-- The top on the current RTL has reached global route only (`runs/15_top_tree_heads_off.rst`): its detailed route, GDS, views, ECO round and whole sign-off run have not run. On tree 1 its hold missed by 48.7 ps on 1,093 endpoints at global route (mostly the buffer macros' write data), which the stage now leaves to the ECO round; tree 2 left 38 gcells over after 10 iterations, and its repairs at global route had not finished when this was committed.
+- The top on the current RTL has reached global route only (`runs/15_top_tree_heads_off.rst`): its detailed route, GDS, views, ECO round and whole sign-off run have not run. On tree 1 its hold missed by 48.7 ps on 1,093 endpoints at global route (mostly the buffer macros' write data), which the stage now leaves to the ECO round; tree 2 left 38 gcells over after 10 iterations and its setup closes there (+4.4 ps), and its hold there is not measured yet.
 - The routed top of 5937efa has had no repair since its tree: setup misses by 259.8 ps into the buffer macros' write data (988 endpoints), functional hold by 100.4 ps at FF (2,190, scan links behind long leaf clock wires), shift hold by 92.0 ps and output hold in shift by 185.1 ps, and 712 pins are over the slew limit. The ECO round (`make top-eco`) has not run on it.
 - The top's tree misses its limits at global route: on the current RTL (tree 1) its registers spread from 512.2 to 605.8 ps (93.6 ps against 80 ps, the latest 10.8 ps past 595 ps); the latest sat on a leaf that six regfile clock pins loaded to 164.6 fF, and the clock port's net carried the heads' first repeaters 60 um away (162.3 ps). Both are changed in a second form of the tree (1ad8d25), which reads 498.1 to 596.9 ps at global route (98.8 ps, the latest 1.9 ps past 595 ps): its latest registers are the same `u_mc_port1` group as on tree 1, whose branch has not been read yet. On the tree of 5937efa the spread was 515.5 to 685.7 ps.
 - The sign-off ran on that top in groups, not as one whole run, and its `drc`, `clocks`, `sdc`, `constrained` and `exceptions` checks had not reported when these figures were taken; the top was built on the views of the head signed off at c72c739, so its `levels` check cannot pass.
