@@ -79,7 +79,8 @@ TOP_CTS_INPUTS = $(TOP_STAMPS)/place.hash $(TOP_SDC) \
   flow/scripts/top_head_balance.tcl flow/scripts/top_cfg_balance.tcl
 TOP_GRT_INPUTS = $(TOP_STAMPS)/cts.hash flow/scripts/top_grt_pre.tcl flow/scripts/top_clock_split.tcl \
   flow/scripts/top_connect.tcl flow/scripts/top_clock_report.tcl flow/scripts/top_grt_post.tcl
-TOP_ROUTE_INPUTS = $(TOP_STAMPS)/grt.hash flow/scripts/top_m7_check.tcl flow/scripts/top_connect.tcl
+TOP_ROUTE_INPUTS = $(TOP_STAMPS)/grt.hash flow/scripts/top_m7_check.tcl flow/scripts/top_connect.tcl \
+  flow/scripts/top_clock_move.tcl flow/scripts/top_clock_report.tcl
 TOP_GDS_INPUTS = $(TOP_STAMPS)/final.hash $(HEAD_VIEWS)/mha_head.gds
 TOP_REPORT_INPUTS = $(TOP_STAMPS)/place.hash flow/scripts/top_place_report.tcl constraints/mha_top_func.sdc \
   scripts/placement_dump.tcl scripts/placement_png.py
@@ -171,46 +172,29 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/gds.hash
 # ECO on the routed top
 # One round on base's routed database, in the variant eco, which the flow's final report
 # and GDS steps then finish. The sign-off's extraction of base gives each corner's
-# parasitics, and top_eco_slack.tcl lists the hold slack through every hold buffer in
-# each mode and corner, one session each. Hold buffers whose paths keep TOP_ECO_KEEP ps
-# in every mode and corner without them are removed, hold is repaired again, and only
-# the touched nets are routed again. The 20 ps kept cover flat timing, which reads a
-# block's hold 4 to 6 ps worse, and the merged nets' new wires, with room to spare.
+# parasitics (top_eco.tcl).
 TOP_ECO = $(TOP_WORK)/results/asap7/mha_top/eco
 TOP_ECO_SPEF = $(BUILD)/signoff/top_parasitics/parasitics
-TOP_ECO_SLACK = $(TOP_WORK)/eco_slack
-TOP_ECO_KEEP = 20
 
-# The signed variant: base, the routed top as the flow leaves it, or eco after the ECO
-# round (TOP_SIGNED_VARIANT=eco). The sign-off, the views, the routed picture and our
-# own checks all read it.
-TOP_SIGNED_VARIANT ?= base
+# The signed variant: eco, after the ECO round, or base, the routed top as the flow
+# leaves it (TOP_SIGNED_VARIANT=base). The sign-off, the views, the routed picture and
+# our own checks all read it.
+TOP_SIGNED_VARIANT ?= eco
 TOP_SIGNED = $(TOP_WORK)/results/asap7/mha_top/$(TOP_SIGNED_VARIANT)
 TOP_SIGNED_STAMP = $(TOP_STAMPS)/$(if $(filter eco,$(TOP_SIGNED_VARIANT)),eco,gds).hash
-TOP_ECO_INPUTS = $(TOP_STAMPS)/final.hash flow/scripts/top_eco.tcl flow/scripts/top_eco_slack.tcl \
-  flow/scripts/top_libraries.tcl \
-  flow/scripts/top_grt_pre.tcl flow/scripts/top_m7_check.tcl constraints/mha_top_func.sdc \
-  constraints/mha_top_shift.sdc
+TOP_ECO_INPUTS = $(TOP_STAMPS)/final.hash flow/scripts/top_eco.tcl \
+  flow/scripts/top_grt_pre.tcl flow/scripts/top_m7_check.tcl constraints/mha_top_func.sdc
 
 .PHONY: top-eco
 top-eco: $(TOP_ECO)/6_final.gds
 
 $(TOP_STAMPS)/eco.hash: $(TOP_STAMPS)/final.hash top-force
-	$(call top_stamp,$(TOP_ECO_INPUTS),echo $(TOP_ECO_KEEP))
+	$(call top_stamp,$(TOP_ECO_INPUTS))
 
 $(TOP_ECO)/6_1_fill.odb: $(TOP_STAMPS)/eco.hash | $(TOP_RESULTS)/6_final.gds
 	$(SIGNOFF) run signoff/mha_top.toml -D variant=base --only parasitics --out $(BUILD)/signoff/top_parasitics
-	@mkdir -p $(TOP_ECO_SLACK)
-	pids=""; for mode in func shift; do for corner in slow fast; do \
-	  spef=$(TOP_ECO_SPEF)/$$([ $$corner = slow ] && echo SS || echo FF).spef; \
-	  ECO_MODE=$$mode ECO_CORNER=$$corner ECO_ODB=$(TOP_RESULTS)/6_final.odb ECO_SPEF=$$spef \
-	    HEAD_VIEWS=$(HEAD_VIEWS) ECO_OUT=$(TOP_ECO_SLACK)/$$mode.$$corner.txt \
-	    openroad -exit -no_init -threads 2 flow/scripts/top_eco_slack.tcl \
-	    > $(TOP_ECO_SLACK)/$$mode.$$corner.log 2>&1 & pids="$$pids $$!"; \
-	done; done; failed=0; for pid in $$pids; do wait $$pid || failed=1; done; [ $$failed -eq 0 ]
 	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/scripts/top_eco.tcl) RUN_LOG_NAME_STEM=6_0_eco \
-	  TOP_ECO_FROM=$(abspath $(TOP_RESULTS)) TOP_ECO_SPEF_DIR=$(abspath $(TOP_ECO_SPEF)) \
-	  TOP_ECO_SLACK_DIR=$(abspath $(TOP_ECO_SLACK)) TOP_ECO_KEEP=$(TOP_ECO_KEEP)
+	  TOP_ECO_FROM=$(abspath $(TOP_RESULTS)) TOP_ECO_SPEF_DIR=$(abspath $(TOP_ECO_SPEF))
 
 $(TOP_ECO)/6_final.gds: $(TOP_ECO)/6_1_fill.odb
 	cp $(<D)/6_1_fill.sdc $(<D)/6_final.sdc

@@ -6,11 +6,11 @@ design = "design.json"
 patience = 3
 
 # the heads' hand-off views; CI synthesizes the top against views of the placed head
-# the signed variant: base, the routed top as the flow leaves it, or eco after the ECO round
-# (make TOP_SIGNED_VARIANT=eco), which reads base's extraction
+# the signed variant: eco, after the ECO round on base's routed database (make top-eco),
+# or base, the routed top as the flow leaves it (make TOP_SIGNED_VARIANT=base)
 [vars]
 head_views = "build/views/mha_head"
-variant = "base"
+variant = "eco"
 
 [files]
 synth = "build/flow/mha_top/results/asap7/mha_top/base/1_2_yosys.v"

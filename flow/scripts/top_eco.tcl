@@ -1,8 +1,9 @@
-# Hold-buffer trim and timing repair on the routed top
+# Timing repair on the routed top
 # Run through the flow's 'make run' in its own variant. It reads the routed database of
-# TOP_ECO_FROM, the sign-off's extraction of it (TOP_ECO_SPEF_DIR with SS.spef and
-# FF.spef) and the slack lists of flow/scripts/top_eco_slack.tcl (TOP_ECO_SLACK_DIR, one
-# file a mode and corner), and writes 6_1_fill.odb of its own variant.
+# TOP_ECO_FROM and the sign-off's extraction of it (TOP_ECO_SPEF_DIR with SS.spef and
+# FF.spef), buffers again any port whose buffer setup repair took away, repairs slew,
+# capacitance, setup and hold, routes the touched nets again and writes 6_1_fill.odb
+# of its own variant.
 
 set script_dir [file dirname [file normalize [info script]]]
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -11,7 +12,6 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set source_dir $::env(TOP_ECO_FROM)
 read_db $source_dir/6_final.odb
 set block [ord::get_db_block]
-set keep $::env(TOP_ECO_KEEP)
 
 read_spef -corner slow $::env(TOP_ECO_SPEF_DIR)/SS.spef
 read_spef -corner fast $::env(TOP_ECO_SPEF_DIR)/FF.spef
@@ -21,108 +21,6 @@ set_propagated_clock [all_clocks]
 report_worst_slack -min -digits 1
 report_worst_slack -max -digits 1
 
-# Slack and delay of each hold buffer in every mode and corner
-set views {}
-foreach mode {func shift} {
-  foreach corner {slow fast} {
-    set path $::env(TOP_ECO_SLACK_DIR)/$mode.$corner.txt
-    set file [open $path]
-    set lines 0
-    while {[gets $file line] >= 0} {
-      if {[llength $line] != 3} {
-        error "top_eco: $path: unreadable line '$line'"
-      }
-      lassign $line name slack delay
-      if {$slack ne "none" && ![string is double -strict $slack]} {
-        error "top_eco: $path: unreadable slack in '$line'"
-      }
-      dict set views $name $mode.$corner [list $slack $delay]
-      incr lines
-    }
-    close $file
-    if {$lines == 0} {
-      error "top_eco: $path lists no hold buffer"
-    }
-  }
-}
-
-# Chains of hold buffers
-# Hold repair strings buffers in series, and every buffer of a chain carries the same
-# paths. A chain gives up buffers as long as each timed view keeps TOP_ECO_KEEP ps
-# after losing their delays together. Views where no path passes (func for a scan link,
-# shift for a functional path) set no bound.
-proc hold_driver {block name} {
-  set inst [$block findInst $name]
-  set net [[$inst findITerm A] getNet]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [[$iterm getInst] getName]
-      if {[string match hold* $driver]} {
-        return $driver
-      }
-    }
-  }
-  return ""
-}
-
-set heads {}
-set next {}
-dict for {name by_view} $views {
-  if {[$block findInst $name] eq "NULL"} {
-    error "top_eco: $name from the slack lists is not in $source_dir/6_final.odb"
-  }
-  set driver [hold_driver $block $name]
-  if {$driver ne "" && [dict exists $views $driver]} {
-    dict set next $driver $name
-  } else {
-    lappend heads $name
-  }
-}
-
-set removed {}
-set chains 0
-foreach first $heads {
-  set chain [list $first]
-  while {[dict exists $next [lindex $chain end]]} {
-    lappend chain [dict get $next [lindex $chain end]]
-  }
-  incr chains
-  set room {}
-  foreach view {func.slow func.fast shift.slow shift.fast} {
-    set slacks {}
-    foreach name $chain {
-      set slack [lindex [dict get $views $name $view] 0]
-      if {$slack ne "none"} {
-        lappend slacks $slack
-      }
-    }
-    if {[llength $slacks] > 0} {
-      dict set room $view [expr {[tcl::mathfunc::min {*}$slacks] - $keep}]
-    }
-  }
-  if {[dict size $room] == 0} {
-    continue
-  }
-  foreach name $chain {
-    set fits 1
-    dict for {view left} $room {
-      set delay [lindex [dict get $views $name $view] 1]
-      if {$delay eq "none" || $delay > $left} {
-        set fits 0
-      }
-    }
-    if {!$fits} {
-      continue
-    }
-    dict for {view left} $room {
-      dict set room $view [expr {$left - [lindex [dict get $views $name $view] 1]}]
-    }
-    lappend removed $name
-  }
-}
-utl::info FLW 971 "[dict size $views] hold buffers in $chains chains, [llength $removed] to remove with $keep ps kept"
-
-# Nets around the removed buffers
 remove_fillers
 source $script_dir/top_grt_pre.tcl
 global_route -start_incremental
@@ -131,27 +29,41 @@ set locations {}
 foreach inst [$block getInsts] {
   dict set locations [$inst getName] [$inst getLocation]
 }
-set merged {}
-foreach name $removed {
-  set inst [$block findInst $name]
-  foreach pin {A Y} {
-    lappend merged [[[$inst findITerm $pin] getNet] getName]
-  }
-}
 
-# remove_buffers with an empty list strips every buffer of the design, the tree too.
-if {[llength $removed] > 0} {
-  remove_buffers {*}$removed
-}
-foreach name $removed {
-  if {[$block findInst $name] ne "NULL"} {
-    error "top_eco: $name is still in the design after remove_buffers"
+# Ports with no buffer
+# Setup repair may take the buffer off a port (its unbuffer move), and the sign-off wants
+# one between every switching port and the logic. Such a port gets a BUFx2 again at its
+# pin. Clock ports keep their trees, and scan_en and test_mode, constants in every mode,
+# their buffer trees.
+set dbu [$block getDbUnitsPerMicron]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [$net getSigType] ne "SIGNAL"
+      || [$bterm getName] in {scan_en test_mode}} {
+    continue
   }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      incr bare
+    }
+  }
+  if {$bare == 0} {
+    continue
+  }
+  lassign [$bterm getFirstPinLocation] found pin_x pin_y
+  insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R \
+    -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
+    -buffer_name eco_port_buffer_$port_buffers -net_name eco_port_net_$port_buffers
+  utl::info FLW 974 "port [$bterm getName] buffered again"
+  incr port_buffers
 }
+utl::info FLW 975 "$port_buffers ports buffered again"
 
 # Slew, capacitance and setup, then hold at both corners
-# The merged nets have no parasitics until they are extracted again, which reads their
-# hold a little worse.
+# The nets that the repairs change have no extracted parasitics until the final report
+# extracts them again; the resizer estimates them in the meantime.
 repair_design -verbose
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
@@ -174,12 +86,6 @@ global_connect
 
 # Nets to route again
 set touched {}
-foreach name $merged {
-  set net [$block findNet $name]
-  if {$net ne "NULL"} {
-    dict set touched $name $net
-  }
-}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $locations $name] && [dict get $locations $name] eq [$inst getLocation]} {
@@ -192,7 +98,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-utl::info FLW 972 "[dict size $touched] nets on removed, new or moved cells"
+utl::info FLW 972 "[dict size $touched] nets on new or moved cells"
 foreach net [dict values $touched] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {

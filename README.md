@@ -93,7 +93,7 @@ It runs the sign-off's function checks (lock, design, bench, coverage, mutants) 
 | `make top-grt-probe` | global route of the placed top without its tree, to judge the floorplan |
 | `make top-cts`, `make top-grt`, `make top-route`, `make top-final`, `make top-views` | the top's later stages, its GDS and its hand-off views |
 | `make top-route-report` | the routed top's pictures in `runs/` |
-| `make top-eco` | the top's ECO round on its routed database: hold-buffer trim, slew and timing repair, incremental routing |
+| `make top-eco` | the top's ECO round on its routed database: port buffers, slew, capacitance, setup and hold repair, incremental routing |
 | `make head-final`, `make head-eco` | the head to GDS, then its two ECO rounds on the routed database |
 | `make head-views` | the head's LEF abstract, Liberty per corner (one corner a session), netlist, SPEF and GDS |
 | `make signoff` | every level to GDS, then the sign-off command and our own checks (hours) |
