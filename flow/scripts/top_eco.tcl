@@ -22,6 +22,9 @@ report_worst_slack -min -digits 1
 report_worst_slack -max -digits 1
 
 remove_fillers
+# The router's settings of the global-route stage, without its clock split: the routed
+# tree stays as it is.
+set ::env(CLOCK_SPLIT_SPAN) 0
 source $script_dir/top_grt_pre.tcl
 global_route -start_incremental
 
@@ -32,9 +35,11 @@ foreach inst [$block getInsts] {
 
 # Ports with no buffer
 # Setup repair may take the buffer off a port (its unbuffer move), and the sign-off wants
-# one between every switching port and the logic. Such a port gets a BUFx2 again at its
-# pin. Clock ports keep their trees, and scan_en and test_mode, constants in every mode,
-# their buffer trees.
+# one between every switching port and the logic. Such a port gets a BUFx2 again, placed
+# at the cell that it meets: at the pin itself, on the north edge above the buffer
+# macros, the legalizer found no row within its reach (DPL-0036, seen on the routed top
+# of 5937efa). Clock ports keep their trees, and scan_en and test_mode, constants in
+# every mode, their buffer trees.
 set dbu [$block getDbUnitsPerMicron]
 set port_buffers 0
 foreach bterm [$block getBTerms] {
@@ -43,18 +48,18 @@ foreach bterm [$block getBTerms] {
       || [$bterm getName] in {scan_en test_mode}} {
     continue
   }
-  set bare 0
+  set bare ""
   foreach iterm [$net getITerms] {
     if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      incr bare
+      set bare $iterm
     }
   }
-  if {$bare == 0} {
+  if {$bare eq ""} {
     continue
   }
-  lassign [$bterm getFirstPinLocation] found pin_x pin_y
+  lassign [$bare getAvgXY] found cell_x cell_y
   insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R \
-    -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
+    -location [list [expr {double($cell_x) / $dbu}] [expr {double($cell_y) / $dbu}]] \
     -buffer_name eco_port_buffer_$port_buffers -net_name eco_port_net_$port_buffers
   utl::info FLW 974 "port [$bterm getName] buffered again"
   incr port_buffers
