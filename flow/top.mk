@@ -191,7 +191,7 @@ top-eco: $(TOP_ECO)/6_final.gds
 $(TOP_STAMPS)/eco.hash: $(TOP_STAMPS)/final.hash top-force
 	$(call top_stamp,$(TOP_ECO_INPUTS))
 
-$(TOP_ECO)/6_1_fill.odb: $(TOP_STAMPS)/eco.hash | $(TOP_RESULTS)/6_final.gds
+$(TOP_ECO)/6_1_fill.odb: $(TOP_STAMPS)/eco.hash | $(TOP_RESULTS)/6_final.odb
 	$(SIGNOFF) run signoff/mha_top.toml -D variant=base --only parasitics --out $(BUILD)/signoff/top_parasitics
 	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/scripts/top_eco.tcl) RUN_LOG_NAME_STEM=6_0_eco \
 	  TOP_ECO_FROM=$(abspath $(TOP_RESULTS)) TOP_ECO_SPEF_DIR=$(abspath $(TOP_ECO_SPEF))
