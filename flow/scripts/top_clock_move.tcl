@@ -143,8 +143,10 @@ set added 0
 foreach port $ports {
     lassign $port bterm blocks
     regsub -all {[^A-Za-z0-9_]} [$bterm getName] _ base
+    # The net takes a name apart from its buffer's: the sign-off's parasitics check reads
+    # the driver of a net named like an instance as unannotated.
     set buffer [odb::dbInst_create $block $root_master portbuf_$base]
-    set net [odb::dbNet_create $block portbuf_$base]
+    set net [odb::dbNet_create $block ${base}_buffered]
     $net setSigType CLOCK
     [$buffer findITerm A] connect [$bterm getNet]
     [$buffer findITerm Y] connect $net
