@@ -32,10 +32,12 @@ head-final: $(HEAD_RESULTS)/6_final.gds
 # Content stamps
 # A stamp is rewritten only when the hash of its inputs changes, and each stage depends
 # on its stamp alone, so a checkout or a touched file with the same content reruns nothing.
+# Each make writes its own temporary file, so that the top's make, which asks for the
+# head's estimated views, can check a stamp while the head's own make runs.
 define head_stamp
 	@mkdir -p $(@D)
-	@{ echo '$(HEAD_DONT_USE)'; cat $(1); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F) changed"; fi
+	@{ echo '$(HEAD_DONT_USE)'; cat $(1); } | sha256sum > $@.new.$$PPID
+	@if cmp -s $@.new.$$PPID $@; then rm $@.new.$$PPID; else mv $@.new.$$PPID $@; echo "$(@F) changed"; fi
 endef
 
 HEAD_SYNTH_INPUTS = $(HEAD_SOURCES) $(HEAD_SDC) $(HEAD_CONFIG)

@@ -23,15 +23,26 @@ HEAD_PLACED_SDC ?= $(HEAD_PLACED:.odb=.sdc)
 HEAD_VIEW_FILES = $(HEAD_VIEWS)/mha_head.lef $(HEAD_VIEWS)/mha_head_slow.lib \
   $(HEAD_VIEWS)/mha_head_fast.lib $(HEAD_VIEWS)/mha_head_typical.lib
 
+# The views that the top is built on, through placement, tree and routing. By default the
+# signed head's; HEAD_BUILD_VIEWS=$(HEAD_VIEWS_CTS) builds the top on the estimates of the
+# head's clock-tree database (make head-views-cts), so that both levels run side by side.
+# The ECO round, the final report, the GDS, the top's views and the sign-off always read
+# HEAD_VIEWS, the signed head's, and the ECO round repairs what they change.
+HEAD_VIEWS_CTS ?= build/views/mha_head_cts
+HEAD_BUILD_VIEWS ?= $(HEAD_VIEWS)
+HEAD_BUILD_VIEW_FILES = $(HEAD_BUILD_VIEWS)/mha_head.lef $(HEAD_BUILD_VIEWS)/mha_head_slow.lib \
+  $(HEAD_BUILD_VIEWS)/mha_head_fast.lib $(HEAD_BUILD_VIEWS)/mha_head_typical.lib
+
 # The platform sets DONT_USE_CELLS and MAKE_TRACKS with '=', so only the command line
 # can add DFFHQx4, which has no scan twin, and the M7 tracks with the reserved ones left out.
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 TOP_TRACKS = $(abspath flow/scripts/top_tracks.tcl)
 
-TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+TOP_ORFS_ANY = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) NUM_CORES=$(NUM_CORES) \
-  DONT_USE_CELLS='$(TOP_DONT_USE)' MAKE_TRACKS=$(TOP_TRACKS) \
-  HEAD_VIEWS=$(abspath $(HEAD_VIEWS))
+  DONT_USE_CELLS='$(TOP_DONT_USE)' MAKE_TRACKS=$(TOP_TRACKS)
+TOP_ORFS_BUILD = $(TOP_ORFS_ANY) HEAD_VIEWS=$(abspath $(HEAD_BUILD_VIEWS))
+TOP_ORFS = $(TOP_ORFS_ANY) HEAD_VIEWS=$(abspath $(HEAD_VIEWS))
 
 .PHONY: top-head-views top-synth top-floorplan top-place top-place-report top-cts top-grt \
   top-route top-final top-views top-route-report top-force
@@ -64,12 +75,12 @@ endef
 top_settings = awk -v stop="\# $(1)" '$$0 == stop {exit} {print}' $(TOP_CONFIG)
 
 # Synthesis sees the head as a black box, so it hashes the head's pins and not its timing.
-TOP_HEAD_PINS = grep -E '^ *(pin|bus|direction) *[(:]' $(HEAD_VIEWS)/mha_head_slow.lib
+TOP_HEAD_PINS = grep -E '^ *(pin|bus|direction) *[(:]' $(HEAD_BUILD_VIEWS)/mha_head_slow.lib
 
 TOP_HEAD_INPUTS = $(HEAD_PLACED) $(HEAD_PLACED_SDC) flow/scripts/top_head_views.tcl
 TOP_SYNTH_INPUTS = $(TOP_SOURCES) $(TOP_SDC)
 TOP_FLOORPLAN_INPUTS = $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.sdc \
-  $(HEAD_VIEW_FILES) flow/scripts/head_scan_swap.tcl flow/scripts/top_tracks.tcl \
+  $(HEAD_BUILD_VIEW_FILES) flow/scripts/head_scan_swap.tcl flow/scripts/top_tracks.tcl \
   flow/scripts/top_macros.tcl flow/scripts/top_pins.tcl flow/scripts/top_pdn.tcl \
   flow/scripts/top_pdn_check.tcl flow/scripts/top_tapcell.tcl
 TOP_PLACE_INPUTS = $(TOP_STAMPS)/floorplan.hash flow/scripts/top_connect.tcl \
@@ -90,14 +101,18 @@ $(TOP_STAMPS)/head.hash: top-force
 
 # Only the head's flow delivers its views, so a missing one stops the top here. Views from
 # the placed head are made on demand.
-ifeq ($(abspath $(HEAD_VIEWS)),$(abspath $(HEAD_VIEWS_PLACED)))
+ifeq ($(abspath $(HEAD_BUILD_VIEWS)),$(abspath $(HEAD_VIEWS_PLACED)))
 $(TOP_STAMPS)/synth.hash: $(HEAD_VIEWS_PLACED)/mha_head.lef
+endif
+ifeq ($(abspath $(HEAD_BUILD_VIEWS)),$(abspath $(HEAD_VIEWS_CTS)))
+$(TOP_STAMPS)/synth.hash: $(HEAD_VIEWS_CTS)/mha_head.lef
 endif
 
 $(TOP_STAMPS)/synth.hash: top-force
-	@for view in $(HEAD_VIEW_FILES); do \
+	@for view in $(HEAD_BUILD_VIEW_FILES); do \
 	  [ -s $$view ] || { echo "mha_top: no head view $$view. The head's flow delivers them" \
-	    "(make head-views), or pass HEAD_VIEWS=$(HEAD_VIEWS_PLACED) for views from the placed head." >&2; exit 1; }; \
+	    "(make head-views), or pass HEAD_BUILD_VIEWS=$(HEAD_VIEWS_CTS) for estimates from the head's tree," \
+	    "or HEAD_VIEWS=$(HEAD_VIEWS_PLACED) for views from the placed head." >&2; exit 1; }; \
 	done
 	$(call top_stamp,$(TOP_SYNTH_INPUTS),$(call top_settings,Timing corners); $(TOP_HEAD_PINS))
 
@@ -141,30 +156,30 @@ $(HEAD_VIEWS_PLACED)/mha_head.lef: $(TOP_STAMPS)/head.hash
 
 # Stages
 $(TOP_RESULTS)/1_synth.odb: $(TOP_STAMPS)/synth.hash
-	$(TOP_ORFS) clean_synth
-	$(TOP_ORFS) synth
+	$(TOP_ORFS_BUILD) clean_synth
+	$(TOP_ORFS_BUILD) synth
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_STAMPS)/floorplan.hash
-	$(TOP_ORFS) do-floorplan
+	$(TOP_ORFS_BUILD) do-floorplan
 
 $(TOP_RESULTS)/3_place.odb: $(TOP_STAMPS)/place.hash
-	$(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp \
+	$(TOP_ORFS_BUILD) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp \
 	  do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts.hash
-	$(TOP_ORFS) do-cts
+	$(TOP_ORFS_BUILD) do-cts
 
 # Global routing is judged on its own (overflow and slack) before the
 # much longer detailed routing starts.
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/grt.hash
-	$(TOP_ORFS) do-5_1_grt
+	$(TOP_ORFS_BUILD) do-5_1_grt
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route.hash
-	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_ORFS_BUILD) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # The final report and the routed picture need no head GDS, only the merge does.
 $(TOP_RESULTS)/6_final.odb: $(TOP_STAMPS)/final.hash
-	$(TOP_ORFS) do-finish
+	$(TOP_ORFS_BUILD) do-finish
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/gds.hash
 	$(TOP_ORFS) do-gds
@@ -183,7 +198,8 @@ TOP_SIGNED_VARIANT ?= eco
 TOP_SIGNED = $(TOP_WORK)/results/asap7/mha_top/$(TOP_SIGNED_VARIANT)
 TOP_SIGNED_STAMP = $(TOP_STAMPS)/$(if $(filter eco,$(TOP_SIGNED_VARIANT)),eco,gds).hash
 TOP_ECO_INPUTS = $(TOP_STAMPS)/final.hash flow/scripts/top_eco.tcl \
-  flow/scripts/top_grt_pre.tcl flow/scripts/top_m7_check.tcl constraints/mha_top_func.sdc
+  flow/scripts/top_grt_pre.tcl flow/scripts/top_m7_check.tcl constraints/mha_top_func.sdc \
+  $(HEAD_VIEW_FILES)
 
 .PHONY: top-eco
 top-eco: $(TOP_ECO)/6_final.gds
@@ -229,7 +245,7 @@ $(TOP_VIEWS)/mha_top.gds: $(TOP_STAMPS)/views.hash
 # placed instances.
 runs/mha_top_placed.png: $(TOP_STAMPS)/report.hash
 	TOP_ODB=$(TOP_RESULTS)/3_place.odb TOP_SDC=constraints/mha_top_func.sdc \
-	  HEAD_VIEWS=$(HEAD_VIEWS) TOP_PATHS=runs/mha_top_place_paths.txt \
+	  HEAD_VIEWS=$(HEAD_BUILD_VIEWS) TOP_PATHS=runs/mha_top_place_paths.txt \
 	  openroad -exit -no_init -threads $(NUM_CORES) flow/scripts/top_place_report.tcl \
 	  > $(TOP_WORK)/place_report.log 2>&1
 	ODB=$(TOP_RESULTS)/3_place.odb OUT=$(TOP_WORK)/placement.txt \
@@ -263,6 +279,6 @@ top-grt-probe: $(TOP_RESULTS)/3_place.odb
 	@mkdir -p $(TOP_PROBE)
 	cp $(TOP_RESULTS)/3_place.odb $(TOP_PROBE)/4_cts.odb
 	cp $(TOP_RESULTS)/3_place.sdc $(TOP_PROBE)/4_cts.sdc
-	$(TOP_ORFS) FLOW_VARIANT=probe SKIP_INCREMENTAL_REPAIR=1 SKIP_ANTENNA_REPAIR=1 do-5_1_grt
+	$(TOP_ORFS_BUILD) FLOW_VARIANT=probe SKIP_INCREMENTAL_REPAIR=1 SKIP_ANTENNA_REPAIR=1 do-5_1_grt
 
 top-force:

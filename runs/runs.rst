@@ -49,6 +49,8 @@ are in the files named in the last column.
    "top", "scratch: tree 1 without the clock split", "14b9648 and CLOCK_SPLIT_SPAN = 0", "global route, no repair", "", "", "", "", "", "core_clk registers 512.8 to 608.9 ps", "15_top_tree_heads_off.rst"
    "top", "base, tree 2 (SRAM clock buffers, repeaters at the port)", "1ad8d25", "clock tree and repair", "+19.2", "0", "+1.6, 12,691 hold buffers", "", "", "registers 472.3 to 524.3 ps at the tree", "15_top_tree_heads_off.rst"
    "top", "base, tree 2", "1ad8d25", "global route with clock split, repair_design and setup repair", "-175.3 after repair_design, +4.4 after setup repair (global-route parasitics)", "-10,892.9 to 0", "not repaired at this stage", "38 after 10 iterations", "", "core_clk registers 498.1 to 596.9 ps before repair", "15_top_tree_heads_off.rst"
+   "top", "base, tree 2, clock buffers moved to their loads", "239a477", "detailed route (12 threads, 7,861 s) and final report; database lost with its build folder", "-63.0 (flow's extraction)", "-2,248.5", "12,679 hold buffers, 7.87% (global route)", "", "0 router violations after 9 iterations", "54.2% of the core; core_clk registers 499.5 to 557.8 ps at global route", "16_top_routed_eco_signoff.rst"
+   "top", "eco", "239a477 and the round's net rename", "sign-off extraction of base (538 s; its check failed on 4 port-buffer nets), ECO round started, not finished", "", "", "", "", "", "", "16_top_routed_eco_signoff.rst"
 
 The top run of commit 1b1066c reached detailed placement only after its rows
 under the head channels were removed from the database by hand, because their
