@@ -27,7 +27,10 @@ HEAD_VIEW_FILES = $(HEAD_VIEWS)/mha_head.lef $(HEAD_VIEWS)/mha_head_slow.lib \
 # signed head's; HEAD_BUILD_VIEWS=$(HEAD_VIEWS_CTS) builds the top on the estimates of the
 # head's clock-tree database (make head-views-cts), so that both levels run side by side.
 # The ECO round, the final report, the GDS, the top's views and the sign-off always read
-# HEAD_VIEWS, the signed head's, and the ECO round repairs what they change.
+# HEAD_VIEWS, the signed head's, and the ECO round repairs what they change. Such a top
+# is for judging the floorplan and routing early: the estimated views give the heads
+# 41 ps more core_clk insertion than the signed ones, and the top's tree followed them
+# (run record 16), so the top that is signed is built on the signed views.
 HEAD_VIEWS_CTS ?= build/views/mha_head_cts
 HEAD_BUILD_VIEWS ?= $(HEAD_VIEWS)
 HEAD_BUILD_VIEW_FILES = $(HEAD_BUILD_VIEWS)/mha_head.lef $(HEAD_BUILD_VIEWS)/mha_head_slow.lib \
