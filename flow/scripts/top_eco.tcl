@@ -12,6 +12,13 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set source_dir $::env(TOP_ECO_FROM)
 read_db $source_dir/6_final.odb
 set block [ord::get_db_block]
+# The wire RC of the flow's stages, which the repairs estimate new and changed nets by
+# (repair_design stopped with RSZ-0089 without it, on the routed top of 09a0185).
+if {[info exists ::env(LAYER_PARASITICS_FILE)] && $::env(LAYER_PARASITICS_FILE) ne ""} {
+  source $::env(LAYER_PARASITICS_FILE)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
 
 read_spef -corner slow $::env(TOP_ECO_SPEF_DIR)/SS.spef
 read_spef -corner fast $::env(TOP_ECO_SPEF_DIR)/FF.spef
