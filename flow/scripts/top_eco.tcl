@@ -35,9 +35,32 @@ set ::env(CLOCK_SPLIT_SPAN) 0
 source $script_dir/top_grt_pre.tcl
 global_route -start_incremental
 
+# Each cell's place and master before the repairs: a cell that keeps both is left as it
+# is, and a resized one counts as changed, since its pins and width change.
 set locations {}
 foreach inst [$block getInsts] {
-  dict set locations [$inst getName] [$inst getLocation]
+  dict set locations [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+proc unchanged {inst} {
+  set name [$inst getName]
+  return [expr {[dict exists $::top_eco_locations $name]
+    && [dict get $::top_eco_locations $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]}]
+}
+set ::top_eco_locations $locations
+# Each signal net's pins before the repairs: pin swaps and gate clones change a net's
+# pins without moving or resizing the cells on it.
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  return [lsort $pins]
+}
+set net_pins_before {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set net_pins_before [$net getName] [net_pins $net]
+  }
 }
 
 # Ports with no buffer
@@ -81,10 +104,12 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 # Legal placement
-# Cells that were there before stay where they are, so only new cells move.
+# Cells that were there before, unchanged, stay where they are, so only new and resized
+# cells move: a resized cell held in place overlapped its neighbours (DPL-0033 on 13
+# cells, on the routed top of 09a0185).
 set held {}
 foreach inst [$block getInsts] {
-  if {[dict exists $locations [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  if {[unchanged $inst] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend held $inst
   }
@@ -99,8 +124,7 @@ global_connect
 # Nets to route again
 set touched {}
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $locations $name] && [dict get $locations $name] eq [$inst getLocation]} {
+  if {[unchanged $inst]} {
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -110,7 +134,14 @@ foreach inst [$block getInsts] {
     }
   }
 }
-utl::info FLW 972 "[dict size $touched] nets on new or moved cells"
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![$net isSpecial] && !([dict exists $net_pins_before $name]
+      && [dict get $net_pins_before $name] eq [net_pins $net])} {
+    dict set touched $name $net
+  }
+}
+utl::info FLW 972 "[dict size $touched] nets on new, moved or resized cells, or with other pins than before"
 foreach net [dict values $touched] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
