@@ -51,6 +51,10 @@ are in the files named in the last column.
    "top", "base, tree 2", "1ad8d25", "global route with clock split, repair_design and setup repair", "-175.3 after repair_design, +4.4 after setup repair (global-route parasitics)", "-10,892.9 to 0", "not repaired at this stage", "38 after 10 iterations", "", "core_clk registers 498.1 to 596.9 ps before repair", "15_top_tree_heads_off.rst"
    "top", "base, tree 2, clock buffers moved to their loads", "239a477", "detailed route (12 threads, 7,861 s) and final report; database lost with its build folder", "-63.0 (flow's extraction)", "-2,248.5", "12,679 hold buffers, 7.87% (global route)", "", "0 router violations after 9 iterations", "54.2% of the core; core_clk registers 499.5 to 557.8 ps at global route", "16_top_routed_eco_signoff.rst"
    "top", "eco", "239a477 and the round's net rename", "sign-off extraction of base (538 s; its check failed on 4 port-buffer nets), ECO round started, not finished", "", "", "", "", "", "", "16_top_routed_eco_signoff.rst"
+   "head", "base, eco, eco2 rebuilt from an empty build folder; sign-off", "09a0185", "whole sign-off run, SIGNOFF PASS", "setup +87.5; hold +0.9 (FF)", "0", "6,692 hold buffers, 6.33%", "0", "0 router violations", "69.1% of the core routed", "16_top_routed_eco_signoff.rst"
+   "top", "base on the head's clock-tree views", "09a0185", "clock tree and repair", "+40.3", "0", "+1.3, 12,558 hold buffers", "", "", "registers 507.2 to 575.2 ps at the tree", "16_top_routed_eco_signoff.rst"
+   "top", "base on the head's clock-tree views", "09a0185", "global route with repair_design and setup repair", "+1.3 after setup repair (global-route parasitics)", "0", "-38.9 (1,205 endpoints, not repaired at this stage)", "163 after 10 iterations", "", "core_clk registers 549.1 to 642.5 ps", "16_top_routed_eco_signoff.rst"
+   "top", "base on the head's clock-tree views", "09a0185", "clock move, detailed route (12 threads, 78 min), final report", "-102.4 (flow's extraction)", "-13,616.5", "-36.3 (930 endpoints)", "163 at global route, cleared", "0 router violations after 27 iterations", "core_clk registers 549.1 to 641.7 ps after the move", "16_top_routed_eco_signoff.rst"
 
 The top run of commit 1b1066c reached detailed placement only after its rows
 under the head channels were removed from the database by hand, because their
