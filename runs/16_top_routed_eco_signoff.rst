@@ -144,7 +144,7 @@ The estimated views cost the top its clock budget. The head's timing view from
 its clock-tree database gives ``core_clk`` 210.4 to 295.1 ps of insertion inside
 the head at the slow corner, against 187.5 to 235.5 ps in the view of the signed
 head, 41 ps more in the middle; the top's tree, which balances its registers
-against the middle of each head's insertion, put them 41 ps later too: mean
+against the middle of each head's insertion, put them later too: mean
 530.5 ps after the heads were balanced (FLW 929), and 549.1 to 642.5 ps at global
 route (mean 574.7 ps), against 498.1 to 596.9 ps for the same tree on the signed
 views (commit 1ad8d25). The two abstracts also differ: the blockages of the

@@ -12,7 +12,7 @@ The second picture is the routed top after its ECO round (run `eco` on commit 1e
 
 ## Status
 
-**Not signed off.** The head partition passes its whole sign-off run on the current RTL: SIGNOFF PASS on commit 9e0145e, and again on its rebuild from an empty build folder at commit 09a0185, with the same figures (`runs/08_head_routed_signoff.rst`, `runs/16_top_routed_eco_signoff.rst`). **RTL freeze is declared at the RTL of commit 9e0145e**: the last miss that could have called for an RTL change, setup into the buffer macros' write data, closes by repair at global route on the current RTL (-206.2 ps to +2.0 ps, `runs/15_top_tree_heads_off.rst`). The top on the current RTL has been routed twice to 0 router violations, but no whole sign-off run of it exists. The first, on the files of 239a477 with the signed head's views, read setup -63.0 ps in the flow's report; its build folder was lost while its ECO round ran. The second, on commit 09a0185, was built beside the head on the estimated views of the head's clock-tree database to time the whole chain: those views gave the heads 41 ps more insertion, its registers came out 41 ps later (549.1 to 642.5 ps at global route), and its flow report reads setup -102.4 ps and hold -36.3 ps before the ECO round; after its ECO round the flow reads setup -250.9 ps and hold -32.7 ps (5 endpoints), and a sign-off timing run (`--only slack,electrical,clocks`) reads setup -250.9 ps, functional hold -0.8 ps at FF and shift output hold -204.2 ps, since the round's reroute laid some repaired nets far longer than their estimates. The chain from an empty build folder to a signed top is longer than one working session here (about 1 h 50 min for the head with its sign-off run, and 2 h 50 min for the top to its routed final report, before its ECO round and its whole sign-off run). Each figure in the table names its run and commit.
+**Not signed off.** The head partition passes its whole sign-off run on the current RTL: SIGNOFF PASS on commit 9e0145e, and again on its rebuild from an empty build folder at commit 09a0185, with the same figures (`runs/08_head_routed_signoff.rst`, `runs/16_top_routed_eco_signoff.rst`). **RTL freeze is declared at the RTL of commit 9e0145e**: the last miss that could have called for an RTL change, setup into the buffer macros' write data, closes by repair at global route on the current RTL (-206.2 ps to +2.0 ps, `runs/15_top_tree_heads_off.rst`). The top on the current RTL has been routed twice to 0 router violations, but no whole sign-off run of it exists. The first, on the files of 239a477 with the signed head's views, read setup -63.0 ps in the flow's report; its build folder was lost while its ECO round ran. The second, on commit 09a0185, was built beside the head on the estimated views of the head's clock-tree database to time the whole chain: those views gave the heads 41 ps more insertion, and its registers came out later (549.1 to 642.5 ps at global route, against 498.1 to 596.9 ps for the same tree on the signed views), and its flow report reads setup -102.4 ps and hold -36.3 ps before the ECO round; after its ECO round the flow reads setup -250.9 ps and hold -32.7 ps (5 endpoints), and a sign-off timing run (`--only slack,electrical,clocks`) reads setup -250.9 ps, functional hold -0.8 ps at FF and shift output hold -204.2 ps, since the round's reroute laid some repaired nets far longer than their estimates. The chain from an empty build folder to a signed top is longer than one working session here (about 1 h 50 min for the head with its sign-off run, and 2 h 50 min for the top to its routed final report, before its ECO round and its whole sign-off run). Each figure in the table names its run and commit.
 
 The table holds the specification's targets against what has been measured. Each figure names its run and the commit whose files made it; "not run" means no run has measured it yet. Top figures come from the flow's own timer unless a check is named.
 
