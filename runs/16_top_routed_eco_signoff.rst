@@ -256,4 +256,8 @@ removal, shift, SS      -19.1 ps, ``cfg_rst_n`` at ``u_cfg_reset``
 slew, SS                95 pins over, worst 0.851 ns against 0.32 ns
 capacitance, SS         8 pins over, worst 42.0 fF against 23.04 fF, on the
                         round's own repair buffers (``wire44455``)
+clocks                  11 of 13 items; one clock pin over the 60 ps slew
+                        limit at TT in both modes
+                        (``u_mc_port0.request_data_n[104]``, 100.4 ps of
+                        14,060 pins); the check took 2,473 s
 ======================  =====================================================
