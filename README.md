@@ -63,7 +63,7 @@ Closed:
 - Our own checks of what the sign-off does not judge: flat timing (`scripts/flat_timing.tcl`), clock insertion and skew at each level and across the hierarchy (`scripts/check_tree.tcl`), hold-buffer and SLVT shares and utilization (`scripts/check_cells.tcl`), each seen to fail on a bad input.
 
 Open (each is in `signoff/pending` or in the review table):
-- The top on the current RTL has no sign-off run past its extraction (`runs/16_top_routed_eco_signoff.rst`). It was routed to 0 router violations on the files of 239a477 with the signed head's views (flow's report: setup -63.0 ps before its ECO round), and that build was lost while its ECO round ran. On commit 09a0185 it was routed again (0 violations after 27 iterations, 78 minutes at 12 threads) on the head's clock-tree views: setup -102.4 ps and hold -36.3 ps (930 endpoints) in the flow's report before its ECO round. The round, run to its end for the first time after two fixes, nearly closed hold (5 endpoints, -32.7 ps) but took setup to -250.9 ps, because it judged its repairs on estimates of the nets it changed and the reroute laid some of them far longer; a second round on the sign-off's extraction of the first, as the head's flow has, has not run. The sign-off's timing run on it (`--only`) also reads 95 pins over the slew limit and 8 over capacitance at SS, and one clock pin over the clock slew limit (100.4 ps at TT against 60 ps), while its other clock items, port registers' skew among them, pass. Its GDS merge, views, whole sign-off run and our own checks have not run on a top of the current RTL.
+- The top on the current RTL has no sign-off run past its extraction (`runs/16_top_routed_eco_signoff.rst`). It was routed to 0 router violations on the files of 239a477 with the signed head's views (flow's report: setup -63.0 ps before its ECO round), and that build was lost while its ECO round ran. On commit 09a0185 it was routed again (0 violations after 27 iterations, 78 minutes at 12 threads) on the head's clock-tree views: setup -102.4 ps and hold -36.3 ps (930 endpoints) in the flow's report before its ECO round. The round, run to its end for the first time after two fixes, nearly closed hold (5 endpoints, -32.7 ps) but took setup to -250.9 ps, because it judged its repairs on estimates of the nets it changed and the reroute laid some of them far longer; a second round on the sign-off's extraction of the first, as the head's flow has, has not run. The sign-off's timing run on it (`--only`) also reads 95 pins over the slew limit and 8 over capacitance at SS, and one clock pin over the clock slew limit (100.4 ps at TT against 60 ps), while its other clock items, port registers' skew among them, pass. Its GDS was merged only for that top on the head's clock-tree views; the top's views, a whole sign-off run and our own checks have not run on a top of the current RTL.
 - The whole chain from an empty build folder to a signed top is longer than one working session here: on 09a0185 the head took about 1 h 50 min with its whole sign-off run, and the top 2 h 50 min to its routed final report, before its extraction, ECO round and whole sign-off run. Building the top on the head's clock-tree views saves the head's time but gives the heads 41 ps more insertion, which the top's tree follows, so the signed top must be built on the signed views.
 - Shift hold at the heads' S2M outputs: at global route the outputs that leave a head on `head_clk` (about 350 ps) miss hold by up to 163.2 ps against the one test clock's mean arrival (about 514 ps) on 1,401 endpoints; the plan's 100 ps for `head_clk` at the top and the top's hold-buffer share leave no room for the obvious repairs (`runs/16_top_routed_eco_signoff.rst`).
 - The routed top of 5937efa has had no repair since its tree: setup misses by 259.8 ps into the buffer macros' write data (988 endpoints), functional hold by 100.4 ps at FF (2,190, scan links behind long leaf clock wires), shift hold by 92.0 ps and output hold in shift by 185.1 ps, and 712 pins are over the slew limit. The ECO round (`make top-eco`) has not run on it.
