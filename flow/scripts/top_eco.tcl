@@ -2,8 +2,9 @@
 # Run through the flow's 'make run' in its own variant. It reads the routed database of
 # TOP_ECO_FROM and the sign-off's extraction of it (TOP_ECO_SPEF_DIR with SS.spef and
 # FF.spef), buffers again any port whose buffer setup repair took away, repairs slew,
-# capacitance, setup and hold, routes the touched nets again and writes 6_1_fill.odb
-# of its own variant.
+# capacitance, setup and hold, routes the touched nets again, repairs setup once more on
+# its own extraction of the routed nets by threshold voltage swaps, and writes
+# 6_1_fill.odb of its own variant.
 
 set script_dir [file dirname [file normalize [info script]]]
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -35,16 +36,26 @@ set ::env(CLOCK_SPLIT_SPAN) 0
 source $script_dir/top_grt_pre.tcl
 global_route -start_incremental
 
-# Each cell's place and master before the repairs: a cell that keeps both is left as it
-# is, and a resized one counts as changed, since its pins and width change.
+# Each cell's place and footprint before the repairs: a cell that keeps both is held in
+# place, and a resized one counts as changed, since its pins and width change. A cell
+# swapped to another threshold voltage keeps its footprint (the kit's three flavours of a
+# cell differ only in their implant layer, with the same outline and pin shapes), so it is
+# held too: on the routed top of 09a0185, 193 of the round's 227 resized cells were such
+# swaps. The router still routes their nets again, since it marks every net on a swapped
+# cell while its incremental mode is open.
+proc footprint {inst} {
+  set master [$inst getMaster]
+  regsub {_ASAP7_75t_(R|L|SL)$} [$master getName] {} cell
+  return [list [$inst getLocation] $cell [$master getWidth] [$master getHeight]]
+}
 set locations {}
 foreach inst [$block getInsts] {
-  dict set locations [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  dict set locations [$inst getName] [footprint $inst]
 }
 proc unchanged {inst} {
   set name [$inst getName]
   return [expr {[dict exists $::top_eco_locations $name]
-    && [dict get $::top_eco_locations $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]}]
+    && [dict get $::top_eco_locations $name] eq [footprint $inst]}]
 }
 set ::top_eco_locations $locations
 # Each signal net's pins before the repairs: pin swaps and gate clones change a net's
@@ -99,8 +110,12 @@ utl::info FLW 975 "$port_buffers ports buffered again"
 # Slew, capacitance and setup, then hold at both corners
 # The nets that the repairs change have no extracted parasitics until the final report
 # extracts them again; the resizer estimates them in the meantime.
+# Setup repair clones no gates: a clone takes part of its driver's loads onto a net that
+# exists only as an estimate until it is routed. On the routed top of 09a0185 the round's
+# one clone, an AO21x1, came out driving 27 fF at 416 ps of slew once routed, on the worst
+# path after the round (-250.9 ps against +0.003 ps estimated).
 repair_design -verbose
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_gate_cloning -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 # Legal placement
@@ -153,16 +168,55 @@ global_route -end_incremental
 # An ECO's detailed route on a routed block can stop with DRT-1231 (a pin without an
 # access point) on a net that was not touched, as the head's did. The run then routes
 # every signal net again from the global routes.
-if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1} message]} {
-  utl::warn FLW 973 "detailed routing of the touched nets stopped ($message), so every signal net is routed again"
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+proc eco_route {report} {
+  if {[catch {detailed_route -output_drc $report -verbose 1} message]} {
+    utl::warn FLW 973 "detailed routing of the touched nets stopped ($message), so every signal net is routed again"
+    foreach net [[ord::get_db_block] getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
     }
+    detailed_route -output_drc $report -verbose 1
   }
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
 }
+eco_route $::env(REPORTS_DIR)/eco_route_drc.rpt
 source $script_dir/top_m7_check.tcl
+
+# Setup on the routed nets
+# The repairs above judged new and changed nets by estimates. The routed database is
+# extracted here with the flow's own rules, and setup is repaired once more by threshold
+# voltage swaps alone, which change no footprint and no pin shape. The router's
+# incremental mode must be open while cells are swapped (the resizer crashed in
+# GlobalRouter::addDirtyNet without it), and closing it strips the wires of the nets on
+# swapped cells, so those are routed again on the same pins. On the routed top of
+# 09a0185 after its ECO round, 97 such swaps took setup from -250.9 to +2.7 ps on the
+# flow's extraction, and 215 nets lost their wires (scratch run of this sequence).
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/6_0_eco.spef
+read_spef -corner slow $::env(RESULTS_DIR)/6_0_eco.spef
+read_spef -corner fast $::env(RESULTS_DIR)/6_0_eco.spef
+utl::info FLW 977 "setup and hold on the routed, extracted nets before the swaps:"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence vt_swap -skip_last_gasp -verbose
+global_route -end_incremental
+set unwired 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr unwired
+  }
+}
+utl::info FLW 978 "$unwired nets on swapped cells to route again; setup and hold after the swaps:"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+if {$unwired > 0} {
+  eco_route $::env(REPORTS_DIR)/eco_swap_route_drc.rpt
+  source $script_dir/top_m7_check.tcl
+}
 
 # Fill and supplies
 filler_placement $::env(FILL_CELLS)
