@@ -8,42 +8,42 @@ The picture is the routed head partition (run `eco2` of `mha_head`, 77.8 x 153.5
 
 ![mha_top routed](runs/mha_top_routed.png)
 
-The second picture is the routed top after its ECO round (run `eco` on commit 1ea0375, built on the head's clock-tree views, 452.5 x 283.6 um; `runs/16_top_routed_eco_signoff.rst`) as the flow's final report drew it: the four heads along the south edge, the regfile row and the write-buffer banks along the north edge, and the top's logic between them. `runs/mha_top_routed_clocks.png` shows its clock nets and `runs/mha_top_routed_units.png` its cells by unit.
+The second picture is the routed top after its ECO round (run `eco` on commit cb21c30, built on the head's clock-tree views, 452.5 x 283.6 um; `runs/17_top_chain_swap_pass_signoff.rst`) as the flow's final report drew it: the four heads along the south edge, the regfile row and the write-buffer banks along the north edge, and the top's logic between them. `runs/mha_top_routed_clocks.png` shows its clock nets and `runs/mha_top_routed_units.png` its cells by unit.
 
 ## Status
 
-**Not signed off.** The head partition passes its whole sign-off run on the current RTL: SIGNOFF PASS on commit 9e0145e, and again on its rebuild from an empty build folder at commit 09a0185, with the same figures (`runs/08_head_routed_signoff.rst`, `runs/16_top_routed_eco_signoff.rst`). **RTL freeze is declared at the RTL of commit 9e0145e**: the last miss that could have called for an RTL change, setup into the buffer macros' write data, closes by repair at global route on the current RTL (-206.2 ps to +2.0 ps, `runs/15_top_tree_heads_off.rst`). The top on the current RTL has been routed twice to 0 router violations, but no whole sign-off run of it exists. The first, on the files of 239a477 with the signed head's views, read setup -63.0 ps in the flow's report; its build folder was lost while its ECO round ran. The second, on commit 09a0185, was built beside the head on the estimated views of the head's clock-tree database to time the whole chain: those views gave the heads 41 ps more insertion, and its registers came out later (549.1 to 642.5 ps at global route, against 498.1 to 596.9 ps for the same tree on the signed views), and its flow report reads setup -102.4 ps and hold -36.3 ps before the ECO round; after its ECO round the flow reads setup -250.9 ps and hold -32.7 ps (5 endpoints), and a sign-off timing run (`--only slack,electrical,clocks`) reads setup -250.9 ps, functional hold -0.8 ps at FF and shift output hold -204.2 ps, since the round's reroute laid some repaired nets far longer than their estimates. The chain from an empty build folder to a signed top is longer than one working session here (about 1 h 50 min for the head with its sign-off run, and 2 h 50 min for the top to its routed final report, before its ECO round and its whole sign-off run). Each figure in the table names its run and commit.
+**Not signed off.** Figures below are from commit cb21c30 unless a row names another. The head partition passes its whole sign-off run on the current RTL: SIGNOFF PASS on commit 9e0145e, and again on its rebuilds from an empty build folder at commits 09a0185 and cb21c30, with the same figures (`runs/08_head_routed_signoff.rst`, `runs/17_top_chain_swap_pass_signoff.rst`). **RTL freeze is declared at the RTL of commit 9e0145e**: the last miss that could have called for an RTL change, setup into the buffer macros' write data, closes by repair (`runs/15_top_tree_heads_off.rst`). The top of the current RTL has had its first whole sign-off run, on commit cb21c30: routed to 0 router violations, repaired by its scripted ECO round (`make top-eco`) and signed with the signed head's views, it reads SIGNOFF FAIL with 19 checks passed. Its open items are setup -29.1 ps at SS on 4 endpoints, functional hold -1.0 ps at FF on 1, the shift-mode hold misses that the plan leaves (output hold at the heads' S2M ports -205.9 ps, a synchronizer input -61.1 ps), 87 pins over the slew limit and 9 over capacitance, one clock pin at 100.4 ps of slew at TT, and 2,439 V6 spacing errors in the power grid's M6 to M7 vias; its `macros` check failed because this top was built on the head's clock-tree views (their abstract differs from the signed one), and six checks failed only on pending rows that had nothing left under them, which are now removed. The top was built on those views so that the whole chain fits a working session (head 1 h 47 min with its sign-off, top 2 h 39 min to its final report, 63 min for its ECO round, 56 min for its sign-off run, side by side); the top that is signed must be built on the signed views. Each figure in the table names its run and commit.
 
 The table holds the specification's targets against what has been measured. Each figure names its run and the commit whose files made it; "not run" means no run has measured it yet. Top figures come from the flow's own timer unless a check is named.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core_clk setup, head, routed | 1.25 ns at SS, 0.63 V, 100 C | WNS +87.5 ps (sign-off, extracted) | `mha_head` eco2 rebuilt, signed on 9e0145e and again on 09a0185 |
-| hold, head, routed | 0 at every corner, both modes | +0.9 ps worst (FF), +7.3 ps shift at SS | `mha_head` eco2 rebuilt, signed on 9e0145e and again on 09a0185 |
+| core_clk setup, head, routed | 1.25 ns at SS, 0.63 V, 100 C | WNS +87.5 ps (sign-off, extracted) | `mha_head` eco2, signed on 9e0145e and again on 09a0185 and cb21c30 |
+| hold, head, routed | 0 at every corner, both modes | +0.9 ps worst (FF), +7.3 ps shift at SS | `mha_head` eco2, signed on 9e0145e and again on 09a0185 and cb21c30 |
 | core_clk, top's own paths, after placement | within about 5% (-62 ps) | WNS 0.0 ps (ideal clocks); the worst path into a write-buffer macro has +85.1 ps; -31.6 ps on one path through head 3 (head views from its tree) | `mha_top` base, 3efe20c RTL, 182d9eb flow |
 | top after the tree | 1.25 ns; hold 0 | current RTL, tree 2: setup +19.2 ps, hold +1.6 ps (placement parasitics, both corners), 12,691 hold buffers, registers 472.3 to 524.3 ps; tree 1: setup +2.8 ps, hold +1.6 ps, 14,185 hold buffers; 5937efa: setup +11.0 ps, hold +1.2 ps, 14,053 hold buffers | `mha_top` base, 1ad8d25 and 14b9648 (RTL of 9e0145e); 5937efa |
 | top global route | no overflow; 1.25 ns | current RTL, tree 2: 38 gcells over after 10 iterations (M6 26, M4 7); setup -175.3 ps after repair_design, +4.4 ps after setup repair (global-route parasitics); tree 1: 330 gcells over after 10 iterations (M4 146, M6 113, M2 47); setup -206.2 ps after repair_design, +2.0 ps after setup repair (global-route parasitics); hold -48.7 ps on 1,093 endpoints, not repaired there. 5937efa: 310 gcells over, cleared by the detailed router | `mha_top` base, 1ad8d25 and 14b9648; 5937efa |
-| top routed | 1.25 ns; hold 0 | current RTL: 239a477 (signed head's views, clock buffers moved to their loads), setup -63.0 ps (TNS -2,248.5 ps) before the ECO round, which did not finish; 09a0185 (head's clock-tree views), setup -102.4 ps (TNS -13,616.5 ps) and hold -36.3 ps (930 endpoints) before the ECO round; after it (`eco`, 1ea0375) setup -250.9 ps (TNS -30,495.6 ps) and hold -32.7 ps on 5 endpoints, and in the sign-off's timing run setup -250.9 ps (392 endpoints), hold -0.8 ps func FF, shift hold -61.0 ps and output hold in shift -204.2 ps. Before the rtl-check fix, 5937efa: setup -259.8 ps (TNS -41,231 ps), hold -99.2 ps at FF, no repair since the tree (flow's extraction); earlier routed top of 102824b: sign-off setup -315.64 ps, hold -107.1 ps func FF, -400.4 ps shift SS | flow's report, `mha_top` base of 239a477 and 09a0185 (`runs/16_top_routed_eco_signoff.rst`); 5937efa; 102824b |
+| top routed | 1.25 ns; hold 0 | whole sign-off run on `eco` (built on the head's clock-tree views, ECO round with its swap pass): setup -29.1 ps at SS (4 endpoints), +160.1 ps TT, +247.0 ps FF; hold func -1.0 ps at FF (1 endpoint); shift: hold -61.1 ps at FF (46), output hold -205.9 ps at SS (1,409 of 2,573), `cfg_rst_n` removal -17.4 ps. Flow's report before the round -102.4 ps (TNS -13,616.5 ps), hold -36.3 ps (930 endpoints). Earlier: routed top of 239a477 on the signed views, flow's report -63.0 ps before its ECO round (build lost) | sign-off `slack`, `mha_top` eco of cb21c30 (`runs/17_top_chain_swap_pass_signoff.rst`); 239a477 (`runs/16_top_routed_eco_signoff.rst`) |
 | throughput | at least 980 lines per 1,000 cycles | 999 | `test=workload`, 10a1ed1 |
 | request input to hazard decision | at most 5 core cycles | 3, asserted in every run | RTL assertion, e765a1e |
 | buffer free to credit at the partition port | at most 4 core cycles | 2, asserted in every run | RTL assertion, e765a1e |
 | cells, head (synthesized) | 25,000 planned, at most 75,000 | 39,270 (`CREDIT_DEPTH` 12) | sign-off `size`, `mha_head` eco2 rebuilt, signed on 9e0145e |
-| cells, top's own (synthesized) | 18,000 planned, at most 54,000 | 55,523 cells with buffers and ties by the flow's count (56,020 before the rtl-check fix, 50,257 of them without buffers and ties); 49,051 before the write-buffer change, by the sign-off's `size` check | flow, rtl-check fix (`runs/13_top_rtl_check.rst`) and 3efe20c; sign-off `size`, 6c0fb66 |
-| utilization | head 58%, top 52% at the start | head 58% of the scanned netlist at the start, 69.1% routed; top 52%, 54.2% routed | `scripts/check_cells.tcl`, `mha_head` eco2 rebuilt, signed on 9e0145e; `mha_top` base, 5937efa |
-| SLVT cells | at most 35% a level | head 6.4%; top 8.3% routed | `scripts/check_cells.tcl`, `mha_head` eco2 rebuilt, signed on 9e0145e; `mha_top` base, 5937efa |
-| clock insertion and skew, head | 250 ps of core_clk and 400 ps of head_clk inside the head; skew 80 ps | core_clk 192.1 to 232.3 ps, skew 40.2 ps; head_clk 189.0 to 225.4 ps, skew 36.5 ps (extracted, after the ECO rounds) | `scripts/check_tree.tcl`, `mha_head` eco2 rebuilt, signed on 9e0145e |
-| clock insertion and skew, top and across the hierarchy | 595 ps; 80 ps (100 ps across the hierarchy) | current RTL at global route: tree 2 with its clock buffers moved to their loads (239a477), top registers 499.5 to 557.8 ps (58.3 ps); on the head's clock-tree views (09a0185) 549.1 to 641.7 ps; tree 2 before the move, top registers 498.1 to 596.9 ps (98.8 ps), heads' pins 263.9 to 273.9 ps at the tree; tree 1, 512.2 to 605.8 ps (93.6 ps), heads' pins 275.2 to 297.9 ps. Routed top of 5937efa, no repair since the tree: top registers 523.6 to 679.5 ps (155.9 ps), 213.3 ps across the hierarchy, heads' pins 287.1 to 357.2 ps, SRAM clock pins up to 634.1 ps; 515.5 to 685.7 ps at global route | `top_clock_move.tcl` report, 239a477 and 09a0185; `top_grt_pre.tcl` report, 1ad8d25 and 14b9648; `scripts/check_tree.tcl` and `top_grt_post.tcl`, routed top of 5937efa |
-| hold buffers | under 8% (head), 10% (top) of cell area | head 6.33% (6,692 buffers); top 8.68% routed (14,053 buffers) | `scripts/check_cells.tcl`, `mha_head` eco2 rebuilt, signed on 9e0145e; `mha_top` base, 5937efa |
-| static IR drop | 1.0% head, 2.0% top | head 0.21% (VDD), 0.22% (VSS); top 1.15% (VDD), 1.27% (VSS) with the regfile grid, against 3.531% and 4.411% on the old grid (102824b) | sign-off `ir`, `mha_head` eco2 rebuilt (9e0145e); routed top of 5937efa |
-| DRC, LVS, routing, antenna | clean | head: 0 DRC in the deck's windows, LVS and routing pass, no antenna rules in the kit; top: 0 router violations, and the sign-off's `routing` (0 opens, shorts or rule violations over 87,945 nets) and `lvs` pass; its DRC deck had not reported when these figures were taken | sign-off, `mha_head` eco2 rebuilt (9e0145e); routed top of 5937efa |
-| power, head, workload | | 8.46 mW | sign-off `power`, `mha_head` eco2 rebuilt, signed on 9e0145e |
+| cells, top's own (synthesized) | 18,000 planned, at most 54,000 | 55,505 by the sign-off's `size` count, 55,523 with buffers and ties by the flow's; 91,674 standard cells routed after the ECO round | sign-off `size` and flow, `mha_top` eco of cb21c30 |
+| utilization | head 58%, top 52% at the start | head 58% of the scanned netlist at the start, 69.1% routed; top 52%, 54.4% routed | `scripts/check_cells.tcl`, `mha_head` eco2 and `mha_top` eco of cb21c30 |
+| SLVT cells | at most 35% a level | head 6.4%; top 8.0% routed | `scripts/check_cells.tcl`, `mha_head` eco2 and `mha_top` eco of cb21c30 |
+| clock insertion and skew, head | 250 ps of core_clk and 400 ps of head_clk inside the head; skew 80 ps | core_clk 192.1 to 232.3 ps, skew 40.2 ps; head_clk 189.0 to 225.4 ps, skew 36.5 ps (extracted, after the ECO rounds) | `scripts/check_tree.tcl`, `mha_head` eco2 of 9e0145e, 09a0185 and cb21c30 |
+| clock insertion and skew, top and across the hierarchy | 595 ps; 80 ps (100 ps across the hierarchy) | routed top on the head's clock-tree views: top registers 546.1 to 635.5 ps (89.5 ps), 195.1 ps across the hierarchy, SRAM clock pins up to 619.9 ps, heads' pins 255.7 to 280.2 ps; `head_clk` 205.7 to 252.0 ps (46.1 ps). On the signed views at global route (239a477, clock buffers moved to their loads) top registers 499.5 to 557.8 ps (58.3 ps) | `scripts/check_tree.tcl`, `mha_top` eco of cb21c30; `top_clock_move.tcl` report, 239a477 |
+| hold buffers | under 8% (head), 10% (top) of cell area | head 6.33% (6,692 buffers); top 9.28% routed (14,431 buffers) | `scripts/check_cells.tcl`, `mha_head` eco2 and `mha_top` eco of cb21c30 |
+| static IR drop | 1.0% head, 2.0% top | head 0.22%; top 1.28% | sign-off `ir`, `mha_head` eco2 and `mha_top` eco of cb21c30 |
+| DRC, LVS, routing, antenna | clean | head: 0 DRC in the deck's windows, LVS and routing pass, no antenna rules in the kit; top: `routing` and `lvs` pass, `drc` finds 2,439 V6 spacing errors in the grid's M6 to M7 via arrays (267 windows of 1,334 drawn) | sign-off, `mha_head` eco2 and `mha_top` eco of cb21c30 |
+| power, workload | | head 8.46 mW; top 141.3 mW with its heads, 104.1 mW of it in the macros (Liberty only) | sign-off `power`, `mha_head` eco2 and `mha_top` eco of cb21c30 |
 | RTL line and branch coverage | at least 90% | 100%, 100% | sign-off `coverage`, 10a1ed1 |
 | mutants caught, head | 85% of 30, 70% of 20 in control | 90%, 90% | sign-off `mutants`, `mha_head` eco2 rebuilt, signed on 9e0145e |
-| mutants caught, top | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 90% (18 of 20), also on the RTL of the rtl-check fix | sign-off `mutants`, 10a1ed1 and 9e0145e |
-| gate-level runs | every run from four starts, both netlists | head 22 of 22; top 22 of 22 (synthesized and final netlists) | sign-off `gatesim`, `mha_head` eco2 rebuilt (9e0145e); routed top of 5937efa |
-| scan shift through every chain | every chain of both levels | head 4 of 4; top with its heads 20 of 20, 256 bits each, on the routed netlists | `scripts/shift_sim.sh`, `mha_head` eco2 rebuilt (9e0145e); routed top of 5937efa |
+| mutants caught, top | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 90% (18 of 20) | sign-off `mutants`, 10a1ed1, 9e0145e and cb21c30 |
+| gate-level runs | every run from four starts, both netlists | head 22 of 22; top 22 of 22 (synthesized and final netlists) | sign-off `gatesim`, `mha_head` eco2 and `mha_top` eco of cb21c30 |
+| scan shift through every chain | every chain of both levels | head 4 of 4; top with its heads 20 of 20 on the routed netlists | `scripts/shift_sim.sh`, `mha_head` eco2 and `mha_top` eco of cb21c30 |
 | protocol models | under 5 minutes each | 153 s and 46 s, no error | `make model`, a6daf08 |
-| placed floorplan and scan targets | pins, layers, macros, chains, M7 reservation | head 15 of 15; top 22 of 22 on the routed top | `scripts/check_floorplan.tcl`, `mha_head` eco2 rebuilt, signed on 9e0145e; `mha_top` base, 5937efa |
+| placed floorplan and scan targets | pins, layers, macros, chains, M7 reservation | head 15 of 15; top 22 of 22 on the routed top | `scripts/check_floorplan.tcl`, `mha_head` eco2 and `mha_top` eco of cb21c30 |
 
 ## What is closed and what is open
 
@@ -52,33 +52,31 @@ Closed:
 - Murphi models of the messages and of the top pipeline, each checked in under five minutes, with seven planted faults each rejected.
 - The full RTL at full size, the reference model and the self-checking testbench (eleven runs, about 31 s together).
 - Constraints by mode for both levels, the flow with our own hooks, scan swap and stitching by location at both levels, the shift simulation and the four-state reset check.
-- The head partition signed off on the current RTL: routed to GDS (0 router violations), two scripted ECO rounds on the routed database (`make head-eco`), its hand-off views (`make head-views`), and a whole sign-off run with SIGNOFF PASS (rebuilt after the assertion guards, run on commit 9e0145e), with our own floorplan, tree, cell, shift and reset checks passing on it. Rebuilt from an empty build folder at commit 09a0185, it passes again with the same figures.
+- The head partition signed off on the current RTL: routed to GDS (0 router violations), two scripted ECO rounds on the routed database (`make head-eco`), its hand-off views (`make head-views`), and a whole sign-off run with SIGNOFF PASS (rebuilt after the assertion guards, run on commit 9e0145e), with our own floorplan, tree, cell, shift and reset checks passing on it. Rebuilt from an empty build folder at commits 09a0185 and cb21c30, it passes again with the same figures.
 - The top placed on the current RTL with its own paths meeting 1.25 ns (ideal clocks), its three `core_clk` chains and one `cfg_clk` chain stitched, and its tree built with the gated branches and the heads' clock pins balanced against the free tree (`flow/scripts/top_gate_balance.tcl`, `flow/scripts/top_head_balance.tcl`).
 - The top routed to GDS with 0 router violations and its M7 reservation kept, first on the flow files of 102824b and again on the files of 5937efa with the regfile grid, and our floorplan check, cell check and the shift simulation through all 20 chains passing on it. On the second, the sign-off's `ir` check passes (VDD 1.15%, VSS 1.27% against 2%), and so do `gatesim` (22 of 22, synthesized and final netlists from all four starts), `routing`, `lvs`, `equiv`, `crossings`, `structure`, `power` (108.4 mW on the workload), `grid` and `macros`.
 - The top's write-buffer banks each take their own candidate line, so a spill reaches the macros through one multiplexer; the tree step delays `cfg_clk` to `core_clk`'s mean, which puts the register port's flops within 25 ps of it at global route; the heads' and FIFOs' assertions wait until their reset has acted, and the top's synthesized netlist passes all gate-level runs.
-- The top's RTL matches its netlist in the sign-off's `rtl` check (6 of 6 on the synthesized, scan-swapped netlist): three small flop arrays that synthesis turned into memories are packed, and 51 flops that always equal another are read from that one (`runs/13_top_rtl_check.rst`). Bench, coverage and mutants (26 of 30, 18 of 20) are unchanged.
+- The top's RTL matches its netlist in the sign-off's `rtl` check: 6 of 6 on the synthesized, scan-swapped netlist, and on the routed top of cb21c30 in its whole run: three small flop arrays that synthesis turned into memories are packed, and 51 flops that always equal another are read from that one (`runs/13_top_rtl_check.rst`). Bench, coverage and mutants (26 of 30, 18 of 20) are unchanged.
+- The top's whole sign-off run on a routed top of the current RTL (`eco` of cb21c30): 19 checks pass, among them `rtl`, `gatesim` (22 of 22), `routing`, `lvs`, `ir` (1.28% against 2%), `power` (141.3 mW), `sdc`, `constrained`, `exceptions`, `levels`, `grid`, `placement`, `equiv` and `crossings`; our floorplan check (22 of 22), cell check (hold buffers 9.28%, SLVT 8.0%) and the shift simulation through all 20 chains pass on it.
 - RTL freeze, declared at the RTL of commit 9e0145e. On the current RTL the top's setup into the buffer macros' write data, the last miss that could have called for a pipeline stage, closes by the flow's repair at global route (-206.2 ps after repair_design to +2.0 ps, `runs/15_top_tree_heads_off.rst`). The head partition was signed off on this RTL. Review rows C4 and C10 stay open as stated limits of this RTL (below).
 - The top's tree no longer carries the tree builder's 180 ps of delay at its root: the heads' `core_clk` pins are off the tree while it is built and hang on the clock port's net through repeaters, with delay buffers in front of both of the builder's roots (`flow/scripts/top_head_balance.tcl`); on the current RTL its registers spread from 512.2 to 605.8 ps at global route, against 515.5 to 685.7 ps on the tree of 5937efa.
-- The top's ECO round (`make top-eco`) runs to its end on a routed top of the current RTL: it sets the flow's wire RC, lets resized cells move in its legalization and routes again every net whose pins changed (commits 0be40c6 and 1ea0375), and the `head_clk` port buffers' nets are named apart from their buffers, so the sign-off's parasitics check passes on the routed top (commit 9533772; 3 of 3 on 09a0185). Its figures are open (below).
+- The top's ECO round (`make top-eco`) runs to its end on a routed top of the current RTL: it sets the flow's wire RC, lets resized cells move in its legalization and routes again every net whose pins changed (commits 0be40c6 and 1ea0375), clones no gates, and after the reroute extracts the routed nets and repairs setup once more by threshold voltage swaps (commit 1deed02): on cb21c30 the reroute left setup at -79.6 ps and the swaps took it to -29.1 ps as signed, against -250.9 ps after the round of 1ea0375. The `head_clk` port buffers' nets are named apart from their buffers, so the sign-off's parasitics check passes on the routed top.
 - Our own checks of what the sign-off does not judge: flat timing (`scripts/flat_timing.tcl`), clock insertion and skew at each level and across the hierarchy (`scripts/check_tree.tcl`), hold-buffer and SLVT shares and utilization (`scripts/check_cells.tcl`), each seen to fail on a bad input.
 
 Open (each is in `signoff/pending` or in the review table):
-- The top on the current RTL has no sign-off run past its extraction (`runs/16_top_routed_eco_signoff.rst`). It was routed to 0 router violations on the files of 239a477 with the signed head's views (flow's report: setup -63.0 ps before its ECO round), and that build was lost while its ECO round ran. On commit 09a0185 it was routed again (0 violations after 27 iterations, 78 minutes at 12 threads) on the head's clock-tree views: setup -102.4 ps and hold -36.3 ps (930 endpoints) in the flow's report before its ECO round. The round, run to its end for the first time after two fixes, nearly closed hold (5 endpoints, -32.7 ps) but took setup to -250.9 ps, because it judged its repairs on estimates of the nets it changed and the reroute laid some of them far longer; a second round on the sign-off's extraction of the first, as the head's flow has, has not run. The sign-off's timing run on it (`--only`) also reads 95 pins over the slew limit and 8 over capacitance at SS, and one clock pin over the clock slew limit (100.4 ps at TT against 60 ps), while its other clock items, port registers' skew among them, pass. Its GDS was merged only for that top on the head's clock-tree views; the top's views, a whole sign-off run and our own checks have not run on a top of the current RTL.
-- The whole chain from an empty build folder to a signed top is longer than one working session here: on 09a0185 the head took about 1 h 50 min with its whole sign-off run, and the top 2 h 50 min to its routed final report, before its extraction, ECO round and whole sign-off run. Building the top on the head's clock-tree views saves the head's time but gives the heads 41 ps more insertion, which the top's tree follows, so the signed top must be built on the signed views.
-- Shift hold at the heads' S2M outputs: at global route the outputs that leave a head on `head_clk` (about 350 ps) miss hold by up to 163.2 ps against the one test clock's mean arrival (about 514 ps) on 1,401 endpoints; the plan's 100 ps for `head_clk` at the top and the top's hold-buffer share leave no room for the obvious repairs (`runs/16_top_routed_eco_signoff.rst`).
-- The routed top of 5937efa has had no repair since its tree: setup misses by 259.8 ps into the buffer macros' write data (988 endpoints), functional hold by 100.4 ps at FF (2,190, scan links behind long leaf clock wires), shift hold by 92.0 ps and output hold in shift by 185.1 ps, and 712 pins are over the slew limit. The ECO round (`make top-eco`) has not run on it.
-- The top's tree misses its limits at global route: on the current RTL (tree 1) its registers spread from 512.2 to 605.8 ps (93.6 ps against 80 ps, the latest 10.8 ps past 595 ps); the latest sat on a leaf that six regfile clock pins loaded to 164.6 fF, and the clock port's net carried the heads' first repeaters 60 um away (162.3 ps). Both are changed in a second form of the tree (1ad8d25), which reads 498.1 to 596.9 ps at global route (98.8 ps, the latest 1.9 ps past 595 ps): its latest registers are the same `u_mc_port1` group as on tree 1, whose branch has not been read yet. On the tree of 5937efa the spread was 515.5 to 685.7 ps.
-- The sign-off ran on that top in groups, not as one whole run, and its `drc`, `clocks`, `sdc`, `constrained` and `exceptions` checks had not reported when these figures were taken; the top was built on the views of the head signed off at c72c739, so its `levels` check cannot pass.
-- The sign-off's `rtl` check passes on the synthesized netlist of the current RTL but has not run on a routed top of it. Every routed top so far is of the RTL before that fix, and fails it (1,440 registers).
-- Our flat timing and tree script fail at the top on 5,524 head-boundary nets whose parasitics come from one side's SPEF each, and go on to measure.
-- Flat with the routed top of 5937efa, each head's `head_clk` links miss hold by 2.6 ps in the functional mode (10 endpoints a head), which the head alone passes with +0.9 ps; the scan inputs of heads 2 and 3 miss by 94.4 and 92.8 ps, and the top's own `core_clk` hold by 103.4 ps before repair. The head's functional hold was repaired to a 1 ps margin only, because a larger one would take its hold buffers past 8%.
+- The top is not signed off. Its first whole sign-off run (`eco` of cb21c30, `runs/17_top_chain_swap_pass_signoff.rst`) leaves open: setup -29.1 ps at SS on 4 endpoints, functional hold -1.0 ps at FF on 1, 87 pins over the slew limit at SS and 9 over capacitance (the ECO round's own repair buffers), one clock pin at 100.4 ps of slew at TT against 60 ps (`u_mc_port0.request_data_n[104]`, 32 ps of wire from its leaf), and the `macros` item below.
+- The ECO round's swap pass judged its result on other parasitics than its own extraction for the swapped cells' nets (+0.4 ps after its swaps, -29.6 ps on its extraction in a fresh timer), and it does not extract again or repeat; the round's first repairs time new and changed nets without wire (EST-0027), which leaves the slew and capacitance misses on its repair buffers. A second round on the sign-off's extraction of the first, as the head's flow has, has not been written.
+- The sign-off's `drc` finds 2,439 V6 spacing errors (45 nm) in the power grid's M6 to M7 via arrays; the connection's cut pitch (0.078 um in `flow/scripts/top_pdn.tcl`) must widen, which rebuilds the top from its floorplan. Not changed yet.
+- The signed top must be built on the signed head's views: the top of cb21c30 was built on the head's clock-tree views to fit the chain into a session, and fails the sign-off's `macros` check (12 differences between the two abstracts), besides carrying the heads' 41 ps more insertion in its tree. Building on the signed views starts the top about 1 h 30 min later, and the whole chain (about 5 h 20 min side by side on cb21c30) is then longer than a working session here.
+- The top's tree misses its limits on that routed top: `core_clk` registers 546.1 to 635.5 ps (89.5 ps against 80, the latest 40.5 ps past 595), 195.1 ps across the hierarchy against 100, and SRAM clock pins up to 619.9 ps; on the signed views at global route the same tree with its buffers moved read 499.5 to 557.8 ps (239a477).
+- Shift mode: one test clock drives every tree, so the heads' S2M outputs miss output hold by up to 205.9 ps at SS (1,409 of 2,573 endpoints), the register port's request into its `core_clk` synchronizer misses hold by up to 61.1 ps, and `cfg_rst_n` misses removal by 17.4 ps; flat with its heads our own timing reads shift hold at -210.8 ps at SS. The plan's 100 ps for `head_clk` at the top and the top's hold-buffer share (9.28% of 10%) leave no room for the obvious repairs, and the functional ECO round does not repair shift.
+- Our flat timing and tree script fail at the top on 5,537 head-boundary nets whose parasitics come from one side's SPEF each, and go on to measure; the flat `core_clk` hold misses from the heads' outputs into the top (-83.8 ps at SS, -68.7 ps at FF) come from those nets (the worst reads +26.2 ps on the head's timing model with the top's extraction), so they are no measurement yet. Flat, the scan inputs of heads 1 to 3 miss hold by up to 168.4 ps in the functional mode against the top's budget, and each head's `head_clk` misses by 0.2 ps at FF (1 endpoint a head).
 - The top's mutants stand at 26 of 30, exactly at the bar. The six survivors are traced in `runs/07_gatesim_and_head_mutants.rst`: two are equivalent, one changes an order that the interface leaves free, and three change a reset handshake that the other crossings hide.
 - A head that only writes reaches about half its link's write rate (review row C4).
 - After a core reset a link port can still take a transfer for up to four `head_clk` edges (review row C10).
-- In shift, one test clock drives every tree, so the heads' `core_clk` to `head_clk` synchronizer flops get hold checks that grow with the difference of the two trees' insertion at the head pins, up to about 200 ps with the plan's budgets (found on a stand-in top by `scripts/flat_timing.tcl`). Flat on the routed top of 102824b, shift hold missed by up to 400.4 ps at SS; on the routed top of 5937efa, with `cfg_clk` delayed, the sign-off reads -92.0 ps at SS (384 endpoints) and our flat timing with the heads -301.3 ps (849), because the heads' `core_clk` pins arrive at 287 to 357 ps.
 - The top's scan chains are about 1.6 times as long as a head's (4,656 flops against 2,940), and the fixed chain map cannot balance them.
 
-`runs/signoff.csv` is written by `signoff run signoff/mha_head.toml --record` and holds the head's figures of its run at c72c739; the rebuilt head's run stays within 2% of them, so its `record` check passes.
+`runs/signoff.csv` is written by `signoff run ... --record`: it holds the head's figures of its run at c72c739 (the rebuilt head's runs stay within 2% of them, so its `record` check passes) and the top's of its whole run on `eco` of cb21c30.
 
 ## Running it
 
