@@ -163,9 +163,8 @@ exceptions, levels
 goals                  pass
 record                 the top's 17 figures written to ``runs/signoff.csv``
 drc                    3 of 4 items; V6 spacing (45 nm) fails 2,439 times in the
-                       grid's M6 to M7 via arrays, on the 267 windows drawn of
-                       1,334; the check points at that connection's cut pitch
-                       (0.078 um in ``flow/scripts/top_pdn.tcl``)
+                       grid's M6 to M7 vias, on the 267 windows drawn of 1,334
+                       (below)
 slack                  37 of 48 items (below)
 clocks                 11 of 13; one clock pin at 100.42 ps of slew at TT against
                        60 ps (``u_mc_port0.request_data_n[104]``) in both modes
@@ -193,6 +192,16 @@ shift TT           +2,039.4       -57.6 (41)     output hold -171.2; removal
 shift FF           +2,142.3       -61.1 (46)     output hold -154.5; removal
                                                  -12.9
 =================  =============  =============  ==============================
+
+Every V6 marker is one 32 nm cut, at x = 2.21, 7.58, 12.96 um and on every
+5.376 um, over the whole height of the die: the cuts of the M7 supply pairs. The
+two stripes of a pair are 32 nm wide on adjacent tracks 64 nm apart, so at each
+M6 crossing their cuts stand 32 nm apart across the pair, under the 45 nm rule.
+The check's hint, a wider cut pitch for that connection, spaces cuts along a
+stripe and cannot reach this spacing. Single stripes at half the pair pitch would
+keep the M7 metal and the reserved tracks with no adjacent cuts; that change to
+``flow/scripts/top_pdn.tcl`` rebuilds the top from its floorplan and has not been
+made or tried.
 
 The functional setup miss is the path of the flow's report above; three more
 endpoints miss by up to 2.5 ps, the worst from ``u_mc_port1.spill_valid`` into
@@ -256,8 +265,9 @@ What this run decided
 - The round's first repairs time new and changed nets without wire, which leaves
   the electrical misses on its own repair buffers; a second round on the
   sign-off's extraction of the first, as the head's flow has, is the next step.
-- The grid's M6 to M7 via arrays break the V6 spacing rule; the cut pitch of
-  that connection must widen, which rebuilds the top from its floorplan.
+- The grid's M7 supply pairs put V6 cuts 32 nm apart across each pair, which
+  breaks the 45 nm rule; the pairs must give way to single stripes, which
+  rebuilds the top from its floorplan.
 - A top built on the head's clock-tree views fails the sign-off's ``macros``
   check on the abstract's differences, besides its later tree; the signed top
   must be built on the signed views.
