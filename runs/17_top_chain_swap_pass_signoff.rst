@@ -117,8 +117,17 @@ path, and the nets on it carry the same capacitance in both extractions (within
 0.03 fF). The pass's figure after its swaps was therefore not timed on its own
 extraction for every net: the resizer times again the nets of each cell it
 swaps, and which parasitics it then used was not traced. The pass must judge
-its result on a fresh extraction, and swap again while setup still misses; it
-does not yet. The hold miss of the flow's report (-32.7 ps at FF) runs from the
+its result on its extraction, and swap again while setup still misses.
+
+A scratch run (``make run`` of the flow in a variant of its own, outside the
+build) tried that on the round's result: on the final extraction of ``eco``
+(setup -29.1 ps, 3 endpoints in that session's two corners), one swap pass
+swapped 11 cells, and the same extraction, read again after the swaps, gave
+setup 0.0 ps and hold -1.0 ps. Since a swap changes no wire, reading the
+extraction again times the swapped cells' nets on their routed wires. The round
+now repeats its pass that way, up to four times while setup misses and gains,
+before its incremental mode closes (``flow/scripts/top_eco.tcl``); the loop as a
+whole has not run in a round. The hold miss of the flow's report (-32.7 ps at FF) runs from the
 ``scan_en`` port into ``u_mc_port0.request_data_n[104]``, whose clock pin sits
 32.4 ps of wire from its leaf buffer at 97.6 ps of slew, as in run record 16.
 The flow's own constraints time ``scan_en`` for hold (they lift its case
@@ -259,9 +268,10 @@ What this run decided
 - The chain repeats exactly at fixed thread counts, so a stage's result can be
   reused across sessions when its inputs' content is the same.
 - The swap pass closes most of what the round's reroute opens (-79.6 ps to
-  -29.1 ps as signed), but judges its own result on other parasitics than its
-  extraction; it must extract again after its reroute and repeat while setup
-  misses. Not yet done.
+  -29.1 ps as signed), but judged its own result on other parasitics than its
+  extraction; it now reads its extraction again after each pass and repeats
+  while setup misses (not yet run in a round; one pass of it closed the signed
+  top's 3 endpoints in a scratch run).
 - The round's first repairs time new and changed nets without wire, which leaves
   the electrical misses on its own repair buffers; a second round on the
   sign-off's extraction of the first, as the head's flow has, is the next step.

@@ -188,20 +188,41 @@ source $script_dir/top_m7_check.tcl
 # voltage swaps alone, which change no footprint and no pin shape. The router's
 # incremental mode must be open while cells are swapped (the resizer crashed in
 # GlobalRouter::addDirtyNet without it), and closing it strips the wires of the nets on
-# swapped cells, so those are routed again on the same pins. On the routed top of
-# 09a0185 after its ECO round, 97 such swaps took setup from -250.9 to +2.7 ps on the
-# flow's extraction, and 215 nets lost their wires (scratch run of this sequence).
+# swapped cells, so those are routed again on the same pins. A swap changes no wire, so
+# after each pass the extraction is read again, which times the swapped cells' nets on
+# their routed wires, and the pass repeats while setup misses and gains. On cb21c30 a
+# single pass, judged after the incremental mode closed, read +0.4 ps where a timer
+# session on its extraction gave -29.6 ps, and the round signed at -29.1 ps (run record
+# 17); which parasitics that figure used was not traced. On that round's result, a pass
+# on its final extraction swapped 11 cells and the extraction read again gave 0.0 ps
+# (scratch run of this loop's first pass). The loop as a whole has not run in a round.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/6_0_eco.spef
-read_spef -corner slow $::env(RESULTS_DIR)/6_0_eco.spef
-read_spef -corner fast $::env(RESULTS_DIR)/6_0_eco.spef
+proc read_eco_spef {} {
+  read_spef -corner slow $::env(RESULTS_DIR)/6_0_eco.spef
+  read_spef -corner fast $::env(RESULTS_DIR)/6_0_eco.spef
+}
+read_eco_spef
 utl::info FLW 977 "setup and hold on the routed, extracted nets before the swaps:"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 global_route -start_incremental
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence vt_swap -skip_last_gasp -verbose
+set worst [sta::worst_slack_cmd max]
+for {set pass 1} {$pass <= 4 && $worst < 0} {incr pass} {
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence vt_swap -skip_last_gasp -verbose
+  read_eco_spef
+  utl::info FLW 979 "swap pass $pass, setup and hold on the extraction read again:"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+  set before $worst
+  set worst [sta::worst_slack_cmd max]
+  if {$worst <= $before} {
+    break
+  }
+}
 global_route -end_incremental
 set unwired 0
 foreach net [$block getNets] {
@@ -209,10 +230,7 @@ foreach net [$block getNets] {
     incr unwired
   }
 }
-utl::info FLW 978 "$unwired nets on swapped cells to route again; setup and hold after the swaps:"
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
+utl::info FLW 978 "$unwired nets on swapped cells to route again"
 if {$unwired > 0} {
   eco_route $::env(REPORTS_DIR)/eco_swap_route_drc.rpt
   source $script_dir/top_m7_check.tcl

@@ -65,7 +65,7 @@ Closed:
 
 Open (each is in `signoff/pending` or in the review table):
 - The top is not signed off. Its first whole sign-off run (`eco` of cb21c30, `runs/17_top_chain_swap_pass_signoff.rst`) leaves open: setup -29.1 ps at SS on 4 endpoints, functional hold -1.0 ps at FF on 1, 87 pins over the slew limit at SS and 9 over capacitance (the ECO round's own repair buffers), one clock pin at 100.4 ps of slew at TT against 60 ps (`u_mc_port0.request_data_n[104]`, 32 ps of wire from its leaf), and the `macros` item below.
-- The ECO round's swap pass judged its result on other parasitics than its own extraction for the swapped cells' nets (+0.4 ps after its swaps, -29.6 ps on its extraction in a fresh timer), and it does not extract again or repeat; the round's first repairs time new and changed nets without wire (EST-0027), which leaves the slew and capacitance misses on its repair buffers. A second round on the sign-off's extraction of the first, as the head's flow has, has not been written.
+- The ECO round's swap pass judged its result on other parasitics than its own extraction for the swapped cells' nets (+0.4 ps after its swaps, -29.6 ps on its extraction in a fresh timer). It now reads its extraction again after each pass and repeats while setup misses; on the signed top's final extraction one such pass took setup from -29.1 ps to 0.0 ps with 11 swaps in a scratch run, but the loop has not run in a round. The round's first repairs time new and changed nets without wire (EST-0027), which leaves the slew and capacitance misses on its repair buffers. A second round on the sign-off's extraction of the first, as the head's flow has, has not been written.
 - The sign-off's `drc` finds 2,439 V6 spacing errors (45 nm): at each M6 crossing the cuts of an M7 supply pair's two stripes, on adjacent tracks, stand 32 nm apart. The pairs in `flow/scripts/top_pdn.tcl` must give way to single stripes at half the pitch, which rebuilds the top from its floorplan; not changed or tried yet.
 - The signed top must be built on the signed head's views: the top of cb21c30 was built on the head's clock-tree views to fit the chain into a session, and fails the sign-off's `macros` check (12 differences between the two abstracts), besides carrying the heads' 41 ps more insertion in its tree. Building on the signed views starts the top about 1 h 30 min later, and the whole chain (about 5 h 20 min side by side on cb21c30) is then longer than a working session here.
 - The top's tree misses its limits on that routed top: `core_clk` registers 546.1 to 635.5 ps (89.5 ps against 80, the latest 40.5 ps past 595), 195.1 ps across the hierarchy against 100, and SRAM clock pins up to 619.9 ps; on the signed views at global route the same tree with its buffers moved read 499.5 to 557.8 ps (239a477).
