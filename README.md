@@ -12,7 +12,7 @@ The second picture is the routed top after its ECO round (run `eco` on commit cb
 
 ## Status
 
-**Not signed off.** Figures below are from commit cb21c30 unless a row names another. The head partition passes its whole sign-off run on the current RTL: SIGNOFF PASS on commit 9e0145e, and again on its rebuilds from an empty build folder at commits 09a0185 and cb21c30, with the same figures (`runs/08_head_routed_signoff.rst`, `runs/17_top_chain_swap_pass_signoff.rst`). **RTL freeze is declared at the RTL of commit 9e0145e**: the last miss that could have called for an RTL change, setup into the buffer macros' write data, closes by repair (`runs/15_top_tree_heads_off.rst`). The top of the current RTL has had its first whole sign-off run, on commit cb21c30: routed to 0 router violations, repaired by its scripted ECO round (`make top-eco`) and signed with the signed head's views, it reads SIGNOFF FAIL with 19 checks passed. Its open items are setup -29.1 ps at SS on 4 endpoints, functional hold -1.0 ps at FF on 1, the shift-mode hold misses that the plan leaves (output hold at the heads' S2M ports -205.9 ps, a synchronizer input -61.1 ps), 87 pins over the slew limit and 9 over capacitance, one clock pin at 100.4 ps of slew at TT, and 2,439 V6 spacing errors in the power grid's M6 to M7 vias; its `macros` check failed because this top was built on the head's clock-tree views (their abstract differs from the signed one), and six checks failed only on pending rows that had nothing left under them, which are now removed. The top was built on those views so that the whole chain fits a working session (head 1 h 47 min with its sign-off, top 2 h 39 min to its final report, 63 min for its ECO round, 56 min for its sign-off run, side by side); the top that is signed must be built on the signed views. Each figure in the table names its run and commit.
+**Not signed off.** Figures below are from commit cb21c30 unless a row names another. The head partition passes its whole sign-off run on the current RTL: SIGNOFF PASS on commit 9e0145e, and again on its rebuilds from an empty build folder at commits 09a0185 and cb21c30, with the same figures (`runs/08_head_routed_signoff.rst`, `runs/17_top_chain_swap_pass_signoff.rst`). **RTL freeze is declared at the RTL of commit 9e0145e**: the last miss that could have called for an RTL change, setup into the buffer macros' write data, closes by repair (`runs/15_top_tree_heads_off.rst`). The top of the current RTL has had its first whole sign-off run, on commit cb21c30: routed to 0 router violations, repaired by its scripted ECO round (`make top-eco`) and judged with the signed head's views, it reads SIGNOFF FAIL with 19 checks passed. Its open items are setup -29.1 ps at SS on 4 endpoints, functional hold -1.0 ps at FF on 1, the shift-mode hold misses that the plan leaves (output hold at the heads' S2M ports -205.9 ps, a synchronizer input -61.1 ps), 87 pins over the slew limit and 9 over capacitance, one clock pin at 100.4 ps of slew at TT, and 2,439 V6 spacing errors in the power grid's M6 to M7 vias; its `macros` check failed because this top was built on the head's clock-tree views (their abstract differs from the signed one), and six checks failed only on pending rows that had nothing left under them, which are now removed. The top was built on those views so that the whole chain fits a working session (head 1 h 47 min with its sign-off, top 2 h 39 min to its final report, 63 min for its ECO round, 56 min for its sign-off run, side by side); the top that is signed must be built on the signed views. The ECO round's swap pass was changed after that run (commit ada674e, below) and has not run in a round since. Each figure in the table names its run and commit.
 
 The table holds the specification's targets against what has been measured. Each figure names its run and the commit whose files made it; "not run" means no run has measured it yet. Top figures come from the flow's own timer unless a check is named.
 
