@@ -87,6 +87,7 @@ TOP_FLOORPLAN_INPUTS = $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.sdc \
   flow/scripts/top_macros.tcl flow/scripts/top_pins.tcl flow/scripts/top_pdn.tcl \
   flow/scripts/top_pdn_check.tcl flow/scripts/top_tapcell.tcl
 TOP_PLACE_INPUTS = $(TOP_STAMPS)/floorplan.hash flow/scripts/top_connect.tcl \
+  scripts/grid_drc.sh scripts/grid_gds.py \
   flow/scripts/top_scan_chains.tcl flow/scripts/scan_stitch.tcl
 TOP_CTS_INPUTS = $(TOP_STAMPS)/place.hash $(TOP_SDC) \
   flow/scripts/top_cts_pre.tcl flow/scripts/top_cts_post.tcl flow/scripts/top_gate_balance.tcl \
@@ -165,7 +166,10 @@ $(TOP_RESULTS)/1_synth.odb: $(TOP_STAMPS)/synth.hash
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_STAMPS)/floorplan.hash
 	$(TOP_ORFS_BUILD) do-floorplan
 
+# The kit's DRC deck runs on the grid alone first, so that a grid fault stops the top
+# before placement (scripts/grid_drc.sh, M6, V6 and M7).
 $(TOP_RESULTS)/3_place.odb: $(TOP_STAMPS)/place.hash
+	bash scripts/grid_drc.sh $(TOP_RESULTS)/2_4_floorplan_pdn.odb $(TOP_WORK)/grid_drc
 	$(TOP_ORFS_BUILD) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp \
 	  do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
@@ -188,37 +192,48 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/gds.hash
 	$(TOP_ORFS) do-gds
 
 # ECO on the routed top
-# One round on base's routed database, in the variant eco, which the flow's final report
-# and GDS steps then finish. The sign-off's extraction of base gives each corner's
-# parasitics (top_eco.tcl).
+# Two rounds: eco on base's routed database, and eco2 on eco's, each with the sign-off's
+# extraction of the database it starts from (top_eco.tcl). The second repairs what the
+# first left on parasitics that include the first's own cells and wires, as the head's
+# second round does.
 TOP_ECO = $(TOP_WORK)/results/asap7/mha_top/eco
+TOP_ECO2 = $(TOP_WORK)/results/asap7/mha_top/eco2
 TOP_ECO_SPEF = $(BUILD)/signoff/top_parasitics/parasitics
+TOP_ECO2_SPEF = $(BUILD)/signoff/top_eco_parasitics/parasitics
 
-# The signed variant: eco, after the ECO round, or base, the routed top as the flow
-# leaves it (TOP_SIGNED_VARIANT=base). The sign-off, the views, the routed picture and
+# The signed variant: eco2, after both ECO rounds, or eco or base (TOP_SIGNED_VARIANT=base,
+# the routed top as the flow leaves it). The sign-off, the views, the routed picture and
 # our own checks all read it.
-TOP_SIGNED_VARIANT ?= eco
+TOP_SIGNED_VARIANT ?= eco2
 TOP_SIGNED = $(TOP_WORK)/results/asap7/mha_top/$(TOP_SIGNED_VARIANT)
-TOP_SIGNED_STAMP = $(TOP_STAMPS)/$(if $(filter eco,$(TOP_SIGNED_VARIANT)),eco,gds).hash
-TOP_ECO_INPUTS = $(TOP_STAMPS)/final.hash flow/scripts/top_eco.tcl \
+TOP_SIGNED_STAMP = $(TOP_STAMPS)/$(if $(filter eco eco2,$(TOP_SIGNED_VARIANT)),$(TOP_SIGNED_VARIANT),gds).hash
+TOP_ECO_INPUTS = flow/scripts/top_eco.tcl \
   flow/scripts/top_grt_pre.tcl flow/scripts/top_m7_check.tcl constraints/mha_top_func.sdc \
   $(HEAD_VIEW_FILES)
 
 .PHONY: top-eco
-top-eco: $(TOP_ECO)/6_final.gds
+top-eco: $(TOP_ECO2)/6_final.gds
 
 $(TOP_STAMPS)/eco.hash: $(TOP_STAMPS)/final.hash top-force
-	$(call top_stamp,$(TOP_ECO_INPUTS))
+	$(call top_stamp,$(TOP_STAMPS)/final.hash $(TOP_ECO_INPUTS))
+
+$(TOP_STAMPS)/eco2.hash: $(TOP_STAMPS)/eco.hash top-force
+	$(call top_stamp,$(TOP_STAMPS)/eco.hash $(TOP_ECO_INPUTS))
 
 $(TOP_ECO)/6_1_fill.odb: $(TOP_STAMPS)/eco.hash | $(TOP_RESULTS)/6_final.odb
 	$(SIGNOFF) run signoff/mha_top.toml -D variant=base --only parasitics --out $(BUILD)/signoff/top_parasitics
 	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/scripts/top_eco.tcl) RUN_LOG_NAME_STEM=6_0_eco \
 	  TOP_ECO_FROM=$(abspath $(TOP_RESULTS)) TOP_ECO_SPEF_DIR=$(abspath $(TOP_ECO_SPEF))
 
-$(TOP_ECO)/6_final.gds: $(TOP_ECO)/6_1_fill.odb
+$(TOP_ECO2)/6_1_fill.odb: $(TOP_STAMPS)/eco2.hash | $(TOP_ECO)/6_final.gds
+	$(SIGNOFF) run signoff/mha_top.toml -D variant=eco --only parasitics --out $(BUILD)/signoff/top_eco_parasitics
+	$(TOP_ORFS) FLOW_VARIANT=eco2 run RUN_SCRIPT=$(abspath flow/scripts/top_eco.tcl) RUN_LOG_NAME_STEM=6_0_eco \
+	  TOP_ECO_FROM=$(abspath $(TOP_ECO)) TOP_ECO_SPEF_DIR=$(abspath $(TOP_ECO2_SPEF))
+
+$(TOP_WORK)/results/asap7/mha_top/%/6_final.gds: $(TOP_WORK)/results/asap7/mha_top/%/6_1_fill.odb
 	cp $(<D)/6_1_fill.sdc $(<D)/6_final.sdc
-	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report
-	$(TOP_ORFS) FLOW_VARIANT=eco do-gds
+	$(TOP_ORFS) FLOW_VARIANT=$* do-6_report
+	$(TOP_ORFS) FLOW_VARIANT=$* do-gds
 
 # Hand-off views
 # The abstract and one timing model per corner come from the signed variant with its own

@@ -1,5 +1,6 @@
 # Timing repair on the routed top
-# Run through the flow's 'make run' in its own variant. It reads the routed database of
+# Run through the flow's 'make run' in its own variant, once on the routed database
+# (eco) and once more on the result of that round (eco2). It reads the database of
 # TOP_ECO_FROM and the sign-off's extraction of it (TOP_ECO_SPEF_DIR with SS.spef and
 # FF.spef), buffers again any port whose buffer setup repair took away, repairs slew,
 # capacitance, setup and hold, routes the touched nets again, repairs setup once more on
@@ -21,6 +22,12 @@ if {[info exists ::env(LAYER_PARASITICS_FILE)] && $::env(LAYER_PARASITICS_FILE) 
   source $::env(PLATFORM_DIR)/setRC.tcl
 }
 
+# Every net gets the estimate first and the extraction over it, so that the repairs
+# time the unchanged nets on the extraction and give each net that they make or change
+# an estimate from its placement. With the extraction alone they timed new nets without
+# wire (EST-0027), and on cb21c30 their own buffers ended 87 pins over the slew limit and
+# 9 over capacitance once routed (run record 17).
+estimate_parasitics -placement
 read_spef -corner slow $::env(TOP_ECO_SPEF_DIR)/SS.spef
 read_spef -corner fast $::env(TOP_ECO_SPEF_DIR)/FF.spef
 set ::clock_tree_built 1

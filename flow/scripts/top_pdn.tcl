@@ -12,28 +12,28 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 5.112 -pitch 10.8 -offset 0.5
 
-# M7 pairs
-# Any M7 wire wider than 0.032 um would cover a reserved track, so each supply takes the
-# two free tracks between reserved ones at minimum width. A pair repeats every 10.752 um
-# (56 tracks), with VDD and VSS half a period apart, so that every channel between heads
-# holds both supplies. With a wider pitch, pdngen repairs a channel that lacks one by a
-# stripe of its own, which lands on a reserved track.
+# M7 stripes
+# Any M7 wire wider than 0.032 um would cover a reserved track, so each supply runs in
+# single minimum-width stripes on free tracks, one every 5.376 um (28 track groups), with
+# VDD and VSS half a period apart, so that every channel between heads holds both
+# supplies. Two stripes never stand on the two free tracks of one group: their V6 cuts
+# at each M6 crossing would be 32 nm apart, against the deck's 45 nm.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core_x0 [expr {double([[$block getCoreArea] xMin]) / $dbu}]
-set pair_pitch 10.752
+set stripe_pitch 5.376
 set first_free [expr {0.080 + 0.192 * ceil(($core_x0 + 1.0 - 0.080) / 0.192)}]
-set pair_starts [dict create VDD $first_free VSS [expr {$first_free + $pair_pitch / 2}]]
-dict for {net start} $pair_starts {
-    add_pdn_stripe -grid top -layer M7 -nets [list $net $net] -width 0.032 -spacing 0.032 \
-        -pitch $pair_pitch -offset [expr {$start - $core_x0}]
+set stripe_starts [dict create VDD $first_free VSS [expr {$first_free + $stripe_pitch / 2}]]
+dict for {net start} $stripe_starts {
+    add_pdn_stripe -grid top -layer M7 -nets $net -width 0.032 -pitch $stripe_pitch \
+        -offset [expr {$start - $core_x0}]
 }
 
 # Regfile feeds
-# A regfile (8.36 um) is narrower than the pair pitch, so some have no pair of one supply
-# over their middle half and draw that supply along up to 5 um of M6, which gave the
-# top's worst drop. Each of those gets one more pair of that supply on the free tracks
-# nearest its centre, clear of the pairs there.
+# A regfile (8.36 um) is wider than the stripe pitch, but the middle half of some has no
+# stripe of one supply, and draws that supply along up to 5 um of M6, which gave the
+# top's worst drop. Each of those gets one more stripe of that supply on the free track
+# group nearest its centre that no stripe takes.
 proc free_group {x} {
     return [expr {round(($x - 0.080) / 0.192)}]
 }
@@ -46,23 +46,26 @@ foreach inst [$block getInsts] {
     set left [expr {double([$box xMin]) / $dbu}]
     set right [expr {double([$box xMax]) / $dbu}]
     set centre [expr {($left + $right) / 2}]
+    set quarter [expr {($right - $left) / 4}]
     set taken {}
-    dict for {net start} $pair_starts {
-        lappend taken [free_group [expr {$start + $pair_pitch * round(($centre - $start) / $pair_pitch)}]]
+    dict for {net start} $stripe_starts {
+        for {set x [expr {$start + $stripe_pitch * floor(($left - $start) / $stripe_pitch)}]} \
+            {$x < $right + $stripe_pitch} {set x [expr {$x + $stripe_pitch}]} {
+            lappend taken [free_group $x]
+        }
     }
-    dict for {net start} $pair_starts {
-        set quarter [expr {($right - $left) / 4}]
-        set first [expr {$start + $pair_pitch * ceil(($left + $quarter - $start) / $pair_pitch)}]
-        if {$first + 0.096 < $right - $quarter} {
+    dict for {net start} $stripe_starts {
+        set first [expr {$start + $stripe_pitch * ceil(($left + $quarter - $start) / $stripe_pitch)}]
+        if {$first < $right - $quarter} {
             continue
         }
-        set group [free_group [expr {$centre - 0.032}]]
+        set group [free_group $centre]
         while {$group in $taken} {
             incr group
         }
         lappend taken $group
-        add_pdn_stripe -grid top -layer M7 -nets [list $net $net] -width 0.032 -spacing 0.032 \
-            -pitch $pair_pitch -offset [expr {0.080 + 0.192 * $group - $core_x0}] -number_of_straps 1
+        add_pdn_stripe -grid top -layer M7 -nets $net -width 0.032 -pitch $stripe_pitch \
+            -offset [expr {0.080 + 0.192 * $group - $core_x0}] -number_of_straps 1
     }
 }
 
