@@ -110,7 +110,11 @@ export SKIP_ANTENNA_REPAIR = 1
 # Clock nets keep to M5 and above. On M4 and below they shared the crowded layers with
 # the data, and at global route some leaf nets took detours of 60 um or more past their
 # sinks, which spread the registers' clock by 160 to 190 ps against 60 at the tree. M7
-# carries 4% of the demand.
+# carries 4% of the demand. Note that the global router applies this range only to nets
+# that drive clock buffers: the last net in front of the registers and SRAM pins routes
+# on the signal layers, mostly M2 and M3, and the detailed router follows its guides. On
+# the top of cb21c30 the routed clock still times within -20 to +12 ps of the global
+# route's estimate at every register.
 export MIN_CLK_ROUTING_LAYER = M5
 # With the tree and its hold buffers, the router's extra iterations left 198, 21 and 5
 # gcells over after 10, 20 and 30 of them, one or two tracks each and mostly at two
