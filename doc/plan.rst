@@ -608,14 +608,50 @@ clock           insertion limit            split                                
                                            at most 400 ps
 ==============  =========================  ===============================================  =======================================
 
-The top tree balances its own sinks against each head's clock pin plus that
-head's internal insertion, as the head's timing view gives it. SRAM clock pins
-are taken off the tree builder's macro tree and hung on the register tree. The
-heads' ``core_clk`` pins are off the tree while it is built too: each then hangs
-on the clock port's net through repeaters, and delay buffers on that net, in
-front of both of the tree builder's roots, bring the top's registers to the
-latest head; earlier heads get delay buffers at their pins. A
-scheduled offset (at most 150 ps, inside the insertion limit) would be listed
+The ``core_clk`` port sits in the middle of the north edge, above the
+write-buffer banks, and the tree builder grows one register tree from it in
+SLVT BUFx12 buffers. Its sinks are the top's flops, the 14 SRAM clock pins and
+the four heads' ``core_clk`` pins, and each class has its own branch:
+
+* The top's flops hang on the builder's leaves, and each clock gate's flops on a
+  subtree of their own behind the gate.
+* The SRAM clock pins are taken off the builder's macro tree and hang, through
+  one buffer each, on the nearest leaf of the register tree.
+* The heads' pins are off the tree while it is built. Each then hangs on the
+  port's net through BUFx12 repeaters every 60 um down to the south edge, with
+  delay buffers in front of the pin. The pin's arrival is aimed at the top's
+  mean register arrival less the middle of the head's own insertion (from its
+  signed timing view), and never later than 295 ps.
+* Delay buffers in front of the builder's roots bring the top's registers to
+  the latest head, and a gate whose flops' mean lies more than 12 ps from the
+  free tree's gets delay buffers or moves up the tree.
+* A clock net whose pins span more than 120 um is split into groups with a
+  buffer each before any of this balance, so that the balance sees the split
+  buffers.
+
+Every ``core_clk`` sink must land in one window. Built on the signed head's
+views, the window we design for is:
+
+==========================  ==================  ========================
+sinks                       arrival (SS)        limit
+==========================  ==================  ========================
+top flops                   490 to 570 ps       595 ps, 80 ps of skew
+SRAM clock pins             535 to 580 ps       595 ps
+heads' ``core_clk`` pins    280 to 295 ps       300 ps
+heads' flops (pin plus      472 to 527 ps       595 ps
+192 to 232 ps inside)
+all of them                 472 to 580 ps       100 ps across the hierarchy
+==========================  ==================  ========================
+
+The window is checked on the signed views twice, on the global routes after
+the tree stage and again on the routed, extracted top, by our tree script. On
+the top of cb21c30 the routed clock reached every register within 20 ps of its
+global-route estimate, so the routers keep the tree that the global route
+judges (run record 18). ``head_clk_N`` enters below its head and reaches the
+head's pin through one port buffer, so its window is the head's own (189 to
+225 ps inside the signed head) plus a few picoseconds.
+
+A scheduled offset (at most 150 ps, inside the insertion limit) would be listed
 with its paths and hold cost. None is scheduled so far. The hazard and sharer
 loops are designed to close without one, because an early macro clock returns
 as hold at the fast corner.

@@ -97,10 +97,16 @@ export GATE_BALANCE_TOLERANCE = 12
 export MAX_GATE_MOVE = 30
 export CLOCK_WIRE_DELAY = 0.55
 export TOP_HEAD_VIEWS = $(HEAD_VIEWS)
-export HEAD_PIN_LATENCY_LIMIT = 290
+export HEAD_PIN_LATENCY_LIMIT = 295
 export FUNCTIONAL_HOLD_MARGIN = 15
 export HOLD_SLACK_MARGIN = 2
 export SETUP_SLACK_MARGIN = 0
+# Clock nets that span more than CLOCK_SPLIT_SPAN um get buffers once the tree is
+# built, before its balance (top_clock_split.tcl); 0 leaves the tree as the clock tree stage built it. On the tree
+# of commit 5937efa two nets spanned more than 120 um, both inside the S2M dispatch's
+# gated beat clocks (226 and 138 um), and the next longest were the tree builder's own
+# delay chains (117 and 107 um).
+export CLOCK_SPLIT_SPAN = 120
 
 # Global route
 # The kit has no antenna rules, so the antenna repair after global routing finds nothing.
@@ -131,12 +137,6 @@ export GLOBAL_ROUTE_INCREMENTAL_ARGS = -congestion_iterations 5 -allow_congestio
 # row that the router laid 184 um on M2 (with 85 um on M3) took 359 ps, where placement
 # had estimated the platform's average layer and found the path met (+85.1 ps).
 export SKIP_INCREMENTAL_REPAIR = 0
-# Clock nets that span more than CLOCK_SPLIT_SPAN um get buffers before the route
-# (top_clock_split.tcl); 0 leaves the tree as the clock tree stage built it. On the tree
-# of commit 5937efa two nets spanned more than 120 um, both inside the S2M dispatch's
-# gated beat clocks (226 and 138 um), and the next longest were the tree builder's own
-# delay chains (117 and 107 um).
-export CLOCK_SPLIT_SPAN = 120
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/top_grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/top_grt_post.tcl
 

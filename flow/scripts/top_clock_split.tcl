@@ -1,4 +1,4 @@
-# Long clock nets of mha_top split before global routing
+# Long clock nets of mha_top split after the tree is built, before its balance
 
 # The tree builder sizes a subtree by its sinks' count, and a gated subtree whose
 # registers lie far apart gets long nets: on the tree of commit 5937efa, one BUFx12

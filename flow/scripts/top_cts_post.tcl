@@ -112,6 +112,15 @@ source $::env(TOP_FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Long clock nets split (CLOCK_SPLIT_SPAN um; 0 leaves the tree as it is)
+# The split comes before the balance, which then counts its buffers. Split after it, at
+# global route, they made the latest 949 registers of cb21c30 (571.6 to 634.4 ps routed,
+# against 64.0 ps of spread for the other 13,024; run record 18).
+if {$::env(CLOCK_SPLIT_SPAN) > 0} {
+    source [file join [file dirname [info script]] top_clock_split.tcl]
+    estimate_parasitics -placement
+}
+
 # Gated branches, the heads and cfg_clk against the top's free tree
 # The heads' pins go back on the tree first, so that the gates are balanced on the
 # tree's final loads.

@@ -44,11 +44,6 @@ if {[info commands ::global_route_stock] eq ""} {
     }
 }
 
-# Long clock nets split (CLOCK_SPLIT_SPAN um; 0 leaves the tree as it is)
-if {$::env(CLOCK_SPLIT_SPAN) > 0} {
-    source [file join [file dirname [info script]] top_clock_split.tcl]
-}
-
 # Setup only
 # The stage's timing repair works on global-route parasitics, which it estimates again
 # for each net that it changes. Setup took under 10 minutes there on the tree of commit
