@@ -11,6 +11,7 @@ for path in "$odb" "$deck"; do
   [ -r "$path" ] || { echo "FAIL grid_drc: $path cannot be read"; exit 1; }
 done
 mkdir -p "$out"
+out=$(cd "$out" && pwd)
 
 # Supply wires and pins only
 cat > "$out/strip.tcl" <<'TCL'
