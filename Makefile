@@ -63,14 +63,24 @@ TOP_CHECKS = \
   "env HEAD_NETLIST=$(HEAD_SIGNED)/6_final.v TOP_NETLIST=$(TOP_SIGNED)/6_final.v bash scripts/shift_sim.sh top" \
   "env LEVEL=mha_top ODB=$(TOP_SIGNED)/6_final.odb openroad -exit -no_init scripts/check_cells.tcl" \
   "env $(TOP_FLAT) LEVEL=mha_top sta -no_init -exit scripts/check_tree.tcl" \
-  $(foreach mode,func shift,$(foreach corner,slow fast, \
+  $(foreach mode,func shift,$(foreach corner,slow typical fast, \
     "env $(TOP_FLAT) MODE=$(mode) CORNER=$(corner) sta -no_init -exit scripts/flat_timing.tcl"))
 
-# The whole hierarchy flat: each level's final netlist and SPEF
-TOP_FLAT = TOP_NETLIST=$(TOP_SIGNED)/6_final.v TOP_SPEF=$(TOP_SIGNED)/6_final.spef \
-  HEAD_NETLIST=$(HEAD_SIGNED)/6_final.v HEAD_SPEF=$(HEAD_SIGNED)/6_final.spef
+# The whole hierarchy flat: each level's final netlist, and one SPEF of the top with
+# the head's under each instance
+FLAT_SPEF = $(BUILD)/flat/mha_top_$(TOP_SIGNED_VARIANT).spef
+TOP_FLAT = TOP_NETLIST=$(TOP_SIGNED)/6_final.v HEAD_NETLIST=$(HEAD_SIGNED)/6_final.v FLAT_SPEF=$(FLAT_SPEF)
 
-signoff-top: top-views top-route-report
+.PHONY: flat-spef
+flat-spef: $(FLAT_SPEF)
+
+$(FLAT_SPEF): $(TOP_SIGNED_STAMP) $(HEAD_SIGNED_STAMP) scripts/spef_merge.py | $(TOP_SIGNED)/6_final.gds
+	mkdir -p $(@D)
+	python3 scripts/spef_merge.py --top $(TOP_SIGNED)/6_final.spef --block $(HEAD_SIGNED)/6_final.spef \
+	  $(foreach head,0 1 2 3,--instance u_head$(head)) --out $@.tmp
+	mv $@.tmp $@
+
+signoff-top: top-views top-route-report $(FLAT_SPEF)
 	@failed=0; for check in $(TOP_CHECKS); do echo "== $$check"; $$check || failed=$$((failed + 1)); done; \
 	  echo "signoff-top: $$failed checks failed"; [ $$failed -eq 0 ]
 

@@ -40,23 +40,13 @@ proc quietly {script} {
   return $text
 }
 
-# Warnings and errors in a command's output, as sta or openroad prints them. A SPEF
-# port connection to a head pin that the top leaves open (Warning 1655) loses nothing,
-# so it is not counted.
+# Warnings and errors in a command's output, as sta or openroad prints them
 proc complaints {text} {
   set lines {}
   foreach line [split $text "\n"] {
-    if {![regexp {^(Warning|Error|\[WARNING|\[ERROR)} $line]} {
-      continue
+    if {[regexp {^(Warning|Error|\[WARNING|\[ERROR)} $line]} {
+      lappend lines $line
     }
-    set open_pin {(Warning 1655:|\[WARNING STA-1655\]) .* not connected to net (u_head[0-3])/(\S+)\.$}
-    if {[regexp "^$open_pin" $line -> code head port]} {
-      set pin [get_pins -quiet "$head/$port"]
-      if {[llength $pin] == 1 && [$pin net] eq "NULL"} {
-        continue
-      }
-    }
-    lappend lines $line
   }
   return $lines
 }
@@ -198,20 +188,16 @@ if {$level eq "mha_head"} {
 }
 
 # mha_top flat, slow corner
-# Each head copy is linked to the head's netlist and gets the head's SPEF under its path.
+# Each head copy is linked to the head's netlist.
 if {$level eq "mha_top"} {
   need {TOP_NETLIST HEAD_NETLIST}
-  set spefs {}
-  foreach name {TOP_SPEF HEAD_SPEF} {
-    if {[info exists ::env($name)] && $::env($name) ne ""} {
-      need $name
-      dict set spefs $name $::env($name)
-    } elseif {!$estimate} {
-      stop "$name is not set (ESTIMATE=1 measures without it)"
-    }
-  }
-  if {[dict size $spefs] < 2} {
-    set basis "no SPEF for [expr {[dict exists $spefs TOP_SPEF] ? {the heads} : {the top}}]"
+  set has_spef [expr {[info exists ::env(FLAT_SPEF)] && $::env(FLAT_SPEF) ne ""}]
+  if {$has_spef} {
+    need FLAT_SPEF
+  } elseif {!$estimate} {
+    stop "FLAT_SPEF is not set (ESTIMATE=1 measures without it)"
+  } else {
+    set basis "no SPEF"
   }
   lappend libraries {*}[lsort [glob -nocomplain $library_dir/fake*.lib]]
   foreach library $libraries {
@@ -236,15 +222,11 @@ if {$level eq "mha_top"} {
       stop "u_head$head is missing from $::env(TOP_NETLIST) or not linked to $::env(HEAD_NETLIST)"
     }
   }
-  if {[dict exists $spefs HEAD_SPEF]} {
-    foreach head {0 1 2 3} {
-      set faults [complaints [quietly {read_spef -path u_head$head [dict get $spefs HEAD_SPEF]}]]
-      result spef/u_head$head [expr {[llength $faults] == 0}] "[llength $faults] messages [lrange $faults 0 2]"
-    }
-  }
-  if {[dict exists $spefs TOP_SPEF]} {
-    set faults [complaints [quietly {read_spef [dict get $spefs TOP_SPEF]}]]
-    result spef/mha_top [expr {[llength $faults] == 0}] "[llength $faults] messages [lrange $faults 0 2]"
+  # The heads and the top in one SPEF (scripts/spef_merge.py), so that a clock net into
+  # a head is one network from the top's buffer to the cells behind the head's pin.
+  if {$has_spef} {
+    set faults [complaints [quietly {read_spef $::env(FLAT_SPEF)}]]
+    result spef [expr {[llength $faults] == 0}] "$::env(FLAT_SPEF), [llength $faults] messages [lrange $faults 0 2]"
   }
   set ::clock_tree_built 1
   set faults [complaints [quietly {read_sdc constraints/mha_top_func.sdc}]]
@@ -263,8 +245,7 @@ if {$level eq "mha_top"} {
 
 # Parasitics complete
 # Missing parasitics fail the run, but the trees are still measured so that their figures
-# can be read: at the top, a net that crosses a head's edge carries the top's SPEF on one
-# side and the head's on the other.
+# can be read.
 if {$failures > 0} {
   puts "check_tree $level: $checks checks, $failures failed, stopped before measuring"
   exit 1

@@ -29,23 +29,13 @@ proc quietly {script} {
   return $text
 }
 
-# Warnings and errors in a command's output, as sta or openroad prints them. A SPEF
-# port connection to a head pin that the top leaves open (Warning 1655) loses nothing,
-# so it is not counted.
+# Warnings and errors in a command's output, as sta or openroad prints them
 proc complaints {text} {
   set lines {}
   foreach line [split $text "\n"] {
-    if {![regexp {^(Warning|Error|\[WARNING|\[ERROR)} $line]} {
-      continue
+    if {[regexp {^(Warning|Error|\[WARNING|\[ERROR)} $line]} {
+      lappend lines $line
     }
-    set open_pin {(Warning 1655:|\[WARNING STA-1655\]) .* not connected to net (u_head[0-3])/(\S+)\.$}
-    if {[regexp "^$open_pin" $line -> code head port]} {
-      set pin [get_pins -quiet "$head/$port"]
-      if {[llength $pin] == 1 && [$pin net] eq "NULL"} {
-        continue
-      }
-    }
-    lappend lines $line
   }
   return $lines
 }
@@ -133,20 +123,19 @@ set corner $::env(CORNER)
 if {$mode ni {func shift}} {
   stop "MODE is $mode, not func or shift"
 }
-if {![dict exists {slow SS fast FF} $corner]} {
-  stop "CORNER is $corner, not slow or fast"
+set corners {slow SS typical TT fast FF}
+if {![dict exists $corners $corner]} {
+  stop "CORNER is $corner, not slow, typical or fast"
 }
 set estimate [expr {[info exists ::env(ESTIMATE)] && $::env(ESTIMATE) eq "1"}]
 set sdc constraints/mha_top_$mode.sdc
 set spefs {}
-foreach name {TOP_SPEF HEAD_SPEF} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    dict set spefs $name $::env($name)
-  } elseif {!$estimate} {
-    stop "$name is not set (ESTIMATE=1 times without it)"
-  }
+if {[info exists ::env(FLAT_SPEF)] && $::env(FLAT_SPEF) ne ""} {
+  set spefs [list $::env(FLAT_SPEF)]
+} elseif {!$estimate} {
+  stop "FLAT_SPEF is not set (ESTIMATE=1 times without it)"
 }
-foreach path [list $::env(TOP_NETLIST) $::env(HEAD_NETLIST) $sdc {*}[dict values $spefs]] {
+foreach path [list $::env(TOP_NETLIST) $::env(HEAD_NETLIST) $sdc {*}$spefs] {
   if {![file readable $path]} {
     stop "$path cannot be read"
   }
@@ -155,7 +144,7 @@ set tag $mode/$corner
 
 # Libraries of the corner
 # Standard cells come first, so that the session keeps their picosecond unit.
-set flavor [dict get {slow SS fast FF} $corner]
+set flavor [dict get $corners $corner]
 set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set libraries {}
 set groups {
@@ -207,26 +196,17 @@ if {$failures > 0} {
 }
 
 # Parasitics
-# Each head copy gets the head's own SPEF under its instance path.
-if {[dict exists $spefs HEAD_SPEF]} {
-  foreach head {0 1 2 3} {
-    set faults [complaints [quietly {read_spef -path u_head$head [dict get $spefs HEAD_SPEF]}]]
-    result spef/u_head$head [expr {[llength $faults] == 0}] \
-      "[dict get $spefs HEAD_SPEF], [llength $faults] messages [lrange $faults 0 2]"
-  }
-}
-if {[dict exists $spefs TOP_SPEF]} {
-  set faults [complaints [quietly {read_spef [dict get $spefs TOP_SPEF]}]]
-  result spef/mha_top [expr {[llength $faults] == 0}] \
-    "[dict get $spefs TOP_SPEF], [llength $faults] messages [lrange $faults 0 2]"
+# The heads and the top in one SPEF (scripts/spef_merge.py), so that a net that crosses
+# a head's edge is one network from its driver to every load on both sides.
+foreach spef $spefs {
+  set faults [complaints [quietly {read_spef $spef}]]
+  result spef [expr {[llength $faults] == 0}] "$spef, [llength $faults] messages [lrange $faults 0 2]"
 }
 if {$failures > 0} {
   puts "flat_timing $tag: $checks checks, $failures failed, stopped before timing"
   exit 1
 }
-# Missing parasitics fail the run, but timing still goes on so that its figures can be
-# read: a net that crosses a head's edge carries the top's SPEF on one side and the
-# head's on the other, and OpenSTA joins them only where both name the same driver.
+# Missing parasitics fail the run, but timing still goes on so that its figures can be read.
 annotation
 if {$failures > 0 && !$estimate} {
   puts "flat_timing $tag: $checks checks, $failures failed before timing; timing goes on, and the run fails"
@@ -260,8 +240,23 @@ if {$mode eq "func"} {
 
 # Setup and hold by path group
 # A group is a capture clock, or the recovery/removal, path-delay or clock-gating checks.
+# Violated endpoints are counted by the side of the head edge where each path starts
+# and ends. REPORT_DIR, if set, takes the worst path of every group in full.
+proc side {pin} {
+  return [expr {[regexp {^u_head[0-3]/} [get_full_name $pin]] ? "head" : "top"}]
+}
+
+set report_dir ""
+if {[info exists ::env(REPORT_DIR)] && $::env(REPORT_DIR) ne ""} {
+  set report_dir $::env(REPORT_DIR)
+  file mkdir $report_dir
+}
 sta::worst_slack_cmd max
 foreach {check delay} {setup max hold min} {
+  set report_file $report_dir/${mode}_${corner}_$check.rpt
+  if {$report_dir ne ""} {
+    file delete $report_file
+  }
   foreach group [sta::path_group_names] {
     if {$group eq "unconstrained"} {
       continue
@@ -270,9 +265,15 @@ foreach {check delay} {setup max hold min} {
     if {[llength $worst] == 0} {
       continue
     }
-    set wns [get_property [lindex $worst 0] slack]
+    # A path found is freed by the next search, so it is read at once.
+    set path [lindex $worst 0]
+    set wns [get_property $path slack]
+    set start [get_property $path startpoint]
+    set end [get_property $path endpoint]
+    set route "[get_full_name $start] ([side $start]) to [get_full_name $end] ([side $end])"
     set tns 0.0
     set violations 0
+    set sides {}
     if {$wns < 0} {
       foreach path [find_timing_paths -path_group [list $group] -path_delay $delay \
                       -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0] {
@@ -280,15 +281,54 @@ foreach {check delay} {setup max hold min} {
         if {$slack < 0} {
           set tns [expr {$tns + $slack}]
           incr violations
+          dict incr sides "[side [get_property $path startpoint]] to [side [get_property $path endpoint]]"
         }
       }
     }
+    set counts [join [lmap {key count} $sides {string cat "$count $key"}] ", "]
     result "$check/$tag/[string map {" " _} $group]" [expr {$wns >= 0}] \
-      [format "WNS %+.1f ps, TNS %.1f ps, %d endpoints violated" $wns $tns $violations]
+      [format "WNS %+.1f ps, TNS %.1f ps, %d endpoints violated%s; worst %s" $wns $tns $violations \
+        [expr {$counts eq "" ? "" : " ($counts)"}] $route]
+    if {$report_dir ne ""} {
+      report_checks -path_group [list $group] -path_delay $delay -group_path_count 1 \
+        -format full_clock_expanded -fields {slew cap input_pins fanout} -digits 1 >> $report_file
+    }
   }
   set overall [sta::time_sta_ui [sta::worst_slack_cmd $delay]]
   result "$check/$tag/all" [expr {$overall >= 0}] \
     [format "worst %+.1f ps over every group" $overall]
+}
+
+# Clock at the heads' pins
+# The head's own sign-off drives its clock ports from a BUFx2 at no latency. Flat, each
+# pin gets the top's tree, so its arrival and slew at the cells behind the pin are shown.
+foreach head {0 1 2 3} {
+  foreach port {core_clk head_clk} {
+    set early {}
+    set late {}
+    set slews {}
+    set cells 0
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet u_head$head/$port]] {
+      if {[get_property $pin direction] ne "input" || [$pin is_hierarchical]} {
+        continue
+      }
+      incr cells
+      set vertex [lindex [$pin vertices] 0]
+      foreach {bound times} {min early max late} {
+        dict for {key seconds} [::clock_arrival::edges $vertex rise $bound] {
+          lappend $times [ps $seconds]
+        }
+      }
+      lappend slews [get_property $pin slew_min_rise] [get_property $pin slew_max_rise]
+    }
+    if {[llength $early] == 0 || [llength $late] == 0} {
+      result clock_pin/$tag/u_head$head/$port 0 "no clock arrives at the $cells cells behind the pin"
+      continue
+    }
+    puts [format "NOTE clock_pin/%s/u_head%d/%s: rise at %.1f to %.1f ps, slew %.1f to %.1f ps, at %d cells" \
+      $tag $head $port [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late] \
+      [tcl::mathfunc::min {*}$slews] [tcl::mathfunc::max {*}$slews] $cells]
+  }
 }
 
 # Budgets from the clock source
@@ -352,7 +392,7 @@ if {$mode eq "func"} {
 
 puts "flat_timing $tag: $checks checks, $failures failed"
 if {$estimate} {
-  puts "FAIL estimate: ESTIMATE=1, read [expr {[dict size $spefs] ? [join [dict values $spefs] {, }] : {no SPEF}}], so these figures are no sign-off result"
+  puts "FAIL estimate: ESTIMATE=1, read [expr {[llength $spefs] ? [join $spefs {, }] : {no SPEF}}], so these figures are no sign-off result"
   exit 1
 }
 exit [expr {$failures > 0 || $checks == 0}]
