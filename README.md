@@ -32,7 +32,7 @@ The table holds the specification's targets against what has been measured. Each
 | utilization | head 58%, top 52% at the start | head 58% of the scanned netlist at the start, 69.1% routed; top 52%, 54.4% routed | `scripts/check_cells.tcl`, `mha_head` eco2 and `mha_top` eco of cb21c30 |
 | SLVT cells | at most 35% a level | head 6.4%; top 8.0% routed | `scripts/check_cells.tcl`, `mha_head` eco2 and `mha_top` eco of cb21c30 |
 | clock insertion and skew, head | 250 ps of core_clk and 400 ps of head_clk inside the head; skew 80 ps | core_clk 192.1 to 232.3 ps, skew 40.2 ps; head_clk 189.0 to 225.4 ps, skew 36.5 ps (extracted, after the ECO rounds) | `scripts/check_tree.tcl`, `mha_head` eco2 of 9e0145e, 09a0185 and cb21c30 |
-| clock insertion and skew, top and across the hierarchy | 595 ps; 80 ps (100 ps across the hierarchy) | routed top on the head's clock-tree views: top registers 546.1 to 635.5 ps (89.5 ps), 195.1 ps across the hierarchy, SRAM clock pins up to 619.9 ps, heads' pins 255.7 to 280.2 ps; `head_clk` 205.7 to 252.0 ps (46.1 ps). On the signed views at global route (239a477, clock buffers moved to their loads) top registers 499.5 to 557.8 ps (58.3 ps) | `scripts/check_tree.tcl`, `mha_top` eco of cb21c30; `top_clock_move.tcl` report, 239a477 |
+| clock insertion and skew, top and across the hierarchy | 595 ps; 80 ps (100 ps across the hierarchy) | routed top on the head's clock-tree views: top registers 546.1 to 635.5 ps (89.5 ps), 171.4 ps across the hierarchy, SRAM clock pins up to 619.9 ps, heads' pins 272.3 to 296.4 ps (heads and top on one joined SPEF); `head_clk` 205.7 to 252.0 ps (46.1 ps). On the signed views at global route (239a477, clock buffers moved to their loads) top registers 499.5 to 557.8 ps (58.3 ps) | `scripts/check_tree.tcl`, `mha_top` eco of cb21c30; `top_clock_move.tcl` report, 239a477 |
 | hold buffers | under 8% (head), 10% (top) of cell area | head 6.33% (6,692 buffers); top 9.28% routed (14,431 buffers) | `scripts/check_cells.tcl`, `mha_head` eco2 and `mha_top` eco of cb21c30 |
 | static IR drop | 1.0% head, 2.0% top | head 0.22%; top 1.28% | sign-off `ir`, `mha_head` eco2 and `mha_top` eco of cb21c30 |
 | DRC, LVS, routing, antenna | clean | head: 0 DRC in the deck's windows, LVS and routing pass, no antenna rules in the kit; top: `routing` and `lvs` pass, `drc` finds 2,439 V6 spacing errors in the grid's M6 to M7 via arrays (267 windows of 1,334 drawn) | sign-off, `mha_head` eco2 and `mha_top` eco of cb21c30 |
@@ -69,8 +69,8 @@ Open (each is in `signoff/pending` or in the review table):
 - The sign-off's `drc` finds 2,439 V6 spacing errors (45 nm): at each M6 crossing the cuts of an M7 supply pair's two stripes, on adjacent tracks, stand 32 nm apart. The pairs in `flow/scripts/top_pdn.tcl` must give way to single stripes at half the pitch, which rebuilds the top from its floorplan; not changed or tried yet.
 - The signed top must be built on the signed head's views: the top of cb21c30 was built on the head's clock-tree views to fit the chain into a session, and fails the sign-off's `macros` check (12 differences between the two abstracts), besides carrying the heads' 41 ps more insertion in its tree. Building on the signed views starts the top about 1 h 30 min later, and the whole chain (about 5 h 20 min side by side on cb21c30) is then longer than a working session here.
 - The top's tree misses its limits on that routed top: `core_clk` registers 546.1 to 635.5 ps (89.5 ps against 80, the latest 40.5 ps past 595), 195.1 ps across the hierarchy against 100, and SRAM clock pins up to 619.9 ps; on the signed views at global route the same tree with its buffers moved read 499.5 to 557.8 ps (239a477).
-- Shift mode: one test clock drives every tree, so the heads' S2M outputs miss output hold by up to 205.9 ps at SS (1,409 of 2,573 endpoints), the register port's request into its `core_clk` synchronizer misses hold by up to 61.1 ps, and `cfg_rst_n` misses removal by 17.4 ps; flat with its heads our own timing reads shift hold at -210.8 ps at SS. The plan's 100 ps for `head_clk` at the top and the top's hold-buffer share (9.28% of 10%) leave no room for the obvious repairs, and the functional ECO round does not repair shift.
-- Our flat timing and tree script fail at the top on 5,537 head-boundary nets whose parasitics come from one side's SPEF each, and go on to measure; the flat `core_clk` hold misses from the heads' outputs into the top (-83.8 ps at SS, -68.7 ps at FF) come from those nets (the worst reads +26.2 ps on the head's timing model with the top's extraction), so they are no measurement yet. Flat, the scan inputs of heads 1 to 3 miss hold by up to 168.4 ps in the functional mode against the top's budget, and each head's `head_clk` misses by 0.2 ps at FF (1 endpoint a head).
+- Shift mode: one test clock drives every tree, so the heads' S2M outputs miss output hold by up to 205.9 ps at SS (1,409 of 2,573 endpoints), the register port's request into its `core_clk` synchronizer misses hold by up to 61.1 ps, and `cfg_rst_n` misses removal by 17.4 ps; flat with its heads our own timing reads shift hold at -223.0 ps at SS. The plan's 100 ps for `head_clk` at the top and the top's hold-buffer share (9.28% of 10%) leave no room for the obvious repairs, and the functional ECO round does not repair shift.
+- Our flat timing reads the top and its heads on one SPEF in which every net that crosses a head's edge is one network (`scripts/spef_merge.py`, `runs/18_flat_timing_joined_spef.rst`). On the routed top of cb21c30 it finds functional `core_clk` hold misses of -5.0 ps at SS and -27.3 ps at FF. At FF 81 of them start at the heads' outputs (worst -6.7 ps), and 306 at the memory controllers' inputs, whose budget flat counts from a head register. Each head's `head_clk` hold reads +1.0 ps at FF, as on the head alone. The top's wires into the heads' input pins reach their first cells with up to 1,135 ps of slew at SS (185 pins over 320 ps), which neither level's sign-off sees.
 - The top's mutants stand at 26 of 30, exactly at the bar. The six survivors are traced in `runs/07_gatesim_and_head_mutants.rst`: two are equivalent, one changes an order that the interface leaves free, and three change a reset handshake that the other crossings hide.
 - A head that only writes reaches about half its link's write rate (review row C4).
 - After a core reset a link port can still take a transfer for up to four `head_clk` edges (review row C10).
