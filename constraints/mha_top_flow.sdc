@@ -25,3 +25,9 @@ foreach launch $clocks {
         }
     }
 }
+
+# Slew at every pin, the heads' input pins among them
+# The heads' timing views carry no transition limit, so the repairs left top wires into
+# head pins that reach the heads' first cells with up to 1,135 ps of slew at SS, flat on
+# the routed top of cb21c30 (run record 19). The design limit is the cells' own 320 ps.
+set_max_transition 320 [current_design]

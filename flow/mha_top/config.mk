@@ -157,3 +157,10 @@ export POST_FILLCELL_TCL = $(TOP_SCRIPTS)/top_connect.tcl
 # The fakeram and fakeregfile GDS are empty stubs.
 export ADDITIONAL_GDS = $(HEAD_VIEWS)/mha_head.gds
 export GDS_ALLOW_EMPTY = fake.*
+
+# ECO rounds
+# Hold is repaired to TOP_ECO_HOLD_MARGIN ps. The heads' timing views read the worst path
+# from a head's output into the top 5.7 ps better than flat timing with both sides'
+# parasitics does at FF (-1.0 against -6.7 ps on the routed top of cb21c30, run
+# record 19), so the margin covers that difference.
+export TOP_ECO_HOLD_MARGIN = 8

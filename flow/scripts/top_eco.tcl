@@ -123,7 +123,7 @@ utl::info FLW 975 "$port_buffers ports buffered again"
 # path after the round (-250.9 ps against +0.003 ps estimated).
 repair_design -verbose
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_gate_cloning -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN) -verbose
 
 # Legal placement
 # Cells that were there before, unchanged, stay where they are, so only new and resized
