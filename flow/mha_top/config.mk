@@ -65,9 +65,11 @@ export IO_PLACER_V = M5
 export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
 
 # The top's flops are stitched into scan_in/scan_out 16 to 18 (core_clk) and 19 (cfg_clk)
-# by location after global placement. Port and repair buffers come without supply
-# connections.
+# after global placement, by clock gate first and location second (SCAN_ORDER), so that
+# few links join two gated clocks and need hold buffers. Port and repair buffers come
+# without supply connections.
 export SCAN_CHAINS = core_clk {16 17 18} cfg_clk {19}
+export SCAN_ORDER = clock_gate
 export POST_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/top_scan_chains.tcl
 export POST_RESIZE_TCL = $(TOP_SCRIPTS)/top_connect.tcl
 

@@ -20,17 +20,19 @@ proc scan_signal_inputs {inst} {
 }
 
 # Walks from a clock pin back to its port through buffers, inverters and clock gates.
-# Returns the port name and whether the clock arrives inverted.
+# Returns the port name, whether the clock arrives inverted, and the clock gate nearest
+# the pin (empty on the free tree).
 proc scan_clock_root {iterm} {
   set net [$iterm getNet]
   set inverted 0
+  set gate ""
   for {set step 0} {$step < 64} {incr step} {
     if {$net eq "NULL"} {
       break
     }
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "INPUT"} {
-        return [list [$bterm getName] $inverted]
+        return [list [$bterm getName] $inverted $gate]
       }
     }
     set driver [scan_net_driver $net]
@@ -40,6 +42,9 @@ proc scan_clock_root {iterm} {
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
     if {[string match ICG* $master]} {
+      if {$gate eq ""} {
+        set gate [$inst getName]
+      }
       set net [[$inst findITerm CLK] getNet]
       continue
     }
@@ -111,6 +116,132 @@ proc scan_serpentine {flops} {
   return $ordered
 }
 
+# Nearest-neighbour walk
+# Flops are binned on a grid of about one flop a cell, and each step searches rings of
+# cells around the last flop until no nearer one can remain.
+proc scan_walk {flops start_x start_y} {
+  set xs [lmap flop $flops {lindex $flop 1}]
+  set ys [lmap flop $flops {lindex $flop 2}]
+  set x0 [tcl::mathfunc::min {*}$xs]
+  set y0 [tcl::mathfunc::min {*}$ys]
+  set width [expr {max(1, [tcl::mathfunc::max {*}$xs] - $x0)}]
+  set height [expr {max(1, [tcl::mathfunc::max {*}$ys] - $y0)}]
+  set cell [expr {max(1.0, sqrt(double($width) * $height / [llength $flops]))}]
+  set columns [expr {int($width / $cell) + 1}]
+  set rows [expr {int($height / $cell) + 1}]
+  foreach flop $flops {
+    lassign $flop inst x y
+    lappend bin([expr {int(($x - $x0) / $cell)}],[expr {int(($y - $y0) / $cell)}]) $flop
+  }
+
+  set here_x $start_x
+  set here_y $start_y
+  set walk {}
+  for {set left [llength $flops]} {$left > 0} {incr left -1} {
+    set column [expr {min($columns - 1, max(0, int(($here_x - $x0) / $cell)))}]
+    set row [expr {min($rows - 1, max(0, int(($here_y - $y0) / $cell)))}]
+    set best ""
+    for {set ring 0} {$ring <= max($columns, $rows)} {incr ring} {
+      if {$best ne "" && $best_distance <= ($ring - 1) * $cell} {
+        break
+      }
+      for {set i [expr {$column - $ring}]} {$i <= $column + $ring} {incr i} {
+        set step [expr {$ring > 0 && $i > $column - $ring && $i < $column + $ring ? 2 * $ring : 1}]
+        for {set j [expr {$row - $ring}]} {$j <= $row + $ring} {incr j $step} {
+          if {![info exists bin($i,$j)]} {
+            continue
+          }
+          foreach flop $bin($i,$j) {
+            set distance [expr {abs([lindex $flop 1] - $here_x) + abs([lindex $flop 2] - $here_y)}]
+            if {$best eq "" || $distance < $best_distance} {
+              set best $flop
+              set best_distance $distance
+              set best_bin $i,$j
+            }
+          }
+        }
+      }
+    }
+    lappend walk $best
+    set position [lsearch -exact $bin($best_bin) $best]
+    set bin($best_bin) [lreplace $bin($best_bin) $position $position]
+    if {[llength $bin($best_bin)] == 0} {
+      unset bin($best_bin)
+    }
+    lassign $best inst here_x here_y
+  }
+  return $walk
+}
+
+# 2-opt within a window
+# Reverses a stretch of the walk wherever that shortens it, trying stretches of up to
+# window flops, and stops after a pass without a gain. The first flop stays first.
+proc scan_two_opt {walk window} {
+  set count [llength $walk]
+  for {set pass 0} {$pass < 5} {incr pass} {
+    set gained 0
+    for {set i 0} {$i < $count - 2} {incr i} {
+      lassign [lindex $walk $i] a ax ay
+      lassign [lindex $walk [expr {$i + 1}]] b bx by
+      set last [expr {min($count - 1, $i + $window)}]
+      for {set j [expr {$i + 2}]} {$j <= $last} {incr j} {
+        lassign [lindex $walk $j] c cx cy
+        set gain [expr {abs($ax - $bx) + abs($ay - $by) - abs($ax - $cx) - abs($ay - $cy)}]
+        if {$j + 1 < $count} {
+          lassign [lindex $walk [expr {$j + 1}]] d dx dy
+          set gain [expr {$gain + abs($cx - $dx) + abs($cy - $dy) - abs($bx - $dx) - abs($by - $dy)}]
+        }
+        if {$gain > 0} {
+          set walk [lreplace $walk [expr {$i + 1}] $j {*}[lreverse [lrange $walk [expr {$i + 1}] $j]]]
+          lassign [lindex $walk [expr {$i + 1}]] b bx by
+          set gained 1
+        }
+      }
+    }
+    if {!$gained} {
+      break
+    }
+  }
+  return $walk
+}
+
+# Clock-gate order
+# Flops behind one clock gate, or on the free tree, form a group that takes one stretch
+# of the chain, so that a link rarely joins two clock branches whose arrivals differ
+# and need hold buffers between them. The next group is the one with the flop nearest
+# the end of the last, and the walk through it starts there.
+proc scan_gate_order {flops} {
+  if {[llength $flops] == 0} {
+    return {}
+  }
+  set groups [dict create]
+  foreach flop $flops {
+    dict lappend groups [lindex $flop 3] $flop
+  }
+  set here_x [tcl::mathfunc::min {*}[lmap flop $flops {lindex $flop 1}]]
+  set here_y [tcl::mathfunc::min {*}[lmap flop $flops {lindex $flop 2}]]
+  set ordered {}
+  while {[dict size $groups] > 0} {
+    set best_distance ""
+    dict for {group members} $groups {
+      foreach flop $members {
+        set distance [expr {abs([lindex $flop 1] - $here_x) + abs([lindex $flop 2] - $here_y)}]
+        if {$best_distance eq "" || $distance < $best_distance} {
+          set best_distance $distance
+          set best_group $group
+        }
+      }
+    }
+    set walk [scan_two_opt [scan_walk [dict get $groups $best_group] $here_x $here_y] 30]
+    foreach flop $walk {
+      lappend ordered [lindex $flop 0]
+    }
+    lassign [lindex $walk end] inst here_x here_y
+    dict unset groups $best_group
+  }
+  return $ordered
+}
+
 set block [ord::get_db_block]
 
 # Chain map
@@ -121,6 +252,16 @@ if {![info exists ::env(SCAN_CHAINS)]} {
 }
 set chain_map $::env(SCAN_CHAINS)
 set scan_enable [[$block findBTerm scan_en] getNet]
+
+# SCAN_ORDER clock_gate orders by clock gate first and location second. Unset, or
+# location, orders by location alone.
+set scan_order location
+if {[info exists ::env(SCAN_ORDER)] && $::env(SCAN_ORDER) ne ""} {
+  set scan_order $::env(SCAN_ORDER)
+}
+if {$scan_order ni {location clock_gate}} {
+  utl::error FLW 906 "SCAN_ORDER is $scan_order, not location or clock_gate"
+}
 
 # Flops without a scan twin
 set plain {}
@@ -148,17 +289,18 @@ foreach inst [$block getInsts] {
   if {![$inst isPlaced]} {
     utl::error FLW 914 "Scan flop [$inst getName] is not placed"
   }
-  lassign [scan_clock_root [$inst findITerm CLK]] domain inverted
+  lassign [scan_clock_root [$inst findITerm CLK]] domain inverted gate
   if {![dict exists $chain_map $domain]} {
     utl::error FLW 915 "Scan flop [$inst getName] is clocked by $domain, which has no chain"
   }
+  set clock_group($inst) $gate
   lassign [$inst getLocation] x y
   set x [expr {$x + [$master getWidth] / 2}]
   set y [expr {$y + [$master getHeight] / 2}]
   if {($edge eq "L") != $inverted} {
-    lappend falling($domain) [list $inst $x $y]
+    lappend falling($domain) [list $inst $x $y $gate]
   } else {
-    lappend rising($domain) [list $inst $x $y]
+    lappend rising($domain) [list $inst $x $y $gate]
   }
 }
 
@@ -170,11 +312,16 @@ set order_path $::env(REPORTS_DIR)/scan_order.txt
 set report [open $report_path w]
 set order_file [open $order_path w]
 set dbu [$block getDbUnitsPerMicron]
-puts $report [format "%-6s %-10s %7s %8s %7s %8s  %s  %s" chain domain length falling cycles wire_um first last]
+puts $report [format "%-6s %-10s %7s %8s %7s %8s %9s  %s  %s" chain domain length falling cycles wire_um crossings first last]
 
 dict for {domain indices} $chain_map {
-  set falling_order [scan_serpentine $falling($domain)]
-  set order [concat $falling_order [scan_serpentine $rising($domain)]]
+  if {$scan_order eq "clock_gate"} {
+    set falling_order [scan_gate_order $falling($domain)]
+    set order [concat $falling_order [scan_gate_order $rising($domain)]]
+  } else {
+    set falling_order [scan_serpentine $falling($domain)]
+    set order [concat $falling_order [scan_serpentine $rising($domain)]]
+  }
   set count [llength $order]
   set chains [llength $indices]
   if {$count < $chains} {
@@ -214,11 +361,16 @@ dict for {domain indices} $chain_map {
 
     set position 0
     set wire 0
+    set crossings 0
     foreach inst $members {
       if {$position > 0} {
+        set previous_inst [lindex $members [expr {$position - 1}]]
         lassign [$inst getLocation] x y
-        lassign [[lindex $members [expr {$position - 1}]] getLocation] previous_x previous_y
+        lassign [$previous_inst getLocation] previous_x previous_y
         set wire [expr {$wire + abs($x - $previous_x) + abs($y - $previous_y)}]
+        if {$clock_group($inst) ne $clock_group($previous_inst)} {
+          incr crossings
+        }
       }
       set si [$inst findITerm SI]
       $si disconnect
@@ -253,8 +405,8 @@ dict for {domain indices} $chain_map {
     set first [[lindex $members 0] getName]
     set last [[lindex $members end] getName]
     set wire_um [expr {$wire / $dbu}]
-    puts $report [format "%-6d %-10s %7d %8d %7d %8d  %s  %s" $index $domain $length $falling_count $cycles $wire_um $first $last]
-    utl::info FLW 920 "Chain $index ($domain): $length flops, $falling_count falling-edge"
+    puts $report [format "%-6d %-10s %7d %8d %7d %8d %9d  %s  %s" $index $domain $length $falling_count $cycles $wire_um $crossings $first $last]
+    utl::info FLW 920 "Chain $index ($domain): $length flops, $falling_count falling-edge, $crossings links between clock groups"
   }
 }
 close $report
