@@ -59,7 +59,7 @@ signoff-head: head-views head-route-report
 
 TOP_CHECKS = \
   "$(SIGNOFF) run signoff/mha_top.toml -D variant=$(TOP_SIGNED_VARIANT) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/mha_top" \
-  "env LEVEL=mha_top ODB=$(TOP_SIGNED)/6_final.odb CONFIG=flow/mha_top/config.mk openroad -exit -no_init scripts/check_floorplan.tcl" \
+  "env LEVEL=mha_top ODB=$(TOP_SIGNED)/6_final.odb CONFIG=flow/mha_top/config.mk CHAINS=$(TOP_WORK)/reports/asap7/mha_top/base/scan_chains.txt HEAD_CHAINS=$(HEAD_REPORTS)/scan_chains.txt openroad -exit -no_init scripts/check_floorplan.tcl" \
   "env HEAD_NETLIST=$(HEAD_SIGNED)/6_final.v TOP_NETLIST=$(TOP_SIGNED)/6_final.v bash scripts/shift_sim.sh top" \
   "env LEVEL=mha_top ODB=$(TOP_SIGNED)/6_final.odb openroad -exit -no_init scripts/check_cells.tcl" \
   "env $(TOP_FLAT) LEVEL=mha_top sta -no_init -exit scripts/check_tree.tcl" \

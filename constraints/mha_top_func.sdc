@@ -62,7 +62,7 @@ set_output_delay {*}$outside -min 0 $outputs
 
 # Scan ports
 # Each chain keeps its own clock (scan_in[4N+0..1] head N core side, [4N+2..3] head N
-# link side, [16..18] top core, [19] top cfg), at 40% of that clock's period each way.
+# link side, [16..21] top core, [22] top cfg), at 40% of that clock's period each way.
 # A head's link-side chains start at a falling-edge flop, so they get the head's own
 # 500 ps. At 800 ps, the path from the west edge to head 3 missed by 71 ps.
 proc constrain_chain {clock indices {budget ""}} {
@@ -81,8 +81,8 @@ foreach head {0 1 2 3} {
     constrain_chain core_clk [list [expr {4 * $head}] [expr {4 * $head + 1}]]
     constrain_chain head_clk_$head [list [expr {4 * $head + 2}] [expr {4 * $head + 3}]] 500
 }
-constrain_chain core_clk {16 17 18}
-constrain_chain cfg_clk {19}
+constrain_chain core_clk {16 17 18 19 20 21}
+constrain_chain cfg_clk {22}
 
 # scan_en and test_mode reach registers of every clock, so each clock gets a delay.
 set test_controls [get_ports {scan_en test_mode}]

@@ -1,8 +1,8 @@
 # Placed design and flow settings against the floorplan and scan targets
 # openroad -exit -no_init scripts/check_floorplan.tcl, with LEVEL (mha_head or mha_top),
 # ODB (a placed database), CONFIG (the level's config.mk) and optionally CHAINS (the
-# stitcher's chain report) in the environment. Prints one line a check and exits 1 on
-# any failure, and on a missing input.
+# stitcher's chain report, and at the top HEAD_CHAINS, the head's) in the environment.
+# Prints one line a check and exits 1 on any failure, and on a missing input.
 
 set failures 0
 set checks 0
@@ -232,6 +232,7 @@ if {$level eq "mha_head"} {
   check_side mc0 "mc0_*" north 0 $middle
   check_side mc1 "mc1_*" north $middle $die_w
   check_side reg "reg_*" west
+  check_side scan "scan_*" west
   foreach head {0 1 2 3} {
     set inst [$block findInst u_head$head]
     if {$inst eq "NULL"} {
@@ -420,35 +421,87 @@ if {$level eq "mha_top"} {
 }
 
 # scan chains
-if {[info exists ::env(CHAINS)] && $::env(CHAINS) ne ""} {
-  if {![file readable $::env(CHAINS)]} {
-    result chains 0 "chain report $::env(CHAINS) cannot be read"
-  } else {
-    set report [open $::env(CHAINS)]
-    set domains {}
-    set lines 0
-    while {[gets $report line] >= 0} {
-      if {[regexp {^\s*(#|$)} $line]} {
-        continue
-      }
-      if {[regexp {^\s*\S+\s+(\S+)\s+(\d+)} $line -> domain length]} {
-        dict incr domains $domain
-        incr lines
-      }
+# A chain report has a heading line and then one line a chain: index, domain, length.
+proc read_chains {path} {
+  if {![file readable $path]} {
+    return -code error "chain report $path cannot be read"
+  }
+  set report [open $path]
+  set chains {}
+  set unparsed {}
+  while {[gets $report line] >= 0} {
+    if {[regexp {^\s*(#|$)} $line] || [regexp {^chain\s+domain\s} $line]} {
+      continue
     }
-    close $report
-    if {$level eq "mha_head"} {
-      set wanted {core_clk 2 head_clk 2}
+    if {[regexp {^\s*(\d+)\s+(\S+)\s+(\d+)\s} $line -> index domain length]} {
+      lappend chains [list $index $domain $length]
     } else {
-      set wanted {core_clk 3 cfg_clk 1}
+      lappend unparsed $line
     }
-    set ok [expr {$lines > 0}]
+  }
+  close $report
+  if {[llength $unparsed] > 0} {
+    return -code error "[llength $unparsed] lines of $path not read, first: [lindex $unparsed 0]"
+  }
+  if {[llength $chains] == 0} {
+    return -code error "no chains in $path"
+  }
+  return $chains
+}
+
+proc chain_counts {chains} {
+  set counts {}
+  foreach chain $chains {
+    dict incr counts [lindex $chain 1]
+  }
+  return $counts
+}
+
+if {$level eq "mha_head"} {
+  set wanted {core_clk 2 head_clk 2}
+} else {
+  set wanted {core_clk 6 cfg_clk 1}
+}
+set chain_setting [setting SCAN_CHAINS]
+set configured {}
+if {[catch {dict for {domain indices} $chain_setting {dict set configured $domain [llength $indices]}}]} {
+  result chain_setting 0 "SCAN_CHAINS cannot be read: $chain_setting"
+} else {
+  set ok [expr {[dict size $configured] == [dict size $wanted]}]
+  foreach {domain count} $wanted {
+    if {![dict exists $configured $domain] || [dict get $configured $domain] != $count} {
+      set ok 0
+    }
+  }
+  result chain_setting $ok "SCAN_CHAINS gives $configured (wanted $wanted)"
+}
+
+if {[info exists ::env(CHAINS)] && $::env(CHAINS) ne ""} {
+  if {[catch {read_chains $::env(CHAINS)} chains]} {
+    result chains 0 $chains
+  } else {
+    set domains [chain_counts $chains]
+    set ok [expr {[dict size $domains] == [dict size $wanted]}]
     foreach {domain count} $wanted {
       if {![dict exists $domains $domain] || [dict get $domains $domain] != $count} {
         set ok 0
       }
     }
     result chains $ok "chains by domain: $domains (wanted $wanted)"
+
+    # The tester shifts every chain of the chip at once, so no chain of the top may be
+    # longer than the heads' longest.
+    if {$level eq "mha_top"} {
+      if {![info exists ::env(HEAD_CHAINS)] || $::env(HEAD_CHAINS) eq ""} {
+        result chain_length 0 "HEAD_CHAINS is not set"
+      } elseif {[catch {read_chains $::env(HEAD_CHAINS)} head_chains]} {
+        result chain_length 0 $head_chains
+      } else {
+        set longest [tcl::mathfunc::max {*}[lmap chain $chains {lindex $chain 2}]]
+        set head_longest [tcl::mathfunc::max {*}[lmap chain $head_chains {lindex $chain 2}]]
+        result chain_length [expr {$longest <= $head_longest}] "longest top chain $longest flops, longest head chain $head_longest"
+      }
+    }
   }
 }
 

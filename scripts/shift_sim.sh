@@ -68,7 +68,7 @@ if [ "$level" = head ]; then
   chains=4
   chain_rows "$head_chains" >"$work/chains.txt"
 else
-  chains=20
+  chains=23
   top_netlist=${TOP_NETLIST:-$(netlist_of "$top_results" mha_top)}
   top_chains=${TOP_CHAINS:-$top_reports/scan_chains.txt}
   [ -s "$top_netlist" ] || fail "no top netlist $top_netlist"

@@ -154,9 +154,9 @@ modes = ["shift"]
 reason = "test_mode bypasses the top's two reset synchronizers, so the reset ports drive the top's flops directly and are timed against test_clk like any tester input"
 
 # Scan
-# The top's flops become scan flops after the floorplan and are stitched by location
-# after global placement into chains 16 to 18 (core_clk) and 19 (cfg_clk). Chains 0 to
-# 15 pass through the heads, whose scan_out pins the RTL ties low.
+# The top's flops become scan flops after the floorplan and are stitched by clock gate
+# and location after global placement into chains 16 to 21 (core_clk) and 22 (cfg_clk).
+# Chains 0 to 15 pass through the heads, whose scan_out pins the RTL ties low.
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -67,7 +67,7 @@ module mha_top_tb;
   logic [31:0] reg_rdata;
 
   logic        test_mode;
-  logic [19:0] scan_out;
+  logic [22:0] scan_out;
 
   mha_top dut (
     .core_clk           (core_clk),
@@ -220,7 +220,7 @@ module mha_top_tb;
     .reg_rdata          (reg_rdata),
     .scan_en            (1'b0),
     .test_mode          (test_mode),
-    .scan_in            (20'h00000),
+    .scan_in            (23'h000000),
     .scan_out           (scan_out)
   );
 

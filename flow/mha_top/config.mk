@@ -64,11 +64,12 @@ export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
 
-# The top's flops are stitched into scan_in/scan_out 16 to 18 (core_clk) and 19 (cfg_clk)
+# The top's flops are stitched into scan_in/scan_out 16 to 21 (core_clk) and 22 (cfg_clk)
 # after global placement, by clock gate first and location second (SCAN_ORDER), so that
-# few links join two gated clocks and need hold buffers. Port and repair buffers come
-# without supply connections.
-export SCAN_CHAINS = core_clk {16 17 18} cfg_clk {19}
+# few links join two gated clocks and need hold buffers. Six core_clk chains keep each
+# within the heads' longest chain (2,940 flops) with room for about 3,600 more flops.
+# Port and repair buffers come without supply connections.
+export SCAN_CHAINS = core_clk {16 17 18 19 20 21} cfg_clk {22}
 export SCAN_ORDER = clock_gate
 export POST_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/top_scan_chains.tcl
 export POST_RESIZE_TCL = $(TOP_SCRIPTS)/top_connect.tcl

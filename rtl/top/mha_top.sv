@@ -163,9 +163,9 @@ module mha_top (
   input  logic           test_mode,
   // Chains are stitched after placement, so the top's own chain inputs have no reader in RTL.
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [19:0]    scan_in,
+  input  logic [22:0]    scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [19:0]    scan_out
+  output logic [22:0]    scan_out
 );
 
   // resets
@@ -498,7 +498,7 @@ module mha_top (
     .scan_out        (scan_out[15:12])
   );
 
-  assign scan_out[19:16] = '0;
+  assign scan_out[22:16] = '0;
 
   // head state and link enables
   logic [3:0] head_in_reset;

@@ -63,8 +63,8 @@ module mha_top_reset_tb;
 
   logic        scan_en = 1'b0;
   logic        test_mode = 1'b0;
-  logic [19:0] scan_in = '0;
-  logic [19:0] scan_out;
+  logic [22:0] scan_in = '0;
+  logic [22:0] scan_out;
 
   // clocks
   // The head clocks get their own phases, since they are asynchronous to core_clk.
@@ -99,7 +99,7 @@ module mha_top_reset_tb;
   int reported_before;
 
   // Narrow outputs come zero-extended, which keeps any X or Z in the parity.
-  task automatic check(input string name, input logic [19:0] value);
+  task automatic check(input string name, input logic [22:0] value);
     if ((^value) === 1'bx) begin
       if (reported < 20) begin
         $display("%0t ps: %0s is %b", $time, name, value);
@@ -112,39 +112,39 @@ module mha_top_reset_tb;
     @(negedge core_clk);
     if (checking) begin
       reported_before = reported;
-      check("h0_m2s_req_ready", 20'(h0_m2s_req_ready));
-      check("h0_m2s_rwd_ready", 20'(h0_m2s_rwd_ready));
-      check("h0_m2s_birsp_ready", 20'(h0_m2s_birsp_ready));
-      check("h0_m2s_bicf_ready", 20'(h0_m2s_bicf_ready));
-      check("h0_s2m_ndr_valid", 20'(h0_s2m_ndr_valid));
-      check("h0_s2m_drs_valid", 20'(h0_s2m_drs_valid));
-      check("h0_s2m_bisnp_valid", 20'(h0_s2m_bisnp_valid));
-      check("h1_m2s_req_ready", 20'(h1_m2s_req_ready));
-      check("h1_m2s_rwd_ready", 20'(h1_m2s_rwd_ready));
-      check("h1_m2s_birsp_ready", 20'(h1_m2s_birsp_ready));
-      check("h1_m2s_bicf_ready", 20'(h1_m2s_bicf_ready));
-      check("h1_s2m_ndr_valid", 20'(h1_s2m_ndr_valid));
-      check("h1_s2m_drs_valid", 20'(h1_s2m_drs_valid));
-      check("h1_s2m_bisnp_valid", 20'(h1_s2m_bisnp_valid));
-      check("h2_m2s_req_ready", 20'(h2_m2s_req_ready));
-      check("h2_m2s_rwd_ready", 20'(h2_m2s_rwd_ready));
-      check("h2_m2s_birsp_ready", 20'(h2_m2s_birsp_ready));
-      check("h2_m2s_bicf_ready", 20'(h2_m2s_bicf_ready));
-      check("h2_s2m_ndr_valid", 20'(h2_s2m_ndr_valid));
-      check("h2_s2m_drs_valid", 20'(h2_s2m_drs_valid));
-      check("h2_s2m_bisnp_valid", 20'(h2_s2m_bisnp_valid));
-      check("h3_m2s_req_ready", 20'(h3_m2s_req_ready));
-      check("h3_m2s_rwd_ready", 20'(h3_m2s_rwd_ready));
-      check("h3_m2s_birsp_ready", 20'(h3_m2s_birsp_ready));
-      check("h3_m2s_bicf_ready", 20'(h3_m2s_bicf_ready));
-      check("h3_s2m_ndr_valid", 20'(h3_s2m_ndr_valid));
-      check("h3_s2m_drs_valid", 20'(h3_s2m_drs_valid));
-      check("h3_s2m_bisnp_valid", 20'(h3_s2m_bisnp_valid));
-      check("mc0_req_valid", 20'(mc0_req_valid));
-      check("mc0_rsp_credit", 20'(mc0_rsp_credit));
-      check("mc1_req_valid", 20'(mc1_req_valid));
-      check("mc1_rsp_credit", 20'(mc1_rsp_credit));
-      check("reg_ack", 20'(reg_ack));
+      check("h0_m2s_req_ready", 23'(h0_m2s_req_ready));
+      check("h0_m2s_rwd_ready", 23'(h0_m2s_rwd_ready));
+      check("h0_m2s_birsp_ready", 23'(h0_m2s_birsp_ready));
+      check("h0_m2s_bicf_ready", 23'(h0_m2s_bicf_ready));
+      check("h0_s2m_ndr_valid", 23'(h0_s2m_ndr_valid));
+      check("h0_s2m_drs_valid", 23'(h0_s2m_drs_valid));
+      check("h0_s2m_bisnp_valid", 23'(h0_s2m_bisnp_valid));
+      check("h1_m2s_req_ready", 23'(h1_m2s_req_ready));
+      check("h1_m2s_rwd_ready", 23'(h1_m2s_rwd_ready));
+      check("h1_m2s_birsp_ready", 23'(h1_m2s_birsp_ready));
+      check("h1_m2s_bicf_ready", 23'(h1_m2s_bicf_ready));
+      check("h1_s2m_ndr_valid", 23'(h1_s2m_ndr_valid));
+      check("h1_s2m_drs_valid", 23'(h1_s2m_drs_valid));
+      check("h1_s2m_bisnp_valid", 23'(h1_s2m_bisnp_valid));
+      check("h2_m2s_req_ready", 23'(h2_m2s_req_ready));
+      check("h2_m2s_rwd_ready", 23'(h2_m2s_rwd_ready));
+      check("h2_m2s_birsp_ready", 23'(h2_m2s_birsp_ready));
+      check("h2_m2s_bicf_ready", 23'(h2_m2s_bicf_ready));
+      check("h2_s2m_ndr_valid", 23'(h2_s2m_ndr_valid));
+      check("h2_s2m_drs_valid", 23'(h2_s2m_drs_valid));
+      check("h2_s2m_bisnp_valid", 23'(h2_s2m_bisnp_valid));
+      check("h3_m2s_req_ready", 23'(h3_m2s_req_ready));
+      check("h3_m2s_rwd_ready", 23'(h3_m2s_rwd_ready));
+      check("h3_m2s_birsp_ready", 23'(h3_m2s_birsp_ready));
+      check("h3_m2s_bicf_ready", 23'(h3_m2s_bicf_ready));
+      check("h3_s2m_ndr_valid", 23'(h3_s2m_ndr_valid));
+      check("h3_s2m_drs_valid", 23'(h3_s2m_drs_valid));
+      check("h3_s2m_bisnp_valid", 23'(h3_s2m_bisnp_valid));
+      check("mc0_req_valid", 23'(mc0_req_valid));
+      check("mc0_rsp_credit", 23'(mc0_rsp_credit));
+      check("mc1_req_valid", 23'(mc1_req_valid));
+      check("mc1_rsp_credit", 23'(mc1_rsp_credit));
+      check("reg_ack", 23'(reg_ack));
       check("scan_out", scan_out);
       if (reported > reported_before) begin
         unknown_cycles++;

@@ -4,8 +4,8 @@
 module mha_top_shift_tb;
 
   logic        test_clk = 1'b0;
-  logic [19:0] scan_in;
-  logic [19:0] scan_out;
+  logic [22:0] scan_in;
+  logic [22:0] scan_out;
 
   always #5 test_clk = !test_clk;
 
@@ -30,7 +30,7 @@ module mha_top_shift_tb;
     .scan_out     (scan_out)
   );
 
-  scan_flush #(.CHAINS(20)) flush (
+  scan_flush #(.CHAINS(23)) flush (
     .clk      (test_clk),
     .scan_in  (scan_in),
     .scan_out (scan_out)
