@@ -91,7 +91,12 @@ clock           root pin                         frequency    notes
 ==============  ===============================  ===========  =====================================
 
 In scan shift one 100 MHz ``test_clk`` drives every root, with ``scan_en`` and
-``test_mode`` high. No scheduled skew offset exists so far, so the chip can
+``test_mode`` high. The block has 23 chains, 16 through the heads and 7 of the
+top, whose bits the interface specification lists (section Clocks, resets and
+scan). The longest are the heads' link-side chains of 2,940 flops, and no chain
+of the top is longer, so one load takes 2,940 ``test_clk`` cycles (29.4 us).
+
+No scheduled skew offset exists so far, so the chip can
 treat every root as an ordinary balanced tree with the insertion and skew
 limits of the specification. The link ports of head N are timed from the
 ``head_clk_N`` root pin (800 ps each way), the MC ports from ``core_clk``

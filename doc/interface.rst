@@ -106,8 +106,8 @@ cfg_clk          in   1      100 MHz register port clock
 cfg_rst_n        in   1      register port reset, active low
 scan_en          in   1      scan shift enable, also opens every clock gate
 test_mode        in   1      test mode, passes each port reset straight to its domain
-scan_in          in   20     scan chain inputs
-scan_out         out  20     scan chain outputs
+scan_in          in   23     scan chain inputs
+scan_out         out  23     scan chain outputs
 ===============  ===  =====  ==================================================================================
 
 Chains are stitched after placement, so in RTL ``scan_out`` is driven 0 and
@@ -118,8 +118,8 @@ scan_in and scan_out bits       chain
 ==============================  ==============================
 4N and 4N + 1 (N = 0 to 3)      head N, ``core_clk``
 4N + 2 and 4N + 3               head N, ``head_clk``
-16 to 18                        top, ``core_clk``
-19                              top, ``cfg_clk``
+16 to 21                        top, ``core_clk``
+22                              top, ``cfg_clk``
 ==============================  ==============================
 
 Port budgets

@@ -431,7 +431,8 @@ period and hold uncertainty 10 ps. In the ``func`` mode these clocks run. In
 ``scan_en`` and ``test_mode`` are held at 1, and clock gates (``ICGx1``) are
 forced open through their ``SE`` pin. Scan chains never cross a clock domain,
 so shift needs no lockup latch. A head has 2 core-side and 2 link-side chains,
-and the top adds 3 ``core_clk`` chains and 1 ``cfg_clk`` chain, 20 in all.
+and the top adds 6 ``core_clk`` chains and 1 ``cfg_clk`` chain, 23 in all. The
+chain count and order are derived under Scan chains.
 
 Every flop except those of the synchronizers is reset synchronously from its
 domain's synchronized reset, so it maps to a scan flop without an asynchronous
@@ -793,6 +794,29 @@ south edge below its head, so the top's part is 100 ps, and the head keeps
 400 ps for its large FIFO storage, 500 ps in all. The top balances its
 ``core_clk`` sinks to 80 ps among themselves and to 100 ps against the heads'
 registers, which it sees through each head's timing view.
+
+Scan chains
+-----------
+
+The tester shifts every chain at once, so the longest chain sets the time of a
+load. The heads' longest chains have 2,940 flops, and the top's are kept no
+longer. The placed top of commit 24cec1a has 13,967 ``core_clk`` scan flops and
+83 ``cfg_clk`` ones. Five ``core_clk`` chains would hold 14,700 flops, only 733
+more than now, while a second 512-bit line in each head's write assembly would
+alone add 2,048. Six hold 17,640, so the top has six chains of 2,327 or 2,328
+flops, with room for 3,673 more flops.
+
+A chain is ordered by clock gate first and by location second. The flops behind
+one clock gate, or on the free tree, take one stretch of the chain, which is
+walked from each flop to the nearest one left. A link from one gate's flops to
+another's joins two branches of the tree whose arrivals can differ by the whole
+skew, and hold then needs buffers on it. On the top of cb21c30, whose chains
+followed location alone, 4,727 of the 14,046 links joined two groups, and after
+the clock tree they carried 2,225 of its 12,558 hold buffers, against 121 on the
+links within a group. The placed top has 94 groups (92 clock gates and the two
+free trees), and its chains change group 92 times in all, against 4,786 times in
+the order by location on the same placement. The price is about 15% more
+estimated scan wire (30.6 mm against 26.5 mm).
 
 IR drop
 -------

@@ -74,7 +74,7 @@ Open (each is in `signoff/pending` or in the review table):
 - The top's mutants stand at 26 of 30, exactly at the bar. The six survivors are traced in `runs/07_gatesim_and_head_mutants.rst`: two are equivalent, one changes an order that the interface leaves free, and three change a reset handshake that the other crossings hide.
 - A head that only writes reaches about half its link's write rate (review row C4).
 - After a core reset a link port can still take a transfer for up to four `head_clk` edges (review row C10).
-- The top's scan chains are about 1.6 times as long as a head's (4,656 flops against 2,940), and the fixed chain map cannot balance them.
+- The signed top's scan chains are about 1.6 times as long as a head's (4,656 flops against 2,940). The flow now stitches six `core_clk` chains by clock gate (2,328 flops at most on the placed top of 24cec1a, with 92 links between clock groups against 4,786, and 227 buffers in the scan-link hold pass after the tree against 2,348; `runs/18_top_scan_by_clock_gate.rst`), but no top with them has been routed.
 
 `runs/signoff.csv` is written by `signoff run ... --record`: it holds the head's figures of its run at c72c739 (the rebuilt head's runs stay within 2% of them, so its `record` check passes) and the top's of its whole run on `eco` of cb21c30.
 
