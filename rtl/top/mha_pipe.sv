@@ -782,27 +782,21 @@ module mha_pipe (
     // ------------------------------------------------------------------
     // answers to the heads
 
-    // A write's accept makes its head send the two beats, so it waits while the head's
-    // previous line is still in the assembly. Later answers of that head wait behind it,
-    // and a refusal goes out only after every earlier accept.
-    logic [3:0] line_stored_q;
+    // A write's accept makes its head send the two beats, so it waits while two earlier
+    // lines of the head are unwritten, one in each assembly slot. Later answers of that
+    // head wait behind it, and a refusal goes out only after every earlier accept.
+    // A line written in this cycle counts at once, without a register, because its slot
+    // is free at least four cycles before the new write's beat 0 can reach it. With the
+    // register a streaming head would get 2 lines in 7 cycles, below its link rate.
     logic [2:0] answer_count [4];
     logic [3:0] refuse_waiting;
-
-    always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            line_stored_q <= '0;
-        end else begin
-            line_stored_q <= line_stored;
-        end
-    end
 
     for (genvar n = 0; n < 4; n++) begin : g_answer
         logic [7:0] write_flags;
         logic [2:0] front;
         logic [2:0] count;
         logic       refuse_owed;
-        logic       reserved;
+        logic [1:0] unwritten;
         logic       room;
         logic       mine;
         logic       pop;
@@ -812,7 +806,7 @@ module mha_pipe (
         logic       write_sent;
 
         assign mine = p3_head == 2'(n);
-        assign room = !reserved || line_stored_q[n];
+        assign room = unwritten != 2'd2 || line_stored[n];
         assign pop = count != '0 && (!write_flags[front] || room);
         assign bypass = accept && mine && count == '0 && (!p3_write || room);
         assign push = accept && mine && !bypass;
@@ -826,14 +820,14 @@ module mha_pipe (
                 front <= '0;
                 count <= '0;
                 refuse_owed <= 1'b0;
-                reserved <= 1'b0;
+                unwritten <= '0;
                 dn_accept[n] <= 1'b0;
                 dn_refuse[n] <= 1'b0;
             end else begin
                 front <= front + 3'(pop);
                 count <= count + 3'(push) - 3'(pop);
                 refuse_owed <= (refuse_owed || (refuse && mine)) && !send_refuse;
-                reserved <= write_sent || (reserved && !line_stored_q[n]);
+                unwritten <= unwritten + 2'(write_sent) - 2'(line_stored[n]);
                 dn_accept[n] <= pop || bypass;
                 dn_refuse[n] <= send_refuse;
             end
@@ -845,7 +839,7 @@ module mha_pipe (
         always_ff @(posedge clk) begin
             if (rst_n && !head_reset[n]) begin
                 assert (!(push && count == 3'd7 && !pop)) else $error("answer queue of head %0d overflows", n);
-                assert (!(line_stored_q[n] && !reserved)) else $error("head %0d stored a line it was not asked for", n);
+                assert (!(line_stored[n] && unwritten == '0)) else $error("head %0d stored a line it was not asked for", n);
                 assert (!((refuse_owed || (refuse && mine)) && accept && mine))
                     else $error("head %0d accepted after a refusal", n);
             end

@@ -27,9 +27,11 @@ module mha_slot_grant (
 
     always_comb begin
         for (int n = 0; n < 4; n++) begin
-            // Every request in flight may still be accepted behind the waiting answers.
+            // Every request in flight may still be accepted behind the waiting answers. Six
+            // of them at most, with two unwritten lines, fill the head's 8-entry ID queue in
+            // the write assembly.
             candidate[n] = head_ready[n] && !head_reset[n] && queued[n] > sent[n] && ids_available
-                           && sent[n] + 5'(answers[n]) < 5'd7;
+                           && sent[n] + 5'(answers[n]) < 5'd6;
             in_flight[n] = sent[n] != 5'd0;
         end
     end

@@ -1,8 +1,9 @@
 // Write-beat assembly for one head.
 // The IDs of committed writes wait in a queue, and each pair of beats takes the front ID.
-// Each beat goes from the boundary straight into its half of the line, and the line then
-// waits there until its bank takes it. The pipeline sends the head a write's accept only
-// when no other line of the head is waiting here, so no beat can arrive while a line waits.
+// Beats go from the boundary straight into two line slots, taken in turn, and a line
+// waits in its slot until its bank takes it, oldest first. The pipeline holds a write's
+// accept while two earlier lines of the head are unwritten, so a beat never lands in a
+// slot whose line still waits.
 module mha_write_assembly (
   input  logic         clk,
   input  logic         rst_n,
@@ -23,46 +24,59 @@ module mha_write_assembly (
 );
 
   logic         high_next;
-  logic         line_done;
-  logic         line_held;
-  logic [255:0] low_half;
-  logic [255:0] high_half;
-  logic         low_clk;
-  logic         high_clk;
+  logic         fill_slot;
+  logic         offer_slot;
+  logic [1:0]   slot_full;
+  logic [511:0] slot_line [2];
 
-  // boundary input registers, one for each beat of a line
-  mha_clock_gate u_low_gate (
-    .clk         (clk),
-    .enable      (up_wdata_valid && !high_next),
-    .test_enable (scan_en),
-    .gclk        (low_clk)
-  );
+  // boundary input registers, one for each beat of each slot
+  for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+    logic [255:0] low_half;
+    logic [255:0] high_half;
+    logic         low_clk;
+    logic         high_clk;
 
-  mha_clock_gate u_high_gate (
-    .clk         (clk),
-    .enable      (up_wdata_valid && high_next),
-    .test_enable (scan_en),
-    .gclk        (high_clk)
-  );
+    mha_clock_gate u_low_gate (
+      .clk         (clk),
+      .enable      (up_wdata_valid && !high_next && fill_slot == slot[0]),
+      .test_enable (scan_en),
+      .gclk        (low_clk)
+    );
 
-  always_ff @(posedge low_clk) begin
-    low_half <= up_wdata;
+    mha_clock_gate u_high_gate (
+      .clk         (clk),
+      .enable      (up_wdata_valid && high_next && fill_slot == slot[0]),
+      .test_enable (scan_en),
+      .gclk        (high_clk)
+    );
+
+    always_ff @(posedge low_clk) begin
+      low_half <= up_wdata;
+    end
+
+    always_ff @(posedge high_clk) begin
+      high_half <= up_wdata;
+    end
+
+    assign slot_line[slot] = {high_half, low_half};
   end
 
-  always_ff @(posedge high_clk) begin
-    high_half <= up_wdata;
-  end
-
-  // beat pairing
+  // beat pairing and slot turns
   always_ff @(posedge clk) begin
     if (!rst_n || head_reset) begin
       high_next <= 1'b0;
-      line_done <= 1'b0;
+      fill_slot <= 1'b0;
+      offer_slot <= 1'b0;
     end else begin
       if (up_wdata_valid) begin
         high_next <= !high_next;
       end
-      line_done <= up_wdata_valid && high_next;
+      if (up_wdata_valid && high_next) begin
+        fill_slot <= !fill_slot;
+      end
+      if (line_grant) begin
+        offer_slot <= !offer_slot;
+      end
     end
   end
 
@@ -110,16 +124,19 @@ module mha_write_assembly (
     end
   end
 
-  // assembled line
+  // assembled lines, offered oldest first
   always_ff @(posedge clk) begin
     if (!rst_n || head_reset) begin
-      line_held <= 1'b0;
+      slot_full <= '0;
     end else begin
-      line_held <= line_valid && !line_grant;
+      for (int slot = 0; slot < 2; slot++) begin
+        slot_full[slot] <= (slot_full[slot] && !(line_grant && offer_slot == 1'(slot)))
+                           || (up_wdata_valid && high_next && fill_slot == 1'(slot));
+      end
     end
   end
 
-  assign line_valid = line_done || line_held;
+  assign line_valid = slot_full[offer_slot];
 
   always_comb begin
     line_id = '0;
@@ -127,12 +144,12 @@ module mha_write_assembly (
       line_id = line_id | ({7{queue_head == 3'(entry)}} & id_queue[entry]);
     end
   end
-  assign line_data = {high_half, low_half};
+  assign line_data = slot_line[offer_slot];
 
   always_ff @(posedge clk) begin
     if (rst_n && !head_reset) begin
-      assert (!(up_wdata_valid && line_valid && !line_grant))
-        else $error("write assembly: beat arrived while a line waits for its bank write");
+      assert (!(up_wdata_valid && slot_full[fill_slot] && !(line_grant && offer_slot == fill_slot)))
+        else $error("write assembly: beat arrived in a slot whose line waits for its bank write");
       assert (!(line_valid && queue_count == 4'd0))
         else $error("write assembly: beat without a committed write");
       assert (!(queue_count != 4'd0 && line_bank != line_id[0]))
