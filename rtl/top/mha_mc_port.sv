@@ -246,9 +246,11 @@ module mha_mc_port #(
 
   assign claim_head = stage_head;
   // A retried line claims its head slot before the bank answers, so the bank arbiter is
-  // kept off the claim path. A claim that is not used costs the head one idle cycle.
+  // kept off the claim path. It claims only while the bank has no spill or write-issue
+  // read, the two accesses ahead of it, because a claim that loses the bank costs the
+  // head a dispatch cycle.
   assign claim_line = (response_valid && !stage_drop && !stage_write)
-                      || (item && stage_kind == Retry && !stage_write);
+                      || (item && stage_kind == Retry && !stage_write && !spill_valid && !read_valid);
   assign claim_ndr = (response_valid && !stage_drop && stage_write)
                      || (item && stage_kind == Retry && stage_write);
 

@@ -82,6 +82,7 @@ module mha_s2m_dispatch (
   logic [3:0]  bicf_count;
 
   logic [2:0]  credits;
+  logic [2:0]  credits_free;
 
   // message choice: the line's beats, then completions, acks and snoops
   logic send_beat;
@@ -94,8 +95,8 @@ module mha_s2m_dispatch (
     send_ndr = 1'b0;
     send_bicf = 1'b0;
     send_snoop = 1'b0;
-    send_beat = beat_valid && credits != '0;
-    if (!line_now && !beat_valid && credits != '0 && !head_reset) begin
+    send_beat = beat_valid && credits_free != '0;
+    if (!line_now && !beat_valid && credits_free != '0 && !head_reset) begin
       if (ndr_valid) begin
         send_ndr = 1'b1;
       end else if (bicf_valid) begin
@@ -118,7 +119,7 @@ module mha_s2m_dispatch (
   logic [2:0] ndr_room;
   logic [2:0] credits_after;
 
-  assign credits_after = credits - 3'(any_send);
+  assign credits_after = credits_free - 3'(any_send);
   assign line_ok = !line_claimed && !(beat_valid && !send_beat) && credits_after != '0 && !head_reset;
   assign line_pick = claim_line == 2'b11 ? claim_turn : claim_line[1];
   assign ndr_room = 3'd4 - ndr_count - 3'(ndr_claimed[0]) - 3'(ndr_claimed[1]);
@@ -246,11 +247,16 @@ module mha_s2m_dispatch (
   end
 
   // S2M credits, all four restored while the head is in reset
+  // A returned credit is spent in the cycle it arrives. The loop through the head's
+  // landing buffer is then 5 cycles, and 4 credits carry 0.8 messages per cycle, above
+  // the 0.625 of a head reading at its link rate.
+  assign credits_free = credits + 3'(credit_in);
+
   always_ff @(posedge clk) begin
     if (!rst_n || head_reset) begin
       credits <= 3'd4;
     end else begin
-      credits <= credits + 3'(credit_in) - 3'(any_send);
+      credits <= credits_after;
     end
   end
 
@@ -295,7 +301,7 @@ module mha_s2m_dispatch (
 
   always_ff @(posedge clk) begin
     if (rst_n && !head_reset) begin
-      assert (!(any_send && credits == '0))
+      assert (!(any_send && credits_free == '0))
         else $error("S2M dispatch: credit underflow");
       assert (!(credits == 3'd4 && credit_in && !any_send))
         else $error("S2M dispatch: credit returned above four");
