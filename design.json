@@ -122,6 +122,7 @@
    "reset_core": "+test=reset_core",
    "reset_cfg": "+test=reset_cfg",
    "workload": "+test=workload",
+   "one_head_rate": "+test=one_head_rate",
    "model_cases": "+test=model_cases"
   },
   "timescale": "1ns/1ps"

@@ -1582,6 +1582,93 @@ module mha_top_tb;
     wait_idle();
   endtask
 
+  // Link beat counters of every head
+  int link_edges [HEADS];
+  int write_beats [HEADS];
+  int read_beats [HEADS];
+
+  for (genvar n = 0; n < HEADS; n++) begin : g_link_count
+    initial begin
+      link_edges[n] = 0;
+      write_beats[n] = 0;
+      read_beats[n] = 0;
+    end
+
+    always @(posedge head_clk[n]) begin
+      link_edges[n]++;
+      if (rwd_valid[n] && rwd_ready[n])
+        write_beats[n]++;
+      if (drs_valid[n] && drs_ready[n])
+        read_beats[n]++;
+    end
+  end
+
+  // One direction of one head's link at full load, measured over a window of its head_clk
+  // cycles after a warm-up. The host's stream must outlast the window, or the figure
+  // would count the host's own gaps. Requests not yet offered are withdrawn after the
+  // window, so the drain does not depend on the rate reached.
+  localparam int RATE_WARM_UP = 500;
+  localparam int RATE_WINDOW = 2000;
+  localparam int RATE_GOAL = 980;
+
+  task automatic measure_link_rate(int head, bit write_side, output int beats_per_kcycle);
+    string side;
+    int first_edge;
+    int first_beats;
+    int edges;
+    int beats;
+    realtime first_time;
+    side = write_side ? "write" : "read";
+    first_edge = link_edges[head] + RATE_WARM_UP;
+    while (link_edges[head] < first_edge)
+      cycles(1);
+    first_edge = link_edges[head];
+    first_time = $realtime;
+    first_beats = write_side ? write_beats[head] : read_beats[head];
+    while (link_edges[head] < first_edge + RATE_WINDOW)
+      cycles(1);
+    edges = link_edges[head] - first_edge;
+    beats = (write_side ? write_beats[head] : read_beats[head]) - first_beats;
+    beats_per_kcycle = beats * 1000 / edges;
+    $display("head %0d %s data: %0d beats in %0d head_clk cycles from %0.1f ns", head, side, beats, edges,
+             first_time);
+    if (env.host[head].pending.size() < 2)
+      env.fail($sformatf("head %0d: the host's stream ran out inside the measured window", head));
+    while (env.host[head].pending.size() > 1)
+      void'(env.host[head].pending.pop_back());
+  endtask
+
+  // One head streams writes, then reads, while the other three stay idle. The 256 lines
+  // take two ways of each sharer set, so the reads hit in the tracker and never evict,
+  // and consecutive requests fall in different hazard sets.
+  task automatic test_one_head_rate();
+    int head;
+    int figure;
+    dpa_line_t lines [$];
+    head = 1;
+    set_hosts(100, 100, 2);
+    set_latency(8, 24);
+    for (int i = 0; i < 256; i++)
+      lines.push_back(set_line(private_line(head, 'h8000), 7'(i), i / 128));
+
+    for (int i = 0; i < RATE_WARM_UP + RATE_WINDOW; i++)
+      void'(write(head, lines[i % 256]));
+    measure_link_rate(head, 1'b1, figure);
+    $display("FIGURE head_write_beats_per_kcycle %0d", figure);
+    if (figure < RATE_GOAL)
+      env.fail($sformatf("head %0d took %0d write beats per 1,000 head_clk cycles, below %0d", head, figure,
+                         RATE_GOAL));
+    wait_idle();
+
+    for (int i = 0; i < RATE_WARM_UP + RATE_WINDOW; i++)
+      void'(read(head, lines[i % 256]));
+    measure_link_rate(head, 1'b0, figure);
+    $display("FIGURE head_read_beats_per_kcycle %0d", figure);
+    if (figure < RATE_GOAL)
+      env.fail($sformatf("head %0d gave %0d read beats per 1,000 head_clk cycles, below %0d", head, figure,
+                         RATE_GOAL));
+  endtask
+
   // Lines of one sharer set
   function automatic line_list_t set_lines(logic [6:0] set, int base, int count);
     line_list_t lines;
@@ -1822,6 +1909,7 @@ module mha_top_tb;
       "reset_core": test_reset_core();
       "reset_cfg": test_reset_cfg();
       "workload": test_workload();
+      "one_head_rate": test_one_head_rate();
       "model_cases": test_model_cases();
       default: env.fail($sformatf("no test named %s", test));
     endcase
