@@ -259,7 +259,7 @@ RTL as built.
        lines per core cycle of its link. This is an open weakness. The
        workload's 0.125 writes per cycle per head are not affected.
      - test=workload, test=one_head_replay, RTL assertion on a beat arriving
-       while a line waits
+       while a line waits, test=one_head_rate (the write rate of one head)
    * - C5
      - The top times the link ports from the ``head_clk`` source, while the
        head's registers are clocked about 400 ps later (the top's part and the

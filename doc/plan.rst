@@ -655,7 +655,8 @@ head that only writes is therefore held to about one line every 6 cycles
 (0.17 lines per cycle), while its link could carry 0.31 (250 M lines/s). The
 workload needs 0.125 writes per cycle from each head, so the throughput goal is
 not affected, but a single head streaming writes reaches only about half of its
-link rate. This is an open weakness of the design as built.
+link rate. This is an open weakness of the design as built, and the run
+``one_head_rate`` measures it (see Link rate of one head).
 
 Transaction IDs
 ---------------
@@ -860,3 +861,95 @@ top's floorplan run reports the die. The head row is then 4 x 72.8 + 3 x 12 =
 327 um wide, leaving about 50 um on either side, and the strip above the heads
 is about 120 um tall. The placed top's die is 451.955 x 283.282 um, and its strip
 is 125.7 um tall, of which the regfile row takes the top 33.6 um.
+
+Verification
+============
+
+The self-checking testbench drives ``mha_top`` with one host model per head,
+two MC models and a register-port driver, which follow the interface
+specification. Its scoreboard checks every completion, read-data line and
+snoop against the reference model: each read's data against the commit orders
+that the interface specification allows, each head's S2M order, snoop targets
+and BITags, and every request at the MC ports. Each run powers up, programs
+the decoders, enables the links and runs its traffic. It then waits until
+every host is idle and checks FREE_IDS, STATUS and the ERRORS count of every
+head that was not reset. A run fails on any mismatch, when no request
+completes for 20 us while some are outstanding, and when it has not finished
+after 300 us.
+
+The sign-off's bench check runs the twelve runs below, named by their
+``+test=`` plusarg.
+
+===============  ==============================================================================
+run              traffic and checks
+===============  ==============================================================================
+basic            register reset values and writes to unmapped and read-only words, reads and
+                 writes of private and shared lines from every head, random traffic, slow MCs
+                 that hold every ID, snoop addresses through each decoder window
+collide_line     every head on a few lines, ownership rounds of reads and a write, four lines
+                 in each hazard set, every way of every hazard set held by a read at an MC
+collide_set      refusals, replays and evictions in one set, a read in each cycle around the
+                 release it waits for, evictions into a nearly full hazard set
+one_head_replay  one head writes a line that is in flight elsewhere and then other lines,
+                 with MCs of 3 and 12 request credits
+errors           failing requests between good ones, Err completions held by a host that
+                 takes no S2M message, random windows and permission maps, every offset bit
+                 of every decoder
+biconflict       hosts that send BIConflict, snoop buffers of one and two entries, a host that
+                 stops taking snoops
+reset_head       each head reset alone in mid-traffic with snoops and writes outstanding, and a
+                 request in the first cycle of ready after the release
+reset_core       core reset in mid-traffic and right after a BIConflict transfer, head resets
+                 inside it, and a second core reset while the first one's release is still
+                 crossing
+reset_cfg        register-port reset during a read, during a write and while traffic runs
+workload         all four heads saturated with half reads, ``FIGURE lines_per_kcycle`` (see
+                 Throughput and S2M load), and the activity for the power check
+one_head_rate    one head streaming writes and then reads with the other heads idle,
+                 ``FIGURE head_write_beats_per_kcycle`` and ``head_read_beats_per_kcycle``
+model_cases      the counterexamples of the protocol models and the collision cases around
+                 them
+===============  ==============================================================================
+
+Link rate of one head
+---------------------
+
+Each head's link carries one 256-bit beat per ``head_clk`` cycle in each
+direction, so a head must reach that rate alone as well as in the mix of the
+workload. The run ``one_head_rate`` drives head 1 alone, first with writes and
+then with reads. Its host offers a new request in every cycle and takes every
+S2M message at once, so only the head's own ``ready`` and ``valid`` set the
+pace. Both halves walk the same 256 lines of the head's private window in set
+order, two lines in each sharer set. Consecutive requests then fall in
+different hazard sets, no line is requested again while it is in flight, and
+the reads hit in the sharer tracker and evict nothing. The MCs answer in 8 to
+24 cycles, as in the workload.
+
+The bench counts the rising edges of ``head_clk_1`` and the transfers at each
+of them, on ``rwd`` while writes stream and on ``drs`` while reads stream. It
+lets 500 cycles pass for the FIFOs, the credit queue and the pipeline to
+settle, and then counts over 2,000 cycles, so one beat moves the figure by
+0.5. The run fails when either figure is below 980 beats per 1,000 cycles, 2%
+under the link's rate. It also fails when the host runs out of requests inside
+the window, because the figure would then measure the host. Requests not yet
+sent when the window closes are withdrawn, and those already taken complete
+and are checked like any other.
+
+On the RTL of commit 4db4b96 the sign-off's bench check (``--only
+lock,design,bench``) passes the other eleven runs and fails ``one_head_rate``
+on both figures:
+
+=================================  ===========================  ======
+figure                             run                          result
+=================================  ===========================  ======
+head_write_beats_per_kcycle        one_head_rate                457
+head_read_beats_per_kcycle         one_head_rate                868
+lines_per_kcycle                   workload                     999
+=================================  ===========================  ======
+
+The write figure is the limit described in Write rate of one head. The read
+data leave with gaps of mostly one ``head_clk`` cycle between lines, and the
+figure stayed between 816 and 868 when the MC latency was set to 2, 4, 8 to
+24 and 40 cycles in scratch builds of the bench, so the MCs do not set it. Its
+cause in the device has not been traced. The twelve runs take 23.2 s of
+simulation together in that check.

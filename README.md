@@ -25,6 +25,7 @@ The table holds the specification's targets against what has been measured. Each
 | top global route | no overflow; 1.25 ns | current RTL, tree 2: 38 gcells over after 10 iterations (M6 26, M4 7); setup -175.3 ps after repair_design, +4.4 ps after setup repair (global-route parasitics); tree 1: 330 gcells over after 10 iterations (M4 146, M6 113, M2 47); setup -206.2 ps after repair_design, +2.0 ps after setup repair (global-route parasitics); hold -48.7 ps on 1,093 endpoints, not repaired there. 5937efa: 310 gcells over, cleared by the detailed router | `mha_top` base, 1ad8d25 and 14b9648; 5937efa |
 | top routed | 1.25 ns; hold 0 | whole sign-off run on `eco` (built on the head's clock-tree views, ECO round with its swap pass): setup -29.1 ps at SS (4 endpoints), +160.1 ps TT, +247.0 ps FF; hold func -1.0 ps at FF (1 endpoint); shift: hold -61.1 ps at FF (46), output hold -205.9 ps at SS (1,409 of 2,573), `cfg_rst_n` removal -17.4 ps. Flow's report before the round -102.4 ps (TNS -13,616.5 ps), hold -36.3 ps (930 endpoints). Earlier: routed top of 239a477 on the signed views, flow's report -63.0 ps before its ECO round (build lost) | sign-off `slack`, `mha_top` eco of cb21c30 (`runs/17_top_chain_swap_pass_signoff.rst`); 239a477 (`runs/16_top_routed_eco_signoff.rst`) |
 | throughput | at least 980 lines per 1,000 cycles | 999 | `test=workload`, 10a1ed1 |
+| link rate of one head | one 256-bit beat per `head_clk` each way, at least 980 per 1,000 cycles | writes 457, reads 868 | `test=one_head_rate`, 4db4b96 |
 | request input to hazard decision | at most 5 core cycles | 3, asserted in every run | RTL assertion, e765a1e |
 | buffer free to credit at the partition port | at most 4 core cycles | 2, asserted in every run | RTL assertion, e765a1e |
 | cells, head (synthesized) | 25,000 planned, at most 75,000 | 39,270 (`CREDIT_DEPTH` 12) | sign-off `size`, `mha_head` eco2 rebuilt, signed on 9e0145e |
@@ -50,7 +51,7 @@ The table holds the specification's targets against what has been measured. Each
 Closed:
 - Specification, interface, integration notes and the design-review table (`doc/`), with the review's thirteen rows, the six cases of a second review and ten later changes.
 - Murphi models of the messages and of the top pipeline, each checked in under five minutes, with seven planted faults each rejected.
-- The full RTL at full size, the reference model and the self-checking testbench (eleven runs, about 31 s together).
+- The full RTL at full size, the reference model and the self-checking testbench (twelve runs, 23.2 s of simulation together at 4db4b96, of which eleven pass and `one_head_rate` stays in as a listed miss).
 - Constraints by mode for both levels, the flow with our own hooks, scan swap and stitching by location at both levels, the shift simulation and the four-state reset check.
 - The head partition signed off on the current RTL: routed to GDS (0 router violations), two scripted ECO rounds on the routed database (`make head-eco`), its hand-off views (`make head-views`), and a whole sign-off run with SIGNOFF PASS (rebuilt after the assertion guards, run on commit 9e0145e), with our own floorplan, tree, cell, shift and reset checks passing on it. Rebuilt from an empty build folder at commits 09a0185 and cb21c30, it passes again with the same figures.
 - The top placed on the current RTL with its own paths meeting 1.25 ns (ideal clocks), its three `core_clk` chains and one `cfg_clk` chain stitched, and its tree built with the gated branches and the heads' clock pins balanced against the free tree (`flow/scripts/top_gate_balance.tcl`, `flow/scripts/top_head_balance.tcl`).
@@ -72,7 +73,7 @@ Open (each is in `signoff/pending` or in the review table):
 - Shift mode: one test clock drives every tree, so the heads' S2M outputs miss output hold by up to 205.9 ps at SS (1,409 of 2,573 endpoints), the register port's request into its `core_clk` synchronizer misses hold by up to 61.1 ps, and `cfg_rst_n` misses removal by 17.4 ps; flat with its heads our own timing reads shift hold at -210.8 ps at SS. The plan's 100 ps for `head_clk` at the top and the top's hold-buffer share (9.28% of 10%) leave no room for the obvious repairs, and the functional ECO round does not repair shift.
 - Our flat timing and tree script fail at the top on 5,537 head-boundary nets whose parasitics come from one side's SPEF each, and go on to measure; the flat `core_clk` hold misses from the heads' outputs into the top (-83.8 ps at SS, -68.7 ps at FF) come from those nets (the worst reads +26.2 ps on the head's timing model with the top's extraction), so they are no measurement yet. Flat, the scan inputs of heads 1 to 3 miss hold by up to 168.4 ps in the functional mode against the top's budget, and each head's `head_clk` misses by 0.2 ps at FF (1 endpoint a head).
 - The top's mutants stand at 26 of 30, exactly at the bar. The six survivors are traced in `runs/07_gatesim_and_head_mutants.rst`: two are equivalent, one changes an order that the interface leaves free, and three change a reset handshake that the other crossings hide.
-- A head that only writes reaches about half its link's write rate (review row C4).
+- One head streaming alone reaches 457 write beats and 868 read beats per 1,000 `head_clk` cycles against 980 (`test=one_head_rate` at 4db4b96, the bench's one failing run). Writes are held by review row C4, and the cause of the read gaps has not been traced. While this run fails, the `mutants` check stops at its reference run (`--only mutants` at 4db4b96), and the whole run's `gatesim` will fail on it too (not run).
 - After a core reset a link port can still take a transfer for up to four `head_clk` edges (review row C10).
 - The top's scan chains are about 1.6 times as long as a head's (4,656 flops against 2,940), and the fixed chain map cannot balance them.
 
