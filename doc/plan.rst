@@ -947,9 +947,12 @@ head_read_beats_per_kcycle         one_head_rate                868
 lines_per_kcycle                   workload                     999
 =================================  ===========================  ======
 
-The write figure is the limit described in Write rate of one head. The read
+In both windows the host offered a request in every cycle, and in the write
+window a beat in every cycle too (a scratch build of the bench that also
+counted ``valid``), so the head's ``ready`` alone held the figures down. The
+write figure is the limit described in Write rate of one head. The read
 data leave with gaps of mostly one ``head_clk`` cycle between lines, and the
 figure stayed between 816 and 868 when the MC latency was set to 2, 4, 8 to
 24 and 40 cycles in scratch builds of the bench, so the MCs do not set it. Its
-cause in the device has not been traced. The twelve runs take 23.2 s of
-simulation together in that check.
+cause in the device has not been traced. The twelve runs took 23.2 and
+24.5 s of simulation together in two such checks on that commit.
