@@ -16,7 +16,7 @@ include flow/head.mk
 include flow/top.mk
 include murphi/model.mk
 
-.PHONY: help ci bench early-head early-top signoff signoff-head signoff-top views
+.PHONY: help ci bench early-head early-top signoff signoff-head signoff-top views cells-by-unit
 
 help:
 	@echo "make ci            what continuous integration runs"
@@ -25,6 +25,7 @@ help:
 	@echo "make head-place    mha_head through detailed placement"
 	@echo "make top-place     mha_top through detailed placement"
 	@echo "make views         hand-off views of every level"
+	@echo "make cells-by-unit synthesized cells of each level by unit, into runs/cells_by_unit.txt"
 	@echo "make signoff       every level to GDS, then the sign-off and our own checks (hours)"
 
 # testbench on the RTL
@@ -40,6 +41,26 @@ early-top: top-synth
 
 # hand-off views
 views: head-views top-views
+
+# Synthesized cells by unit
+# The flow's synthesis flattens each level, so each is synthesized once more with the same
+# settings and every module kept. The top's size check fails above its bar and its figures
+# are still read from its report, so its exit code is not used here.
+UNITS_WORK = build/units
+UNITS_SYNTH = SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=0
+
+cells-by-unit: head-synth top-synth
+	$(HEAD_ORFS) WORK_HOME=$(UNITS_WORK)/mha_head $(UNITS_SYNTH) clean_synth
+	$(HEAD_ORFS) WORK_HOME=$(UNITS_WORK)/mha_head $(UNITS_SYNTH) do-yosys-canonicalize
+	$(HEAD_ORFS) WORK_HOME=$(UNITS_WORK)/mha_head $(UNITS_SYNTH) do-yosys
+	$(TOP_ORFS_BUILD) WORK_HOME=$(UNITS_WORK)/mha_top $(UNITS_SYNTH) clean_synth
+	$(TOP_ORFS_BUILD) WORK_HOME=$(UNITS_WORK)/mha_top $(UNITS_SYNTH) do-yosys-canonicalize
+	$(TOP_ORFS_BUILD) WORK_HOME=$(UNITS_WORK)/mha_top $(UNITS_SYNTH) do-yosys
+	$(SIGNOFF) run signoff/mha_head.toml --only size --out $(BUILD)/signoff/size_mha_head || true
+	$(SIGNOFF) run signoff/mha_top.toml --only size -D head_views=$(HEAD_VIEWS) --out $(BUILD)/signoff/size_mha_top || true
+	python3 scripts/cells_by_unit.py --units $(UNITS_WORK) --flow build/flow --signoff $(BUILD)/signoff \
+	  mha_head mha_top > runs/cells_by_unit.txt.new
+	mv runs/cells_by_unit.txt.new runs/cells_by_unit.txt
 
 # Every level from a clean checkout to GDS, then the sign-off command and our own checks.
 # Each check runs even when an earlier one fails, and the target fails if any did.
