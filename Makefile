@@ -44,8 +44,8 @@ views: head-views top-views
 
 # Synthesized cells by unit
 # The flow's synthesis flattens each level, so each is synthesized once more with the same
-# settings and every module kept. The top's size check fails above its bar and its figures
-# are still read from its report, so its exit code is not used here.
+# settings and every module kept. A size check that fails still leaves its figures in its
+# report, which the script reads, so its exit code is not used here.
 UNITS_WORK = build/units
 UNITS_SYNTH = SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=0
 

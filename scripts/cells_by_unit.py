@@ -133,7 +133,7 @@ def signoff_figures(path):
         fail(f"no sign-off report {path}")
     report = json.loads(path.read_text())
     size = report.get("checks", {}).get("size")
-    if not isinstance(size, dict) or size.get("status") not in ("pass", "fail"):
+    if not isinstance(size, dict) or size.get("status") not in ("pass", "fail", "open"):
         fail(f"{path} has no size check that ran")
     figures = {}
     for name in ("synth_cells", "logic_cells", "registers"):
