@@ -24,38 +24,123 @@ Levels and sizes
 The device is built in ASAP7 as one top level holding four copies of one
 hardened head partition and 14 SRAM macros.
 
-============  ===========================  ========  ================  ====================================================
-level         instances                    plan      synthesis         contents
-============  ===========================  ========  ================  ====================================================
-``mha_head``  4 (``u_head0`` to            25,000    39,187 cells      link-side ports, async FIFOs, HDM decode, pool
-              ``u_head3``), one GDS        cells                       permission, credit queue, S2M landing buffer,
-                                                                       reverse decode for snoops, head registers
-``mha_top``   1                            18,000    54,482 cells,     request pipeline, free-ID counters, hazard
-                                           cells     14 macros         table, sharer tracker, snoop table, write buffer,
-                                                                       header store, MC ports, S2M dispatch, register port
-============  ===========================  ========  ================  ====================================================
+============  ===========================  ======  ===========  ===============  ==============================================
+level         instances                    plan    synthesized  size check       contents
+============  ===========================  ======  ===========  ===============  ==============================================
+``mha_head``  4 (``u_head0`` to            25,000  39,270       36,275 of        link-side ports, async FIFOs, HDM decode, pool
+              ``u_head3``), one GDS                             75,000           permission, credit queue, S2M landing buffer,
+                                                                                 reverse decode for snoops, head registers
+``mha_top``   1                            18,000  64,452 and   58,323 of        request pipeline, free-ID counters, hazard
+                                                   14 macros    54,000, fails    table, sharer tracker, snoop table, write
+                                                                                 buffer, header store, MC ports, S2M dispatch,
+                                                                                 register port
+============  ===========================  ======  ===========  ===============  ==============================================
 
-The head count comes from the synthesis of flow run base of ``mha_head`` at
-``CREDIT_DEPTH`` 12. The top count comes from the flow's synthesis of
-``mha_top`` in the run record "mha_top: size and response path", which reports
-54,500 instances, of which 4 are heads and 14 are macros. Both are counts of
-mapped cells before scan insertion and timing repair. Without its buffers and
-ties, which the sign-off's size check leaves out, the top's netlist has 49,051
-cells against the specification's bound of 54,000 (1.5 times its 36,000).
+The synthesized and size-check figures are the sign-off's own. "Synthesized" is
+its ``synth_cells``: the standard cells of the flow's flat synthesis (run base
+of each level), before scan insertion and timing repair, with the macros and
+heads left out. "Size check" is the part of that count which its size check
+holds to 1.5 times the specification's cell limit (50,000 for the head and
+36,000 for the top, twice the plan's figures), which is every cell but buffers
+and ties. Both levels were counted with ``signoff run --only size`` at commit
+b1b507f, whose RTL is that of commit 5f43c21. The head's netlist is the same,
+byte for byte, as the one in its signed run (eco2, signed on 9e0145e). The
+top's is the same as that of the top now being rebuilt on this RTL, whose whole
+sign-off run has not been made yet.
+
+The plan's figures were estimates, and both levels came out well above them.
+The head at 39,270 cells is 57% over its 25,000. The top at 64,452 is 3.6 times
+its 18,000, and it no longer passes the size check. At commit cb21c30 it had
+55,505 cells, 49,868 of them in the check. Since then each head's write
+assembly has gained a second 512-bit line slot (commit 29bc4af), and the count
+in the check has risen to 58,323 against the limit of 54,000. This miss stands
+in the pending list. Nothing has been padded or cut to reach a figure.
+
+Cells by unit
+-------------
+
+The flow's synthesis flattens each level, so most combinational cells lose the
+name of their unit. ``make cells-by-unit`` therefore synthesizes each level a
+second time with the same sources, libraries, cell restrictions and mapping,
+but with every module kept, and counts each unit's cells into the run excerpt
+of cells by unit. A unit mapped on its own cannot share or remove logic across
+its ports, and every port that passes a net straight through gets a buffer, so
+the units add up to a little more than the flat netlist. The flops agree within
+two, and the excerpt also counts the flat netlist's flops by the instance path
+in their names. The tables below come from that run at commit b1b507f.
+
+The head is built at ``CREDIT_DEPTH`` 12:
+
+=========================================  ======  ======  ======
+unit                                       flops   other   cells
+=========================================  ======  ======  ======
+write-data FIFO (``u_rwd_fifo``)           4,151   8,795   12,946
+S2M crossing FIFO (``u_s2m_fifo``)         2,263   4,514   6,777
+S2M landing buffer (``u_s2m_land``)        1,467   3,940   5,407
+head registers (``u_regs``)                588     3,220   3,808
+HDM decode and permission (``u_decode``)   149     2,276   2,425
+credit queue (``u_credit_queue``)          698     1,671   2,369
+link side of S2M (``u_s2m_link``)          790     1,498   2,288
+request FIFO (``u_req_fifo``)              551     1,181   1,732
+write-order queue (``u_write_order``)      492     958     1,450
+link input samples (5 ``u_*_capture``)     350     350     700
+BIRsp and BIConflict FIFOs                 174     440     614
+reset and enable synchronizers, own logic  36      71      107
+all units, every module kept               11,709  28,914  40,623
+flat synthesis, sign-off figure            11,709  27,561  39,270
+=========================================  ======  ======  ======
+
+About half of the head is its two wide crossings. The write-data FIFO holds
+16 beats of 256 bits, the S2M FIFO 8 messages of 277 bits and the landing
+buffer 4 more, so 7,420 of the head's 11,709 flops hold link data, whatever the
+depth of the credit queue.
 
 The head has one parameter, ``CREDIT_DEPTH`` (credit-queue entries), legal from
-12 to 24. The top instantiates the heads without an override, so the default in
-``mha_head`` is the one that is built. The first synthesis of the head, at
-``CREDIT_DEPTH`` 16, gave 40,503 cells (flow run base of ``mha_head``). A
-deeper queue only adds entries, and 12 already gives 39,187, so every legal
-value lies above the plan's 25,000 and the nearest one is 12. The default is
-therefore 12, and the estimate is corrected to the measured count of about
-40,000 cells a head. Nothing is padded or cut to reach a figure. The top's own
-count is likewise corrected from 18,000 to the measured 54,500, of which about
-14,000 are flops. Most of it is storage that the plan did not count: the per-ID
-transaction state (128 entries), four write assembly registers of 512 bits, the
-MC response and request registers (512 bits each way per MC) and the S2M
-dispatch of each head.
+12 to 24. The top instantiates the heads without an override and the flow sets
+none, so the default in ``mha_head`` is the one that is built, and the excerpt
+checks it against the 12 entries of the synthesized queue. The first synthesis
+of the head, at ``CREDIT_DEPTH`` 16, gave 40,503 cells (flow run base of
+``mha_head``). At 12 the whole credit queue is 2,369 cells, 6% of the head, so
+no legal depth brings the head near the plan's 25,000, and the default is the
+smallest, 12.
+
+The top, with the heads and macros counted at their own level:
+
+=================================================  ======  ======  ======  ======
+unit                                               flops   other   cells   macros
+=================================================  ======  ======  ======  ======
+request pipeline (``u_pipe``)                      3,474   14,815  18,289  8
+S2M dispatch (4 ``g_dispatch``)                    3,136   7,294   10,430
+write assembly (4 ``g_assembly``)                  4,384   5,868   10,252
+transaction table (``u_transaction_table``)        1,184   6,236   7,420
+write buffer (``u_write_buffer``)                  2       5,713   5,715   4
+MC port 0 (``u_mc_port0``)                         1,767   3,938   5,705
+MC port 1 (``u_mc_port1``)                         1,767   3,914   5,681
+register bus (``u_reg_bus``)                       213     477     690
+register port (``u_reg_port``)                     173     481     654
+top registers (``u_top_regs``)                     4       80      84
+header store (``u_header_store``)                  0       3       3       2
+reset and enable synchronizers, own logic          14      105     119
+all units, every module kept                       16,118  48,924  65,042  14
+flat synthesis, sign-off figure                    16,116  48,336  64,452  14
+=================================================  ======  ======  ======  ======
+
+The request pipeline's 18,289 cells are 10,166 in its own stages, 4,024 in the
+four snoop queues, 1,825 in the snoop table, 1,301 in the free-ID lists and 593
+in the slot grant. Most of
+the top is storage and selection of 512-bit lines that the plan did not count:
+two line slots per head in the write assembly, the MC response and request
+registers of 512 bits each way per MC, the per-ID transaction state of 128
+entries, the S2M dispatch of each head and the write buffer's bank
+multiplexers (5,713 cells without a flop).
+
+Against the RTL of cb21c30, synthesized the same way in a scratch build and
+counted by the same script, the write assembly grew from 5,640 to 10,252 cells
+(2,328 to 4,384 flops), and no other unit moved by more than 200. The units
+together grew by 4,482 cells, but the flat count by 8,947. On cb21c30 the units
+added up to 5,055 cells (9.1%) more than the flat netlist, and on the current
+RTL only to 590 (0.9%) more. Where the older flat netlist saved those cells has
+not been traced (run record 21).
 
 Data flow
 =========
@@ -534,9 +619,9 @@ script places every macro by query and stops when a rule cannot be met.
 =============  ==================================  ===========  ======================================
 level          die                                 utilization  layers
 =============  ==================================  ===========  ======================================
-``mha_head``   72.8 x 143.4 um (flow run base),    58%          M1 to M6, power pins on M6
-               1:2, link ports south, core side
-               north
+``mha_head``   77.855 x 153.550 um (flow run       58%          M1 to M6, power pins on M6
+               base), 1:2, link ports south, core
+               side north
 ``mha_top``    set by the floorplan run, 1.6:1     52%, macros  M1 to M7, every third M7 track kept free
                                                    and heads
                                                    included
@@ -899,28 +984,31 @@ buses, and the power pairs take 4 of the remaining tracks in every 336 (two
 pairs every 21.504 um), so the signal router keeps about 65% of M7. The north
 edge carries about 1,078 MC pins per half (556 outputs and 522 inputs per MC),
 which M5 (48 nm pitch) holds with room to spare. A head's south edge carries
-704 link, clock and reset pins on its 72.8 um plus 6 um on either side, about
-one pin every 0.12 um, which M5 and M3 hold inside the head and M5 at the top.
+704 link, clock and reset pins on its 77.9 um plus 6 um on either side, about
+one pin every 0.13 um, which M5 and M3 hold inside the head and M5 at the top.
 
 Areas
 -----
 
-The head's synthesized cells cover 5,790 um² (flow run base of ``mha_head``,
-39,187 cells, 59% of it in 11,700 flops), and its floorplan at 58% gives the
-72.8 x 143.4 um die. The top's own cells cover about 8,580 um² at synthesis
-(flow run base of ``mha_top``, 13,962 flops), which is the synthesized 43,689
-um² less the heads' and macros' timing-view areas. The three macro types
-measure 33.25 x 46.8 um (``fakeram7_64x256``), 8.36 x 33.6 um
-(``fakeregfile_128x64``) and 8.36 x 28.0 um (``fakeregfile_64x64``),
-8,846 um² for all 14.
+The head's synthesized cells cover 5,799 um² (39,270 cells, 59% of the area in
+11,709 flops). The floorplan hook swaps every flop for a scan flop, and the
+core is sized so that the scanned netlist starts at 58%, which gives a core of
+75.654 x 151.200 um in a die of 77.855 x 153.550 um (flow run base of
+``mha_head``). The top's own cells cover 9,327 um² at synthesis (16,116 flops,
+flow run base of ``mha_top`` on the RTL of 5f43c21), which is the synthesized
+49,331 um² less the heads' and macros' timing-view areas. At commit cb21c30
+they covered 8,226 um². The three macro types measure 33.25 x 46.8 um
+(``fakeram7_64x256``), 8.36 x 33.6 um (``fakeregfile_128x64``) and
+8.36 x 28.0 um (``fakeregfile_64x64``), 8,846 um² for all 14.
 
-At 52%, with four heads of 10,441 um² each and the macros counted at their
-full size, these figures give a core of about 114,000 um², or about 430 x
-270 um at 1.6:1. This is an estimate from the synthesis counts until the
-top's floorplan run reports the die. The head row is then 4 x 72.8 + 3 x 12 =
-327 um wide, leaving about 50 um on either side, and the strip above the heads
-is about 120 um tall. The placed top's die is 451.955 x 283.282 um, and its strip
-is 125.7 um tall, of which the regfile row takes the top 33.6 um.
+At 52%, with four heads of 11,955 um² each, the macros at their full size and
+the top's own cells after the scan swap (about 10,500 um²), the floorplan gives
+a core of 129,117 um², 454.572 x 284.040 um, in a die of 456.764 x 286.288 um
+(the floorplan stage of the top now being rebuilt on the RTL of 5f43c21). The
+head row is then 4 x 77.855 + 3 x 12 = 347.4 um wide, leaving about 53 um on
+either side. The top placed at cb21c30 had a die of 451.955 x 283.282 um and a
+strip of 125.7 um above the heads, of which the regfile row takes the top
+33.6 um. The rebuilt die is 4.8 um wider and 3.0 um taller.
 
 Verification
 ============

@@ -28,8 +28,8 @@ The table holds the specification's targets against what has been measured. Each
 | link rate of one head | one 256-bit beat per `head_clk` each way, at least 980 per 1,000 cycles | writes 457, reads 868 | `test=one_head_rate`, 4db4b96 |
 | request input to hazard decision | at most 5 core cycles | 3, asserted in every run | RTL assertion, e765a1e |
 | buffer free to credit at the partition port | at most 4 core cycles | 2, asserted in every run | RTL assertion, e765a1e |
-| cells, head (synthesized) | 25,000 planned, at most 75,000 | 39,270 (`CREDIT_DEPTH` 12) | sign-off `size`, `mha_head` eco2 rebuilt, signed on 9e0145e |
-| cells, top's own (synthesized) | 18,000 planned, at most 54,000 | 55,505 by the sign-off's `size` count, 55,523 with buffers and ties by the flow's; 91,674 standard cells routed after the ECO round | sign-off `size` and flow, `mha_top` eco of cb21c30 |
+| cells, head (synthesized) | 25,000 planned; at most 75,000 without buffers and ties | 39,270, of which 36,275 count against the bound (`CREDIT_DEPTH` 12); by unit in `runs/cells_by_unit.txt` | sign-off `size`, `mha_head` eco2 rebuilt, signed on 9e0145e; `--only size` at b1b507f on the same netlist |
+| cells, top's own (synthesized) | 18,000 planned; at most 54,000 without buffers and ties | **64,452, of which 58,323 count against the bound: over it** (cb21c30: 55,505 and 49,868); by unit in `runs/cells_by_unit.txt`; 91,674 standard cells routed after the ECO round of cb21c30 | sign-off `size` (`--only size`) at b1b507f, RTL of 5f43c21; routed count from `mha_top` eco of cb21c30 |
 | utilization | head 58%, top 52% at the start | head 58% of the scanned netlist at the start, 69.1% routed; top 52%, 54.4% routed | `scripts/check_cells.tcl`, `mha_head` eco2 and `mha_top` eco of cb21c30 |
 | SLVT cells | at most 35% a level | head 6.4%; top 8.0% routed | `scripts/check_cells.tcl`, `mha_head` eco2 and `mha_top` eco of cb21c30 |
 | clock insertion and skew, head | 250 ps of core_clk and 400 ps of head_clk inside the head; skew 80 ps | core_clk 192.1 to 232.3 ps, skew 40.2 ps; head_clk 189.0 to 225.4 ps, skew 36.5 ps (extracted, after the ECO rounds) | `scripts/check_tree.tcl`, `mha_head` eco2 of 9e0145e, 09a0185 and cb21c30 |
@@ -74,6 +74,7 @@ Open (each is in `signoff/pending` or in the review table):
 - Our flat timing reads the top and its heads on one SPEF in which every net that crosses a head's edge is one network (`scripts/spef_merge.py`, `runs/19_flat_timing_joined_spef.rst`). On the routed top of cb21c30 it finds functional `core_clk` hold misses of -5.0 ps at SS and -27.3 ps at FF. At FF 81 of them start at the heads' outputs (worst -6.7 ps), and 306 at the memory controllers' inputs, whose budget flat counts from a head register. Each head's `head_clk` hold reads +1.0 ps at FF, as on the head alone. The top's wires into the heads' input pins reach their first cells with up to 1,135 ps of slew at SS (185 pins over 320 ps), which neither level's sign-off sees.
 - The top's mutants stand at 26 of 30, exactly at the bar. The six survivors are traced in `runs/07_gatesim_and_head_mutants.rst`: two are equivalent, one changes an order that the interface leaves free, and three change a reset handshake that the other crossings hide.
 - One head streaming alone reaches 457 write beats and 868 read beats per 1,000 `head_clk` cycles against 980 (`test=one_head_rate` at 4db4b96, the bench's one failing run). Writes are held by review row C4, and the cause of the read gaps has not been traced. While this run fails, the `mutants` check stops at its reference run (`--only mutants` at 4db4b96), and the whole run's `gatesim` will fail on it too (not run).
+- The top's synthesized netlist is over the sign-off's size bound: 58,323 cells without buffers and ties against 54,000, 64,452 in all (`signoff run --only size` at b1b507f, RTL of 5f43c21; at cb21c30 49,868 and 55,505). Counted by unit (`make cells-by-unit`, `runs/cells_by_unit.txt`), the write assembly grew by 4,612 cells with its second line slot per head, and no other unit by more than 200. The flat count grew by 8,947, because the units added up to 9.1% more than the flat netlist on cb21c30 and to 0.9% more now (`runs/21_top_size_by_unit.rst`). That difference has not been traced, and nothing has been cut yet.
 - After a core reset a link port can still take a transfer for up to four `head_clk` edges (review row C10).
 - The signed top's scan chains are about 1.6 times as long as a head's (4,656 flops against 2,940). The flow now stitches six `core_clk` chains by clock gate (2,328 flops at most on the placed top of 24cec1a, with 92 links between clock groups against 4,786, and 227 buffers in the scan-link hold pass after the tree against 2,348; `runs/20_top_scan_by_clock_gate.rst`), but no top with them has been routed.
 
@@ -95,6 +96,7 @@ It runs the sign-off's function checks (lock, design, bench, coverage, mutants) 
 | `make top-grt-probe` | global route of the placed top without its tree, to judge the floorplan |
 | `make top-cts`, `make top-grt`, `make top-route`, `make top-final`, `make top-views` | the top's later stages, its GDS and its hand-off views |
 | `make head-views-cts`, then a top target with `HEAD_BUILD_VIEWS=build/views/mha_head_cts` | the top placed, clocked and routed on estimates from the head's clock-tree database, beside the head's own routing; the top's ECO round, GDS, views and sign-off still read the signed head's views |
+| `make cells-by-unit` | both levels synthesized again with every module kept, their cells by unit against the flow's flat count and the sign-off's size figures, into `runs/cells_by_unit.txt` |
 | `make top-route-report` | the routed top's pictures in `runs/` |
 | `make top-eco` | the top's ECO round on its routed database: port buffers, slew, capacitance, setup and hold repair, incremental routing |
 | `make head-final`, `make head-eco` | the head to GDS, then its two ECO rounds on the routed database |
