@@ -106,7 +106,22 @@ set utilization [setting [string toupper $level]_UTILIZATION]
 if {$utilization eq ""} {
   set utilization [setting CORE_UTILIZATION]
 }
-result utilization_setting [expr {$utilization eq $utilization_setting}] "starting utilization $utilization% (wanted $utilization_setting%)"
+if {$utilization ne ""} {
+  result utilization_setting [expr {$utilization eq $utilization_setting}] "starting utilization $utilization% (wanted $utilization_setting%)"
+} else {
+  # A fixed outline, which the starting utilization once gave, must be the die and core
+  # that the database has.
+  set outline [list [setting DIE_AREA] [setting CORE_AREA]]
+  set built [list [list [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]]] \
+    [list [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]]]
+  set same [expr {[llength [lindex $outline 0]] == 4 && [llength [lindex $outline 1]] == 4}]
+  foreach wanted [concat {*}$outline] got [concat {*}$built] {
+    if {$wanted eq "" || $got eq "" || ![string is double -strict $wanted] || abs($wanted - $got) > 0.001} {
+      set same 0
+    }
+  }
+  result outline $same "die and core $built (wanted DIE_AREA and CORE_AREA $outline)"
+}
 # Fill and decaps, which fill the core of a finished database, do not count.
 set cell_area 0.0
 set macro_area 0.0

@@ -41,9 +41,10 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(HEAD_VIEWS)/mha_head
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(HEAD_VIEWS)/mha_head_fast.lib
 
 # Floorplan
-export CORE_UTILIZATION = 52
-export CORE_ASPECT_RATIO = 0.625
-export CORE_MARGIN = 1.08
+# The outline that 52% starting utilization gave the frozen RTL (commit cb21c30), held
+# fixed since: later RTL changes are placed inside it and raise the utilization instead.
+export DIE_AREA = 0 0 452.511 283.629
+export CORE_AREA = 1.08 1.08 451.386 282.42
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_FLOORPLAN_TCL = $(TOP_SCRIPTS)/head_scan_swap.tcl
