@@ -1,9 +1,10 @@
 // Write-beat assembly for one head.
 // The IDs of committed writes wait in a queue, and each pair of beats takes the front ID.
-// Beats go from the boundary straight into two line slots, taken in turn, and a line
-// waits in its slot until its bank takes it, oldest first. The pipeline holds a write's
-// accept while two earlier lines of the head are unwritten, so a beat never lands in a
-// slot whose line still waits.
+// Beat 0 lands in a staging register and moves into the line register with beat 1. If the
+// line register still holds a line that waits for its bank, beat 1 is parked in a spare and
+// the staged line moves in when the bank takes the waiting line. The pipeline holds a
+// write's accept while two earlier lines of the head are unwritten, so no beat lands on a
+// line that still waits.
 module mha_write_assembly (
   input  logic         clk,
   input  logic         rst_n,
@@ -24,59 +25,75 @@ module mha_write_assembly (
 );
 
   logic         high_next;
-  logic         fill_slot;
-  logic         offer_slot;
-  logic [1:0]   slot_full;
-  logic [511:0] slot_line [2];
+  logic         line_held;
+  logic         spare_full;
+  logic         line_free;
+  logic         beat_first;
+  logic         beat_second;
+  logic         load_line;
+  logic [255:0] staged_low;
+  logic [255:0] spare_high;
+  logic [255:0] low_half;
+  logic [255:0] high_half;
 
-  // boundary input registers, one for each beat of each slot
-  for (genvar slot = 0; slot < 2; slot++) begin : g_slot
-    logic [255:0] low_half;
-    logic [255:0] high_half;
-    logic         low_clk;
-    logic         high_clk;
+  assign beat_first = up_wdata_valid && !high_next;
+  assign beat_second = up_wdata_valid && high_next;
+  assign line_free = !line_held || line_grant;
+  assign load_line = line_free && (spare_full || beat_second);
 
-    mha_clock_gate u_low_gate (
-      .clk         (clk),
-      .enable      (up_wdata_valid && !high_next && fill_slot == slot[0]),
-      .test_enable (scan_en),
-      .gclk        (low_clk)
-    );
+  // beat registers
+  // The line register's high half takes the spare or the arriving beat, so the line goes
+  // to the buffer straight from flops and the 512-bit choice stays inside the buffer.
+  logic staged_clk;
+  logic spare_clk;
+  logic line_clk;
 
-    mha_clock_gate u_high_gate (
-      .clk         (clk),
-      .enable      (up_wdata_valid && high_next && fill_slot == slot[0]),
-      .test_enable (scan_en),
-      .gclk        (high_clk)
-    );
+  mha_clock_gate u_staged_gate (
+    .clk         (clk),
+    .enable      (beat_first),
+    .test_enable (scan_en),
+    .gclk        (staged_clk)
+  );
 
-    always_ff @(posedge low_clk) begin
-      low_half <= up_wdata;
-    end
+  mha_clock_gate u_spare_gate (
+    .clk         (clk),
+    .enable      (beat_second && !line_free),
+    .test_enable (scan_en),
+    .gclk        (spare_clk)
+  );
 
-    always_ff @(posedge high_clk) begin
-      high_half <= up_wdata;
-    end
+  mha_clock_gate u_line_gate (
+    .clk         (clk),
+    .enable      (load_line),
+    .test_enable (scan_en),
+    .gclk        (line_clk)
+  );
 
-    assign slot_line[slot] = {high_half, low_half};
+  always_ff @(posedge staged_clk) begin
+    staged_low <= up_wdata;
   end
 
-  // beat pairing and slot turns
+  always_ff @(posedge spare_clk) begin
+    spare_high <= up_wdata;
+  end
+
+  always_ff @(posedge line_clk) begin
+    low_half <= staged_low;
+    high_half <= spare_full ? spare_high : up_wdata;
+  end
+
+  // beat pairing and line states
   always_ff @(posedge clk) begin
     if (!rst_n || head_reset) begin
       high_next <= 1'b0;
-      fill_slot <= 1'b0;
-      offer_slot <= 1'b0;
+      line_held <= 1'b0;
+      spare_full <= 1'b0;
     end else begin
       if (up_wdata_valid) begin
         high_next <= !high_next;
       end
-      if (up_wdata_valid && high_next) begin
-        fill_slot <= !fill_slot;
-      end
-      if (line_grant) begin
-        offer_slot <= !offer_slot;
-      end
+      line_held <= load_line || (line_held && !line_grant);
+      spare_full <= (spare_full && !line_free) || (beat_second && !line_free);
     end
   end
 
@@ -124,19 +141,8 @@ module mha_write_assembly (
     end
   end
 
-  // assembled lines, offered oldest first
-  always_ff @(posedge clk) begin
-    if (!rst_n || head_reset) begin
-      slot_full <= '0;
-    end else begin
-      for (int slot = 0; slot < 2; slot++) begin
-        slot_full[slot] <= (slot_full[slot] && !(line_grant && offer_slot == 1'(slot)))
-                           || (up_wdata_valid && high_next && fill_slot == 1'(slot));
-      end
-    end
-  end
-
-  assign line_valid = slot_full[offer_slot];
+  // line offered to its bank
+  assign line_valid = line_held;
 
   always_comb begin
     line_id = '0;
@@ -144,12 +150,14 @@ module mha_write_assembly (
       line_id = line_id | ({7{queue_head == 3'(entry)}} & id_queue[entry]);
     end
   end
-  assign line_data = slot_line[offer_slot];
+  assign line_data = {high_half, low_half};
 
   always_ff @(posedge clk) begin
     if (rst_n && !head_reset) begin
-      assert (!(up_wdata_valid && slot_full[fill_slot] && !(line_grant && offer_slot == fill_slot)))
-        else $error("write assembly: beat arrived in a slot whose line waits for its bank write");
+      assert (!(up_wdata_valid && spare_full && !line_free))
+        else $error("write assembly: beat arrived while a staged line waits for the line register");
+      assert (!(beat_second && spare_full))
+        else $error("write assembly: second beat arrived while the spare is full");
       assert (!(line_valid && queue_count == 4'd0))
         else $error("write assembly: beat without a committed write");
       assert (!(queue_count != 4'd0 && line_bank != line_id[0]))
