@@ -467,7 +467,10 @@ Cycles below are counted at the head's ports.
    ``up_wdata``, beat 0 first. Beats go in the order of the accepted writes, at
    most one per cycle, and beat 0 never earlier than two cycles after the
    ``dn_accept``. Gaps are allowed, for instance while the beats of a failed
-   write are discarded. The top takes every beat.
+   write are discarded. The top takes every beat. It sends a write's
+   ``dn_accept`` only while at most one earlier write of the head still has its
+   line outside the write buffer, so a head may have the beats of two accepted
+   writes outstanding.
 7. ``up_birsp_valid`` and ``up_bicf_valid`` may be high in every cycle, and the
    top takes every one.
 8. The top holds 4 landing-buffer credits for the head and uses one for each

@@ -53,8 +53,11 @@ The head at 39,270 cells is 57% over its 25,000. The top at 64,452 is 3.6 times
 its 18,000, and it no longer passes the size check. At commit cb21c30 it had
 55,505 cells, 49,868 of them in the check. Since then each head's write
 assembly has gained a second 512-bit line slot (commit 29bc4af), and the count
-in the check has risen to 58,323 against the limit of 54,000. This miss stands
-in the pending list. Nothing has been padded or cut to reach a figure.
+in the check has risen to 58,323 against the limit of 54,000. Commit 28b706a
+replaces that slot with a 256-bit staging register and a 256-bit spare (see
+Write path), and the check then counts 55,238 cells (61,094 in all, ``signoff
+run --only size`` on the flow's synthesis of 28b706a), still over the limit. This
+miss stands in the pending list. Nothing has been padded or cut to reach a figure.
 
 Cells by unit
 -------------
@@ -129,7 +132,7 @@ The request pipeline's 18,289 cells are 10,166 in its own stages, 4,024 in the
 four snoop queues, 1,825 in the snoop table, 1,301 in the free-ID lists and 593
 in the slot grant. Most of
 the top is storage and selection of 512-bit lines that the plan did not count:
-two line slots per head in the write assembly, the MC response and request
+two lines of storage per head in the write assembly, the MC response and request
 registers of 512 bits each way per MC, the per-ID transaction state of 128
 entries, the S2M dispatch of each head and the write buffer's bank
 multiplexers (5,713 cells without a flop).
@@ -370,14 +373,32 @@ registers and writes the line into the write buffer: bank ``ID[0]``, index
 ``ID[6:1]``. A bank is two ``fakeram7_64x256`` side by side and does one
 512-bit access per cycle.
 
-The assembly holds one line. A beat that arrived while the previous line still
-waited for its bank would overwrite it, so the top sends a write's
-``dn_accept`` only after the head's previous line has been written into the
-buffer. The head's later answers queue behind a delayed accept in order, up to
-7 of them, and a refusal goes out only after every earlier accept. This is why
-a head is granted only while its requests in flight and queued answers number
-fewer than 7. One assembled line is written per cycle, taken in turn from the
-heads whose bank is free (see Memories for the order of a bank's accesses).
+Each head's assembly has a 512-bit line register, which the buffer reads
+straight from its flops, and two 256-bit registers in front of it. Beat 0 always
+lands in the staging register. When beat 1 arrives and the line register is
+free, or its line is written into the bank in that same cycle, beat 1 and the
+staged beat 0 load the line register together. Otherwise beat 1 is parked in
+the spare, and the staged line moves into the line register in the cycle the
+bank takes the waiting line. One assembled line is written per cycle, taken in
+turn from the heads whose bank is free (see Memories for the order of a bank's
+accesses).
+
+A beat must never land on a line that still waits, so the top sends a write's
+``dn_accept`` only while at most one earlier line of the head is unwritten,
+counting a line written in that same cycle as written. The spare is full only
+while two lines of the head are unwritten, one in the line register and one in
+staging and spare, so the next write's accept waits until the bank takes the
+older line. In that cycle the staged line moves up and the spare empties, and
+the new write's beat 0 reaches the top at least 3 cycles later (at least 2
+after ``dn_accept``, see the boundary protocol in the interface
+specification). A write accepted while only one line is unwritten finds the
+line register free by the time its own beat 1 arrives, because its
+predecessor's beat 1 already went to the line register or the spare.
+
+The head's later answers queue behind a delayed accept in order, and a refusal
+goes out only after every earlier accept. A head is granted only while its
+requests in flight and queued answers number fewer than 6, so its 8-entry ID
+queue in the assembly holds them together with two unwritten lines.
 
 If the write snooped, it waits for every response. When the responses are back
 and the line is in the buffer, the MC port picks the write, reads its header in
@@ -770,15 +791,16 @@ make on colliding lines.
 Write rate of one head
 ----------------------
 
-A head's next write can be accepted only after its previous line is in the
-buffer. From one write's accept at P3 to the next one's, the answer crosses to
-the head, the beats come back and the line is written: about 6 core cycles. A
-head that only writes is therefore held to about one line every 6 cycles
-(0.17 lines per cycle), while its link could carry 0.31 (250 M lines/s). The
-workload needs 0.125 writes per cycle from each head, so the throughput goal is
-not affected, but a single head streaming writes reaches only about half of its
-link rate. This is an open weakness of the design as built, and the run
-``one_head_rate`` measures it (see Link rate of one head).
+A head's link carries one write line every 3.2 core cycles (250 M lines/s,
+0.31 lines per cycle). From a write's accept to the cycle its line can be
+written is 5 core cycles: the accept leaves the top's flop, the head registers
+it and starts the beats, and beat 0 and beat 1 cross the boundary registers one
+cycle apart. With one line allowed unwritten a head would get one line every
+6 cycles (0.17 per cycle). With two, a head streaming writes gets two accepts
+in each 6-cycle loop, one line every 3 cycles, which covers the link rate. The
+second line costs 512 flops per head (the staging register and the spare) but
+no multiplexer on the buffer's side, because the line register takes either
+the spare or the arriving beat.
 
 Transaction IDs
 ---------------

@@ -74,7 +74,7 @@ Open (each is in `signoff/pending` or in the review table):
 - Our flat timing reads the top and its heads on one SPEF in which every net that crosses a head's edge is one network (`scripts/spef_merge.py`, `runs/19_flat_timing_joined_spef.rst`). On the routed top of cb21c30 it finds functional `core_clk` hold misses of -5.0 ps at SS and -27.3 ps at FF. At FF 81 of them start at the heads' outputs (worst -6.7 ps), and 306 at the memory controllers' inputs, whose budget flat counts from a head register. Each head's `head_clk` hold reads +1.0 ps at FF, as on the head alone. The top's wires into the heads' input pins reach their first cells with up to 1,135 ps of slew at SS (185 pins over 320 ps), which neither level's sign-off sees.
 - The top's mutants stand at 26 of 30, exactly at the bar. The six survivors are traced in `runs/07_gatesim_and_head_mutants.rst`: two are equivalent, one changes an order that the interface leaves free, and three change a reset handshake that the other crossings hide.
 - One head streaming alone reaches 457 write beats and 868 read beats per 1,000 `head_clk` cycles against 980 (`test=one_head_rate` at 4db4b96, the bench's one failing run). Writes are held by review row C4, and the cause of the read gaps has not been traced. While this run fails, the `mutants` check stops at its reference run (`--only mutants` at 4db4b96), and the whole run's `gatesim` will fail on it too (not run).
-- The top's synthesized netlist is over the sign-off's size bound: 58,323 cells without buffers and ties against 54,000, 64,452 in all (`signoff run --only size` at b1b507f, RTL of 5f43c21; at cb21c30 49,868 and 55,505). Counted by unit (`make cells-by-unit`, `runs/cells_by_unit.txt`), the write assembly grew by 4,612 cells with its second line slot per head, and no other unit by more than 200. The flat count grew by 8,947, because the units added up to 9.1% more than the flat netlist on cb21c30 and to 0.9% more now (`runs/21_top_size_by_unit.rst`). That difference has not been traced, and nothing has been cut yet.
+- The top's synthesized netlist is over the sign-off's size bound: 58,323 cells without buffers and ties against 54,000, 64,452 in all (`signoff run --only size` at b1b507f, RTL of 5f43c21; at cb21c30 49,868 and 55,505). Counted by unit (`make cells-by-unit`, `runs/cells_by_unit.txt`), the write assembly grew by 4,612 cells with its second line slot per head, and no other unit by more than 200. The flat count grew by 8,947, because the units added up to 9.1% more than the flat netlist on cb21c30 and to 0.9% more now (`runs/21_top_size_by_unit.rst`). That difference has not been traced. With a staging register and a spare in place of the second slot (commit 28b706a) the check counts 55,238, still over the bound.
 - After a core reset a link port can still take a transfer for up to four `head_clk` edges (review row C10).
 - The signed top's scan chains are about 1.6 times as long as a head's (4,656 flops against 2,940). The flow now stitches six `core_clk` chains by clock gate (2,328 flops at most on the placed top of 24cec1a, with 92 links between clock groups against 4,786, and 227 buffers in the scan-link hold pass after the tree against 2,348; `runs/20_top_scan_by_clock_gate.rst`), but no top with them has been routed.
 
