@@ -337,3 +337,132 @@ RTL as built.
        window (at most four ``head_clk`` edges) is stated in the interface
        specification. Open.
      - test=reset_core (grace of four edges)
+
+Review of the routed top
+========================
+
+The routed top of commit cb21c30 (run record 17) was reviewed against the
+requirements, with its sign-off run, our own checks and the layout. Each row
+below gives a case that the build showed, the change that follows, and the run
+that shows the row closed. A row whose last column says "open" has its change
+made but not yet shown on a signed build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - row
+     - failing case
+     - severity
+     - change
+     - covered by
+   * - T1
+     - The top was built on the head's clock-tree views to fit the chain into
+       one session. The sign-off's ``macros`` check finds 12 differences
+       between that abstract and the signed one, and the top's tree balanced
+       against heads whose insertion was 41 ps later than the signed head's.
+     - serious
+     - The top is built, placed, clocked and routed on the signed head's
+       views, which is the default of every top target. The signed head's
+       build and views stay in the build folder, and the top's stages hash the
+       views' content, so the top's chain starts from them.
+     - whole sign-off of the rebuilt top (``macros``); open
+   * - T2
+     - The grid's M7 supply pairs stood on the two free tracks between
+       reserved ones, so at each M6 crossing their V6 cuts were 32 nm apart,
+       against the deck's 45 nm (2,439 markers in the sign-off's windows).
+     - serious
+     - Single minimum-width M7 stripes every 5.376 um, VDD and VSS half a
+       period apart, at most one in each group of free tracks. The grid check
+       of the floorplan stage fails on two wires in one group, and the kit's
+       DRC deck runs on M6, V6 and M7 of the grid alone before placement.
+     - ``scripts/grid_drc.sh``: 0 markers on the new grid, 14,138 V6 and 3,752
+       M6 markers on the grid of cb21c30; IR and ``drc`` of the rebuilt top open
+   * - T3
+     - The routed top's ``core_clk`` registers spread from 546.1 to 635.5 ps,
+       195.1 ps across the hierarchy, with SRAM clock pins up to 619.9 ps.
+       The routers kept the global-route estimate within 20 ps (run record 18),
+       so the spread came from the tree stage: the views' later heads, and the
+       long-net split that ran after the balance at global route.
+     - serious
+     - The tree's design and its window for every ``core_clk`` sink are in the
+       specification (section Clock trees). The split runs once the tree is
+       built, before the balance, and the heads' pins are aimed at most 295 ps
+       after the root.
+     - our tree check at global route and on the routed top; open
+   * - T4
+     - Scan links joined flops of different clock gates (4,786 links on the
+       placed top), whose hold the flow repairs with buffers, and the top's
+       three ``core_clk`` chains were 1.6 times as long as a head's.
+     - minor
+     - Chains are stitched by clock gate first and location second, and the
+       top has six ``core_clk`` chains and its ``cfg_clk`` chain on
+       ``scan_in``/``scan_out`` [22:0] (run record 20).
+     - floorplan check and shift simulation of 23 chains on the placed top;
+       hold buffers of the routed top open
+   * - T5
+     - The ECO round's first repairs timed the nets that they made without
+       wire (EST-0027), so its own buffers ended 87 pins over the slew limit
+       and 9 over capacitance once routed.
+     - serious
+     - Every net gets a placement estimate under the extraction before the
+       repairs, so that a new or changed net is timed with wire, and a second
+       round repairs on the sign-off's extraction of the first.
+     - ``electrical`` of the rebuilt top; open
+   * - T6
+     - Our flat timing read each net that crosses a head's edge from one
+       side's SPEF only, so its hold figures from the heads into the top were
+       no measurement.
+     - minor
+     - Both levels' SPEF are joined into one, with each boundary net a single
+       network, and the annotation item fails while any loaded net lacks
+       either side (run record 19).
+     - flat timing of cb21c30 in both modes at SS, TT and FF
+   * - T7
+     - The head passes hold at FF by 0.9 ps alone, and the flat run read a
+       miss of 0.2 ps in each head.
+     - minor
+     - With both sides annotated, each head's worst hold path is the one that
+       the head's own sign-off reports (+1.0 ps at FF), a scan link inside the
+       head, so the head is not repaired again. Paths from the heads into the
+       top read 5.7 ps worse flat than on the heads' views, and the top's ECO
+       rounds repair hold to 8 ps.
+     - flat timing of cb21c30 (run record 19); the rebuilt top's flat run open
+   * - T8
+     - Under the one test clock the heads' S2M outputs missed output hold by
+       up to 205.9 ps, the register port's synchronizer input by 61.1 ps and
+       ``cfg_rst_n`` removal by 17.4 ps.
+     - serious
+     - A path that no flop captures in shift has a hold exception in the shift
+       mode with its reason, proved on the netlist by
+       ``scripts/shift_exceptions.tcl``. A path that a flop captures in shift
+       is repaired by the top's ECO round in the shift mode.
+     - shift timing of the rebuilt top; open
+   * - T9
+     - A head that only writes gets one accept per line written, 457 write
+       beats per 1,000 ``head_clk`` cycles against its link's 1,000.
+     - major
+     - One line register, a 256-bit staging register for beat 0 and a 256-bit
+       spare for beat 1 per head. A write is accepted while at most one earlier
+       line of its head is unwritten. The spare is full only with two lines
+       unwritten and empties in the cycle that the bank takes the older line,
+       at least three cycles before the next write's beat 0 can arrive. A
+       returned landing-buffer credit is spent in the cycle that it arrives on
+       the read side. The top's size count rises from 49,868 to 55,238 cells
+       against 54,000, which stays open.
+     - test=one_head_rate (1000 write and 998 read beats per 1,000
+       ``head_clk`` cycles), test=workload, the write assembly's assertions;
+       ``size`` open
+   * - T10
+     - The top's last setup miss (-29.1 ps at SS) and hold miss (-1.0 ps at
+       FF) after its ECO round.
+     - serious
+     - Repaired on the rebuilt top by its two ECO rounds, each miss traced in
+       its run record.
+     - open
+   * - T11
+     - ``make signoff`` has not run as one command from an empty build folder.
+     - minor
+     - To be run on a commit that closes the rows above; until then the README
+       gives the parts and their times.
+     - open
