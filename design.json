@@ -32,7 +32,8 @@
   "rtl/top/mha_top_regs.sv",
   "rtl/top/mha_transaction_table.sv",
   "rtl/top/mha_write_assembly.sv",
-  "rtl/top/mha_write_buffer.sv"
+  "rtl/top/mha_write_buffer.sv",
+  "rtl/top/mha_write_spare.sv"
  ],
  "inc": [],
  "clocks": [

@@ -62,6 +62,7 @@
    "rtl/top/mha_transaction_table.sv",
    "rtl/top/mha_write_assembly.sv",
    "rtl/top/mha_write_buffer.sv",
+   "rtl/top/mha_write_spare.sv",
    "model/mha_model_pkg.sv",
    "tb/mha_tb_pkg.sv",
    "tb/mha_host_agent.sv",

@@ -27,6 +27,9 @@ module mha_pipe (
     input  logic [1:0]   release_valid,
     input  logic [15:0]  release_entry,
     input  logic [3:0]   line_stored,
+    input  logic         spare_stored,
+    output logic [3:0]   line_accept,
+    output logic [3:0]   line_spare,
 
     output logic         commit_valid,
     output logic [6:0]   commit_id,
@@ -782,21 +785,49 @@ module mha_pipe (
     // ------------------------------------------------------------------
     // answers to the heads
 
-    // A write's accept makes its head send the two beats, so it waits while two earlier
-    // lines of the head are unwritten, one in each assembly slot. Later answers of that
-    // head wait behind it, and a refusal goes out only after every earlier accept.
-    // A line written in this cycle counts at once, without a register, because its slot
-    // is free at least four cycles before the new write's beat 0 can reach it. With the
+    // A write's accept makes its head send the two beats, so it goes out only when a place
+    // for the line is free: the head's own line registers, or else the spare line if no
+    // other head holds it. Later answers of that head wait behind it, and a refusal goes
+    // out only after every earlier accept.
+    // A line written in this cycle frees its place at once, without a register, because
+    // the new write's beat 0 reaches that place at least four cycles later. With the
     // register a streaming head would get 2 lines in 7 cycles, below its link rate.
     logic [2:0] answer_count [4];
     logic [3:0] refuse_waiting;
+    logic [3:0] spare_wanted;
+    logic [3:0] spare_taken;
+    logic       spare_busy;
+    logic [1:0] spare_holder;
+    logic       spare_free;
+
+    // the spare goes to the lowest head that needs it
+    assign spare_free = !spare_busy || spare_stored;
+    assign spare_taken = {4{spare_free}} & spare_wanted & (~spare_wanted + 4'd1);
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            spare_busy <= 1'b0;
+            spare_holder <= '0;
+        end else if (spare_taken != '0) begin
+            spare_busy <= 1'b1;
+            spare_holder <= {spare_taken[3] || spare_taken[2], spare_taken[3] || spare_taken[1]};
+        end else if (spare_stored || head_reset[spare_holder]) begin
+            spare_busy <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst_n) begin
+            assert (!(spare_stored && !spare_busy)) else $error("spare line stored while not lent");
+        end
+    end
 
     for (genvar n = 0; n < 4; n++) begin : g_answer
         logic [7:0] write_flags;
         logic [2:0] front;
         logic [2:0] count;
         logic       refuse_owed;
-        logic [1:0] unwritten;
+        logic       own_busy;
         logic       room;
         logic       mine;
         logic       pop;
@@ -806,8 +837,9 @@ module mha_pipe (
         logic       write_sent;
 
         assign mine = p3_head == 2'(n);
-        assign room = unwritten != 2'd2 || line_stored[n];
-        assign pop = count != '0 && (!write_flags[front] || room);
+        assign room = !own_busy || line_stored[n];
+        assign spare_wanted[n] = count != '0 && write_flags[front] && !room && !head_reset[n];
+        assign pop = count != '0 && (!write_flags[front] || room || spare_taken[n]);
         assign bypass = accept && mine && count == '0 && (!p3_write || room);
         assign push = accept && mine && !bypass;
         assign send_refuse = (refuse_owed || (refuse && mine)) && count == '0;
@@ -820,15 +852,19 @@ module mha_pipe (
                 front <= '0;
                 count <= '0;
                 refuse_owed <= 1'b0;
-                unwritten <= '0;
+                own_busy <= 1'b0;
                 dn_accept[n] <= 1'b0;
+                line_accept[n] <= 1'b0;
+                line_spare[n] <= 1'b0;
                 dn_refuse[n] <= 1'b0;
             end else begin
                 front <= front + 3'(pop);
                 count <= count + 3'(push) - 3'(pop);
                 refuse_owed <= (refuse_owed || (refuse && mine)) && !send_refuse;
-                unwritten <= unwritten + 2'(write_sent) - 2'(line_stored[n]);
+                own_busy <= (write_sent && !spare_taken[n]) || (own_busy && !line_stored[n]);
                 dn_accept[n] <= pop || bypass;
+                line_accept[n] <= write_sent;
+                line_spare[n] <= spare_taken[n];
                 dn_refuse[n] <= send_refuse;
             end
             if (push) begin
@@ -839,7 +875,7 @@ module mha_pipe (
         always_ff @(posedge clk) begin
             if (rst_n && !head_reset[n]) begin
                 assert (!(push && count == 3'd7 && !pop)) else $error("answer queue of head %0d overflows", n);
-                assert (!(line_stored[n] && unwritten == '0)) else $error("head %0d stored a line it was not asked for", n);
+                assert (!(line_stored[n] && !own_busy)) else $error("head %0d stored a line it was not asked for", n);
                 assert (!((refuse_owed || (refuse && mine)) && accept && mine))
                     else $error("head %0d accepted after a refusal", n);
             end

@@ -526,6 +526,13 @@ module mha_top (
   logic [3:0]    line_bank;
   logic [2047:0] line_data;
   logic [3:0]    line_grant;
+  logic [3:0]    line_accept;
+  logic [3:0]    line_spare;
+  logic          spare_valid;
+  logic [6:0]    spare_id;
+  logic          spare_bank;
+  logic [511:0]  spare_data;
+  logic          spare_grant;
   logic         commit_valid;
   logic [6:0]   commit_id;
   logic [1:0]   commit_head;
@@ -568,6 +575,9 @@ module mha_top (
     .release_valid     (release_valid),
     .release_entry     (release_entry),
     .line_stored       (line_grant),
+    .spare_stored      (spare_grant),
+    .line_accept       (line_accept),
+    .line_spare        (line_spare),
     .commit_valid      (commit_valid),
     .commit_id         (commit_id),
     .commit_head       (commit_head),
@@ -668,7 +678,10 @@ module mha_top (
     .head_busy         (head_busy)
   );
 
-  // write assembly
+  // write assembly and the shared spare line
+  logic [3:0]  spare_beat;
+  logic [3:0]  spare_last;
+  logic [27:0] front_id;
 
   for (genvar head = 0; head < 4; head++) begin : g_assembly
     mha_write_assembly u_write_assembly (
@@ -678,15 +691,36 @@ module mha_top (
       .head_reset     (head_in_reset[head]),
       .commit_valid   (commit_valid && commit_write && commit_head == 2'(head)),
       .commit_id      (commit_id),
+      .accept_valid   (line_accept[head]),
+      .accept_spare   (line_spare[head]),
       .up_wdata_valid (up_wdata_valid[head]),
       .up_wdata       (up_wdata[256*head +: 256]),
       .line_valid     (line_valid[head]),
       .line_id        (line_id[7*head +: 7]),
       .line_bank      (line_bank[head]),
       .line_data      (line_data[512*head +: 512]),
-      .line_grant     (line_grant[head])
+      .line_grant     (line_grant[head]),
+      .spare_beat     (spare_beat[head]),
+      .spare_last     (spare_last[head]),
+      .front_id       (front_id[7*head +: 7])
     );
   end
+
+  mha_write_spare u_write_spare (
+    .clk        (core_clk),
+    .rst_n      (core_rst_n_sync),
+    .scan_en    (scan_en),
+    .head_reset (head_in_reset),
+    .beat_valid (spare_beat),
+    .beat_last  (spare_last),
+    .beat_id    (front_id),
+    .up_wdata   (up_wdata),
+    .line_valid (spare_valid),
+    .line_id    (spare_id),
+    .line_bank  (spare_bank),
+    .line_data  (spare_data),
+    .line_grant (spare_grant)
+  );
 
   // write buffer
   logic [1:0]    spill_valid;
@@ -710,6 +744,11 @@ module mha_top (
     .line_bank   (line_bank),
     .line_data   (line_data),
     .line_grant  (line_grant),
+    .spare_valid (spare_valid),
+    .spare_id    (spare_id),
+    .spare_bank  (spare_bank),
+    .spare_data  (spare_data),
+    .spare_grant (spare_grant),
     .read_valid  (read_valid),
     .read_index  (read_index),
     .retry_valid (retry_valid),

@@ -1,10 +1,9 @@
 // Write-beat assembly for one head.
-// The IDs of committed writes wait in a queue, and each pair of beats takes the front ID.
-// Beat 0 lands in a staging register and moves into the line register with beat 1. If the
-// line register still holds a line that waits for its bank, beat 1 is parked in a spare and
-// the staged line moves in when the bank takes the waiting line. The pipeline holds a
-// write's accept while two earlier lines of the head are unwritten, so no beat lands on a
-// line that still waits.
+// The IDs of committed writes wait in a queue, and each pair of beats takes the front ID
+// with its last beat. A line goes into this head's own registers or into the shared spare
+// line, as the pipeline chose with the write's accept, and each beat goes from the
+// boundary straight into its half. The pipeline sends an accept only to a place with no
+// line waiting, so no beat can arrive while a line waits there.
 module mha_write_assembly (
   input  logic         clk,
   input  logic         rst_n,
@@ -13,6 +12,8 @@ module mha_write_assembly (
 
   input  logic         commit_valid,
   input  logic [6:0]   commit_id,
+  input  logic         accept_valid,
+  input  logic         accept_spare,
 
   input  logic         up_wdata_valid,
   input  logic [255:0] up_wdata,
@@ -21,81 +22,87 @@ module mha_write_assembly (
   output logic [6:0]   line_id,
   output logic         line_bank,
   output logic [511:0] line_data,
-  input  logic         line_grant
+  input  logic         line_grant,
+
+  output logic         spare_beat,
+  output logic         spare_last,
+  output logic [6:0]   front_id
 );
 
   logic         high_next;
+  logic         line_done;
   logic         line_held;
-  logic         spare_full;
-  logic         line_free;
-  logic         beat_first;
-  logic         beat_second;
-  logic         load_line;
-  logic [255:0] staged_low;
-  logic [255:0] spare_high;
+  logic         to_spare;
+  logic         own_beat;
+  logic         last_beat;
   logic [255:0] low_half;
   logic [255:0] high_half;
+  logic         low_clk;
+  logic         high_clk;
 
-  assign beat_first = up_wdata_valid && !high_next;
-  assign beat_second = up_wdata_valid && high_next;
-  assign line_free = !line_held || line_grant;
-  assign load_line = line_free && (spare_full || beat_second);
+  assign own_beat = up_wdata_valid && !to_spare;
+  assign last_beat = up_wdata_valid && high_next;
 
-  // beat registers
-  // The line register's high half takes the spare or the arriving beat, so the line goes
-  // to the buffer straight from flops and the 512-bit choice stays inside the buffer.
-  logic staged_clk;
-  logic spare_clk;
-  logic line_clk;
-
-  mha_clock_gate u_staged_gate (
+  // boundary input registers, one for each beat of a line
+  mha_clock_gate u_low_gate (
     .clk         (clk),
-    .enable      (beat_first),
+    .enable      (own_beat && !high_next),
     .test_enable (scan_en),
-    .gclk        (staged_clk)
+    .gclk        (low_clk)
   );
 
-  mha_clock_gate u_spare_gate (
+  mha_clock_gate u_high_gate (
     .clk         (clk),
-    .enable      (beat_second && !line_free),
+    .enable      (own_beat && high_next),
     .test_enable (scan_en),
-    .gclk        (spare_clk)
+    .gclk        (high_clk)
   );
 
-  mha_clock_gate u_line_gate (
-    .clk         (clk),
-    .enable      (load_line),
-    .test_enable (scan_en),
-    .gclk        (line_clk)
-  );
-
-  always_ff @(posedge staged_clk) begin
-    staged_low <= up_wdata;
+  always_ff @(posedge low_clk) begin
+    low_half <= up_wdata;
   end
 
-  always_ff @(posedge spare_clk) begin
-    spare_high <= up_wdata;
+  always_ff @(posedge high_clk) begin
+    high_half <= up_wdata;
   end
 
-  always_ff @(posedge line_clk) begin
-    low_half <= staged_low;
-    high_half <= spare_full ? spare_high : up_wdata;
-  end
-
-  // beat pairing and line states
+  // beat pairing
   always_ff @(posedge clk) begin
     if (!rst_n || head_reset) begin
       high_next <= 1'b0;
-      line_held <= 1'b0;
-      spare_full <= 1'b0;
+      line_done <= 1'b0;
     end else begin
       if (up_wdata_valid) begin
         high_next <= !high_next;
       end
-      line_held <= load_line || (line_held && !line_grant);
-      spare_full <= (spare_full && !line_free) || (beat_second && !line_free);
+      line_done <= last_beat && !to_spare;
     end
   end
+
+  // places of accepted lines whose beats are still to come, oldest first
+  logic [1:0] place_count;
+  logic       place_second;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || head_reset) begin
+      place_count <= '0;
+    end else begin
+      place_count <= place_count + 2'(accept_valid) - 2'(last_beat);
+    end
+    if (last_beat) begin
+      to_spare <= place_second;
+    end
+    if (accept_valid) begin
+      if (place_count == 2'd0 || (place_count == 2'd1 && last_beat)) begin
+        to_spare <= accept_spare;
+      end else begin
+        place_second <= accept_spare;
+      end
+    end
+  end
+
+  assign spare_beat = up_wdata_valid && to_spare;
+  assign spare_last = high_next;
 
   // IDs of committed writes, oldest first
   logic [6:0] id_queue [8];
@@ -112,58 +119,49 @@ module mha_write_assembly (
       if (commit_valid) begin
         queue_tail <= queue_tail + 3'd1;
       end
-      if (line_grant) begin
+      if (last_beat) begin
         queue_head <= queue_head + 3'd1;
       end
-      queue_count <= queue_count + {3'd0, commit_valid} - {3'd0, line_grant};
+      queue_count <= queue_count + {3'd0, commit_valid} - {3'd0, last_beat};
     end
     if (commit_valid) begin
       id_queue[queue_tail] <= commit_id;
     end
   end
 
-  // The front ID's bank has a flop of its own, so the buffer's line choice starts from a
-  // register and not from the queue select.
-  logic next_bank;
-
   always_comb begin
-    next_bank = 1'b0;
+    front_id = '0;
     for (int entry = 0; entry < 8; entry++) begin
-      next_bank = next_bank | (queue_head + 3'd1 == 3'(entry) && id_queue[entry][0]);
+      front_id = front_id | ({7{queue_head == 3'(entry)}} & id_queue[entry]);
     end
   end
 
+  // assembled line, with its ID in a flop so that the buffer's choice starts from registers
   always_ff @(posedge clk) begin
-    if (line_grant && queue_count > 4'd1) begin
-      line_bank <= next_bank;
-    end else if (commit_valid && queue_count == 4'(line_grant)) begin
-      line_bank <= commit_id[0];
+    if (!rst_n || head_reset) begin
+      line_held <= 1'b0;
+    end else begin
+      line_held <= line_valid && !line_grant;
+    end
+    if (last_beat && !to_spare) begin
+      line_id <= front_id;
     end
   end
 
-  // line offered to its bank
-  assign line_valid = line_held;
-
-  always_comb begin
-    line_id = '0;
-    for (int entry = 0; entry < 8; entry++) begin
-      line_id = line_id | ({7{queue_head == 3'(entry)}} & id_queue[entry]);
-    end
-  end
+  assign line_valid = line_done || line_held;
+  assign line_bank = line_id[0];
   assign line_data = {high_half, low_half};
 
   always_ff @(posedge clk) begin
     if (rst_n && !head_reset) begin
-      assert (!(up_wdata_valid && spare_full && !line_free))
-        else $error("write assembly: beat arrived while a staged line waits for the line register");
-      assert (!(beat_second && spare_full))
-        else $error("write assembly: second beat arrived while the spare is full");
-      assert (!(line_valid && queue_count == 4'd0))
-        else $error("write assembly: beat without a committed write");
-      assert (!(queue_count != 4'd0 && line_bank != line_id[0]))
-        else $error("write assembly: bank flop differs from the front ID");
-      assert (!(commit_valid && !line_grant && queue_count == 4'd8))
+      assert (!(own_beat && line_valid && !line_grant))
+        else $error("write assembly: beat arrived while a line waits for its bank write");
+      assert (!(up_wdata_valid && (queue_count == 4'd0 || place_count == 2'd0)))
+        else $error("write assembly: beat without a committed and accepted write");
+      assert (!(commit_valid && !last_beat && queue_count == 4'd8))
         else $error("write assembly: ID queue overflow");
+      assert (!(accept_valid && !last_beat && place_count == 2'd2))
+        else $error("write assembly: more than two lines on their way");
     end
   end
 

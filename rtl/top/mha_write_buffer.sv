@@ -2,8 +2,9 @@
 // index = ID[6:1]). A bank does one 512-bit access per cycle, granted in this order: the
 // port's spill, because its data register is reloaded in the next cycle, the port's
 // registered read for a write issue, a retried line, and one assembled line. The line is
-// chosen from registers alone, in turn from the heads whose bank has no spill or issue
-// read, and a retried line of the same cycle only keeps it from being written.
+// chosen from registers alone, the spare line first and then in turn from the heads whose
+// bank has no spill or issue read, and a retried line of the same cycle only keeps it
+// from being written.
 module mha_write_buffer (
   input  logic          clk,
   input  logic          rst_n,
@@ -17,6 +18,12 @@ module mha_write_buffer (
   input  logic [3:0]    line_bank,
   input  logic [2047:0] line_data,
   output logic [3:0]    line_grant,
+
+  input  logic          spare_valid,
+  input  logic [6:0]    spare_id,
+  input  logic          spare_bank,
+  input  logic [511:0]  spare_data,
+  output logic          spare_grant,
 
   input  logic [1:0]    read_valid,
   input  logic [11:0]   read_index,
@@ -36,6 +43,7 @@ module mha_write_buffer (
   logic [1:0]   line_here;
   logic [3:0]   line_offer;
   logic [3:0]   line_ready;
+  logic         spare_ready;
   logic [1:0]   head_turn;
   logic         line_chosen;
   logic         chosen_bank;
@@ -43,6 +51,7 @@ module mha_write_buffer (
   logic [511:0] chosen_data;
 
   assign bank_taken = spill_valid | read_valid;
+  assign spare_ready = spare_valid && !bank_taken[spare_bank];
 
   always_comb begin
     for (int head = 0; head < 4; head++) begin
@@ -50,13 +59,13 @@ module mha_write_buffer (
     end
     line_offer = '0;
     for (int step = 3; step >= 0; step--) begin
-      if (line_ready[(int'(head_turn) + step) % 4]) begin
+      if (line_ready[(int'(head_turn) + step) % 4] && !spare_ready) begin
         line_offer = '0;
         line_offer[(int'(head_turn) + step) % 4] = 1'b1;
       end
     end
-    chosen_id = '0;
-    chosen_data = '0;
+    chosen_id = spare_id;
+    chosen_data = spare_data;
     for (int head = 0; head < 4; head++) begin
       if (line_offer[head]) begin
         chosen_id = line_id[7*head +: 7];
@@ -65,9 +74,10 @@ module mha_write_buffer (
     end
   end
 
-  assign line_chosen = line_offer != '0;
-  assign chosen_bank = (line_offer & line_bank) != '0;
+  assign line_chosen = line_offer != '0 || spare_ready;
+  assign chosen_bank = spare_ready ? spare_bank : (line_offer & line_bank) != '0;
   assign line_grant = line_offer & {4{line_here != '0}};
+  assign spare_grant = spare_ready && line_here != '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -90,24 +100,29 @@ module mha_write_buffer (
     assign line_here[bank] = line_chosen && chosen_bank == bank[0] && !retry_valid[bank];
     assign retry_grant[bank] = retry_valid[bank] && !bank_taken[bank];
 
-    // The bank's own candidate: the first head in turn whose line is for this bank. It
-    // depends on no spill or read, and whenever the bank writes an assembled line it is
-    // the chosen line, since a chosen line's bank is free and every line for a free bank
-    // is ready. So the spill selects the macro's data through one multiplexer, not
-    // through the rotation and the 512-bit choice behind it.
+    // The bank's own candidate: the spare line if it is for this bank, else the first head
+    // in turn whose line is for this bank. It depends on no spill or read, and whenever
+    // the bank writes an assembled line it is the chosen line, since a chosen line's bank
+    // is free and every line for a free bank is ready. So the macro's data pass the
+    // spill's and the spare line's multiplexers, not the rotation and the 512-bit choice
+    // behind it.
+    logic         bank_spare;
     logic [3:0]   bank_offer;
     logic [5:0]   bank_index;
     logic [511:0] bank_line;
 
+    assign bank_spare = spare_valid && spare_bank == bank[0];
+
     always_comb begin
       bank_offer = '0;
       for (int step = 3; step >= 0; step--) begin
-        if (line_valid[(int'(head_turn) + step) % 4] && line_bank[(int'(head_turn) + step) % 4] == bank[0]) begin
+        if (line_valid[(int'(head_turn) + step) % 4] && line_bank[(int'(head_turn) + step) % 4] == bank[0]
+            && !bank_spare) begin
           bank_offer = '0;
           bank_offer[(int'(head_turn) + step) % 4] = 1'b1;
         end
       end
-      bank_index = '0;
+      bank_index = bank_spare ? spare_id[6:1] : '0;
       bank_line = '0;
       for (int head = 0; head < 4; head++) begin
         if (bank_offer[head]) begin
@@ -124,7 +139,7 @@ module mha_write_buffer (
                    : read_valid[bank] ? read_index[6*bank +: 6]
                    : line_here[bank] ? bank_index
                    : retry_index[6*bank +: 6];
-    assign write_data = spill_valid[bank] ? spill_data[512*bank +: 512] : bank_line;
+    assign write_data = spill_valid[bank] ? spill_data[512*bank +: 512] : bank_spare ? spare_data : bank_line;
 
     mha_ram_64x256 u_low (
       .clk        (clk),
@@ -153,7 +168,7 @@ module mha_write_buffer (
       if (rst_n) begin
         assert (!(spill_valid[bank] && read_valid[bank]))
           else $error("write buffer: spill and write-issue read in one cycle on bank %0d", bank);
-        assert (!line_here[bank] || (bank_offer == line_offer && bank_line == chosen_data))
+        assert (!line_here[bank] || (bank_offer == line_offer && (bank_spare ? spare_data : bank_line) == chosen_data))
           else $error("write buffer: bank %0d writes another line than the chosen one", bank);
       end
     end
