@@ -467,15 +467,16 @@ Cycles below are counted at the head's ports.
    ``up_wdata``, beat 0 first. Beats go in the order of the accepted writes, at
    most one per cycle, and beat 0 never earlier than two cycles after the
    ``dn_accept``. Gaps are allowed, for instance while the beats of a failed
-   write are discarded. The top takes every beat. It sends a write's
-   ``dn_accept`` only while at most one earlier write of the head still has its
-   line outside the write buffer, so a head may have the beats of two accepted
-   writes outstanding.
+   write are discarded. The top takes every beat. It raises ``dn_accept`` for
+   a write only when it has room for the write's line, so a head has at most
+   two accepted writes whose lines are not yet in the write buffer, and two
+   only while it holds the top's one spare line.
 7. ``up_birsp_valid`` and ``up_bicf_valid`` may be high in every cycle, and the
    top takes every one.
 8. The top holds 4 landing-buffer credits for the head and uses one for each
-   ``dn_s2m_valid``. The head returns one with each ``up_s2m_credit``. The two
-   beats of a read are sent back to back.
+   ``dn_s2m_valid``. The head returns one with each ``up_s2m_credit``, for an
+   entry that is already free, and the top may use it in the next cycle. The
+   two beats of a read are sent back to back.
 9. ``dn_reg_valid`` is high for one cycle per access, and one access is
    outstanding at a time. The head answers each with one ``up_reg_ack`` pulse.
 10. From the cycle in which its core side sees the head reset until

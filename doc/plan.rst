@@ -30,8 +30,8 @@ level         instances                    plan    synthesized  size check      
 ``mha_head``  4 (``u_head0`` to            25,000  39,270       36,275 of        link-side ports, async FIFOs, HDM decode, pool
               ``u_head3``), one GDS                             75,000           permission, credit queue, S2M landing buffer,
                                                                                  reverse decode for snoops, head registers
-``mha_top``   1                            18,000  64,452 and   58,323 of        request pipeline, free-ID counters, hazard
-                                                   14 macros    54,000, fails    table, sharer tracker, snoop table, write
+``mha_top``   1                            18,000  58,882 and   52,850 of        request pipeline, free-ID counters, hazard
+                                                   14 macros    54,000           table, sharer tracker, snoop table, write
                                                                                  buffer, header store, MC ports, S2M dispatch,
                                                                                  register port
 ============  ===========================  ======  ===========  ===============  ==============================================
@@ -42,22 +42,21 @@ of each level), before scan insertion and timing repair, with the macros and
 heads left out. "Size check" is the part of that count which its size check
 holds to 1.5 times the specification's cell limit (50,000 for the head and
 36,000 for the top, twice the plan's figures), which is every cell but buffers
-and ties. Both levels were counted with ``signoff run --only size`` at commit
-b1b507f, whose RTL is that of commit 5f43c21. The head's netlist is the same,
-byte for byte, as the one in its signed run (eco2, signed on 9e0145e). The
-top's is the same as that of the top now being rebuilt on this RTL, whose whole
+and ties. The head was counted with ``signoff run --only size`` at commit
+b1b507f, and its netlist is the same, byte for byte, as the one in its signed
+run (eco2, signed on 9e0145e). The top was counted the same way on the flow's
+synthesis of commit 41196c8, the RTL of the top now being rebuilt, whose whole
 sign-off run has not been made yet.
 
 The plan's figures were estimates, and both levels came out well above them.
-The head at 39,270 cells is 57% over its 25,000. The top at 64,452 is 3.6 times
-its 18,000, and it no longer passes the size check. At commit cb21c30 it had
-55,505 cells, 49,868 of them in the check. Since then each head's write
-assembly has gained a second 512-bit line slot (commit 29bc4af), and the count
-in the check has risen to 58,323 against the limit of 54,000. Commit 28b706a
-replaces that slot with a 256-bit staging register and a 256-bit spare (see
-Write path), and the check then counts 55,238 cells (61,094 in all, ``signoff
-run --only size`` on the flow's synthesis of 28b706a), still over the limit. This
-miss stands in the pending list. Nothing has been padded or cut to reach a figure.
+The head at 39,270 cells is 57% over its 25,000. The top at 58,882 is 3.3 times
+its 18,000. At commit cb21c30 it had 55,505 cells, 49,868 of them in the check.
+The write path that lets one head keep its link busy (see Write path) adds one
+spare line that the heads share, and the check now counts 52,850 against the
+limit of 54,000. Two earlier forms of that change were over the limit: a
+second 512-bit line slot in every head's assembly (commit 29bc4af, 58,323 in
+the check) and a 256-bit staging register with a 256-bit spare in every head
+(commit 28b706a, 55,238). Nothing has been padded or cut to reach a figure.
 
 Cells by unit
 -------------
@@ -70,7 +69,8 @@ of cells by unit. A unit mapped on its own cannot share or remove logic across
 its ports, and every port that passes a net straight through gets a buffer, so
 the units add up to a little more than the flat netlist. The flops agree within
 two, and the excerpt also counts the flat netlist's flops by the instance path
-in their names. The tables below come from that run at commit b1b507f.
+in their names. The head's table comes from that run at commit b1b507f and the
+top's from the run at commit 965b9a0 (RTL of 41196c8).
 
 The head is built at ``CREDIT_DEPTH`` 12:
 
@@ -112,38 +112,39 @@ The top, with the heads and macros counted at their own level:
 =================================================  ======  ======  ======  ======
 unit                                               flops   other   cells   macros
 =================================================  ======  ======  ======  ======
-request pipeline (``u_pipe``)                      3,474   14,815  18,289  8
-S2M dispatch (4 ``g_dispatch``)                    3,136   7,294   10,430
-write assembly (4 ``g_assembly``)                  4,384   5,868   10,252
-transaction table (``u_transaction_table``)        1,184   6,236   7,420
-write buffer (``u_write_buffer``)                  2       5,713   5,715   4
-MC port 0 (``u_mc_port0``)                         1,767   3,938   5,705
-MC port 1 (``u_mc_port1``)                         1,767   3,914   5,681
+request pipeline (``u_pipe``)                      3,481   14,855  18,336  8
+S2M dispatch (4 ``g_dispatch``)                    3,136   7,368   10,504
+transaction table (``u_transaction_table``)        1,184   6,247   7,431
+write buffer (``u_write_buffer``)                  2       6,976   6,978   4
+MC port 1 (``u_mc_port1``)                         1,767   3,918   5,685
+write assembly (4 ``g_assembly``)                  2,352   3,260   5,612
+MC port 0 (``u_mc_port0``)                         1,767   3,837   5,604
+spare write line (``u_write_spare``)               523     1,216   1,739
 register bus (``u_reg_bus``)                       213     477     690
 register port (``u_reg_port``)                     173     481     654
 top registers (``u_top_regs``)                     4       80      84
 header store (``u_header_store``)                  0       3       3       2
 reset and enable synchronizers, own logic          14      105     119
-all units, every module kept                       16,118  48,924  65,042  14
-flat synthesis, sign-off figure                    16,116  48,336  64,452  14
+all units, every module kept                       14,616  48,823  63,439  14
+flat synthesis, sign-off figure                    14,614  44,268  58,882  14
 =================================================  ======  ======  ======  ======
 
-The request pipeline's 18,289 cells are 10,166 in its own stages, 4,024 in the
-four snoop queues, 1,825 in the snoop table, 1,301 in the free-ID lists and 593
-in the slot grant. Most of
-the top is storage and selection of 512-bit lines that the plan did not count:
-two lines of storage per head in the write assembly, the MC response and request
-registers of 512 bits each way per MC, the per-ID transaction state of 128
-entries, the S2M dispatch of each head and the write buffer's bank
-multiplexers (5,713 cells without a flop).
+The request pipeline's 18,336 cells are about 10,000 in its own stages, 4,000 in
+the four snoop queues, 1,800 in the snoop table, 1,300 in the free-ID lists and
+600 in the slot grant. Most of the top is storage and selection of 512-bit
+lines that the plan did not count: a line of storage per head in the write
+assembly and the shared spare, the MC response and request registers of 512
+bits each way per MC, the per-ID transaction state of 128 entries, the S2M
+dispatch of each head and the write buffer's bank multiplexers (6,976 cells
+without a flop).
 
-Against the RTL of cb21c30, synthesized the same way in a scratch build and
-counted by the same script, the write assembly grew from 5,640 to 10,252 cells
-(2,328 to 4,384 flops), and no other unit moved by more than 200. The units
-together grew by 4,482 cells, but the flat count by 8,947. On cb21c30 the units
-added up to 5,055 cells (9.1%) more than the flat netlist, and on the current
-RTL only to 590 (0.9%) more. Where the older flat netlist saved those cells has
-not been traced (run record 21).
+The flat synthesis's count moves with the form of the RTL more than the units'
+sums do. With a second line slot in every head (29bc4af) the units grew by
+4,482 cells against cb21c30 but the flat count by 8,947, and where the older
+flat netlist saved those cells has not been traced (run record 21). With the
+shared spare the units add up to 4,557 cells (7.7%) more than the flat
+netlist. The check's 52,850 leaves 1,150 cells below the limit, so a later
+change anywhere in the top must be counted again.
 
 Data flow
 =========
@@ -207,7 +208,7 @@ The slot goes round robin to a head that has an offered and unsent request, no
 wait condition, no refusal still queued for it, its link enabled and its side
 out of reset. Heads that were just woken from a wait go first. A head is also
 granted only while its requests in flight plus its queued answers (see Write
-path) number fewer than 7.
+path) number fewer than 6.
 
 Transaction IDs come in two banks, one for each MC. The bank of an ID is
 ``ID[0]``, and the request's MC is ``set[0]`` (see below), so every transaction
@@ -373,32 +374,40 @@ registers and writes the line into the write buffer: bank ``ID[0]``, index
 ``ID[6:1]``. A bank is two ``fakeram7_64x256`` side by side and does one
 512-bit access per cycle.
 
-Each head's assembly has a 512-bit line register, which the buffer reads
-straight from its flops, and two 256-bit registers in front of it. Beat 0 always
-lands in the staging register. When beat 1 arrives and the line register is
-free, or its line is written into the bank in that same cycle, beat 1 and the
-staged beat 0 load the line register together. Otherwise beat 1 is parked in
-the spare, and the staged line moves into the line register in the cycle the
-bank takes the waiting line. One assembled line is written per cycle, taken in
-turn from the heads whose bank is free (see Memories for the order of a bank's
-accesses).
+The assembly of each head holds one line, and the top has one spare line,
+which it lends to one head at a time. A line waits in its place until its bank
+takes it. A beat that reached a place whose line still waited would overwrite
+that line, so the top sends a write's ``dn_accept`` only when the line has a
+free place: the head's own registers, or else the spare if no other head holds
+it. The place is chosen in the cycle in which the accept goes out, and a queue
+in the head's assembly routes the beats of each accepted write to its place.
+When several heads need the spare in one cycle, the lowest-numbered one gets
+it.
 
-A beat must never land on a line that still waits, so the top sends a write's
-``dn_accept`` only while at most one earlier line of the head is unwritten,
-counting a line written in that same cycle as written. The spare is full only
-while two lines of the head are unwritten, one in the line register and one in
-staging and spare, so the next write's accept waits until the bank takes the
-older line. In that cycle the staged line moves up and the spare empties, and
-the new write's beat 0 reaches the top at least 3 cycles later (at least 2
-after ``dn_accept``, see the boundary protocol in the interface
-specification). A write accepted while only one line is unwritten finds the
-line register free by the time its own beat 1 arrives, because its
-predecessor's beat 1 already went to the line register or the spare.
+A line written in the same cycle frees its place at once. The place is refilled
+no earlier than four cycles later, because the new write's beat 0 needs one
+cycle to the ``dn_accept`` register and three more through the head (its accept
+register, its beat counter and its ``up_wdata`` register). The rule rests on
+the free place alone. It needs no bound on how long a bank stays busy with
+spills and reads, nor on how long a head holds a write's beats back behind a
+failing write, and neither has one.
 
-The head's later answers queue behind a delayed accept in order, and a refusal
-goes out only after every earlier accept. A head is granted only while its
-requests in flight and queued answers number fewer than 6, so its 8-entry ID
-queue in the assembly holds them together with two unwritten lines.
+For example, head 1 streams writes while the other heads are idle. W1's line
+goes to head 1's registers and W2's to the spare. W1's line waits because bank
+1 is taking spills, and W3 is accepted at P3, but its accept waits in the
+answer queue. In the cycle in which bank 1 takes W1's line, the queue releases
+W3's accept into the ``dn_accept`` register, and W3's beats reach head 1's
+registers four cycles later at the earliest.
+
+The head's later answers queue behind a delayed accept in order, up to 6 of
+them, and a refusal goes out only after every earlier accept. This is why a
+head is granted only while its requests in flight and queued answers number
+fewer than 6. A line takes its ID from the head's queue of committed write IDs
+when its last beat arrives, so a head's two lines can be written in either
+order. With the two places, at most 8 committed writes of a head wait for
+their last beats, which is the depth of that queue. One assembled line is
+written per cycle: the spare line first, then in turn from the heads whose
+bank is free (see Memories for the order of a bank's accesses).
 
 If the write snooped, it waits for every response. When the responses are back
 and the line is in the buffer, the MC port picks the write, reads its header in
@@ -433,7 +442,10 @@ When the head's dispatch cannot take the line, the read data is written into
 the read's own buffer line, whose bank is the MC's bank, and the read is
 retried from the transaction table. Only the MC port of a bank writes spilled
 data into it, so a spill always gets the bank. The read keeps its ID and its
-hazard entry until the retried line is delivered.
+hazard entry until the retried line is delivered. A retried line claims its
+head's dispatch slot only in a cycle in which its bank has no spill and no
+write-issue read, the two accesses ahead of it, so a claim granted to it always
+delivers a line.
 
 For an evicting read, say head 3 reads line Y and Y's sharer set is full. Way 2
 holds line Z, which head 0 caches, and no hazard entry holds Z, so way 2 is the
@@ -463,7 +475,8 @@ of a line delivered in that cycle, a held beat 1, a completion from the
 4-entry NDR queue, a BIConflictAck from the 8-entry BIConflict queue, and a
 snoop from the top snoop queue. A line is claimed only when a credit will be
 free for its beat 0 and no beat is held, so the two beats of a read go out
-back to back, and a snoop waits while a line is claimed or held.
+back to back, and a snoop waits while a line is claimed or held. A credit that
+comes back from the head is used in the cycle in which it arrives.
 
 Completions are claimed a cycle ahead like lines. A write completion that
 finds no room in the NDR queue is parked in the transaction table and retried,
@@ -507,10 +520,11 @@ order, the spill of its MC port, the port's read of a line for an MC write, the
 port's read of a retried line, and one assembled line. The spill and the
 write-issue read come from flops of the port's stage B and never meet, because
 a spill follows a response in stage A and a write-issue read follows a picked
-item there. The assembled line is chosen from flops alone, among the heads
-whose bank has neither. A retried line is requested from stage A in the same
-cycle, so it can only hold the chosen line back, and that line is offered
-again in the next cycle.
+item there. The assembled line is chosen from flops alone: the spare line if
+its bank has neither, else one of the heads' lines whose bank has neither, in
+turn. A retried line is requested from stage A in the same cycle, so it can
+only hold the chosen line back, and that line is offered again in the next
+cycle.
 
 The models follow the macros. With ``ce_in`` at a clock edge the RAM writes if
 ``we_in`` is high and reads otherwise, and the read data stay on ``rd_out``
@@ -777,10 +791,11 @@ of ``head_clk`` (80%), and the data move 12.8 GB/s of the link's 16 GB/s. The
 head's S2M drain therefore must never fall below one message per ``head_clk``
 cycle.
 
-In ``core_clk`` this is 0.5 messages per cycle per head on ``dn_s2m``. The
-landing-buffer credit loop (top register, head landing buffer, credit register,
-top input, counter) takes about 5 cycles, so 4 credits carry 0.8 messages per
-cycle.
+In ``core_clk`` this is 0.5 messages per cycle per head on ``dn_s2m``. A
+landing-buffer credit is back at the top 5 cycles after its message was sent
+(the top's output register, the head's input register and landing buffer, the
+head's credit register and the top's input register), and the top uses it in
+that cycle, so 4 credits carry 0.8 messages per cycle.
 
 The workload run reports ``FIGURE lines_per_kcycle N``, the 64 B lines
 completed to the heads (write completions and read-data lines) per 1,000 core
@@ -788,19 +803,41 @@ cycles over the measured window, with all four heads saturated and half reads.
 The goal is at least 980, which leaves 2% for the waits that the design must
 make on colliding lines.
 
-Write rate of one head
-----------------------
+Rate of one head
+----------------
 
-A head's link carries one write line every 3.2 core cycles (250 M lines/s,
-0.31 lines per cycle). From a write's accept to the cycle its line can be
-written is 5 core cycles: the accept leaves the top's flop, the head registers
-it and starts the beats, and beat 0 and beat 1 cross the boundary registers one
-cycle apart. With one line allowed unwritten a head would get one line every
-6 cycles (0.17 per cycle). With two, a head streaming writes gets two accepts
-in each 6-cycle loop, one line every 3 cycles, which covers the link rate. The
-second line costs 512 flops per head (the staging register and the spare) but
-no multiplexer on the buffer's side, because the line register takes either
-the spare or the arriving beat.
+A head whose host streams only writes, or only reads, while the other heads
+are idle must keep its link busy. The goal is at least 980 beats per 1,000
+``head_clk`` cycles, on ``rwd`` for writes (figure
+``head_write_beats_per_kcycle``) and on ``drs`` for reads (figure
+``head_read_beats_per_kcycle``). The link carries one line every two
+``head_clk`` cycles, which is 0.3125 lines per core cycle, or one line every
+3.2 core cycles.
+
+A line's place comes around in 6 cycles when its bank is free: one from the
+decision to the ``dn_accept`` register, three through the head to beat 0 at the
+top, one to beat 1 and one to the complete line, which its bank takes in that
+cycle and which frees the place for the next accept. With its own registers
+and the spare, two lines of a head share that loop, so the head can take one
+line every 3 cycles (0.33 lines per cycle), and the cycles in which a line
+waits behind its bank's write-issue reads come out of the difference. The
+first design held one line and counted its write a cycle late, which kept a
+streaming head to one line in 7 cycles, about half of its link rate. A second
+line register for every head would give every head the full rate at once, but
+the top's synthesis of 29bc4af, which had one, counted 58,323 cells by the
+sign-off's size check, above the specification's bound of 54,000. While several
+heads stream writes, only one holds the spare at a time, and a head without it
+is held to one line in 6 cycles.
+
+A read line leaves as two messages on ``dn_s2m``, so a head reading at its
+link rate needs 0.625 messages per cycle from its dispatch, against the 0.8
+that its credits carry. A line that its head could not take is spilled and
+retried, and a retry claims the dispatch only when its bank is free, so every
+granted claim sends a line. Before both rules, a credit waited a cycle in a
+register and a retry that lost its bank left the dispatch idle for a cycle.
+
+The workload needs 0.125 writes and 0.125 reads per cycle from each head, which
+is well inside both rates.
 
 Transaction IDs
 ---------------
@@ -876,7 +913,7 @@ Credit queue and link FIFOs
 A head offers 0.25 requests per cycle. From offer to accept a request spends
 about 15 cycles (the push to the top, up to 4 cycles of round robin, 3 to the
 input, 3 to P3 and 2 for ``dn_accept`` to reach the head), so about 4 entries
-are busy in steady state, and the limit of 7 requests in flight or answered
+are busy in steady state, and the limit of 6 requests in flight or answered
 per head is not reached. The rest of the 12 entries absorbs the host's bursts
 while the head waits after a refusal. This is why 12 to 24 entries give the
 same throughput. The rwd FIFO (16 beats) holds the data of 8 writes, against
