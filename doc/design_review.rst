@@ -442,17 +442,19 @@ made but not yet shown on a signed build.
      - A head that only writes gets one accept per line written, 457 write
        beats per 1,000 ``head_clk`` cycles against its link's 1,000.
      - major
-     - One line register, a 256-bit staging register for beat 0 and a 256-bit
-       spare for beat 1 per head. A write is accepted while at most one earlier
-       line of its head is unwritten. The spare is full only with two lines
-       unwritten and empties in the cycle that the bank takes the older line,
-       at least three cycles before the next write's beat 0 can arrive. A
-       returned landing-buffer credit is spent in the cycle that it arrives on
-       the read side. The top's size count rises from 49,868 to 55,238 cells
-       against 54,000, which stays open.
-     - test=one_head_rate (1000 write and 998 read beats per 1,000
-       ``head_clk`` cycles), test=workload, the write assembly's assertions;
-       ``size`` open
+     - Each head keeps one line register, and the top adds one spare line that
+       it lends to one head at a time. A write's accept goes out only when its
+       line has a free place (the head's own register, or else the spare if no
+       other head holds it), and a line written in that cycle frees its place
+       at once. The new write's beat 0 reaches the place four cycles later at
+       the earliest. A returned landing-buffer credit is used in the cycle that
+       it arrives, and a retried read line claims its dispatch only when its
+       bank is free. A second line slot in every head (58,323 cells in the size
+       check) and a staging register with a spare in every head (55,238) were
+       over the limit of 54,000. The shared spare gives 52,850.
+     - test=one_head_rate (1000 write and 997 read beats per 1,000
+       ``head_clk`` cycles), test=workload (1000 lines per 1,000 cycles), the
+       write assembly's assertions, ``size`` (52,850 of 54,000)
    * - T10
      - The top's last setup miss (-29.1 ps at SS) and hold miss (-1.0 ps at
        FF) after its ECO round.
