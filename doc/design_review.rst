@@ -468,3 +468,15 @@ made but not yet shown on a signed build.
      - To be run on a commit that closes the rows above; until then the README
        gives the parts and their times.
      - open
+   * - T12
+     - Head 1 writes line X and then reads it. The write's MC reports it done,
+       the write releases its hazard entry, and its completion finds no room
+       in the NDR queue and is parked for a retry. The read of X is committed
+       and its data reach the host before the write's completion, against the
+       order of one head's requests to one line. A stress run outside the
+       bench (8% failing writes, slow S2M) showed it.
+     - serious
+     - None yet. The hazard entry of a write must stay until its completion
+       has been sent, or a parked completion must hold back younger requests
+       of its head to the same line.
+     - open; a directed run that reproduces it is to be added to the bench
