@@ -61,6 +61,7 @@ TOP_CHECKS = \
   "$(SIGNOFF) run signoff/mha_top.toml -D variant=$(TOP_SIGNED_VARIANT) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/mha_top" \
   "env LEVEL=mha_top ODB=$(TOP_SIGNED)/6_final.odb CONFIG=flow/mha_top/config.mk openroad -exit -no_init scripts/check_floorplan.tcl" \
   "env HEAD_NETLIST=$(HEAD_SIGNED)/6_final.v TOP_NETLIST=$(TOP_SIGNED)/6_final.v bash scripts/shift_sim.sh top" \
+  "env LEVEL=mha_top NETLIST=$(TOP_SIGNED)/6_final.v HEAD_LIB=$(HEAD_VIEWS)/mha_head_fast.lib sta -no_init -exit scripts/shift_exceptions.tcl" \
   "env LEVEL=mha_top ODB=$(TOP_SIGNED)/6_final.odb openroad -exit -no_init scripts/check_cells.tcl" \
   "env $(TOP_FLAT) LEVEL=mha_top sta -no_init -exit scripts/check_tree.tcl" \
   $(foreach mode,func shift,$(foreach corner,slow fast, \

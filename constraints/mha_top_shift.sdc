@@ -39,12 +39,32 @@ set_input_delay {*}$outside -min 0 $functional_inputs
 set_output_delay {*}$outside -max 2000 $functional_outputs
 set_output_delay {*}$outside -min 0 $functional_outputs
 
+# Head link outputs
+# They leave on head_clk, about 350 ps before the mean arrival of the top's registers, and
+# in shift no flop captures them, because the chip's link controllers shift as well
+# (integration notes, Scan shift). scripts/shift_exceptions.tcl proves that each is driven
+# by a head's link pin.
+set_false_path -hold -to [get_ports -filter "direction == output" {h*_m2s_* h*_s2m_*}]
+
 # Resets
 # test_mode hands every reset to the tester, here and inside the heads, so in shift
 # they are timed like any other tester input, as the heads' own shift SDC times them.
 set resets [get_ports {core_rst_n head_rst_n_* cfg_rst_n}]
 set_input_delay {*}$outside -max 2000 $resets
 set_input_delay {*}$outside -min 0 $resets
+
+# Register port crossing
+# Under one test clock the register port's cfg_clk to core_clk paths become single-clock
+# paths, and in shift none of them is captured. The synchronizers' first stages are no scan
+# flops and reach only D pins of scan flops, which take SI while scan_en is high.
+# scripts/shift_exceptions.tcl proves this on the netlist.
+set_false_path -hold -to [get_pins {u_reg_port.u_request_sync.meta*/D u_reg_port.u_ack_sync.meta*/D u_cfg_running_sync.meta*/D}]
+
+set held_request [get_cells {u_reg_port.request_write* u_reg_port.request_addr* u_reg_port.request_wdata*}]
+set access_inputs [get_pins {u_reg_port.access_write*/D u_reg_port.access_addr*/D u_reg_port.access_wdata*/D}]
+# The access registers load the held request in Idle only. In shift scan_en holds them on SI,
+# so the held request reaches no flop that captures it.
+set_false_path -hold -from $held_request -to $access_inputs
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
