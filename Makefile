@@ -49,6 +49,7 @@ HEAD_CHECKS = \
   "env LEVEL=mha_head ODB=$(HEAD_SIGNED)/6_final.odb SPEF=$(HEAD_SIGNED)/6_final.spef openroad -exit -no_init scripts/check_tree.tcl" \
   "env LEVEL=mha_head ODB=$(HEAD_SIGNED)/6_final.odb openroad -exit -no_init scripts/check_cells.tcl" \
   "env HEAD_NETLIST=$(HEAD_SIGNED)/6_final.v bash scripts/shift_sim.sh head" \
+  "env LEVEL=mha_head NETLIST=$(HEAD_SIGNED)/6_final.v sta -no_init -exit scripts/shift_exceptions.tcl" \
   "bash scripts/reset_x_check.sh"
 
 signoff: signoff-head signoff-top

@@ -32,3 +32,10 @@ set_input_delay {*}$tester_clock -max 2000 $tester_inputs
 set_input_delay {*}$tester_clock -min 0 $tester_inputs
 set_output_delay {*}$tester_clock -max 2000 [all_outputs]
 set_output_delay {*}$tester_clock -min 0 [all_outputs]
+
+# Synchronizers between core_clk and head_clk
+# One tester clock makes every crossing of the head a single-clock path. The first stage of
+# each two-flop synchronizer is no scan flop and reaches only D pins of scan flops and clock
+# gate enables, held off while scan_en is high, and link outputs, whose receivers shift too.
+# Nothing captures these paths in shift. scripts/shift_exceptions.tcl proves this.
+set_false_path -hold -to [get_pins {*_sync*.meta*/D}]
