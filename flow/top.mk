@@ -209,6 +209,7 @@ TOP_SIGNED = $(TOP_WORK)/results/asap7/mha_top/$(TOP_SIGNED_VARIANT)
 TOP_SIGNED_STAMP = $(TOP_STAMPS)/$(if $(filter eco eco2,$(TOP_SIGNED_VARIANT)),$(TOP_SIGNED_VARIANT),gds).hash
 TOP_ECO_INPUTS = flow/scripts/top_eco.tcl \
   flow/scripts/top_grt_pre.tcl flow/scripts/top_m7_check.tcl constraints/mha_top_func.sdc \
+  constraints/mha_top_shift.sdc \
   $(HEAD_VIEW_FILES)
 
 .PHONY: top-eco

@@ -2,10 +2,10 @@
 # Run through the flow's 'make run' in its own variant, once on the routed database
 # (eco) and once more on the result of that round (eco2). It reads the database of
 # TOP_ECO_FROM and the sign-off's extraction of it (TOP_ECO_SPEF_DIR with SS.spef and
-# FF.spef), buffers again any port whose buffer setup repair took away, repairs slew,
-# capacitance, setup and hold, routes the touched nets again, repairs setup once more on
-# its own extraction of the routed nets by threshold voltage swaps, and writes
-# 6_1_fill.odb of its own variant.
+# FF.spef), buffers again any port whose buffer setup repair took away, repairs hold in
+# shift, then slew, capacitance, setup and hold, routes the touched nets again, repairs
+# setup once more on its own extraction of the routed nets by threshold voltage swaps,
+# and writes 6_1_fill.odb of its own variant.
 
 set script_dir [file dirname [file normalize [info script]]]
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -27,9 +27,12 @@ if {[info exists ::env(LAYER_PARASITICS_FILE)] && $::env(LAYER_PARASITICS_FILE) 
 # an estimate from its placement. With the extraction alone they timed new nets without
 # wire (EST-0027), and on cb21c30 their own buffers ended 87 pins over the slew limit and
 # 9 over capacitance once routed (run record 17).
-estimate_parasitics -placement
-read_spef -corner slow $::env(TOP_ECO_SPEF_DIR)/SS.spef
-read_spef -corner fast $::env(TOP_ECO_SPEF_DIR)/FF.spef
+proc read_parasitics {} {
+  estimate_parasitics -placement
+  read_spef -corner slow $::env(TOP_ECO_SPEF_DIR)/SS.spef
+  read_spef -corner fast $::env(TOP_ECO_SPEF_DIR)/FF.spef
+}
+read_parasitics
 set ::clock_tree_built 1
 read_sdc constraints/mha_top_func.sdc
 set_propagated_clock [all_clocks]
@@ -113,6 +116,42 @@ foreach bterm [$block getBTerms] {
   incr port_buffers
 }
 utl::info FLW 975 "$port_buffers ports buffered again"
+
+# Hold in shift
+# The functional constraints hold scan_en at 0, so the paths that the scan flops capture
+# in shift (scan links, scan ports, reset removal) are repaired here under the shift
+# constraints. OpenSTA crashed in enqueueRefPinInputDelays with both modes in one session,
+# so the session's constraints are cleared and read again around this pass; sdc.tcl then
+# forgets the reference pins that it refuses to replace. A scan flop takes SI in shift,
+# so its D checks are off for the pass, which buffers no functional path.
+proc read_mode {sdc} {
+  sta::clear_sta
+  set ::clock_arrival::referenced {}
+  read_parasitics
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+}
+set setup_before [sta::worst_slack_cmd max]
+set tns_before [sta::total_negative_slack_cmd max]
+
+read_mode constraints/mha_top_shift.sdc
+report_worst_slack -min -digits 1
+set scan_flops [get_lib_cells */SDF*]
+set_disable_timing -from CLK -to D $scan_flops
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+unset_disable_timing -from CLK -to D $scan_flops
+report_worst_slack -min -digits 1
+
+# Functional setup after the pass
+# The pass must cost no functional setup, and the round stops if it did.
+read_mode constraints/mha_top_func.sdc
+set setup_after [sta::worst_slack_cmd max]
+set tns_after [sta::total_negative_slack_cmd max]
+utl::info FLW 981 [format "functional setup around the shift pass: %.1f to %.1f ps, TNS %.1f to %.1f ps" \
+  [expr {$setup_before * 1e12}] [expr {$setup_after * 1e12}] [expr {$tns_before * 1e12}] [expr {$tns_after * 1e12}]]
+if {$setup_after < $setup_before - 1e-12 || $tns_after < $tns_before - 1e-12} {
+  utl::error FLW 982 "the shift hold pass made functional setup worse"
+}
 
 # Slew, capacitance and setup, then hold at both corners
 # The nets that the repairs change have no extracted parasitics until the final report
