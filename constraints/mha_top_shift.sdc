@@ -40,11 +40,12 @@ set_output_delay {*}$outside -max 2000 $functional_outputs
 set_output_delay {*}$outside -min 0 $functional_outputs
 
 # Head link outputs
-# They leave on head_clk, about 350 ps before the mean arrival of the top's registers, and
+# They leave on head_clk, up to 330 ps before the mean arrival of the top's registers, and
 # in shift no flop captures them, because the chip's link controllers shift as well
-# (integration notes, Scan shift). scripts/shift_exceptions.tcl proves that each is driven
-# by a head's link pin.
-set_false_path -hold -to [get_ports -filter "direction == output" {h*_m2s_* h*_s2m_*}]
+# (integration notes, Scan shift). Setup goes with hold, since a port timed for setup
+# keeps its hold check. scripts/shift_exceptions.tcl proves that each is driven by a
+# head's link pin.
+set_false_path -to [get_ports -filter "direction == output" {h*_m2s_* h*_s2m_*}]
 
 # Resets
 # test_mode hands every reset to the tester, here and inside the heads, so in shift

@@ -271,8 +271,9 @@ proc link_output_fault {port} {
 }
 
 # Each exception
-# Only hold false paths to pins and ports are proved here. Any other exception of the
-# shift constraints fails, since nothing here shows that it is true.
+# Only false paths to pins and ports are proved here, hold-only at pins, and setup too
+# at link outputs, which nothing captures. Any other exception of the shift constraints
+# fails, since nothing here shows that it is true.
 set excepted 0
 foreach entry $exceptions {
   lassign $entry command file arguments
@@ -295,11 +296,12 @@ foreach entry $exceptions {
       incr index
     }
   }
-  if {!$hold_only || $through || [llength $targets] == 0} {
+  set pins [lmap target $targets { expr {[sta::object_type $target] eq "Port" ? [continue] : $target} }]
+  if {"-setup" in $arguments || (!$hold_only && [llength $pins] > 0) || $through || [llength $targets] == 0} {
     set written [lmap word $arguments {
       if {[regexp {^_[0-9a-f]+_p_} $word]} { join [lmap object $word { get_full_name $object }] " " } else { set word }
     }]
-    result exception 0 "$label: a hold-only false path with -to and no -through is proved here, not $written"
+    result exception 0 "$label: a false path with -to and no -through, hold-only at pins, is proved here, not $written"
     continue
   }
   foreach target $targets {

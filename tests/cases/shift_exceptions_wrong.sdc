@@ -15,8 +15,11 @@ set_false_path -hold -to [get_pins u_cfg_reset.meta*/RESETN]
 # a non-scan flop whose output reaches asynchronous resets
 set_false_path -hold -to [get_pins u_cfg_reset.released*/D]
 
-# setup cut as well as hold
-set_false_path -to [get_ports h0_s2m_drs_valid]
+# setup cut as well as hold at a pin
+set_false_path -to [get_pins {u_reg_port.access_addr[1]*/D}]
+
+# setup alone at a link output
+set_false_path -setup -to [get_ports h0_s2m_drs_valid]
 
 # an exception that is no false path
 set_multicycle_path -hold 1 -to [get_pins {u_reg_port.access_write*/D}]
