@@ -22,11 +22,20 @@ if {[info exists ::env(LAYER_PARASITICS_FILE)] && $::env(LAYER_PARASITICS_FILE) 
   source $::env(PLATFORM_DIR)/setRC.tcl
 }
 
+remove_fillers
+# The router's settings of the global-route stage, without its clock split: the routed
+# tree stays as it is.
+set ::env(CLOCK_SPLIT_SPAN) 0
+source $script_dir/top_grt_pre.tcl
+global_route -start_incremental
+
 # Every net gets the estimate first and the extraction over it, so that the repairs
 # time the unchanged nets on the extraction and give each net that they make or change
 # an estimate from its placement. With the extraction alone they timed new nets without
 # wire (EST-0027), and on cb21c30 their own buffers ended 87 pins over the slew limit and
-# 9 over capacitance once routed (run record 17).
+# 9 over capacitance once routed (run record 17). The estimate comes once the router's
+# incremental mode is open: taken before it, the first port buffer stopped the round with
+# EST-0104 (inconsistent parasitics state) on the eco database of cb21c30 (run record 19).
 proc read_parasitics {} {
   estimate_parasitics -placement
   read_spef -corner slow $::env(TOP_ECO_SPEF_DIR)/SS.spef
@@ -38,13 +47,6 @@ read_sdc constraints/mha_top_func.sdc
 set_propagated_clock [all_clocks]
 report_worst_slack -min -digits 1
 report_worst_slack -max -digits 1
-
-remove_fillers
-# The router's settings of the global-route stage, without its clock split: the routed
-# tree stays as it is.
-set ::env(CLOCK_SPLIT_SPAN) 0
-source $script_dir/top_grt_pre.tcl
-global_route -start_incremental
 
 # Each cell's place and footprint before the repairs: a cell that keeps both is held in
 # place, and a resized one counts as changed, since its pins and width change. A cell
