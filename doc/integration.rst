@@ -97,6 +97,24 @@ limits of the specification. The link ports of head N are timed from the
 ``head_clk_N`` root pin (800 ps each way), the MC ports from ``core_clk``
 (625 ps) and the register port from ``cfg_clk`` (5.5 ns).
 
+Scan shift
+==========
+
+During shift the tester drives one 100 MHz test clock into every clock root and
+holds ``scan_en`` and ``test_mode`` at 1. The ports' budgets in shift are given
+in the interface specification (Port budgets). They count from the mean arrival
+of the test clock at the top's own registers, which the ``core_clk`` tree sets.
+
+The head link outputs (the ``hN_m2s_*`` readys and every ``hN_s2m_*`` output)
+carry no hold time in shift. They are launched by ``head_clk_N`` inside the
+heads and change as early as 201 ps after the test clock edge at the root at the
+fast corner (339 ps at the slow corner) on the routed top of cb21c30, 170 to
+230 ps before the test clock reaches the top's own registers. The chip must
+therefore hold every flop that these outputs reach in scan shift, with its scan
+enable at 1, whenever ``mha_top`` shifts, so that none of them takes a
+functional value from these ports in a shift cycle. The MC, register and scan
+ports keep their hold times in shift.
+
 Reset and enable
 ================
 

@@ -138,6 +138,11 @@ reg_*                        west                         cfg_clk         5.5 / 
 scan_*, test_mode            west                         test_clk        2 / 2 ns (shift)     4 fF
 ===========================  ===========================  ==============  ===================  =========
 
+In shift every port has 2 ns each way against ``test_clk``, counted from its
+mean arrival at the top's own registers. The outputs ``hN_m2s_*`` and
+``hN_s2m_*`` have no minimum in shift and may change before that arrival, so
+their receivers must shift too (integration notes, Scan shift).
+
 Link protocol
 =============
 

@@ -443,6 +443,51 @@ sampled on the falling edge of ``head_clk`` before the rising-edge logic. The
 reason is given under Link budgets. Seen from the link, a transfer still takes
 place at a rising edge with ``valid`` and ``ready`` high.
 
+Shift mode timing
+-----------------
+
+In shift the test clock reaches each register through that register's own tree,
+so paths that cross between domains in function are timed as single-clock
+paths. Every port keeps 2 ns each way, counted from one mean arrival: that of
+``test_clk`` at the top's own registers, which the ``core_clk`` tree sets
+(572.5 ps at the slow corner on the routed top of cb21c30). A head's
+``head_clk`` registers see the same edge about 330 ps earlier: 28 ps to the
+head's pin and 189 to 225 ps inside the head.
+
+Hold in shift matters only where a flop captures the data. With ``scan_en`` at 1
+a scan flop takes SI, but the kit's scan flop (``SDFHx1``) also has setup and
+hold arcs on D with no condition on SE, so the timer checks D whatever SE is.
+We cut the check in shift, and in shift only, at the endpoints of three kinds
+of path that nothing captures. At pins only hold is cut. At the link outputs
+setup goes as well, because the sign-off keeps the hold check of every port
+that is timed for setup.
+
+==============================  =========================================  ==========================================
+paths                           endpoints                                  why nothing captures them in shift
+==============================  =========================================  ==========================================
+head link outputs               the top's ``hN_m2s_*`` and ``hN_s2m_*``    the chip's flops behind these ports shift
+                                outputs (1,408)                            as well (integration notes, Scan shift)
+synchronizer first stages       D of each ``mha_sync2`` first stage (3 at  no scan flop, and its output reaches only
+                                the top, 59 in a head)                     D pins of scan flops, clock gate enables
+                                                                           held open by SE, and link outputs
+register port request           D of the top's ``access_*`` registers,     the access registers take SI
+                                from the ``request_*`` registers (49)
+==============================  =========================================  ==========================================
+
+``scripts/shift_exceptions.tcl`` proves these properties on the netlist of each
+level for every excepted port and pin, and it fails on any other kind of
+exception in the shift constraints.
+
+Everything that a flop captures in shift keeps its hold check and is repaired
+where it fails: the scan links into SI, the scan ports, and the reset ports
+with their removal and recovery. The ``head_clk`` chains end in those early
+registers, so their scan outputs (``scan_out[4N+2]`` and ``scan_out[4N+3]``)
+reach the west edge up to 132 ps at the slow corner, and 98 ps at the fast
+corner, before the budget's minimum on the routed top of cb21c30. The top's ECO
+round delays them with hold buffers in a pass of its own under the shift
+constraints. Counting their budget from the heads' own arrival instead would
+loosen the shift budget of these ports by about 330 ps.
+
 Resets
 ======
 

@@ -58,6 +58,7 @@ are in the files named in the last column.
    "head", "base, eco, eco2 rebuilt from an empty build folder; sign-off", "cb21c30", "whole sign-off run, SIGNOFF PASS", "setup +87.5; hold +0.9 (FF)", "0", "6,692 hold buffers, 6.33%", "0", "0 router violations", "69.1% of the core routed", "17_top_chain_swap_pass_signoff.rst"
    "top", "base on the head's clock-tree views, rebuilt", "cb21c30", "synthesis to final report (6 threads to global route, 12 after)", "-102.4 (flow's extraction)", "-13,616.5", "-36.3 (930 endpoints)", "163 at global route, cleared", "0 router violations after 27 iterations", "same as 09a0185 at every stage", "17_top_chain_swap_pass_signoff.rst"
    "top", "eco, with the swap pass", "cb21c30", "ECO round (no clone; swaps on the routed extraction), final report, GDS", "-79.6 before the swaps, +0.4 after (functional SDC, the round's extraction); -29.1 in the flow's report (3 endpoints)", "-32.4 (flow's report)", "-0.9 in the round; -32.7 in the flow's report (13 endpoints); 1,889 hold buffers", "", "0 router violations; M7 check passed", "91,674 standard cells", "17_top_chain_swap_pass_signoff.rst"
+   "top", "eco of cb21c30 with the shift constraints of 48050ba", "652f449", "sign-off constraint checks (sdc, constrained, exceptions pass); ECO round cut after its shift hold pass, not legalized or routed", "-29.1 functional before and after the pass", "-32.4 before and after", "shift -131.7 (SS, 5 scan outputs) and removal -17.4 before the pass, +1.1 after (estimate); 11 hold buffers, 1.12 um2", "", "", "", "19_shift_mode_classes.rst"
 
 The top run of commit 1b1066c reached detailed placement only after its rows
 under the head channels were removed from the database by hand, because their

@@ -12,7 +12,7 @@ The second picture is the routed top after its ECO round (run `eco` on commit cb
 
 ## Status
 
-**Not signed off.** Figures below are from commit cb21c30 unless a row names another. The head partition passes its whole sign-off run on the current RTL: SIGNOFF PASS on commit 9e0145e, and again on its rebuilds from an empty build folder at commits 09a0185 and cb21c30, with the same figures (`runs/08_head_routed_signoff.rst`, `runs/17_top_chain_swap_pass_signoff.rst`). **RTL freeze is declared at the RTL of commit 9e0145e**: the last miss that could have called for an RTL change, setup into the buffer macros' write data, closes by repair (`runs/15_top_tree_heads_off.rst`). The top of the current RTL has had its first whole sign-off run, on commit cb21c30: routed to 0 router violations, repaired by its scripted ECO round (`make top-eco`) and judged with the signed head's views, it reads SIGNOFF FAIL with 19 checks passed. Its open items are setup -29.1 ps at SS on 4 endpoints, functional hold -1.0 ps at FF on 1, the shift-mode hold misses that the plan leaves (output hold at the heads' S2M ports -205.9 ps, a synchronizer input -61.1 ps), 87 pins over the slew limit and 9 over capacitance, one clock pin at 100.4 ps of slew at TT, and 2,439 V6 spacing errors in the power grid's M6 to M7 vias; its `macros` check failed because this top was built on the head's clock-tree views (their abstract differs from the signed one), and six checks failed only on pending rows that had nothing left under them, which are now removed. The top was built on those views so that the whole chain fits a working session (head 1 h 47 min with its sign-off, top 2 h 39 min to its final report, 63 min for its ECO round, 56 min for its sign-off run, side by side); the top that is signed must be built on the signed views. The ECO round's swap pass was changed after that run (commit ada674e, below) and has not run in a round since. Each figure in the table names its run and commit.
+**Not signed off.** Figures below are from commit cb21c30 unless a row names another. The head partition passes its whole sign-off run on the current RTL: SIGNOFF PASS on commit 9e0145e, and again on its rebuilds from an empty build folder at commits 09a0185 and cb21c30, with the same figures (`runs/08_head_routed_signoff.rst`, `runs/17_top_chain_swap_pass_signoff.rst`). **RTL freeze is declared at the RTL of commit 9e0145e**: the last miss that could have called for an RTL change, setup into the buffer macros' write data, closes by repair (`runs/15_top_tree_heads_off.rst`). The top of the current RTL has had its first whole sign-off run, on commit cb21c30: routed to 0 router violations, repaired by its scripted ECO round (`make top-eco`) and judged with the signed head's views, it reads SIGNOFF FAIL with 19 checks passed. Its open items are setup -29.1 ps at SS on 4 endpoints, functional hold -1.0 ps at FF on 1, the shift-mode hold misses (output hold at the heads' S2M ports -205.9 ps, a synchronizer input -61.1 ps, which the shift constraints of commit 48050ba now cut with a proof, leaving five scan outputs at -131.7 ps and a reset removal at -17.4 ps for the ECO round's new shift pass, `runs/19_shift_mode_classes.rst`), 87 pins over the slew limit and 9 over capacitance, one clock pin at 100.4 ps of slew at TT, and 2,439 V6 spacing errors in the power grid's M6 to M7 vias; its `macros` check failed because this top was built on the head's clock-tree views (their abstract differs from the signed one), and six checks failed only on pending rows that had nothing left under them, which are now removed. The top was built on those views so that the whole chain fits a working session (head 1 h 47 min with its sign-off, top 2 h 39 min to its final report, 63 min for its ECO round, 56 min for its sign-off run, side by side); the top that is signed must be built on the signed views. The ECO round's swap pass was changed after that run (commit ada674e, below) and has not run in a round since. Each figure in the table names its run and commit.
 
 The table holds the specification's targets against what has been measured. Each figure names its run and the commit whose files made it; "not run" means no run has measured it yet. Top figures come from the flow's own timer unless a check is named.
 
@@ -69,7 +69,7 @@ Open (each is in `signoff/pending` or in the review table):
 - The sign-off's `drc` finds 2,439 V6 spacing errors (45 nm): at each M6 crossing the cuts of an M7 supply pair's two stripes, on adjacent tracks, stand 32 nm apart. The pairs in `flow/scripts/top_pdn.tcl` must give way to single stripes at half the pitch, which rebuilds the top from its floorplan; not changed or tried yet.
 - The signed top must be built on the signed head's views: the top of cb21c30 was built on the head's clock-tree views to fit the chain into a session, and fails the sign-off's `macros` check (12 differences between the two abstracts), besides carrying the heads' 41 ps more insertion in its tree. Building on the signed views starts the top about 1 h 30 min later, and the whole chain (about 5 h 20 min side by side on cb21c30) is then longer than a working session here.
 - The top's tree misses its limits on that routed top: `core_clk` registers 546.1 to 635.5 ps (89.5 ps against 80, the latest 40.5 ps past 595), 195.1 ps across the hierarchy against 100, and SRAM clock pins up to 619.9 ps; on the signed views at global route the same tree with its buffers moved read 499.5 to 557.8 ps (239a477).
-- Shift mode: one test clock drives every tree, so the heads' S2M outputs miss output hold by up to 205.9 ps at SS (1,409 of 2,573 endpoints), the register port's request into its `core_clk` synchronizer misses hold by up to 61.1 ps, and `cfg_rst_n` misses removal by 17.4 ps; flat with its heads our own timing reads shift hold at -210.8 ps at SS. The plan's 100 ps for `head_clk` at the top and the top's hold-buffer share (9.28% of 10%) leave no room for the obvious repairs, and the functional ECO round does not repair shift.
+- Shift mode: one test clock drives every tree. Where nothing captures a path in shift (the heads' link outputs, the synchronizers' first stages, the register port's held request) its check is cut in that mode, with a proof on the netlist (`scripts/shift_exceptions.tcl`); on the routed top of cb21c30 the sign-off's timing then reads shift hold at -131.7 ps at SS on five `head_clk` scan outputs and `cfg_rst_n` removal at -17.4 ps. The ECO round's new shift hold pass repaired both with 11 hold buffers in the round cut after that pass, which also showed the round stopping at its first port buffer (EST-0104) until its parasitics were read inside the router's incremental mode; the whole round has not run. The chip must keep the receivers of the heads' link outputs in shift while the block shifts (integration notes). Flat with its heads our own timing still reads -210.8 ps at SS, mostly the heads' own synchronizers, which it times without the head's exceptions (`runs/19_shift_mode_classes.rst`).
 - Our flat timing and tree script fail at the top on 5,537 head-boundary nets whose parasitics come from one side's SPEF each, and go on to measure; the flat `core_clk` hold misses from the heads' outputs into the top (-83.8 ps at SS, -68.7 ps at FF) come from those nets (the worst reads +26.2 ps on the head's timing model with the top's extraction), so they are no measurement yet. Flat, the scan inputs of heads 1 to 3 miss hold by up to 168.4 ps in the functional mode against the top's budget, and each head's `head_clk` misses by 0.2 ps at FF (1 endpoint a head).
 - The top's mutants stand at 26 of 30, exactly at the bar. The six survivors are traced in `runs/07_gatesim_and_head_mutants.rst`: two are equivalent, one changes an order that the interface leaves free, and three change a reset handshake that the other crossings hide.
 - A head that only writes reaches about half its link's write rate (review row C4).
@@ -95,12 +95,13 @@ It runs the sign-off's function checks (lock, design, bench, coverage, mutants) 
 | `make top-cts`, `make top-grt`, `make top-route`, `make top-final`, `make top-views` | the top's later stages, its GDS and its hand-off views |
 | `make head-views-cts`, then a top target with `HEAD_BUILD_VIEWS=build/views/mha_head_cts` | the top placed, clocked and routed on estimates from the head's clock-tree database, beside the head's own routing; the top's ECO round, GDS, views and sign-off still read the signed head's views |
 | `make top-route-report` | the routed top's pictures in `runs/` |
-| `make top-eco` | the top's ECO round on its routed database: port buffers, slew, capacitance, setup and hold repair, incremental routing |
+| `make top-eco` | the top's ECO round on its routed database: port buffers, hold in shift, slew, capacitance, setup and hold repair, incremental routing |
 | `make head-final`, `make head-eco` | the head to GDS, then its two ECO rounds on the routed database |
 | `make head-views` | the head's LEF abstract, Liberty per corner (one corner a session), netlist, SPEF and GDS |
 | `make signoff` | every level to GDS, then the sign-off command and our own checks (hours) |
 | `bash scripts/reset_x_check.sh` | four-state Icarus reset check of the RTL |
 | `bash scripts/shift_sim.sh head` or `top` | scan shift simulation through every chain of a stitched netlist |
+| `LEVEL=mha_top NETLIST=... HEAD_LIB=... sta -exit scripts/shift_exceptions.tcl` | proof, on a level's netlist, that nothing captures the paths whose hold the shift constraints cut |
 
 Required tools, all used where they are installed: the sign-off command `signoff` (the project's sign-off: only its SIGNOFF PASS counts as signed off), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and, for `make model`, rumur. The build folder `build/` may be a link to a cache folder; every result is rebuilt from the committed files.
 
