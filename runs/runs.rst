@@ -63,6 +63,7 @@ are in the files named in the last column.
    "head", "base and units (every module kept); sign-off size", "b1b507f (head RTL of 1801513)", "synthesis", "", "", "", "", "", "39,270 cells synthesized (36,275 without buffers and ties); 40,623 by unit", "21_top_size_by_unit.rst"
    "top", "base and units (every module kept); sign-off size", "b1b507f (RTL of 5f43c21)", "synthesis", "", "", "", "", "", "64,452 cells synthesized (58,323 without buffers and ties, over 54,000); 65,042 by unit; 9,327 um2", "21_top_size_by_unit.rst"
    "top", "scratch: base and units of cb21c30", "cb21c30, script of b1b507f", "synthesis", "", "", "", "", "", "55,505 cells synthesized (49,868); 60,560 by unit; 8,226 um2", "21_top_size_by_unit.rst"
+   "top", "eco of cb21c30 with the shift constraints of 48050ba", "652f449", "sign-off constraint checks (sdc, constrained, exceptions pass); ECO round cut after its shift hold pass, not legalized or routed", "-29.1 functional before and after the pass", "-32.4 before and after", "shift -131.7 (SS, 5 scan outputs) and removal -17.4 before the pass, +1.1 after (estimate); 11 hold buffers, 1.12 um2", "", "", "", "23_shift_mode_classes.rst"
 
 The top run of commit 1b1066c reached detailed placement only after its rows
 under the head channels were removed from the database by hand, because their
