@@ -15,7 +15,11 @@ foreach vt {L R SL} {
 # Routed head: propagated clocks and extracted parasitics. A head with its tree but
 # not yet routed (HEAD_TREE=1) gets propagated clocks on placement estimates. The constraints are read
 # with undriven inputs, because write_timing_model counts a driving cell into every
-# arc from its port (set_drive 0 does not remove one).
+# arc from its port (set_drive 0 does not remove one). The placed head's constraints,
+# written by the flow, set one on every input, the clocks included, so set_driving_cell
+# is skipped while any of them is read.
+rename set_driving_cell sdc_set_driving_cell
+proc set_driving_cell {args} {}
 if {[info exists ::env(HEAD_SPEF)] && $::env(HEAD_SPEF) ne ""} {
     set ::clock_tree_built 1
     set ::head_views 1
@@ -33,8 +37,9 @@ if {[info exists ::env(HEAD_SPEF)] && $::env(HEAD_SPEF) ne ""} {
     read_sdc $::env(HEAD_SDC)
     source $platform/setRC.tcl
     estimate_parasitics -placement
-    set_drive 0 [all_inputs]
 }
+rename set_driving_cell {}
+rename sdc_set_driving_cell set_driving_cell
 set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -library_name mha_head_$corner $::env(VIEW_DIR)/mha_head_$corner.lib
