@@ -12,28 +12,49 @@ its budgets in the specification.
 Views
 =====
 
-=============  ============================================  ===========================  ===============================
-view           ``mha_head``                                  ``mha_top``                  make target
-=============  ============================================  ===========================  ===============================
-GDS            ``build/views/mha_head/mha_head.gds``         not built yet                ``make head-views``
-LEF abstract   ``build/views/mha_head/mha_head.lef``         not built yet                ``make head-views``
-Liberty        ``mha_head_slow.lib``, ``mha_head_fast.lib``  not built yet                ``make head-views``
-               and ``mha_head_typical.lib``, one per
-               corner, each written in a session of its own
-netlist        ``build/views/mha_head/mha_head.v``           not built yet                ``make head-views``
-SPEF           ``build/views/mha_head/mha_head.spef``        not built yet                ``make head-views``
-SDC, func      ``constraints/mha_head_func.sdc``             ``constraints/               in the repository
-                                                             mha_top_func.sdc``
-SDC, shift     ``constraints/mha_head_shift.sdc``            ``constraints/               in the repository
-                                                             mha_top_shift.sdc``
-=============  ============================================  ===========================  ===============================
+``make handoff`` writes every view of both levels into ``build/handoff/mha_head/``
+and ``build/handoff/mha_top/``, from the signed builds: the head after its second
+ECO round (``eco2``) and the top's signed variant (``TOP_SIGNED_VARIANT``, now
+``eco2``).
 
-The head views of ``make head-views`` come from the routed database. Until the
-head is routed, ``make top-head-views`` writes its LEF and Liberty from the
-placed database, and the top is built through placement (``make top-place``)
-with those. The top's own hand-off views have no make target yet. Timing
-figures that rest on the SRAM models are estimates, because the kit's SRAM
-Liberty views are typical-only.
+=============  =========================================  ==============================================
+view           file, for each level                       written by
+=============  =========================================  ==============================================
+GDS            ``mha_head.gds``, ``mha_top.gds``          the flow's final GDS, as signed
+LEF abstract   ``mha_head.lef``, ``mha_top.lef``          ``write_abstract_lef`` on the signed database
+Liberty        ``LEVEL_slow.lib``, ``LEVEL_typical.lib``  ``write_timing_model`` with the signed SPEF,
+               and ``LEVEL_fast.lib`` (SS, TT, FF)        one session per corner with only that
+                                                          corner's libraries loaded
+netlist        ``mha_head.v``, ``mha_top.v``              the flow's final netlist
+SPEF           ``mha_head.spef``, ``mha_top.spef``        the flow's final extraction
+SDC            ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``    ``write_sdc`` of the mode's constraints, read
+                                                          on the signed netlist and SPEF at all three
+                                                          corners
+=============  =========================================  ==============================================
+
+The timing models are written with no driving cell on any input, the clocks
+included, because ``write_timing_model`` counts a port's driving cell into every
+arc from that port. Each arc therefore holds only the block's own delay, and the
+level above adds its own driver. The models also leave out the derates and the
+clock uncertainty, which the level above applies to them. An output arc's table is
+indexed by the whole net's capacitance, and the wire inside the block is given as
+the output pin's capacitance. Timing figures that rest on the SRAM models are
+estimates, because the kit's SRAM Liberty views are typical-only.
+
+The SDC files are the sign-off's constraints with every loop and budget resolved.
+A port budget that the constraints count from the mean clock arrival carries a
+``-reference_pin`` on the register nearest that mean at SS, TT and FF alike, so
+these files name internal pins and hold for the block's own netlist. Every figure
+in them is in ps and fF.
+
+The LEF, Liberty and SDC files are committed in ``handoff/`` as generated files,
+and the sign-off compares them with those of every ``make handoff`` (its
+``rebuilt`` check). The GDS, netlist and SPEF are listed in ``handoff/MANIFEST``
+with the size and SHA-256 of the signed build, and with the commit that built it.
+``make handoff-update`` writes both from ``build/handoff``. The head's committed
+views come from ``eco2`` built at cb21c30. The top's are not committed yet: they
+will be written from the signed top, which is being rebuilt on the signed head's
+views.
 
 Pins
 ====

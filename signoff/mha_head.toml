@@ -156,3 +156,16 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 workload = "workload"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
+
+# Hand-off views: the committed copies against those of the latest make handoff
+[[rebuilt]]
+committed = "handoff/mha_head/mha_head.lef"
+built = "build/handoff/mha_head/mha_head.lef"
+
+[[rebuilt]]
+committed = "handoff/mha_head/mha_head_*.lib"
+built = "build/handoff/mha_head/mha_head_*.lib"
+
+[[rebuilt]]
+committed = "handoff/mha_head/mha_head_*.sdc"
+built = "build/handoff/mha_head/mha_head_*.sdc"
