@@ -51,6 +51,9 @@ HEAD_CHECKS = \
   "env LEVEL=mha_head ODB=$(HEAD_SIGNED)/6_final.odb CONFIG=flow/mha_head/config.mk CHAINS=$(HEAD_WORK)/reports/asap7/mha_head/$(HEAD_VARIANT)/scan_chains.txt openroad -exit -no_init scripts/check_floorplan.tcl" \
   "env LEVEL=mha_head ODB=$(HEAD_SIGNED)/6_final.odb SPEF=$(HEAD_SIGNED)/6_final.spef openroad -exit -no_init scripts/check_tree.tcl" \
   "env LEVEL=mha_head ODB=$(HEAD_SIGNED)/6_final.odb openroad -exit -no_init scripts/check_cells.tcl" \
+  $(foreach corner,slow fast, \
+    "env LEVEL=mha_head CORNER=$(corner) MODEL=$(HEAD_VIEWS)/mha_head_$(corner).lib NETLIST=$(HEAD_SIGNED)/6_final.v \
+      SPEF=$(HEAD_SIGNED)/6_final.spef sta -no_init -exit scripts/check_model.tcl") \
   "env HEAD_NETLIST=$(HEAD_SIGNED)/6_final.v bash scripts/shift_sim.sh head" \
   "bash scripts/reset_x_check.sh"
 
@@ -66,6 +69,9 @@ TOP_CHECKS = \
   "env HEAD_NETLIST=$(HEAD_SIGNED)/6_final.v TOP_NETLIST=$(TOP_SIGNED)/6_final.v bash scripts/shift_sim.sh top" \
   "env LEVEL=mha_top ODB=$(TOP_SIGNED)/6_final.odb openroad -exit -no_init scripts/check_cells.tcl" \
   "env $(TOP_FLAT) LEVEL=mha_top sta -no_init -exit scripts/check_tree.tcl" \
+  $(foreach corner,slow fast, \
+    "env LEVEL=mha_top CORNER=$(corner) MODEL=$(TOP_VIEWS)/mha_top_$(corner).lib NETLIST=$(TOP_SIGNED)/6_final.v \
+      SPEF=$(TOP_SIGNED)/6_final.spef HEAD_VIEWS=$(HEAD_VIEWS) sta -no_init -exit scripts/check_model.tcl") \
   $(foreach mode,func shift,$(foreach corner,slow typical fast, \
     "env $(TOP_FLAT) MODE=$(mode) CORNER=$(corner) sta -no_init -exit scripts/flat_timing.tcl"))
 

@@ -56,6 +56,13 @@ views come from ``eco2`` built at cb21c30. The top's are not committed yet: they
 will be written from the signed top, which is being rebuilt on the signed head's
 views.
 
+``scripts/check_model.tcl`` compares a level's timing model with that level's own
+timing on its netlist and SPEF, arc by arc, at one corner: the setup and hold
+constraints of every input and the clock-to-output time of every output at the
+port's load. It fails on a difference over 1% or 2 ps, whichever is larger, or on
+an arc that only one side has. ``make signoff`` runs it on both levels at SS and
+FF.
+
 Pins
 ====
 
