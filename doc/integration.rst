@@ -15,7 +15,7 @@ Views
 ``make handoff`` writes every view of both levels into ``build/handoff/mha_head/``
 and ``build/handoff/mha_top/``, from the signed builds: the head after its second
 ECO round (``eco2``) and the top's signed variant (``TOP_SIGNED_VARIANT``, now
-``eco2``).
+``eco2``). It also writes the skew schedule.
 
 =============  =========================================  ==============================================
 view           file, for each level                       written by
@@ -124,9 +124,11 @@ top, whose bits the interface specification lists (section Clocks, resets and
 scan). The longest are the heads' link-side chains of 2,940 flops, and no chain
 of the top is longer, so one load takes 2,940 ``test_clk`` cycles (29.4 us).
 
-No scheduled skew offset exists so far, so the chip can
-treat every root as an ordinary balanced tree with the insertion and skew
-limits of the specification. The link ports of head N are timed from the
+The skew schedule lists every sink whose clock is scheduled off its tree's
+balanced window, with the paths it serves and its cost in hold, and names the
+build that it was measured on. It lists none so far, so the chip can treat every
+root as an ordinary balanced tree with the insertion and skew limits of the
+specification. The link ports of head N are timed from the
 ``head_clk_N`` root pin (800 ps each way), the MC ports from ``core_clk``
 (625 ps) and the register port from ``cfg_clk`` (5.5 ns).
 

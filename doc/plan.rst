@@ -653,9 +653,11 @@ head's pin through one port buffer, so its window is the head's own (189 to
 225 ps inside the signed head) plus a few picoseconds.
 
 A scheduled offset (at most 150 ps, inside the insertion limit) would be listed
-with its paths and hold cost. None is scheduled so far. The hazard and sharer
-loops are designed to close without one, because an early macro clock returns
-as hold at the fast corner.
+with its paths and hold cost in the skew schedule, which ``make skew-schedule``
+measures on the signed levels flat and which also states how a sink counts as
+scheduled. None is scheduled so far. The hazard and sharer loops are designed to
+close without one, because an early macro clock returns as hold at the fast
+corner.
 
 Sizes and margins
 =================

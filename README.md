@@ -99,8 +99,9 @@ It runs the sign-off's function checks (lock, design, bench, coverage, mutants) 
 | `make top-eco` | the top's ECO round on its routed database: port buffers, slew, capacitance, setup and hold repair, incremental routing |
 | `make head-final`, `make head-eco` | the head to GDS, then its two ECO rounds on the routed database |
 | `make head-views` | the head's LEF abstract, Liberty per corner (one corner a session), netlist, SPEF and GDS |
-| `make handoff` | every hand-off view of both levels from their signed builds into `build/handoff/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, and the SDC of both modes resolved on the layout |
+| `make handoff` | every hand-off view of both levels from their signed builds into `build/handoff/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, and the SDC of both modes resolved on the layout; then the skew schedule |
 | `make handoff-update` | the LEF, Liberty and SDC of `build/handoff/` into the committed `handoff/`, and `handoff/MANIFEST` with the size and SHA-256 of each GDS, netlist and SPEF (`HANDOFF_LEVELS` picks the levels) |
+| `make skew-schedule` | `doc/skew_schedule.rst` from the signed levels flat on one joined SPEF |
 | `make signoff` | every level to GDS, then the sign-off command and our own checks (hours) |
 | `bash scripts/reset_x_check.sh` | four-state Icarus reset check of the RTL |
 | `bash scripts/shift_sim.sh head` or `top` | scan shift simulation through every chain of a stitched netlist |
