@@ -60,6 +60,7 @@ are in the files named in the last column.
    "top", "eco, with the swap pass", "cb21c30", "ECO round (no clone; swaps on the routed extraction), final report, GDS", "-79.6 before the swaps, +0.4 after (functional SDC, the round's extraction); -29.1 in the flow's report (3 endpoints)", "-32.4 (flow's report)", "-0.9 in the round; -32.7 in the flow's report (13 endpoints); 1,889 hold buffers", "", "0 router violations; M7 check passed", "91,674 standard cells", "17_top_chain_swap_pass_signoff.rst"
    "top", "base, chains by clock gate, six core_clk chains", "24cec1a", "detailed placement", "", "", "", "", "", "14,050 scan flops in chains of 2,327 to 2,328; 92 links across clock groups (4,786 by location)", "20_top_scan_by_clock_gate.rst"
    "top", "base, chains by clock gate, signed head views", "24cec1a", "clock tree and repair", "+20.1", "0", "+1.7, 11,721 hold buffers (7.35%, estimate), 227 in the scan-link pass", "", "", "registers 452.6 to 521.1 ps at the tree", "20_top_scan_by_clock_gate.rst"
+   "head, top", "eco2; eco (hand-off, model check, skew schedule)", "cb21c30 builds, scripts of c0bc073", "hand-off views and SDC, timing models against timing, skew schedule", "model setup and hold arcs within 0.01 ps; outputs up to 22.6 ps early", "", "", "", "", "no scheduled sink; core_clk 464.2 to 635.5 ps flat", "21_handoff_model_skew.rst"
 
 The top run of commit 1b1066c reached detailed placement only after its rows
 under the head channels were removed from the database by hand, because their

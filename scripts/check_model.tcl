@@ -264,10 +264,10 @@ proc at_load {index values load} {
 }
 
 # Comparisons
-# Input arcs take the model's constraint from the worst path into each clock edge:
-# setup is the data delay plus the setup time less the capture clock's latency, and hold
-# the latency plus the hold time less the data delay. Output arcs take the latest arrival
-# at the port for a launch at the clock's rising edge, at the port's own load.
+# An input arc is the largest constraint of the port's paths into one clock edge: setup
+# is the data delay plus the setup time less the capture clock's latency, and hold the
+# latency plus the hold time less the data delay. An output arc is the latest arrival at
+# the port for a launch at the clock's rising edge, at the port's own load.
 set compared {setup 0 hold 0 output 0}
 set worst {setup {0.0 ""} hold {0.0 ""} output {0.0 ""}}
 set misses {setup {} hold {} output {}}

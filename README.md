@@ -34,6 +34,8 @@ The table holds the specification's targets against what has been measured. Each
 | SLVT cells | at most 35% a level | head 6.4%; top 8.0% routed | `scripts/check_cells.tcl`, `mha_head` eco2 and `mha_top` eco of cb21c30 |
 | clock insertion and skew, head | 250 ps of core_clk and 400 ps of head_clk inside the head; skew 80 ps | core_clk 192.1 to 232.3 ps, skew 40.2 ps; head_clk 189.0 to 225.4 ps, skew 36.5 ps (extracted, after the ECO rounds) | `scripts/check_tree.tcl`, `mha_head` eco2 of 9e0145e, 09a0185 and cb21c30 |
 | clock insertion and skew, top and across the hierarchy | 595 ps; 80 ps (100 ps across the hierarchy) | routed top on the head's clock-tree views: top registers 546.1 to 635.5 ps (89.5 ps), 171.4 ps across the hierarchy, SRAM clock pins up to 619.9 ps, heads' pins 272.3 to 296.4 ps (heads and top on one joined SPEF); `head_clk` 205.7 to 252.0 ps (46.1 ps). On the signed views at global route (239a477, clock buffers moved to their loads) top registers 499.5 to 557.8 ps (58.3 ps) | `scripts/check_tree.tcl`, `mha_top` eco of cb21c30; `top_clock_move.tcl` report, 239a477 |
+| scheduled skew offsets | each at most 150 ps, inside 595 ps, listed with its paths and hold cost | none scheduled (no sink more than 100 ps outside the balanced window of `core_clk`, 80 ps of `head_clk_N`) | `make skew-schedule`, `mha_top` eco of cb21c30 with `mha_head` eco2 (`doc/skew_schedule.rst`) |
+| hand-off timing models against their level's timing | within 1% or 2 ps (our own tolerance) | setup and hold arcs within 0.01 ps at both levels; clock-to-output arcs beyond it at ports with long wires inside: head 2 at SS and 8 at FF (up to 11.8 ps), top 18 at SS and 83 at FF (up to 22.6 ps) | `scripts/check_model.tcl`, `mha_head` eco2 and `mha_top` eco of cb21c30 |
 | hold buffers | under 8% (head), 10% (top) of cell area | head 6.33% (6,692 buffers); top 9.28% routed (14,431 buffers) | `scripts/check_cells.tcl`, `mha_head` eco2 and `mha_top` eco of cb21c30 |
 | static IR drop | 1.0% head, 2.0% top | head 0.22%; top 1.28% | sign-off `ir`, `mha_head` eco2 and `mha_top` eco of cb21c30 |
 | DRC, LVS, routing, antenna | clean | head: 0 DRC in the deck's windows, LVS and routing pass, no antenna rules in the kit; top: `routing` and `lvs` pass, `drc` finds 2,439 V6 spacing errors in the grid's M6 to M7 via arrays (267 windows of 1,334 drawn) | sign-off, `mha_head` eco2 and `mha_top` eco of cb21c30 |
@@ -63,6 +65,7 @@ Closed:
 - The top's tree no longer carries the tree builder's 180 ps of delay at its root: the heads' `core_clk` pins are off the tree while it is built and hang on the clock port's net through repeaters, with delay buffers in front of both of the builder's roots (`flow/scripts/top_head_balance.tcl`); on the current RTL its registers spread from 512.2 to 605.8 ps at global route, against 515.5 to 685.7 ps on the tree of 5937efa.
 - The top's ECO round (`make top-eco`) runs to its end on a routed top of the current RTL: it sets the flow's wire RC, lets resized cells move in its legalization and routes again every net whose pins changed (commits 0be40c6 and 1ea0375), clones no gates, and after the reroute extracts the routed nets and repairs setup once more by threshold voltage swaps (commit 1deed02): on cb21c30 the reroute left setup at -79.6 ps and the swaps took it to -29.1 ps as signed, against -250.9 ps after the round of 1ea0375. The `head_clk` port buffers' nets are named apart from their buffers, so the sign-off's parasitics check passes on the routed top.
 - Our own checks of what the sign-off does not judge: flat timing (`scripts/flat_timing.tcl`), clock insertion and skew at each level and across the hierarchy (`scripts/check_tree.tcl`), hold-buffer and SLVT shares and utilization (`scripts/check_cells.tcl`), each seen to fail on a bad input.
+- The hand-off target (`make handoff`): GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of both modes of each level, from its signed build, with the small views committed in `handoff/` and held to every rebuild by the sign-off's `rebuilt` check; the head's are committed, from `eco2` of cb21c30. The timing models are compared with their level's own timing (`scripts/check_model.tcl`), and the skew schedule is generated (`make skew-schedule`); both seen to fail on a bad input (`runs/21_handoff_model_skew.rst`).
 
 Open (each is in `signoff/pending` or in the review table):
 - The top is not signed off. Its first whole sign-off run (`eco` of cb21c30, `runs/17_top_chain_swap_pass_signoff.rst`) leaves open: setup -29.1 ps at SS on 4 endpoints, functional hold -1.0 ps at FF on 1, 87 pins over the slew limit at SS and 9 over capacitance (the ECO round's own repair buffers), one clock pin at 100.4 ps of slew at TT against 60 ps (`u_mc_port0.request_data_n[104]`, 32 ps of wire from its leaf), and the `macros` item below.
@@ -75,6 +78,8 @@ Open (each is in `signoff/pending` or in the review table):
 - The top's mutants stand at 26 of 30, exactly at the bar. The six survivors are traced in `runs/07_gatesim_and_head_mutants.rst`: two are equivalent, one changes an order that the interface leaves free, and three change a reset handshake that the other crossings hide.
 - One head streaming alone reaches 457 write beats and 868 read beats per 1,000 `head_clk` cycles against 980 (`test=one_head_rate` at 4db4b96, the bench's one failing run). Writes are held by review row C4, and the cause of the read gaps has not been traced. While this run fails, the `mutants` check stops at its reference run (`--only mutants` at 4db4b96), and the whole run's `gatesim` will fail on it too (not run).
 - After a core reset a link port can still take a transfer for up to four `head_clk` edges (review row C10).
+- The timing models put clock-to-output times too early at ports with a long wire inside the block, because `write_timing_model` takes the port net as a lumped capacitance: the head's `scan_out[2]` by 11.2 ps at SS, and the top of cb21c30 by up to 22.6 ps at its MC and register outputs (18 arcs at SS, 83 at FF). Setup and hold arcs agree within 0.01 ps.
+- The top's hand-off views, model check and skew schedule have run only on the routed top of cb21c30; the committed `handoff/mha_top` and a skew schedule of the signed top wait for the rebuilt top.
 - The signed top's scan chains are about 1.6 times as long as a head's (4,656 flops against 2,940). The flow now stitches six `core_clk` chains by clock gate (2,328 flops at most on the placed top of 24cec1a, with 92 links between clock groups against 4,786, and 227 buffers in the scan-link hold pass after the tree against 2,348; `runs/20_top_scan_by_clock_gate.rst`), but no top with them has been routed.
 
 `runs/signoff.csv` is written by `signoff run ... --record`: it holds the head's figures of its run at c72c739 (the rebuilt head's runs stay within 2% of them, so its `record` check passes) and the top's of its whole run on `eco` of cb21c30.
