@@ -42,7 +42,8 @@ placed head of cb21c30, SS       before  after
 
 Written again in our own build folder, single-threaded, the signed head's LEF and
 three Liberty files (new script) and those of the top of cb21c30 (its views script,
-about 2 min and 2.3 GB a corner) are byte for byte those of the shared build.
+about 2 min and 2.3 GB a corner) are byte for byte those that ``make head-views`` and
+``make top-views`` wrote at cb21c30.
 
 Hand-off folder
 ===============
