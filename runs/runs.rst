@@ -65,6 +65,9 @@ are in the files named in the last column.
    "top", "scratch: base and units of cb21c30", "cb21c30, script of b1b507f", "synthesis", "", "", "", "", "", "55,505 cells synthesized (49,868); 60,560 by unit; 8,226 um2", "21_top_size_by_unit.rst"
    "top", "eco of cb21c30 with the shift constraints of 48050ba", "652f449", "sign-off constraint checks (sdc, constrained, exceptions pass); ECO round cut after its shift hold pass, not legalized or routed", "-29.1 functional before and after the pass", "-32.4 before and after", "shift -131.7 (SS, 5 scan outputs) and removal -17.4 before the pass, +1.1 after (estimate); 11 hold buffers, 1.12 um2", "", "", "", "23_shift_mode_classes.rst"
    "head, top", "eco2; eco (hand-off, model check, skew schedule)", "cb21c30 builds, scripts of c0bc073", "hand-off views and SDC, timing models against timing, skew schedule", "model setup and hold arcs within 0.01 ps; outputs up to 22.6 ps early", "", "", "", "", "no scheduled sink; core_clk 464.2 to 635.5 ps flat", "24_handoff_model_skew.rst"
+   "top", "base on the signed head's views, locked outline, single M7 stripes, chains by clock gate, shared spare line", "41196c8", "synthesis, floorplan with the grid's DRC, placement (10 threads)", "", "", "", "", "grid alone: 0 markers in 258 rules", "58,882 cells, 52,850 in the size check; 53% of the 126,689 um2 core at the start", "22_top_rebuild_signed_views.rst"
+   "top", "same", "41196c8", "clock tree and repair", "-6.8", "", "+1.3, 5,948 hold buffers (5,636 functional, 312 scan links)", "", "", "registers 468.0 to 533.9 ps, heads' registers 439.8 to 499.4 ps at the tree", "22_top_rebuild_signed_views.rst"
+   "top", "same", "41196c8", "global route with repair_design and setup repair; not routed further", "-192.8 before repair, +2.6 after (global-route parasitics)", "-29,612.1 to 0", "not repaired here", "351 (M6 155, M4 81, M2 76, M3 34)", "", "core_clk registers 498.8 to 726.3 ps on the global routes (the S2M dispatch's gated beat clocks)", "22_top_rebuild_signed_views.rst"
 
 The top run of commit 1b1066c reached detailed placement only after its rows
 under the head channels were removed from the database by hand, because their

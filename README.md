@@ -12,7 +12,7 @@ The second picture is the routed top after its ECO round (run `eco` on commit cb
 
 ## Status
 
-**Not signed off.** Figures below are from commit cb21c30 unless a row names another. The head partition passes its whole sign-off run on the current RTL: SIGNOFF PASS on commit 9e0145e, and again on its rebuilds from an empty build folder at commits 09a0185 and cb21c30, with the same figures (`runs/08_head_routed_signoff.rst`, `runs/17_top_chain_swap_pass_signoff.rst`). **RTL freeze is declared at the RTL of commit 9e0145e**: the last miss that could have called for an RTL change, setup into the buffer macros' write data, closes by repair (`runs/15_top_tree_heads_off.rst`). The top of the current RTL has had its first whole sign-off run, on commit cb21c30: routed to 0 router violations, repaired by its scripted ECO round (`make top-eco`) and judged with the signed head's views, it reads SIGNOFF FAIL with 19 checks passed. Its open items are setup -29.1 ps at SS on 4 endpoints, functional hold -1.0 ps at FF on 1, the shift-mode hold misses that the plan leaves (output hold at the heads' S2M ports -205.9 ps, a synchronizer input -61.1 ps), 87 pins over the slew limit and 9 over capacitance, one clock pin at 100.4 ps of slew at TT, and 2,439 V6 spacing errors in the power grid's M6 to M7 vias; its `macros` check failed because this top was built on the head's clock-tree views (their abstract differs from the signed one), and six checks failed only on pending rows that had nothing left under them, which are now removed. The top was built on those views so that the whole chain fits a working session (head 1 h 47 min with its sign-off, top 2 h 39 min to its final report, 63 min for its ECO round, 56 min for its sign-off run, side by side); the top that is signed must be built on the signed views. The ECO round's swap pass was changed after that run (commit ada674e, below) and has not run in a round since. Each figure in the table names its run and commit.
+**Not signed off.** The head partition passes its whole sign-off run on the current head RTL: SIGNOFF PASS on commit 9e0145e, and again on its rebuilds from an empty build folder at commits 09a0185 and cb21c30, with the same figures (`runs/08_head_routed_signoff.rst`, `runs/17_top_chain_swap_pass_signoff.rst`). The top's last routed build and whole sign-off run are those of commit cb21c30 (SIGNOFF FAIL with 19 checks passed, `runs/17_top_chain_swap_pass_signoff.rst`). Since then the review of that top (`doc/design_review.rst`, rows T1 to T12) has changed the top's RTL, grid, tree, scan chains, constraints and ECO rounds, and a top with all of these is being rebuilt on the signed head's views; this checkout's figures for it reach global route (below and `runs/22_top_rebuild_signed_views.rst`). RTL freeze was declared at the RTL of 9e0145e; the top's RTL has changed once since, for review row T9: one head alone now keeps its link busy (1000 write and 997 read beats per 1,000 `head_clk` cycles) with one spare write line that the heads share, inside the size limit (52,850 of 54,000 cells) and inside the top's locked outline (53% at the start). Each figure in the table names its run and commit; figures of cb21c30 are of the previous top.
 
 The table holds the specification's targets against what has been measured. Each figure names its run and the commit whose files made it; "not run" means no run has measured it yet. Top figures come from the flow's own timer unless a check is named.
 
@@ -24,12 +24,12 @@ The table holds the specification's targets against what has been measured. Each
 | top after the tree | 1.25 ns; hold 0 | current RTL, tree 2: setup +19.2 ps, hold +1.6 ps (placement parasitics, both corners), 12,691 hold buffers, registers 472.3 to 524.3 ps; tree 1: setup +2.8 ps, hold +1.6 ps, 14,185 hold buffers; 5937efa: setup +11.0 ps, hold +1.2 ps, 14,053 hold buffers | `mha_top` base, 1ad8d25 and 14b9648 (RTL of 9e0145e); 5937efa |
 | top global route | no overflow; 1.25 ns | current RTL, tree 2: 38 gcells over after 10 iterations (M6 26, M4 7); setup -175.3 ps after repair_design, +4.4 ps after setup repair (global-route parasitics); tree 1: 330 gcells over after 10 iterations (M4 146, M6 113, M2 47); setup -206.2 ps after repair_design, +2.0 ps after setup repair (global-route parasitics); hold -48.7 ps on 1,093 endpoints, not repaired there. 5937efa: 310 gcells over, cleared by the detailed router | `mha_top` base, 1ad8d25 and 14b9648; 5937efa |
 | top routed | 1.25 ns; hold 0 | whole sign-off run on `eco` (built on the head's clock-tree views, ECO round with its swap pass): setup -29.1 ps at SS (4 endpoints), +160.1 ps TT, +247.0 ps FF; hold func -1.0 ps at FF (1 endpoint); shift: hold -61.1 ps at FF (46), output hold -205.9 ps at SS (1,409 of 2,573), `cfg_rst_n` removal -17.4 ps. Flow's report before the round -102.4 ps (TNS -13,616.5 ps), hold -36.3 ps (930 endpoints). Earlier: routed top of 239a477 on the signed views, flow's report -63.0 ps before its ECO round (build lost) | sign-off `slack`, `mha_top` eco of cb21c30 (`runs/17_top_chain_swap_pass_signoff.rst`); 239a477 (`runs/16_top_routed_eco_signoff.rst`) |
-| throughput | at least 980 lines per 1,000 cycles | 999 | `test=workload`, 10a1ed1 |
-| link rate of one head | one 256-bit beat per `head_clk` each way, at least 980 per 1,000 cycles | writes 457, reads 868 | `test=one_head_rate`, 4db4b96 |
+| throughput | at least 980 lines per 1,000 cycles | 1000 | `test=workload`, 41196c8 |
+| link rate of one head | one 256-bit beat per `head_clk` each way, at least 980 per 1,000 cycles | writes 1000, reads 997 (457 and 868 before the change of review row T9) | `test=one_head_rate`, 41196c8 (before: 4db4b96) |
 | request input to hazard decision | at most 5 core cycles | 3, asserted in every run | RTL assertion, e765a1e |
 | buffer free to credit at the partition port | at most 4 core cycles | 2, asserted in every run | RTL assertion, e765a1e |
 | cells, head (synthesized) | 25,000 planned; at most 75,000 without buffers and ties | 39,270, of which 36,275 count against the bound (`CREDIT_DEPTH` 12); by unit in `runs/cells_by_unit.txt` | sign-off `size`, `mha_head` eco2 rebuilt, signed on 9e0145e; `--only size` at b1b507f on the same netlist |
-| cells, top's own (synthesized) | 18,000 planned; at most 54,000 without buffers and ties | **64,452, of which 58,323 count against the bound: over it** (cb21c30: 55,505 and 49,868); by unit in `runs/cells_by_unit.txt`; 91,674 standard cells routed after the ECO round of cb21c30 | sign-off `size` (`--only size`) at b1b507f, RTL of 5f43c21; routed count from `mha_top` eco of cb21c30 |
+| cells, top's own (synthesized) | 18,000 planned; at most 54,000 without buffers and ties | 58,882, of which 52,850 count against the bound (cb21c30: 55,505 and 49,868); by unit in `runs/cells_by_unit.txt` | sign-off `--only size` on the flow's synthesis of 41196c8; `make cells-by-unit` at 965b9a0 |
 | utilization | head 58%, top 52% at the start | head 58% of the scanned netlist at the start, 69.1% routed; top 52%, 54.4% routed | `scripts/check_cells.tcl`, `mha_head` eco2 and `mha_top` eco of cb21c30 |
 | SLVT cells | at most 35% a level | head 6.4%; top 8.0% routed | `scripts/check_cells.tcl`, `mha_head` eco2 and `mha_top` eco of cb21c30 |
 | clock insertion and skew, head | 250 ps of core_clk and 400 ps of head_clk inside the head; skew 80 ps | core_clk 192.1 to 232.3 ps, skew 40.2 ps; head_clk 189.0 to 225.4 ps, skew 36.5 ps (extracted, after the ECO rounds) | `scripts/check_tree.tcl`, `mha_head` eco2 of 9e0145e, 09a0185 and cb21c30 |
@@ -40,9 +40,9 @@ The table holds the specification's targets against what has been measured. Each
 | static IR drop | 1.0% head, 2.0% top | head 0.22%; top 1.28% | sign-off `ir`, `mha_head` eco2 and `mha_top` eco of cb21c30 |
 | DRC, LVS, routing, antenna | clean | head: 0 DRC in the deck's windows, LVS and routing pass, no antenna rules in the kit; top: `routing` and `lvs` pass, `drc` finds 2,439 V6 spacing errors in the grid's M6 to M7 via arrays (267 windows of 1,334 drawn) | sign-off, `mha_head` eco2 and `mha_top` eco of cb21c30 |
 | power, workload | | head 8.46 mW; top 141.3 mW with its heads, 104.1 mW of it in the macros (Liberty only) | sign-off `power`, `mha_head` eco2 and `mha_top` eco of cb21c30 |
-| RTL line and branch coverage | at least 90% | 100%, 100% | sign-off `coverage`, 10a1ed1 |
+| RTL line and branch coverage | at least 90% | 100%, 100% | sign-off `coverage`, 41196c8 |
 | mutants caught, head | 85% of 30, 70% of 20 in control | 90%, 90% | sign-off `mutants`, `mha_head` eco2 rebuilt, signed on 9e0145e |
-| mutants caught, top | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 90% (18 of 20) | sign-off `mutants`, 10a1ed1, 9e0145e and cb21c30 |
+| mutants caught, top | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 90% (18 of 20) | sign-off `mutants`, 41196c8 (and 10a1ed1, 9e0145e, cb21c30) |
 | gate-level runs | every run from four starts, both netlists | head 22 of 22; top 22 of 22 (synthesized and final netlists) | sign-off `gatesim`, `mha_head` eco2 and `mha_top` eco of cb21c30 |
 | scan shift through every chain | every chain of both levels | head 4 of 4; top with its heads 20 of 20 on the routed netlists | `scripts/shift_sim.sh`, `mha_head` eco2 and `mha_top` eco of cb21c30 |
 | protocol models | under 5 minutes each | 153 s and 46 s, no error | `make model`, a6daf08 |
@@ -51,9 +51,9 @@ The table holds the specification's targets against what has been measured. Each
 ## What is closed and what is open
 
 Closed:
-- Specification, interface, integration notes and the design-review table (`doc/`), with the review's thirteen rows, the six cases of a second review and ten later changes.
+- Specification, interface, integration notes and the design-review table (`doc/`), with the review's thirteen rows, the six cases of a second review, ten later changes and the twelve rows of the routed top's review (T1 to T12).
 - Murphi models of the messages and of the top pipeline, each checked in under five minutes, with seven planted faults each rejected.
-- The full RTL at full size, the reference model and the self-checking testbench (twelve runs, about 24 s of simulation together at 4db4b96, of which eleven pass and `one_head_rate` stays in as a listed miss).
+- The full RTL at full size, the reference model and the self-checking testbench (twelve runs, all passing at 41196c8).
 - Constraints by mode for both levels, the flow with our own hooks, scan swap and stitching by location at both levels, the shift simulation and the four-state reset check.
 - The head partition signed off on the current RTL: routed to GDS (0 router violations), two scripted ECO rounds on the routed database (`make head-eco`), its hand-off views (`make head-views`), and a whole sign-off run with SIGNOFF PASS (rebuilt after the assertion guards, run on commit 9e0145e), with our own floorplan, tree, cell, shift and reset checks passing on it. Rebuilt from an empty build folder at commits 09a0185 and cb21c30, it passes again with the same figures.
 - The top placed on the current RTL with its own paths meeting 1.25 ns (ideal clocks), its three `core_clk` chains and one `cfg_clk` chain stitched, and its tree built with the gated branches and the heads' clock pins balanced against the free tree (`flow/scripts/top_gate_balance.tcl`, `flow/scripts/top_head_balance.tcl`).
@@ -67,21 +67,26 @@ Closed:
 - Our own checks of what the sign-off does not judge: flat timing (`scripts/flat_timing.tcl`), clock insertion and skew at each level and across the hierarchy (`scripts/check_tree.tcl`), hold-buffer and SLVT shares and utilization (`scripts/check_cells.tcl`), each seen to fail on a bad input.
 - The hand-off target (`make handoff`): GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of both modes of each level, from its signed build, with the small views committed in `handoff/` and held to every rebuild by the sign-off's `rebuilt` check; the head's are committed, from `eco2` of cb21c30. The timing models are compared with their level's own timing (`scripts/check_model.tcl`), and the skew schedule is generated (`make skew-schedule`); both seen to fail on a bad input (`runs/21_handoff_model_skew.rst`).
 
+- One head alone keeps its link busy (review row T9): the top lends one spare write line to one head at a time, and returned landing-buffer credits and retried read lines lose no cycle; `test=one_head_rate` reads 1000 write and 997 read beats per 1,000 `head_clk` cycles, the workload 1000 lines per 1,000 cycles, coverage 100% and 100%, mutants 26 of 30 and 18 of 20, and the size check 52,850 of 54,000 cells, all at 41196c8.
+- The top's die and core are fixed at the locked outline (452.511 x 283.629 um), and the floorplan check holds the database to it; the rebuilt top starts at 53% inside it.
+- The top's grid uses single M7 supply stripes, one in each group of free tracks, and the kit's DRC deck runs on the grid alone (M6, V6, M7) before placement (`scripts/grid_drc.sh`): 0 markers on the rebuilt top's grid, against 14,138 V6 and 3,752 M6 markers on the grid of cb21c30.
+- The top's scan chains are stitched by clock gate first and location second, in six `core_clk` chains and one `cfg_clk` chain on `scan_in`/`scan_out` [22:0], none longer than a head's (`runs/20_top_scan_by_clock_gate.rst`).
+- Our flat timing and tree check read both levels on one joined SPEF, and fail while any boundary net lacks either side (`scripts/spef_merge.py`, `runs/19_flat_timing_joined_spef.rst`).
+- Each level's synthesized cells by unit, against the plan's 25,000 and 18,000 (`make cells-by-unit`, `runs/cells_by_unit.txt`, section Levels and sizes of `doc/plan.rst`).
+
 Open (each is in `signoff/pending` or in the review table):
-- The top is not signed off. Its first whole sign-off run (`eco` of cb21c30, `runs/17_top_chain_swap_pass_signoff.rst`) leaves open: setup -29.1 ps at SS on 4 endpoints, functional hold -1.0 ps at FF on 1, 87 pins over the slew limit at SS and 9 over capacitance (the ECO round's own repair buffers), one clock pin at 100.4 ps of slew at TT against 60 ps (`u_mc_port0.request_data_n[104]`, 32 ps of wire from its leaf), and the `macros` item below.
-- The ECO round's swap pass judged its result on other parasitics than its own extraction for the swapped cells' nets (+0.4 ps after its swaps, -29.6 ps on its extraction in a fresh timer). It now reads its extraction again after each pass and repeats while setup misses; on the signed top's final extraction one such pass took setup from -29.1 ps to 0.0 ps with 11 swaps in a scratch run, but the loop has not run in a round. The round's first repairs time new and changed nets without wire (EST-0027), which leaves the slew and capacitance misses on its repair buffers. A second round on the sign-off's extraction of the first, as the head's flow has, has not been written.
-- The sign-off's `drc` finds 2,439 V6 spacing errors (45 nm): at each M6 crossing the cuts of an M7 supply pair's two stripes, on adjacent tracks, stand 32 nm apart. The pairs in `flow/scripts/top_pdn.tcl` must give way to single stripes at half the pitch, which rebuilds the top from its floorplan; not changed or tried yet.
-- The signed top must be built on the signed head's views: the top of cb21c30 was built on the head's clock-tree views to fit the chain into a session, and fails the sign-off's `macros` check (12 differences between the two abstracts), besides carrying the heads' 41 ps more insertion in its tree. Building on the signed views starts the top about 1 h 30 min later, and the whole chain (about 5 h 20 min side by side on cb21c30) is then longer than a working session here.
-- The top's tree misses its limits on that routed top: `core_clk` registers 546.1 to 635.5 ps (89.5 ps against 80, the latest 40.5 ps past 595), 195.1 ps across the hierarchy against 100, and SRAM clock pins up to 619.9 ps; on the signed views at global route the same tree with its buffers moved read 499.5 to 557.8 ps (239a477).
-- Shift mode: one test clock drives every tree, so the heads' S2M outputs miss output hold by up to 205.9 ps at SS (1,409 of 2,573 endpoints), the register port's request into its `core_clk` synchronizer misses hold by up to 61.1 ps, and `cfg_rst_n` misses removal by 17.4 ps; flat with its heads our own timing reads shift hold at -223.0 ps at SS. The plan's 100 ps for `head_clk` at the top and the top's hold-buffer share (9.28% of 10%) leave no room for the obvious repairs, and the functional ECO round does not repair shift.
-- Our flat timing reads the top and its heads on one SPEF in which every net that crosses a head's edge is one network (`scripts/spef_merge.py`, `runs/19_flat_timing_joined_spef.rst`). On the routed top of cb21c30 it finds functional `core_clk` hold misses of -5.0 ps at SS and -27.3 ps at FF. At FF 81 of them start at the heads' outputs (worst -6.7 ps), and 306 at the memory controllers' inputs, whose budget flat counts from a head register. Each head's `head_clk` hold reads +1.0 ps at FF, as on the head alone. The top's wires into the heads' input pins reach their first cells with up to 1,135 ps of slew at SS (185 pins over 320 ps), which neither level's sign-off sees.
+- The top is not signed off, and no top with this checkout's RTL and flow has been routed. Its rebuild on the signed head's views (`runs/22_top_rebuild_signed_views.rst`) was judged at global route in this checkout and stopped there: the size check passes (52,850 of 54,000), the die is the locked outline at 53% at the start, the grid is clean on the kit's V6 rules, the tree stage's hold buffers fall from 12,558 to 5,948, and setup meets at global route (+2.6 ps after repair), but 351 gcells stay over (163 on cb21c30) and the S2M dispatch's gated beat clocks arrive up to 726.3 ps on the global routes, so the top was not routed. Detailed routing, the two ECO rounds, GDS, views and the whole sign-off run are still to come. The rows below that name cb21c30 are that previous top's figures, and each has a change made for it that the rebuilt top must show closed.
+- cb21c30's sign-off misses: setup -29.1 ps at SS on 4 endpoints and functional hold -1.0 ps at FF on 1 (review row T10), 87 pins over the slew limit at SS and 9 over capacitance, the ECO round's own buffers on nets that it timed without wire (row T5: every net now gets a placement estimate under the extraction, and a second round `eco2` repairs on the sign-off's extraction of the first; neither has run), one clock pin at 100.4 ps of slew at TT against 60 ps (`u_mc_port0.request_data_n[104]`), 2,439 V6 spacing errors in the grid (row T2: single M7 stripes now, 0 markers from the kit's deck on the rebuilt top's grid alone; the routed top's `drc` and `ir` not yet run), and `macros` on the clock-tree views' abstract (row T1: the rebuilt top uses the signed views).
+- The tree (row T3): on cb21c30 the top's registers spread from 546.1 to 635.5 ps, 171.4 ps across the hierarchy on one joined SPEF, SRAM pins up to 619.9 ps. The routers kept the global-route estimate within 20 ps (`runs/18_top_clock_grt_vs_route.rst`), so the cause was the tree stage: the clock-tree views' later heads and the long-net split after the balance. The plan now gives the tree's window for every sink (section Clock trees of `doc/plan.rst`). On the rebuilt top the tree stage put the top's registers at 468.0 to 533.9 ps and the heads' at 439.8 to 499.4 ps (94.1 ps across the hierarchy) on placement parasitics, but on the global routes the registers spread from 498.8 to 726.3 ps, the latest on the gated beat clocks of `g_dispatch[1]`, whose registers lie over 180 um; that branch must be balanced on a better estimate before the top is routed.
+- Shift mode (row T8): on cb21c30 the heads' S2M outputs missed output hold by up to 205.9 ps at SS, the register port's synchronizer input by 61.1 ps and `cfg_rst_n` removal by 17.4 ps; flat shift hold reads -223.0 ps at SS. Hold in shift is now cut only where no flop captures the path, each exception proved on the netlist (`scripts/shift_exceptions.tcl`), and both ECO rounds repair the rest in shift. With the new constraints, cb21c30 is left with -131.7 ps at SS on five `head_clk` scan outputs and `cfg_rst_n` removal at -17.4 ps, which a scratch run of the shift pass took to +13.8 ps at SS and +1.1 ps at FF with 11 buffers (`runs/23_shift_mode_classes.rst`); the rounds as a whole have not run, and flat shift timing still reads -210.8 ps, 116 endpoints of it at the heads' own synchronizers, whose exception waits for the head's next rebuild.
+- Flat timing on one joined SPEF (row T6, `runs/19_flat_timing_joined_spef.rst`): on cb21c30, functional `core_clk` hold from the heads into the top -5.0 ps at SS and -6.7 ps at FF (the top's ECO rounds now repair hold to 8 ps for it, row T7); each head's `head_clk` hold +1.0 ps at FF, as on the head alone, so the head is not repaired again. Its group items also fail on two artefacts of the flat budgets (306 memory-controller inputs and two scan inputs timed from a head register), which are not fixed. The top's wires into the heads' input pins reach the heads' first cells with up to 1,135 ps of slew at SS (185 pins over 320 ps); the top's flow constraints now carry a design slew limit of 320 ps, which its repairs will apply at the heads' pins, not yet shown on a build.
+- A head's read of a line can complete before that head's older write of the same line, when the write's completion is parked after its hazard entry is released (row T12, found by a stress run outside the bench on the RTL before this change); not fixed, and no bench run reproduces it yet.
+- The size check's 52,850 cells leave 1,150 below the limit of 54,000, and an equivalent rewrite of the spare's priority gave 54,769, so any later RTL change must be counted again. The spare serves one head at a time: two heads streaming writes at once get 944 and 611 beats per 1,000 cycles (scratch run of the RTL of 3a631c1), which the requirements do not ask for.
 - The top's mutants stand at 26 of 30, exactly at the bar. The six survivors are traced in `runs/07_gatesim_and_head_mutants.rst`: two are equivalent, one changes an order that the interface leaves free, and three change a reset handshake that the other crossings hide.
-- One head streaming alone reaches 457 write beats and 868 read beats per 1,000 `head_clk` cycles against 980 (`test=one_head_rate` at 4db4b96, the bench's one failing run). Writes are held by review row C4, and the cause of the read gaps has not been traced. While this run fails, the `mutants` check stops at its reference run (`--only mutants` at 4db4b96), and the whole run's `gatesim` will fail on it too (not run).
-- The top's synthesized netlist is over the sign-off's size bound: 58,323 cells without buffers and ties against 54,000, 64,452 in all (`signoff run --only size` at b1b507f, RTL of 5f43c21; at cb21c30 49,868 and 55,505). Counted by unit (`make cells-by-unit`, `runs/cells_by_unit.txt`), the write assembly grew by 4,612 cells with its second line slot per head, and no other unit by more than 200. The flat count grew by 8,947, because the units added up to 9.1% more than the flat netlist on cb21c30 and to 0.9% more now (`runs/21_top_size_by_unit.rst`). That difference has not been traced. With a staging register and a spare in place of the second slot (commit 28b706a) the check counts 55,238, still over the bound.
 - After a core reset a link port can still take a transfer for up to four `head_clk` edges (review row C10).
 - The timing models put clock-to-output times too early at ports with a long wire inside the block, because `write_timing_model` takes the port net as a lumped capacitance: the head's `scan_out[2]` by 11.2 ps at SS, and the top of cb21c30 by up to 22.6 ps at its MC and register outputs (18 arcs at SS, 83 at FF). Setup and hold arcs agree within 0.01 ps.
 - The top's hand-off views, model check and skew schedule have run only on the routed top of cb21c30; the committed `handoff/mha_top` and a skew schedule of the signed top wait for the rebuilt top.
-- The signed top's scan chains are about 1.6 times as long as a head's (4,656 flops against 2,940). The flow now stitches six `core_clk` chains by clock gate (2,328 flops at most on the placed top of 24cec1a, with 92 links between clock groups against 4,786, and 227 buffers in the scan-link hold pass after the tree against 2,348; `runs/20_top_scan_by_clock_gate.rst`), but no top with them has been routed.
+- `make signoff` has not run as one command from an empty build folder (row T11). Its parts ran on cb21c30: the head 1 h 47 min with its sign-off, the top 2 h 39 min to its final report, 63 min for one ECO round and 56 min for its sign-off run, so the chain is longer than a working session; it is run as `make signoff-head`, then `make signoff-top` on the build folder that the head left.
 
 `runs/signoff.csv` is written by `signoff run ... --record`: it holds the head's figures of its run at c72c739 (the rebuilt head's runs stay within 2% of them, so its `record` check passes) and the top's of its whole run on `eco` of cb21c30.
 
