@@ -102,19 +102,20 @@ It runs the sign-off's function checks (lock, design, bench, coverage, mutants) 
 |---|---|
 | `make bench` | the testbench on the RTL through the sign-off (`--only lock,design,bench`) |
 | `make model` | the two Murphi protocol models (not in CI; needs the Debian package `rumur`) |
-| `make head-place`, `make top-place` | one level through detailed placement, a database saved after each stage |
+| `make head-place`, `make top-place` | one level through detailed placement, a database saved after each stage; the top's grid is first checked alone with the kit's DRC deck (`scripts/grid_drc.sh`) |
 | `make top-grt-probe` | global route of the placed top without its tree, to judge the floorplan |
 | `make top-cts`, `make top-grt`, `make top-route`, `make top-final`, `make top-views` | the top's later stages, its GDS and its hand-off views |
 | `make head-views-cts`, then a top target with `HEAD_BUILD_VIEWS=build/views/mha_head_cts` | the top placed, clocked and routed on estimates from the head's clock-tree database, beside the head's own routing; the top's ECO round, GDS, views and sign-off still read the signed head's views |
 | `make cells-by-unit` | both levels synthesized again with every module kept, their cells by unit against the flow's flat count and the sign-off's size figures, into `runs/cells_by_unit.txt` |
 | `make top-route-report` | the routed top's pictures in `runs/` |
-| `make top-eco` | the top's ECO round on its routed database: port buffers, slew, capacitance, setup and hold repair, incremental routing |
+| `make top-eco` | the top's two ECO rounds on its routed database (`eco`, then `eco2` on the sign-off's extraction of the first): port buffers, hold in shift on scan and reset paths, slew, capacitance, setup and hold repair, incremental routing, threshold voltage swaps on its own extraction |
 | `make head-final`, `make head-eco` | the head to GDS, then its two ECO rounds on the routed database |
 | `make head-views` | the head's LEF abstract, Liberty per corner (one corner a session), netlist, SPEF and GDS |
 | `make handoff` | every hand-off view of both levels from their signed builds into `build/handoff/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, and the SDC of both modes resolved on the layout; then the skew schedule |
 | `make handoff-update` | the LEF, Liberty and SDC of `build/handoff/` into the committed `handoff/`, and `handoff/MANIFEST` with the size and SHA-256 of each GDS, netlist and SPEF (`HANDOFF_LEVELS` picks the levels) |
 | `make skew-schedule` | `doc/skew_schedule.rst` from the signed levels flat on one joined SPEF |
-| `make signoff` | every level to GDS, then the sign-off command and our own checks (hours) |
+| `make flat-spef` | one SPEF of the signed top with each head's SPEF under its instance path, which our flat timing and tree check read |
+| `make signoff` | every level to GDS, then the sign-off command and our own checks (hours); it splits into `make signoff-head` and `make signoff-top`, the second on the build folder that the first left |
 | `bash scripts/reset_x_check.sh` | four-state Icarus reset check of the RTL |
 | `bash scripts/shift_sim.sh head` or `top` | scan shift simulation through every chain of a stitched netlist |
 
