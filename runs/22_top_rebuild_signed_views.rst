@@ -64,9 +64,32 @@ The latest are the beat-tag registers of ``g_dispatch[1]``, on a gated beat
 clock whose registers lie over 180 um and which the tree stage split into two
 groups (``clknet_2_2__leaf_g_dispatch[1].u_s2m_dispatch.beat_clk``, 6 loads
 over 180.1 um). On placement parasitics that branch was balanced, and on the
-global routes it is about 175 ps late. Its cause is being traced on the saved
-database; the tree of cb21c30 had the same branch among its latest registers
-(571.6 to 634.4 ps routed, run record 18), when it was split after the balance.
+global routes it is about 175 ps late. On a copy of the saved database, timed
+as the flow times it (the same 498.8 to 726.3 ps), 778 registers lie over
+595 ps and 4,792 over 560 ps, and the latest register's clock path gains its
+183 ps in three places:
+
+=========================================  =================  ===============
+net                                        placement          global route
+=========================================  =================  ===============
+``clknet_0_core_clk`` (top of the tree)    52.9 um, 3.7 ps    322 um, 59.6 ps
+``clknet_leaf_5_core_clk`` to the gate     57.8 um, 5.1 ps    181 um, 31.9 ps
+the gate's branch to ``clksplit_4``        123 um, 13.0 ps    about 220 um, 41.4 ps
+=========================================  =================  ===============
+
+Every detour is on M5 and M6. M6 is the only horizontal layer that the clock
+may use, and 212 of the 238 overflowing gcells are horizontal ones in the
+column at x 190 to 260 um, y 150 to 260 um, where the pipeline's line buses
+cross, so a 35 um horizontal hop of ``clknet_0_core_clk`` took 238 um of M5
+looking for M6. In the gate's own branch, the split sorted six loads by x into
+two groups of three, and the tree builder's dummy load next to the driver fell
+into the far group, so ``clksplit_4`` stands halfway between and shortens
+nothing. The 16 beat-tag registers sit 116 um from the gate's other 256, across
+that column. A clock layer range from M4 moved the latest register 30 ps
+earlier and the mean 20 ps later on a scratch global route, so it is no fix.
+The fixes to try are a clone of the gate at such a far cluster before the
+balance, a split that leaves the builder's dummy loads out and cuts at the
+widest gap, and a balance on a global-route estimate inside the tree stage.
 
 The stage's repairs then worked on the global-route parasitics. repair_design
 fixed 139 slew violations with 217 buffers, and setup went from -192.8 ps
