@@ -111,21 +111,24 @@ export SETUP_SLACK_MARGIN = 0
 # gated beat clocks (226 and 138 um), and the next longest were the tree builder's own
 # delay chains (117 and 107 um).
 export CLOCK_SPLIT_SPAN = 120
+# Clock nets keep to M5 and above. On M4 and below they shared the crowded layers with
+# the data, and some leaf nets took detours of 60 um or more past their sinks. Note that
+# the global router applies this range only to nets that drive clock buffers: the last
+# net in front of the registers and SRAM pins routes on the signal layers, mostly M2 and
+# M3. The tree is balanced on global routes of its clock nets alone, and the global-route
+# stage keeps those routes for them (top_clock_route.tcl). Routed among the signals, the
+# clock nets of 41196c8 took detours around the congested middle of the strip, where M6
+# is their only horizontal layer, and the registers spread from 498.8 to 726.3 ps,
+# against 488.2 to 554.4 ps for the same tree on its own routes (run record 25). On the
+# top of cb21c30 the routed clock timed within -20 to +12 ps of the global route's
+# estimate at every register.
+export MIN_CLK_ROUTING_LAYER = M5
 
 # Global route
 # The kit has no antenna rules, so the antenna repair after global routing finds nothing.
 # With overflow left it also drops the global routes, and the stage then stops on the
 # next parasitics estimate (EST-0005), so it is skipped.
 export SKIP_ANTENNA_REPAIR = 1
-# Clock nets keep to M5 and above. On M4 and below they shared the crowded layers with
-# the data, and at global route some leaf nets took detours of 60 um or more past their
-# sinks, which spread the registers' clock by 160 to 190 ps against 60 at the tree. M7
-# carries 4% of the demand. Note that the global router applies this range only to nets
-# that drive clock buffers: the last net in front of the registers and SRAM pins routes
-# on the signal layers, mostly M2 and M3, and the detailed router follows its guides. On
-# the top of cb21c30 the routed clock still times within -20 to +12 ps of the global
-# route's estimate at every register.
-export MIN_CLK_ROUTING_LAYER = M5
 # With the tree and its hold buffers, the router's extra iterations left 198, 21 and 5
 # gcells over after 10, 20 and 30 of them, one or two tracks each and mostly at two
 # spots (above head 2's core ports and under the regfile row), while each iteration

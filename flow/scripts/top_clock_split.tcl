@@ -7,9 +7,12 @@
 # (682.9 ps against a mean of 547.4 ps). Every clock net whose driver and loads span
 # more than CLOCK_SPLIT_SPAN um (half perimeter of their box), with four loads or more
 # (so that no branch of the tree's upper levels is split), is cut here along the
-# box's longer side into groups of equal count, one group for each CLOCK_SPLIT_SPAN um,
-# and each group of two or more loads gets a CLOCK_ROOT_CELL at its centre. The driver
+# box's longer side at its widest gaps, one group for each CLOCK_SPLIT_SPAN um, and
+# each group of two or more loads gets a CLOCK_ROOT_CELL at its centre. The driver
 # then carries a few buffer inputs, and each far group its own strong driver.
+# The tree builder's dummy loads (clkload*) stay on the net. On 41196c8 the split cut
+# six loads into equal halves, and the dummy beside the driver took the far half's
+# buffer back to the middle (run record 22).
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -33,7 +36,7 @@ foreach net [$block getNets] {
         lassign [$iterm getAvgXY] found x y
         if {[$iterm isOutputSignal]} {
             set driver [list $x $y]
-        } else {
+        } elseif {![string match clkload* [[$iterm getInst] getName]]} {
             lappend loads [list $x $y $iterm]
         }
     }
@@ -54,10 +57,17 @@ foreach entry $long_nets {
     set groups [expr {int(ceil($span / $span_limit))}]
     set groups [expr {min($groups, [llength $loads])}]
     set loads [lsort -integer -index $axis $loads]
-    set size [expr {double([llength $loads]) / $groups}]
+
+    # Cuts at the widest gaps between neighbouring loads
+    set gaps {}
+    for {set index 1} {$index < [llength $loads]} {incr index} {
+        lappend gaps [list $index [expr {[lindex $loads $index $axis] - [lindex $loads [expr {$index - 1}] $axis]}]]
+    }
+    set cuts [lsort -integer [lmap gap [lrange [lsort -integer -decreasing -index 1 $gaps] 0 [expr {$groups - 2}]] {lindex $gap 0}]]
+    set bounds [concat 0 $cuts [llength $loads]]
     set made 0
     for {set group 0} {$group < $groups} {incr group} {
-        set members [lrange $loads [expr {int(round($group * $size))}] [expr {int(round(($group + 1) * $size)) - 1}]]
+        set members [lrange $loads [lindex $bounds $group] [expr {[lindex $bounds [expr {$group + 1}]] - 1}]]
         if {[llength $members] < 2} {
             continue
         }
@@ -82,7 +92,7 @@ foreach entry $long_nets {
     # loads are counted again.
     set remaining 0
     foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
+        if {[$iterm isInputSignal] && ![string match clkload* [[$iterm getInst] getName]]} {
             incr remaining
         }
     }

@@ -23,6 +23,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # Incremental routes
 source [file join [file dirname [info script]] top_clock_report.tcl]
+source [file join [file dirname [info script]] top_clock_route.tcl]
 # Every call of global_route sets its iterations and -allow_congestion afresh, so the
 # flow's incremental routes after its repairs ran 50 iterations over the whole top and
 # stopped on the overflow that the first route leaves (GRT-0116). They get
@@ -34,10 +35,15 @@ if {[info commands ::global_route_stock] eq ""} {
             lappend args {*}$::env(GLOBAL_ROUTE_INCREMENTAL_ARGS)
         }
         uplevel 1 [list ::global_route_stock {*}$args]
-        # After the first route, and before the stage's repairs, the clock's arrivals
-        # on the global routes.
+        # After the first route, and before the stage's repairs, the clock nets take
+        # the routes that the tree stage balanced them on (top_clock_route.tcl), and the
+        # clock's arrivals are reported on the signals' routes and then on those.
         if {"-start_incremental" ni $args && "-end_incremental" ni $args} {
             set_propagated_clock [all_clocks]
+            estimate_parasitics -global_routing
+            top_clock_arrivals
+            top_clock_routes_restore $::env(RESULTS_DIR)/4_cts_clock.segs \
+                $::env(RESULTS_DIR)/5_1_grt_routes.segs
             estimate_parasitics -global_routing
             top_clock_arrivals
         }
