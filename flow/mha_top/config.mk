@@ -123,6 +123,10 @@ export CLOCK_SPLIT_SPAN = 120
 # top of cb21c30 the routed clock timed within -20 to +12 ps of the global route's
 # estimate at every register.
 export MIN_CLK_ROUTING_LAYER = M5
+# The same ranges under names of our own, since the flow clears its routing variables
+# before the tree stage.
+export CLOCK_ROUTE_LAYERS = $(MIN_CLK_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
+export SIGNAL_ROUTE_LAYERS = $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
 
 # Global route
 # The kit has no antenna rules, so the antenna repair after global routing finds nothing.

@@ -32,8 +32,8 @@ proc top_clock_route {} {
             set ::top_clock_routed($name) 1
         }
     }
-    set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+    set_routing_layers -clock $::env(CLOCK_ROUTE_LAYERS)
+    set_routing_layers -signal $::env(SIGNAL_ROUTE_LAYERS)
     global_route -congestion_iterations 10 -allow_congestion
 }
 
