@@ -20,29 +20,34 @@ proc top_clock_nets {} {
     return $nets
 }
 
-# Global route of the clock nets alone
-# The router keeps the nets to route from one call to the next, so only new clock nets
-# are added. They are added as database nets, since set_nets_to_route looks names up
-# as patterns and misses every name with an escaped bracket (792 of 1,945 nets).
-proc top_clock_route {} {
-    foreach net [top_clock_nets] {
-        set name [$net getName]
-        if {![info exists ::top_clock_routed($name)]} {
+# Clock arrivals for the tree's balance
+# The first call routes the clock nets alone. The router keeps the nets to route from one
+# call to the next, and takes them as database nets, since set_nets_to_route looks names
+# up as patterns and misses every name with an escaped bracket (792 of 1,945 nets).
+# Later calls route again only the nets that the balance changed, as the router's
+# incremental mode tracks them, because the estimate refuses global-route parasitics
+# after a netlist edit outside that mode (EST-0104). Signal nets have no parasitics on
+# these routes, so top_tree_estimate_end goes back to the placement estimate for the
+# tree stage's repairs.
+proc top_tree_estimate {} {
+    if {![info exists ::top_tree_routed]} {
+        foreach net [top_clock_nets] {
             grt::add_net_to_route $net
-            set ::top_clock_routed($name) 1
         }
+        set_routing_layers -clock $::env(CLOCK_ROUTE_LAYERS)
+        set_routing_layers -signal $::env(SIGNAL_ROUTE_LAYERS)
+        global_route -congestion_iterations 10 -allow_congestion
+        set ::top_tree_routed 1
+    } else {
+        global_route -end_incremental -congestion_iterations 10 -allow_congestion
     }
-    set_routing_layers -clock $::env(CLOCK_ROUTE_LAYERS)
-    set_routing_layers -signal $::env(SIGNAL_ROUTE_LAYERS)
-    global_route -congestion_iterations 10 -allow_congestion
+    estimate_parasitics -global_routing
+    global_route -start_incremental
 }
 
-# Clock arrivals for the tree's balance
-# Signal nets have no parasitics on these routes, so the tree stage's repairs estimate
-# from placement again.
-proc top_tree_estimate {} {
-    top_clock_route
-    estimate_parasitics -global_routing
+proc top_tree_estimate_end {} {
+    global_route -end_incremental -congestion_iterations 10 -allow_congestion
+    estimate_parasitics -placement
 }
 
 # Segment files: a net's name, then its segments between parentheses

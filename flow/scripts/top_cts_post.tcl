@@ -137,7 +137,7 @@ source [file join [file dirname [info script]] top_cfg_balance.tcl]
 top_clock_arrivals
 report_clock_latency -include_internal_latency -digits 1
 report_clock_skew -setup -include_internal_latency -digits 1
-estimate_parasitics -placement
+top_tree_estimate_end
 report_worst_slack -max
 report_worst_slack -min
 
@@ -157,15 +157,7 @@ check_placement -verbose
 global_connect
 
 estimate_parasitics -placement
+report_clock_skew -setup -include_internal_latency -digits 1
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-
-# Clock routes for the global-route stage
-# The tree's final routes, on the final placement, go to the next stage, which puts them
-# in place of the clock nets' routes among the signals (top_grt_pre.tcl).
-top_tree_estimate
-top_clock_arrivals
-report_clock_skew -setup -include_internal_latency -digits 1
-write_global_route_segments $::env(RESULTS_DIR)/4_cts_clock.segs
-estimate_parasitics -placement

@@ -24,6 +24,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # Incremental routes
 source [file join [file dirname [info script]] top_clock_report.tcl]
 source [file join [file dirname [info script]] top_clock_route.tcl]
+set ::top_clock_alone [file join [file dirname [info script]] top_clock_alone.tcl]
 # Every call of global_route sets its iterations and -allow_congestion afresh, so the
 # flow's incremental routes after its repairs ran 50 iterations over the whole top and
 # stopped on the overflow that the first route leaves (GRT-0116). They get
@@ -34,15 +35,24 @@ if {[info commands ::global_route_stock] eq ""} {
         if {"-end_incremental" in $args} {
             lappend args {*}$::env(GLOBAL_ROUTE_INCREMENTAL_ARGS)
         }
+        # The clock nets of the stage's database routed alone, in a session of their
+        # own, because the router keeps its list of nets to route (top_clock_route.tcl)
+        set first [expr {"-start_incremental" ni $args && "-end_incremental" ni $args}]
+        if {$first} {
+            set ::env(ODB) $::env(RESULTS_DIR)/4_cts.odb
+            set ::env(SEGMENTS) $::env(RESULTS_DIR)/5_1_grt_clock.segs
+            exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) $::top_clock_alone \
+                >@ stdout 2>@ stderr
+        }
         uplevel 1 [list ::global_route_stock {*}$args]
         # After the first route, and before the stage's repairs, the clock nets take
         # the routes that the tree stage balanced them on (top_clock_route.tcl), and the
         # clock's arrivals are reported on the signals' routes and then on those.
-        if {"-start_incremental" ni $args && "-end_incremental" ni $args} {
+        if {$first} {
             set_propagated_clock [all_clocks]
             estimate_parasitics -global_routing
             top_clock_arrivals
-            top_clock_routes_restore $::env(RESULTS_DIR)/4_cts_clock.segs \
+            top_clock_routes_restore $::env(RESULTS_DIR)/5_1_grt_clock.segs \
                 $::env(RESULTS_DIR)/5_1_grt_routes.segs
             estimate_parasitics -global_routing
             top_clock_arrivals
