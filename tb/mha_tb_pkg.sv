@@ -258,6 +258,7 @@ package mha_tb_pkg;
         return;
       end
       if (!request.first_beat_seen) begin
+        check_line_order(request);
         request.first_beat_seen = 1;
         request.first_beat_time = now;
         request.low_half = data;
@@ -277,16 +278,35 @@ package mha_tb_pkg;
       finish(request);
     endfunction
 
-    // Requests of one head to one line complete in link order
-    function void finish(mha_request request);
-      if (!request.expect_error) begin
-        foreach (outstanding[tag]) begin
-          if (!outstanding[tag].expect_error && outstanding[tag].dpa == request.dpa
-              && outstanding[tag].link_order < request.link_order)
-            env.fail($sformatf("head %0d: tag %h on line %h completed before the older tag %h",
-                               head, request.tag, request.dpa, tag));
+    // Requests of one head to one line complete in link order. A read counts as
+    // complete once its first data beat has reached the host, so its data must not
+    // pass the completion of an older write to the line.
+    function void check_line_order(mha_request request);
+      if (request.expect_error)
+        return;
+      foreach (outstanding[tag]) begin
+        mha_request older;
+        older = outstanding[tag];
+        if (!older.expect_error && older.dpa == request.dpa && older.link_order < request.link_order) begin
+          if (request.write)
+            env.fail($sformatf("head %0d: write tag %h on line %h completed before the older %s tag %h",
+                               head, request.tag, request.dpa, kind(older), tag));
+          else
+            env.fail($sformatf("head %0d: read tag %h on line %h delivered data before the completion of the older %s tag %h",
+                               head, request.tag, request.dpa, kind(older), tag));
         end
       end
+    endfunction
+
+    function string kind(mha_request request);
+      if (request.write)
+        return "write";
+      return "read";
+    endfunction
+
+    function void finish(mha_request request);
+      if (request.write || !request.first_beat_seen)
+        check_line_order(request);
       outstanding.delete(request.tag);
       completed++;
     endfunction

@@ -974,7 +974,34 @@ module mha_top_tb;
       void'(read(2, line));
       wait_idle();
     end
+
+    parked_completions();
     set_latency(4, 40);
+  endtask
+
+  // Write and read-back of one line behind parked completions
+  // Head 1's host stops taking S2M messages for a burst of writes, a write of one
+  // line and a read of that line right behind it, and then takes them only now and
+  // then. The burst's completions fill the NDR queue, so the line's own completion
+  // waits for room while the read, refused at first, is replayed behind it.
+  task automatic parked_completions();
+    set_hosts(100, 100, 4);
+    set_latency(4, 12);
+    for (int round = 0; round < 16; round++) begin
+      dpa_line_t line;
+      line = private_line(1, 700 + 5 * round);
+      env.host[1].ready_percent = 0;
+      for (int i = 0; i < 6 + round % 4; i++)
+        void'(write(1, private_line(1, 800 + 16 * round + i)));
+      if (round % 4 == 3)
+        void'(write_host(1, failing_line(round, 40 + round)));
+      void'(write(1, line));
+      void'(read(1, line));
+      cycles(60 + 7 * round);
+      env.host[1].ready_percent = 25;
+      wait_idle();
+    end
+    set_hosts(100, 100, 4);
   endtask
 
   // Failing requests between good ones
