@@ -479,4 +479,6 @@ made but not yet shown on a signed build.
      - None yet. The hazard entry of a write must stay until its completion
        has been sent, or a parked completion must hold back younger requests
        of its head to the same line.
-     - open; a directed run that reproduces it is to be added to the bench
+     - test=one_head_replay, whose last phase writes a line and reads it back
+       from head 1 while its host takes S2M messages only now and then; it
+       fails on the current RTL and is listed as open

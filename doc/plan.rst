@@ -1127,7 +1127,10 @@ two MC models and a register-port driver, which follow the interface
 specification. Its scoreboard checks every completion, read-data line and
 snoop against the reference model: each read's data against the commit orders
 that the interface specification allows, each head's S2M order, snoop targets
-and BITags, and every request at the MC ports. Each run powers up, programs
+and BITags, and every request at the MC ports. The requests of one head to one
+line must complete in link order, and a read counts as complete at its first
+data beat, so its data must never reach the host before the completion of an
+older write of that head to the line. Each run powers up, programs
 the decoders, enables the links and runs its traffic. It then waits until
 every host is idle and checks FREE_IDS, STATUS and the ERRORS count of every
 head that was not reset. A run fails on any mismatch, when no request
@@ -1148,7 +1151,8 @@ collide_line     every head on a few lines, ownership rounds of reads and a writ
 collide_set      refusals, replays and evictions in one set, a read in each cycle around the
                  release it waits for, evictions into a nearly full hazard set
 one_head_replay  one head writes a line that is in flight elsewhere and then other lines,
-                 with MCs of 3 and 12 request credits
+                 with MCs of 3 and 12 request credits, then writes lines and reads each
+                 back at once while its host takes S2M messages only now and then
 errors           failing requests between good ones, Err completions held by a host that
                  takes no S2M message, random windows and permission maps, every offset bit
                  of every decoder
@@ -1213,3 +1217,39 @@ figure stayed between 816 and 868 when the MC latency was set to 2, 4, 8 to
 24 and 40 cycles in scratch builds of the bench, so the MCs do not set it. Its
 cause in the device has not been traced. The twelve runs took 23.2 and
 24.5 s of simulation together in two such checks on that commit.
+
+Completion order on one line
+----------------------------
+
+A write's completion can be held at the top after its MC has answered, when the
+head's NDR queue is full. The read of the same line that follows it on the
+link must still reach the host after that completion (interface specification,
+section Where requests meet). The last phase of ``one_head_replay`` builds
+this case from head 1 in 16 rounds. In each round the host stops taking S2M
+messages, sends 6 to 9 writes to other lines of its private window (every
+fourth round also a failing write), then a write of line X and a read of X,
+and 60 to 165 core cycles later takes S2M messages in 25% of its cycles until
+it is idle. The MCs answer in 4 to 12 cycles. The read is refused while the
+write is in flight and is replayed, so it is committed as soon as the write's
+MC has answered.
+
+On the RTL of commit f62e801 the phase fails in 4 of the 16 rounds (3, 8, 11
+and 15), and the other eleven runs pass. The first message is::
+
+   BENCH FAIL at 8711.750 ns: head 1: read tag 00b2 on line 0084002cb delivered data before the completion of the older write tag 00b1
+
+No data check fails, because the MC has already written the line. The run
+stays in the bench as an open item until the RTL keeps the order. In scratch
+builds of the bench, the phase passed when the host took every S2M message
+(no throttle at all) and when it took every message after the stall, and it
+failed in 4 rounds when the host took 25% of them throughout without the stall.
+So the order is lost while the host drains slowly, not while it stalls.
+
+=========================================  ==========================
+host S2M ready after the burst             rounds out of order (of 16)
+=========================================  ==========================
+25% after a full stall (the bench)         4
+25% throughout, no stall                   4
+100% after a full stall                    0
+100% throughout                            0
+=========================================  ==========================

@@ -53,7 +53,7 @@ The table holds the specification's targets against what has been measured. Each
 Closed:
 - Specification, interface, integration notes and the design-review table (`doc/`), with the review's thirteen rows, the six cases of a second review, ten later changes and the twelve rows of the routed top's review (T1 to T12).
 - Murphi models of the messages and of the top pipeline, each checked in under five minutes, with seven planted faults each rejected.
-- The full RTL at full size, the reference model and the self-checking testbench (twelve runs, all passing at 41196c8).
+- The full RTL at full size, the reference model and the self-checking testbench (twelve runs, all passing at 41196c8; since f62e801 `one_head_replay` fails on review row T12, below).
 - Constraints by mode for both levels, the flow with our own hooks, scan swap and stitching by location at both levels, the shift simulation and the four-state reset check.
 - The head partition signed off on the current RTL: routed to GDS (0 router violations), two scripted ECO rounds on the routed database (`make head-eco`), its hand-off views (`make head-views`), and a whole sign-off run with SIGNOFF PASS (rebuilt after the assertion guards, run on commit 9e0145e), with our own floorplan, tree, cell, shift and reset checks passing on it. Rebuilt from an empty build folder at commits 09a0185 and cb21c30, it passes again with the same figures.
 - The top placed on the current RTL with its own paths meeting 1.25 ns (ideal clocks), its three `core_clk` chains and one `cfg_clk` chain stitched, and its tree built with the gated branches and the heads' clock pins balanced against the free tree (`flow/scripts/top_gate_balance.tcl`, `flow/scripts/top_head_balance.tcl`).
@@ -80,7 +80,7 @@ Open (each is in `signoff/pending` or in the review table):
 - The tree (row T3): on cb21c30 the top's registers spread from 546.1 to 635.5 ps, 171.4 ps across the hierarchy on one joined SPEF, SRAM pins up to 619.9 ps. The routers kept the global-route estimate within 20 ps (`runs/18_top_clock_grt_vs_route.rst`), so the cause was the tree stage: the clock-tree views' later heads and the long-net split after the balance. The plan now gives the tree's window for every sink (section Clock trees of `doc/plan.rst`). On the rebuilt top the tree stage put the top's registers at 468.0 to 533.9 ps and the heads' at 439.8 to 499.4 ps (94.1 ps across the hierarchy) on placement parasitics, but on the global routes the registers spread from 498.8 to 726.3 ps, the latest on the gated beat clocks of `g_dispatch[1]`, whose registers lie over 180 um; that branch must be balanced on a better estimate before the top is routed.
 - Shift mode (row T8): on cb21c30 the heads' S2M outputs missed output hold by up to 205.9 ps at SS, the register port's synchronizer input by 61.1 ps and `cfg_rst_n` removal by 17.4 ps; flat shift hold reads -223.0 ps at SS. Hold in shift is now cut only where no flop captures the path, each exception proved on the netlist (`scripts/shift_exceptions.tcl`), and both ECO rounds repair the rest in shift. With the new constraints, cb21c30 is left with -131.7 ps at SS on five `head_clk` scan outputs and `cfg_rst_n` removal at -17.4 ps, which a scratch run of the shift pass took to +13.8 ps at SS and +1.1 ps at FF with 11 buffers (`runs/23_shift_mode_classes.rst`); the rounds as a whole have not run, and flat shift timing still reads -210.8 ps, 116 endpoints of it at the heads' own synchronizers, whose exception waits for the head's next rebuild.
 - Flat timing on one joined SPEF (row T6, `runs/19_flat_timing_joined_spef.rst`): on cb21c30, functional `core_clk` hold from the heads into the top -5.0 ps at SS and -6.7 ps at FF (the top's ECO rounds now repair hold to 8 ps for it, row T7); each head's `head_clk` hold +1.0 ps at FF, as on the head alone, so the head is not repaired again. Its group items also fail on two artefacts of the flat budgets (306 memory-controller inputs and two scan inputs timed from a head register), which are not fixed. The top's wires into the heads' input pins reach the heads' first cells with up to 1,135 ps of slew at SS (185 pins over 320 ps); the top's flow constraints now carry a design slew limit of 320 ps, which its repairs will apply at the heads' pins, not yet shown on a build.
-- A head's read of a line can complete before that head's older write of the same line, when the write's completion is parked after its hazard entry is released (row T12, found by a stress run outside the bench on the RTL before this change); not fixed, and no bench run reproduces it yet.
+- A head's read of a line can deliver its data before that head's older write of the same line completes, when the write's completion is parked after its hazard entry is released (row T12). The last phase of `test=one_head_replay` reproduces it in 4 of 16 rounds (first at 8711.750 ns) and the scoreboard's line-order rule flags it, so the run fails. The coverage and mutant checks need every run to pass and cannot run either, and the gate-level runs of a whole sign-off run will fail the same way (not run on this change). The bench, coverage and mutant items stand in `signoff/pending` for both levels until the RTL is fixed (section Completion order on one line of `doc/plan.rst`).
 - The size check's 52,850 cells leave 1,150 below the limit of 54,000, and an equivalent rewrite of the spare's priority gave 54,769, so any later RTL change must be counted again. The spare serves one head at a time: two heads streaming writes at once get 944 and 611 beats per 1,000 cycles (scratch run of the RTL of 3a631c1), which the requirements do not ask for.
 - The top's mutants stand at 26 of 30, exactly at the bar. The six survivors are traced in `runs/07_gatesim_and_head_mutants.rst`: two are equivalent, one changes an order that the interface leaves free, and three change a reset handshake that the other crossings hide.
 - After a core reset a link port can still take a transfer for up to four `head_clk` edges (review row C10).
