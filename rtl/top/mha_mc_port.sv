@@ -276,12 +276,10 @@ module mha_mc_port #(
   logic         b_write;
   logic         b_drop;
   logic         b_direct;
-  logic         b_parked;
   logic         b_stored;
   logic [511:0] b_data;
   logic [511:0] b_data_n;
   logic         b_issue;
-  logic         b_release;
   logic         b_finish;
 
   // The bank requests of stage B get flops of their own, so the buffer's line choice
@@ -302,7 +300,6 @@ module mha_mc_port #(
     b_write <= stage_write;
     b_drop <= stage_drop;
     b_direct <= claim_grant;
-    b_parked <= pick_parked;
     b_stored <= !response_valid;
     b_data_n <= ~response_data;
   end
@@ -331,25 +328,12 @@ module mha_mc_port #(
 
   always_comb begin
     b_finish = 1'b0;
-    b_release = 1'b0;
     if (b_valid) begin
       case (b_kind)
-        Response: begin
-          b_finish = b_drop || b_direct;
-          b_release = b_drop || b_direct || b_write;
-        end
-        Retry: begin
-          b_finish = 1'b1;
-          b_release = !b_write;
-        end
-        Retire: begin
-          b_finish = 1'b1;
-          b_release = !b_write || !b_parked;
-        end
-        default: begin
-          b_finish = 1'b0;
-          b_release = 1'b0;
-        end
+        Response: b_finish = b_drop || b_direct;
+        Retry:    b_finish = 1'b1;
+        Retire:   b_finish = 1'b1;
+        default:  b_finish = 1'b0;
       endcase
     end
   end
@@ -364,7 +348,10 @@ module mha_mc_port #(
       release_valid <= 1'b0;
     end else begin
       free_valid <= b_finish;
-      release_valid <= b_release;
+      // The hazard entry goes with the ID. A parked write completion keeps it until
+      // the retry delivers the Cmp, or a younger request of its head to the same line
+      // could be committed and complete first.
+      release_valid <= b_finish;
     end
     free_id <= b_id;
     release_entry <= header_read_data[7:0];
