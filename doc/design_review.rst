@@ -474,9 +474,16 @@ made but not yet shown on a signed build.
        in the NDR queue and is parked for a retry. The read of X is committed
        and its data reach the host before the write's completion, against the
        order of one head's requests to one line. A stress run outside the
-       bench (8% failing writes, slow S2M) showed it.
+       bench (8% failing writes, slow S2M) showed it. Two writes of one head to
+       one line fail the same way when both completions are parked, because
+       the MC port retries parked completions in round-robin order of ID, not
+       by age.
      - serious
-     - None yet. The hazard entry of a write must stay until its completion
-       has been sent, or a parked completion must hold back younger requests
-       of its head to the same line.
-     - open; a directed run that reproduces it is to be added to the bench
+     - A transaction's hazard entry is now released with its ID. A parked write
+       completion keeps its entry until its retry delivers the Cmp, or until a
+       head reset retires it, so a younger request to the line waits as for any
+       line in flight. The size check counts 53,160 of 54,000 cells (52,850
+       before).
+     - every bench run, with test=workload (1000 lines per 1,000 cycles) and
+       test=one_head_rate (1000 write and 997 read beats) unchanged, ``size``;
+       the directed run of this case is still to be added to the bench
