@@ -120,7 +120,11 @@ module mha_s2m_dispatch (
   logic [2:0] credits_after;
 
   assign credits_after = credits_free - 3'(any_send);
-  assign line_ok = !line_claimed && !(beat_valid && !send_beat) && credits_after != '0 && !head_reset;
+
+  // A line waits for queued completions, since the read it carries may be younger than
+  // a write to the same line whose Cmp is still queued.
+  assign line_ok = !line_claimed && !(beat_valid && !send_beat) && credits_after != '0 && !head_reset
+                   && !ndr_valid;
   assign line_pick = claim_line == 2'b11 ? claim_turn : claim_line[1];
   assign ndr_room = 3'd4 - ndr_count - 3'(ndr_claimed[0]) - 3'(ndr_claimed[1]);
 
