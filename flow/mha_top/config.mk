@@ -115,16 +115,15 @@ export CLOCK_SPLIT_SPAN = 120
 # the data, and some leaf nets took detours of 60 um or more past their sinks. Note that
 # the global router applies this range only to nets that drive clock buffers: the last
 # net in front of the registers and SRAM pins routes on the signal layers, mostly M2 and
-# M3. The tree is balanced on global routes of its clock nets alone, and the global-route
-# stage keeps those routes for them (top_clock_route.tcl). Routed among the signals, the
+# M3. The global-route stage routes the clock nets alone first and keeps those routes
+# for them (top_clock_route.tcl). Routed among the signals, the
 # clock nets of 41196c8 took detours around the congested middle of the strip, where M6
 # is their only horizontal layer, and the registers spread from 498.8 to 726.3 ps,
 # against 488.2 to 554.4 ps for the same tree on its own routes (run record 25). On the
 # top of cb21c30 the routed clock timed within -20 to +12 ps of the global route's
 # estimate at every register.
 export MIN_CLK_ROUTING_LAYER = M5
-# The same ranges under names of our own, since the flow clears its routing variables
-# before the tree stage.
+# The same ranges for the session that routes the clock nets alone
 export CLOCK_ROUTE_LAYERS = $(MIN_CLK_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
 export SIGNAL_ROUTE_LAYERS = $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
 

@@ -24,11 +24,11 @@ while {$core_mean - $cfg_mean > 15.0 && $added < 60} {
         -buffer_name cfg_clk_delay_$added -net_name cfg_clk_delay_$added
     incr added
     if {$added % 4 == 0 || $core_mean - $cfg_mean < 100.0} {
-        top_tree_estimate
+        estimate_parasitics -placement
         set cfg_mean [mean_clock_arrival cfg_clk slow]
     }
 }
-top_tree_estimate
+estimate_parasitics -placement
 set cfg_mean [mean_clock_arrival cfg_clk slow]
 utl::info FLW 936 [format "cfg_clk: %d delay buffers at the root, registers' mean from %.1f to %.1f ps against core_clk's %.1f ps" \
     $added $start $cfg_mean $core_mean]

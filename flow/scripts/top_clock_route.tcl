@@ -5,9 +5,10 @@
 # its clock nets routed alone, and those routes put in place of the clock nets' routes
 # among the signals, spread from 488.2 to 554.4 ps: the rest were detours of the clock
 # nets around the congested middle of the strip, where M6 is their only horizontal
-# layer (run record 25). So the tree stage balances on routes of the clock nets alone,
-# and the global-route stage keeps those routes for the clock nets, leaving the router
-# to fit the signals around them.
+# layer (run record 25). So the global-route stage routes the clock nets alone first,
+# in a session of their own (top_clock_alone.tcl), and keeps those routes for them,
+# leaving the detailed router to fit the signals around them. The tree stage balances
+# on the placement estimate, which put that tree within 6 ps of its own routes.
 
 # Clock nets, by the tree builder's and our own buffers' signal type
 proc top_clock_nets {} {
@@ -18,36 +19,6 @@ proc top_clock_nets {} {
         }
     }
     return $nets
-}
-
-# Clock arrivals for the tree's balance
-# The first call routes the clock nets alone. The router keeps the nets to route from one
-# call to the next, and takes them as database nets, since set_nets_to_route looks names
-# up as patterns and misses every name with an escaped bracket (792 of 1,945 nets).
-# Later calls route again only the nets that the balance changed, as the router's
-# incremental mode tracks them, because the estimate refuses global-route parasitics
-# after a netlist edit outside that mode (EST-0104). Signal nets have no parasitics on
-# these routes, so top_tree_estimate_end goes back to the placement estimate for the
-# tree stage's repairs.
-proc top_tree_estimate {} {
-    if {![info exists ::top_tree_routed]} {
-        foreach net [top_clock_nets] {
-            grt::add_net_to_route $net
-        }
-        set_routing_layers -clock $::env(CLOCK_ROUTE_LAYERS)
-        set_routing_layers -signal $::env(SIGNAL_ROUTE_LAYERS)
-        global_route -congestion_iterations 10 -allow_congestion
-        set ::top_tree_routed 1
-    } else {
-        global_route -end_incremental -congestion_iterations 10 -allow_congestion
-    }
-    estimate_parasitics -global_routing
-    global_route -start_incremental
-}
-
-proc top_tree_estimate_end {} {
-    global_route -end_incremental -congestion_iterations 10 -allow_congestion
-    estimate_parasitics -placement
 }
 
 # Segment files: a net's name, then its segments between parentheses

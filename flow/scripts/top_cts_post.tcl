@@ -118,13 +118,8 @@ estimate_parasitics -placement
 # against 64.0 ps of spread for the other 13,024; run record 18).
 if {$::env(CLOCK_SPLIT_SPAN) > 0} {
     source [file join [file dirname [info script]] top_clock_split.tcl]
+    estimate_parasitics -placement
 }
-
-# The tree as built, on its own routes
-source [file join [file dirname [info script]] top_clock_route.tcl]
-source [file join [file dirname [info script]] top_clock_report.tcl]
-top_tree_estimate
-top_clock_arrivals
 
 # Gated branches, the heads and cfg_clk against the top's free tree
 # The heads' pins go back on the tree first, so that the gates are balanced on the
@@ -134,10 +129,8 @@ source [file join [file dirname [info script]] top_gate_balance.tcl]
 source [file join [file dirname [info script]] top_cfg_balance.tcl]
 
 # A head's clock pin counts with the insertion inside the head that its timing view gives.
-top_clock_arrivals
 report_clock_latency -include_internal_latency -digits 1
 report_clock_skew -setup -include_internal_latency -digits 1
-top_tree_estimate_end
 report_worst_slack -max
 report_worst_slack -min
 

@@ -8,7 +8,7 @@
 # GATE_BALANCE_TOLERANCE from the free registers' mean is moved here: an early gate gets
 # delay buffers in front of its CLK pin, and a late one is hung on the nearest clock net
 # that arrives earlier by the difference. Times are at the slow corner, each register's
-# latency the midpoint of its early and late arrival, on the clock nets' own global routes (top_clock_route.tcl).
+# latency the midpoint of its early and late arrival, on placement parasitics.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -134,7 +134,7 @@ dict for {name latencies} $groups {
         incr buffers
     }
     if {$step eq ""} {
-        top_tree_estimate
+        estimate_parasitics -placement
         sta::worst_slack_cmd max
         set step [expr {[slow_arrival [gate_clock_pin $name]] - $start}]
         utl::info FLW 935 [format "one %s adds %.1f ps in front of a gate" $::env(CLOCK_DELAY_CELL) $step]
@@ -192,7 +192,7 @@ foreach name [array names moves] {
         $name $offset $start [$net getName] $arrival $distance]
 }
 
-top_tree_estimate
+estimate_parasitics -placement
 set groups [gate_groups]
 set all {}
 dict for {name latencies} $groups {

@@ -12,7 +12,7 @@ set block [ord::get_db_block]
 # delayed to the latest head, and the earlier heads to the top's mean: the middle of a
 # head's insertion (its view's min and max clock tree path) meets the mean of the top's
 # registers, with the pin at most HEAD_PIN_LATENCY_LIMIT after the root (the plan allows
-# 300 ps). Times are at the slow corner, on the clock nets' own global routes (top_clock_route.tcl).
+# 300 ps). Times are at the slow corner, on placement parasitics.
 proc head_tree_path {lib_file pin_name} {
     set file [open $lib_file]
     set text [read $file]
@@ -87,7 +87,7 @@ foreach entry $::top_head_clocks {
     lappend heads $head
     [[$block findInst $head] findITerm core_clk] connect $root_net
 }
-top_tree_estimate
+estimate_parasitics -placement
 set step [expr {round($::env(CLOCK_REPEATER_DISTANCE) * $dbu)}]
 foreach head $heads {
     set pin [get_pins $head/core_clk]
@@ -119,7 +119,7 @@ foreach head $heads {
     }
     utl::info FLW 928 [format "%s/core_clk on %s through %d repeaters" $head [$root_net getName] $index]
 }
-top_tree_estimate
+estimate_parasitics -placement
 
 # Register tree against the heads
 # The rest of the tree then waits for the latest head: delay buffers on the port's net,
@@ -151,7 +151,7 @@ while {$latest + $inside - $top_mean > 15.0 && $padded < 16} {
             -buffer_name core_clk_head_pad_$padded -net_name core_clk_head_pad_$padded
     }
     incr padded
-    top_tree_estimate
+    estimate_parasitics -placement
     set top_mean [mean_clock_arrival core_clk slow]
 }
 set pin_target [expr {min($top_mean - $inside, $::env(HEAD_PIN_LATENCY_LIMIT))}]
@@ -169,7 +169,7 @@ foreach head [lsort $heads] {
             -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu + 1.0}]] \
             -buffer_name ${head}_clk_delay_$added -net_name ${head}_clk_delay_$added
         incr added
-        top_tree_estimate
+        estimate_parasitics -placement
         set arrival [pin_arrival $pin_name core_clk slow]
     }
     utl::info FLW 927 [format "%s/core_clk: %d delay buffers, pin at %.1f ps, registers inside at %.1f to %.1f ps" \
