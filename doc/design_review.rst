@@ -479,13 +479,16 @@ made but not yet shown on a signed build.
        the MC port retries parked completions in round-robin order of ID, not
        by age.
      - serious
-     - A transaction's hazard entry is now released with its ID. A parked write
-       completion keeps its entry until its retry delivers the Cmp, or until a
-       head reset retires it, so a younger request to the line waits as for any
-       line in flight. The size check counts 53,160 of 54,000 cells (52,850
-       before).
+     - The read's data passed the Cmp in the head's link, whose NDR and DRS
+       registers each loaded on its own channel's ready. Each now loads only
+       when the other is empty or being taken. In the top, a transaction's
+       hazard entry is now released with its ID, so a parked write completion
+       keeps its line until its retry delivers the Cmp or a head reset retires
+       it, and the S2M dispatch grants no read line while a completion is
+       queued. The head must be rebuilt and signed again. The top's size check
+       counted 53,160 of 54,000 cells with the hazard change (52,850 before).
      - test=one_head_replay, whose last phase writes a line and reads it back
        from head 1 while its host takes S2M messages only now and then (it
-       failed before the change), with every other bench run unchanged
-       (test=workload 1000 lines per 1,000 cycles, test=one_head_rate 1000
-       write and 997 read beats), and ``size``
+       failed in 4 of 16 rounds before), with every other bench run unchanged
+       (test=workload 1001 lines per 1,000 cycles, test=one_head_rate 1000
+       write and 997 read beats)

@@ -1238,8 +1238,7 @@ and 15), and the other eleven runs pass. The first message is::
 
    BENCH FAIL at 8711.750 ns: head 1: read tag 00b2 on line 0084002cb delivered data before the completion of the older write tag 00b1
 
-No data check fails, because the MC has already written the line. The run
-stays in the bench as an open item until the RTL keeps the order. In scratch
+No data check fails, because the MC has already written the line. In scratch
 builds of the bench, the phase passed when the host took every S2M message
 (no throttle at all) and when it took every message after the stall, and it
 failed in 4 rounds when the host took 25% of them throughout without the stall.
@@ -1253,3 +1252,14 @@ host S2M ready after the burst             rounds out of order (of 16)
 100% after a full stall                    0
 100% throughout                            0
 =========================================  ==========================
+
+The cause was in the head's link. Its NDR and DRS output registers loaded from
+the crossing FIFO each on its own channel's ready, so a read's DRS could load
+and leave while the older write's Cmp still waited in the NDR register for
+``ndr_ready``. Each register now loads only when the other is empty or being
+taken, which keeps the rule that a stall on one channel holds every later NDR
+and DRS. The top keeps two related changes. A write's hazard entry is released
+with its ID, so a completion parked for lack of NDR room still holds its line,
+and the S2M dispatch grants no read line while a completion is queued. With
+all three, every run passes (run record 25), with the workload at 1001 lines
+per 1,000 cycles and one head alone at 1000 write and 997 read beats.

@@ -50,8 +50,11 @@ module mha_head_s2m_link (
 
   assign ndr_free = !s2m_ndr_valid || s2m_ndr_ready;
   assign drs_free = !s2m_drs_valid || s2m_drs_ready;
-  assign load_ndr = fifo_valid && (kind == KIND_NDR) && ndr_free;
-  assign load_drs = fifo_valid && (kind == KIND_DRS) && drs_free;
+
+  // An NDR or DRS leaves only when the other channel's register is empty or being
+  // taken, so that a stall on one channel holds every later message of both.
+  assign load_ndr = fifo_valid && (kind == KIND_NDR) && ndr_free && drs_free;
+  assign load_drs = fifo_valid && (kind == KIND_DRS) && drs_free && ndr_free;
   assign load_snoop = fifo_valid && (kind == KIND_BISNP) && ndr_free && drs_free && !snoop_full;
   assign fifo_pop = load_ndr || load_drs || load_snoop;
 
