@@ -3,6 +3,10 @@
 source [file join [file dirname [info script]] top_clock_route.tcl]
 read_db $::env(ODB)
 
+# Pin access as the stage's session has it, since the router places each pin by its
+# access points and a route from the pin's shape alone missed one (GRT-0263).
+pin_access
+
 foreach net [top_clock_nets] {
     grt::add_net_to_route $net
 }
