@@ -469,23 +469,35 @@ made but not yet shown on a signed build.
        gives the parts and their times.
      - open
    * - T12
-     - Head 1 writes line X and then reads it. The write's MC reports it done,
-       the write releases its hazard entry, and its completion finds no room
-       in the NDR queue and is parked for a retry. The read of X is committed
-       and its data reach the host before the write's completion, against the
-       order of one head's requests to one line. A stress run outside the
-       bench (8% failing writes, slow S2M) showed it. Two writes of one head to
-       one line fail the same way when both completions are parked, because
-       the MC port retries parked completions in round-robin order of ID, not
-       by age.
+     - Head 1 writes line X and then reads it while its host takes S2M
+       messages only now and then. The top commits the read after the
+       write's Cmp and sends the Cmp to the head first, but on the head's link
+       side the Cmp waits in the NDR output register with ``ndr_ready`` low
+       while the read's first DRS beat is loaded into the DRS output register,
+       and the host takes that beat 16 ns before the Cmp (read tag 00b2 at
+       8711.75 ns, write tag 00b1 at 8727.75 ns). Each output register was
+       loaded whenever it alone was free, so NDR and DRS passed each other in
+       both directions, against the interface rule that a stall on either
+       channel holds every later NDR and DRS. At the top the case had two
+       more forms. A write's completion parked for lack of NDR room released
+       its hazard entry early, so the read was committed ahead of the Cmp
+       (and a second write to the line could complete first, because parked
+       completions are retried in round-robin order of ID), and a read line
+       could be granted past a Cmp still in the dispatch's NDR queue. A stress
+       run outside the bench (8% failing writes, slow S2M) first showed the
+       case.
      - serious
-     - A transaction's hazard entry is now released with its ID. A parked write
-       completion keeps its entry until its retry delivers the Cmp, or until a
-       head reset retires it, so a younger request to the line waits as for any
-       line in flight. The size check counts 53,160 of 54,000 cells (52,850
-       before).
-     - test=one_head_replay, whose last phase writes a line and reads it back
-       from head 1 while its host takes S2M messages only now and then (it
-       failed before the change), with every other bench run unchanged
-       (test=workload 1000 lines per 1,000 cycles, test=one_head_rate 1000
-       write and 997 read beats), and ``size``
+     - The head loads an NDR or DRS from its crossing FIFO only when both
+       output registers are empty or being taken, and asserts that the two
+       are never offered together. At the top a transaction's hazard entry is
+       released with its ID, so a parked Cmp keeps its line, and the dispatch
+       grants a read line only while its NDR queue is empty. The head change
+       needs a new synthesis, implementation and sign-off of the head. Size
+       checks count 36,382 of 75,000 cells in the head (36,275 before) and
+       53,388 of 54,000 in the top (53,160 before the dispatch change).
+     - test=one_head_replay, whose last phase builds the case in 16 rounds
+       and now passes, every other run unchanged (test=workload 1001 lines per
+       1,000 cycles, test=one_head_rate 1000 write and 997 read beats), the
+       head's link-side assertion, ``size`` of both levels; no run covers the
+       dispatch's rule alone, since every run passes without it; the head's
+       rebuild and sign-off open

@@ -27,10 +27,10 @@ hardened head partition and 14 SRAM macros.
 ============  ===========================  ======  ===========  ===============  ==============================================
 level         instances                    plan    synthesized  size check       contents
 ============  ===========================  ======  ===========  ===============  ==============================================
-``mha_head``  4 (``u_head0`` to            25,000  39,270       36,275 of        link-side ports, async FIFOs, HDM decode, pool
+``mha_head``  4 (``u_head0`` to            25,000  39,352       36,382 of        link-side ports, async FIFOs, HDM decode, pool
               ``u_head3``), one GDS                             75,000           permission, credit queue, S2M landing buffer,
                                                                                  reverse decode for snoops, head registers
-``mha_top``   1                            18,000  58,882 and   52,850 of        request pipeline, free-ID counters, hazard
+``mha_top``   1                            18,000  59,553 and   53,388 of        request pipeline, free-ID counters, hazard
                                                    14 macros    54,000           table, sharer tracker, snoop table, write
                                                                                  buffer, header store, MC ports, S2M dispatch,
                                                                                  register port
@@ -42,21 +42,24 @@ of each level), before scan insertion and timing repair, with the macros and
 heads left out. "Size check" is the part of that count which its size check
 holds to 1.5 times the specification's cell limit (50,000 for the head and
 36,000 for the top, twice the plan's figures), which is every cell but buffers
-and ties. The head was counted with ``signoff run --only size`` at commit
-b1b507f, and its netlist is the same, byte for byte, as the one in its signed
-run (eco2, signed on 9e0145e). The top was counted the same way on the flow's
-synthesis of commit 41196c8, the RTL of the top now being rebuilt, whose whole
-sign-off run has not been made yet.
+and ties. Both levels were counted with ``signoff run --only size`` on the
+flow's synthesis of the RTL that keeps the S2M order on one line (see
+Completion order on one line). The head's link side changed there, so its
+netlist is no longer the one of its signed run (eco2, signed on 9e0145e, 36,275
+in the check), and the head must be built and signed again. The top's whole
+sign-off run on this RTL has not been made yet.
 
 The plan's figures were estimates, and both levels came out well above them.
 The head at 39,270 cells is 57% over its 25,000. The top at 58,882 is 3.3 times
 its 18,000. At commit cb21c30 it had 55,505 cells, 49,868 of them in the check.
 The write path that lets one head keep its link busy (see Write path) adds one
-spare line that the heads share, and the check now counts 52,850 against the
-limit of 54,000. Two earlier forms of that change were over the limit: a
-second 512-bit line slot in every head's assembly (commit 29bc4af, 58,323 in
-the check) and a 256-bit staging register with a 256-bit spare in every head
-(commit 28b706a, 55,238). Nothing has been padded or cut to reach a figure.
+spare line that the heads share, and the check counted 52,850 against the
+limit of 54,000. The rules that keep a write's Cmp ahead of a later read of
+its line brought it to 53,388. Two earlier forms of that change were over the
+limit: a second 512-bit line slot in every head's assembly (commit 29bc4af,
+58,323 in the check) and a 256-bit staging register with a 256-bit spare in
+every head (commit 28b706a, 55,238). Nothing has been padded or cut to reach a
+figure.
 
 Cells by unit
 -------------
@@ -143,8 +146,9 @@ sums do. With a second line slot in every head (29bc4af) the units grew by
 4,482 cells against cb21c30 but the flat count by 8,947, and where the older
 flat netlist saved those cells has not been traced (run record 21). With the
 shared spare the units add up to 4,557 cells (7.7%) more than the flat
-netlist. The check's 52,850 leaves 1,150 cells below the limit, so a later
-change anywhere in the top must be counted again.
+netlist. The check's 53,388 leaves 612 cells below the limit, so a later
+change anywhere in the top must be counted again. The dispatch's one extra
+term in its line condition moved the check by 228 cells.
 
 Data flow
 =========
@@ -479,17 +483,20 @@ back to back, and a snoop waits while a line is claimed or held. A credit that
 comes back from the head is used in the cycle in which it arrives.
 
 Completions are claimed a cycle ahead like lines. A write completion that
-finds no room in the NDR queue is parked in the transaction table and retried,
-so it enters the committed order later than its hazard release. A later write
-to the same line by another head can then send this head a snoop before the
-Cmp. The host sees a snoop for a line with its own write outstanding, sends
-BIConflict and drops the line, which is the host rule in the interface
-specification, so the data stay coherent.
+finds no room in the NDR queue is parked in the transaction table and retried.
+The write keeps its ID and its hazard entry until the retry puts the Cmp into
+the NDR queue, so a younger request to the line from any head waits as for any
+line in flight. A line is claimed only while the NDR queue is empty, so read
+data never pass a queued Cmp.
 
 The head merges its own error completions into the stream from the landing
-buffer and sends it into ``head_clk`` through one async FIFO. At the FIFO's
-front, NDR and DRS leave on their channels in order. A BISnp at the front
-moves into an 8-entry snoop queue on the link side and leaves on ``bisnp``.
+buffer and sends it into ``head_clk`` through one async FIFO. NDR and DRS
+have an output register each, and the message at the FIFO's front moves into
+its register only when both registers are empty or being taken. A host that
+holds ``ndr_ready`` low therefore also holds every later DRS beat, and the
+other way round, and at most one of the two channels is valid at a time. A
+BISnp at the front moves into an 8-entry snoop queue on the link side under
+the same condition and leaves on ``bisnp``.
 Later NDR and DRS may pass a waiting snoop, but a snoop never leaves before an
 NDR or DRS committed ahead of it.
 
@@ -1221,35 +1228,61 @@ cause in the device has not been traced. The twelve runs took 23.2 and
 Completion order on one line
 ----------------------------
 
-A write's completion can be held at the top after its MC has answered, when the
-head's NDR queue is full. The read of the same line that follows it on the
-link must still reach the host after that completion (interface specification,
-section Where requests meet). The last phase of ``one_head_replay`` builds
-this case from head 1 in 16 rounds. In each round the host stops taking S2M
-messages, sends 6 to 9 writes to other lines of its private window (every
-fourth round also a failing write), then a write of line X and a read of X,
-and 60 to 165 core cycles later takes S2M messages in 25% of its cycles until
-it is idle. The MCs answer in 4 to 12 cycles. The read is refused while the
-write is in flight and is replayed, so it is committed as soon as the write's
-MC has answered.
+The read of a line that follows a write of the same line on one head's link
+must reach the host after the write's Cmp (interface specification, section
+Where requests meet). Three rules keep this order, two at the top and one in
+the head (see S2M order). The write keeps its hazard entry until its Cmp is in
+the NDR queue, the dispatch claims no line while that queue holds a Cmp, and
+the head's link side loads an NDR or DRS only when both output registers are
+free.
 
-On the RTL of commit f62e801 the phase fails in 4 of the 16 rounds (3, 8, 11
-and 15), and the other eleven runs pass. The first message is::
+The last phase of ``one_head_replay`` builds this case from head 1 in 16
+rounds. In each round the host stops taking S2M messages, sends 6 to 9 writes
+to other lines of its private window (every fourth round also a failing
+write), then a write of line X and a read of X, and 60 to 165 core cycles
+later takes S2M messages in 25% of its cycles until it is idle. Its
+``ndr_ready`` and ``drs_ready`` are drawn apart, so one channel is often ready
+while the other is not. The MCs answer in 4 to 12 cycles. The read is refused
+while the write is in flight and is replayed.
+
+With the two top rules alone the phase failed in 4 of the 16 rounds (3, 8, 11
+and 15), at the same times as without them. The first message was::
 
    BENCH FAIL at 8711.750 ns: head 1: read tag 00b2 on line 0084002cb delivered data before the completion of the older write tag 00b1
 
-No data check fails, because the MC has already written the line. The run
-stays in the bench as an open item until the RTL keeps the order. In scratch
-builds of the bench, the phase passed when the host took every S2M message
-(no throttle at all) and when it took every message after the stall, and it
-failed in 4 rounds when the host took 25% of them throughout without the stall.
-So the order is lost while the host drains slowly, not while it stalls.
+We traced round 3 in a scratch build of the bench. The top kept the order,
+and the head lost it at its link outputs:
 
-=========================================  ==========================
-host S2M ready after the burst             rounds out of order (of 16)
-=========================================  ==========================
-25% after a full stall (the bench)         4
-25% throughout, no stall                   4
-100% after a full stall                    0
-100% throughout                            0
-=========================================  ==========================
+===========  ===============================  ==============================================
+time (ns)    place                            event
+===========  ===============================  ==============================================
+8623.125     MC0 response                     write 00b1 (ID 0x00) done
+8625.625     S2M dispatch                     Cmp 00b1 delivered into the NDR queue
+8628.125     ``dn_s2m``                       Cmp 00b1 to the head
+8633.125     ``up_req``                       read 00b2 replayed
+8640.625     MC0 request                      read 00b2
+8654.375     MC0 response                     read data of 00b2
+8658.125     ``dn_s2m``                       DRS beats of 00b2, 1.25 ns apart
+8665.625     head's S2M crossing FIFO         Cmp 00b1 written
+8675.625     head's S2M crossing FIFO         DRS beat 0 of 00b2 written
+8707.750     head's NDR output register       Cmp 00b1 loaded
+8709.750     head's DRS output register       beat 0 of 00b2 loaded, Cmp waiting
+8711.750     host                             beat 0 of 00b2 taken, Cmp still waiting
+8727.750     host                             Cmp 00b1 taken
+===========  ===============================  ==============================================
+
+The phase also passed without the head's rule when the host took every S2M
+message, because both channels were then always ready. No data check failed, because the MC had already written the line. With the head's
+rule the phase passes in every round, and the link-side assertion that NDR and
+DRS are never offered together fires at 8338.0 ns on the old logic. No run
+reaches the form that the dispatch's rule covers, because every run also
+passes with the head's rule and without the dispatch's.
+
+=================================  ===========================  ================  ==========
+figure                             run                          top rules alone   all three
+=================================  ===========================  ================  ==========
+rounds out of order (of 16)        one_head_replay              4                 0
+lines_per_kcycle                   workload                     1001              1001
+head_write_beats_per_kcycle        one_head_rate                1000              1000
+head_read_beats_per_kcycle         one_head_rate                997               997
+=================================  ===========================  ================  ==========

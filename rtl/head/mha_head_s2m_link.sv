@@ -1,6 +1,7 @@
 // Link side of the S2M path. NDR and DRS messages leave the crossing FIFO in committed
-// order, each into its own output register. A snoop at the FIFO front moves into the
-// snoop queue only when both output registers are empty or being taken, so it never
+// order, each into its own output register, and a message is loaded only when both
+// registers are empty or being taken, so at most one of them is valid at a time. A snoop
+// at the FIFO front moves into the snoop queue under the same condition, so it never
 // overtakes an earlier NDR or DRS, while later NDR and DRS can pass a waiting snoop.
 module mha_head_s2m_link (
   input  logic          clk,
@@ -43,16 +44,20 @@ module mha_head_s2m_link (
   // FIFO front dispatch
   logic ndr_free;
   logic drs_free;
+  logic stream_free;
   logic snoop_full;
   logic load_ndr;
   logic load_drs;
   logic load_snoop;
 
+  // A stall on either channel holds every later NDR and DRS, or a read's data could
+  // reach the host ahead of an older write's Cmp to the same line.
   assign ndr_free = !s2m_ndr_valid || s2m_ndr_ready;
   assign drs_free = !s2m_drs_valid || s2m_drs_ready;
-  assign load_ndr = fifo_valid && (kind == KIND_NDR) && ndr_free;
-  assign load_drs = fifo_valid && (kind == KIND_DRS) && drs_free;
-  assign load_snoop = fifo_valid && (kind == KIND_BISNP) && ndr_free && drs_free && !snoop_full;
+  assign stream_free = ndr_free && drs_free;
+  assign load_ndr = fifo_valid && (kind == KIND_NDR) && stream_free;
+  assign load_drs = fifo_valid && (kind == KIND_DRS) && stream_free;
+  assign load_snoop = fifo_valid && (kind == KIND_BISNP) && stream_free && !snoop_full;
   assign fifo_pop = load_ndr || load_drs || load_snoop;
 
   // NDR
@@ -144,6 +149,8 @@ module mha_head_s2m_link (
     if (rst_n) begin
       assert (!(fifo_valid && kind == 2'd3))
         else $error("mha_head_s2m_link: unknown S2M message kind");
+      assert (!(s2m_ndr_valid && s2m_drs_valid))
+        else $error("mha_head_s2m_link: NDR and DRS offered together");
     end
   end
 
