@@ -80,7 +80,10 @@ HEAD_CHECKS = \
 
 signoff: signoff-head signoff-top
 
+# The head's hand-off views come first, since the sign-off compares them with the
+# committed ones ([[rebuilt]]).
 signoff-head: head-views head-route-report
+	$(HANDOFF_HEAD_VIEWS)
 	@failed=0; for check in $(HEAD_CHECKS); do echo "== $$check"; $$check || failed=$$((failed + 1)); done; \
 	  echo "signoff-head: $$failed checks failed"; [ $$failed -eq 0 ]
 
@@ -122,8 +125,9 @@ signoff-top: top-views top-route-report $(FLAT_SPEF)
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_COMMIT ?= $(shell git rev-parse --short HEAD)
 HANDOFF_LEVELS ?= mha_head mha_top
-HANDOFF_VIEWS = \
-  bash scripts/handoff.sh mha_head $(HEAD_VIEWS) $(HANDOFF_DIR) "$(notdir $(HEAD_SIGNED)) of $(HANDOFF_COMMIT)" && \
+HANDOFF_HEAD_VIEWS = \
+  bash scripts/handoff.sh mha_head $(HEAD_VIEWS) $(HANDOFF_DIR) "$(notdir $(HEAD_SIGNED)) of $(HANDOFF_COMMIT)"
+HANDOFF_VIEWS = $(HANDOFF_HEAD_VIEWS) && \
   bash scripts/handoff.sh mha_top $(TOP_VIEWS) $(HANDOFF_DIR) "$(TOP_SIGNED_VARIANT) of $(HANDOFF_COMMIT)" $(HEAD_VIEWS)
 
 handoff: head-views top-views skew-schedule

@@ -17,6 +17,10 @@ if {![info exists ::head_views]} {
 }
 set_load 4 [all_outputs]
 
+# The sign-off's design slew limit, which the kit's Liberty does not carry. Without it the
+# rebuilt head ended 41 pins over 320 ps at SS, on its placement repair buffers.
+set_max_transition 320 [current_design]
+
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

@@ -138,7 +138,7 @@ $(HEAD_WORK)/results/asap7/mha_head/eco/6_1_fill.odb: $(HEAD_WORK)/stamps/eco/ec
 $(HEAD_WORK)/results/asap7/mha_head/eco2/6_1_fill.odb: $(HEAD_WORK)/stamps/eco2/eco.hash | $(HEAD_WORK)/results/asap7/mha_head/eco/6_final.gds
 	$(SIGNOFF) run signoff/mha_head.toml -D variant=eco --only parasitics --out $(BUILD)/signoff/head_eco_parasitics
 	$(HEAD_ECO_ORFS) FLOW_VARIANT=eco2 run HEAD_ECO_FROM=$(abspath $(HEAD_WORK)/results/asap7/mha_head/eco) \
-	  HEAD_ECO_SPEF_DIR=$(abspath $(BUILD)/signoff/head_eco_parasitics/parasitics) HEAD_ECO_REROUTE=touched HEAD_ECO_HOLD_MARGIN=1 \
+	  HEAD_ECO_SPEF_DIR=$(abspath $(BUILD)/signoff/head_eco_parasitics/parasitics) HEAD_ECO_REROUTE=touched HEAD_ECO_HOLD_MARGIN=3 \
 	  HEAD_ECO_SDC=$(abspath constraints/mha_head_func.sdc)
 
 $(HEAD_WORK)/results/asap7/mha_head/%/6_final.gds: $(HEAD_WORK)/results/asap7/mha_head/%/6_1_fill.odb

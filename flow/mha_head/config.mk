@@ -32,10 +32,12 @@ export ABC_CLOCK_PERIOD_IN_PS = 1250
 # The floorplan hook swaps 11,557 flops for scan flops, which adds 14.5% to the
 # synthesized area (5,797 to 6,647 um2). The core is sized so that the scanned
 # netlist, the one placed, starts at 58%: 58 x 5,797 / 6,647 = 50.6% of synthesis.
+# That outline (77.855 x 153.55 um, commit 9e0145e) is now held fixed: the link-side
+# change of review row T12 gave 597 more synthesized cells, and 58% of those made a die
+# of 11,981 um2, past the 11,960 um2 that the locked limits allow.
 export MHA_HEAD_UTILIZATION = 58
-export CORE_UTILIZATION = 50.6
-export CORE_ASPECT_RATIO = 2
-export CORE_MARGIN = 1.08
+export DIE_AREA = 0 0 77.855 153.55
+export CORE_AREA = 1.08 1.08 76.775 152.47
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export MIN_CLK_ROUTING_LAYER = M4
