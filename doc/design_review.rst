@@ -388,7 +388,10 @@ made but not yet shown on a signed build.
      - The tree's design and its window for every ``core_clk`` sink are in the
        specification (section Clock trees). The split runs once the tree is
        built, before the balance, and the heads' pins are aimed at most 295 ps
-       after the root.
+       after the root. On the rebuilt top the clock nets took detours around
+       the congested strip at global route (498.8 to 726.3 ps), so they are now
+       routed alone first and keep those routes (488.9 to 550.4 ps on the same
+       tree, run record 25).
      - our tree check at global route and on the routed top; open
    * - T4
      - Scan links joined flops of different clock gates (4,786 links on the

@@ -68,6 +68,8 @@ are in the files named in the last column.
    "top", "base on the signed head's views, locked outline, single M7 stripes, chains by clock gate, shared spare line", "41196c8", "synthesis, floorplan with the grid's DRC, placement (10 threads)", "", "", "", "", "grid alone: 0 markers in 258 rules", "58,882 cells, 52,850 in the size check; 53% of the 126,689 um2 core at the start", "22_top_rebuild_signed_views.rst"
    "top", "same", "41196c8", "clock tree and repair", "-6.8", "", "+1.3, 5,948 hold buffers (5,636 functional, 312 scan links)", "", "", "registers 468.0 to 533.9 ps, heads' registers 439.8 to 499.4 ps at the tree", "22_top_rebuild_signed_views.rst"
    "top", "same", "41196c8", "global route with repair_design and setup repair; not routed further", "-192.8 before repair, +2.6 after (global-route parasitics)", "-29,612.1 to 0", "not repaired here", "351 (M6 155, M4 81, M2 76, M3 34)", "", "core_clk registers 498.8 to 726.3 ps on the global routes (the S2M dispatch's gated beat clocks)", "22_top_rebuild_signed_views.rst"
+   "top", "same tree, clock nets routed alone first and their routes kept (scratch build folder)", "41196c8 netlist, 2db6ce4 flow", "global route with repair_design and setup repair; not routed further", "+0.5 after repair (global-route parasitics)", "", "not repaired here", "338 (M6 127, M2 94, M4 72, M3 36) before the clock nets take their own routes", "", "registers 504.3 to 670.3 ps on the route of every net, 488.9 to 550.4 ps with the clock nets' own routes", "25_clock_routes_first_and_link_order.rst"
+   "head", "base and eco rounds, link-side order change", "bde7491", "whole sign-off run, SIGNOFF FAIL (24 passed)", "+86.4", "", "-0.5 (FF, 3 scan links)", "0", "routing check passes", "die 11,981 um2 (limit 11,960)", "25_clock_routes_first_and_link_order.rst"
 
 The top run of commit 1b1066c reached detailed placement only after its rows
 under the head channels were removed from the database by hand, because their

@@ -12,14 +12,14 @@ The second picture is the routed top after its ECO round (run `eco` on commit cb
 
 ## Status
 
-**Not signed off.** The head partition passes its whole sign-off run on the current head RTL: SIGNOFF PASS on commit 9e0145e, and again on its rebuilds from an empty build folder at commits 09a0185 and cb21c30, with the same figures (`runs/08_head_routed_signoff.rst`, `runs/17_top_chain_swap_pass_signoff.rst`). The top's last routed build and whole sign-off run are those of commit cb21c30 (SIGNOFF FAIL with 19 checks passed, `runs/17_top_chain_swap_pass_signoff.rst`). Since then the review of that top (`doc/design_review.rst`, rows T1 to T12) has changed the top's RTL, grid, tree, scan chains, constraints and ECO rounds, and a top with all of these is being rebuilt on the signed head's views; this checkout's figures for it reach global route (below and `runs/22_top_rebuild_signed_views.rst`). RTL freeze was declared at the RTL of 9e0145e; the top's RTL has changed once since, for review row T9: one head alone now keeps its link busy (1000 write and 997 read beats per 1,000 `head_clk` cycles) with one spare write line that the heads share, inside the size limit (52,850 of 54,000 cells) and inside the top's locked outline (53% at the start). Each figure in the table names its run and commit; figures of cb21c30 are of the previous top.
+**Not signed off.** Neither level has a signed build of this checkout's RTL. Review row T12 found that a head's read could deliver its data before that head's older write of the same line completed; the cause was in the head's S2M link, whose NDR and DRS registers each loaded on their own channel's ready, and the head now loads either only when both are free, with two related changes in the top (`runs/25_clock_routes_first_and_link_order.rst`). Every bench run passes on this RTL, with the size checks at 53,388 of 54,000 cells (top) and 36,382 of 75,000 (head). The head's last SIGNOFF PASS (commit 9e0145e, rebuilt with the same figures at 09a0185 and cb21c30, `runs/08_head_routed_signoff.rst`) is therefore on the old head RTL. Its first rebuild on the new RTL (bde7491) failed five checks (the die 21 um2 over the locked outline, 41 pins over the slew limit, hold -0.5 ps at FF on 3 scan links, the recorded wire length, and the hand-off views not written), each fixed in the flow at 0cd76cc, whose rebuild was started and has not finished in this checkout. The top's last routed build and whole sign-off run are those of commit cb21c30 (SIGNOFF FAIL with 19 checks passed, `runs/17_top_chain_swap_pass_signoff.rst`). Since then the review of that top (`doc/design_review.rst`, rows T1 to T12) has changed the top's RTL, grid, tree, scan chains, constraints and ECO rounds. The top rebuilt with these on the signed head's views reached global route at 41196c8 (`runs/22_top_rebuild_signed_views.rst`), and the clock detours that it showed there are now avoided by routing the clock nets first (global route on that tree: registers 488.9 to 550.4 ps against 498.8 to 726.3 ps, run record 25). RTL freeze was declared at the RTL of 9e0145e; the RTL has changed since for review rows T9 (one head alone keeps its link busy, 1000 write and 997 read beats per 1,000 `head_clk` cycles) and T12. Each figure in the table names its run and commit; figures of cb21c30 are of the previous top.
 
 The table holds the specification's targets against what has been measured. Each figure names its run and the commit whose files made it; "not run" means no run has measured it yet. Top figures come from the flow's own timer unless a check is named.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core_clk setup, head, routed | 1.25 ns at SS, 0.63 V, 100 C | WNS +87.5 ps (sign-off, extracted) | `mha_head` eco2, signed on 9e0145e and again on 09a0185 and cb21c30 |
-| hold, head, routed | 0 at every corner, both modes | +0.9 ps worst (FF), +7.3 ps shift at SS | `mha_head` eco2, signed on 9e0145e and again on 09a0185 and cb21c30 |
+| core_clk setup, head, routed | 1.25 ns at SS, 0.63 V, 100 C | WNS +87.5 ps (sign-off, extracted) on the old head RTL; +86.4 ps on the first rebuild of the new one (that run failed other checks) | `mha_head` eco2, signed on 9e0145e and again on 09a0185 and cb21c30; rebuild at bde7491 (run record 25) |
+| hold, head, routed | 0 at every corner, both modes | +0.9 ps worst (FF), +7.3 ps shift at SS on the old head RTL; -0.5 ps at FF on 3 scan links on the first rebuild of the new one | `mha_head` eco2, signed on 9e0145e and again on 09a0185 and cb21c30; rebuild at bde7491 (run record 25) |
 | core_clk, top's own paths, after placement | within about 5% (-62 ps) | WNS 0.0 ps (ideal clocks); the worst path into a write-buffer macro has +85.1 ps; -31.6 ps on one path through head 3 (head views from its tree) | `mha_top` base, 3efe20c RTL, 182d9eb flow |
 | top after the tree | 1.25 ns; hold 0 | current RTL, tree 2: setup +19.2 ps, hold +1.6 ps (placement parasitics, both corners), 12,691 hold buffers, registers 472.3 to 524.3 ps; tree 1: setup +2.8 ps, hold +1.6 ps, 14,185 hold buffers; 5937efa: setup +11.0 ps, hold +1.2 ps, 14,053 hold buffers | `mha_top` base, 1ad8d25 and 14b9648 (RTL of 9e0145e); 5937efa |
 | top global route | no overflow; 1.25 ns | current RTL, tree 2: 38 gcells over after 10 iterations (M6 26, M4 7); setup -175.3 ps after repair_design, +4.4 ps after setup repair (global-route parasitics); tree 1: 330 gcells over after 10 iterations (M4 146, M6 113, M2 47); setup -206.2 ps after repair_design, +2.0 ps after setup repair (global-route parasitics); hold -48.7 ps on 1,093 endpoints, not repaired there. 5937efa: 310 gcells over, cleared by the detailed router | `mha_top` base, 1ad8d25 and 14b9648; 5937efa |
@@ -28,8 +28,8 @@ The table holds the specification's targets against what has been measured. Each
 | link rate of one head | one 256-bit beat per `head_clk` each way, at least 980 per 1,000 cycles | writes 1000, reads 997 (457 and 868 before the change of review row T9) | `test=one_head_rate`, 41196c8 (before: 4db4b96) |
 | request input to hazard decision | at most 5 core cycles | 3, asserted in every run | RTL assertion, e765a1e |
 | buffer free to credit at the partition port | at most 4 core cycles | 2, asserted in every run | RTL assertion, e765a1e |
-| cells, head (synthesized) | 25,000 planned; at most 75,000 without buffers and ties | 39,270, of which 36,275 count against the bound (`CREDIT_DEPTH` 12); by unit in `runs/cells_by_unit.txt` | sign-off `size`, `mha_head` eco2 rebuilt, signed on 9e0145e; `--only size` at b1b507f on the same netlist |
-| cells, top's own (synthesized) | 18,000 planned; at most 54,000 without buffers and ties | 58,882, of which 52,850 count against the bound (cb21c30: 55,505 and 49,868); by unit in `runs/cells_by_unit.txt` | sign-off `--only size` on the flow's synthesis of 41196c8; `make cells-by-unit` at 965b9a0 |
+| cells, head (synthesized) | 25,000 planned; at most 75,000 without buffers and ties | 39,867 synthesized in the flow at bde7491; 36,382 count against the bound (synthesis at the head's change of row T12); 39,270 and 36,275 before | sign-off `size` (run record 25); `runs/cells_by_unit.txt` is of the old RTL |
+| cells, top's own (synthesized) | 18,000 planned; at most 54,000 without buffers and ties | 53,388 count against the bound after the changes of row T12 (52,850 at 41196c8, 58,882 synthesized then); by unit in `runs/cells_by_unit.txt` (old RTL) | sign-off `--only size` on a synthesis of the RTL of row T12 (run record 25); 41196c8 |
 | utilization | head 58%, top 52% at the start | head 58% of the scanned netlist at the start, 69.1% routed; top 52%, 54.4% routed | `scripts/check_cells.tcl`, `mha_head` eco2 and `mha_top` eco of cb21c30 |
 | SLVT cells | at most 35% a level | head 6.4%; top 8.0% routed | `scripts/check_cells.tcl`, `mha_head` eco2 and `mha_top` eco of cb21c30 |
 | clock insertion and skew, head | 250 ps of core_clk and 400 ps of head_clk inside the head; skew 80 ps | core_clk 192.1 to 232.3 ps, skew 40.2 ps; head_clk 189.0 to 225.4 ps, skew 36.5 ps (extracted, after the ECO rounds) | `scripts/check_tree.tcl`, `mha_head` eco2 of 9e0145e, 09a0185 and cb21c30 |
@@ -53,9 +53,9 @@ The table holds the specification's targets against what has been measured. Each
 Closed:
 - Specification, interface, integration notes and the design-review table (`doc/`), with the review's thirteen rows, the six cases of a second review, ten later changes and the twelve rows of the routed top's review (T1 to T12).
 - Murphi models of the messages and of the top pipeline, each checked in under five minutes, with seven planted faults each rejected.
-- The full RTL at full size, the reference model and the self-checking testbench (twelve runs, all passing at 41196c8; since f62e801 `one_head_replay` fails on review row T12, below).
+- The full RTL at full size, the reference model and the self-checking testbench (twelve runs, all passing at 0cd76cc, with the directed run of review row T12).
 - Constraints by mode for both levels, the flow with our own hooks, scan swap and stitching by location at both levels, the shift simulation and the four-state reset check.
-- The head partition signed off on the current RTL: routed to GDS (0 router violations), two scripted ECO rounds on the routed database (`make head-eco`), its hand-off views (`make head-views`), and a whole sign-off run with SIGNOFF PASS (rebuilt after the assertion guards, run on commit 9e0145e), with our own floorplan, tree, cell, shift and reset checks passing on it. Rebuilt from an empty build folder at commits 09a0185 and cb21c30, it passes again with the same figures.
+- The head partition signed off on its RTL before review row T12 (commit 9e0145e): routed to GDS (0 router violations), two scripted ECO rounds on the routed database (`make head-eco`), its hand-off views (`make head-views`), and a whole sign-off run with SIGNOFF PASS (rebuilt after the assertion guards, run on commit 9e0145e), with our own floorplan, tree, cell, shift and reset checks passing on it. Rebuilt from an empty build folder at commits 09a0185 and cb21c30, it passes again with the same figures.
 - The top placed on the current RTL with its own paths meeting 1.25 ns (ideal clocks), its three `core_clk` chains and one `cfg_clk` chain stitched, and its tree built with the gated branches and the heads' clock pins balanced against the free tree (`flow/scripts/top_gate_balance.tcl`, `flow/scripts/top_head_balance.tcl`).
 - The top routed to GDS with 0 router violations and its M7 reservation kept, first on the flow files of 102824b and again on the files of 5937efa with the regfile grid, and our floorplan check, cell check and the shift simulation through all 20 chains passing on it. On the second, the sign-off's `ir` check passes (VDD 1.15%, VSS 1.27% against 2%), and so do `gatesim` (22 of 22, synthesized and final netlists from all four starts), `routing`, `lvs`, `equiv`, `crossings`, `structure`, `power` (108.4 mW on the workload), `grid` and `macros`.
 - The top's write-buffer banks each take their own candidate line, so a spill reaches the macros through one multiplexer; the tree step delays `cfg_clk` to `core_clk`'s mean, which puts the register port's flops within 25 ps of it at global route; the heads' and FIFOs' assertions wait until their reset has acted, and the top's synthesized netlist passes all gate-level runs.
@@ -75,13 +75,13 @@ Closed:
 - Each level's synthesized cells by unit, against the plan's 25,000 and 18,000 (`make cells-by-unit`, `runs/cells_by_unit.txt`, section Levels and sizes of `doc/plan.rst`).
 
 Open (each is in `signoff/pending` or in the review table):
-- The top is not signed off, and no top with this checkout's RTL and flow has been routed. Its rebuild on the signed head's views (`runs/22_top_rebuild_signed_views.rst`) was judged at global route in this checkout and stopped there: the size check passes (52,850 of 54,000), the die is the locked outline at 53% at the start, the grid is clean on the kit's V6 rules, the tree stage's hold buffers fall from 12,558 to 5,948, and setup meets at global route (+2.6 ps after repair), but 351 gcells stay over (163 on cb21c30) and the S2M dispatch's gated beat clocks arrive up to 726.3 ps on the global routes, so the top was not routed. Detailed routing, the two ECO rounds, GDS, views and the whole sign-off run are still to come. The rows below that name cb21c30 are that previous top's figures, and each has a change made for it that the rebuilt top must show closed.
+- The top is not signed off, and no top with this checkout's RTL and flow has been routed. It must be rebuilt from synthesis on the new head's signed views (row T1), once the head is signed again. Its last rebuild (41196c8, `runs/22_top_rebuild_signed_views.rst`) reached global route: size check passing, the locked outline at 53% at the start, the grid clean on the kit's V6 rules, 5,948 hold buffers at the tree against 12,558, setup +2.6 ps after repair at global route, and 351 gcells over (338 on the later run of run record 25; 163 on cb21c30, which the detailed router cleared). Detailed routing with the clock nets' own routes, the two ECO rounds, GDS, views and the whole sign-off run are still to come. The rows below that name cb21c30 are that previous top's figures, and each has a change made for it that the rebuilt top must show closed.
 - cb21c30's sign-off misses: setup -29.1 ps at SS on 4 endpoints and functional hold -1.0 ps at FF on 1 (review row T10), 87 pins over the slew limit at SS and 9 over capacitance, the ECO round's own buffers on nets that it timed without wire (row T5: every net now gets a placement estimate under the extraction, and a second round `eco2` repairs on the sign-off's extraction of the first; neither has run), one clock pin at 100.4 ps of slew at TT against 60 ps (`u_mc_port0.request_data_n[104]`), 2,439 V6 spacing errors in the grid (row T2: single M7 stripes now, 0 markers from the kit's deck on the rebuilt top's grid alone; the routed top's `drc` and `ir` not yet run), and `macros` on the clock-tree views' abstract (row T1: the rebuilt top uses the signed views).
-- The tree (row T3): on cb21c30 the top's registers spread from 546.1 to 635.5 ps, 171.4 ps across the hierarchy on one joined SPEF, SRAM pins up to 619.9 ps. The routers kept the global-route estimate within 20 ps (`runs/18_top_clock_grt_vs_route.rst`), so the cause was the tree stage: the clock-tree views' later heads and the long-net split after the balance. The plan now gives the tree's window for every sink (section Clock trees of `doc/plan.rst`). On the rebuilt top the tree stage put the top's registers at 468.0 to 533.9 ps and the heads' at 439.8 to 499.4 ps (94.1 ps across the hierarchy) on placement parasitics, but on the global routes the registers spread from 498.8 to 726.3 ps, the latest on the gated beat clocks of `g_dispatch[1]`, whose registers lie over 180 um; that branch must be balanced on a better estimate before the top is routed.
+- The tree (row T3): on cb21c30 the top's registers spread from 546.1 to 635.5 ps, 171.4 ps across the hierarchy on one joined SPEF, SRAM pins up to 619.9 ps. The plan gives the tree's window for every sink (section Clock trees of `doc/plan.rst`). On the tree of 41196c8 the global route of every net spread the registers from 498.8 to 726.3 ps, because the clock nets took detours around the congested middle of the strip; the same tree's clock nets routed alone timed at 488.8 to 552.7 ps, within 6 ps of the tree stage's placement estimate. The global-route stage now routes the clock nets alone first and keeps those routes for them (`flow/scripts/top_clock_route.tcl`), which gave 488.9 to 550.4 ps (61.6 ps) at the end of that stage on the tree of 41196c8. Not yet shown: that the detailed router keeps those routes, the heads' registers on the new head's views, and the hierarchy's spread.
 - Shift mode (row T8): on cb21c30 the heads' S2M outputs missed output hold by up to 205.9 ps at SS, the register port's synchronizer input by 61.1 ps and `cfg_rst_n` removal by 17.4 ps; flat shift hold reads -223.0 ps at SS. Hold in shift is now cut only where no flop captures the path, each exception proved on the netlist (`scripts/shift_exceptions.tcl`), and both ECO rounds repair the rest in shift. With the new constraints, cb21c30 is left with -131.7 ps at SS on five `head_clk` scan outputs and `cfg_rst_n` removal at -17.4 ps, which a scratch run of the shift pass took to +13.8 ps at SS and +1.1 ps at FF with 11 buffers (`runs/23_shift_mode_classes.rst`); the rounds as a whole have not run, and flat shift timing still reads -210.8 ps, 116 endpoints of it at the heads' own synchronizers, whose exception waits for the head's next rebuild.
 - Flat timing on one joined SPEF (row T6, `runs/19_flat_timing_joined_spef.rst`): on cb21c30, functional `core_clk` hold from the heads into the top -5.0 ps at SS and -6.7 ps at FF (the top's ECO rounds now repair hold to 8 ps for it, row T7); each head's `head_clk` hold +1.0 ps at FF, as on the head alone, so the head is not repaired again. Its group items also fail on two artefacts of the flat budgets (306 memory-controller inputs and two scan inputs timed from a head register), which are not fixed. The top's wires into the heads' input pins reach the heads' first cells with up to 1,135 ps of slew at SS (185 pins over 320 ps); the top's flow constraints now carry a design slew limit of 320 ps, which its repairs will apply at the heads' pins, not yet shown on a build.
-- A head's read of a line can deliver its data before that head's older write of the same line completes, when the write's completion is parked after its hazard entry is released (row T12). The last phase of `test=one_head_replay` reproduces it in 4 of 16 rounds (first at 8711.750 ns) and the scoreboard's line-order rule flags it, so the run fails. The coverage and mutant checks need every run to pass and cannot run either, and the gate-level runs of a whole sign-off run will fail the same way (not run on this change). The bench, coverage and mutant items stand in `signoff/pending` for both levels until the RTL is fixed (section Completion order on one line of `doc/plan.rst`).
-- The size check's 52,850 cells leave 1,150 below the limit of 54,000, and an equivalent rewrite of the spare's priority gave 54,769, so any later RTL change must be counted again. The spare serves one head at a time: two heads streaming writes at once get 944 and 611 beats per 1,000 cycles (scratch run of the RTL of 3a631c1), which the requirements do not ask for.
+- The head changed for row T12, so it must be rebuilt and signed again (`mha_top:levels` in `signoff/pending`). The rebuild at 0cd76cc was started in this checkout and has not finished. Its `record` figures (wire length) will differ from the recorded ones until they are recorded again from a passing run. The head's own mutant draw has not run on the new RTL; the top's draw of the same bench passes (26 of 30, 18 of 20). Nothing in the bench reaches the dispatch case that the top's third T12 change guards against (a read line passing a queued Cmp).
+- The size check's 53,388 cells leave 612 below the limit of 54,000 (52,850 before the changes of row T12), so any later RTL change must be counted again. The spare serves one head at a time: two heads streaming writes at once get 944 and 611 beats per 1,000 cycles (scratch run of the RTL of 3a631c1), which the requirements do not ask for.
 - The top's mutants stand at 26 of 30, exactly at the bar. The six survivors are traced in `runs/07_gatesim_and_head_mutants.rst`: two are equivalent, one changes an order that the interface leaves free, and three change a reset handshake that the other crossings hide.
 - After a core reset a link port can still take a transfer for up to four `head_clk` edges (review row C10).
 - The timing models put clock-to-output times too early at ports with a long wire inside the block, because `write_timing_model` takes the port net as a lumped capacitance: the head's `scan_out[2]` by 11.2 ps at SS, and the top of cb21c30 by up to 22.6 ps at its MC and register outputs (18 arcs at SS, 83 at FF). Setup and hold arcs agree within 0.01 ps.
