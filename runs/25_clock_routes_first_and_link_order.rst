@@ -78,7 +78,9 @@ the clock nets took their own routes. The top's register spread falls from
 670.3 to 550.5 ps. After the stage's repairs (setup +0.5 ps on the global
 routes) the registers stood at 488.9 to 550.4 ps. The stage took 21 minutes,
 and its route left 338 gcells over (M6 127, M2 94, M4 72, M3 36), which it
-counts before the clock nets take their own routes. That run was not routed in detail, because the netlist is
+counts before the clock nets take their own routes. A detailed route of it
+was started at 6 threads and stopped after two minutes to free the cores for
+the head's rebuild and continuous integration. That run was not routed in detail, because the netlist is
 that of 41196c8 and the RTL has changed since (below). Whether the detailed
 router fits the signals around the clock nets, and keeps the clock within the
 20 ps of its global routes that it kept on cb21c30 (run record 18), has not
