@@ -149,9 +149,15 @@ check           result
 The head's outline is now held at its signed 77.855 x 153.55 um, its flow
 constraints carry the 320 ps slew limit, its second ECO round repairs hold to
 3 ps instead of 1, and ``make signoff-head`` writes the hand-off views first.
-A second rebuild with these started at 0cd76cc. The wire length grows with the
-new netlist, so ``record`` can pass only once the new head's figures are
-recorded from a finished run.
+The second rebuild, at 0cd76cc, took 1 h 55 min beside continuous integration
+and passed 27 checks, among them ``slack`` (setup and hold at every corner in
+both modes), ``electrical`` and ``goals`` (die 77.855 x 153.55 um). Two failed,
+as expected for a new head: ``rebuilt``, since the committed hand-off views were
+the old head's, and ``record``, on cell area (7,909.8 um2 against the recorded
+7,750.9 um2). The new views were committed with ``make handoff-update`` and a
+whole run with ``--record`` was started on them. Our model check still finds
+``scan_out[2]`` up to 6.8 ps early in the timing model (pending
+``head_model_outputs``).
 
 Not run
 =======

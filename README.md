@@ -12,7 +12,7 @@ The second picture is the routed top after its ECO round (run `eco` on commit cb
 
 ## Status
 
-**Not signed off.** Neither level has a signed build of this checkout's RTL. Review row T12 found that a head's read could deliver its data before that head's older write of the same line completed; the cause was in the head's S2M link, whose NDR and DRS registers each loaded on their own channel's ready, and the head now loads either only when both are free, with two related changes in the top (`runs/25_clock_routes_first_and_link_order.rst`). Every bench run passes on this RTL, with the size checks at 53,388 of 54,000 cells (top) and 36,382 of 75,000 (head). The head's last SIGNOFF PASS (commit 9e0145e, rebuilt with the same figures at 09a0185 and cb21c30, `runs/08_head_routed_signoff.rst`) is therefore on the old head RTL. Its first rebuild on the new RTL (bde7491) failed five checks (the die 21 um2 over the locked outline, 41 pins over the slew limit, hold -0.5 ps at FF on 3 scan links, the recorded wire length, and the hand-off views not written), each fixed in the flow at 0cd76cc, whose rebuild was started and has not finished in this checkout. The top's last routed build and whole sign-off run are those of commit cb21c30 (SIGNOFF FAIL with 19 checks passed, `runs/17_top_chain_swap_pass_signoff.rst`). Since then the review of that top (`doc/design_review.rst`, rows T1 to T12) has changed the top's RTL, grid, tree, scan chains, constraints and ECO rounds. The top rebuilt with these on the signed head's views reached global route at 41196c8 (`runs/22_top_rebuild_signed_views.rst`), and the clock detours that it showed there are now avoided by routing the clock nets first (global route on that tree: registers 488.9 to 550.4 ps against 498.8 to 726.3 ps, run record 25). RTL freeze was declared at the RTL of 9e0145e; the RTL has changed since for review rows T9 (one head alone keeps its link busy, 1000 write and 997 read beats per 1,000 `head_clk` cycles) and T12. Each figure in the table names its run and commit; figures of cb21c30 are of the previous top.
+**Not signed off.** Neither level has a signed build of this checkout's RTL. Review row T12 found that a head's read could deliver its data before that head's older write of the same line completed; the cause was in the head's S2M link, whose NDR and DRS registers each loaded on their own channel's ready, and the head now loads either only when both are free, with two related changes in the top (`runs/25_clock_routes_first_and_link_order.rst`). Every bench run passes on this RTL, with the size checks at 53,388 of 54,000 cells (top) and 36,382 of 75,000 (head). The head's last SIGNOFF PASS (commit 9e0145e, rebuilt with the same figures at 09a0185 and cb21c30, `runs/08_head_routed_signoff.rst`) is therefore on the old head RTL. Its first rebuild on the new RTL (bde7491) failed five checks (the die 21 um2 over the locked outline, 41 pins over the slew limit, hold -0.5 ps at FF on 3 scan links, the recorded wire length, and the hand-off views not written), each fixed in the flow at 0cd76cc. That rebuild passes 27 checks of its whole sign-off run, with `slack`, `electrical` and `goals`, and fails only `rebuilt` (the committed views were the old head's, now replaced by its own) and `record` (cell area 7,909.8 against 7,750.9 um2 recorded for the old RTL); its figures are not recorded in `runs/signoff.csv` in this checkout, so the head is not yet signed off on the new RTL. The top's last routed build and whole sign-off run are those of commit cb21c30 (SIGNOFF FAIL with 19 checks passed, `runs/17_top_chain_swap_pass_signoff.rst`). Since then the review of that top (`doc/design_review.rst`, rows T1 to T12) has changed the top's RTL, grid, tree, scan chains, constraints and ECO rounds. The top rebuilt with these on the signed head's views reached global route at 41196c8 (`runs/22_top_rebuild_signed_views.rst`), and the clock detours that it showed there are now avoided by routing the clock nets first (global route on that tree: registers 488.9 to 550.4 ps against 498.8 to 726.3 ps, run record 25). RTL freeze was declared at the RTL of 9e0145e; the RTL has changed since for review rows T9 (one head alone keeps its link busy, 1000 write and 997 read beats per 1,000 `head_clk` cycles) and T12. Each figure in the table names its run and commit; figures of cb21c30 are of the previous top.
 
 The table holds the specification's targets against what has been measured. Each figure names its run and the commit whose files made it; "not run" means no run has measured it yet. Top figures come from the flow's own timer unless a check is named.
 
@@ -80,7 +80,7 @@ Open (each is in `signoff/pending` or in the review table):
 - The tree (row T3): on cb21c30 the top's registers spread from 546.1 to 635.5 ps, 171.4 ps across the hierarchy on one joined SPEF, SRAM pins up to 619.9 ps. The plan gives the tree's window for every sink (section Clock trees of `doc/plan.rst`). On the tree of 41196c8 the global route of every net spread the registers from 498.8 to 726.3 ps, because the clock nets took detours around the congested middle of the strip; the same tree's clock nets routed alone timed at 488.8 to 552.7 ps, within 6 ps of the tree stage's placement estimate. The global-route stage now routes the clock nets alone first and keeps those routes for them (`flow/scripts/top_clock_route.tcl`), which gave 488.9 to 550.4 ps (61.6 ps) at the end of that stage on the tree of 41196c8. Not yet shown: that the detailed router keeps those routes, the heads' registers on the new head's views, and the hierarchy's spread.
 - Shift mode (row T8): on cb21c30 the heads' S2M outputs missed output hold by up to 205.9 ps at SS, the register port's synchronizer input by 61.1 ps and `cfg_rst_n` removal by 17.4 ps; flat shift hold reads -223.0 ps at SS. Hold in shift is now cut only where no flop captures the path, each exception proved on the netlist (`scripts/shift_exceptions.tcl`), and both ECO rounds repair the rest in shift. With the new constraints, cb21c30 is left with -131.7 ps at SS on five `head_clk` scan outputs and `cfg_rst_n` removal at -17.4 ps, which a scratch run of the shift pass took to +13.8 ps at SS and +1.1 ps at FF with 11 buffers (`runs/23_shift_mode_classes.rst`); the rounds as a whole have not run, and flat shift timing still reads -210.8 ps, 116 endpoints of it at the heads' own synchronizers, whose exception waits for the head's next rebuild.
 - Flat timing on one joined SPEF (row T6, `runs/19_flat_timing_joined_spef.rst`): on cb21c30, functional `core_clk` hold from the heads into the top -5.0 ps at SS and -6.7 ps at FF (the top's ECO rounds now repair hold to 8 ps for it, row T7); each head's `head_clk` hold +1.0 ps at FF, as on the head alone, so the head is not repaired again. Its group items also fail on two artefacts of the flat budgets (306 memory-controller inputs and two scan inputs timed from a head register), which are not fixed. The top's wires into the heads' input pins reach the heads' first cells with up to 1,135 ps of slew at SS (185 pins over 320 ps); the top's flow constraints now carry a design slew limit of 320 ps, which its repairs will apply at the heads' pins, not yet shown on a build.
-- The head changed for row T12, so it must be rebuilt and signed again (`mha_top:levels` in `signoff/pending`). The rebuild at 0cd76cc was started in this checkout and has not finished. Its `record` figures (wire length) will differ from the recorded ones until they are recorded again from a passing run. The head's own mutant draw has not run on the new RTL; the top's draw of the same bench passes (26 of 30, 18 of 20). Nothing in the bench reaches the dispatch case that the top's third T12 change guards against (a read line passing a queued Cmp).
+- The head changed for row T12, so it must be rebuilt and signed again (`mha_top:levels` in `signoff/pending`). The rebuild at 0cd76cc passes 27 checks; `record` fails until the new head's figures are recorded from a whole run (run record 25), and the top's `levels` waits for that. The head's own mutant draw has not run on the new RTL; the top's draw of the same bench passes (26 of 30, 18 of 20). Nothing in the bench reaches the dispatch case that the top's third T12 change guards against (a read line passing a queued Cmp).
 - The size check's 53,388 cells leave 612 below the limit of 54,000 (52,850 before the changes of row T12), so any later RTL change must be counted again. The spare serves one head at a time: two heads streaming writes at once get 944 and 611 beats per 1,000 cycles (scratch run of the RTL of 3a631c1), which the requirements do not ask for.
 - The top's mutants stand at 26 of 30, exactly at the bar. The six survivors are traced in `runs/07_gatesim_and_head_mutants.rst`: two are equivalent, one changes an order that the interface leaves free, and three change a reset handshake that the other crossings hide.
 - After a core reset a link port can still take a transfer for up to four `head_clk` edges (review row C10).
