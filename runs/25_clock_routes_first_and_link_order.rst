@@ -155,7 +155,7 @@ both modes), ``electrical`` and ``goals`` (die 77.855 x 153.55 um). Two failed,
 as expected for a new head: ``rebuilt``, since the committed hand-off views were
 the old head's, and ``record``, on cell area (7,909.8 um2 against the recorded
 7,750.9 um2). The new views were committed with ``make handoff-update`` and a
-whole run with ``--record`` was started on them. Our model check still finds
+whole run with ``--record`` on them gave SIGNOFF PASS with 28 checks. Our model check still finds
 ``scan_out[2]`` up to 6.8 ps early in the timing model (pending
 ``head_model_outputs``).
 

@@ -1,21 +1,21 @@
 name,figure,value
 mha_head,bench_cycles,6000
-mha_head,bench_lines_per_kcycle,999
+mha_head,bench_lines_per_kcycle,1001
 mha_head,bench_window_end_ns,12951
 mha_head,bench_window_start_ns,5451
-mha_head,cell_area_um2,7750.92
+mha_head,cell_area_um2,7909.82
 mha_head,core_area_um2,11438.9
-mha_head,die_area_um2,11951.9
+mha_head,die_area_um2,11954.6
 mha_head,excepted_endpoints,2376
 mha_head,exceptions,10
-mha_head,hold_slack_ns,0.000811
+mha_head,hold_slack_ns,0.001626
 mha_head,max_delays_ns,1.25
 mha_head,period_ns,1.25
-mha_head,power_mw,8.40556
-mha_head,setup_slack_ns,0.096596
-mha_head,synth_cells,39530
+mha_head,power_mw,8.39501
+mha_head,setup_slack_ns,0.103539
+mha_head,synth_cells,39352
 mha_head,timed_endpoints,48454
-mha_head,wire_length_um,260814
+mha_head,wire_length_um,262877
 mha_top,bench_cycles,6000
 mha_top,bench_lines_per_kcycle,999
 mha_top,bench_window_end_ns,12951

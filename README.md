@@ -12,7 +12,7 @@ The second picture is the routed top after its ECO round (run `eco` on commit cb
 
 ## Status
 
-**Not signed off.** Neither level has a signed build of this checkout's RTL. Review row T12 found that a head's read could deliver its data before that head's older write of the same line completed; the cause was in the head's S2M link, whose NDR and DRS registers each loaded on their own channel's ready, and the head now loads either only when both are free, with two related changes in the top (`runs/25_clock_routes_first_and_link_order.rst`). Every bench run passes on this RTL, with the size checks at 53,388 of 54,000 cells (top) and 36,382 of 75,000 (head). The head's last SIGNOFF PASS (commit 9e0145e, rebuilt with the same figures at 09a0185 and cb21c30, `runs/08_head_routed_signoff.rst`) is therefore on the old head RTL. Its first rebuild on the new RTL (bde7491) failed five checks (the die 21 um2 over the locked outline, 41 pins over the slew limit, hold -0.5 ps at FF on 3 scan links, the recorded wire length, and the hand-off views not written), each fixed in the flow at 0cd76cc. That rebuild passes 27 checks of its whole sign-off run, with `slack`, `electrical` and `goals`, and fails only `rebuilt` (the committed views were the old head's, now replaced by its own) and `record` (cell area 7,909.8 against 7,750.9 um2 recorded for the old RTL); its figures are not recorded in `runs/signoff.csv` in this checkout, so the head is not yet signed off on the new RTL. The top's last routed build and whole sign-off run are those of commit cb21c30 (SIGNOFF FAIL with 19 checks passed, `runs/17_top_chain_swap_pass_signoff.rst`). Since then the review of that top (`doc/design_review.rst`, rows T1 to T12) has changed the top's RTL, grid, tree, scan chains, constraints and ECO rounds. The top rebuilt with these on the signed head's views reached global route at 41196c8 (`runs/22_top_rebuild_signed_views.rst`), and the clock detours that it showed there are now avoided by routing the clock nets first (global route on that tree: registers 488.9 to 550.4 ps against 498.8 to 726.3 ps, run record 25). RTL freeze was declared at the RTL of 9e0145e; the RTL has changed since for review rows T9 (one head alone keeps its link busy, 1000 write and 997 read beats per 1,000 `head_clk` cycles) and T12. Each figure in the table names its run and commit; figures of cb21c30 are of the previous top.
+**Not signed off.** The head is signed off again on this checkout's RTL (SIGNOFF PASS, run record 25); the top is not. Review row T12 found that a head's read could deliver its data before that head's older write of the same line completed; the cause was in the head's S2M link, whose NDR and DRS registers each loaded on their own channel's ready, and the head now loads either only when both are free, with two related changes in the top (`runs/25_clock_routes_first_and_link_order.rst`). Every bench run passes on this RTL, with the size checks at 53,388 of 54,000 cells (top) and 36,382 of 75,000 (head). The head's last SIGNOFF PASS (commit 9e0145e, rebuilt with the same figures at 09a0185 and cb21c30, `runs/08_head_routed_signoff.rst`) is therefore on the old head RTL. Its first rebuild on the new RTL (bde7491) failed five checks (the die 21 um2 over the locked outline, 41 pins over the slew limit, hold -0.5 ps at FF on 3 scan links, the recorded wire length, and the hand-off views not written), each fixed in the flow at 0cd76cc. That rebuild passes 27 checks of its whole sign-off run, with `slack`, `electrical` and `goals`, and fails only `rebuilt` (the committed views were the old head's, now replaced by its own) and `record` (cell area 7,909.8 against 7,750.9 um2 recorded for the old RTL); a whole run with `--record` on the committed views then gave SIGNOFF PASS (28 checks, head built at 0cd76cc, views committed at aebd296), and `runs/signoff.csv` holds its figures. The top still has to be rebuilt on these views. The top's last routed build and whole sign-off run are those of commit cb21c30 (SIGNOFF FAIL with 19 checks passed, `runs/17_top_chain_swap_pass_signoff.rst`). Since then the review of that top (`doc/design_review.rst`, rows T1 to T12) has changed the top's RTL, grid, tree, scan chains, constraints and ECO rounds. The top rebuilt with these on the signed head's views reached global route at 41196c8 (`runs/22_top_rebuild_signed_views.rst`), and the clock detours that it showed there are now avoided by routing the clock nets first (global route on that tree: registers 488.9 to 550.4 ps against 498.8 to 726.3 ps, run record 25). RTL freeze was declared at the RTL of 9e0145e; the RTL has changed since for review rows T9 (one head alone keeps its link busy, 1000 write and 997 read beats per 1,000 `head_clk` cycles) and T12. Each figure in the table names its run and commit; figures of cb21c30 are of the previous top.
 
 The table holds the specification's targets against what has been measured. Each figure names its run and the commit whose files made it; "not run" means no run has measured it yet. Top figures come from the flow's own timer unless a check is named.
 
