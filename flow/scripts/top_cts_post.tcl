@@ -128,6 +128,16 @@ source [file join [file dirname [info script]] top_head_balance.tcl]
 source [file join [file dirname [info script]] top_gate_balance.tcl]
 source [file join [file dirname [info script]] top_cfg_balance.tcl]
 
+# Port budgets from the balanced tree
+# at_mean_arrival picks its reference register when the constraints are read. Picked
+# before the balance, the core_clk reference sat 40 ps ahead of the balanced mean at SS
+# (u_mc_port0.pick_pointer[3] at 439.3 ps against 478.7 ps), and the memory
+# controllers' inputs missed hold by up to 110.7 ps: 12,299 hold buffers, which the
+# legalizer could not place (DPL-0036).
+source $::env(TOP_FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
 # A head's clock pin counts with the insertion inside the head that its timing view gives.
 report_clock_latency -include_internal_latency -digits 1
 report_clock_skew -setup -include_internal_latency -digits 1
