@@ -17,7 +17,7 @@ include flow/top.mk
 include murphi/model.mk
 
 .PHONY: help ci bench early-head early-top signoff signoff-head signoff-top views cells-by-unit \
-  handoff handoff-files handoff-update skew-schedule
+  handoff handoff-files handoff-update skew-schedule analyses
 
 help:
 	@echo "make ci            what continuous integration runs"
@@ -29,6 +29,7 @@ help:
 	@echo "make handoff       every hand-off view of both levels into build/handoff, and the skew schedule"
 	@echo "make handoff-update  the small hand-off views and the MANIFEST into handoff/"
 	@echo "make cells-by-unit synthesized cells of each level by unit, into runs/cells_by_unit.txt"
+	@echo "make analyses      doc/analyses.rst, the known-risk analyses of the signed top"
 	@echo "make signoff       every level to GDS, then the sign-off and our own checks (hours)"
 
 # testbench on the RTL
@@ -160,6 +161,34 @@ skew-schedule: $(FLAT_SPEF)
 	python3 scripts/skew_schedule.py --slow $(SKEW_REPORTS)/slow.txt --fast $(SKEW_REPORTS)/fast.txt \
 	  --source "the routed top ($(TOP_SIGNED_VARIANT)) and head ($(notdir $(HEAD_SIGNED))) of $(HANDOFF_COMMIT)" \
 	  --out doc/skew_schedule.rst
+
+# Known-risk analyses, from the sign-off outputs of both levels
+# One openroad session a corner, on the sign-off's database, extraction and constraints
+# as it read them. ANALYSES_COMMIT names the commit that built the top, and ANALYSES_NOTE
+# adds a sentence on the build to the document.
+ANALYSES_TOP ?= $(BUILD)/signoff/mha_top
+ANALYSES_HEAD ?= $(BUILD)/signoff/mha_head
+ANALYSES_HEAD_VIEWS ?= $(HEAD_VIEWS)
+ANALYSES_COMMIT ?= $(shell git rev-parse --short HEAD)
+ANALYSES_NOTE ?=
+ANALYSES_REPORTS ?= $(BUILD)/analyses
+ANALYSES_SESSION = FLOW_HOME=$(FLOW_HOME) ODB=$(ANALYSES_TOP)/layout/final.odb
+
+analyses:
+	mkdir -p $(ANALYSES_REPORTS)
+	env $(ANALYSES_SESSION) CORNER=slow SPEF=$(ANALYSES_TOP)/parasitics/SS.spef \
+	  SDC=$(ANALYSES_TOP)/timing/func/SS/effective.sdc HEAD_LIB=$(ANALYSES_HEAD_VIEWS)/mha_head_slow.lib \
+	  OUT=$(ANALYSES_REPORTS)/slow.txt openroad -no_splash -no_init -threads 2 -exit scripts/analyses.tcl \
+	  > $(ANALYSES_REPORTS)/slow.log 2>&1 || { grep -h "^FAIL\|^Error" $(ANALYSES_REPORTS)/slow.log >&2; exit 1; }
+	env $(ANALYSES_SESSION) CORNER=fast SPEF=$(ANALYSES_TOP)/parasitics/FF.spef \
+	  SDC=$(ANALYSES_TOP)/timing/func/FF/effective.sdc HEAD_LIB=$(ANALYSES_HEAD_VIEWS)/mha_head_fast.lib \
+	  OUT=$(ANALYSES_REPORTS)/fast.txt openroad -no_splash -no_init -threads 2 -exit scripts/analyses.tcl \
+	  > $(ANALYSES_REPORTS)/fast.log 2>&1 || { grep -h "^FAIL\|^Error" $(ANALYSES_REPORTS)/fast.log >&2; exit 1; }
+	python3 scripts/analyses.py --slow $(ANALYSES_REPORTS)/slow.txt --fast $(ANALYSES_REPORTS)/fast.txt \
+	  --top $(ANALYSES_TOP) --head $(ANALYSES_HEAD) --limits signoff/mha_top.limits.toml \
+	  --commit $(ANALYSES_COMMIT) --note "$(ANALYSES_NOTE)" --out doc/analyses.rst.new
+	python3 -m docutils --halt=warning doc/analyses.rst.new /dev/null
+	mv doc/analyses.rst.new doc/analyses.rst
 
 ci:
 	bash scripts/ci.sh
