@@ -194,7 +194,7 @@ STEMS = [
     (re.compile(r"^hold\d+$"), "hold buffers (``hold<N>``)"),
     (re.compile(r"^(clkbuf|clkload|clknet|sram_clk_buf|core_clk_|cfg_clk_|delaybuf|clksplit|gate_clock|portbuf_head_clk|u_head\d_clk_)"),
      "clock tree buffers and loads"),
-    (re.compile(r"^(place|wire|input|output|rebuffer|split|load_slew|eco_port_buffer)\d+$"),
+    (re.compile(r"^(place|wire|input|output|rebuffer|split|load_slew|eco_port_buffer)[\d_]*$"),
      "buffers of the flow's repair steps"),
     (re.compile(r"^[A-Za-z_]+(\[\d+\])?\$_"), "registers of ``mha_top`` itself"),
     (re.compile(r"^u_head\d_\d+$"), "tie cells at the heads' pins"),
@@ -309,14 +309,13 @@ def main():
         f"and the sign-off's outputs of {build}; do not edit",
         "",
         *heading("Known-risk analyses", "="),
-        "",
         *paragraph(f"""The hazard and sharer lookups of ``mha_top`` are read, compare and write loops
             through 1R1W regfiles, which turn around every cycle for back-to-back requests to one
             set. Any skew that the clock tree puts on those loops comes back as hold at the fast
             corner, above all where a macro's clock arrives early. The write buffer's 512-bit reads
             cross the top to the north ports on the two free thirds of M7. These are the known
-            risks of the requirements, and we measure them here on the routed and signed layout of
-            {build}, together with the static IR drop through both levels and the power of each
+            risks of the requirements, and we measure them here on the routed layout of {build}
+            and on its sign-off outputs, together with the static IR drop through both levels and the power of each
             unit. The head's own figures come from its sign-off of run {head_run}."""),
     ]
     if arguments.note:

@@ -90,6 +90,42 @@ set faults [complaints [quietly {read_spef $::env(SPEF)}]]
 if {[llength $faults] > 0} {
   stop "$::env(SPEF): [llength $faults] messages, [lrange $faults 0 2]"
 }
+# Every driver that loads a net must have parasitics, so a SPEF that lacks nets stops the
+# run here. Drivers of nets without a load, such as the tree builder's dummy loads, change
+# no delay and are passed.
+set text [quietly {report_parasitic_annotation -report_unannotated}]
+set counts {}
+set kind ""
+set missing {}
+foreach line [split $text "\n"] {
+  if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers\.$} $line -> count kind]} {
+    dict set counts $kind $count
+  } elseif {$kind eq "unannotated" && [regexp {^ (\S+)$} $line -> name]} {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} {
+      stop "report_parasitic_annotation names $name, which is no pin"
+    }
+    set loads 0
+    set edges [[lindex [$pin vertices] 0] out_edge_iterator]
+    while {[$edges has_next]} {
+      if {[[$edges next] role] eq "wire"} {
+        incr loads
+      }
+    }
+    $edges finish
+    if {$loads > 0} {
+      lappend missing $name
+    }
+  }
+}
+if {[dict size $counts] != 2} {
+  stop "report_parasitic_annotation was not read: [lrange [split $text "\n"] 0 3]"
+}
+if {[llength $missing] > 0 || [dict get $counts {partially unannotated}] > 0} {
+  stop "$::env(SPEF) leaves [llength $missing] loaded drivers without parasitics\
+    ([lrange $missing 0 2]) and [dict get $counts {partially unannotated}] partly annotated"
+}
+
 set_cmd_units -time ns -capacitance fF
 set faults [complaints [quietly {read_sdc $::env(SDC)}]]
 if {[llength $faults] > 0} {
@@ -110,7 +146,7 @@ foreach name {ODB SPEF SDC HEAD_LIB} {
 }
 # Worst paths of the whole session, to hold against the sign-off's own figures
 foreach delay {max min} {
-  set path [lindex [find_timing_paths -path_delay $delay -group_path_count 1] 0]
+  set path [lindex [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack] 0]
   puts $report [format "session %s %.2f %s %s" [expr {$delay eq "max" ? "setup" : "hold"}] \
     [get_property $path slack] [get_full_name [get_property $path startpoint]] \
     [get_full_name [get_property $path endpoint]]]
