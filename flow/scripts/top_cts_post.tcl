@@ -130,13 +130,14 @@ source [file join [file dirname [info script]] top_cfg_balance.tcl]
 
 # Port budgets from the balanced tree
 # at_mean_arrival picks its reference register when the constraints are read. Picked
-# before the balance, the core_clk reference sat 40 ps ahead of the balanced mean at SS
-# (u_mc_port0.pick_pointer[3] at 439.3 ps against 478.7 ps), and the memory
-# controllers' inputs missed hold by up to 110.7 ps: 12,299 hold buffers, which the
-# legalizer could not place (DPL-0036).
+# before the balance, the core_clk reference sat 39 ps ahead of the balanced mean at SS
+# (u_mc_port0.pick_pointer[3] at 439.3 ps against 478.7 ps).
 source $::env(TOP_FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+foreach {key pin} [array get ::clock_arrival::chosen] {
+    utl::info FLW 939 "port budgets of [lindex [split $key ,] 0] count from [lindex [split $key ,] 1]"
+}
 
 # A head's clock pin counts with the insertion inside the head that its timing view gives.
 report_clock_latency -include_internal_latency -digits 1
@@ -154,8 +155,10 @@ repair_timing -hold -hold_margin $::env(FUNCTIONAL_HOLD_MARGIN) -verbose
 unset_disable_timing -from CLK -to SI $scan_flops
 
 # Setup, and hold of the scan links
+# With the legalizer's default reach (500 sites, 100 rows), 286 of about 12,000 hold
+# buffers stayed unplaced (DPL-0036). Hold buffers tolerate the longer wire.
 repair_timing_helper
-detailed_placement
+detailed_placement -max_displacement {1500 300}
 check_placement -verbose
 global_connect
 
