@@ -91,11 +91,12 @@ TOP_PLACE_INPUTS = $(TOP_STAMPS)/floorplan.hash flow/scripts/top_connect.tcl \
   flow/scripts/top_scan_chains.tcl flow/scripts/scan_stitch.tcl
 TOP_CTS_INPUTS = $(TOP_STAMPS)/place.hash $(TOP_SDC) \
   flow/scripts/top_cts_pre.tcl flow/scripts/top_cts_post.tcl flow/scripts/top_gate_balance.tcl \
-  flow/scripts/top_head_balance.tcl flow/scripts/top_cfg_balance.tcl flow/scripts/top_clock_split.tcl
+  flow/scripts/top_head_balance.tcl flow/scripts/top_cfg_balance.tcl flow/scripts/top_clock_split.tcl \
+  flow/scripts/top_clock_far.tcl
 TOP_GRT_INPUTS = $(TOP_STAMPS)/cts.hash flow/scripts/top_grt_pre.tcl flow/scripts/top_clock_route.tcl flow/scripts/top_clock_alone.tcl \
   flow/scripts/top_connect.tcl flow/scripts/top_clock_report.tcl flow/scripts/top_grt_post.tcl
 TOP_ROUTE_INPUTS = $(TOP_STAMPS)/grt.hash flow/scripts/top_m7_check.tcl flow/scripts/top_connect.tcl \
-  flow/scripts/top_clock_move.tcl flow/scripts/top_clock_report.tcl
+  flow/scripts/top_clock_move.tcl flow/scripts/top_clock_far.tcl flow/scripts/top_clock_report.tcl
 TOP_GDS_INPUTS = $(TOP_STAMPS)/final.hash $(HEAD_VIEWS)/mha_head.gds
 TOP_REPORT_INPUTS = $(TOP_STAMPS)/place.hash flow/scripts/top_place_report.tcl constraints/mha_top_func.sdc \
   scripts/placement_dump.tcl scripts/placement_png.py

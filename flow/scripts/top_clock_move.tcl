@@ -35,67 +35,8 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 top_clock_arrivals
 
-# Worst slew over a net's loads, in ps, and the loads' centre in database units
-proc clock_net_loads {net} {
-    set worst 0.0
-    set sum_x 0.0
-    set sum_y 0.0
-    set count 0
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
-        }
-        set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-        if {$pin eq ""} {
-            utl::error FLW 942 "no timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-        }
-        set slew [get_property $pin slew_max]
-        if {$slew ne "" && $slew ne "INF" && $slew > $worst} {
-            set worst $slew
-        }
-        lassign [$iterm getAvgXY] found x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-        incr count
-    }
-    if {$count == 0} {
-        return ""
-    }
-    return [list $worst [expr {$sum_x / $count}] [expr {$sum_y / $count}] $count]
-}
-
-# Buffers to move
-set moves {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0} {
-        continue
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-        continue
-    }
-    set inst [$driver getInst]
-    set master [$inst getMaster]
-    if {[$master getType] ne "CORE" || ![string match BUF* [$master getName]]} {
-        continue
-    }
-    # The heads' repeaters and the delay buffers at the clock ports
-    # (top_head_balance.tcl, top_cfg_balance.tcl) stand where they are on purpose.
-    if {[string match *_head_pad_* [$inst getName]] || [string match *_clk_root_* [$inst getName]] \
-            || [string match *_clk_delay_* [$inst getName]]} {
-        continue
-    }
-    set loads [clock_net_loads $net]
-    if {$loads eq ""} {
-        continue
-    }
-    lassign $loads worst x y count
-    lassign [$driver getAvgXY] found driver_x driver_y
-    set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]
-    if {$worst > $slew_limit && $distance > $distance_limit} {
-        lappend moves [list $inst $net $x $y $worst $distance $count]
-    }
-}
+source [file join [file dirname [info script]] top_clock_far.tcl]
+set moves [far_clock_buffers $slew_limit $distance_limit]
 
 # Clock ports that reach only hardened blocks' pins
 set ports {}
@@ -125,16 +66,7 @@ if {[llength $moves] > 40} {
 
 global_route -start_incremental
 
-set moved {}
-foreach move $moves {
-    lassign $move inst net x y worst distance count
-    set box [$inst getBBox]
-    $inst setLocation [expr {int($x - [$box getDX] / 2)}] [expr {int($y - [$box getDY] / 2)}]
-    $inst setPlacementStatus PLACED
-    lappend moved $inst
-    utl::info FLW 943 [format "%s (%s, %d loads): %.1f ps of slew, its loads' centre %.1f um away" \
-        [$inst getName] [$net getName] $count $worst $distance]
-}
+set moved [move_clock_buffers $moves]
 
 # The buffers are made in the database: insert_buffer stops in the placer's
 # legalization (SIGFPE in pointOffMacro) in this stage.
@@ -164,18 +96,7 @@ utl::info FLW 946 "[llength $moves] clock buffers moved to their loads, $added p
 
 # Legal places for the moved and new cells only
 if {[llength $moved] > 0} {
-    set held {}
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $moved $inst] < 0} {
-            $inst setPlacementStatus LOCKED
-            lappend held $inst
-        }
-    }
-    detailed_placement
-    foreach inst $held {
-        $inst setPlacementStatus PLACED
-    }
-    check_placement -verbose
+    legalize_only $moved
     source [file join [file dirname [info script]] top_connect.tcl]
 }
 

@@ -112,6 +112,22 @@ source $::env(TOP_FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Far clock buffers to their loads
+# The tree builder can leave a buffer far from the leaf buffers it drives. On the tree
+# of f2fde2f, clkbuf_6_63__f_core_clk_regs stood 40 um from its 21 leaves above
+# u_mc_port1 (148.9 ps of slew at the farthest at SS), those registers were the top's
+# latest (555.1 ps), and the hold repair padded the memory controllers' inputs into
+# them, with 11,848 buffers in all. Such buffers move before the balance and the repair,
+# and again before detailed routing on global-route parasitics (top_clock_move.tcl).
+source [file join [file dirname [info script]] top_clock_far.tcl]
+set moves [far_clock_buffers $::env(CLOCK_MOVE_SLEW) $::env(CLOCK_MOVE_DISTANCE)]
+utl::info FLW 949 "[llength $moves] clock buffers far from their loads, the worst 40 moved"
+set moved [move_clock_buffers [lrange $moves 0 39]]
+if {[llength $moved] > 0} {
+    legalize_only $moved
+    estimate_parasitics -placement
+}
+
 # Long clock nets split (CLOCK_SPLIT_SPAN um; 0 leaves the tree as it is)
 # The split comes before the balance, which then counts its buffers. Split after it, at
 # global route, they made the latest 949 registers of cb21c30 (571.6 to 634.4 ps routed,
