@@ -124,6 +124,12 @@ set moves [far_clock_buffers $::env(CLOCK_MOVE_SLEW) $::env(CLOCK_MOVE_DISTANCE)
 utl::info FLW 949 "[llength $moves] clock buffers far from their loads, the worst 40 moved"
 set moved [move_clock_buffers [lrange $moves 0 39]]
 if {[llength $moved] > 0} {
+    # The SRAM clock buffers above still stand on their leaves' buffers.
+    foreach inst [$block getInsts] {
+        if {[string match sram_clk_buf_* [$inst getName]]} {
+            lappend moved $inst
+        }
+    }
     legalize_only $moved
     estimate_parasitics -placement
 }
