@@ -120,17 +120,17 @@ estimate_parasitics -placement
 # them, with 11,848 buffers in all. Such buffers move before the balance and the repair,
 # and again before detailed routing on global-route parasitics (top_clock_move.tcl).
 source [file join [file dirname [info script]] top_clock_far.tcl]
-set moves [far_clock_buffers $::env(CLOCK_MOVE_SLEW) $::env(CLOCK_MOVE_DISTANCE)]
-utl::info FLW 949 "[llength $moves] clock buffers far from their loads, the worst 40 moved"
-set moved [move_clock_buffers [lrange $moves 0 39]]
-if {[llength $moved] > 0} {
+set far_buffers [far_clock_buffers $::env(CLOCK_MOVE_SLEW) $::env(CLOCK_MOVE_DISTANCE)]
+utl::info FLW 949 "[llength $far_buffers] clock buffers far from their loads, the worst 40 moved"
+set far_moved [move_clock_buffers [lrange $far_buffers 0 39]]
+if {[llength $far_moved] > 0} {
     # The SRAM clock buffers above still stand on their leaves' buffers.
     foreach inst [$block getInsts] {
         if {[string match sram_clk_buf_* [$inst getName]]} {
-            lappend moved $inst
+            lappend far_moved $inst
         }
     }
-    legalize_only $moved
+    legalize_only $far_moved
     estimate_parasitics -placement
 }
 
