@@ -341,7 +341,9 @@ register write and requests             Requests decoded after ``reg_ack`` rises
                                         enter while the access is pending may use either.
 requests from several heads for IDs,    No request fails for lack of an ID, a hazard way or a snoop slot. It
 hazard ways or snoop slots              waits and is replayed, and the order among heads is free. An evicting
-                                        read always finds a victim.
+                                        read always finds a victim. A hazard set (bits [5:0] of the set index)
+                                        has four ways, so no more than four lines of one hazard set are at the
+                                        MCs at a time.
 Cmp of a head's write and a BISnp to    Either order. The snoop may reach the host before the Cmp, and the host
 that head from a later write of the     then sends BIConflict and drops the line.
 same line by another head

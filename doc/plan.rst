@@ -1156,7 +1156,9 @@ basic            register reset values and writes to unmapped and read-only word
 collide_line     every head on a few lines, ownership rounds of reads and a write, four lines
                  in each hazard set, every way of every hazard set held by a read at an MC
 collide_set      refusals, replays and evictions in one set, a read in each cycle around the
-                 release it waits for, evictions into a nearly full hazard set
+                 release it waits for, evictions into a nearly full hazard set, and four heads
+                 streaming into one hazard set (``same_set_back_to_back``, see Requests to one
+                 hazard set)
 one_head_replay  one head writes a line that is in flight elsewhere and then other lines,
                  with MCs of 3 and 12 request credits, then writes lines and reads each
                  back at once while its host takes S2M messages only now and then
@@ -1224,6 +1226,36 @@ figure stayed between 816 and 868 when the MC latency was set to 2, 4, 8 to
 24 and 40 cycles in scratch builds of the bench, so the MCs do not set it. Its
 cause in the device has not been traced. The twelve runs took 23.2 and
 24.5 s of simulation together in two such checks on that commit.
+
+Requests to one hazard set
+--------------------------
+
+The hazard and sharer lookups turn around in every cycle in which the top
+accepts a request of the set that it looked up in the cycle before. The phase
+``same_set_back_to_back`` at the end of ``collide_set`` keeps both loops busy on
+one set. Each head streams requests over four lines of its own, all in hazard
+set 0x2D, two in sharer set 0x2D and two in 0x6D, alternating reads and writes.
+The 16 lines fit the two sharer sets without an eviction, and no line is
+shared, so nothing is snooped. Each accepted request then writes its hazard way
+and its tracker way, and every one of them reaches MC1 exactly once. The MC
+answers in exactly 2 cycles.
+
+The bench counts the requests of the set at the MC ports over 2,000 cycles,
+after 400 cycles of warm-up, and prints ``FIGURE same_set_accepts_per_kcycle``.
+The set has four hazard ways, so the rate is bounded by how fast a way turns
+over, not by the pipeline's one request per cycle. A write holds its way for
+about 20 cycles here: 4 cycles to its first beat at the top, 2 more for the
+line, the three stages of the MC port, the MC's 2 cycles and the release with
+the Cmp. A head that was refused for a full set is woken in the cycle after a
+release and is back at P3 within 8 cycles. Every way therefore turns at least
+once in 28 cycles, and the run fails below 4,000 / 28, or 142 requests per
+1,000 cycles, or above 1,000. The bench also checks, in every run, that no
+more than four lines of one hazard set are at the MCs at a time.
+
+On commit 186030d the phase reads 214 requests per 1,000 cycles, and requests
+of the set reach MC1 in up to 3 consecutive cycles. Once the window closes the
+hosts withdraw the requests they have not sent, and each line is read back by
+the next head.
 
 Completion order on one line
 ----------------------------

@@ -415,6 +415,7 @@ package mha_tb_pkg;
 
     bit mc_id_busy [IDS];
     int mc_line_busy [dpa_line_t];
+    int mc_set_lines [64];
 
     int failures;
     realtime last_progress;
@@ -436,6 +437,8 @@ package mha_tb_pkg;
       total_lines = 0;
       for (int id = 0; id < IDS; id++)
         mc_id_busy[id] = 0;
+      for (int set = 0; set < 64; set++)
+        mc_set_lines[set] = 0;
     endfunction
 
     function void fail(string message);
@@ -539,6 +542,10 @@ package mha_tb_pkg;
       if (mc_line_busy.exists(line))
         fail($sformatf("MC%0d request for line %h while another request to it is at an MC", mc, line));
       mc_line_busy[line] = 1;
+      mc_set_lines[hazard_set(line)]++;
+      if (mc_set_lines[hazard_set(line)] > 4)
+        fail($sformatf("MC%0d request for line %h makes %0d lines of hazard set %h at the MCs", mc, line,
+                       mc_set_lines[hazard_set(line)], hazard_set(line)));
       if (write) begin
         if (memory.open_writes(line, data) == 0)
           fail($sformatf("MC%0d write of line %h with data %h that no open write carries", mc, line, data[63:0]));
@@ -551,12 +558,15 @@ package mha_tb_pkg;
     function void mc_response(int mc, logic [6:0] id, dpa_line_t line);
       mc_id_busy[id] = 0;
       mc_line_busy.delete(line);
+      mc_set_lines[hazard_set(line)]--;
     endfunction
 
     function void mc_reset();
       for (int id = 0; id < IDS; id++)
         mc_id_busy[id] = 0;
       mc_line_busy.delete();
+      for (int set = 0; set < 64; set++)
+        mc_set_lines[set] = 0;
     endfunction
 
     function int outstanding_count();

@@ -945,6 +945,94 @@ module mha_top_tb;
       void'(write(i % HEADS, others[3 * i]));
     wait_idle();
     set_latency(4, 40);
+
+    same_set_back_to_back();
+  endtask
+
+  // Requests of one hazard set at the MC ports, counted while the phase below runs
+  bit same_set_counting;
+  logic [5:0] same_set_hazard;
+  int same_set_requests;
+  int same_set_run;
+  int same_set_longest_run;
+
+  initial begin
+    same_set_counting = 1'b0;
+    same_set_hazard = '0;
+    same_set_requests = 0;
+    same_set_run = 0;
+    same_set_longest_run = 0;
+  end
+
+  always @(posedge core_clk) begin
+    bit seen;
+    seen = 1'b0;
+    for (int mc = 0; mc < 2; mc++)
+      if (same_set_counting && mc_req_valid[mc] && hazard_set(mc_req_addr[mc]) == same_set_hazard) begin
+        same_set_requests++;
+        seen = 1'b1;
+      end
+    same_set_run = seen ? same_set_run + 1 : 0;
+    if (same_set_run > same_set_longest_run)
+      same_set_longest_run = same_set_run;
+  end
+
+  // Back-to-back requests to one hazard set (same_set_back_to_back)
+  // Each head streams reads and writes over four lines of its own in hazard set 0x2D,
+  // two in each of the set's two sharer sets. The 16 lines fill both sharer sets
+  // without an eviction, and no line is shared, so nothing is snooped and every
+  // accepted request reaches its MC exactly once. The hazard and sharer loops then
+  // turn in every cycle in which the top accepts one of them.
+  // The floor assumes that each of the set's four ways turns at least once in 28
+  // cycles: a write holds its way for about 20 cycles with the MC answering in 2, and
+  // a refused head is woken, granted and back at P3 within 8 more.
+  localparam int SAME_SET_WARM_UP = 400;
+  localparam int SAME_SET_WINDOW = 2000;
+  localparam int SAME_SET_FLOOR = 4000 / 28;
+
+  task automatic same_set_back_to_back();
+    dpa_line_t lines [HEADS][4];
+    int figure;
+    for (int head = 0; head < HEADS; head++)
+      for (int i = 0; i < 4; i++)
+        lines[head][i] = set_line(shared_line('h2E000), 7'h2D + 7'(64 * (i % 2)), 4 * head + i);
+    set_hosts(100, 100, 4);
+    set_latency(2, 2);
+    for (int head = 0; head < HEADS; head++)
+      for (int step = 0; step < 400; step++) begin
+        if ((step + head) % 2 == 0)
+          void'(read(head, lines[head][step % 4]));
+        else
+          void'(write(head, lines[head][step % 4]));
+      end
+    same_set_hazard = 6'h2D;
+    cycles(SAME_SET_WARM_UP);
+    same_set_requests = 0;
+    same_set_longest_run = 0;
+    same_set_counting = 1'b1;
+    cycles(SAME_SET_WINDOW);
+    same_set_counting = 1'b0;
+    figure = same_set_requests * 1000 / SAME_SET_WINDOW;
+    $display("FIGURE same_set_accepts_per_kcycle %0d", figure);
+    $display("same set: %0d requests at the MCs in %0d cycles, longest run %0d cycles", same_set_requests,
+             SAME_SET_WINDOW, same_set_longest_run);
+    if (figure < SAME_SET_FLOOR || figure > 1000)
+      env.fail($sformatf("%0d requests of one hazard set accepted per 1,000 cycles, outside %0d to 1000", figure,
+                         SAME_SET_FLOOR));
+    for (int head = 0; head < HEADS; head++) begin
+      if (env.host[head].pending.size() < 2)
+        env.fail($sformatf("head %0d: the same-set stream ran out inside the measured window", head));
+      while (env.host[head].pending.size() > 1)
+        void'(env.host[head].pending.pop_back());
+    end
+    wait_idle();
+
+    // every line read back by the next head
+    for (int head = 0; head < HEADS; head++)
+      for (int i = 0; i < 4; i++)
+        void'(read((head + 1) % HEADS, lines[head][i]));
+    wait_idle();
+    set_latency(4, 40);
   endtask
 
   // One head writes to a line in flight elsewhere, then to other lines
