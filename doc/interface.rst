@@ -355,9 +355,10 @@ MC responses                            Any order of IDs.
 Resets
 ======
 
-Each reset may be asserted at any time, in any traffic. While the logic behind a
-port is in reset, the port accepts and offers nothing (``ready`` and ``valid``
-low).
+Each reset may be asserted at any time, in any traffic, and a pulse of any
+width resets its domain, also one that falls and rises between two edges of its
+clock. While the logic behind a port is in reset, the port accepts and offers
+nothing (``ready`` and ``valid`` low).
 
 =================  =====================================  ============================================================
 reset              what is lost                           after release

@@ -1168,7 +1168,8 @@ errors           failing requests between good ones, Err completions held by a h
 biconflict       hosts that send BIConflict, snoop buffers of one and two entries, a host that
                  stops taking snoops
 reset_head       each head reset alone in mid-traffic with snoops and writes outstanding, and a
-                 request in the first cycle of ready after the release
+                 request in the first cycle of ready after the release, then 0.3 ns reset
+                 pulses with reads of the head at the MCs (``short_head_resets``)
 reset_core       core reset in mid-traffic and right after a BIConflict transfer, head resets
                  inside it, and a second core reset while the first one's release is still
                  crossing

@@ -110,8 +110,16 @@ module mha_host_agent #(
     reset_acted = 1'b0;
   end
 
-  always @(negedge head_rst_n)
+  // A pulse that falls and rises between two edges is still a reset of the head.
+  bit reset_pulse;
+
+  initial
+    reset_pulse = 1'b0;
+
+  always @(negedge head_rst_n) begin
     s2m_cleared = 1'b0;
+    reset_pulse = 1'b1;
+  end
 
   always @(posedge clk) begin
     if (!head_rst_n) begin
@@ -135,10 +143,12 @@ module mha_host_agent #(
   always @(posedge clk) begin
     realtime now;
     bit reset_now;
+    dpa_line_t old_line;
     now = $realtime;
     if (env != null) begin
       host = env.host[HEAD];
-      reset_now = !head_rst_n || !core_rst_n;
+      reset_now = !head_rst_n || !core_rst_n || reset_pulse;
+      reset_pulse = 1'b0;
       if (!core_rst_n)
         core_reset_edges++;
       else
@@ -152,6 +162,9 @@ module mha_host_agent #(
         env.fail($sformatf("head %0d: unknown value on a link valid or ready", HEAD));
       if (!reset_now && host.expect_not_ready && (req_ready || rwd_ready || birsp_ready || bicf_ready))
         env.fail($sformatf("head %0d: link ready before its CONTROL enable was written", HEAD));
+      if (env.holds_old_line(HEAD, old_line) && !reset_now && any_ready())
+        env.fail($sformatf("head %0d: link ready while line %h of a transaction from before its reset is at an MC (%s)",
+                           HEAD, old_line, active_ports()));
 
       if (reset_now) begin
         if (!in_reset)

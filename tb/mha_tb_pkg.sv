@@ -386,6 +386,10 @@ package mha_tb_pkg;
             env.lost_reads.push_back(request.dpa);
         end
       end
+      env.held_at_reset[head].delete();
+      foreach (env.mc_line_owner[line])
+        if (env.mc_line_owner[line] == head)
+          env.held_at_reset[head].push_back(line);
       outstanding.delete();
       beats.delete();
       foreach (pending[i])
@@ -415,7 +419,9 @@ package mha_tb_pkg;
 
     bit mc_id_busy [IDS];
     int mc_line_busy [dpa_line_t];
+    int mc_line_owner [dpa_line_t];
     int mc_set_lines [64];
+    dpa_line_t held_at_reset [HEADS][$];
 
     int failures;
     realtime last_progress;
@@ -542,6 +548,7 @@ package mha_tb_pkg;
       if (mc_line_busy.exists(line))
         fail($sformatf("MC%0d request for line %h while another request to it is at an MC", mc, line));
       mc_line_busy[line] = 1;
+      mc_line_owner[line] = line_owner(line);
       mc_set_lines[hazard_set(line)]++;
       if (mc_set_lines[hazard_set(line)] > 4)
         fail($sformatf("MC%0d request for line %h makes %0d lines of hazard set %h at the MCs", mc, line,
@@ -558,13 +565,42 @@ package mha_tb_pkg;
     function void mc_response(int mc, logic [6:0] id, dpa_line_t line);
       mc_id_busy[id] = 0;
       mc_line_busy.delete(line);
+      mc_line_owner.delete(line);
       mc_set_lines[hazard_set(line)]--;
+    endfunction
+
+    // The head whose request a line at an MC serves, known when only one head has a
+    // request open on the line
+    function int line_owner(dpa_line_t line);
+      int owner;
+      owner = -1;
+      for (int head = 0; head < HEADS; head++) begin
+        if (host[head].has_open_request(line)) begin
+          if (owner >= 0)
+            return -1;
+          owner = head;
+        end
+      end
+      return owner;
+    endfunction
+
+    // A line that a head had at an MC when the head was reset, and that is still there
+    function bit holds_old_line(int head, output dpa_line_t line);
+      line = '0;
+      while (held_at_reset[head].size() != 0) begin
+        line = held_at_reset[head][0];
+        if (mc_line_busy.exists(line) && mc_line_owner[line] == head)
+          return 1;
+        void'(held_at_reset[head].pop_front());
+      end
+      return 0;
     endfunction
 
     function void mc_reset();
       for (int id = 0; id < IDS; id++)
         mc_id_busy[id] = 0;
       mc_line_busy.delete();
+      mc_line_owner.delete();
       for (int set = 0; set < 64; set++)
         mc_set_lines[set] = 0;
     endfunction

@@ -1367,6 +1367,49 @@ module mha_top_tb;
       void'(write(target, shared_line(7000 + 8 * target)));
       wait_idle();
     end
+
+    short_head_resets();
+  endtask
+
+  // Head resets shorter than a clock period (short_head_resets)
+  // Each head in turn has two reads of its own lines at the MCs when a 0.3 ns pulse
+  // on its reset ends just before a head_clk edge. The head is reset at once, but
+  // the top's link enable for it falls only some eight core cycles later, so until
+  // then the head's own crossing handshakes must keep its readies low. The link must
+  // then stay not ready until both reads are back from the MCs. The pulses step
+  // through the five phases that head_clk edges take against core_clk edges.
+  task automatic short_head_resets();
+    set_hosts(100, 100, 4);
+    for (int head = 0; head < HEADS; head++)
+      for (int k = 0; k < 10; k++) begin
+        dpa_line_t lines [2];
+        real phase;
+        int waited;
+        set_latency(60, 60);
+        for (int i = 0; i < 2; i++) begin
+          lines[i] = private_line(head, 7400 + 2 * k + i);
+          void'(read(head, lines[i]));
+        end
+        waited = 0;
+        while (!(env.mc_line_busy.exists(lines[0]) && env.mc_line_busy.exists(lines[1])) && waited < 200) begin
+          cycles(1);
+          waited++;
+        end
+        if (waited == 200)
+          give_up($sformatf("head %0d: reads of lines %h and %h not at the MCs", head, lines[0], lines[1]));
+        do begin
+          @(posedge head_clk[head]);
+          phase = $realtime - core_period / 2.0;
+          phase = phase - core_period * $floor(phase / core_period);
+        end while (int'($floor(phase * 5.0 / core_period)) != k % 5);
+        #(k < 5 ? 1.61 : 1.46);
+        head_rst_n[head] = 1'b0;
+        #0.3;
+        head_rst_n[head] = 1'b1;
+        env.holders.stale_sharers[head] = 1;
+        wait_idle();
+      end
+    set_latency(4, 40);
   endtask
 
   // Every head register at its reset value
