@@ -1169,7 +1169,9 @@ biconflict       hosts that send BIConflict, snoop buffers of one and two entrie
                  stops taking snoops
 reset_head       each head reset alone in mid-traffic with snoops and writes outstanding, and a
                  request in the first cycle of ready after the release, then 0.3 ns reset
-                 pulses with reads of the head at the MCs (``short_head_resets``)
+                 pulses with reads of the head at the MCs (``short_head_resets``), and snoops
+                 committed to a head in the first cycles after its reset while it holds them
+                 (``snoops_after_head_reset``)
 reset_core       core reset in mid-traffic and right after a BIConflict transfer, head resets
                  inside it, and a second core reset while the first one's release is still
                  crossing

@@ -1369,6 +1369,56 @@ module mha_top_tb;
     end
 
     short_head_resets();
+    snoops_after_head_reset();
+  endtask
+
+  // Snoops from the first cycles after a head reset (snoops_after_head_reset)
+  // The head has sent 7 BIRsp modulo 8 before its reset, so a BIRsp FIFO whose link
+  // side kept its write pointer through the reset would replay 7 old BITags into the
+  // top just as the head comes back. Writes of the other heads to 48 lines that the
+  // head read before the reset run across its release, so snoops to it for lines it
+  // no longer holds are committed in those cycles. The head holds them, and the top
+  // must still send no more than 8 and no BITag twice. The writes start at three
+  // times around the release.
+  task automatic snoops_after_head_reset();
+    set_hosts(100, 100, 4);
+    set_latency(4, 12);
+    for (int round = 0; round < 6; round++) begin
+      int target;
+      dpa_line_t lines [$];
+      target = round % HEADS;
+      lines.delete();
+      for (int i = 0; i < 48; i++)
+        lines.push_back(shared_line('h7800 + 'h100 * round + i));
+      for (int i = 0; i < 48; i++)
+        void'(read(target, lines[i]));
+      wait_idle();
+      for (int i = 0; snoop_responses[target] % 8 != 7 && i < 16; i++) begin
+        void'(read(target, shared_line('h7F00 + 32 * round + i)));
+        wait_idle();
+        void'(write((target + 1) % HEADS, shared_line('h7F00 + 32 * round + i)));
+        wait_idle();
+      end
+      if (snoop_responses[target] % 8 != 7)
+        env.fail($sformatf("head %0d: %0d BIRsp sent, not 7 modulo 8", target, snoop_responses[target]));
+
+      #0.29;
+      head_rst_n[target] = 1'b0;
+      env.holders.stale_sharers[target] = 1;
+      cycles(30);
+      env.host[target].snoop_hold = 1;
+      env.host[target].snoop_depth = 16;
+      cycles(10 * (round % 3));
+      #0.13;
+      head_rst_n[target] = 1'b1;
+      for (int i = 0; i < 48; i++)
+        void'(write((target + 1 + i % 3) % HEADS, lines[i]));
+      cycles(400);
+      env.host[target].snoop_hold = 0;
+      env.host[target].snoop_depth = 4;
+      wait_idle();
+    end
+    set_latency(4, 40);
   endtask
 
   // Head resets shorter than a clock period (short_head_resets)
@@ -1744,12 +1794,14 @@ module mha_top_tb;
   int link_edges [HEADS];
   int write_beats [HEADS];
   int read_beats [HEADS];
+  int snoop_responses [HEADS];
 
   for (genvar n = 0; n < HEADS; n++) begin : g_link_count
     initial begin
       link_edges[n] = 0;
       write_beats[n] = 0;
       read_beats[n] = 0;
+      snoop_responses[n] = 0;
     end
 
     always @(posedge head_clk[n]) begin
@@ -1758,6 +1810,8 @@ module mha_top_tb;
         write_beats[n]++;
       if (drs_valid[n] && drs_ready[n])
         read_beats[n]++;
+      if (birsp_valid[n] && birsp_ready[n] && head_rst_n[n] && core_rst_n)
+        snoop_responses[n]++;
     end
   end
 
