@@ -1378,8 +1378,8 @@ module mha_top_tb;
   // top just as the head comes back. Writes of the other heads to 48 lines that the
   // head read before the reset run across its release, so snoops to it for lines it
   // no longer holds are committed in those cycles. The head holds them, and the top
-  // must still send no more than 8 and no BITag twice. The writes start at three
-  // times around the release.
+  // must still send no more than 8 and no BITag twice. The reset lasts 30, 40 or
+  // 50 cycles.
   task automatic snoops_after_head_reset();
     set_hosts(100, 100, 4);
     set_latency(4, 12);

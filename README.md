@@ -42,7 +42,7 @@ The table holds the specification's targets against what has been measured. Each
 | power, workload | | head 8.46 mW; top 141.3 mW with its heads, 104.1 mW of it in the macros (Liberty only) | sign-off `power`, `mha_head` eco2 and `mha_top` eco of cb21c30 |
 | RTL line and branch coverage | at least 90% | 100%, 100% | sign-off `coverage`, 41196c8 |
 | mutants caught, head | 85% of 30, 70% of 20 in control | 90%, 90% | sign-off `mutants`, `mha_head` eco2 rebuilt, signed on 9e0145e |
-| mutants caught, top | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 90% (18 of 20) | sign-off `mutants`, 41196c8 (and 10a1ed1, 9e0145e, cb21c30) |
+| mutants caught, top | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 95% (19 of 20) | sign-off `mutants`, RTL of 186030d with the bench of run record 26 (before: 18 of 20) |
 | gate-level runs | every run from four starts, both netlists | head 22 of 22; top 22 of 22 (synthesized and final netlists) | sign-off `gatesim`, `mha_head` eco2 and `mha_top` eco of cb21c30 |
 | scan shift through every chain | every chain of both levels | head 4 of 4; top with its heads 20 of 20 on the routed netlists | `scripts/shift_sim.sh`, `mha_head` eco2 and `mha_top` eco of cb21c30 |
 | protocol models | under 5 minutes each | 153 s and 46 s, no error | `make model`, a6daf08 |
@@ -53,7 +53,7 @@ The table holds the specification's targets against what has been measured. Each
 Closed:
 - Specification, interface, integration notes and the design-review table (`doc/`), with the review's thirteen rows, the six cases of a second review, ten later changes and the twelve rows of the routed top's review (T1 to T12).
 - Murphi models of the messages and of the top pipeline, each checked in under five minutes, with seven planted faults each rejected.
-- The full RTL at full size, the reference model and the self-checking testbench (twelve runs, all passing at 0cd76cc, with the directed run of review row T12).
+- The full RTL at full size, the reference model and the self-checking testbench (twelve runs, all passing at 0cd76cc, with the directed run of review row T12). Four heads streaming into one hazard set give 214 requests per 1,000 cycles against a floor of 142 set by its four ways (`same_set_back_to_back` in `test=collide_set`, run record 26).
 - Constraints by mode for both levels, the flow with our own hooks, scan swap and stitching by location at both levels, the shift simulation and the four-state reset check.
 - The head partition signed off on its RTL before review row T12 (commit 9e0145e): routed to GDS (0 router violations), two scripted ECO rounds on the routed database (`make head-eco`), its hand-off views (`make head-views`), and a whole sign-off run with SIGNOFF PASS (rebuilt after the assertion guards, run on commit 9e0145e), with our own floorplan, tree, cell, shift and reset checks passing on it. Rebuilt from an empty build folder at commits 09a0185 and cb21c30, it passes again with the same figures.
 - The top placed on the current RTL with its own paths meeting 1.25 ns (ideal clocks), its three `core_clk` chains and one `cfg_clk` chain stitched, and its tree built with the gated branches and the heads' clock pins balanced against the free tree (`flow/scripts/top_gate_balance.tcl`, `flow/scripts/top_head_balance.tcl`).
@@ -82,7 +82,7 @@ Open (each is in `signoff/pending` or in the review table):
 - Flat timing on one joined SPEF (row T6, `runs/19_flat_timing_joined_spef.rst`): on cb21c30, functional `core_clk` hold from the heads into the top -5.0 ps at SS and -6.7 ps at FF (the top's ECO rounds now repair hold to 8 ps for it, row T7); each head's `head_clk` hold +1.0 ps at FF, as on the head alone, so the head is not repaired again. Its group items also fail on two artefacts of the flat budgets (306 memory-controller inputs and two scan inputs timed from a head register), which are not fixed. The top's wires into the heads' input pins reach the heads' first cells with up to 1,135 ps of slew at SS (185 pins over 320 ps); the top's flow constraints now carry a design slew limit of 320 ps, which its repairs will apply at the heads' pins, not yet shown on a build.
 - The head changed for row T12, so it must be rebuilt and signed again (`mha_top:levels` in `signoff/pending`). The rebuild at 0cd76cc passes 27 checks; `record` fails until the new head's figures are recorded from a whole run (run record 25), and the top's `levels` waits for that. The head's own mutant draw has not run on the new RTL; the top's draw of the same bench passes (26 of 30, 18 of 20). Nothing in the bench reaches the dispatch case that the top's third T12 change guards against (a read line passing a queued Cmp).
 - The size check's 53,388 cells leave 612 below the limit of 54,000 (52,850 before the changes of row T12), so any later RTL change must be counted again. The spare serves one head at a time: two heads streaming writes at once get 944 and 611 beats per 1,000 cycles (scratch run of the RTL of 3a631c1), which the requirements do not ask for.
-- The top's mutants stand at 26 of 30, exactly at the bar. The six survivors are traced in `runs/07_gatesim_and_head_mutants.rst`: two are equivalent, one changes an order that the interface leaves free, and three change a reset handshake that the other crossings hide.
+- The top's mutants stand at 26 of 30, exactly at the bar, and 19 of 20 in the control group. Of the five survivors, two are equivalent and one changes an order that the interface leaves free (`runs/07_gatesim_and_head_mutants.rst`), and two change the time at which one crossing leaves its reset handshake, which the other crossings hide (`runs/26_same_set_and_short_head_resets.rst`). The third reset-handshake survivor is now caught by 0.3 ns head reset pulses.
 - After a core reset a link port can still take a transfer for up to four `head_clk` edges (review row C10).
 - The timing models put clock-to-output times too early at ports with a long wire inside the block, because `write_timing_model` takes the port net as a lumped capacitance: the head's `scan_out[2]` by 11.2 ps at SS, and the top of cb21c30 by up to 22.6 ps at its MC and register outputs (18 arcs at SS, 83 at FF). Setup and hold arcs agree within 0.01 ps.
 - The top's hand-off views, model check and skew schedule have run only on the routed top of cb21c30; the committed `handoff/mha_top` and a skew schedule of the signed top wait for the rebuilt top.
