@@ -191,8 +191,8 @@ every snoop from then on, and at its release, after 30, 40 or 50 cycles, the
 other three heads start writing the 48 lines. Snoops for lines that the head
 read before its reset are committed across its return. The
 interface specification allows at most 8 outstanding snoops to a head and no
-BITag twice among them. In a scratch build of the head's mutant bench, mutant
-22 fails the run::
+BITag twice among them. With mutant 22 the run fails (the head's mutant check,
+its own log of the mutant)::
 
     BENCH FAIL at 11845.350 ns: head 0: 9 snoops outstanding
     BENCH FAIL at 11847.350 ns: head 0: 10 snoops outstanding
@@ -202,7 +202,21 @@ The other four survivors are those of run record 07, where they are traced:
 one ``core_clk`` edge early, which the interface specification allows, 92 needs
 a ninth snoop in the link-side queue, and 97 changes an order that is free.
 
-HEAD_AFTER
+On the final bench, ``signoff run signoff/mha_head.toml --only
+lock,design,bench,coverage,mutants -j 3`` gives::
+
+    PASS  coverage     3 of 3 items passed, 115 s
+    PASS  bench        15 of 15 items passed, 120 s
+    PASS  mutants      2 of 2 items passed, 335 s
+            all: 93.333 % (at least 85), 28 of 30 caught
+            control: 90 % (at least 70), 18 of 20 caught
+
+=====================================  ================  ================
+head check                             before            after
+=====================================  ================  ================
+mutants, all                           27 of 30          28 of 30
+mutants, control                       18 of 20          18 of 20
+=====================================  ================  ================
 
 Not checked
 ===========
@@ -212,4 +226,9 @@ have not met random start values. The floor of 142 rests on reading the
 specification's pipeline, not on a trace of the ways. The reasons given for
 mutants 18 and 94 come from reading the RTL, and neither was proved. The short
 pulses cover the five clock phases at two offsets, and other offsets were
-tried only in the scratch measurement above.
+tried only in the scratch measurement above. The head's draw was not run on the
+bench of 186030d, so its "before" column is the bench with the short pulses.
+``snoops_after_head_reset`` brings the head's count of BIRsp to 7 modulo 8
+because that is where the mutated pointer stands, and smaller stale counts were
+not tried. The head's survivors 3, 12, 92 and 97 were not traced again on this
+RTL.

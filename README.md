@@ -41,7 +41,7 @@ The table holds the specification's targets against what has been measured. Each
 | DRC, LVS, routing, antenna | clean | head: 0 DRC in the deck's windows, LVS and routing pass, no antenna rules in the kit; top: `routing` and `lvs` pass, `drc` finds 2,439 V6 spacing errors in the grid's M6 to M7 via arrays (267 windows of 1,334 drawn) | sign-off, `mha_head` eco2 and `mha_top` eco of cb21c30 |
 | power, workload | | head 8.46 mW; top 141.3 mW with its heads, 104.1 mW of it in the macros (Liberty only) | sign-off `power`, `mha_head` eco2 and `mha_top` eco of cb21c30 |
 | RTL line and branch coverage | at least 90% | 100%, 100% | sign-off `coverage`, 41196c8 |
-| mutants caught, head | 85% of 30, 70% of 20 in control | 90%, 90% | sign-off `mutants`, `mha_head` eco2 rebuilt, signed on 9e0145e |
+| mutants caught, head | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 90% (18 of 20) | sign-off `mutants`, RTL of 186030d with the bench of run record 26 (before: 27 of 30) |
 | mutants caught, top | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 95% (19 of 20) | sign-off `mutants`, RTL of 186030d with the bench of run record 26 (before: 18 of 20) |
 | gate-level runs | every run from four starts, both netlists | head 22 of 22; top 22 of 22 (synthesized and final netlists) | sign-off `gatesim`, `mha_head` eco2 and `mha_top` eco of cb21c30 |
 | scan shift through every chain | every chain of both levels | head 4 of 4; top with its heads 20 of 20 on the routed netlists | `scripts/shift_sim.sh`, `mha_head` eco2 and `mha_top` eco of cb21c30 |
@@ -80,7 +80,7 @@ Open (each is in `signoff/pending` or in the review table):
 - The tree (row T3): on cb21c30 the top's registers spread from 546.1 to 635.5 ps, 171.4 ps across the hierarchy on one joined SPEF, SRAM pins up to 619.9 ps. The plan gives the tree's window for every sink (section Clock trees of `doc/plan.rst`). On the tree of 41196c8 the global route of every net spread the registers from 498.8 to 726.3 ps, because the clock nets took detours around the congested middle of the strip; the same tree's clock nets routed alone timed at 488.8 to 552.7 ps, within 6 ps of the tree stage's placement estimate. The global-route stage now routes the clock nets alone first and keeps those routes for them (`flow/scripts/top_clock_route.tcl`), which gave 488.9 to 550.4 ps (61.6 ps) at the end of that stage on the tree of 41196c8. Not yet shown: that the detailed router keeps those routes, the heads' registers on the new head's views, and the hierarchy's spread.
 - Shift mode (row T8): on cb21c30 the heads' S2M outputs missed output hold by up to 205.9 ps at SS, the register port's synchronizer input by 61.1 ps and `cfg_rst_n` removal by 17.4 ps; flat shift hold reads -223.0 ps at SS. Hold in shift is now cut only where no flop captures the path, each exception proved on the netlist (`scripts/shift_exceptions.tcl`), and both ECO rounds repair the rest in shift. With the new constraints, cb21c30 is left with -131.7 ps at SS on five `head_clk` scan outputs and `cfg_rst_n` removal at -17.4 ps, which a scratch run of the shift pass took to +13.8 ps at SS and +1.1 ps at FF with 11 buffers (`runs/23_shift_mode_classes.rst`); the rounds as a whole have not run, and flat shift timing still reads -210.8 ps, 116 endpoints of it at the heads' own synchronizers, whose exception waits for the head's next rebuild.
 - Flat timing on one joined SPEF (row T6, `runs/19_flat_timing_joined_spef.rst`): on cb21c30, functional `core_clk` hold from the heads into the top -5.0 ps at SS and -6.7 ps at FF (the top's ECO rounds now repair hold to 8 ps for it, row T7); each head's `head_clk` hold +1.0 ps at FF, as on the head alone, so the head is not repaired again. Its group items also fail on two artefacts of the flat budgets (306 memory-controller inputs and two scan inputs timed from a head register), which are not fixed. The top's wires into the heads' input pins reach the heads' first cells with up to 1,135 ps of slew at SS (185 pins over 320 ps); the top's flow constraints now carry a design slew limit of 320 ps, which its repairs will apply at the heads' pins, not yet shown on a build.
-- The head changed for row T12, so it must be rebuilt and signed again (`mha_top:levels` in `signoff/pending`). The rebuild at 0cd76cc passes 27 checks; `record` fails until the new head's figures are recorded from a whole run (run record 25), and the top's `levels` waits for that. The head's own mutant draw has not run on the new RTL; the top's draw of the same bench passes (26 of 30, 18 of 20). Nothing in the bench reaches the dispatch case that the top's third T12 change guards against (a read line passing a queued Cmp).
+- The head changed for row T12, so it must be rebuilt and signed again (`mha_top:levels` in `signoff/pending`). The rebuild at 0cd76cc passes 27 checks; `record` fails until the new head's figures are recorded from a whole run (run record 25), and the top's `levels` waits for that. The head's own mutant draw passes on the new RTL (28 of 30, 18 of 20, run record 26), and so does the top's (26 of 30, 19 of 20). Nothing in the bench reaches the dispatch case that the top's third T12 change guards against (a read line passing a queued Cmp).
 - The size check's 53,388 cells leave 612 below the limit of 54,000 (52,850 before the changes of row T12), so any later RTL change must be counted again. The spare serves one head at a time: two heads streaming writes at once get 944 and 611 beats per 1,000 cycles (scratch run of the RTL of 3a631c1), which the requirements do not ask for.
 - The top's mutants stand at 26 of 30, exactly at the bar, and 19 of 20 in the control group. Of the five survivors, two are equivalent and one changes an order that the interface leaves free (`runs/07_gatesim_and_head_mutants.rst`), and two change the time at which one crossing leaves its reset handshake, which the other crossings hide (`runs/26_same_set_and_short_head_resets.rst`). The third reset-handshake survivor is now caught by 0.3 ns head reset pulses.
 - After a core reset a link port can still take a transfer for up to four `head_clk` edges (review row C10).
