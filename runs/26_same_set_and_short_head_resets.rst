@@ -144,7 +144,9 @@ and now catches 109 in ``reset_head``::
             all: 86.667 % (at least 85), 26 of 30 caught
             control: 95 % (at least 70), 19 of 20 caught
 
-The survivors are 2, 7, 18, 24 and 94, with the same notes as before.
+The survivors are 2, 7, 18, 24 and 94, with the same notes as before. The same
+check on the final bench, with ``snoops_after_head_reset`` as well, gives the
+same counts and survivors (1079 s).
 
 =====================================  ================  ================
 check                                  before            after
