@@ -945,6 +945,94 @@ module mha_top_tb;
       void'(write(i % HEADS, others[3 * i]));
     wait_idle();
     set_latency(4, 40);
+
+    same_set_back_to_back();
+  endtask
+
+  // Requests of one hazard set at the MC ports, counted while the phase below runs
+  bit same_set_counting;
+  logic [5:0] same_set_hazard;
+  int same_set_requests;
+  int same_set_run;
+  int same_set_longest_run;
+
+  initial begin
+    same_set_counting = 1'b0;
+    same_set_hazard = '0;
+    same_set_requests = 0;
+    same_set_run = 0;
+    same_set_longest_run = 0;
+  end
+
+  always @(posedge core_clk) begin
+    bit seen;
+    seen = 1'b0;
+    for (int mc = 0; mc < 2; mc++)
+      if (same_set_counting && mc_req_valid[mc] && hazard_set(mc_req_addr[mc]) == same_set_hazard) begin
+        same_set_requests++;
+        seen = 1'b1;
+      end
+    same_set_run = seen ? same_set_run + 1 : 0;
+    if (same_set_run > same_set_longest_run)
+      same_set_longest_run = same_set_run;
+  end
+
+  // Back-to-back requests to one hazard set (same_set_back_to_back)
+  // Each head streams reads and writes over four lines of its own in hazard set 0x2D,
+  // two in each of the set's two sharer sets. The 16 lines fill both sharer sets
+  // without an eviction, and no line is shared, so nothing is snooped and every
+  // accepted request reaches its MC exactly once. The hazard and sharer loops then
+  // turn in every cycle in which the top accepts one of them.
+  // The floor assumes that each of the set's four ways turns at least once in 28
+  // cycles: a write holds its way for about 20 cycles with the MC answering in 2, and
+  // a refused head is woken, granted and back at P3 within 8 more.
+  localparam int SAME_SET_WARM_UP = 400;
+  localparam int SAME_SET_WINDOW = 2000;
+  localparam int SAME_SET_FLOOR = 4000 / 28;
+
+  task automatic same_set_back_to_back();
+    dpa_line_t lines [HEADS][4];
+    int figure;
+    for (int head = 0; head < HEADS; head++)
+      for (int i = 0; i < 4; i++)
+        lines[head][i] = set_line(shared_line('h2E000), 7'h2D + 7'(64 * (i % 2)), 4 * head + i);
+    set_hosts(100, 100, 4);
+    set_latency(2, 2);
+    for (int head = 0; head < HEADS; head++)
+      for (int step = 0; step < 400; step++) begin
+        if ((step + head) % 2 == 0)
+          void'(read(head, lines[head][step % 4]));
+        else
+          void'(write(head, lines[head][step % 4]));
+      end
+    same_set_hazard = 6'h2D;
+    cycles(SAME_SET_WARM_UP);
+    same_set_requests = 0;
+    same_set_longest_run = 0;
+    same_set_counting = 1'b1;
+    cycles(SAME_SET_WINDOW);
+    same_set_counting = 1'b0;
+    figure = same_set_requests * 1000 / SAME_SET_WINDOW;
+    $display("FIGURE same_set_accepts_per_kcycle %0d", figure);
+    $display("same set: %0d requests at the MCs in %0d cycles, longest run %0d cycles", same_set_requests,
+             SAME_SET_WINDOW, same_set_longest_run);
+    if (figure < SAME_SET_FLOOR || figure > 1000)
+      env.fail($sformatf("%0d requests of one hazard set accepted per 1,000 cycles, outside %0d to 1000", figure,
+                         SAME_SET_FLOOR));
+    for (int head = 0; head < HEADS; head++) begin
+      if (env.host[head].pending.size() < 2)
+        env.fail($sformatf("head %0d: the same-set stream ran out inside the measured window", head));
+      while (env.host[head].pending.size() > 1)
+        void'(env.host[head].pending.pop_back());
+    end
+    wait_idle();
+
+    // every line read back by the next head
+    for (int head = 0; head < HEADS; head++)
+      for (int i = 0; i < 4; i++)
+        void'(read((head + 1) % HEADS, lines[head][i]));
+    wait_idle();
+    set_latency(4, 40);
   endtask
 
   // One head writes to a line in flight elsewhere, then to other lines
@@ -1279,6 +1367,99 @@ module mha_top_tb;
       void'(write(target, shared_line(7000 + 8 * target)));
       wait_idle();
     end
+
+    short_head_resets();
+    snoops_after_head_reset();
+  endtask
+
+  // Snoops from the first cycles after a head reset (snoops_after_head_reset)
+  // The head has sent 7 BIRsp modulo 8 before its reset, so a BIRsp FIFO whose link
+  // side kept its write pointer through the reset would replay 7 old BITags into the
+  // top just as the head comes back. Writes of the other heads to 48 lines that the
+  // head read before the reset run across its release, so snoops to it for lines it
+  // no longer holds are committed in those cycles. The head holds them, and the top
+  // must still send no more than 8 and no BITag twice. The reset lasts 30, 40 or
+  // 50 cycles.
+  task automatic snoops_after_head_reset();
+    set_hosts(100, 100, 4);
+    set_latency(4, 12);
+    for (int round = 0; round < 6; round++) begin
+      int target;
+      dpa_line_t lines [$];
+      target = round % HEADS;
+      lines.delete();
+      for (int i = 0; i < 48; i++)
+        lines.push_back(shared_line('h7800 + 'h100 * round + i));
+      for (int i = 0; i < 48; i++)
+        void'(read(target, lines[i]));
+      wait_idle();
+      for (int i = 0; snoop_responses[target] % 8 != 7 && i < 16; i++) begin
+        void'(read(target, shared_line('h7F00 + 32 * round + i)));
+        wait_idle();
+        void'(write((target + 1) % HEADS, shared_line('h7F00 + 32 * round + i)));
+        wait_idle();
+      end
+      if (snoop_responses[target] % 8 != 7)
+        env.fail($sformatf("head %0d: %0d BIRsp sent, not 7 modulo 8", target, snoop_responses[target]));
+
+      #0.29;
+      head_rst_n[target] = 1'b0;
+      env.holders.stale_sharers[target] = 1;
+      cycles(30);
+      env.host[target].snoop_hold = 1;
+      env.host[target].snoop_depth = 16;
+      cycles(10 * (round % 3));
+      #0.13;
+      head_rst_n[target] = 1'b1;
+      for (int i = 0; i < 48; i++)
+        void'(write((target + 1 + i % 3) % HEADS, lines[i]));
+      cycles(400);
+      env.host[target].snoop_hold = 0;
+      env.host[target].snoop_depth = 4;
+      wait_idle();
+    end
+    set_latency(4, 40);
+  endtask
+
+  // Head resets shorter than a clock period (short_head_resets)
+  // Each head in turn has two reads of its own lines at the MCs when a 0.3 ns pulse
+  // on its reset ends just before a head_clk edge. The head is reset at once, but
+  // the top's link enable for it falls only some eight core cycles later, so until
+  // then the head's own crossing handshakes must keep its readies low. The link must
+  // then stay not ready until both reads are back from the MCs. The pulses step
+  // through the five phases that head_clk edges take against core_clk edges.
+  task automatic short_head_resets();
+    set_hosts(100, 100, 4);
+    for (int head = 0; head < HEADS; head++)
+      for (int k = 0; k < 10; k++) begin
+        dpa_line_t lines [2];
+        real phase;
+        int waited;
+        set_latency(60, 60);
+        for (int i = 0; i < 2; i++) begin
+          lines[i] = private_line(head, 7400 + 2 * k + i);
+          void'(read(head, lines[i]));
+        end
+        waited = 0;
+        while (!(env.mc_line_busy.exists(lines[0]) && env.mc_line_busy.exists(lines[1])) && waited < 200) begin
+          cycles(1);
+          waited++;
+        end
+        if (waited == 200)
+          give_up($sformatf("head %0d: reads of lines %h and %h not at the MCs", head, lines[0], lines[1]));
+        do begin
+          @(posedge head_clk[head]);
+          phase = $realtime - core_period / 2.0;
+          phase = phase - core_period * $floor(phase / core_period);
+        end while (int'($floor(phase * 5.0 / core_period)) != k % 5);
+        #(k < 5 ? 1.61 : 1.46);
+        head_rst_n[head] = 1'b0;
+        #0.3;
+        head_rst_n[head] = 1'b1;
+        env.holders.stale_sharers[head] = 1;
+        wait_idle();
+      end
+    set_latency(4, 40);
   endtask
 
   // Every head register at its reset value
@@ -1613,12 +1794,14 @@ module mha_top_tb;
   int link_edges [HEADS];
   int write_beats [HEADS];
   int read_beats [HEADS];
+  int snoop_responses [HEADS];
 
   for (genvar n = 0; n < HEADS; n++) begin : g_link_count
     initial begin
       link_edges[n] = 0;
       write_beats[n] = 0;
       read_beats[n] = 0;
+      snoop_responses[n] = 0;
     end
 
     always @(posedge head_clk[n]) begin
@@ -1627,6 +1810,8 @@ module mha_top_tb;
         write_beats[n]++;
       if (drs_valid[n] && drs_ready[n])
         read_beats[n]++;
+      if (birsp_valid[n] && birsp_ready[n] && head_rst_n[n] && core_rst_n)
+        snoop_responses[n]++;
     end
   end
 
