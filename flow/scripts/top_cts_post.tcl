@@ -173,14 +173,26 @@ report_worst_slack -min
 # neighbours needs little delay, and the functional margin would pad every one of them.
 set scan_flops [get_lib_cells */SDF*]
 set_disable_timing -from CLK -to SI $scan_flops
+
+# The memory controllers' response data inputs carry most of this pass: their budget
+# counts from the mean arrival, and the 5% derates on some 480 ps of clock give them no
+# common path credit. On the tree of 1a8c5a1 they took 3,263 (MC1) and 2,657 (MC0) of
+# 12,819 hold buffers, packed beside the ports, and global route then overflowed in
+# 2,326 gcells. The platform bars the HB delay cells with every *xp* cell; they are
+# freed for this pass only, since each gives a BUFx2's delay several times over in
+# less area.
+set delay_cells [get_lib_cells */HB*xp67_ASAP7*]
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $::env(FUNCTIONAL_HOLD_MARGIN) -verbose
+set_dont_use $delay_cells
 unset_disable_timing -from CLK -to SI $scan_flops
 
 # Setup, and hold of the scan links
-# With the legalizer's default reach (500 sites, 100 rows), 286 of about 12,000 hold
-# buffers stayed unplaced (DPL-0036). Hold buffers tolerate the longer wire.
+# With the legalizer's default reach (500 sites and 100 rows, 27 um), 286 of about
+# 12,000 hold buffers stayed unplaced (DPL-0036); the farthest then moved 49.7 um.
+# Hold buffers tolerate the longer wire.
 repair_timing_helper
-detailed_placement -max_displacement {1500 300}
+detailed_placement -max_displacement {60 60}
 check_placement -verbose
 global_connect
 
