@@ -70,6 +70,10 @@ are in the files named in the last column.
    "top", "same", "41196c8", "global route with repair_design and setup repair; not routed further", "-192.8 before repair, +2.6 after (global-route parasitics)", "-29,612.1 to 0", "not repaired here", "351 (M6 155, M4 81, M2 76, M3 34)", "", "core_clk registers 498.8 to 726.3 ps on the global routes (the S2M dispatch's gated beat clocks)", "22_top_rebuild_signed_views.rst"
    "top", "same tree, clock nets routed alone first and their routes kept (scratch build folder)", "41196c8 netlist, 2db6ce4 flow", "global route with repair_design and setup repair; not routed further", "+0.5 after repair (global-route parasitics)", "", "not repaired here", "338 (M6 127, M2 94, M4 72, M3 36) before the clock nets take their own routes", "", "registers 504.3 to 670.3 ps on the route of every net, 488.9 to 550.4 ps with the clock nets' own routes", "25_clock_routes_first_and_link_order.rst"
    "head", "base and eco rounds, link-side order change", "bde7491", "whole sign-off run, SIGNOFF FAIL (24 passed)", "+86.4", "", "-0.5 (FF, 3 scan links)", "0", "routing check passes", "die 11,981 um2 (limit 11,960)", "25_clock_routes_first_and_link_order.rst"
+   "top", "bench phases same_set_back_to_back, short_head_resets, snoops_after_head_reset", "186030d RTL", "sign-off function checks (-j 3)", "", "", "", "", "", "mutants top 26 of 30 and 19 of 20, head 28 of 30 and 18 of 20; FIGURE same_set_accepts_per_kcycle 214", "26_same_set_and_short_head_resets.rst"
+   "top", "base, RTL of row T12 on the head signed at 0cd76cc", "f2fde2f", "clock tree, stopped (DPL-0036, 286 hold buffers unplaced)", "+69.7 before repair", "", "-110.7 before repair, 12,555 hold buffers", "", "", "", "27_top_tree_stage_memory_controller_hold.rst"
+   "top", "same, far clock buffers moved", "1a8c5a1", "global route, stopped after repair_design (DPL-0036, 39 cells)", "-69.6 after the tree", "-76.3 after the tree", "+1.9 after the tree, 12,819 hold buffers", "2,326 (M6 683, M4 555, M5 342, M3 339)", "", "registers 481.1 to 540.7 ps on the clock nets' own routes", "27_top_tree_stage_memory_controller_hold.rst"
+   "top", "same, HB delay cells in the functional hold pass", "94eb767", "clock tree", "-3.3", "-4.8", "+0.4, 4,878 hold cells (4,635 HB4xp67)", "", "", "", "27_top_tree_stage_memory_controller_hold.rst"
 
 The top run of commit 1b1066c reached detailed placement only after its rows
 under the head channels were removed from the database by hand, because their

@@ -1,0 +1,98 @@
+=====================================================
+The top's tree stage and the memory controllers' hold
+=====================================================
+
+The top was rebuilt from synthesis on the RTL of review row T12 and the head
+signed at 0cd76cc (its views committed at aebd296), 12 threads, in the build
+cache. Synthesis, floorplan with the grid's DRC and placement ran as on
+41196c8. The tree stage then stopped three times before it passed, and each
+stop came from the same place: the hold repair of the memory controllers'
+response data inputs.
+
+Why the MC inputs need so much hold
+===================================
+
+Every input ``mc*_rsp_*`` has a budget of 0 ps minimum from the register at
+the mean ``core_clk`` arrival (the specification's port limit allows no more).
+The 5% derates then act on some 480 ps of clock on both sides, and a port
+path earns no common path credit, so the launch reads the reference register
+early and the capture reads its own register late. On the first tree the
+worst path at SS was::
+
+    clock arrival at the reference u_mc_port0.pick_pointer[3]     439.3 ps (early)
+    data at u_mc_port1.response_data[65]/D                        461.0 ps
+    clock arrival at u_mc_port1.response_data[65]/CLK             555.1 ps (late)
+    slack                                                        -110.7 ps
+
+The capture register was one of the top's latest, on a leaf below
+``clkbuf_6_63__f_core_clk_regs``, which stood 40 um from its 21 leaf buffers
+(148.9 ps of slew at the farthest on the placement estimate).
+
+Three stops, three changes
+==========================
+
+=====================================  ========================  =========================================================
+tree stage of                          hold repair               result
+=====================================  ========================  =========================================================
+f2fde2f (reference read before the     -110.7 ps, 12,555 hold    stopped: 286 hold buffers not placed (DPL-0036)
+balance)                               buffers
+the same, constraints read after the   -103.3 ps, 11,848         stopped the same way
+balance (scratch, 4 threads)
+1a8c5a1 (far clock buffers moved,      -112.9 ps, 12,819         passed: setup -69.6 ps after legalizing up to 49.7 um
+legalizer reach widened)                                         away; global route stopped (below)
+94eb767 (HB delay cells freed for      -112.9 ps, 4,878 (4,635   passed: setup -3.3 ps, hold +0.4 ps, farthest cell
+the functional hold pass)              HB4xp67)                  moved 21.3 um
+=====================================  ========================  =========================================================
+
+The first change reads the flow's constraints again after the gates', heads'
+and ``cfg_clk`` balance, so that ``at_mean_arrival`` picks its reference at
+the balanced mean (``u_transaction_table.g_id[119].state[1]`` in place of
+``u_mc_port0.pick_pointer[3]``, 39 ps early). It was right but gained only
+7 ps. The stage's log line for the reference prints every pick of the
+session, the first one included.
+
+The second moves clock buffers that stand far from their loads before the
+balance (``flow/scripts/top_clock_far.tcl``, shared with the move before
+detailed routing). Twelve qualified, the worst ``clkbuf_6_58__f_core_clk_regs``
+at 109.9 ps of slew and 73.2 um from its loads' centre. The buffer above the
+late MC1 leaves was not among them, since its load slew on the placement
+estimate stayed under the 60 ps limit when the step ran, and the MC1
+registers stayed the latest. The same commit let the legalizer after the
+repair reach 1,500 um, in the belief that its argument counted sites; it
+counts microns, and the farthest cell moved 49.7 um.
+
+Where the buffers went on the tree of 1a8c5a1, traced from each hold buffer
+to the register it feeds:
+
+===================================  =============
+path                                 hold buffers
+===================================  =============
+``mc1_rsp_data`` into u_mc_port1      3,263
+``mc0_rsp_data`` into u_mc_port0      2,657
+into the write buffer macros          1,441
+other                                 5,458
+all                                   12,819
+===================================  =============
+
+The MC buffers stood in two tiles of 50 x 40 um at the north-east and
+north-west corners (2,047 and 1,135 in the densest tile of each), and global
+route on that tree overflowed in 2,326 gcells (M6 683, M4 555) and stopped on
+39 cells that ORFS's legalizer after ``repair_design`` could not place
+(DPL-0036). The clock routes themselves were sound: with the clock nets' own
+routes the registers spread from 481.1 to 540.7 ps (mean 499.6 ps), against
+up to 678.2 ps on the route of every net.
+
+The third change lets the functional hold pass use the platform's HB delay
+cells, which its dont-use list bars together with every ``*xp*`` cell, and
+bars them again after the pass. The same repair then took 4,878 cells, 4,635
+of them HB4xp67, with 0.7% more cell area, and the legalizer's reach is now
+60 um.
+
+Not done
+========
+
+No routed top exists on this RTL yet. The HB cells have not been through
+detailed routing or the kit's DRC deck on this design. The late MC1 leaves
+are not fixed at their cause: a useful-skew offset for the MC port registers,
+or a leaf tree of their own near the mean, would take most of this hold away.
+The tree stage's own figures come from placement parasitics only.
