@@ -88,6 +88,33 @@ bars them again after the pass. The same repair then took 4,878 cells, 4,635
 of them HB4xp67, with 0.7% more cell area, and the legalizer's reach is now
 60 um.
 
+Global route
+============
+
+On the tree of 94eb767 the global-route stage (clock nets routed alone first,
+their routes kept) ended with 274 gcells over after 10 iterations, the fewest
+of any rebuild (338 on the tree of 41196c8, 2,326 on that of 1a8c5a1)::
+
+    M2             1939858        554883           28.60%             2 /  1 / 48
+    M4             1920385        606076           31.56%             5 /  0 / 58
+    M5             1925461        373300           19.39%             0 /  2 / 46
+    M6             1606030        500223           31.15%             5 /  0 / 107
+    Total         10817456       2712949           25.08%            12 /  9 / 274
+
+``repair_design`` buffered 190 nets (204 slew and 20 capacitance misses) and
+left setup at -148.8 ps, into the bank-0 buffer macro's write data, and the
+setup repair took it to +1.9 ps (TNS 0) on global-route parasitics. With the
+clock nets' own routes the ``core_clk`` registers spread from 485.3 to
+544.9 ps (mean 503.7 ps), against 512.4 to 699.8 ps on the route of every net.
+The latest are still u_mc_port1's. The move before detailed routing then
+found the buffer above them, ``clkbuf_6_63__f_core_clk_regs``, at 143.6 ps of
+slew on the global routes (under 60 ps on the tree stage's placement
+estimate, which is why the tree stage left it) and moved it with two others,
+which took the registers to 485.3 to 537.3 ps (52.0 ps)::
+
+    [INFO FLW-0943] clkbuf_6_63__f_core_clk_regs (clknet_6_63__leaf_core_clk_regs, 21 loads): 143.6 ps of slew, its loads' centre 69.8 um away
+    [INFO FLW-0940] core_clk at the slow corner: 14523 registers from 485.3 to 537.3 ps, mean 502.8 ps
+
 Not done
 ========
 
