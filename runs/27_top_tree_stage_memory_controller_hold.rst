@@ -115,11 +115,36 @@ which took the registers to 485.3 to 537.3 ps (52.0 ps)::
     [INFO FLW-0943] clkbuf_6_63__f_core_clk_regs (clknet_6_63__leaf_core_clk_regs, 21 loads): 143.6 ps of slew, its loads' centre 69.8 um away
     [INFO FLW-0940] core_clk at the slow corner: 14523 registers from 485.3 to 537.3 ps, mean 502.8 ps
 
+Detailed routing and the final report
+=====================================
+
+The detailed router kept the clock nets' guides and finished clean in 60 min at
+14 threads: 57,703 violations after the first pass, 11,040, 9,553, 388, 60 and
+on to 0, with 1,560,389 um of wire, 17,251 um of it on M7, and the reserved
+M7 tracks empty::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO FLW-0940] 8345 M7 signal shapes, none within 0.048 um of a reserved track
+
+The flow's final report on the routed top (run ``base`` of 94eb767, its own
+extraction) reads setup -92.59 ps (TNS -8,411.06 ps) and hold -23.55 ps, the
+hold misses at scan inputs into functional D pins, which the flow's
+constraints leave free of scan_en (the ECO rounds repair shift hold). The
+worst setup path runs from ``u_write_spare.line_id[0]`` into the write data of
+``u_write_buffer.g_bank[1].u_high``, whose SRAM clock buffer hangs on
+``clknet_6_63__leaf_core_clk_regs``. Moving that net's driver before detailed
+routing made the macro's clock earlier, after the global-route stage had
+repaired these paths to +1.9 ps on the later clock, so the move cost this
+path group its setup. The move belongs before the global-route stage's
+repair, or the macro's clock needs its own balance after the move.
+
 Not done
 ========
 
-No routed top exists on this RTL yet. The HB cells have not been through
-detailed routing or the kit's DRC deck on this design. The late MC1 leaves
+The routed top has not been through its ECO rounds, GDS views or the
+sign-off. The HB cells routed clean but have not been through the kit's DRC
+deck on this design. The clock arrivals after detailed routing were not
+measured on extracted parasitics. The late MC1 leaves
 are not fixed at their cause: a useful-skew offset for the MC port registers,
 or a leaf tree of their own near the mean, would take most of this hold away.
 The tree stage's own figures come from placement parasitics only.

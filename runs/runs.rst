@@ -75,6 +75,7 @@ are in the files named in the last column.
    "top", "same, far clock buffers moved", "1a8c5a1", "global route, stopped after repair_design (DPL-0036, 39 cells)", "-69.6 after the tree", "-76.3 after the tree", "+1.9 after the tree, 12,819 hold buffers", "2,326 (M6 683, M4 555, M5 342, M3 339)", "", "registers 481.1 to 540.7 ps on the clock nets' own routes", "27_top_tree_stage_memory_controller_hold.rst"
    "top", "same, HB delay cells in the functional hold pass", "94eb767", "clock tree", "-3.3", "-4.8", "+0.4, 4,878 hold cells (4,635 HB4xp67)", "", "", "", "27_top_tree_stage_memory_controller_hold.rst"
    "top", "same", "94eb767", "global route with repair_design and setup repair", "-148.8 after repair_design, +1.9 after setup repair (global-route parasitics)", "0 after repair", "not repaired here", "274 (M6 107, M4 58, M2 48, M5 46)", "", "core_clk registers 485.3 to 544.9 ps on the clock nets' own routes, 485.3 to 537.3 ps after the move before detailed routing", "27_top_tree_stage_memory_controller_hold.rst"
+   "top", "same", "94eb767", "detailed route, fill and final report (14 threads, 60 min of routing)", "-92.59 (flow's final report, own extraction)", "-8,411.06", "-23.55 (scan inputs into functional D pins)", "", "0 router violations; reserved M7 tracks empty", "1,560,389 um of wire", "27_top_tree_stage_memory_controller_hold.rst"
 
 The top run of commit 1b1066c reached detailed placement only after its rows
 under the head channels were removed from the database by hand, because their

@@ -12,7 +12,7 @@ The second picture is the routed top after its ECO round (run `eco` on commit cb
 
 ## Status
 
-**Not signed off.** The head is signed off again on this checkout's RTL (SIGNOFF PASS, run record 25); the top is not. The top is being rebuilt on the signed head's views (run record 27): at 94eb767 its tree stage ended with setup -3.3 ps and hold +0.4 ps on placement parasitics and 4,878 hold cells, after three stops on the hold of the memory controllers' response data inputs, and its global route with 274 gcells over and setup +1.9 ps after repair, with the `core_clk` registers at 485.3 to 537.3 ps on the clock nets' own routes. Its detailed routing, ECO rounds and sign-off have not run to an end. Review row T12 found that a head's read could deliver its data before that head's older write of the same line completed; the cause was in the head's S2M link, whose NDR and DRS registers each loaded on their own channel's ready, and the head now loads either only when both are free, with two related changes in the top (`runs/25_clock_routes_first_and_link_order.rst`). Every bench run passes on this RTL, with the size checks at 53,388 of 54,000 cells (top) and 36,382 of 75,000 (head). The head's last SIGNOFF PASS (commit 9e0145e, rebuilt with the same figures at 09a0185 and cb21c30, `runs/08_head_routed_signoff.rst`) is therefore on the old head RTL. Its first rebuild on the new RTL (bde7491) failed five checks (the die 21 um2 over the locked outline, 41 pins over the slew limit, hold -0.5 ps at FF on 3 scan links, the recorded wire length, and the hand-off views not written), each fixed in the flow at 0cd76cc. That rebuild passes 27 checks of its whole sign-off run, with `slack`, `electrical` and `goals`, and fails only `rebuilt` (the committed views were the old head's, now replaced by its own) and `record` (cell area 7,909.8 against 7,750.9 um2 recorded for the old RTL); a whole run with `--record` on the committed views then gave SIGNOFF PASS (28 checks, head built at 0cd76cc, views committed at aebd296), and `runs/signoff.csv` holds its figures. The top still has to be rebuilt on these views. The top's last routed build and whole sign-off run are those of commit cb21c30 (SIGNOFF FAIL with 19 checks passed, `runs/17_top_chain_swap_pass_signoff.rst`). Since then the review of that top (`doc/design_review.rst`, rows T1 to T12) has changed the top's RTL, grid, tree, scan chains, constraints and ECO rounds. The top rebuilt with these on the signed head's views reached global route at 41196c8 (`runs/22_top_rebuild_signed_views.rst`), and the clock detours that it showed there are now avoided by routing the clock nets first (global route on that tree: registers 488.9 to 550.4 ps against 498.8 to 726.3 ps, run record 25). RTL freeze was declared at the RTL of 9e0145e; the RTL has changed since for review rows T9 (one head alone keeps its link busy, 1000 write and 997 read beats per 1,000 `head_clk` cycles) and T12. Each figure in the table names its run and commit; figures of cb21c30 are of the previous top.
+**Not signed off.** The head is signed off again on this checkout's RTL (SIGNOFF PASS, run record 25); the top is not. The top is being rebuilt on the signed head's views (run record 27): at 94eb767 its tree stage ended with setup -3.3 ps and hold +0.4 ps on placement parasitics and 4,878 hold cells, after three stops on the hold of the memory controllers' response data inputs, and its global route with 274 gcells over and setup +1.9 ps after repair, with the `core_clk` registers at 485.3 to 537.3 ps on the clock nets' own routes. Detailed routing then kept the clock routes and finished with 0 violations and the reserved M7 tracks empty; the flow's final report on that routed top reads setup -92.6 ps (into the bank-1 buffer macro's write data, whose clock the move before detailed routing made earlier) and hold -23.6 ps at scan inputs. Its ECO rounds, views and sign-off have not run. Review row T12 found that a head's read could deliver its data before that head's older write of the same line completed; the cause was in the head's S2M link, whose NDR and DRS registers each loaded on their own channel's ready, and the head now loads either only when both are free, with two related changes in the top (`runs/25_clock_routes_first_and_link_order.rst`). Every bench run passes on this RTL, with the size checks at 53,388 of 54,000 cells (top) and 36,382 of 75,000 (head). The head's last SIGNOFF PASS (commit 9e0145e, rebuilt with the same figures at 09a0185 and cb21c30, `runs/08_head_routed_signoff.rst`) is therefore on the old head RTL. Its first rebuild on the new RTL (bde7491) failed five checks (the die 21 um2 over the locked outline, 41 pins over the slew limit, hold -0.5 ps at FF on 3 scan links, the recorded wire length, and the hand-off views not written), each fixed in the flow at 0cd76cc. That rebuild passes 27 checks of its whole sign-off run, with `slack`, `electrical` and `goals`, and fails only `rebuilt` (the committed views were the old head's, now replaced by its own) and `record` (cell area 7,909.8 against 7,750.9 um2 recorded for the old RTL); a whole run with `--record` on the committed views then gave SIGNOFF PASS (28 checks, head built at 0cd76cc, views committed at aebd296), and `runs/signoff.csv` holds its figures. The top still has to be rebuilt on these views. The top's last routed build and whole sign-off run are those of commit cb21c30 (SIGNOFF FAIL with 19 checks passed, `runs/17_top_chain_swap_pass_signoff.rst`). Since then the review of that top (`doc/design_review.rst`, rows T1 to T12) has changed the top's RTL, grid, tree, scan chains, constraints and ECO rounds. The top rebuilt with these on the signed head's views reached global route at 41196c8 (`runs/22_top_rebuild_signed_views.rst`), and the clock detours that it showed there are now avoided by routing the clock nets first (global route on that tree: registers 488.9 to 550.4 ps against 498.8 to 726.3 ps, run record 25). RTL freeze was declared at the RTL of 9e0145e; the RTL has changed since for review rows T9 (one head alone keeps its link busy, 1000 write and 997 read beats per 1,000 `head_clk` cycles) and T12. Each figure in the table names its run and commit; figures of cb21c30 are of the previous top.
 
 The table holds the specification's targets against what has been measured. Each figure names its run and the commit whose files made it; "not run" means no run has measured it yet. Top figures come from the flow's own timer unless a check is named.
 
@@ -75,7 +75,7 @@ Closed:
 - Each level's synthesized cells by unit, against the plan's 25,000 and 18,000 (`make cells-by-unit`, `runs/cells_by_unit.txt`, section Levels and sizes of `doc/plan.rst`).
 
 Open (each is in `signoff/pending` or in the review table):
-- The top is not signed off, and no top with this checkout's RTL and flow has been routed. Its rebuild on the new head's signed views (row T1) reached global route at 94eb767 (`runs/27_top_tree_stage_memory_controller_hold.rst`): 274 gcells over, setup +1.9 ps after repair, 4,878 hold cells at the tree, 4,635 of them the HB4xp67 delay cells that the functional hold pass now may use, which have not been through detailed routing or the DRC deck yet. The memory controllers' response data inputs still need about 100 ps of hold each at the tree stage, because their budget counts from the mean arrival with the derates on both sides and the u_mc_port1 registers are the top's latest, so most of the tree stage's hold cells sit beside those ports. The rebuild before it (41196c8, `runs/22_top_rebuild_signed_views.rst`) reached global route: size check passing, the locked outline at 53% at the start, the grid clean on the kit's V6 rules, 5,948 hold buffers at the tree against 12,558, setup +2.6 ps after repair at global route, and 351 gcells over (338 on the later run of run record 25; 163 on cb21c30, which the detailed router cleared). Detailed routing with the clock nets' own routes, the two ECO rounds, GDS, views and the whole sign-off run are still to come. The rows below that name cb21c30 are that previous top's figures, and each has a change made for it that the rebuilt top must show closed.
+- The top is not signed off. Its rebuild on the new head's signed views (row T1) was routed at 94eb767 (0 router violations, setup -92.6 ps and hold -23.6 ps in the flow's final report, no ECO round yet), and reached global route (`runs/27_top_tree_stage_memory_controller_hold.rst`): 274 gcells over, setup +1.9 ps after repair, 4,878 hold cells at the tree, 4,635 of them the HB4xp67 delay cells that the functional hold pass now may use, which have not been through detailed routing or the DRC deck yet. The memory controllers' response data inputs still need about 100 ps of hold each at the tree stage, because their budget counts from the mean arrival with the derates on both sides and the u_mc_port1 registers are the top's latest, so most of the tree stage's hold cells sit beside those ports. The rebuild before it (41196c8, `runs/22_top_rebuild_signed_views.rst`) reached global route: size check passing, the locked outline at 53% at the start, the grid clean on the kit's V6 rules, 5,948 hold buffers at the tree against 12,558, setup +2.6 ps after repair at global route, and 351 gcells over (338 on the later run of run record 25; 163 on cb21c30, which the detailed router cleared). Detailed routing with the clock nets' own routes, the two ECO rounds, GDS, views and the whole sign-off run are still to come. The rows below that name cb21c30 are that previous top's figures, and each has a change made for it that the rebuilt top must show closed.
 - cb21c30's sign-off misses: setup -29.1 ps at SS on 4 endpoints and functional hold -1.0 ps at FF on 1 (review row T10), 87 pins over the slew limit at SS and 9 over capacitance, the ECO round's own buffers on nets that it timed without wire (row T5: every net now gets a placement estimate under the extraction, and a second round `eco2` repairs on the sign-off's extraction of the first; neither has run), one clock pin at 100.4 ps of slew at TT against 60 ps (`u_mc_port0.request_data_n[104]`), 2,439 V6 spacing errors in the grid (row T2: single M7 stripes now, 0 markers from the kit's deck on the rebuilt top's grid alone; the routed top's `drc` and `ir` not yet run), and `macros` on the clock-tree views' abstract (row T1: the rebuilt top uses the signed views).
 - The tree (row T3): on cb21c30 the top's registers spread from 546.1 to 635.5 ps, 171.4 ps across the hierarchy on one joined SPEF, SRAM pins up to 619.9 ps. The plan gives the tree's window for every sink (section Clock trees of `doc/plan.rst`). On the tree of 41196c8 the global route of every net spread the registers from 498.8 to 726.3 ps, because the clock nets took detours around the congested middle of the strip; the same tree's clock nets routed alone timed at 488.8 to 552.7 ps, within 6 ps of the tree stage's placement estimate. The global-route stage now routes the clock nets alone first and keeps those routes for them (`flow/scripts/top_clock_route.tcl`), which gave 488.9 to 550.4 ps (61.6 ps) at the end of that stage on the tree of 41196c8. Not yet shown: that the detailed router keeps those routes, the heads' registers on the new head's views, and the hierarchy's spread.
 - Shift mode (row T8): on cb21c30 the heads' S2M outputs missed output hold by up to 205.9 ps at SS, the register port's synchronizer input by 61.1 ps and `cfg_rst_n` removal by 17.4 ps; flat shift hold reads -223.0 ps at SS. Hold in shift is now cut only where no flop captures the path, each exception proved on the netlist (`scripts/shift_exceptions.tcl`), and both ECO rounds repair the rest in shift. With the new constraints, cb21c30 is left with -131.7 ps at SS on five `head_clk` scan outputs and `cfg_rst_n` removal at -17.4 ps, which a scratch run of the shift pass took to +13.8 ps at SS and +1.1 ps at FF with 11 buffers (`runs/23_shift_mode_classes.rst`); the rounds as a whole have not run, and flat shift timing still reads -210.8 ps, 116 endpoints of it at the heads' own synchronizers, whose exception waits for the head's next rebuild.
