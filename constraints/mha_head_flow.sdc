@@ -28,18 +28,16 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Link ports, head_clk
-# The top times these ports against the head_clk source, not against a register of its
-# own, and our registers are clocked up to 100 ps (its part) plus about 300 ps (ours)
-# after that source. Its 800 ps and port buffer (50 ps) then leave outputs
-# 800 + 50 + 100 + 300 = 1250 ps outside our mean arrival, and inputs between
-# 0 - 100 - 300 = -400 and 800 + 50 - 300 = 550 ps. Inputs are captured on the falling
-# edge, so the -400 ps minimum costs no hold delay.
+# The interface counts the link budgets from the mean clock arrival at the heads' link
+# registers, which are ours, and the top's port buffer and wire (50 ps) lie between its
+# port and our pin. Its 800 ps each way then leave 850 ps outside our pins. Inputs are
+# captured on the falling edge.
 set link_clock [at_mean_arrival head_clk]
 set link_inputs [get_ports {m2s_* s2m_*} -filter "direction == input"]
 set link_outputs [get_ports {m2s_* s2m_*} -filter "direction == output"]
-set_input_delay {*}$link_clock -max 550 $link_inputs
-set_input_delay {*}$link_clock -min -400 $link_inputs
-set_output_delay {*}$link_clock -max 1250 $link_outputs
+set_input_delay {*}$link_clock -max 850 $link_inputs
+set_input_delay {*}$link_clock -min 0 $link_inputs
+set_output_delay {*}$link_clock -max 850 $link_outputs
 set_output_delay {*}$link_clock -min 0 $link_outputs
 
 # Core-side ports, core_clk

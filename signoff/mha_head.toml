@@ -32,21 +32,21 @@ model = ["rtl/mem/fakeregfile_128x64.sv"]
 name = "fakeregfile_64x64"
 model = ["rtl/mem/fakeregfile_64x64.sv"]
 
-# link ports, derived from the top's 800 ps: the top's port buffer (50 ps), its clock
-# part to the head pin (100 ps) and our own insertion (300 ps) lie between the two
+# link ports, the interface's 800 ps from the link registers' mean clock arrival and the
+# top's port buffer and wire (50 ps) between its port and ours
 [[timing.port]]
 name = "m2s_*"
 modes = ["func"]
-input_ns = [-0.4, 0.55]
-output_ns = [0.0, 1.25]
+input_ns = [0.0, 0.85]
+output_ns = [0.0, 0.85]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
 [[timing.port]]
 name = "s2m_*"
 modes = ["func"]
-input_ns = [-0.4, 0.55]
-output_ns = [0.0, 1.25]
+input_ns = [0.0, 0.85]
+output_ns = [0.0, 0.85]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 

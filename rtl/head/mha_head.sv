@@ -179,6 +179,7 @@ module mha_head #(
 
   // M2S crossings
   logic         core_side_rst_n;
+  logic         core_unit_rst_n;
   logic         req_valid;
   logic [62:0]  req_header;
   logic         req_pop;
@@ -256,7 +257,7 @@ module mha_head #(
     .rd_rst_n    (core_rst_n_sync),
     .rd_valid    (birsp_valid),
     .rd_data     (birsp_bitag),
-    .rd_pop      (birsp_valid && core_side_rst_n),
+    .rd_pop      (birsp_valid && core_unit_rst_n),
     .rd_level    (),
     .rd_in_reset (birsp_core_reset)
   );
@@ -277,7 +278,7 @@ module mha_head #(
     .rd_rst_n    (core_rst_n_sync),
     .rd_valid    (bicf_valid),
     .rd_data     (bicf_tag),
-    .rd_pop      (bicf_valid && core_side_rst_n),
+    .rd_pop      (bicf_valid && core_unit_rst_n),
     .rd_level    (),
     .rd_in_reset (bicf_core_reset)
   );
@@ -328,6 +329,10 @@ module mha_head #(
     up_in_reset <= !core_side_rst_n;
   end
 
+  // The units behind the core-side ports also take the synchronized reset itself, so
+  // that they offer nothing from the first edge of a core reset.
+  assign core_unit_rst_n = core_side_rst_n && core_rst_n_sync;
+
   // link-side reset
   logic link_side_rst_n;
 
@@ -368,7 +373,7 @@ module mha_head #(
 
   mha_head_decode u_decode (
     .clk        (core_clk),
-    .rst_n      (core_side_rst_n),
+    .rst_n      (core_unit_rst_n),
     .in_valid   (req_valid),
     .in_header  (req_header),
     .in_pop     (req_pop),
@@ -407,7 +412,7 @@ module mha_head #(
     .CREDIT_DEPTH (CREDIT_DEPTH)
   ) u_credit_queue (
     .clk            (core_clk),
-    .rst_n          (core_side_rst_n),
+    .rst_n          (core_unit_rst_n),
     .scan_en        (scan_en),
     .push           (decoded_take && decoded_good),
     .push_write     (decoded_write),
@@ -436,7 +441,7 @@ module mha_head #(
     .DEPTH (CREDIT_DEPTH)
   ) u_write_order (
     .clk            (core_clk),
-    .rst_n          (core_side_rst_n),
+    .rst_n          (core_unit_rst_n),
     .scan_en        (scan_en),
     .push           (decoded_take && decoded_write),
     .push_good      (decoded_good),
@@ -458,7 +463,7 @@ module mha_head #(
   // S2M landing and merge
   mha_head_s2m_land u_s2m_land (
     .clk              (core_clk),
-    .rst_n            (core_side_rst_n),
+    .rst_n            (core_unit_rst_n),
     .scan_en          (scan_en),
     .dn_s2m_valid     (dn_s2m_valid),
     .dn_s2m_kind      (dn_s2m_kind),
@@ -512,7 +517,7 @@ module mha_head #(
 
   // snoop responses and BIConflict to the top
   always_ff @(posedge core_clk) begin
-    if (!core_side_rst_n) begin
+    if (!core_unit_rst_n) begin
       up_birsp_valid <= 1'b0;
       up_bicf_valid <= 1'b0;
     end else begin

@@ -35,6 +35,7 @@ module mha_head_s2m_land (
 );
 
   localparam logic [1:0] KIND_NDR   = 2'd0;
+  localparam logic [1:0] KIND_DRS   = 2'd1;
   localparam logic [1:0] KIND_BISNP = 2'd2;
   localparam logic [1:0] NDR_ERR    = 2'd1;
 
@@ -167,11 +168,13 @@ module mha_head_s2m_land (
   end
 
   // merge, taking turns when both wait
+  // A read's two DRS beats leave back to back, so an Err waits while beat 1 is due.
   logic error_turn;
+  logic beat_due;
   logic pick_error;
 
-  assign pick_error = !error_empty && (land_empty || error_turn);
-  assign fifo_valid = fifo_ready && (!land_empty || !error_empty);
+  assign pick_error = !error_empty && !beat_due && (land_empty || error_turn);
+  assign fifo_valid = fifo_ready && (!land_empty || (!error_empty && !beat_due));
   assign land_pop = fifo_valid && !pick_error;
   assign error_pop = fifo_valid && pick_error;
   assign fifo_data = pick_error ? {KIND_NDR, NDR_ERR, error_front, 1'b0, 256'h0}
@@ -180,11 +183,15 @@ module mha_head_s2m_land (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       error_turn <= 1'b0;
+      beat_due <= 1'b0;
       up_s2m_credit <= 1'b0;
       error_done <= 1'b0;
     end else begin
       if (fifo_valid) begin
         error_turn <= !pick_error;
+      end
+      if (land_pop) begin
+        beat_due <= front_kind == KIND_DRS && !land_front[256];
       end
       up_s2m_credit <= land_pop;
       error_done <= error_pop;

@@ -506,16 +506,24 @@ module mha_top (
   logic [3:0] pipe_busy;
   logic [3:0] link_control;
   logic       sweep_done;
+  logic [3:0] reset_drain;
 
+  // After a head reset the link opens only once nothing of that head is in flight. A
+  // cleared CONTROL bit alone waits for nothing, because a closed link answers no snoop
+  // and a write of its own can wait for another closed link's snoop response.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n_sync) begin
       head_in_reset <= '0;
+      reset_drain <= '0;
       link_enable <= '0;
     end else begin
       head_in_reset <= up_in_reset;
       for (int head = 0; head < 4; head++) begin
+        reset_drain[head] <= head_in_reset[head]
+                             || (reset_drain[head] && (head_busy[head] || pipe_busy[head]));
         link_enable[head] <= link_control[head] && !head_in_reset[head] && sweep_done
-                             && (link_enable[head] || (!head_busy[head] && !pipe_busy[head]));
+                             && (link_enable[head] || !reset_drain[head]
+                                 || (!head_busy[head] && !pipe_busy[head]));
       end
     end
   end
