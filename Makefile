@@ -69,7 +69,7 @@ cells-by-unit: head-synth top-synth
 # Every level from a clean checkout to GDS, then the sign-off command and our own checks.
 # Each check runs even when an earlier one fails, and the target fails if any did.
 HEAD_CHECKS = \
-  "$(SIGNOFF) run signoff/mha_head.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/mha_head" \
+  "env SIGNOFF=$(SIGNOFF) bash scripts/signoff_pass.sh signoff/mha_head.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/mha_head" \
   "env LEVEL=mha_head ODB=$(HEAD_SIGNED)/6_final.odb CONFIG=flow/mha_head/config.mk CHAINS=$(HEAD_WORK)/reports/asap7/mha_head/$(HEAD_VARIANT)/scan_chains.txt openroad -exit -no_init scripts/check_floorplan.tcl" \
   "env LEVEL=mha_head ODB=$(HEAD_SIGNED)/6_final.odb SPEF=$(HEAD_SIGNED)/6_final.spef openroad -exit -no_init scripts/check_tree.tcl" \
   "env LEVEL=mha_head ODB=$(HEAD_SIGNED)/6_final.odb openroad -exit -no_init scripts/check_cells.tcl" \
@@ -89,7 +89,7 @@ signoff-head: head-views head-route-report
 	  echo "signoff-head: $$failed checks failed"; [ $$failed -eq 0 ]
 
 TOP_CHECKS = \
-  "$(SIGNOFF) run signoff/mha_top.toml -D variant=$(TOP_SIGNED_VARIANT) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/mha_top" \
+  "env SIGNOFF=$(SIGNOFF) bash scripts/signoff_pass.sh signoff/mha_top.toml -D variant=$(TOP_SIGNED_VARIANT) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/mha_top" \
   "env LEVEL=mha_top ODB=$(TOP_SIGNED)/6_final.odb CONFIG=flow/mha_top/config.mk CHAINS=$(TOP_WORK)/reports/asap7/mha_top/base/scan_chains.txt HEAD_CHAINS=$(HEAD_REPORTS)/scan_chains.txt openroad -exit -no_init scripts/check_floorplan.tcl" \
   "env HEAD_NETLIST=$(HEAD_SIGNED)/6_final.v TOP_NETLIST=$(TOP_SIGNED)/6_final.v bash scripts/shift_sim.sh top" \
   "env LEVEL=mha_top NETLIST=$(TOP_SIGNED)/6_final.v HEAD_LIB=$(HEAD_VIEWS)/mha_head_fast.lib sta -no_init -exit scripts/shift_exceptions.tcl" \
