@@ -154,6 +154,7 @@ source [file join [file dirname [info script]] top_cfg_balance.tcl]
 # at_mean_arrival picks its reference register when the constraints are read. Picked
 # before the balance, the core_clk reference sat 39 ps ahead of the balanced mean at SS
 # (u_mc_port0.pick_pointer[3] at 439.3 ps against 478.7 ps).
+array unset ::clock_arrival::chosen
 source $::env(TOP_FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
