@@ -155,6 +155,10 @@ in the order of the headers, and a write's beats may arrive before or after its
 header. The ``rwd`` channel never waits for ``req``, and the host must not hold a
 write's beats back until a later header has been taken.
 
+The tags of a head's outstanding requests must be distinct. The device only
+echoes a tag in the request's completion, and completions of different tags
+come in any order.
+
 A head accepts requests until its FIFOs and its credit queue are full. It is
 not ready at all while its link is not enabled (see Resets).
 
@@ -218,6 +222,11 @@ is the device line zero-extended to 46 bits. Two decoders of one head that map
 onto the same DPA give only the first window's address, so they must not be
 set up that way.
 
+A decoder is changed only while its head holds no line that it maps. A BISnp
+sent while a decoder changes carries an unspecified address, because the head
+finds the window as the snoop enters its landing buffer and adds the window's
+base as the snoop leaves. Its BITag is not affected.
+
 BIConflict
 ----------
 
@@ -240,9 +249,12 @@ Memory-controller protocol
 ==========================
 
 The top sends a request only while it holds a request credit, and uses one
-credit for each. After a core reset it holds none. The MC hands out its initial
-credits by raising ``mcM_req_credit`` for one cycle per credit, and returns one
-credit the same way for each request it has taken. The top holds at most 16.
+credit for each. After a core reset it holds none. The top counts
+``mcM_req_credit`` from the third rising edge of ``core_clk`` after
+``core_rst_n`` rises, and a pulse at an earlier edge is lost. The MC hands out
+its initial credits by raising ``mcM_req_credit`` for one cycle per credit, and
+returns one credit the same way for each request it has taken. The top holds at
+most 16.
 
 The MC sends a response only while it holds a response credit. After a core
 reset the top gives 8 credits, then one for each response it has taken. Every
@@ -254,7 +266,10 @@ return an ID unchanged without checking it. Every ID sent to MC M has
 ``ID[0]`` = M. The top never has two requests for
 one line outstanding at the MCs, so a read returns the data of the last write to
 that line that the MC has answered. Both MCs are reset with ``core_rst_n``, and their
-credit counts restart with it.
+credit counts restart with it. A request (``mcM_req_valid``) or response credit
+(``mcM_rsp_credit``) on an MC port at the first rising edge of ``core_clk``
+after ``core_rst_n`` falls was sent before the reset, and the MC, in reset
+itself, drops it.
 
 Register protocol
 =================
@@ -280,7 +295,11 @@ offset   name      access  reset       meaning
 0x000    ID        RO      0x4D484131  design identifier
 0x004    CONTROL   RW      0           [3:0] link enable of head N (bit N)
 0x008    STATUS    RO                  [3:0] head N in reset, [4] core ready (tracker sweep done),
-                                       [11:8] head N has transactions in flight
+                                       [11:8] head N has transactions in flight. A request counts
+                                       from its grant until its completion is committed, and a
+                                       request dropped by a head reset until the device has
+                                       finished with it. Requests that wait in the head's credit
+                                       queue for a grant do not count.
 0x00C    FREE_IDS  RO      128         sum of the two bank counters of free IDs (0 to 128),
                                        128 only when no grant or transaction is in flight
 =======  ========  ======  ==========  ================================================================
@@ -298,7 +317,9 @@ offset            name         access  reset  meaning
 0x008 + 16d       DEC_DPA_d    RW      0      [11:0] DPA[39:28] of window d's base
 0x100 + 4w        PERMIT_w     RW      0      bit b: region 32w + b may be used (w = 0 to 7), a region
                                               being DPA[39:32] (4 GiB)
-0x200             ERRORS       RO      0      [15:0] count of Err completions of the head, wraps
+0x200             ERRORS       RO      0      [15:0] count of Err completions of the head, wraps.
+                                              An Err of a request lost in a head reset may or may
+                                              not be counted.
 ================  ===========  ======  =====  ===========================================================
 
 The head registers are ``core_clk`` flops reset only by the core reset, so they
@@ -337,8 +358,9 @@ BISnp for a line with a request of the  The host may send BIConflict. The BIConf
 same host still outstanding             message committed before the BIConflict reached the core.
 failing request                         Err in any order against other completions. A failing write completes
                                         after the beats of every older write of its head have been taken.
-register write and requests             Requests decoded after ``reg_ack`` rises use the new value. Requests that
-                                        enter while the access is pending may use either.
+register write and requests             Requests whose header is taken after ``reg_ack`` rises use the new
+                                        decoder and PERMIT values, those that complete before ``reg_req``
+                                        rises the old ones, and any other may use either.
 requests from several heads for IDs,    No request fails for lack of an ID, a hazard way or a snoop slot. It
 hazard ways or snoop slots              waits and is replayed, and the order among heads is free. An evicting
                                         read always finds a victim. A hazard set (bits [5:0] of the set index)

@@ -553,7 +553,12 @@ clock           port (top / head)     period   source                       cont
 ==============  ====================  =======  ===========================  ===============================================
 
 All clocks are asynchronous to each other. Setup uncertainty is 3% of the
-period and hold uncertainty 10 ps. In the ``func`` mode these clocks run. In
+period and hold uncertainty 10 ps. Each clock may run at its rated frequency or
+slower, as long as ``core_clk`` stays faster than every ``head_clk``. The head
+writes the two DRS beats of a read into its S2M crossing FIFO one ``core_clk``
+cycle apart, and its link side can send beat 1 in the ``head_clk`` cycle after
+beat 0 only if beat 1 has crossed by then, which holds while ``core_clk`` is
+the faster clock. In the ``func`` mode these clocks run. In
 ``shift`` one 100 MHz test clock, ``test_clk``, is defined on every clock port,
 ``scan_en`` and ``test_mode`` are held at 1, and clock gates (``ICGx1``) are
 forced open through their ``SE`` pin. Scan chains never cross a clock domain,
