@@ -170,6 +170,10 @@ reset alone needs no action: CONTROL keeps its bit, and the head's link comes
 back once STATUS shows no transaction of that head in flight (bits 11:8). A
 register access that is pending during a core reset completes after it.
 
+Clearing a CONTROL bit closes only the M2S side of that link, which also holds
+back the writes of other heads that snoop its host (interface specification,
+Top registers).
+
 Host links
 ==========
 

@@ -160,7 +160,8 @@ echoes a tag in the request's completion, and completions of different tags
 come in any order.
 
 A head accepts requests until its FIFOs and its credit queue are full. It is
-not ready at all while its link is not enabled (see Resets).
+not ready at all while its link is not enabled (see CONTROL under Top
+registers, and Resets).
 
 Decode and permission
 ---------------------
@@ -293,7 +294,7 @@ Top registers
 offset   name      access  reset       meaning
 =======  ========  ======  ==========  ================================================================
 0x000    ID        RO      0x4D484131  design identifier
-0x004    CONTROL   RW      0           [3:0] link enable of head N (bit N)
+0x004    CONTROL   RW      0           [3:0] link enable of head N (bit N), see below
 0x008    STATUS    RO                  [3:0] head N in reset, [4] core ready (tracker sweep done),
                                        [11:8] head N has transactions in flight. A request counts
                                        from its grant until its completion is committed, and a
@@ -303,6 +304,25 @@ offset   name      access  reset       meaning
 0x00C    FREE_IDS  RO      128         sum of the two bank counters of free IDs (0 to 128),
                                        128 only when no grant or transaction is in flight
 =======  ========  ======  ==========  ================================================================
+
+A CONTROL bit opens the M2S channels of its head's link. While bit N is
+clear, every M2S ready of head N is low, so the host's requests (``req``),
+write data (``rwd``), snoop responses (BIRsp) and BIConflicts wait at the
+link. The top grants head N no slot, so its requests in the credit queue wait
+as well, while requests granted before go on as usual. The S2M channels are
+not stopped. The top still commits completions (NDR, DRS) and snoops (BISnp)
+to head N, and the host must keep taking them. Note that while a bit is clear
+its host's snoop responses wait, so writes of other heads that snoop that host
+wait too.
+
+When bit N is set, the top raises its enable for head N in the next core
+cycle. After a head reset it waits until no transaction of N is in flight
+(STATUS bit 8 + N is 0), but a bit that is cleared and set again outside a head
+reset waits for nothing. The enable passes a ``core_clk`` register in the head
+and a two-flop synchronizer into ``head_clk_N``, and the M2S readys follow at
+the third or fourth rising edge of ``head_clk_N`` after that register. A
+cleared bit reaches the readys the same way, and transfers until then are
+taken as usual.
 
 Head registers
 --------------
@@ -360,7 +380,8 @@ failing request                         Err in any order against other completio
                                         after the beats of every older write of its head have been taken.
 register write and requests             Requests whose header is taken after ``reg_ack`` rises use the new
                                         decoder and PERMIT values, those that complete before ``reg_req``
-                                        rises the old ones, and any other may use either.
+                                        rises the old ones, and any other may use either. A CONTROL write
+                                        acts as given under Top registers.
 requests from several heads for IDs,    No request fails for lack of an ID, a hazard way or a snoop slot. It
 hazard ways or snoop slots              waits and is replayed, and the order among heads is free. An evicting
                                         read always finds a victim. A hazard set (bits [5:0] of the set index)
@@ -386,12 +407,13 @@ nothing (``ready`` and ``valid`` low).
 reset              what is lost                           after release
 =================  =====================================  ============================================================
 head_rst_n_N       Head N's requests that have not        Head N's link stays not ready until no transaction of N
-                   completed. No S2M message of them is   is in flight and CONTROL bit N is set. The bit keeps its
-                   sent after the reset. A write of N in  value through the head reset, so the head comes back by
-                   flight is either performed or          itself. Other heads run on throughout. N may then receive
-                   dropped, always as a whole line.       BISnp for lines it read before the reset and must answer
-                                                          them. N must send no BIRsp for a snoop received before
-                                                          the reset.
+                   completed. No S2M message of them is   is in flight (STATUS bit 8 + N is 0) and CONTROL bit N
+                   sent after the reset. A write of N in  is set (see Top registers). The bit keeps its value
+                   flight is either performed or          through the head reset, so the head comes back by
+                   dropped, always as a whole line.       itself. Other heads run on throughout. N may then
+                                                          receive BISnp for lines it read before the reset and
+                                                          must answer them. N must send no BIRsp for a snoop
+                                                          received before the reset.
 core_rst_n         Every transaction in flight, and the   The top sweeps its sharer tracker (128 cycles) and sets
                    registers' values (reset values        STATUS bit 4. CONTROL is 0, so every link stays not ready
                    below). A write in flight may or may   until the management controller sets the enables, which

@@ -676,7 +676,10 @@ outstanding, because that slot still names both.
 
 ``dn_link_enable`` for N stays low until no transaction of N is in flight and
 CONTROL's enable bit for N is set, so no stale completion reaches the host
-after its reset.
+after its reset. A CONTROL bit that is cleared and set again outside a head
+reset waits for nothing. A closed link takes no snoop response, so two closed
+links whose writes wait for each other's responses would otherwise never open
+again.
 
 Core reset
 ----------
