@@ -105,8 +105,11 @@ First review
        buffer delay. The head passes alone and the top misses its 800 ps
        output budget by about 500 ps.
      - serious
-     - The head's link budgets are derived from the top's 800 ps plus the top's
-       port buffer, the top's part of the clock tree and the head's insertion.
+     - The head's link budgets were first derived from the top's 800 ps plus the
+       top's port buffer, the top's part of the clock tree and the head's
+       insertion. Both levels now count them from the mean clock arrival at the
+       heads' link registers, so the head's are the top's 800 ps plus the port
+       buffer, 850 ps each way.
      - top timing run
    * - R12
      - Columns of four hazard regfiles (112 um) or sharer regfiles (134 um) do
@@ -271,8 +274,9 @@ RTL as built.
      - serious
      - Every link input of the head is sampled on the falling edge of
        ``head_clk`` before the rising-edge logic. The hold check gets half a
-       period, and the input path keeps about 365 ps. Seen from the link, a
-       transfer still happens at a rising edge.
+       period, and the input path keeps what the link budgets of the
+       specification leave it. Seen from the link, a transfer still happens at
+       a rising edge.
      - head timing run at both corners, top timing run with the head's views
    * - C6
      - An MC response arrives while its head's S2M dispatch has no credit.

@@ -128,9 +128,11 @@ The skew schedule lists every sink whose clock is scheduled off its tree's
 balanced window, with the paths it serves and its cost in hold, and names the
 build that it was measured on. It lists none so far, so the chip can treat every
 root as an ordinary balanced tree with the insertion and skew limits of the
-specification. The link ports of head N are timed from the
-``head_clk_N`` root pin (800 ps each way), the MC ports from ``core_clk``
-(625 ps) and the register port from ``cfg_clk`` (5.5 ns).
+specification. Every port budget counts from the mean clock arrival at the
+registers behind the port (interface specification, Port budgets). The link
+ports of head N count from that head's link registers on ``head_clk_N``
+(800 ps each way), the MC ports from the top's ``core_clk`` registers (625 ps)
+and the register port from the top's ``cfg_clk`` registers (5.5 ns).
 
 Scan shift
 ==========

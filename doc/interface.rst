@@ -126,7 +126,11 @@ Port budgets
 ------------
 
 Budgets count from the mean clock arrival at the registers behind the ports,
-with a minimum of 0. Every input is driven by a ``BUFx2_ASAP7_75t_R``.
+with a minimum of 0. For the link ports (``hN_m2s_*`` and ``hN_s2m_*``) these
+registers are the heads' link registers, which are the falling-edge capture
+flops and the link output flops inside ``mha_head``, and the budgets count from
+them at the top as at the head. Every input is driven by a
+``BUFx2_ASAP7_75t_R``.
 
 ===========================  ===========================  ==============  ===================  =========
 ports                        edge                         clock           input / output max   load

@@ -996,40 +996,40 @@ pipeline in the centre to the north edge of an outer head, is about 160 um.
 Link budgets
 ------------
 
-At the top, ``head_clk_N`` reaches no register of the top's own, so the top's
-800 ps link budgets count from the clock's source. A head's registers see the
-clock after the top's part of the tree (*T*, up to 100 ps) and the head's own
-insertion (*M*, 300 ps planned, limit 400 ps), and its ports pass a top port
-buffer (*B*, up to 50 ps). The head's SDC counts from the mean clock arrival at
-its registers, which gives the head's budgets below (review row R11).
+The interface specification counts the link budgets from the mean clock
+arrival at the heads' link registers, at the top as at the head. Both levels
+count from the same registers, so the clock's insertion (the top's part of the
+tree and the head's own) does not enter. Between the top's port and the head's
+pin lie the top's port buffer and its wire (*B*, up to 50 ps), which gives the
+head's budgets below (review row R11).
 
-==========================  ========  =======  =========================================
+==========================  ========  =======  ===============================================
 ports of ``mha_head``       clock     delay    derivation
-==========================  ========  =======  =========================================
-link outputs, max           head_clk  1250 ps  800 + *B* + *T* + *M*
+==========================  ========  =======  ===============================================
+link inputs, max            head_clk  850 ps   800 + *B*
+link inputs, min            head_clk  0 ps
+link outputs, max           head_clk  850 ps   800 + *B*, the head's output must reach its pin
+                                               *B* earlier than the top's port
 link outputs, min           head_clk  0 ps
-link inputs, max            head_clk  550 ps   800 + *B* - *M*, no credit taken for *T*
-link inputs, min            head_clk  -400 ps  0 - *T* - *M*
 core-side ports, max        core_clk  750 ps   60% of the period for the top's channel
 core-side ports, min        core_clk  0 ps
-==========================  ========  =======  =========================================
+==========================  ========  =======  ===============================================
 
-An output keeps 2,000 - 1,250 - 60 = 690 ps inside the head. For an input the
-minimum of -400 ps means that data can change about 400 ps before a
-rising-edge register in the head is clocked, so a rising-edge capture would
-need about 400 ps of hold delay on each of the 350 input bits of a head. We
-found this while deriving the budgets and capture every link input on the
-falling edge instead (review row C5). The hold check then has half a period
-of margin, and the input path keeps 1,000 - 550 - 60 = 390 ps, about 365 ps
-after the flop's setup. If the head's tree comes out longer or shorter than
-300 ps, these figures move with it, and the top timing run with the heads'
-timing views judges the result.
+Every link input is captured on the falling edge of ``head_clk`` (review row
+C5), so its hold check lies half a period away and no input needs hold delay.
+This leaves 1,000 - 850 - 60 = 90 ps for the input wire and the capture flop's
+setup inside the head, so the capture flops must sit at the pins. An output
+has 2,000 - 850 - 60 = 1,090 ps inside the head.
 
-The MC ports and the register port are different because their registers are
-the top's own. Their budgets count from the mean arrival at those registers,
-so insertion does not come out of them. An MC port keeps 1,250 - 625 - 37.5 =
-587.5 ps inside the top, and the hold need at a minimum delay of 0 is only the
-spread of the port registers around the mean (at most 30 ps) plus 10 ps.
+The top has no register of its own on ``head_clk_N``, so its constraints count
+the budgets of head N's link ports from that head's clock pin plus the head's
+mean insertion, taken from its timing view. Our flat timing of the whole
+hierarchy counts from the heads' registers directly.
+
+The MC ports and the register port count from the mean arrival at the top's
+own registers behind them. An MC port keeps 1,250 - 625 - 37.5 = 587.5 ps
+inside the top, and the hold need at a minimum delay of 0 is only the spread of
+the port registers around the mean (at most 30 ps) plus 10 ps.
 
 Clock insertion and skew
 ------------------------
