@@ -301,10 +301,10 @@ offset   name      access  reset       meaning
 0x004    CONTROL   RW      0           [3:0] link enable of head N (bit N), see below
 0x008    STATUS    RO                  [3:0] head N in reset, [4] core ready (tracker sweep done),
                                        [11:8] head N has transactions in flight. A request counts
-                                       from its grant until its completion is committed, and a
-                                       request dropped by a head reset until the device has
-                                       finished with it. Requests that wait in the head's credit
-                                       queue for a grant do not count.
+                                       from each grant until its completion is committed or it is
+                                       refused, and a request dropped by a head reset until the
+                                       device has finished with it. Requests that wait in the
+                                       head's credit queue for a grant do not count.
 0x00C    FREE_IDS  RO      128         sum of the two bank counters of free IDs (0 to 128),
                                        128 only when no grant or transaction is in flight
 =======  ========  ======  ==========  ================================================================
