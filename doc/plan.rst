@@ -554,11 +554,13 @@ clock           port (top / head)     period   source                       cont
 
 All clocks are asynchronous to each other. Setup uncertainty is 3% of the
 period and hold uncertainty 10 ps. Each clock may run at its rated frequency or
-slower, as long as ``core_clk`` stays faster than every ``head_clk``. The head
-writes the two DRS beats of a read into its S2M crossing FIFO one ``core_clk``
-cycle apart, and its link side can send beat 1 in the ``head_clk`` cycle after
-beat 0 only if beat 1 has crossed by then, which holds while ``core_clk`` is
-the faster clock. In the ``func`` mode these clocks run. In
+slower, as long as every ``head_clk`` period is longer than the ``core_clk``
+period by at least 100 ps. The head writes the two DRS beats of a read into
+its S2M crossing FIFO one ``core_clk`` cycle apart, and its link side can send
+beat 1 in the ``head_clk`` cycle after beat 0 only if beat 1 has crossed by
+then. The margin covers the synchronizer's setup and clock-to-output time, so
+that beat 1's pointer never reaches the synchronizer a ``head_clk`` cycle
+after beat 0's. In the ``func`` mode these clocks run. In
 ``shift`` one 100 MHz test clock, ``test_clk``, is defined on every clock port,
 ``scan_en`` and ``test_mode`` are held at 1, and clock gates (``ICGx1``) are
 forced open through their ``SE`` pin. Scan chains never cross a clock domain,
@@ -1021,10 +1023,13 @@ This leaves 1,000 - 850 - 60 = 90 ps for the input wire and the capture flop's
 setup inside the head, so the capture flops must sit at the pins. An output
 has 2,000 - 850 - 60 = 1,090 ps inside the head.
 
-The top has no register of its own on ``head_clk_N``, so its constraints count
-the budgets of head N's link ports from that head's clock pin plus the head's
-mean insertion, taken from its timing view. Our flat timing of the whole
-hierarchy counts from the heads' registers directly.
+The top has no register of its own on ``head_clk_N``, so its own constraints,
+as the sign-off reads them, count head N's link budgets from the clock's
+source. That is stricter than the interface for outputs and input hold, and
+easier for input setup by the clock's insertion down to the heads' registers
+(about 300 ps). Our flat timing of the whole hierarchy counts from the heads'
+registers, as the interface does, and so judges the input setup that the top
+alone cannot.
 
 The MC ports and the register port count from the mean arrival at the top's
 own registers behind them. An MC port keeps 1,250 - 625 - 37.5 = 587.5 ps
