@@ -126,7 +126,11 @@ Port budgets
 ------------
 
 Budgets count from the mean clock arrival at the registers behind the ports,
-with a minimum of 0. Every input is driven by a ``BUFx2_ASAP7_75t_R``.
+with a minimum of 0. For the link ports (``hN_m2s_*`` and ``hN_s2m_*``) these
+registers are the heads' link registers, which are the falling-edge capture
+flops and the link output flops inside ``mha_head``, and the budgets count from
+them at the top as at the head. Every input is driven by a
+``BUFx2_ASAP7_75t_R``.
 
 ===========================  ===========================  ==============  ===================  =========
 ports                        edge                         clock           input / output max   load
@@ -155,8 +159,13 @@ in the order of the headers, and a write's beats may arrive before or after its
 header. The ``rwd`` channel never waits for ``req``, and the host must not hold a
 write's beats back until a later header has been taken.
 
+The tags of a head's outstanding requests must be distinct. The device only
+echoes a tag in the request's completion, and completions of different tags
+come in any order.
+
 A head accepts requests until its FIFOs and its credit queue are full. It is
-not ready at all while its link is not enabled (see Resets).
+not ready at all while its link is not enabled (see CONTROL under Top
+registers, and Resets).
 
 Decode and permission
 ---------------------
@@ -218,6 +227,11 @@ is the device line zero-extended to 46 bits. Two decoders of one head that map
 onto the same DPA give only the first window's address, so they must not be
 set up that way.
 
+A decoder is changed only while its head holds no line that it maps. A BISnp
+sent while a decoder changes carries an unspecified address, because the head
+finds the window as the snoop enters its landing buffer and adds the window's
+base as the snoop leaves. Its BITag is not affected.
+
 BIConflict
 ----------
 
@@ -240,9 +254,12 @@ Memory-controller protocol
 ==========================
 
 The top sends a request only while it holds a request credit, and uses one
-credit for each. After a core reset it holds none. The MC hands out its initial
-credits by raising ``mcM_req_credit`` for one cycle per credit, and returns one
-credit the same way for each request it has taken. The top holds at most 16.
+credit for each. After a core reset it holds none. The top counts
+``mcM_req_credit`` from the third rising edge of ``core_clk`` after
+``core_rst_n`` rises, and a pulse at an earlier edge is lost. The MC hands out
+its initial credits by raising ``mcM_req_credit`` for one cycle per credit, and
+returns one credit the same way for each request it has taken. The top holds at
+most 16.
 
 The MC sends a response only while it holds a response credit. After a core
 reset the top gives 8 credits, then one for each response it has taken. Every
@@ -254,7 +271,10 @@ return an ID unchanged without checking it. Every ID sent to MC M has
 ``ID[0]`` = M. The top never has two requests for
 one line outstanding at the MCs, so a read returns the data of the last write to
 that line that the MC has answered. Both MCs are reset with ``core_rst_n``, and their
-credit counts restart with it.
+credit counts restart with it. A request (``mcM_req_valid``) or response credit
+(``mcM_rsp_credit``) on an MC port at the first rising edge of ``core_clk``
+after ``core_rst_n`` falls was sent before the reset, and the MC, in reset
+itself, drops it.
 
 Register protocol
 =================
@@ -278,12 +298,35 @@ Top registers
 offset   name      access  reset       meaning
 =======  ========  ======  ==========  ================================================================
 0x000    ID        RO      0x4D484131  design identifier
-0x004    CONTROL   RW      0           [3:0] link enable of head N (bit N)
+0x004    CONTROL   RW      0           [3:0] link enable of head N (bit N), see below
 0x008    STATUS    RO                  [3:0] head N in reset, [4] core ready (tracker sweep done),
-                                       [11:8] head N has transactions in flight
+                                       [11:8] head N has transactions in flight. A request counts
+                                       from each grant until its completion is committed or it is
+                                       refused, and a request dropped by a head reset until the
+                                       device has finished with it. Requests that wait in the
+                                       head's credit queue for a grant do not count.
 0x00C    FREE_IDS  RO      128         sum of the two bank counters of free IDs (0 to 128),
                                        128 only when no grant or transaction is in flight
 =======  ========  ======  ==========  ================================================================
+
+A CONTROL bit opens the M2S channels of its head's link. While bit N is
+clear, every M2S ready of head N is low, so the host's requests (``req``),
+write data (``rwd``), snoop responses (BIRsp) and BIConflicts wait at the
+link. The top grants head N no slot, so its requests in the credit queue wait
+as well, while requests granted before go on as usual. The S2M channels are
+not stopped. The top still commits completions (NDR, DRS) and snoops (BISnp)
+to head N, and the host must keep taking them. Note that while a bit is clear
+its host's snoop responses wait, so writes of other heads that snoop that host
+wait too.
+
+When bit N is set, the top raises its enable for head N in the next core
+cycle. After a head reset it waits until no transaction of N is in flight
+(STATUS bit 8 + N is 0), but a bit that is cleared and set again outside a head
+reset waits for nothing. The enable passes a ``core_clk`` register in the head
+and a two-flop synchronizer into ``head_clk_N``, and the M2S readys follow at
+the third or fourth rising edge of ``head_clk_N`` after that register. A
+cleared bit reaches the readys the same way, and transfers until then are
+taken as usual.
 
 Head registers
 --------------
@@ -298,7 +341,9 @@ offset            name         access  reset  meaning
 0x008 + 16d       DEC_DPA_d    RW      0      [11:0] DPA[39:28] of window d's base
 0x100 + 4w        PERMIT_w     RW      0      bit b: region 32w + b may be used (w = 0 to 7), a region
                                               being DPA[39:32] (4 GiB)
-0x200             ERRORS       RO      0      [15:0] count of Err completions of the head, wraps
+0x200             ERRORS       RO      0      [15:0] count of Err completions of the head, wraps.
+                                              An Err of a request lost in a head reset may or may
+                                              not be counted.
 ================  ===========  ======  =====  ===========================================================
 
 The head registers are ``core_clk`` flops reset only by the core reset, so they
@@ -337,8 +382,10 @@ BISnp for a line with a request of the  The host may send BIConflict. The BIConf
 same host still outstanding             message committed before the BIConflict reached the core.
 failing request                         Err in any order against other completions. A failing write completes
                                         after the beats of every older write of its head have been taken.
-register write and requests             Requests decoded after ``reg_ack`` rises use the new value. Requests that
-                                        enter while the access is pending may use either.
+register write and requests             Requests whose header is taken after ``reg_ack`` rises use the new
+                                        decoder and PERMIT values, those that complete before ``reg_req``
+                                        rises the old ones, and any other may use either. A CONTROL write
+                                        acts as given under Top registers.
 requests from several heads for IDs,    No request fails for lack of an ID, a hazard way or a snoop slot. It
 hazard ways or snoop slots              waits and is replayed, and the order among heads is free. An evicting
                                         read always finds a victim. A hazard set (bits [5:0] of the set index)
@@ -364,12 +411,13 @@ nothing (``ready`` and ``valid`` low).
 reset              what is lost                           after release
 =================  =====================================  ============================================================
 head_rst_n_N       Head N's requests that have not        Head N's link stays not ready until no transaction of N
-                   completed. No S2M message of them is   is in flight and CONTROL bit N is set. The bit keeps its
-                   sent after the reset. A write of N in  value through the head reset, so the head comes back by
-                   flight is either performed or          itself. Other heads run on throughout. N may then receive
-                   dropped, always as a whole line.       BISnp for lines it read before the reset and must answer
-                                                          them. N must send no BIRsp for a snoop received before
-                                                          the reset.
+                   completed. No S2M message of them is   is in flight (STATUS bit 8 + N is 0) and CONTROL bit N
+                   sent after the reset. A write of N in  is set (see Top registers). The bit keeps its value
+                   flight is either performed or          through the head reset, so the head comes back by
+                   dropped, always as a whole line.       itself. Other heads run on throughout. N may then
+                                                          receive BISnp for lines it read before the reset and
+                                                          must answer them. N must send no BIRsp for a snoop
+                                                          received before the reset.
 core_rst_n         Every transaction in flight, and the   The top sweeps its sharer tracker (128 cycles) and sets
                    registers' values (reset values        STATUS bit 4. CONTROL is 0, so every link stays not ready
                    below). A write in flight may or may   until the management controller sets the enables, which
