@@ -258,8 +258,9 @@ if {$basis eq "extracted"} {
 }
 
 # Scheduled sinks
-# A register clock pin listed here keeps its insertion limit but leaves the skew. Its
-# offset from the mean of the others is limited to 150 ps.
+# A register or SRAM clock pin listed here keeps its insertion limit but leaves the skew.
+# Its offset from the mean of the others is limited to 150 ps, and the skew schedule
+# must list it with its offset, paths and hold cost.
 set scheduled {}
 if {[info exists ::env(SCHEDULED)] && $::env(SCHEDULED) ne ""} {
   need SCHEDULED
@@ -279,12 +280,32 @@ if {[info exists ::env(SCHEDULED)] && $::env(SCHEDULED) ne ""} {
   close $file
 }
 
-# Register latencies
+# Sink latencies
 # Each register's latency is the midpoint of the early and late arrival of its active
-# edge, derates included, as the sign-off takes it for port budgets. SRAM clock pins
-# are measured apart and stay out of the skew.
+# edge, derates included, as the sign-off takes it for port budgets.
 set latencies [::clock_arrival::latencies $srams]
 set found {}
+
+# SRAM clock pins are sinks like registers, at the midpoint of their rising edge. They
+# are measured here because the sign-off's helper takes only pins with a clock-to-output
+# arc, which leaves out the write clock of every regfile.
+set sram_pins 0
+set unclocked {}
+foreach cell [get_cells -quiet -hierarchical -filter "ref_name =~ fake*" *] {
+  foreach pin [get_pins -quiet -of_objects $cell] {
+    if {![get_property $pin is_clock]} {
+      continue
+    }
+    incr sram_pins
+    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {[dict size $arrivals] == 0} {
+      lappend unclocked [get_full_name $pin]
+    }
+    dict for {clock corners} $arrivals {
+      dict set latencies $clock $pin $corners
+    }
+  }
+}
 
 proc spread {times} {
   set earliest [tcl::mathfunc::min {*}$times]
@@ -300,7 +321,7 @@ proc judge_skew {name times limit what} {
 
 dict for {clock limit} $limits {
   if {![dict exists $latencies $clock]} {
-    result insertion/$clock 0 "no register is clocked by $clock"
+    result insertion/$clock 0 "no sink is clocked by $clock"
     continue
   }
   set all {}
@@ -326,23 +347,23 @@ dict for {clock limit} $limits {
   lassign [spread $all] earliest latest
   set insertion [dict get $limit insertion]
   result insertion/$clock [expr {$latest <= $insertion}] \
-    [format "%d registers, latest %.1f ps, earliest %.1f ps (at most %d ps)" [llength $all] $latest $earliest $insertion]
+    [format "%d sinks, latest %.1f ps, earliest %.1f ps (at most %d ps)" [llength $all] $latest $earliest $insertion]
 
   if {$level eq "mha_head"} {
     judge_skew skew/$clock $balanced [dict get $limit skew] registers
     continue
   }
 
-  # Top registers alone, and the whole hierarchy
+  # The top's own sinks, and the whole hierarchy
   if {$clock eq "core_clk"} {
     if {[llength $top] == 0} {
-      result skew/$clock/top 0 "no register of the top's own"
+      result skew/$clock/top 0 "no sink of the top's own"
     } else {
-      judge_skew skew/$clock/top $top [dict get $limit skew] "top registers"
+      judge_skew skew/$clock/top $top [dict get $limit skew] "registers and SRAM clock pins of the top"
     }
-    judge_skew skew/$clock/hierarchy $balanced [dict get $limit hierarchy] "registers of the top and the heads"
+    judge_skew skew/$clock/hierarchy $balanced [dict get $limit hierarchy] "sinks of the top and the heads"
   } else {
-    judge_skew skew/$clock $balanced [dict get $limit skew] registers
+    judge_skew skew/$clock $balanced [dict get $limit skew] sinks
   }
 
   # Split at each head pin
@@ -383,7 +404,7 @@ dict for {clock limit} $limits {
 # Scheduled offsets
 foreach pin [dict keys $scheduled] {
   if {![dict exists $found $pin]} {
-    result scheduled/$pin 0 "listed in $::env(SCHEDULED) but no register clock pin of a measured clock"
+    result scheduled/$pin 0 "listed in $::env(SCHEDULED) but no register or SRAM clock pin of a measured clock"
     continue
   }
   lassign [dict get $found $pin] clock time
@@ -399,30 +420,91 @@ foreach pin [dict keys $scheduled] {
     [format "%s at %.1f ps, %+.1f ps from the mean (at most 150 ps)" $clock $time $offset]
 }
 
+# Scheduled sinks in the skew schedule
+# Each must have its offset row there, a setup path at SS and a hold path at FF. Rows
+# are read by the table that holds them, and a row that fits none stops the check.
+if {[dict size $scheduled] > 0} {
+  set schedule doc/skew_schedule.rst
+  if {[info exists ::env(SKEW_SCHEDULE)] && $::env(SKEW_SCHEDULE) ne ""} {
+    set schedule $::env(SKEW_SCHEDULE)
+  }
+  if {![file readable $schedule]} {
+    stop "$schedule cannot be read"
+  }
+  set number {[-+]?\d+\.\d+}
+  set path {(capture|launch)\s+``\S+``\s+``\S+``}
+  set forms [list \
+    offset "^``(\\S+)``\\s+``\\S+``\\s+$number\\s+$number\\s+$number\\s+(met|missed)\$" \
+    setup "^``(\\S+)``\\s+$path\\s+$number\\s+$number\$" \
+    hold "^``(\\S+)``\\s+$path\\s+$number\\s+$number\\s+\\d+\$"]
+  set file [open $schedule]
+  set listed {}
+  set section ""
+  set table ""
+  set previous ""
+  set line_number 0
+  while {[gets $file line] >= 0} {
+    incr line_number
+    # A section title is the line above an unbroken rule of = signs.
+    if {[regexp {^=+$} $line] && ![regexp {^=*$} $previous]} {
+      set section $previous
+      set table ""
+    }
+    set previous $line
+    if {$section ne "Scheduled sinks"} {
+      continue
+    }
+    if {[regexp {^sink\s+clock\s} $line]} {
+      set table offset
+    } elseif {[regexp {^sink\s+side\s.*hold slack} $line]} {
+      set table hold
+    } elseif {[regexp {^sink\s+side\s} $line]} {
+      set table setup
+    } elseif {[string match "``*" $line]} {
+      if {$table eq "" || ![regexp [dict get $forms $table] $line -> pin]} {
+        close $file
+        stop "$schedule line $line_number is not read: $line"
+      }
+      dict lappend listed $pin $table
+    }
+  }
+  close $file
+  foreach pin [dict keys $scheduled] {
+    set tables [expr {[dict exists $listed $pin] ? [dict get $listed $pin] : {}}]
+    set missing {}
+    foreach table {offset setup hold} {
+      if {$table ni $tables} {
+        lappend missing $table
+      }
+    }
+    if {[llength $missing] > 0} {
+      result listed/$pin 0 "$schedule has no [join $missing {, }] row for it"
+    } else {
+      result listed/$pin 1 [format "in %s with its offset, %d setup and %d hold paths" $schedule \
+        [llength [lsearch -all $tables setup]] [llength [lsearch -all $tables hold]]]
+    }
+  }
+}
+
 # SRAM clock pins
-# Listed apart, against the insertion limit only.
+# They are in the skew above unless scheduled, and each must get a clock.
 if {$level eq "mha_top"} {
   set times {}
-  set count 0
-  foreach cell [get_cells -quiet -hierarchical -filter "ref_name =~ fake*" *] {
-    foreach pin [get_pins -quiet -of_objects $cell] {
-      if {![get_property $pin is_clock]} {
-        continue
-      }
-      incr count
-      dict for {clock seconds} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] {
-        lappend times [ps [lindex [dict values $seconds] 0]]
+  dict for {clock pins} $latencies {
+    dict for {pin corners} $pins {
+      if {[string match fake* [get_property [$pin instance] ref_name]]} {
+        lappend times [ps [lindex [dict values $corners] 0]]
       }
     }
   }
-  if {$count == 0} {
+  if {$sram_pins == 0} {
     result sram_clocks 0 "no SRAM clock pin found"
-  } elseif {[llength $times] < $count} {
-    result sram_clocks 0 "[expr {$count - [llength $times]}] of $count SRAM clock pins get no clock"
+  } elseif {[llength $unclocked] > 0} {
+    result sram_clocks 0 "[llength $unclocked] of $sram_pins SRAM clock pins get no clock {[lrange $unclocked 0 2]}"
   } else {
     lassign [spread $times] earliest latest
     result sram_clocks [expr {$latest <= 595}] \
-      [format "%d pins from %.1f to %.1f ps (at most 595 ps, not in the skew)" $count $earliest $latest]
+      [format "%d pins from %.1f to %.1f ps (at most 595 ps)" $sram_pins $earliest $latest]
   }
 }
 
