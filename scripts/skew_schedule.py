@@ -20,7 +20,7 @@ LINES = {
     "scheduled": re.compile(rf"^scheduled (\S+) (\S+) ({NUMBER}) ({SIGNED})$"),
     "pin": re.compile(rf"^pin (\S+) (u_head[0-3]) ({NUMBER})$"),
     "setup": re.compile(rf"^setup (\S+) (capture|launch) (\S+) (\S+) ({NUMBER}) ({NUMBER})$"),
-    "hold": re.compile(rf"^hold (\S+) (\S+) (\S+) ({NUMBER}) (\d+)$"),
+    "hold": re.compile(rf"^hold (\S+) (capture|launch) (\S+) (\S+) ({NUMBER}) ({NUMBER}) (\d+)$"),
     "end": re.compile(r"^end$"),
 }
 HEADS = [f"u_head{head}" for head in range(4)]
@@ -73,7 +73,8 @@ def read(path, corner):
         elif kind == "setup":
             found["setup"].append((values[0], values[1], values[2], values[3], float(values[4]), float(values[5])))
         elif kind == "hold":
-            found["hold"].append((values[0], values[1], values[2], float(values[3]), int(values[4])))
+            found["hold"].append((values[0], values[1], values[2], values[3], float(values[4]), float(values[5]),
+                                  int(values[6])))
         elif kind == "end":
             ended = True
     if not ended:
@@ -89,11 +90,11 @@ def read(path, corner):
 
 
 def span(groups, keys):
-    """Count, earliest and latest over several groups."""
+    """Count, earliest and latest over several groups, of which one may lack its sinks
+    when every one is scheduled."""
     parts = [groups[key] for key in keys if key in groups]
-    if len(parts) != len(keys):
-        missing = [key for key in keys if key not in groups]
-        fail(f"no sinks in {missing}")
+    if not parts:
+        fail(f"no sinks in {keys}")
     return sum(part[0] for part in parts), min(part[1] for part in parts), max(part[2] for part in parts)
 
 
@@ -127,8 +128,16 @@ def main():
     if slow["inputs"] != fast["inputs"]:
         fail("the slow and fast reports read different netlists or parasitics")
     scheduled = set(sink[1] for sink in slow["scheduled"])
+    if set(sink[1] for sink in fast["scheduled"]) != scheduled:
+        fail("the slow and fast reports schedule different sinks")
     if not set(path[0] for path in fast["hold"]) <= scheduled:
         fail("the fast report costs hold for a sink that the slow report does not schedule")
+    for name in sorted(scheduled):
+        if not any(path[0] == name for path in slow["setup"]):
+            fail(f"the slow report gives no setup path of the scheduled sink {name}")
+        if not any(path[0] == name for path in fast["hold"]):
+            fail(f"the fast report gives no hold path of the scheduled sink {name}")
+    fast_offsets = {name: offset for _, name, _, offset in fast["scheduled"]}
 
     # Insertion and skew rows at SS, with the skew at FF beside them
     rows = []
@@ -142,12 +151,14 @@ def main():
         rows.append([label, f"{count:,}", f"{earliest:.1f} to {latest:.1f}", f"{skew:.1f}",
                      f"{fast_latest - fast_earliest:.1f}", target + note, verdict(ok)])
 
-    row("``core_clk``, top registers", [("core_clk", "top", "registers")], SKEW["core_clk"])
-    row("``core_clk``, SRAM clock pins", [("core_clk", "top", "srams")], None)
+    top = [("core_clk", "top", "registers"), ("core_clk", "top", "srams")]
+    row("``core_clk``, top registers and SRAM clock pins", top, SKEW["core_clk"])
+    row("``core_clk``, top registers", top[:1], None)
+    if top[1] in slow["groups"]:
+        row("``core_clk``, SRAM clock pins", top[1:], None)
     for head in HEADS:
         row(f"``core_clk``, ``{head}`` registers", [("core_clk", head, "registers")], None)
-    row("``core_clk``, all registers", [("core_clk", level, "registers") for level in ["top"] + HEADS],
-        SKEW["hierarchy"])
+    row("``core_clk``, all sinks", top + [("core_clk", head, "registers") for head in HEADS], SKEW["hierarchy"])
     for index, head in enumerate(HEADS):
         row(f"``head_clk_{index}``, ``{head}`` registers", [(f"head_clk_{index}", head, "registers")],
             SKEW["head_clk"])
@@ -183,21 +194,25 @@ def main():
         *paragraph(f"""Measured on {arguments.source}, flat with its four heads on one joined
             SPEF, in the functional mode at SS, with the skew and the hold cost at FF."""),
         *paragraph(f"""Each clock tree is balanced into one window: every ``core_clk`` sink of the
-            top and the heads, and every ``head_clk_N`` sink of head N. The specification lets a
-            sink be scheduled off that window by at most {OFFSET} ps, inside the {INSERTION} ps
-            insertion limit, and such a sink then leaves the skew figures. The hazard and sharer
-            loops are designed to close without one, because an early macro clock returns as hold
-            at the fast corner."""),
+            top and the heads, SRAM clock pins included, and every ``head_clk_N`` sink of head N.
+            The specification lets a sink be scheduled off that window by at most {OFFSET} ps,
+            inside the {INSERTION} ps insertion limit, and such a sink then leaves the skew
+            figures. The hazard and sharer loops are designed to close without one, because an
+            early macro clock returns as hold at the fast corner."""),
         "How a sink counts as scheduled",
         "==============================",
         "",
-        *paragraph("""A sink is a register clock pin or an SRAM clock pin. The balanced window of
+        *paragraph("""A sink is a register clock pin or an SRAM clock pin (the clock of a 64x256
+            macro, and both the read and the write clock of a regfile). The balanced window of
             a clock is the span of its skew limit that holds the most sinks (100 ps for
             ``core_clk``, across the hierarchy, and 80 ps for ``head_clk_N``; ``cfg_clk`` has no
             limit of its own and takes the top's 80 ps). A sink whose clock arrives more than that
             limit outside the window is taken as scheduled, and its offset is counted from the mean
             of the other sinks. A smaller offset stays in the skew figures below, where the skew
-            limit judges it, so no offset escapes both."""),
+            limit judges it, so no offset escapes both. SRAM clock pins are judged as registers
+            are. An SRAM clock pin off the window is either listed below with its offset, paths
+            and hold cost, or counted in the top's 80 ps and the hierarchy's 100 ps of
+            ``core_clk`` skew."""),
         *table(["clock", "sinks", "balanced window at SS (ps)", "sinks inside", "scheduled"],
                [[f"``{clock}``", f"{entry['sinks']:,}", f"{entry['window'][0]:.1f} to {entry['window'][1]:.1f}",
                  f"{entry['inside']:,}", str(entry["scheduled"])] for clock, entry in clocks]),
@@ -210,8 +225,8 @@ def main():
         lines += paragraph("""None. No sink of this build lies outside its clock's balanced window by
             more than the limit, so every sink stays in the skew figures below.""")
     else:
-        lines += table(["sink", "clock", "arrival (ps)", "offset (ps)", "result"],
-                       [[f"``{name}``", f"``{clock}``", f"{time:.1f}", f"{offset:+.1f}",
+        lines += table(["sink", "clock", "arrival at SS (ps)", "offset at SS (ps)", "offset at FF (ps)", "result"],
+                       [[f"``{name}``", f"``{clock}``", f"{time:.1f}", f"{offset:+.1f}", f"{fast_offsets[name]:+.1f}",
                          verdict(abs(offset) <= OFFSET and time <= INSERTION)]
                         for clock, name, time, offset in slow["scheduled"]])
         lines += [""] + paragraph("""The paths that each one serves at SS, with the setup slack
@@ -220,18 +235,25 @@ def main():
         lines += table(["sink", "side", "launch", "capture", "slack (ps)", "without the offset (ps)"],
                        [[f"``{name}``", side, f"``{start}``", f"``{end}``", f"{slack:.1f}", f"{without:.1f}"]
                         for name, side, start, end, slack, without in slow["setup"]])
-        lines += [""] + paragraph("Their cost in hold at FF, on the worst hold path into each:")
-        lines += table(["sink", "launch", "capture", "hold slack (ps)", "hold buffers on the path"],
-                       [[f"``{name}``", f"``{start}``", f"``{end}``", f"{slack:.1f}", str(buffers)]
-                        for name, start, end, slack, buffers in fast["hold"]])
+        lines += [""] + paragraph("""Their cost in hold at FF, on the worst hold path that each
+            captures and launches, with the hold slack that the path would have with its sink at
+            the mean (the offset at FF taken off). An early sink costs hold on the paths that it
+            launches, and a late one on those that it captures.""")
+        lines += table(["sink", "side", "launch", "capture", "hold slack (ps)", "without the offset (ps)",
+                        "hold buffers on the path"],
+                       [[f"``{name}``", side, f"``{start}``", f"``{end}``", f"{slack:.1f}", f"{without:.1f}",
+                         str(buffers)]
+                        for name, side, start, end, slack, without, buffers in fast["hold"]])
         lines.append("")
     lines += [
         "Insertion and skew",
         "==================",
         "",
         *paragraph("""Arrivals are counted from the clock's root pin at the top, at the midpoint of
-            each sink's early and late arrival. SRAM clock pins are judged against the insertion
-            limit only."""),
+            each sink's early and late arrival, and scheduled sinks are left out. The SRAM clock
+            pins count in the top's skew with its registers and in the skew across the
+            hierarchy. Their own row and those of the top's registers and each head's are
+            shown for reference and judged against the insertion limit."""),
         *table(["sinks", "count", "arrival at SS (ps)", "skew at SS (ps)", "skew at FF (ps)", "limit (ps)", "result"],
                rows),
         "",

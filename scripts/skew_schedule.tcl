@@ -116,8 +116,34 @@ foreach head {0 1 2 3} {
 
 # Sink latencies
 # Every register clock pin and SRAM clock pin, at the midpoint of its early and late
-# arrival, as the tree check takes it.
-set latencies [::clock_arrival::latencies {}]
+# arrival, as the tree check takes it. The sign-off's helper finds only pins with a
+# clock-to-output arc, so the SRAM clock pins are measured here, a regfile's write clock
+# among them.
+set macros [get_cells -quiet -hierarchical -filter "ref_name =~ fake*" *]
+set srams {}
+foreach cell $macros {
+  lappend srams [get_property $cell ref_name]
+}
+set latencies [::clock_arrival::latencies [lsort -unique $srams]]
+set sram_pins 0
+foreach cell $macros {
+  foreach pin [get_pins -quiet -of_objects $cell] {
+    if {![get_property $pin is_clock]} {
+      continue
+    }
+    incr sram_pins
+    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {[dict size $arrivals] == 0} {
+      stop "SRAM clock pin [get_full_name $pin] gets no clock"
+    }
+    dict for {clock corners} $arrivals {
+      dict set latencies $clock $pin $corners
+    }
+  }
+}
+if {$sram_pins == 0} {
+  stop "no SRAM clock pin found"
+}
 set report [open $::env(OUT).tmp w]
 puts $report "report skew_schedule corner $corner"
 foreach name {TOP_NETLIST HEAD_NETLIST FLAT_SPEF} {
@@ -131,6 +157,19 @@ proc summary {times} {
   return [format "%d %.2f %.2f %.2f" [llength $times] $earliest $latest $mean]
 }
 
+# The sinks scheduled at SS are costed for hold at FF, so the fast run takes them from
+# the slow report instead of its own window.
+set slow_scheduled {}
+if {$corner eq "fast"} {
+  set file [open $::env(SLOW_REPORT)]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^scheduled (\S+) (\S+) \S+ \S+$} $line -> clock name]} {
+      dict set slow_scheduled $name $clock
+    }
+  }
+  close $file
+}
+
 # The skew limit that sets each clock's balanced window. cfg_clk has no limit of its
 # own and takes the top's.
 set limits {core_clk 100 head_clk_0 80 head_clk_1 80 head_clk_2 80 head_clk_3 80 cfg_clk 80}
@@ -140,14 +179,8 @@ dict for {clock limit} $limits {
     stop "no sink is clocked by $clock"
   }
   set sinks {}
-  set groups {}
   dict for {pin corners} [dict get $latencies $clock] {
-    set name [get_full_name $pin]
-    set time [ps [lindex [dict values $corners] 0]]
-    lappend sinks [list $time $name]
-    set level [expr {[regexp {^(u_head[0-3])/} $name -> head] ? $head : "top"}]
-    set kind [expr {[string match fake* [get_property [$pin instance] ref_name]] ? "srams" : "registers"}]
-    dict lappend groups "$level $kind" $time
+    lappend sinks [list [ps [lindex [dict values $corners] 0]] [get_full_name $pin] $pin]
   }
   set sinks [lsort -real -index 0 $sinks]
 
@@ -169,16 +202,29 @@ dict for {clock limit} $limits {
   set window_low [lindex $sinks $first 0]
   set window_high [lindex $sinks $last 0]
 
-  # A sink is scheduled when it lies outside the window by more than the limit.
+  # A sink is scheduled when it lies outside the window by more than the limit. Every
+  # other sink, register or SRAM clock pin, stays in the skew groups.
   set balanced {}
   set offsets {}
+  set groups {}
   foreach sink $sinks {
-    lassign $sink time name
-    if {$time < $window_low - $limit || $time > $window_high + $limit} {
-      lappend offsets $sink
+    lassign $sink time name pin
+    if {$corner eq "fast"} {
+      set off [dict exists $slow_scheduled $name]
     } else {
-      lappend balanced $time
+      set off [expr {$time < $window_low - $limit || $time > $window_high + $limit}]
     }
+    if {$off} {
+      lappend offsets $sink
+      continue
+    }
+    lappend balanced $time
+    set level [expr {[regexp {^(u_head[0-3])/} $name -> head] ? $head : "top"}]
+    set kind [expr {[string match fake* [get_property [$pin instance] ref_name]] ? "srams" : "registers"}]
+    dict lappend groups "$level $kind" $time
+  }
+  if {[llength $balanced] == 0} {
+    stop "every $clock sink is scheduled"
   }
   set mean [expr {[tcl::mathop::+ {*}$balanced] / double([llength $balanced])}]
   puts $report [format "clock %s limit %d window %.2f %.2f inside %d sinks %d scheduled %d" \
@@ -190,6 +236,13 @@ dict for {clock limit} $limits {
     lassign $sink time name
     puts $report [format "scheduled %s %s %.2f %+.2f" $clock $name $time [expr {$time - $mean}]]
     dict set scheduled $name [list $clock [expr {$time - $mean}]]
+  }
+}
+if {$corner eq "fast"} {
+  foreach name [dict keys $slow_scheduled] {
+    if {![dict exists $scheduled $name]} {
+      stop "$name, scheduled at SS, is no sink of [dict get $slow_scheduled $name] at FF"
+    }
   }
 }
 
@@ -215,9 +268,10 @@ foreach head {0 1 2 3} {
 }
 
 # Paths of the scheduled sinks
-# At SS, the worst setup path that each one captures and launches, with the slack that
-# the path would have with the sink at the balanced mean (its offset taken off). At FF,
-# the worst hold path into it and the hold buffers on that path.
+# At SS, the worst setup path that each one captures and launches, and at FF the worst
+# hold path on each side with the hold buffers on it. Each slack is given again with
+# the sink at the balanced mean (its offset taken off), so that an early sink shows its
+# hold cost on the paths it launches and a late one on those it captures.
 proc hold_buffers {path} {
   set count 0
   foreach point [get_property $path points] {
@@ -229,16 +283,6 @@ proc hold_buffers {path} {
   return $count
 }
 
-if {$corner eq "fast"} {
-  set scheduled {}
-  set file [open $::env(SLOW_REPORT)]
-  while {[gets $file line] >= 0} {
-    if {[regexp {^scheduled (\S+) (\S+) \S+ (\S+)$} $line -> clock name offset]} {
-      dict set scheduled $name [list $clock $offset]
-    }
-  }
-  close $file
-}
 dict for {name entry} $scheduled {
   lassign $entry clock offset
   set pin [sta::find_pin $name]
@@ -246,20 +290,21 @@ dict for {name entry} $scheduled {
     stop "no pin $name of a scheduled sink"
   }
   set cell [$pin instance]
-  if {$corner eq "slow"} {
-    foreach {side option sign} {capture -to -1 launch -from 1} {
+  foreach {side option sign} {capture -to -1 launch -from 1} {
+    if {$corner eq "slow"} {
       foreach path [find_timing_paths $option $cell -path_delay max -group_path_count 1] {
         set slack [get_property $path slack]
         puts $report [format "setup %s %s %s %s %.2f %.2f" $name $side \
           [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]] \
           $slack [expr {$slack + $sign * $offset}]]
       }
-    }
-  } else {
-    foreach path [find_timing_paths -to $cell -path_delay min -group_path_count 1] {
-      puts $report [format "hold %s %s %s %.2f %d" $name \
-        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]] \
-        [get_property $path slack] [hold_buffers $path]]
+    } else {
+      foreach path [find_timing_paths $option $cell -path_delay min -group_path_count 1] {
+        set slack [get_property $path slack]
+        puts $report [format "hold %s %s %s %s %.2f %.2f %d" $name $side \
+          [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]] \
+          $slack [expr {$slack - $sign * $offset}] [hold_buffers $path]]
+      }
     }
   }
 }
