@@ -17,7 +17,7 @@ include flow/top.mk
 include murphi/model.mk
 
 .PHONY: help ci bench early-head early-top signoff signoff-head signoff-top views cells-by-unit \
-  handoff handoff-files handoff-update skew-schedule analyses
+  handoff handoff-files handoff-update skew-schedule skew-fixture analyses
 
 help:
 	@echo "make ci            what continuous integration runs"
@@ -30,6 +30,7 @@ help:
 	@echo "make handoff-update  the small hand-off views and the MANIFEST into handoff/"
 	@echo "make cells-by-unit synthesized cells of each level by unit, into runs/cells_by_unit.txt"
 	@echo "make analyses      doc/analyses.rst, the known-risk analyses of the signed top"
+	@echo "make skew-fixture  tree check and skew schedule on a small generated top (outside CI)"
 	@echo "make signoff       every level to GDS, then the sign-off and our own checks (hours)"
 
 # testbench on the RTL
@@ -161,6 +162,11 @@ skew-schedule: $(FLAT_SPEF)
 	python3 scripts/skew_schedule.py --slow $(SKEW_REPORTS)/slow.txt --fast $(SKEW_REPORTS)/fast.txt \
 	  --source "the routed top ($(TOP_SIGNED_VARIANT)) and head ($(notdir $(HEAD_SIGNED))) of $(HANDOFF_COMMIT)" \
 	  --out doc/skew_schedule.rst
+
+# The tree check and the skew schedule on a small top written by tests/skew/fixture.py,
+# balanced and with one macro clock early, in build/skew_fixture
+skew-fixture:
+	bash tests/skew/run.sh
 
 # Known-risk analyses, from the sign-off outputs of both levels
 # One openroad session a corner, on the sign-off's database, extraction and constraints

@@ -114,6 +114,7 @@ It runs the sign-off's function checks (lock, design, bench, coverage, mutants) 
 | `make handoff` | every hand-off view of both levels from their signed builds into `build/handoff/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, and the SDC of both modes resolved on the layout; then the skew schedule |
 | `make handoff-update` | the LEF, Liberty and SDC of `build/handoff/` into the committed `handoff/`, and `handoff/MANIFEST` with the size and SHA-256 of each GDS, netlist and SPEF (`HANDOFF_LEVELS` picks the levels) |
 | `make skew-schedule` | `doc/skew_schedule.rst` from the signed levels flat on one joined SPEF |
+| `make skew-fixture` | the tree check and the skew schedule on a small generated top with four heads and two macros, balanced and with the 64x256 macro's clock about 95 and 145 ps early (not in CI) |
 | `make analyses` | `doc/analyses.rst` from the sign-off outputs of both levels: the hazard and sharer loops at SS and FF, hold out of every macro's read data, the write buffer's reads to the north ports on M7 and the reserved tracks, IR drop through both levels and power by unit (`ANALYSES_TOP`, `ANALYSES_HEAD` and `ANALYSES_COMMIT` name the build) |
 | `make flat-spef` | one SPEF of the signed top with each head's SPEF under its instance path, which our flat timing and tree check read |
 | `make signoff` | every level to GDS, then the sign-off command and our own checks (hours); it splits into `make signoff-head` and `make signoff-top`, the second on the build folder that the first left |
