@@ -796,8 +796,9 @@ clock           insertion limit            split                                
 
 The ``core_clk`` port sits in the middle of the north edge, above the
 write-buffer banks, and the tree builder grows one register tree from it in
-SLVT BUFx12 buffers. Its sinks are the top's flops, the 14 SRAM clock pins and
-the four heads' ``core_clk`` pins, and each class has its own branch:
+SLVT BUFx12 buffers. Its sinks are the top's flops, the 24 clock pins of the
+14 SRAMs (a register file has a read and a write clock) and the four heads'
+``core_clk`` pins, and each class has its own branch:
 
 * The top's flops hang on the builder's leaves, and each clock gate's flops on a
   subtree of their own behind the gate.
@@ -821,12 +822,12 @@ views, the window we design for is:
 ==========================  ==================  ========================
 sinks                       arrival (SS)        limit
 ==========================  ==================  ========================
-top flops                   490 to 570 ps       595 ps, 80 ps of skew
-SRAM clock pins             535 to 580 ps       595 ps
+top flops and SRAM clock    490 to 570 ps       595 ps, 80 ps of skew
+pins
 heads' ``core_clk`` pins    280 to 295 ps       300 ps
 heads' flops (pin plus      472 to 527 ps       595 ps
 192 to 232 ps inside)
-all of them                 472 to 580 ps       100 ps across the hierarchy
+all of them                 472 to 570 ps       100 ps across the hierarchy
 ==========================  ==================  ========================
 
 The window is checked on the signed views twice, on the global routes after
