@@ -1134,8 +1134,10 @@ two MC models and a register-port driver, which follow the interface
 specification. Its scoreboard checks every completion, read-data line and
 snoop against the reference model: each read's data against the commit orders
 that the interface specification allows, each head's S2M order, snoop targets
-and BITags, and every request at the MC ports. The requests of one head to one
-line must complete in link order, and a read counts as complete at its first
+and BITags, and every request at the MC ports. The host models also check that
+the two DRS beats of every read leave back to back, with beat 1 offered in the
+cycle after beat 0 is taken and no NDR taken between them. The requests of one
+head to one line must complete in link order, and a read counts as complete at its first
 data beat, so its data must never reach the host before the completion of an
 older write of that head to the line. Each run powers up, programs
 the decoders, enables the links and runs its traffic. It then waits until
@@ -1162,9 +1164,10 @@ collide_set      refusals, replays and evictions in one set, a read in each cycl
 one_head_replay  one head writes a line that is in flight elsewhere and then other lines,
                  with MCs of 3 and 12 request credits, then writes lines and reads each
                  back at once while its host takes S2M messages only now and then
-errors           failing requests between good ones, Err completions held by a host that
-                 takes no S2M message, random windows and permission maps, every offset bit
-                 of every decoder
+errors           an Err that reaches a head's S2M merge as a read's data land
+                 (``error_between_beats``), failing requests between good ones, Err
+                 completions held by a host that takes no S2M message, random windows and
+                 permission maps, every offset bit of every decoder
 biconflict       hosts that send BIConflict, snoop buffers of one and two entries, a host that
                  stops taking snoops
 reset_head       each head reset alone in mid-traffic with snoops and writes outstanding, and a

@@ -140,6 +140,19 @@ module mha_host_agent #(
     end
   end
 
+  // Read data back to back
+  // Once beat 0 of a read is taken, beat 1 with its tag must be offered at the next
+  // edge, and no NDR may be taken until beat 1 is.
+  bit beat_one_due;
+  bit beat_one_open;
+  logic [15:0] beat_one_tag;
+
+  initial begin
+    beat_one_due = 1'b0;
+    beat_one_open = 1'b0;
+    beat_one_tag = '0;
+  end
+
   always @(posedge clk) begin
     realtime now;
     bit reset_now;
@@ -171,6 +184,8 @@ module mha_host_agent #(
           host.lose_all(now);
         in_reset = 1'b1;
         ready_seen = 1'b0;
+        beat_one_due = 1'b0;
+        beat_one_open = 1'b0;
         rwd_valid <= 1'b0;
         birsp_valid <= 1'b0;
         bicf_valid <= 1'b0;
@@ -204,6 +219,20 @@ module mha_host_agent #(
           void'(host.responses.pop_front());
         if (bicf_valid && bicf_ready)
           void'(host.conflicts.pop_front());
+
+        // read beats back to back
+        if (beat_one_due && !(drs_valid && drs_last && drs_tag == beat_one_tag))
+          env.fail($sformatf("head %0d: DRS beat 1 of tag %h not offered in the cycle after beat 0 (drs_valid %b tag %h last %b, ndr_valid %b opcode %0d tag %h)",
+                             HEAD, beat_one_tag, drs_valid, drs_tag, drs_last, ndr_valid, ndr_opcode, ndr_tag));
+        beat_one_due = 1'b0;
+        if (beat_one_open && ndr_valid && ndr_ready && !(drs_valid && drs_ready))
+          env.fail($sformatf("head %0d: NDR opcode %0d tag %h taken between the DRS beats of tag %h",
+                             HEAD, ndr_opcode, ndr_tag, beat_one_tag));
+        if (drs_valid && drs_ready) begin
+          beat_one_due = !drs_last;
+          beat_one_open = !drs_last;
+          beat_one_tag = drs_tag;
+        end
 
         // S2M handshakes
         if (ndr_valid && ndr_ready)

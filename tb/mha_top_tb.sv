@@ -1095,6 +1095,7 @@ module mha_top_tb;
   // Failing requests between good ones
   task automatic test_errors();
     dpa_line_t lines [$];
+    error_between_beats();
     set_hosts(100, 100, 4);
     for (int head = 0; head < HEADS; head++) begin
       dpa_line_t first;
@@ -1162,6 +1163,33 @@ module mha_top_tb;
     end
 
     wide_windows();
+  endtask
+
+  // An Err that lands with read data (error_between_beats)
+  // Head 0 reads a line of its own and, some head_clk cycles later, sends a read that
+  // no decoder hits. The MC answers in exactly 4 cycles. The Err then reaches the host
+  // about 14 ns after the failing read is taken, and the data about 42 ns after the good
+  // one, so delays of 0 to 23 cycles bring the Err to the head's S2M merge before,
+  // between and after the two beats. The merge turns in one core cycle, so each delay
+  // is run from all five phases of head_clk edges against core_clk. The host monitor
+  // checks that the beats still leave back to back.
+  task automatic error_between_beats();
+    set_hosts(100, 100, 4);
+    set_latency(4, 4);
+    for (int delay = 0; delay < 24; delay++)
+      for (int step = 0; step < 5; step++) begin
+        real phase;
+        do begin
+          @(posedge head_clk[0]);
+          phase = $realtime - core_period / 2.0;
+          phase = phase - core_period * $floor(phase / core_period);
+        end while (int'($floor(phase * 5.0 / core_period)) != step);
+        void'(read(0, private_line(0, 'h600 + 5 * delay + step)));
+        repeat (delay) @(posedge head_clk[0]);
+        void'(read_host(0, failing_line(0, 'h600 + 5 * delay + step)));
+        wait_idle();
+      end
+    set_latency(4, 40);
   endtask
 
   // Offset bits 0 to 9 of every decoder
@@ -1311,6 +1339,7 @@ module mha_top_tb;
       void'(read(0, second));
       wait_idle();
     end
+
   endtask
 
   // Each head alone in reset, with snoops and writes outstanding
