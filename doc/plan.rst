@@ -1169,7 +1169,8 @@ errors           an Err that reaches a head's S2M merge as a read's data land
                  completions held by a host that takes no S2M message, random windows and
                  permission maps, every offset bit of every decoder
 biconflict       hosts that send BIConflict, snoop buffers of one and two entries, a host that
-                 stops taking snoops
+                 stops taking snoops, and link enables cleared and set again while two writes
+                 wait for each other's snoop responses (``control_cleared_in_traffic``)
 reset_head       each head reset alone in mid-traffic with snoops and writes outstanding, and a
                  request in the first cycle of ready after the release, then 0.3 ns reset
                  pulses with reads of the head at the MCs (``short_head_resets``), and snoops

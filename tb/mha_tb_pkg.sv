@@ -62,6 +62,7 @@ package mha_tb_pkg;
 
     // knobs
     int snoop_depth;
+    int snoop_delay_min;
     int snoop_delay_max;
     bit snoop_hold;
     bit conflict_mode;
@@ -86,6 +87,7 @@ package mha_tb_pkg;
       next_conflict_tag = 16'h5A3C ^ 16'(index);
       accepted_count = 0;
       snoop_depth = 4;
+      snoop_delay_min = 0;
       snoop_delay_max = 20;
       snoop_hold = 0;
       conflict_mode = 0;
@@ -320,7 +322,7 @@ package mha_tb_pkg;
       entry.hpa = hpa;
       entry.conflict_sent = 0;
       entry.conflict_acked = 0;
-      entry.ready_time = now + real'($urandom_range(snoop_delay_max, 0)) * 2.0;
+      entry.ready_time = now + real'($urandom_range(snoop_delay_max, snoop_delay_min)) * 2.0;
       if (!env.snoop_target(head, hpa, entry.dpa)) begin
         env.fail($sformatf("head %0d: BISnp address %h is the reverse decode of no line that this head read", head, hpa));
         return;

@@ -1340,6 +1340,79 @@ module mha_top_tb;
       wait_idle();
     end
 
+    control_cleared_in_traffic();
+  endtask
+
+  // Link enables cleared and set again in traffic (control_cleared_in_traffic)
+  // Heads 2 and 3 each write a line that the other holds, so each write waits for the
+  // other head's BIRsp. Both hosts take their BISnp and answer it only 400 head_clk
+  // cycles later. In between, CONTROL clears the two heads' enables (0x3, then all four
+  // with 0x0) and sets them again. The links must then take both BIRsp, and both
+  // writes must complete. The wait is bounded, so a hang fails here and not at the
+  // run's time-out.
+  localparam int CONTROL_SNOOP_DELAY = 400;
+  localparam int CONTROL_WAIT_LIMIT = 3000;
+
+  task automatic control_cleared_in_traffic();
+    logic [31:0] cleared [2];
+    logic [31:0] status;
+    logic [31:0] control;
+    cleared = '{32'h3, 32'h0};
+    set_hosts(100, 100, 4);
+    set_latency(4, 40);
+    for (int round = 0; round < 2; round++) begin
+      dpa_line_t first;
+      dpa_line_t second;
+      int snoops [HEADS];
+      int responses [HEADS];
+      int waited;
+      first = shared_line('h6800 + 4 * round);
+      second = shared_line('h6801 + 4 * round);
+      void'(read(2, first));
+      void'(read(3, second));
+      wait_idle();
+
+      for (int head = 2; head < HEADS; head++) begin
+        env.host[head].snoop_delay_min = CONTROL_SNOOP_DELAY;
+        env.host[head].snoop_delay_max = CONTROL_SNOOP_DELAY;
+        snoops[head] = env.host[head].snoops_seen;
+        responses[head] = snoop_responses[head];
+      end
+      void'(write(3, first));
+      void'(write(2, second));
+      cycles(150);
+      for (int head = 2; head < HEADS; head++)
+        if (env.host[head].snoops_seen != snoops[head] + 1)
+          env.fail($sformatf("head %0d took %0d BISnp before CONTROL was cleared, expected 1", head,
+                             env.host[head].snoops_seen - snoops[head]));
+      write_register(REG_CONTROL, cleared[round]);
+      $display("CONTROL %h at %0.1f ns", cleared[round], $realtime);
+      cycles(50);
+      write_register(REG_CONTROL, 32'hF);
+      $display("CONTROL %h at %0.1f ns", 32'hF, $realtime);
+
+      waited = 0;
+      while (!(env.host[2].idle() && env.host[3].idle()) && waited < CONTROL_WAIT_LIMIT) begin
+        cycles(1);
+        waited++;
+      end
+      if (!(env.host[2].idle() && env.host[3].idle())) begin
+        read_register(REG_CONTROL, control);
+        read_register(REG_STATUS, status);
+        give_up($sformatf("writes of heads 2 and 3 not complete %0d cycles after CONTROL went from %h to F (CONTROL %h, STATUS %h, BIRsp taken %0d and %0d, outstanding %0d and %0d)",
+                          CONTROL_WAIT_LIMIT, cleared[round], control, status,
+                          snoop_responses[2] - responses[2], snoop_responses[3] - responses[3],
+                          env.host[2].outstanding.size(), env.host[3].outstanding.size()));
+        return;
+      end
+      for (int head = 2; head < HEADS; head++) begin
+        if (snoop_responses[head] != responses[head] + 1)
+          env.fail($sformatf("head %0d: %0d BIRsp taken after CONTROL was set again, expected 1", head,
+                             snoop_responses[head] - responses[head]));
+        env.host[head].snoop_delay_min = 0;
+        env.host[head].snoop_delay_max = 4;
+      end
+    end
   endtask
 
   // Each head alone in reset, with snoops and writes outstanding
