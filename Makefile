@@ -78,6 +78,7 @@ HEAD_CHECKS = \
     "env LEVEL=mha_head CORNER=$(corner) MODEL=$(HEAD_VIEWS)/mha_head_$(corner).lib NETLIST=$(HEAD_SIGNED)/6_final.v \
       SPEF=$(HEAD_SIGNED)/6_final.spef sta -no_init -exit scripts/check_model.tcl") \
   "env HEAD_NETLIST=$(HEAD_SIGNED)/6_final.v bash scripts/shift_sim.sh head" \
+  "env HEAD_NETLIST=$(HEAD_SIGNED)/6_final.v bash scripts/head_reset_sim.sh" \
   "bash scripts/reset_x_check.sh"
 
 signoff: signoff-head signoff-top

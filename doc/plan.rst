@@ -1339,3 +1339,47 @@ lines_per_kcycle                   workload                     1001            
 head_write_beats_per_kcycle        one_head_rate                1000              1000
 head_read_beats_per_kcycle         one_head_rate                997               997
 =================================  ===========================  ================  ==========
+
+Core reset at a head's boundary
+-------------------------------
+
+The top's testbench sees only the top's ports, so the boundary between a head
+and the top is checked by a testbench of its own, ``tests/head_reset``, which
+``scripts/head_reset_sim.sh`` runs in Icarus on the head's RTL or on a head
+netlist (``HEAD_NETLIST``). It drives ``mha_head`` alone, plays the host on the
+link and the top on the boundary, and follows the boundary protocol of the
+interface specification. Decoder 0 is set up as in that document's example.
+
+In each case the host queues 12 requests, every third one a write, and the top
+grants in two of every three cycles, so requests are still offered and unsent
+when ``core_rst_n`` falls shortly after a ``core_clk`` edge k at which
+``dn_grant`` is high. From edge k + 1 the bench reads the boundary at every
+falling edge of ``core_clk``. ``up_req_push``, ``up_req_valid``,
+``up_wdata_valid``, ``up_birsp_valid``, ``up_bicf_valid``, ``up_s2m_credit``
+and ``up_reg_ack`` must stay 0 until ``up_in_reset`` has risen and fallen again
+and 128 more cycles have passed, the length of the top's tracker sweep. Every
+link ready and valid must be low from the fifth rising edge of ``head_clk``
+after the fall until the link is enabled again. Four reads sent after the
+reset must then complete with their own tags, and no request from before the
+reset may reach the top.
+
+=======================  ==============================  ===================================
+case                     reset                           at edge k
+=======================  ==============================  ===================================
+pulse_60ps_after_edge    60 ps, 0.40 ns after edge k     grant
+pulse_60ps_before_edge   60 ps, 1.14 ns after edge k     grant
+pulse_60ps_busy          60 ps, 0.40 ns after edge k     grant, accept and an S2M message
+pulse_3_cycles           3.75 ns, 0.50 ns after edge k   grant, accept and an S2M message
+reset_50_cycles          62.5 ns, 0.50 ns after edge k   grant
+=======================  ==============================  ===================================
+
+On the head RTL of commit ae7f052 the credit queue took the core reset one
+edge late, through the registered reset of the head's core side, and every case
+fails at edge k + 1 with ``up_req_valid`` and ``up_req_push`` high. The first
+message is::
+
+   HEAD_RESET FAIL at 83.750 ns (pulse_60ps_after_edge): up_req_push is 1 in cycle 1 of the core reset
+
+On the RTL of f619c75 all five cases pass, and so does the head netlist
+synthesized from it. ``make ci`` runs the check on the RTL, and ``make
+signoff-head`` on the head's final netlist.

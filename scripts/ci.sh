@@ -31,6 +31,13 @@ signoff run signoff/mha_top.toml --only lock,design,bench,coverage,mutants --out
   > "$out/function.log" 2>&1 &
 function_job=$!
 
+# core reset of the head at its boundary, on the RTL
+if bash scripts/head_reset_sim.sh > "$out/head_reset.log" 2>&1; then
+  pass "mha_head core reset at its boundary"
+else
+  fail "mha_head core reset at its boundary" "$out/head_reset.log"
+fi
+
 # head through global placement
 if make head-gpl NUM_CORES=8 > "$out/head_flow.log" 2>&1; then
   pass "mha_head flow through global placement"

@@ -44,6 +44,7 @@ The table holds the specification's targets against what has been measured. Each
 | mutants caught, head | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 90% (18 of 20) | sign-off `mutants`, RTL of 186030d with the bench of run record 26 (before: 27 of 30) |
 | mutants caught, top | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 95% (19 of 20) | sign-off `mutants`, RTL of 186030d with the bench of run record 26 (before: 18 of 20) |
 | gate-level runs | every run from four starts, both netlists | head 22 of 22; top 22 of 22 (synthesized and final netlists) | sign-off `gatesim`, `mha_head` eco2 and `mha_top` eco of cb21c30 |
+| core reset at the head's boundary | no valid, push, ack or credit toward the top from the first `core_clk` edge of a core reset of any width | 5 of 5 cases on the RTL and on its synthesized head netlist; all 5 fail on the head RTL of ae7f052 | `scripts/head_reset_sim.sh`, f619c75 |
 | scan shift through every chain | every chain of both levels | head 4 of 4; top with its heads 20 of 20 on the routed netlists | `scripts/shift_sim.sh`, `mha_head` eco2 and `mha_top` eco of cb21c30 |
 | protocol models | under 5 minutes each | 153 s and 46 s, no error | `make model`, a6daf08 |
 | placed floorplan and scan targets | pins, layers, macros, chains, M7 reservation | head 15 of 15; top 22 of 22 on the routed top | `scripts/check_floorplan.tcl`, `mha_head` eco2 and `mha_top` eco of cb21c30 |
@@ -96,7 +97,7 @@ The test command, which continuous integration runs through `.ci/run`, is
 
     make ci
 
-It runs the sign-off's function checks (lock, design, bench, coverage, mutants) on the RTL, the head partition through global placement with its early sign-off and our floorplan check, and the top's synthesis with its early sign-off. Other targets:
+It runs the sign-off's function checks (lock, design, bench, coverage, mutants) on the RTL, the head's core reset check on the RTL, the head partition through global placement with its early sign-off and our floorplan check, and the top's synthesis with its early sign-off. Other targets:
 
 | target | what it does |
 |---|---|
@@ -119,6 +120,7 @@ It runs the sign-off's function checks (lock, design, bench, coverage, mutants) 
 | `make flat-spef` | one SPEF of the signed top with each head's SPEF under its instance path, which our flat timing and tree check read |
 | `make signoff` | every level to GDS, then the sign-off command and our own checks (hours); it splits into `make signoff-head` and `make signoff-top`, the second on the build folder that the first left |
 | `bash scripts/reset_x_check.sh` | four-state Icarus reset check of the RTL |
+| `bash scripts/head_reset_sim.sh` | core reset of the head alone in traffic, judged at its boundary toward the top, in Icarus on the RTL, or on a head netlist given as `HEAD_NETLIST` |
 | `bash scripts/shift_sim.sh head` or `top` | scan shift simulation through every chain of a stitched netlist |
 
 Required tools, all used where they are installed: the sign-off command `signoff` (the project's sign-off: only its SIGNOFF PASS counts as signed off), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and, for `make model`, rumur. The build folder `build/` may be a link to a cache folder; every result is rebuilt from the committed files.
