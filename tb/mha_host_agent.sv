@@ -43,12 +43,14 @@ module mha_host_agent #(
   import mha_tb_pkg::*;
 
   // A core reset reaches the link side through the crossing handshakes, so the link
-  // ports may stay active for up to 4 head_clk edges after core_rst_n falls.
+  // ports may stay active for up to 4 head_clk edges after core_rst_n falls. The edges
+  // count from the fall, also when a short pulse has already ended.
   localparam int CORE_RESET_GRACE = 4;
 
   mha_host host;
   mha_request current;
   int core_reset_edges;
+  bit core_grace;
   bit in_reset;
   bit ready_seen;
 
@@ -68,6 +70,7 @@ module mha_host_agent #(
     bisnp_ready = 1'b0;
     current = null;
     core_reset_edges = 0;
+    core_grace = 1'b1;
     in_reset = 1'b1;
     ready_seen = 1'b0;
   end
@@ -121,6 +124,9 @@ module mha_host_agent #(
     reset_pulse = 1'b1;
   end
 
+  always @(negedge core_rst_n)
+    core_reset_edges = 0;
+
   always @(posedge clk) begin
     if (!head_rst_n) begin
       s2m_cleared = 1'b1;
@@ -162,18 +168,16 @@ module mha_host_agent #(
       host = env.host[HEAD];
       reset_now = !head_rst_n || !core_rst_n || reset_pulse;
       reset_pulse = 1'b0;
-      if (!core_rst_n)
-        core_reset_edges++;
-      else
-        core_reset_edges = 0;
+      core_reset_edges++;
+      core_grace = core_reset_edges <= CORE_RESET_GRACE;
 
       // ports quiet in a core reset
-      if (!core_rst_n && core_reset_edges > CORE_RESET_GRACE && any_port_active())
+      if (!core_rst_n && !core_grace && any_port_active())
         env.fail($sformatf("head %0d: port active %0d head cycles into a core reset (%s)",
                            HEAD, core_reset_edges, active_ports()));
       if (!reset_now && $isunknown({req_ready, rwd_ready, birsp_ready, bicf_ready, ndr_valid, drs_valid, bisnp_valid}))
         env.fail($sformatf("head %0d: unknown value on a link valid or ready", HEAD));
-      if (!reset_now && host.expect_not_ready && (req_ready || rwd_ready || birsp_ready || bicf_ready))
+      if (!reset_now && !core_grace && host.expect_not_ready && (req_ready || rwd_ready || birsp_ready || bicf_ready))
         env.fail($sformatf("head %0d: link ready before its CONTROL enable was written", HEAD));
       if (env.holds_old_line(HEAD, old_line) && !reset_now && any_ready())
         env.fail($sformatf("head %0d: link ready while line %h of a transaction from before its reset is at an MC (%s)",
