@@ -504,6 +504,11 @@ module mha_top_tb;
     u_mc1.latency_max = maximum;
   endfunction
 
+  function automatic void set_credit_delay(int maximum);
+    u_mc0.credit_delay_max = maximum;
+    u_mc1.credit_delay_max = maximum;
+  endfunction
+
   function automatic void set_hosts(int ready_percent, int valid_percent, int snoop_delay_max);
     for (int head = 0; head < HEADS; head++) begin
       env.host[head].ready_percent = ready_percent;
@@ -1770,9 +1775,11 @@ module mha_top_tb;
     void'($value$plusargs("window=%d", window));
     set_hosts(100, 100, 2);
     set_latency(8, 24);
-    // Each head re-reads a pool of 128 lines, one per sharer set, and writes
-    // 256 lines that nobody holds. The eight streams start 8 hazard sets apart,
-    // so heads that run in step never meet in a hazard set.
+    // Each head re-reads 128 private lines, one per sharer set, which hit in the tracker
+    // from the second round on, and writes 256 private lines that nobody holds, so
+    // nothing is snooped or evicted. A line comes round again 256 or 512 requests of its
+    // head later, long after it left the MC. The eight streams start 8 hazard sets
+    // apart, so heads that run in step never meet in a hazard set.
     for (int head = 0; head < HEADS; head++)
       for (int step = 0; step < (warm_up + window) / 8 + 150; step++) begin
         void'(read(head, set_line(private_line(head, 0), 7'(16 * head + step % 128), 0)));
@@ -1788,6 +1795,9 @@ module mha_top_tb;
     $display("FIGURE window_start_ns %0d", longint'(first_time));
     $display("FIGURE window_end_ns %0d", longint'($realtime));
     wait_idle();
+
+    snooping_workload();
+    evicting_workload();
   endtask
 
   // Link beat counters of every head
@@ -1795,6 +1805,7 @@ module mha_top_tb;
   int write_beats [HEADS];
   int read_beats [HEADS];
   int snoop_responses [HEADS];
+  int snoops_taken [HEADS];
 
   for (genvar n = 0; n < HEADS; n++) begin : g_link_count
     initial begin
@@ -1802,6 +1813,7 @@ module mha_top_tb;
       write_beats[n] = 0;
       read_beats[n] = 0;
       snoop_responses[n] = 0;
+      snoops_taken[n] = 0;
     end
 
     always @(posedge head_clk[n]) begin
@@ -1812,6 +1824,8 @@ module mha_top_tb;
         read_beats[n]++;
       if (birsp_valid[n] && birsp_ready[n] && head_rst_n[n] && core_rst_n)
         snoop_responses[n]++;
+      if (bisnp_valid[n] && bisnp_ready[n])
+        snoops_taken[n]++;
     end
   end
 
@@ -1823,13 +1837,20 @@ module mha_top_tb;
   localparam int RATE_WINDOW = 2000;
   localparam int RATE_GOAL = 980;
 
-  task automatic measure_link_rate(int head, bit write_side, output int beats_per_kcycle);
+  // Snoops and read data share the head's S2M stream, whose mix swings by about 10%
+  // over 500 cycles, so the evicting reads are counted over a longer window.
+  localparam int EVICTING_RATE_WINDOW = 4000;
+
+  task automatic measure_link_rate(int head, bit write_side, output int beats_per_kcycle,
+                                   input int window = RATE_WINDOW);
     string side;
     int first_edge;
     int first_beats;
     int edges;
     int beats;
     realtime first_time;
+    int first_snoops [HEADS];
+    string snoops;
     side = write_side ? "write" : "read";
     first_edge = link_edges[head] + RATE_WARM_UP;
     while (link_edges[head] < first_edge)
@@ -1837,22 +1858,149 @@ module mha_top_tb;
     first_edge = link_edges[head];
     first_time = $realtime;
     first_beats = write_side ? write_beats[head] : read_beats[head];
-    while (link_edges[head] < first_edge + RATE_WINDOW)
+    first_snoops = snoops_taken;
+    while (link_edges[head] < first_edge + window)
       cycles(1);
     edges = link_edges[head] - first_edge;
     beats = (write_side ? write_beats[head] : read_beats[head]) - first_beats;
     beats_per_kcycle = beats * 1000 / edges;
-    $display("head %0d %s data: %0d beats in %0d head_clk cycles from %0.1f ns", head, side, beats, edges,
-             first_time);
+    snoops = "";
+    for (int n = 0; n < HEADS; n++)
+      snoops = {snoops, $sformatf(" %0d", snoops_taken[n] - first_snoops[n])};
+    $display("head %0d %s data: %0d beats in %0d head_clk cycles from %0.1f ns, snoops to heads 0 to 3:%s", head,
+             side, beats, edges, first_time, snoops);
     if (env.host[head].pending.size() < 2)
       env.fail($sformatf("head %0d: the host's stream ran out inside the measured window", head));
     while (env.host[head].pending.size() > 1)
       void'(env.host[head].pending.pop_back());
   endtask
 
-  // One head streams writes, then reads, while the other three stay idle. The 256 lines
-  // take two ways of each sharer set, so the reads hit in the tracker and never evict,
-  // and consecutive requests fall in different hazard sets.
+  // Workload phases with snoops and evictions
+  // Hosts answer every snoop at once and send no BIConflict. The MCs answer in a fixed
+  // time, so in order, and return each request credit in the next cycle.
+  localparam int PHASE_WINDOW = 4000;
+  localparam int SNOOPING_WARM_UP = 1000;
+
+  function automatic void steady_agents(int latency);
+    set_hosts(100, 100, 0);
+    set_latency(latency, latency);
+    set_credit_delay(0);
+  endfunction
+
+  function automatic int all_snoops_taken();
+    int count;
+    count = 0;
+    for (int head = 0; head < HEADS; head++)
+      count += snoops_taken[head];
+    return count;
+  endfunction
+
+  function automatic int all_read_beats();
+    int count;
+    count = 0;
+    for (int head = 0; head < HEADS; head++)
+      count += read_beats[head];
+    return count;
+  endfunction
+
+  // Lines completed to the heads over a window of core cycles. Every stream must outlast
+  // the window, and whatever the hosts have not sent by its end is withdrawn.
+  task automatic measure_lines(string figure_name, int window);
+    int first_lines;
+    int first_snoops;
+    int first_beats;
+    longint first_cycle;
+    realtime first_time;
+    int lines;
+    int elapsed;
+    first_lines = env.total_lines;
+    first_snoops = all_snoops_taken();
+    first_beats = all_read_beats();
+    first_cycle = core_cycle;
+    first_time = $realtime;
+    cycles(window);
+    lines = env.total_lines - first_lines;
+    elapsed = int'(core_cycle - first_cycle);
+    $display("%s: %0d lines (%0d read beats) and %0d snoops in %0d core cycles from %0.1f ns", figure_name, lines,
+             all_read_beats() - first_beats, all_snoops_taken() - first_snoops, elapsed, first_time);
+    $display("FIGURE %s %0d", figure_name, lines * 1000 / elapsed);
+    for (int head = 0; head < HEADS; head++) begin
+      if (env.host[head].pending.size() < 2)
+        env.fail($sformatf("head %0d: the host's stream ran out inside the window of %s", head, figure_name));
+      while (env.host[head].pending.size() > 1)
+        void'(env.host[head].pending.pop_back());
+    end
+  endtask
+
+  // Each head owns 128 shared lines, one per sharer set, and reads them in set order,
+  // round after round. Its writes go to the next head's lines, half a round behind that
+  // head's reads, so every write finds its line held by that head alone and snoops it.
+  // The tracker holds these 512 lines and the 512 that the workload read, eight in every
+  // set, so no read evicts. No line is requested again while it is in flight.
+  function automatic dpa_line_t owned_line(int head, int index);
+    return set_line(shared_line('h10000 * (head + 1)), 7'(16 * head + index), 0);
+  endfunction
+
+  task automatic snooping_workload();
+    int first_snoops;
+    int first_accepted [HEADS];
+    int writes;
+    steady_agents(16);
+    for (int head = 0; head < HEADS; head++)
+      for (int i = 0; i < 128; i++)
+        void'(read(head, owned_line(head, i)));
+    wait_idle();
+
+    first_snoops = all_snoops_taken();
+    for (int head = 0; head < HEADS; head++) begin
+      first_accepted[head] = env.host[head].accepted_count;
+      for (int step = 0; step < 800; step++) begin
+        void'(read(head, owned_line(head, step % 128)));
+        void'(write(head, owned_line((head + 1) % HEADS, (step + 64) % 128)));
+      end
+    end
+    cycles(SNOOPING_WARM_UP);
+    measure_lines("snooping_lines_per_kcycle", PHASE_WINDOW);
+    wait_idle();
+
+    // Reads and writes alternate on every link, starting with a read.
+    writes = 0;
+    for (int head = 0; head < HEADS; head++)
+      writes += (env.host[head].accepted_count - first_accepted[head]) / 2;
+    if (all_snoops_taken() - first_snoops != writes)
+      env.fail($sformatf("snooping phase: %0d snoops for %0d writes, where each write snoops one holder",
+                         all_snoops_taken() - first_snoops, writes));
+  endtask
+
+  // Every request goes to a line never requested before. The first 256 reads of each
+  // head walk the sharer sets in order, two in each, so once they have completed the
+  // tracker is full and every later read evicts a line that one host holds and snoops
+  // that host. Later reads and all writes go to sets drawn at random, so the hazard sets
+  // fill unevenly. Writes go to lines that nobody holds and snoop nothing.
+  task automatic evicting_workload();
+    int first_beats [HEADS];
+    logic [6:0] set;
+    steady_agents(16);
+    for (int head = 0; head < HEADS; head++) begin
+      first_beats[head] = read_beats[head];
+      for (int step = 0; step < 1000; step++) begin
+        set = step < 256 ? 7'(16 * head + step) : 7'($urandom);
+        void'(read(head, set_line(private_line(head, 'h100000), set, step)));
+        void'(write(head, set_line(private_line(head, 'h200000), 7'($urandom), step)));
+      end
+    end
+    for (int head = 0; head < HEADS; head++)
+      while (read_beats[head] - first_beats[head] < 2 * 256)
+        cycles(1);
+    measure_lines("evicting_lines_per_kcycle", PHASE_WINDOW);
+    wait_idle();
+  endtask
+
+  // One head streams writes, then reads, while the other three stay idle. Both walk the
+  // same 256 lines, two in each sharer set, so consecutive requests fall in different
+  // hazard sets and a line comes round again 256 requests later. Nobody holds a line
+  // while it is written, and the reads take two free ways of each set in their first
+  // round and hit from then on, so nothing is snooped or evicted.
   task automatic test_one_head_rate();
     int head;
     int figure;
@@ -1879,6 +2027,21 @@ module mha_top_tb;
     if (figure < RATE_GOAL)
       env.fail($sformatf("head %0d gave %0d read beats per 1,000 head_clk cycles, below %0d", head, figure,
                          RATE_GOAL));
+    wait_idle();
+
+    // Evicting reads
+    // Head 1 still holds its 256 lines, and heads 2 and 3 read 384 new lines each, three
+    // in every sharer set, which fills the tracker. Head 1 then reads lines never read
+    // before, in set order, so every read evicts a line and snoops its holder.
+    steady_agents(12);
+    for (int other = 2; other < HEADS; other++)
+      for (int i = 0; i < 384; i++)
+        void'(read(other, set_line(private_line(other, 'h10000), 7'(i), i / 128)));
+    wait_idle();
+    for (int i = 0; i < 4096; i++)
+      void'(read(head, set_line(private_line(head, 'h10000), 7'(i), i / 128)));
+    measure_link_rate(head, 1'b0, figure, EVICTING_RATE_WINDOW);
+    $display("FIGURE evicting_read_beats_per_kcycle %0d", figure);
   endtask
 
   // Lines of one sharer set
