@@ -854,11 +854,59 @@ landing-buffer credit is back at the top 5 cycles after its message was sent
 head's credit register and the top's input register), and the top uses it in
 that cycle, so 4 credits carry 0.8 messages per cycle.
 
-The workload run reports ``FIGURE lines_per_kcycle N``, the 64 B lines
-completed to the heads (write completions and read-data lines) per 1,000 core
-cycles over the measured window, with all four heads saturated and half reads.
-The goal is at least 980, which leaves 2% for the waits that the design must
-make on colliding lines.
+The workload run (``+test=workload``) measures three traffics one after the
+other. In each of them every host offers a request in every cycle, half of
+them reads, and takes every S2M message at once. Each figure counts the 64 B
+lines completed to the heads (write completions and read-data lines) per 1,000
+core cycles over its window. The goal is at least 980 whatever the sharer
+tracker holds, which leaves 2% for the waits that the design must make on
+colliding lines.
+
+=============================  ==================================================  ==========================================  ==============================
+figure                         lines of each head                                  snoops and evictions                        window
+=============================  ==================================================  ==========================================  ==============================
+``lines_per_kcycle``           reads of 128 private lines, one per sharer set,     none, because the reads hit in the tracker  6,000 cycles after 1,500 of
+                               in set order, and writes of 256 other private       from their second round on, and nobody      warm-up
+                               lines. The heads start 16 sets apart, and each      holds a written line
+                               head writes 8 sets away from its reads. A line
+                               comes round again 256 or 512 requests later.
+``snooping_lines_per_kcycle``  reads of 128 shared lines of its own, one per       every write snoops the line's one holder    4,000 cycles after 1,000 of
+                               sharer set, in set order, and writes of the next    (0.5 snoops per cycle). The tracker holds   warm-up
+                               head's lines half a round (64 lines) behind that    these 512 lines and the 512 of the first
+                               head's reads, after every head has read its lines   traffic, eight in every set, so no read
+                               once. A line is written 64 requests of its holder   evicts
+                               after the holder's read and read again 64 later.
+``evicting_lines_per_kcycle``  every request to a line never requested before.     once every head has had 256 reads           4,000 cycles from that point
+                               The first 256 reads walk the sharer sets in order,  completed, the tracker is full and every
+                               the later reads and all writes go to sets drawn at  read evicts a line with one holder and
+                               random.                                             snoops it (0.46 snoops per cycle). Writes
+                                                                                   snoop nothing
+=============================  ==================================================  ==========================================  ==============================
+
+In the first traffic the MCs answer in 8 to 24 cycles. In the other two the
+hosts answer every BISnp as it arrives and send no BIConflict, and the MCs
+answer in exactly 16 cycles, so in order, and return each request credit in
+the next cycle. The figures below were measured at commit d8bd8a9, whose RTL is
+that of f619c75.
+
+=============================  ==============  ======  ============
+figure                         run             result  goal
+=============================  ==============  ======  ============
+``lines_per_kcycle``           ``workload``    1001    at least 980
+``snooping_lines_per_kcycle``  ``workload``    999     at least 980
+``evicting_lines_per_kcycle``  ``workload``    912     at least 980
+=============================  ==============  ======  ============
+
+Only the first figure is judged by the sign-off's goal. We counted the
+decisions at P3 in a scratch build of the bench. In none of the three windows
+was a request refused because its line was in flight. The evicting traffic
+misses the goal through refusals for a full hazard set, not through the
+evictions themselves. Of its window's 3,831 decisions 142 were such refusals,
+117 of them of evicting reads, which need two free ways (see Hazard table
+occupancy). The same traffic with reads and writes in set order, as in the
+first traffic, gives 999. The snooping traffic gives 997 to 1000 with other
+distances between the heads' sets and with lines read in a random order, and
+228 with every head on the same sets at the same time.
 
 Rate of one head
 ----------------
@@ -895,6 +943,59 @@ register and a retry that lost its bank left the dispatch idle for a cycle.
 
 The workload needs 0.125 writes and 0.125 reads per cycle from each head, which
 is well inside both rates.
+
+The run ``one_head_rate`` (``+test=one_head_rate``) measures head 1 alone in
+three traffics, in beats per 1,000 ``head_clk`` cycles. Its host offers a
+request in every cycle, takes every S2M message at once and answers every BISnp
+as it arrives. The other heads are idle except where the table says otherwise.
+
+==================================  ===================================================  ===========================================
+figure (channel)                    lines                                                snoops and evictions
+==================================  ===================================================  ===========================================
+``head_write_beats_per_kcycle``     writes walking 256 private lines in set order, two   none, because nobody holds a written line
+(``rwd``)                           in each sharer set. A line comes round again 256
+                                    requests later.
+``head_read_beats_per_kcycle``      reads of the same 256 lines in the same order, so a  none, because the reads take two free ways
+(``drs``)                           line comes round again 256 requests later            of each set in their first round and hit
+                                                                                         from then on
+``evicting_read_beats_per_kcycle``  heads 2 and 3 first read 384 new lines each, three   every read evicts. The victim is the set's
+(``drs``)                           in every set, which with head 1's 256 fills the      lowest eligible way, which holds a line of
+                                    tracker. Head 1 then reads lines never read before   head 1, first one of the read half and then
+                                    in set order (4,096 are offered, and 1,558 are read  its own read of the round before, so nearly
+                                    before the rest are withdrawn).                      every snoop goes to head 1 itself
+==================================  ===================================================  ===========================================
+
+The write and read figures are counted over 2,000 cycles after 500 of warm-up,
+with the MCs answering in 8 to 24 cycles. The evicting reads are counted over
+4,000 cycles after 500, because the mix of snoops and beats on the link swings
+by about 10% over 500 cycles. The MCs then answer in exactly 12 cycles, in
+order, and return each request credit in the next cycle. The figures were
+measured at commit d8bd8a9, whose RTL is that of f619c75.
+
+==================================  =================  ======  ============
+figure                              run                result  goal
+==================================  =================  ======  ============
+``head_write_beats_per_kcycle``     ``one_head_rate``  1000    at least 980
+``head_read_beats_per_kcycle``      ``one_head_rate``  997     at least 980
+``evicting_read_beats_per_kcycle``  ``one_head_rate``  671     at least 980
+==================================  =================  ======  ============
+
+The run fails below 980 on the first two figures and not on the third. The
+evicting reads are held by the head's link side, which moves one message per
+``head_clk`` cycle out of its S2M crossing FIFO, into the NDR, DRS or snoop
+register. A snoop therefore takes a link cycle from the read data, although
+BISnp has a channel of its own, and each line costs three cycles (two beats
+and the snoop of its victim), or at most 667 beats per 1,000 cycles. In the
+window head 1 took 2,687 beats and 1,312 snoops in 4,000 cycles, and heads 2
+and 3 took 6 snoops.
+
+A read line that its head cannot take when it comes back from the MC is
+spilled and retried. While head 1 streams reads, a spilled line can wait much
+longer than the lines behind it. A scratch build of the bench that tracked the
+oldest open read saw waits of up to 1.29 us in the read window and 3.15 us in
+the evicting window. In the read window 14 requests therefore found their
+line's previous read still in flight, although the line had come round 256
+requests later, and waited for it.
 
 Transaction IDs
 ---------------
@@ -1176,34 +1277,40 @@ reset_core       core reset in mid-traffic and right after a BIConflict transfer
                  inside it, and a second core reset while the first one's release is still
                  crossing
 reset_cfg        register-port reset during a read, during a write and while traffic runs
-workload         all four heads saturated with half reads, ``FIGURE lines_per_kcycle`` (see
-                 Throughput and S2M load), and the activity for the power check
-one_head_rate    one head streaming writes and then reads with the other heads idle,
-                 ``FIGURE head_write_beats_per_kcycle`` and ``head_read_beats_per_kcycle``
+workload         all four heads saturated with half reads, first with no snoop, then with a
+                 snoop for every write and last with an eviction for every read
+                 (``FIGURE lines_per_kcycle``, ``snooping_lines_per_kcycle`` and
+                 ``evicting_lines_per_kcycle``, see Throughput and S2M load), and the
+                 activity for the power check over the first window
+one_head_rate    one head streaming writes, then reads, then reads that each evict, with the
+                 other heads idle, ``FIGURE head_write_beats_per_kcycle``,
+                 ``head_read_beats_per_kcycle`` and ``evicting_read_beats_per_kcycle``
 model_cases      the counterexamples of the protocol models and the collision cases around
                  them
 ===============  ==============================================================================
+
+The twelve runs take 29.3 s of simulation together at commit d8bd8a9
+(``rtl_simulation_s`` of the bench check), of which 3.8 s are ``workload`` and
+2.6 s ``one_head_rate``.
 
 Link rate of one head
 ---------------------
 
 Each head's link carries one 256-bit beat per ``head_clk`` cycle in each
 direction, so a head must reach that rate alone as well as in the mix of the
-workload. The run ``one_head_rate`` drives head 1 alone, first with writes and
-then with reads. Its host offers a new request in every cycle and takes every
-S2M message at once, so only the head's own ``ready`` and ``valid`` set the
-pace. Both halves walk the same 256 lines of the head's private window in set
-order, two lines in each sharer set. Consecutive requests then fall in
-different hazard sets, no line is requested again while it is in flight, and
-the reads hit in the sharer tracker and evict nothing. The MCs answer in 8 to
-24 cycles, as in the workload.
+workload. The run ``one_head_rate`` drives head 1 alone, first with writes,
+then with reads, and last with reads that evict. Its host offers a new request
+in every cycle and takes every S2M message at once, so only the head's own
+``ready`` and ``valid`` set the pace. The traffic of each part is given in Rate
+of one head. Consecutive requests fall in different hazard sets.
 
 The bench counts the rising edges of ``head_clk_1`` and the transfers at each
 of them, on ``rwd`` while writes stream and on ``drs`` while reads stream. It
 lets 500 cycles pass for the FIFOs, the credit queue and the pipeline to
 settle, and then counts over 2,000 cycles, so one beat moves the figure by
-0.5. The run fails when either figure is below 980 beats per 1,000 cycles, 2%
-under the link's rate. It also fails when the host runs out of requests inside
+0.5, or over 4,000 cycles for the evicting reads. The run fails when the write
+or the read figure is below 980 beats per 1,000 cycles, 2% under the link's
+rate. It also fails when the host runs out of requests inside
 the window, because the figure would then measure the host. Requests not yet
 sent when the window closes are withdrawn, and those already taken complete
 and are checked like any other.
@@ -1223,7 +1330,7 @@ lines_per_kcycle                   workload                     999
 In both windows the host offered a request in every cycle, and in the write
 window a beat in every cycle too (a scratch build of the bench that also
 counted ``valid``), so the head's ``ready`` alone held the figures down. The
-write figure is the limit described in Write rate of one head. The read
+write figure is the limit described in Rate of one head. The read
 data leave with gaps of mostly one ``head_clk`` cycle between lines, and the
 figure stayed between 816 and 868 when the MC latency was set to 2, 4, 8 to
 24 and 40 cycles in scratch builds of the bench, so the MCs do not set it. Its
@@ -1241,7 +1348,10 @@ set 0x2D, two in sharer set 0x2D and two in 0x6D, alternating reads and writes.
 The 16 lines fit the two sharer sets without an eviction, and no line is
 shared, so nothing is snooped. Each accepted request then writes its hazard way
 and its tracker way, and every one of them reaches MC1 exactly once. The MC
-answers in exactly 2 cycles.
+answers in exactly 2 cycles. A head's line comes round again four requests
+later. In the scratch build that counted the decisions at P3 (see Throughput
+and S2M load), none of the window's requests found its line in flight, and
+all 465 refusals were for a full set.
 
 The bench counts the requests of the set at the MC ports over 2,000 cycles,
 after 400 cycles of warm-up, and prints ``FIGURE same_set_accepts_per_kcycle``.
