@@ -157,8 +157,8 @@ export POST_DETAIL_ROUTE_TCL = $(TOP_SCRIPTS)/top_m7_check.tcl
 
 # Clock buffers whose loads see more than CLOCK_MOVE_SLEW ps at the slow corner and lie
 # more than CLOCK_MOVE_DISTANCE um away move to their loads, in the tree stage on
-# placement parasitics, at global route before its repairs and again here, and the heads'
-# head_clk pins get a buffer at their port (top_clock_move.tcl). 60 ps at the slow corner keeps a clock pin
+# placement parasitics and again here on global routes, and the heads' head_clk pins get
+# a buffer at their port (top_clock_move.tcl). 60 ps at the slow corner keeps a clock pin
 # under the sign-off's 60 ps at typical.
 export PRE_DETAIL_ROUTE_TCL = $(TOP_SCRIPTS)/top_clock_move.tcl
 export CLOCK_MOVE_SLEW = 60

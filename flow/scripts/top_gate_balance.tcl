@@ -163,33 +163,57 @@ foreach {name offset start} $late {
     set aim [expr {$start - $offset}]
     set best ""
     set best_distance inf
+    set earlier ""
+    set earlier_distance inf
     foreach entry $tree_nets {
         lassign $entry net arrival x y
         set distance [expr {double(abs($x - $gate_x) + abs($y - $gate_y)) / $dbu}]
         set arrival [expr {$arrival + $::env(CLOCK_WIRE_DELAY) * $distance}]
-        if {$arrival > $aim + 4.0 || $arrival < $aim - $tolerance || $distance > $::env(MAX_GATE_MOVE)} {
+        if {$arrival > $aim + 4.0 || $distance > $::env(MAX_GATE_MOVE)} {
             continue
         }
-        if {$distance < $best_distance} {
-            set best $entry
+        if {$arrival >= $aim - $tolerance && $distance < $best_distance} {
+            set best [list $net $arrival]
             set best_distance $distance
         }
+        if {$distance < $earlier_distance} {
+            set earlier [list $net $arrival]
+            set earlier_distance $distance
+        }
+    }
+    # Without a net near the aim, the nearest earlier one serves, with delay buffers
+    # in front of CLK for the rest. On the tree of e49e755 eleven S2M dispatch and
+    # snoop table gates found no net within 12 ps of their aim, and their registers
+    # stayed up to 74 ps late.
+    set pad 0
+    if {$best eq "" && $earlier ne "" && $step ne ""} {
+        set best $earlier
+        set best_distance $earlier_distance
+        set pad [expr {int(round(($aim - [lindex $best 1]) / $step))}]
     }
     if {$best eq ""} {
         utl::warn FLW 932 [format "%s: %+.1f ps, no clock net arrives near %.1f ps within %s um" \
             $name $offset $aim $::env(MAX_GATE_MOVE)]
         continue
     }
-    set moves($name) [list [lindex $best 0] $offset $start $best_distance [lindex $best 1]]
+    set moves($name) [list {*}$best $offset $start $best_distance $pad]
 }
 foreach name [array names moves] {
-    lassign $moves($name) net offset start distance arrival
-    set clock_pin [[$block findInst $name] findITerm CLK]
+    lassign $moves($name) net arrival offset start distance pad
+    set gate [$block findInst $name]
+    set clock_pin [$gate findITerm CLK]
     $clock_pin disconnect
     $clock_pin connect $net
+    lassign [$gate getLocation] gate_x gate_y
+    for {set added 0} {$added < $pad} {incr added} {
+        insert_buffer -buffer_cell $::env(CLOCK_DELAY_CELL) -load_pins [gate_clock_pin $name] \
+            -location [list [expr {double($gate_x) / $dbu}] [expr {double($gate_y) / $dbu}]] \
+            -buffer_name gate_clock_delay_$buffers -net_name gate_clock_delay_$buffers
+        incr buffers
+    }
     incr moved
-    utl::info FLW 933 [format "%s: %+.1f ps, CLK from %.1f ps to %s (%.1f ps with its wire, %.1f um away)" \
-        $name $offset $start [$net getName] $arrival $distance]
+    utl::info FLW 933 [format "%s: %+.1f ps, CLK from %.1f ps to %s (%.1f ps with its wire, %.1f um away), %d delay buffers" \
+        $name $offset $start [$net getName] $arrival $distance $pad]
 }
 
 estimate_parasitics -placement

@@ -25,7 +25,6 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 source [file join [file dirname [info script]] top_clock_report.tcl]
 source [file join [file dirname [info script]] top_clock_route.tcl]
 set ::top_clock_alone [file join [file dirname [info script]] top_clock_alone.tcl]
-set ::top_clock_move [file join [file dirname [info script]] top_clock_move.tcl]
 # Every call of global_route sets its iterations and -allow_congestion afresh, so the
 # flow's incremental routes after its repairs ran 50 iterations over the whole top and
 # stopped on the overflow that the first route leaves (GRT-0116). They get
@@ -33,7 +32,7 @@ set ::top_clock_move [file join [file dirname [info script]] top_clock_move.tcl]
 if {[info commands ::global_route_stock] eq ""} {
     rename ::global_route ::global_route_stock
     proc ::global_route {args} {
-        if {"-end_incremental" in $args && "-congestion_iterations" ni $args} {
+        if {"-end_incremental" in $args} {
             lappend args {*}$::env(GLOBAL_ROUTE_INCREMENTAL_ARGS)
         }
         # The clock nets of the stage's database routed alone, in a session of their
@@ -57,11 +56,6 @@ if {[info commands ::global_route_stock] eq ""} {
                 $::env(RESULTS_DIR)/5_1_grt_routes.segs
             estimate_parasitics -global_routing
             top_clock_arrivals
-            # Far clock buffers move before the repairs, which then time the clock that
-            # detailed routing gets. Moved after them (commit 94eb767), clkbuf_6_63 made
-            # a write-buffer macro's clock earlier than the repaired paths assumed, and
-            # the routed top read -92.6 ps into its write data.
-            source $::top_clock_move
         }
     }
 }
