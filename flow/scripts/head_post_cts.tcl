@@ -11,13 +11,14 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 
-# Link capture flops at the mean arrival
-# Every link input is captured on the falling edge, 850 ps after the mean arrival of
-# head_clk, which the gated FIFO entries pull later than the free tree. On the head of
-# f619c75 the capture flops sat about 40 ps ahead of the reference register, and 79
-# link inputs missed setup at SS by up to 3.5 ps. Each leaf net's capture flops get
-# delay buffers in front of their clock pins until their mean is within half a
-# buffer of the clock's mean.
+# Link capture flops after the mean arrival
+# Every link input is captured on the falling edge, 850 ps after the reference register
+# at head_clk's mean arrival. Setup takes that register's clock late and the capture
+# flop's early, 5% each, so with both at the mean 79 link inputs missed setup at SS by up
+# to 3.5 ps on the head of f619c75 (a BUFx2 and 9 ps of wire from the pin). Each leaf
+# net's capture flops get delay buffers in front of their clock pins until their mean
+# lies at least capture_late ps after the clock's mean, well inside the 30 ps within
+# which the sign-off wants port registers.
 proc capture_clock_pins {} {
   set pins {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -53,11 +54,12 @@ proc capture_offset {} {
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set capture_delay_cell BUFx4_ASAP7_75t_SL
+set capture_late 12.0
 set capture_buffers 0
 for {set round 0} {$round < 3} {incr round} {
   set offset [capture_offset]
-  utl::info FLW 991 [format "link capture flops %.1f ps ahead of head_clk's mean arrival" $offset]
-  if {$offset < 11.0} {
+  utl::info FLW 991 [format "link capture flops %+.1f ps from head_clk's mean arrival" [expr {-$offset}]]
+  if {-$offset >= $capture_late} {
     break
   }
   set groups [dict create]
