@@ -76,6 +76,11 @@ are in the files named in the last column.
    "top", "same, HB delay cells in the functional hold pass", "94eb767", "clock tree", "-3.3", "-4.8", "+0.4, 4,878 hold cells (4,635 HB4xp67)", "", "", "", "27_top_tree_stage_memory_controller_hold.rst"
    "top", "same", "94eb767", "global route with repair_design and setup repair", "-148.8 after repair_design, +1.9 after setup repair (global-route parasitics)", "0 after repair", "not repaired here", "274 (M6 107, M4 58, M2 48, M5 46)", "", "core_clk registers 485.3 to 544.9 ps on the clock nets' own routes, 485.3 to 537.3 ps after the move before detailed routing", "27_top_tree_stage_memory_controller_hold.rst"
    "top", "same", "94eb767", "detailed route, fill and final report (14 threads, 60 min of routing)", "-92.59 (flow's final report, own extraction)", "-8,411.06", "-23.55 (scan inputs into functional D pins)", "", "0 router violations; reserved M7 tracks empty", "1,560,389 um of wire", "27_top_tree_stage_memory_controller_hold.rst"
+   "top", "RTL of f619c75 with the merged bench", "546ddbb", "sign-off function checks (-j 3)", "", "", "", "", "", "mutants 27 of 30 and 19 of 20; FIGURE evicting_lines_per_kcycle 912, evicting_read_beats_per_kcycle 671, snooping_lines_per_kcycle 999", "28_err_beats_core_reset_control.rst"
+   "head", "eco2, first rebuild on f619c75", "872a751", "whole sign-off run, SIGNOFF FAIL (26 passed)", "-3.5 (79 link inputs)", "-83.5", "", "", "slew: 14 pins up to 334 ps", "", "28_err_beats_core_reset_control.rst"
+   "top", "base, on the head's previous views", "e49e755", "global route, stopped in repair_design (EST-0104)", "-7.0 after the tree", "", "+1.9 after the tree, 2,235 hold buffers", "", "", "core_clk registers 484.8 to 579.6 ps on the clock nets' own routes", "28_err_beats_core_reset_control.rst"
+   "top", "base, on the views of the head's first rebuild", "872a751", "global route with repair_design and setup repair", "-4.6 after the tree, +4.2 after repair (global-route parasitics)", "", "+1.9 after the tree, 2,301 hold buffers", "282 (M4 117, M6 100, M2 53)", "", "core_clk registers 491.5 to 540.2 ps on the clock nets' own routes", "28_err_beats_core_reset_control.rst"
+   "head", "eco2, second rebuild, capture flops after the mean", "c5c0a3a", "whole sign-off run, SIGNOFF PASS (28 checks)", "+14.3", "0", "+1.1 (FF), 7.65% hold buffers", "0", "0 (DRC windows)", "7,993 um2 of cells in 11,955 die", "28_err_beats_core_reset_control.rst"
 
 The top run of commit 1b1066c reached detailed placement only after its rows
 under the head channels were removed from the database by hand, because their
