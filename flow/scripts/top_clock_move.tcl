@@ -109,3 +109,40 @@ foreach move $moves {
     lassign [clock_net_loads $net] worst
     utl::info FLW 947 [format "%s: %.1f ps of slew at its loads after the move" [$inst getName] $worst]
 }
+
+# Setup after the move
+# A moved buffer reaches its loads earlier, SRAM clock pins among them, after the
+# global-route stage repaired setup on the later clock. On the top of 94eb767 the move
+# left the path into the bank-1 write buffer macro's data at -92.6 ps on the routed
+# extraction (run record 27). Setup is repaired again here on the global routes, the way
+# the global-route stage does it: the repair first, then the new and resized cells alone
+# are legalized and their nets routed again incrementally. Gates are not cloned, for the
+# reason given in top_eco.tcl.
+if {[llength $moved] > 0} {
+    set before {}
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    # This stage loads no dont-use list of its own.
+    set_dont_use $::env(DONT_USE_CELLS)
+    utl::info FLW 993 [format "setup after the move, before its repair: %.1f ps" [expr {[sta::worst_slack_cmd max] * 1e12}]]
+    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_gate_cloning -verbose
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name]
+            || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+            lappend changed $inst
+        }
+    }
+    utl::info FLW 994 "[llength $changed] cells new or resized by the setup repair after the move"
+    if {[llength $changed] > 0} {
+        global_route -start_incremental
+        legalize_only $changed
+        source [file join [file dirname [info script]] top_connect.tcl]
+        global_route -end_incremental {*}$::env(GLOBAL_ROUTE_INCREMENTAL_ARGS)
+        estimate_parasitics -global_routing
+    }
+    utl::info FLW 995 [format "setup and hold after the repair: %.1f and %.1f ps" \
+        [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+}
