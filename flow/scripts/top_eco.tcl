@@ -92,7 +92,9 @@ foreach net [$block getNets] {
 # at the cell that it meets: at the pin itself, on the north edge above the buffer
 # macros, the legalizer found no row within its reach (DPL-0036, seen on the routed top
 # of 5937efa). Clock ports keep their trees, and scan_en and test_mode, constants in
-# every mode, their buffer trees.
+# every mode, their buffer trees. The tree stage's hold pass puts the kit's HB delay
+# cells at ports, and those are buffers too (their function is Y = A): counted as bare,
+# 1,096 ports of the routed top of 2373185 took a second buffer.
 set dbu [$block getDbUnitsPerMicron]
 set port_buffers 0
 foreach bterm [$block getBTerms] {
@@ -103,7 +105,8 @@ foreach bterm [$block getBTerms] {
   }
   set bare ""
   foreach iterm [$net getITerms] {
-    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]
+        && ![string match HB* [[[$iterm getInst] getMaster] getName]]} {
       set bare $iterm
     }
   }
@@ -114,6 +117,14 @@ foreach bterm [$block getBTerms] {
   insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R \
     -location [list [expr {double($cell_x) / $dbu}] [expr {double($cell_y) / $dbu}]] \
     -buffer_name eco_port_buffer_$port_buffers -net_name eco_port_net_$port_buffers
+  # The port's net keeps its routed wire to the cell's pin, which the new buffer now
+  # takes, and the router then found no segment at a pin (GRT-0703 in the setup repair,
+  # on the routed top of 2373185): both nets lose their wires and are routed again.
+  foreach changed [list $net [$block findNet eco_port_net_$port_buffers]] {
+    if {$changed ne "NULL" && [$changed getWire] ne "NULL"} {
+      odb::dbWire_destroy [$changed getWire]
+    }
+  }
   utl::info FLW 974 "port [$bterm getName] buffered again"
   incr port_buffers
 }
@@ -162,8 +173,33 @@ if {$setup_after < $setup_before - 1e-12 || $tns_after < $tns_before - 1e-12} {
 # exists only as an estimate until it is routed. On the routed top of 09a0185 the round's
 # one clone, an AO21x1, came out driving 27 fF at 416 ps of slew once routed, on the worst
 # path after the round (-250.9 ps against +0.003 ps estimated).
+# Nets whose pins the repairs changed lose their routed wires at once, as the port nets
+# above do, so that the next repair finds no wire that misses a pin.
+proc drop_changed_wires {} {
+  set dropped 0
+  foreach net [[ord::get_db_block] getNets] {
+    set name [$net getName]
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    if {!([dict exists $::top_eco_net_pins $name] && [dict get $::top_eco_net_pins $name] eq [net_pins $net])} {
+      odb::dbWire_destroy [$net getWire]
+      incr dropped
+    }
+  }
+  utl::info FLW 996 "$dropped changed nets lose their routed wires"
+}
+set ::top_eco_net_pins $net_pins_before
+drop_changed_wires
 repair_design -verbose
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_gate_cloning -verbose
+drop_changed_wires
+# Setup repair by sizing, pin swaps and threshold voltage swaps: with its buffering moves
+# as well, it stopped with GRT-0703 (no segment of the routing at a pin position) in its
+# first pass on the routed top of 2373185, before and after the changed nets lost their
+# wires.
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_gate_cloning \
+  -sequence sizeup,swap,vt_swap -verbose
+drop_changed_wires
 repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN) -verbose
 
 # Legal placement
