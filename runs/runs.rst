@@ -103,3 +103,6 @@ upward. The macro placement must round that position down. The rerun's slack
 (WNS -1,325.7 ps, TNS -1,518,765 ps in the flow's report) again includes the
 paths through heads whose views have no clock tree, so it says nothing of the
 top's own paths.
+   "top", "base, on the signed head's views", "907e0d5 flow", "global route", "+0.5 after repair (global-route parasitics)", "0", "+2.02 after the tree, 2,257 hold buffers", "195 gcells after 10 iterations", "", "core_clk registers 500.0 to 542.0 ps on the clock nets' own routes", "29_top_on_signed_head.rst"
+   "top", "base, on the signed head's views", "907e0d5 flow (2373185)", "detailed route, final report and GDS", "-94.07 (flow's extraction)", "-11,491.66", "", "", "0 router violations (62 min, 14 threads)", "1,590,843 um of wire", "29_top_on_signed_head.rst"
+   "top", "eco", "6ac4bab", "ECO round 1, whole sign-off run at faa10e0, SIGNOFF FAIL", "setup -1.4 (SS, 1 endpoint)", "", "met at every corner, both modes; 618 + 86 ECO hold buffers", "", "11 M3.S.6 markers; lvs 1,341 opens, 12 shorts", "4.06% hold buffers, 54.4% of the core", "29_top_on_signed_head.rst"

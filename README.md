@@ -8,11 +8,11 @@ The picture is the routed head partition (run `eco2` of `mha_head`, 77.8 x 153.5
 
 ![mha_top routed](runs/mha_top_routed.png)
 
-The second picture is the routed top after its ECO round (run `eco` on commit cb21c30, built on the head's clock-tree views, 452.5 x 283.6 um; `runs/17_top_chain_swap_pass_signoff.rst`) as the flow's final report drew it: the four heads along the south edge, the regfile row and the write-buffer banks along the north edge, and the top's logic between them. `runs/mha_top_routed_clocks.png` shows its clock nets and `runs/mha_top_routed_units.png` its cells by unit.
+The second picture is the routed top after one ECO round (run `eco` of the top's flow files at 6ac4bab, rebuilt on the signed head's views, 452.5 x 283.6 um; run record 29) as the flow's final report drew it: the four heads along the south edge, the regfile row and the write-buffer banks along the north edge, and the top's logic between them. `runs/mha_top_routed_clocks.png` shows its clock nets and `runs/mha_top_routed_units.png` its cells by unit.
 
 ## Status
 
-**Not signed off.** The head is rebuilt and signed on this checkout's RTL and constraints: SIGNOFF PASS, 28 checks, on its second rebuild (head flow files of c5c0a3a, run record 28). The top is not signed off. Its last routed build with a whole sign-off run is that of commit cb21c30 (SIGNOFF FAIL with 19 checks passed, run record 17); since then its RTL, grid, tree, scan chains, constraints and ECO rounds have changed, and the rebuild on the current head has reached global route at 872a751, on the views of the head's first rebuild (282 gcells over, setup +4.2 ps after repair, `core_clk` registers 491.5 to 540.2 ps on the clock nets' own routes) (run record 28), with no ECO round, views or sign-off run yet.
+**Not signed off.** The head is rebuilt and signed on this checkout's RTL and constraints: SIGNOFF PASS, 28 checks, on its second rebuild (head flow files of c5c0a3a, run record 28). The top was rebuilt on the signed head's views, routed clean and taken through one ECO round (run `eco`, flow files of 6ac4bab, run record 29); its whole sign-off run on that build reads SIGNOFF FAIL: setup -1.4 ps at SS on one endpoint, 217 pins over the slew limit and one over capacitance, 1,341 open nets and 12 shorts in lvs, 11 M3 corner spacing markers at head 2's north edge, and four pending rows that no longer fail (removed since). Hold passes at every corner in both modes, and grid, power, placement, crossings, gate-level runs, mutants and coverage pass. A second ECO round has not run.
 
 This checkout mends three design faults, each with a test that fails on the RTL before the mend (commit ae7f052) and passes on it (commit f619c75): a head's own Err could go between the two DRS beats of a read, a head offered a request toward the top in the first `core_clk` cycle of a core reset, and a CONTROL bit cleared and set again while two heads' writes waited for each other's snoop responses hung both links. The head's link budgets now count from its link registers' mean arrival, as the interface specification does (850 ps each way at its pins, 800 ps at the top's ports plus the top's port buffer). The SRAM clock pins now count in the `core_clk` skew of our tree check and skew schedule, and `make signoff` fails unless every level's verdict reads SIGNOFF PASS. Each figure in the table names its run and commit; figures of cb21c30 are of the previous top.
 
@@ -23,9 +23,9 @@ The table holds the specification's targets against what has been measured. "Not
 | core_clk setup, head, routed | 1.25 ns at SS, 0.63 V, 100 C | WNS +14.3 ps at SS (+33.3 TT, +44.6 FF), sign-off on its own extraction | `mha_head` eco2, head flow files of c5c0a3a |
 | hold, head, routed | 0 at every corner, both modes | +1.1 ps worst (FF), +8.0 ps at SS, the same in shift | `mha_head` eco2, head flow files of c5c0a3a |
 | head link inputs | 850 ps after the link registers' mean arrival at the head's pins | met within the setup figure above (the first rebuild missed by 3.5 ps on 79 inputs, run record 28) | `mha_head` eco2, head flow files of c5c0a3a |
-| top after the tree | 1.25 ns; hold 0 | setup -4.6 ps, hold +1.9 ps (placement parasitics, both corners), 2,301 hold buffers; `core_clk` registers 465.8 to 523.6 ps | `mha_top` base, 872a751 flow on the head views of f619c75 |
-| top global route | no overflow; 1.25 ns | 282 gcells over after 10 iterations (M4 117, M6 100, M2 53); setup +4.2 ps after repair on global-route parasitics; `core_clk` registers 491.5 to 540.2 ps on the clock nets' own routes | `mha_top` base, 872a751 |
-| top routed | 1.25 ns; hold 0 | not run on this RTL; on cb21c30, whole sign-off run on `eco`: setup -29.1 ps at SS (4 endpoints), hold func -1.0 ps at FF | sign-off `slack`, `mha_top` eco of cb21c30 (run record 17) |
+| top after the tree | 1.25 ns; hold 0 | setup +0.02 ps, hold +2.02 ps (placement parasitics, both corners), 2,257 hold buffers; `core_clk` registers 479.6 to 524.3 ps | `mha_top` base, flow files of 907e0d5 on the signed head's views |
+| top global route | no overflow; 1.25 ns | 195 gcells over after 10 iterations (M6 82, M4 55, M2 51); setup +0.5 ps after repair on global-route parasitics; `core_clk` registers 500.0 to 542.0 ps on the clock nets' own routes | `mha_top` base, flow files of 907e0d5 |
+| top routed | 1.25 ns; hold 0 | after detailed routing -94.07 ps (flow's extraction); after one ECO round, whole sign-off run: setup -1.4 ps at SS (1 endpoint), hold met at every corner in both modes | sign-off `slack`, `mha_top` eco of 6ac4bab (run record 29) |
 | throughput, four heads, half reads, each line requested once per 256 requests, no snoop, no eviction | at least 980 lines per 1,000 core cycles | 1001 | `test=workload` (`lines_per_kcycle`), 546ddbb |
 | throughput, four heads, half reads, each write snooping one holder, no eviction | at least 980 | 999 | `test=workload` (`snooping_lines_per_kcycle`), 546ddbb |
 | throughput, four heads, half reads, every request to a new line, each read evicting | at least 980 | **912, missed** | `test=workload` (`evicting_lines_per_kcycle`), 546ddbb |
@@ -37,15 +37,15 @@ The table holds the specification's targets against what has been measured. "Not
 | cells, top's own (synthesized) | 18,000 planned; at most 54,000 without buffers and ties | 53,405 against the bound (59,520 synthesized); by unit in `runs/cells_by_unit.txt` (older RTL) | sign-off `--only size`, f619c75 |
 | utilization, SLVT, hold buffers, head | 58% at the start; SLVT at most 35%; hold buffers under 8% | 58% at the start, 70.4% routed; SLVT 6.2%; hold buffers 7.65% (7,686) | `scripts/check_cells.tcl`, `mha_head` eco2, head flow files of c5c0a3a |
 | clock insertion and skew, head | 250 ps of core_clk and 400 ps of head_clk inside the head; skew 80 ps | core_clk 192.9 to 235.8 ps, skew 43.0 ps; head_clk 188.7 to 251.7 ps, skew 63.0 ps (extracted, after the ECO rounds) | `scripts/check_tree.tcl`, `mha_head` eco2, head flow files of c5c0a3a |
-| clock insertion and skew, top and across the hierarchy, SRAM clock pins included | 595 ps; 80 ps (100 ps across the hierarchy) | not run on a rebuilt top; on cb21c30 top registers 546.1 to 635.5 ps, SRAM clock pins up to 619.9 ps | `scripts/check_tree.tcl`, `mha_top` eco of cb21c30 |
-| static IR drop | 1.0% head, 2.0% top | head 0.26%; top 1.28% on cb21c30 | sign-off `ir` |
-| DRC, LVS, routing | clean | head: 0 DRC markers beyond the stock rules, LVS and routing pass; top of cb21c30: 2,439 V6 spacing errors in its old grid | sign-off |
+| clock insertion and skew, top and across the hierarchy, SRAM clock pins included | 595 ps; 80 ps (100 ps across the hierarchy); head pins at most 300 ps | top registers and SRAM pins 511.1 to 567.2 ps (56.1 ps), SRAM pins 546.5 to 567.2 ps, hierarchy 481.4 to 567.2 ps (85.9 ps); **heads 0 and 1 `core_clk` pins at 301.7 and 305.4 ps, missed** | `scripts/check_tree.tcl` on the flat SPEF, `mha_top` eco of 6ac4bab |
+| static IR drop | 1.0% head, 2.0% top | head 0.26%; top passes (`power`, whole run) | sign-off `ir`, `power`, eco of 6ac4bab |
+| DRC, LVS, routing | clean | head: 0 DRC markers beyond the stock rules, LVS and routing pass; top (eco of 6ac4bab): routed with 0 router violations, but 11 M3.S.6 markers and 1,341 open nets and 12 shorts in lvs | sign-off `drc`, `lvs` |
 | RTL line and branch coverage | at least 90% | 100%, 100% | sign-off `coverage`, 546ddbb |
 | mutants caught, top | 85% of 30, 70% of 20 in control | 90% (27 of 30), 95% (19 of 20); survivors 2, 7, 18 and 94 | sign-off `mutants`, 546ddbb |
 | mutants caught, head | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 90% (18 of 20) | sign-off `mutants`, `mha_head` eco2, head flow files of c5c0a3a |
-| gate-level runs | every run from four starts, both netlists | head 22 of 22; top 22 of 22 on cb21c30 | sign-off `gatesim` |
+| gate-level runs | every run from four starts, both netlists | head 22 of 22; top 24 of 24 | sign-off `gatesim`, eco of 6ac4bab |
 | core reset at the head's boundary | nothing offered toward the top from the first `core_clk` edge of a core reset of any width | 5 of 5 cases on the RTL and on the synthesized head netlist; all 5 fail on the head RTL of ae7f052 | `scripts/head_reset_sim.sh`, f619c75 |
-| scan shift through every chain | every chain of both levels | head 4 of 4 on its final netlist, and the core reset check 5 of 5 on it; top with its heads 20 of 20 on cb21c30 | `scripts/shift_sim.sh` |
+| scan shift through every chain | every chain of both levels | head 4 of 4 on its final netlist, and the core reset check 5 of 5 on it; top with its heads 23 of 23 | `scripts/shift_sim.sh`, eco of 6ac4bab |
 | protocol models | under 5 minutes each | 153 s and 46 s, no error | `make model`, a6daf08 |
 
 ## What is closed and what is open
@@ -60,8 +60,9 @@ Closed:
 - The hand-off target (`make handoff`) and the head's committed views in `handoff/`.
 
 Open (each is in `signoff/pending` or in the review table):
-- The top is not signed off. Its rebuild on this RTL reached global route at 872a751 on the views of the head's first rebuild (f619c75), whose pins the signed head keeps but whose timing views predate the signed head's tree-stage change (run record 28): 282 gcells over, setup +4.2 ps after repair, `core_clk` registers 491.5 to 540.2 ps. Its detailed routing was started and stopped, to leave the machine to the head's sign-off. Its ECO rounds, GDS, views, whole sign-off run, flat timing of the hierarchy, tree check with the SRAM clock pins in the skew, skew schedule and analyses have not run on a rebuilt top. The pending rows of the top name the items that cb21c30's whole run failed, each with the change made for it.
-- The memory controllers' response data inputs needed about 100 ps of hold each at the tree stage of 94eb767 (run record 27), because their budget counts from the mean arrival with 5% derates on both sides and the u_mc_port1 registers were among the top's latest. It is not fixed at its cause; the rebuild of 872a751 took 2,301 hold buffers at its tree stage, whose places were not read.
+- The top is not signed off. Rebuilt on the signed head's views, routed and through one ECO round (run `eco` of 6ac4bab, run record 29), its whole sign-off run fails on setup (-1.4 ps, one endpoint into the bank-1 write buffer macro's address), on slew (217 pins at SS, worst 1.287 ns, not traced) and capacitance (one tree-stage hold buffer, 26.9 fF), on lvs (1,341 open nets, the first at head 0's north-edge register-bus pins, and 12 shorts) and on drc (11 M3.S.6 markers at head 2's north edge). The lvs and drc faults were not traced to the head's pins or to the ECO round's rerouting, since the routed database before the round was not put through them. The round's setup repair runs without its buffering moves, since with them it stopped on GRT-0703, whose cause inside the resizer was not traced. A second ECO round, the skew schedule and the analyses have not run on this build.
+- Our own checks on the same build: the tree check fails on heads 0 and 1, whose `core_clk` pins sit at 301.7 and 305.4 ps against 300 ps (the tree stage aimed them at 274.7 ps on placement parasitics); flat timing of the hierarchy fails functional setup at SS on three paths from the top's scan inputs into head scan inputs (worst -57.4 ps, `scan_in[10]` into head 2), functional hold at FF on 7 memory-controller data inputs (worst -2.3 ps), and shift hold at every corner, worst -231.7 ps at SS on 116 paths inside the heads from a write FIFO's acknowledge into its own synchronizer, which sign-off's head run passes on its own constraints; this is not traced. The floorplan (26 of 26), cell, shift exception (1,461 of 1,461) and shift simulation (23 of 23 chains) checks pass.
+- The memory controllers' response data inputs needed about 100 ps of hold each at the tree stage of 94eb767 (run record 27), because their budget counts from the mean arrival with 5% derates on both sides and the u_mc_port1 registers were among the top's latest. It is not fixed at its cause: the rebuild of this checkout took 2,257 hold buffers at its tree stage, most of them HB delay cells at these ports, and flat timing still reads -2.3 ps at FF there.
 - Throughput with evictions misses the requirements' rate: 912 lines per 1,000 core cycles with four heads whose every request goes to a new line, and 671 `drs` beats per 1,000 `head_clk` cycles for one head reading new lines (both `test=workload` and `test=one_head_rate`, 546ddbb). The first is lost to refusals for a full hazard set, the second to the head's link side, which takes one S2M message per `head_clk` for each eviction's BISnp as well as the read data. In the same traffic single reads waited up to 3.15 us after their data had come back from the MC while younger reads went past; this is not traced and no bench check bounds a read's wait.
 - No bench run at the top's ports has a core reset shorter than a `core_clk` period, because the MC model misses such a pulse and the host agent keeps its requests through it. The head's boundary in such a pulse is checked on its own.
 - The top's mutants survive in 2, 7, 18 and 94; of these, two are equivalent, one changes an order that the interface leaves free, and two change when one crossing leaves its reset handshake, which the other crossings hide (reasoning only, run records 7 and 26).
@@ -69,7 +70,7 @@ Open (each is in `signoff/pending` or in the review table):
 - The timing models put clock-to-output times too early at ports with a long wire inside the block (head `scan_out[2]` by 11.2 ps at SS on cb21c30's head).
 - `make signoff` has not run as one command from an empty build folder. On this machine the head took about 2 h from synthesis through both ECO rounds and its views (8 threads) and 15 min for its whole sign-off run; the top took 2 h 39 min to its final report on cb21c30, 63 min for one ECO round and 56 min for its sign-off run. The chain is therefore run as `make signoff-head`, then `make signoff-top` on the build folder that the first left.
 
-`runs/signoff.csv` is written by `signoff run ... --record`: it holds the head's figures of its whole run on the head flow files of c5c0a3a and the top's of its whole run on `eco` of cb21c30.
+`runs/signoff.csv` is written by `signoff run ... --record`: it holds the head's figures of its whole run on the head flow files of c5c0a3a and the top's of its whole run on `eco` of cb21c30 (the whole run on `eco` of 6ac4bab failed and was not recorded).
 
 ## Running it
 
