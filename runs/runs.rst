@@ -81,6 +81,9 @@ are in the files named in the last column.
    "top", "base, on the head's previous views", "e49e755", "global route, stopped in repair_design (EST-0104)", "-7.0 after the tree", "", "+1.9 after the tree, 2,235 hold buffers", "", "", "core_clk registers 484.8 to 579.6 ps on the clock nets' own routes", "28_err_beats_core_reset_control.rst"
    "top", "base, on the views of the head's first rebuild", "872a751", "global route with repair_design and setup repair", "-4.6 after the tree, +4.2 after repair (global-route parasitics)", "", "+1.9 after the tree, 2,301 hold buffers", "282 (M4 117, M6 100, M2 53)", "", "core_clk registers 491.5 to 540.2 ps on the clock nets' own routes", "28_err_beats_core_reset_control.rst"
    "head", "eco2, second rebuild, capture flops after the mean", "c5c0a3a", "whole sign-off run, SIGNOFF PASS (28 checks)", "+14.3", "0", "+1.1 (FF), 7.65% hold buffers", "0", "0 (DRC windows)", "7,993 um2 of cells in 11,955 die", "28_err_beats_core_reset_control.rst"
+   "top", "base, on the signed head's views", "907e0d5 flow", "global route", "+0.5 after repair (global-route parasitics)", "0", "+2.02 after the tree, 2,257 hold buffers", "195 gcells after 10 iterations", "", "core_clk registers 500.0 to 542.0 ps on the clock nets' own routes", "29_top_on_signed_head.rst"
+   "top", "base, on the signed head's views", "907e0d5 flow (2373185)", "detailed route, final report and GDS", "-94.07 (flow's extraction)", "-11,491.66", "", "", "0 router violations (62 min, 14 threads)", "1,590,843 um of wire", "29_top_on_signed_head.rst"
+   "top", "eco", "6ac4bab", "ECO round 1, whole sign-off run at faa10e0, SIGNOFF FAIL", "setup -1.4 (SS, 1 endpoint)", "", "met at every corner, both modes; 618 + 86 ECO hold buffers", "", "11 M3.S.6 markers; lvs 1,341 opens, 12 shorts", "4.06% hold buffers, 54.4% of the core", "29_top_on_signed_head.rst"
 
 The top run of commit 1b1066c reached detailed placement only after its rows
 under the head channels were removed from the database by hand, because their
@@ -103,6 +106,3 @@ upward. The macro placement must round that position down. The rerun's slack
 (WNS -1,325.7 ps, TNS -1,518,765 ps in the flow's report) again includes the
 paths through heads whose views have no clock tree, so it says nothing of the
 top's own paths.
-   "top", "base, on the signed head's views", "907e0d5 flow", "global route", "+0.5 after repair (global-route parasitics)", "0", "+2.02 after the tree, 2,257 hold buffers", "195 gcells after 10 iterations", "", "core_clk registers 500.0 to 542.0 ps on the clock nets' own routes", "29_top_on_signed_head.rst"
-   "top", "base, on the signed head's views", "907e0d5 flow (2373185)", "detailed route, final report and GDS", "-94.07 (flow's extraction)", "-11,491.66", "", "", "0 router violations (62 min, 14 threads)", "1,590,843 um of wire", "29_top_on_signed_head.rst"
-   "top", "eco", "6ac4bab", "ECO round 1, whole sign-off run at faa10e0, SIGNOFF FAIL", "setup -1.4 (SS, 1 endpoint)", "", "met at every corner, both modes; 618 + 86 ECO hold buffers", "", "11 M3.S.6 markers; lvs 1,341 opens, 12 shorts", "4.06% hold buffers, 54.4% of the core", "29_top_on_signed_head.rst"
