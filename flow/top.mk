@@ -81,7 +81,9 @@ top_settings = awk -v stop="\# $(1)" '$$0 == stop {exit} {print}' $(TOP_CONFIG)
 TOP_HEAD_PINS = grep -E '^ *(pin|bus|direction) *[(:]' $(HEAD_BUILD_VIEWS)/mha_head_slow.lib
 
 TOP_HEAD_INPUTS = $(HEAD_PLACED) $(HEAD_PLACED_SDC) flow/scripts/top_head_views.tcl
-TOP_SYNTH_INPUTS = $(TOP_SOURCES) $(TOP_SDC)
+# The synthesis database carries the head LEF that it was made with, and every later stage
+# reads it from there, so the head's LEF counts here as well as its pins.
+TOP_SYNTH_INPUTS = $(TOP_SOURCES) $(TOP_SDC) $(HEAD_BUILD_VIEWS)/mha_head.lef
 TOP_FLOORPLAN_INPUTS = $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.sdc \
   $(HEAD_BUILD_VIEW_FILES) flow/scripts/head_scan_swap.tcl flow/scripts/top_tracks.tcl \
   flow/scripts/top_macros.tcl flow/scripts/top_pins.tcl flow/scripts/top_pdn.tcl \
