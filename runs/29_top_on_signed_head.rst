@@ -127,9 +127,9 @@ was made on that commit with ``-D variant=eco``. Its verdict is SIGNOFF FAIL:
 * lock, size, design, structure, coverage, bench (20 of 20), equiv, gatesim
   (24 of 24), grid, placement, power, mutants, parasitics, corners,
   crossings and rtl pass.
-* rebuilt, slack and drc also fail on four pending rows that nothing fails
+* rebuilt, slack, drc, clocks and levels also fail on pending rows that nothing fails
   under any more (the hand-off views, functional hold at FF, shift output
-  hold, shift removal, the V6 spacing of the old grid); those rows are
+  hold, shift removal, the V6 spacing of the old grid, clock pin slew, levels); those rows are
   removed.
 * slack: setup -1.418 ps at SS on 1 of 33,776 endpoints,
   ``u_mc_port1.retry_index[0]`` to ``addr_in[3]`` of the bank-1 low write
@@ -186,3 +186,21 @@ Not done
 A second ECO round, the tracing of the lvs, drc and slew faults, the setup
 repair's buffering moves (GRT-0703), and a clean rerun of ``make signoff``
 from an empty build folder.
+
+The verdict
+===========
+
+The run ended SIGNOFF FAIL with 22 checks passed; failed: drc, lvs, slack,
+clocks, rebuilt, levels; open: macros, electrical. Clocks and levels failed
+only on stale pending rows (the clock pin slew of cb21c30 and the levels row),
+so that hold, clock slew and the levels' runs pass on this build. The macros
+check found 1,398 differences between the signed head's abstract and the
+head LEF in the top's database. The top's synthesis database was made at
+05:24 on the views of the head's first rebuild, and the signed head's views
+were written at 10:05; the floorplan reads the head's master from the
+synthesis database, and the synthesis stamp hashed only the head's Liberty
+pins, so the rebuild from floorplan kept the older LEF. The stamp now hashes
+the head's LEF as well (commit 2a0774c). The lvs opens "with no placed shape"
+at head pins, the shorts and the M3.S.6 markers at a head's north edge fit
+that fault; a rebuild has not shown it. The run's figures were not recorded
+in ``runs/signoff.csv``.

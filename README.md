@@ -12,7 +12,7 @@ The second picture is the routed top after one ECO round (run `eco` of the top's
 
 ## Status
 
-**Not signed off.** The head is rebuilt and signed on this checkout's RTL and constraints: SIGNOFF PASS, 28 checks, on its second rebuild (head flow files of c5c0a3a, run record 28). The top was rebuilt on the signed head's views, routed clean and taken through one ECO round (run `eco`, flow files of 6ac4bab, run record 29); its whole sign-off run on that build reads SIGNOFF FAIL: setup -1.4 ps at SS on one endpoint, 217 pins over the slew limit and one over capacitance, 1,341 open nets and 12 shorts in lvs, 11 M3 corner spacing markers at head 2's north edge, and four pending rows that no longer fail (removed since). Hold passes at every corner in both modes, and grid, power, placement, crossings, gate-level runs, mutants and coverage pass. A second ECO round has not run.
+**Not signed off.** The head is rebuilt and signed on this checkout's RTL and constraints: SIGNOFF PASS, 28 checks, on its second rebuild (head flow files of c5c0a3a, run record 28). The top was rebuilt on the signed head's views, routed clean and taken through one ECO round (run `eco`, flow files of 6ac4bab, run record 29); its whole sign-off run on that build reads SIGNOFF FAIL (22 checks passed): setup -1.4 ps at SS on one endpoint, 217 pins over the slew limit and one over capacitance, 1,341 open nets and 12 shorts in lvs, 11 M3 corner spacing markers at head 2's north edge, 1,398 differences between the signed head's abstract and the head LEF in the top's database, and seven pending rows that no longer fail (removed since). The top's synthesis database, which carries the head LEF that the later stages read, predated the signed head's views, because its stamp hashed only the head's Liberty pins; the stamp now hashes the LEF too (2a0774c), and the lvs and drc faults at the heads' edges are likely the same fault, not yet shown by a rebuild. Hold passes at every corner in both modes, and clocks, grid, power, ir, placement, crossings, gate-level runs, mutants and coverage pass. A second ECO round has not run.
 
 This checkout mends three design faults, each with a test that fails on the RTL before the mend (commit ae7f052) and passes on it (commit f619c75): a head's own Err could go between the two DRS beats of a read, a head offered a request toward the top in the first `core_clk` cycle of a core reset, and a CONTROL bit cleared and set again while two heads' writes waited for each other's snoop responses hung both links. The head's link budgets now count from its link registers' mean arrival, as the interface specification does (850 ps each way at its pins, 800 ps at the top's ports plus the top's port buffer). The SRAM clock pins now count in the `core_clk` skew of our tree check and skew schedule, and `make signoff` fails unless every level's verdict reads SIGNOFF PASS. Each figure in the table names its run and commit; figures of cb21c30 are of the previous top.
 
@@ -60,7 +60,7 @@ Closed:
 - The hand-off target (`make handoff`) and the head's committed views in `handoff/`.
 
 Open (each is in `signoff/pending` or in the review table):
-- The top is not signed off. Rebuilt on the signed head's views, routed and through one ECO round (run `eco` of 6ac4bab, run record 29), its whole sign-off run fails on setup (-1.4 ps, one endpoint into the bank-1 write buffer macro's address), on slew (217 pins at SS, worst 1.287 ns, not traced) and capacitance (one tree-stage hold buffer, 26.9 fF), on lvs (1,341 open nets, the first at head 0's north-edge register-bus pins, and 12 shorts) and on drc (11 M3.S.6 markers at head 2's north edge). The lvs and drc faults were not traced to the head's pins or to the ECO round's rerouting, since the routed database before the round was not put through them. The round's setup repair runs without its buffering moves, since with them it stopped on GRT-0703, whose cause inside the resizer was not traced. A second ECO round, the skew schedule and the analyses have not run on this build.
+- The top is not signed off. Rebuilt on the signed head's views, routed and through one ECO round (run `eco` of 6ac4bab, run record 29), its whole sign-off run fails on setup (-1.4 ps, one endpoint into the bank-1 write buffer macro's address), on slew (217 pins at SS, worst 1.287 ns, not traced) and capacitance (one tree-stage hold buffer, 26.9 fF), on lvs (1,341 open nets, the first at head 0's north-edge register-bus pins, and 12 shorts) and on drc (11 M3.S.6 markers at head 2's north edge). The top was laid out on the head LEF of the head's first rebuild, carried in its synthesis database (the macros check finds 1,398 differences from the signed head's abstract); the lvs and drc faults are likely that, not yet shown by a rebuild with the corrected stamp. The round's setup repair runs without its buffering moves, since with them it stopped on GRT-0703, whose cause inside the resizer was not traced. A second ECO round, the skew schedule and the analyses have not run on this build.
 - Our own checks on the same build: the tree check fails on heads 0 and 1, whose `core_clk` pins sit at 301.7 and 305.4 ps against 300 ps (the tree stage aimed them at 274.7 ps on placement parasitics); flat timing of the hierarchy fails functional setup at SS on three paths from the top's scan inputs into head scan inputs (worst -57.4 ps, `scan_in[10]` into head 2), functional hold at FF on 7 memory-controller data inputs (worst -2.3 ps), and shift hold at every corner, worst -231.7 ps at SS on 116 paths inside the heads from a write FIFO's acknowledge into its own synchronizer, which sign-off's head run passes on its own constraints; this is not traced. The floorplan (26 of 26), cell, shift exception (1,461 of 1,461) and shift simulation (23 of 23 chains) checks pass.
 - The memory controllers' response data inputs needed about 100 ps of hold each at the tree stage of 94eb767 (run record 27), because their budget counts from the mean arrival with 5% derates on both sides and the u_mc_port1 registers were among the top's latest. It is not fixed at its cause: the rebuild of this checkout took 2,257 hold buffers at its tree stage, most of them HB delay cells at these ports, and flat timing still reads -2.3 ps at FF there.
 - Throughput with evictions misses the requirements' rate: 912 lines per 1,000 core cycles with four heads whose every request goes to a new line, and 671 `drs` beats per 1,000 `head_clk` cycles for one head reading new lines (both `test=workload` and `test=one_head_rate`, 546ddbb). The first is lost to refusals for a full hazard set, the second to the head's link side, which takes one S2M message per `head_clk` for each eviction's BISnp as well as the read data. In the same traffic single reads waited up to 3.15 us after their data had come back from the MC while younger reads went past; this is not traced and no bench check bounds a read's wait.
