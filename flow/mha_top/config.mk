@@ -91,7 +91,8 @@ export TOP_FLOW_SDC = $(SDC_FILE)
 # net of it through CLOCK_ROOT_CELL repeaters every CLOCK_REPEATER_DISTANCE um, and
 # delay buffers in front of the pin bring the heads' registers to the top's mean
 # arrival, with the pin at most HEAD_PIN_LATENCY_LIMIT ps after the root (the plan
-# allows 300 ps). A move adds an unbuffered wire at CLOCK_WIRE_DELAY ps per um,
+# allows 300 ps; routed, the pins of run record 29 came 6.7 and 10.4 ps later than
+# their estimate of 295, so the estimate aims 12 ps below the plan). A move adds an unbuffered wire at CLOCK_WIRE_DELAY ps per um,
 # which routed clock wires exceed beyond about 30 um. Delay buffers at the cfg_clk root
 # bring its registers to core_clk's mean, for hold in shift.
 export CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_SL
@@ -101,7 +102,7 @@ export GATE_BALANCE_TOLERANCE = 12
 export MAX_GATE_MOVE = 30
 export CLOCK_WIRE_DELAY = 0.55
 export TOP_HEAD_VIEWS = $(HEAD_VIEWS)
-export HEAD_PIN_LATENCY_LIMIT = 295
+export HEAD_PIN_LATENCY_LIMIT = 288
 export FUNCTIONAL_HOLD_MARGIN = 15
 export HOLD_SLACK_MARGIN = 2
 export SETUP_SLACK_MARGIN = 0
