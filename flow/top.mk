@@ -218,11 +218,12 @@ TOP_ECO_INPUTS = flow/scripts/top_eco.tcl \
 .PHONY: top-eco
 top-eco: $(TOP_ECO2)/6_final.gds
 
+# The rounds read settings from every part of the configuration, the ECO margins among them.
 $(TOP_STAMPS)/eco.hash: $(TOP_STAMPS)/final.hash top-force
-	$(call top_stamp,$(TOP_STAMPS)/final.hash $(TOP_ECO_INPUTS))
+	$(call top_stamp,$(TOP_STAMPS)/final.hash $(TOP_ECO_INPUTS) $(TOP_CONFIG))
 
 $(TOP_STAMPS)/eco2.hash: $(TOP_STAMPS)/eco.hash top-force
-	$(call top_stamp,$(TOP_STAMPS)/eco.hash $(TOP_ECO_INPUTS))
+	$(call top_stamp,$(TOP_STAMPS)/eco.hash $(TOP_ECO_INPUTS) $(TOP_CONFIG))
 
 $(TOP_ECO)/6_1_fill.odb: $(TOP_STAMPS)/eco.hash | $(TOP_RESULTS)/6_final.odb
 	$(SIGNOFF) run signoff/mha_top.toml -D variant=base --only parasitics --out $(BUILD)/signoff/top_parasitics

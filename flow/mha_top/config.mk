@@ -177,3 +177,9 @@ export GDS_ALLOW_EMPTY = fake.*
 # parasitics does at FF (-1.0 against -6.7 ps on the routed top of cb21c30, run
 # record 19), so the margin covers that difference.
 export TOP_ECO_HOLD_MARGIN = 8
+# Setup is repaired to TOP_ECO_SETUP_MARGIN ps: the round of 6ac4bab read +0.9 ps on its
+# own extraction and -1.4 ps in sign-off (run record 29).
+export TOP_ECO_SETUP_MARGIN = 5
+# Slew and capacitance are repaired with TOP_ECO_ELECTRICAL_MARGIN percent to spare, for
+# the nets that the round routes again (top_eco.tcl).
+export TOP_ECO_ELECTRICAL_MARGIN = 20

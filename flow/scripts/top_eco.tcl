@@ -5,7 +5,8 @@
 # FF.spef), buffers again any port whose buffer setup repair took away, repairs hold in
 # shift, then slew, capacitance, setup and hold, routes the touched nets again, repairs
 # setup once more on its own extraction of the routed nets by threshold voltage swaps,
-# and writes 6_1_fill.odb of its own variant.
+# counts the pins over the slew and capacitance limits there, and writes 6_1_fill.odb of
+# its own variant.
 
 set script_dir [file dirname [file normalize [info script]]]
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -191,13 +192,19 @@ proc drop_changed_wires {} {
 }
 set ::top_eco_net_pins $net_pins_before
 drop_changed_wires
-repair_design -verbose
+# Slew and capacitance are repaired with TOP_ECO_ELECTRICAL_MARGIN percent to spare, since
+# the nets that the round routes again come out longer than their estimate: on the routed
+# top of 6ac4bab one of its own buffers, BUFx6f, drove a net whose loads lie 107 um away
+# on a route that wandered 76 um across the row, 78 fF and 12.6 kOhm, at 1.287 ns of slew
+# (sign-off, run record 29), and 217 pins ended over the limit.
+repair_design -slew_margin $::env(TOP_ECO_ELECTRICAL_MARGIN) \
+  -cap_margin $::env(TOP_ECO_ELECTRICAL_MARGIN) -verbose
 drop_changed_wires
 # Setup repair by sizing, pin swaps and threshold voltage swaps: with its buffering moves
 # as well, it stopped with GRT-0703 (no segment of the routing at a pin position) in its
 # first pass on the routed top of 2373185, before and after the changed nets lost their
 # wires.
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_gate_cloning \
+repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -skip_gate_cloning \
   -sequence sizeup,swap,vt_swap -verbose
 drop_changed_wires
 repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN) -verbose
@@ -274,10 +281,10 @@ source $script_dir/top_m7_check.tcl
 # GlobalRouter::addDirtyNet without it), and closing it strips the wires of the nets on
 # swapped cells, so those are routed again on the same pins. A swap changes no wire, so
 # after each pass the extraction is read again, which times the swapped cells' nets on
-# their routed wires, and the pass repeats while setup misses and gains. On cb21c30 a
-# single pass, judged after the incremental mode closed, read +0.4 ps where a timer
-# session on its extraction gave -29.6 ps, and the round signed at -29.1 ps (run record
-# 17); which parasitics that figure used was not traced. On that round's result, a pass
+# their routed wires, and the pass repeats while setup is short of TOP_ECO_SETUP_MARGIN
+# and gains. On cb21c30 a single pass, judged after the incremental mode closed, read
+# +0.4 ps where a timer session on its extraction gave -29.6 ps, and the round signed at
+# -29.1 ps (run record 17); which parasitics that figure used was not traced. On that round's result, a pass
 # on its final extraction swapped 11 cells and the extraction read again gave 0.0 ps
 # (scratch run of this loop's first pass). The loop as a whole has not run in a round.
 define_process_corner -ext_model_index 0 X
@@ -292,10 +299,17 @@ utl::info FLW 977 "setup and hold on the routed, extracted nets before the swaps
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
+# Slew and capacitance on the routed nets, counted only: the round repairs neither again.
+proc report_electrical {when} {
+  utl::info FLW 993 [format "%s: %d pins over the slew limit, %d over the capacitance limit" $when \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+report_electrical "routed, extracted nets before the swaps"
 global_route -start_incremental
 set worst [sta::worst_slack_cmd max]
-for {set pass 1} {$pass <= 4 && $worst < 0} {incr pass} {
-  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence vt_swap -skip_last_gasp -verbose
+set margin [expr {$::env(TOP_ECO_SETUP_MARGIN) * 1e-12}]
+for {set pass 1} {$pass <= 4 && $worst < $margin} {incr pass} {
+  repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -sequence vt_swap -skip_last_gasp -verbose
   read_eco_spef
   utl::info FLW 979 "swap pass $pass, setup and hold on the extraction read again:"
   report_worst_slack -max -digits 1
@@ -307,6 +321,7 @@ for {set pass 1} {$pass <= 4 && $worst < 0} {incr pass} {
     break
   }
 }
+report_electrical "after the swaps"
 global_route -end_incremental
 set unwired 0
 foreach net [$block getNets] {
