@@ -84,7 +84,9 @@ TOP_HEAD_INPUTS = $(HEAD_PLACED) $(HEAD_PLACED_SDC) flow/scripts/top_head_views.
 # The synthesis database carries the head LEF that it was made with, and every later stage
 # reads it from there, so the head's LEF counts here as well as its pins.
 TOP_SYNTH_INPUTS = $(TOP_SOURCES) $(TOP_SDC) $(HEAD_BUILD_VIEWS)/mha_head.lef
-TOP_FLOORPLAN_INPUTS = $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.sdc \
+# The floorplan reads the head LEF from the synthesis database, so it follows the synthesis
+# stamp, and not only the netlist: a new head LEF alone changes the database.
+TOP_FLOORPLAN_INPUTS = $(TOP_STAMPS)/synth.hash $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.sdc \
   $(HEAD_BUILD_VIEW_FILES) flow/scripts/head_scan_swap.tcl flow/scripts/top_tracks.tcl \
   flow/scripts/top_macros.tcl flow/scripts/top_pins.tcl flow/scripts/top_pdn.tcl \
   flow/scripts/top_pdn_check.tcl flow/scripts/top_tapcell.tcl
