@@ -337,6 +337,50 @@ foreach entry $exceptions {
       [expr {[llength $faults] == 0 ? $detail : "[llength $faults] faults: [lrange $faults 0 4]"}]
   }
 }
+
+# Head link pins at the top
+# The head's own proof lets a first stage reach its link outputs, because the receivers
+# shift too. At the top that holds only if each head link pin drives, through buffers and
+# inverters, nothing but the top's link outputs.
+if {$level eq "mha_top"} {
+  foreach instance [get_cells -quiet *] {
+    if {[cell_name $instance] ne "mha_head"} {
+      continue
+    }
+    set pins 0
+    set ports 0
+    set faults {}
+    foreach driver [outputs_of $instance] {
+      if {![regexp {^(s2m_|m2s_)} [get_property $driver lib_pin_name]]} {
+        continue
+      }
+      incr pins
+      set queue [list $driver]
+      while {[llength $queue] > 0} {
+        set queue [lassign $queue pin]
+        foreach load [loads_of $pin] {
+          if {[$load is_top_level_port]} {
+            if {[is_link_output [get_ports [name $load]]]} {
+              incr ports
+            } else {
+              lappend faults "port [name $load]"
+            }
+            continue
+          }
+          set cell [[$load instance] liberty_cell]
+          if {$cell ne "NULL" && ([$cell is_buffer] || [$cell is_inverter])} {
+            lappend queue {*}[outputs_of [$load instance]]
+          } else {
+            lappend faults [name $load]
+          }
+        }
+      }
+    }
+    result "head_links [name $instance]" [expr {$pins > 0 && [llength $faults] == 0}] \
+      [expr {[llength $faults] == 0 ? "$pins link pins reach only $ports link outputs" : "[llength $faults] loads other than link outputs: [lrange $faults 0 4]"}]
+  }
+}
+
 result exceptions [expr {$excepted > 0}] "[llength $exceptions] path exceptions, $excepted ports and pins"
 
 puts "shift_exceptions $level: $checks checks, $failures failed"
