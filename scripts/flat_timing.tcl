@@ -238,6 +238,52 @@ if {$mode eq "func"} {
   }
 }
 
+# Shift exceptions inside the heads
+# Flat, each head's core_clk pin comes some 250 ps after its head_clk pin, so the paths
+# that the head's shift constraints cut for hold (its synchronizer first stages) miss hold
+# here. Each head instance gets those cuts. An exception there in any other form fails,
+# because it is not carried over.
+if {$mode eq "shift"} {
+  set head_sdc constraints/mha_head_shift.sdc
+  set patterns {}
+  set unread {}
+  if {![file readable $head_sdc]} {
+    lappend unread "$head_sdc cannot be read"
+  } else {
+    set channel [open $head_sdc]
+    set command ""
+    foreach line [split [read $channel] "\n"] {
+      append command $line "\n"
+      if {![info complete $command]} {
+        continue
+      }
+      set command [string trim $command]
+      if {[string index $command 0] ne "#" && [regexp {set_(false_path|multicycle_path|max_delay|min_delay)} $command]} {
+        if {[regexp {^set_false_path -hold -to \[get_pins \{([^\}]+)\}\]$} $command -> listed]} {
+          lappend patterns {*}$listed
+        } else {
+          lappend unread $command
+        }
+      }
+      set command ""
+    }
+    close $channel
+  }
+  result head_shift/sdc [expr {[llength $unread] == 0}] \
+    "$head_sdc, [llength $patterns] pin patterns cut for hold, [llength $unread] other exceptions not carried over [lrange $unread 0 1]"
+  foreach head {0 1 2 3} {
+    set empty [lmap pattern $patterns {
+      expr {[llength [get_pins -quiet u_head$head/$pattern]] ? [continue] : $pattern}
+    }]
+    set pins [get_pins -quiet [lmap pattern $patterns {string cat u_head$head/ $pattern}]]
+    if {[llength $pins] > 0} {
+      set_false_path -hold -to $pins
+    }
+    result head_shift/u_head$head [expr {[llength $empty] == 0}] \
+      "[llength $pins] pins cut for hold, [llength $empty] patterns matching none {[lrange $empty 0 2]}"
+  }
+}
+
 # Setup and hold by path group
 # A group is a capture clock, or the recovery/removal, path-delay or clock-gating checks.
 # Violated endpoints are counted by the side of the head edge where each path starts
