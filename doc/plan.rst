@@ -602,8 +602,8 @@ paths                           endpoints                                  why n
 ==============================  =========================================  ==========================================
 head link outputs               the top's ``hN_m2s_*`` and ``hN_s2m_*``    the chip's flops behind these ports shift
                                 outputs (1,408)                            as well (integration notes, Scan shift)
-synchronizer first stages       D of each ``mha_sync2`` first stage, 3     no scan flop, and its output reaches only
-                                in the top and 59 in each head             D pins of scan flops, clock gate enables
+synchronizer first stages       D of each ``mha_sync2`` first stage of     no scan flop, and its output reaches only
+                                the top (3)                                D pins of scan flops, clock gate enables
                                                                            held open by SE, and link outputs
 register port request           D of the top's ``access_*`` registers,     the access registers take SI
                                 from the ``request_*`` registers (49)
@@ -611,11 +611,13 @@ register port request           D of the top's ``access_*`` registers,     the a
 
 ``scripts/shift_exceptions.tcl`` proves these properties on the netlist of each
 level for every excepted port and pin, and it fails on any other kind of
-exception in the shift constraints. The head alone meets hold on its first
-stages, but at the top each head's ``core_clk`` pin comes about 250 ps after
-its ``head_clk`` pin, so every first stage on ``core_clk`` misses hold in our
-flat timing, which therefore applies the head's shift exceptions to each head
-instance.
+exception in the shift constraints. The head's 59 synchronizer first stages
+belong to the same class. The head alone meets hold on them in shift, but at
+the top each head's ``core_clk`` pin comes about 250 ps after its ``head_clk``
+pin, so the 29 first stages on ``core_clk`` miss hold in our flat timing by up
+to 232 ps at SS. Our flat timing applies the head's shift exceptions to each
+head instance, but the head's constraints keep these stages timed until its
+next rebuild, because its ECO rounds read those constraints.
 
 Everything that a flop captures in shift keeps its hold check and is repaired
 where it fails: the scan links into SI, the scan ports, and the reset ports
