@@ -84,6 +84,8 @@ are in the files named in the last column.
    "top", "base, on the signed head's views", "907e0d5 flow", "global route", "+0.5 after repair (global-route parasitics)", "0", "+2.02 after the tree, 2,257 hold buffers", "195 gcells after 10 iterations", "", "core_clk registers 500.0 to 542.0 ps on the clock nets' own routes", "29_top_on_signed_head.rst"
    "top", "base, on the signed head's views", "907e0d5 flow (2373185)", "detailed route, final report and GDS", "-94.07 (flow's extraction)", "-11,491.66", "", "", "0 router violations (62 min, 14 threads)", "1,590,843 um of wire", "29_top_on_signed_head.rst"
    "top", "eco", "6ac4bab", "ECO round 1, whole sign-off run at faa10e0, SIGNOFF FAIL", "setup -1.4 (SS, 1 endpoint)", "", "met at every corner, both modes; 618 + 86 ECO hold buffers", "", "11 M3.S.6 markers; lvs 1,341 opens, 12 shorts", "4.06% hold buffers, 54.4% of the core", "29_top_on_signed_head.rst"
+   "top", "base, rebuilt from synthesis on the signed head's LEF", "a618ddf", "global route", "-8.02 after the tree, +11.55 after repair (global-route parasitics)", "-13.44 after the tree", "+0.59 after the tree, 2,219 hold buffers", "310 gcells after 10 iterations (M4 134, M6 88, M2 65)", "", "core_clk registers 493.7 to 548.8 ps on the clock nets' own routes", "30_top_rebuilt_from_synthesis.rst"
+   "top", "base, rebuilt from synthesis", "a618ddf", "detailed route, final report and GDS; macros and lvs checks alone", "-118.39 (flow's extraction)", "-11,060.88", "", "", "0 router violations (68 min, 14 threads); macros and lvs pass", "1,580,677 um of wire", "30_top_rebuilt_from_synthesis.rst"
 
 The top run of commit 1b1066c reached detailed placement only after its rows
 under the head channels were removed from the database by hand, because their

@@ -181,5 +181,7 @@ export TOP_ECO_HOLD_MARGIN = 8
 # own extraction and -1.4 ps in sign-off (run record 29).
 export TOP_ECO_SETUP_MARGIN = 5
 # Slew and capacitance are repaired with TOP_ECO_ELECTRICAL_MARGIN percent to spare, for
-# the nets that the round routes again (top_eco.tcl).
-export TOP_ECO_ELECTRICAL_MARGIN = 20
+# the nets that the round routes again (top_eco.tcl). With 20%, on the top of a618ddf, the
+# round took 691 buffers against 237 in run record 29, and its route stopped with DRT-1231
+# (run record 30), so it is 0 again.
+export TOP_ECO_ELECTRICAL_MARGIN = 0

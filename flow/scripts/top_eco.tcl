@@ -257,17 +257,43 @@ foreach net [dict values $touched] {
 global_route -end_incremental
 
 # An ECO's detailed route on a routed block can stop with DRT-1231 (a pin without an
-# access point) on a net that was not touched, as the head's did. The run then routes
-# every signal net again from the global routes.
+# access point) on a net that was not touched, as the head's did. The nets on the named
+# cell then lose their wires and the route runs again, up to three times. Routing every
+# signal net again from the global routes, as this round did before, ended with 5,570
+# violations that no further pass removed on the top of a618ddf (run record 30), so the
+# round stops instead.
 proc eco_route {report} {
-  if {[catch {detailed_route -output_drc $report -verbose 1} message]} {
-    utl::warn FLW 973 "detailed routing of the touched nets stopped ($message), so every signal net is routed again"
-    foreach net [[ord::get_db_block] getNets] {
-      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+  set block [ord::get_db_block]
+  for {set attempt 1} {[catch {detailed_route -output_drc $report -verbose 1} message]} {incr attempt} {
+    # The error names only its code, and the log names the pin.
+    set log [open $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log]
+    set lines [split [read $log] "\n"]
+    close $log
+    set name ""
+    foreach line [lreverse $lines] {
+      if {[regexp {DRT-1231\] Pin (\S+)/[^/\s]+ does not have access point} $line -> name]} {
+        break
       }
     }
-    detailed_route -output_drc $report -verbose 1
+    if {$attempt > 3 || $name eq ""} {
+      utl::error FLW 994 "detailed routing of the touched nets stopped ($message) on attempt $attempt"
+    }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $name]]
+    }
+    if {$inst eq "NULL"} {
+      utl::error FLW 994 "detailed routing stopped on $name, which is no cell: $message"
+    }
+    set nets 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr nets
+      }
+    }
+    utl::warn FLW 973 "detailed routing stopped on a pin of $name without an access point, so its $nets nets are routed again"
   }
 }
 eco_route $::env(REPORTS_DIR)/eco_route_drc.rpt
