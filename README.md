@@ -8,11 +8,11 @@ The picture is the routed head partition (run `eco2` of `mha_head`, 77.8 x 153.5
 
 ![mha_top routed](runs/mha_top_routed.png)
 
-The second picture is the routed top after one ECO round (run `eco` of the top's flow files at 6ac4bab, rebuilt on the signed head's views, 452.5 x 283.6 um; run record 29) as the flow's final report drew it: the four heads along the south edge, the regfile row and the write-buffer banks along the north edge, and the top's logic between them. `runs/mha_top_routed_clocks.png` shows its clock nets and `runs/mha_top_routed_units.png` its cells by unit.
+The second picture is the routed top after one ECO round (run `eco` of the top's flow files at 6ac4bab, built on the signed head's views, 452.5 x 283.6 um; run record 29; the top rebuilt from synthesis in run record 30 has no picture yet) as the flow's final report drew it: the four heads along the south edge, the regfile row and the write-buffer banks along the north edge, and the top's logic between them. `runs/mha_top_routed_clocks.png` shows its clock nets and `runs/mha_top_routed_units.png` its cells by unit.
 
 ## Status
 
-**Not signed off.** The head is rebuilt and signed on this checkout's RTL and constraints: SIGNOFF PASS, 28 checks, on its second rebuild (head flow files of c5c0a3a, run record 28). The top was rebuilt on the signed head's views, routed clean and taken through one ECO round (run `eco`, flow files of 6ac4bab, run record 29); its whole sign-off run on that build reads SIGNOFF FAIL (22 checks passed): setup -1.4 ps at SS on one endpoint, 217 pins over the slew limit and one over capacitance, 1,341 open nets and 12 shorts in lvs, 11 M3 corner spacing markers at head 2's north edge, 1,398 differences between the signed head's abstract and the head LEF in the top's database, and seven pending rows that no longer fail (removed since). The top's synthesis database, which carries the head LEF that the later stages read, predated the signed head's views, because its stamp hashed only the head's Liberty pins; the stamp now hashes the LEF too (2a0774c), and the lvs and drc faults at the heads' edges are likely the same fault, not yet shown by a rebuild. Hold passes at every corner in both modes, and clocks, grid, power, ir, placement, crossings, gate-level runs, mutants and coverage pass. A second ECO round has not run.
+**Not signed off.** The head is rebuilt and signed on this checkout's RTL and constraints: SIGNOFF PASS, 28 checks, on its second rebuild (head flow files of c5c0a3a, run record 28). The top's last whole sign-off run (run `eco` of 6ac4bab, run record 29) read SIGNOFF FAIL with 22 checks passed, and its lvs, macros and drc faults at the heads' edges came from a synthesis database that carried the head LEF of the head's first rebuild. The top has since been rebuilt from synthesis on the signed head's LEF (flow files of a618ddf, run record 30): the floorplan stamp now follows the synthesis stamp, global route left 310 gcells over, detailed routing finished clean in 68 min (setup -118.39 ps in the flow's report), and the sign-off's `macros` and `lvs` checks alone pass on that routed database. Its first ECO round (margins of ce0acd8) stopped in its route on DRT-1231 and its fallback, which routed every net again, ended at 5,570 violations and -1,718.6 ps; it was stopped and not signed. The round now reroutes only the named cell's nets and repairs slew without a margin (a247abd); its second attempt had not finished at this commit, so no whole sign-off run exists on the rebuilt top. Hold passes at every corner in both modes on the last signed-off top, and clocks, grid, power, ir, placement, crossings, gate-level runs, mutants and coverage pass there.
 
 This checkout mends three design faults, each with a test that fails on the RTL before the mend (commit ae7f052) and passes on it (commit f619c75): a head's own Err could go between the two DRS beats of a read, a head offered a request toward the top in the first `core_clk` cycle of a core reset, and a CONTROL bit cleared and set again while two heads' writes waited for each other's snoop responses hung both links. The head's link budgets now count from its link registers' mean arrival, as the interface specification does (850 ps each way at its pins, 800 ps at the top's ports plus the top's port buffer). The SRAM clock pins now count in the `core_clk` skew of our tree check and skew schedule, and `make signoff` fails unless every level's verdict reads SIGNOFF PASS. Each figure in the table names its run and commit; figures of cb21c30 are of the previous top.
 
@@ -23,9 +23,9 @@ The table holds the specification's targets against what has been measured. "Not
 | core_clk setup, head, routed | 1.25 ns at SS, 0.63 V, 100 C | WNS +14.3 ps at SS (+33.3 TT, +44.6 FF), sign-off on its own extraction | `mha_head` eco2, head flow files of c5c0a3a |
 | hold, head, routed | 0 at every corner, both modes | +1.1 ps worst (FF), +8.0 ps at SS, the same in shift | `mha_head` eco2, head flow files of c5c0a3a |
 | head link inputs | 850 ps after the link registers' mean arrival at the head's pins | met within the setup figure above (the first rebuild missed by 3.5 ps on 79 inputs, run record 28) | `mha_head` eco2, head flow files of c5c0a3a |
-| top after the tree | 1.25 ns; hold 0 | setup +0.02 ps, hold +2.02 ps (placement parasitics, both corners), 2,257 hold buffers; `core_clk` registers 479.6 to 524.3 ps | `mha_top` base, flow files of 907e0d5 on the signed head's views |
-| top global route | no overflow; 1.25 ns | 195 gcells over after 10 iterations (M6 82, M4 55, M2 51); setup +0.5 ps after repair on global-route parasitics; `core_clk` registers 500.0 to 542.0 ps on the clock nets' own routes | `mha_top` base, flow files of 907e0d5 |
-| top routed | 1.25 ns; hold 0 | after detailed routing -94.07 ps (flow's extraction); after one ECO round, whole sign-off run: setup -1.4 ps at SS (1 endpoint), hold met at every corner in both modes | sign-off `slack`, `mha_top` eco of 6ac4bab (run record 29) |
+| top after the tree | 1.25 ns; hold 0 | setup -8.02 ps, hold +0.59 ps (placement parasitics, both corners), 2,219 hold buffers; `core_clk` registers 475.5 to 528.7 ps | `mha_top` base, flow files of a618ddf, rebuilt from synthesis (run record 30) |
+| top global route | no overflow; 1.25 ns | 310 gcells over after 10 iterations (M4 134, M6 88, M2 65); setup +11.55 ps after repair on global-route parasitics; `core_clk` registers 493.7 to 548.8 ps on the clock nets' own routes | `mha_top` base, flow files of a618ddf (run record 30) |
+| top routed | 1.25 ns; hold 0 | rebuilt top after detailed routing -118.39 ps (flow's extraction), no ECO round finished (run record 30); previous top after one ECO round, whole sign-off run: setup -1.4 ps at SS (1 endpoint), hold met at every corner in both modes | flow report, `mha_top` base of a618ddf; sign-off `slack`, `mha_top` eco of 6ac4bab (run record 29) |
 | throughput, four heads, half reads, each line requested once per 256 requests, no snoop, no eviction | at least 980 lines per 1,000 core cycles | 1001 | `test=workload` (`lines_per_kcycle`), 546ddbb |
 | throughput, four heads, half reads, each write snooping one holder, no eviction | at least 980 | 999 | `test=workload` (`snooping_lines_per_kcycle`), 546ddbb |
 | throughput, four heads, half reads, every request to a new line, each read evicting | at least 980 | **912, missed** | `test=workload` (`evicting_lines_per_kcycle`), 546ddbb |
@@ -39,7 +39,7 @@ The table holds the specification's targets against what has been measured. "Not
 | clock insertion and skew, head | 250 ps of core_clk and 400 ps of head_clk inside the head; skew 80 ps | core_clk 192.9 to 235.8 ps, skew 43.0 ps; head_clk 188.7 to 251.7 ps, skew 63.0 ps (extracted, after the ECO rounds) | `scripts/check_tree.tcl`, `mha_head` eco2, head flow files of c5c0a3a |
 | clock insertion and skew, top and across the hierarchy, SRAM clock pins included | 595 ps; 80 ps (100 ps across the hierarchy); head pins at most 300 ps | top registers and SRAM pins 511.1 to 567.2 ps (56.1 ps), SRAM pins 546.5 to 567.2 ps, hierarchy 481.4 to 567.2 ps (85.9 ps); **heads 0 and 1 `core_clk` pins at 301.7 and 305.4 ps, missed** | `scripts/check_tree.tcl` on the flat SPEF, `mha_top` eco of 6ac4bab |
 | static IR drop | 1.0% head, 2.0% top | head 0.26%; top passes (`power`, whole run) | sign-off `ir`, `power`, eco of 6ac4bab |
-| DRC, LVS, routing | clean | head: 0 DRC markers beyond the stock rules, LVS and routing pass; top (eco of 6ac4bab): routed with 0 router violations, but 11 M3.S.6 markers and 1,341 open nets and 12 shorts in lvs | sign-off `drc`, `lvs` |
+| DRC, LVS, routing | clean | head: 0 DRC markers beyond the stock rules, LVS and routing pass; rebuilt top (base of a618ddf): 0 router violations, `lvs` and `macros` pass, `drc` not run; previous top (eco of 6ac4bab): 11 M3.S.6 markers | sign-off `drc`, `lvs`, `macros` |
 | RTL line and branch coverage | at least 90% | 100%, 100% | sign-off `coverage`, 546ddbb |
 | mutants caught, top | 85% of 30, 70% of 20 in control | 90% (27 of 30), 95% (19 of 20); survivors 2, 7, 18 and 94 | sign-off `mutants`, 546ddbb |
 | mutants caught, head | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 90% (18 of 20) | sign-off `mutants`, `mha_head` eco2, head flow files of c5c0a3a |
@@ -60,8 +60,8 @@ Closed:
 - The hand-off target (`make handoff`) and the head's committed views in `handoff/`.
 
 Open (each is in `signoff/pending` or in the review table):
-- The top is not signed off. Rebuilt on the signed head's views, routed and through one ECO round (run `eco` of 6ac4bab, run record 29), its whole sign-off run fails on setup (-1.4 ps, one endpoint into the bank-1 write buffer macro's address), on slew (217 pins at SS, worst 1.287 ns, not traced) and capacitance (one tree-stage hold buffer, 26.9 fF), on lvs (1,341 open nets, the first at head 0's north-edge register-bus pins, and 12 shorts) and on drc (11 M3.S.6 markers at head 2's north edge). The top was laid out on the head LEF of the head's first rebuild, carried in its synthesis database (the macros check finds 1,398 differences from the signed head's abstract); the lvs and drc faults are likely that, not yet shown by a rebuild with the corrected stamp. The round's setup repair runs without its buffering moves, since with them it stopped on GRT-0703, whose cause inside the resizer was not traced. A second ECO round, the skew schedule and the analyses have not run on this build.
-- Our own checks on the same build: the tree check fails on heads 0 and 1, whose `core_clk` pins sit at 301.7 and 305.4 ps against 300 ps (the tree stage aimed them at 274.7 ps on placement parasitics); flat timing of the hierarchy fails functional setup at SS on three paths from the top's scan inputs into head scan inputs (worst -57.4 ps, `scan_in[10]` into head 2), functional hold at FF on 7 memory-controller data inputs (worst -2.3 ps), and shift hold at every corner, worst -231.7 ps at SS on 116 paths inside the heads from a write FIFO's acknowledge into its own synchronizer, which sign-off's head run passes on its own constraints; this is not traced. The floorplan (26 of 26), cell, shift exception (1,461 of 1,461) and shift simulation (23 of 23 chains) checks pass.
+- The top is not signed off. Its last whole sign-off run (run `eco` of 6ac4bab, run record 29) failed on setup (-1.4 ps, one endpoint into the bank-1 write buffer macro's address), on slew (217 pins at SS, worst 1.287 ns, on a net of one of the ECO round's own buffers whose route wandered 76 um across the rows, 12.6 kOhm and 78 fF), on capacitance (one tree-stage hold buffer, 26.9 fF), on lvs and macros (the stale head LEF in its synthesis database) and on drc (11 M3.S.6 markers at head 2's north edge). The top rebuilt from synthesis (run record 30) passes `macros` and `lvs` before its ECO round; `drc` has not run on it. Its first ECO round failed in routing (DRT-1231, then 5,570 violations after routing every net again); the round's new reroute on DRT-1231 has not yet run through, and the 12.6 kOhm detour that the slew margin was meant for is not mended. The round's setup repair runs without its buffering moves, since with them it stopped on GRT-0703, whose cause inside the resizer was not traced. A second ECO round, the skew schedule and the analyses have not run on a rebuilt top.
+- Our own checks on the top of run record 29: the tree check fails on heads 0 and 1, whose `core_clk` pins sit at 301.7 and 305.4 ps against 300 ps (the tree stage aimed them at 274.7 ps on placement parasitics); flat timing of the hierarchy fails functional setup at SS on three paths from the top's scan inputs into head scan inputs (worst -57.4 ps, `scan_in[10]` into head 2), functional hold at FF on 7 memory-controller data inputs (worst -2.3 ps), and shift hold at every corner, worst -231.7 ps at SS on 116 paths inside the heads. Those are traced: one test clock reaches the heads' `core_clk` pins 270 to 325 ps after the root and their `head_clk` pins 29 to 39 ps after it, so the 29 synchronizer first stages a head that capture on `core_clk` miss hold. They belong to the class of first stages that the top already cuts in shift with a proof, and flat timing now carries the head's shift cuts over to each head, but the head's own constraints keep them timed until its next rebuild, because its ECO rounds read them; with the cut in a scratch copy the head's proof passes (60 of 60) and flat shift hold reads +12.7 ps at SS and -6.9 and -11.0 ps at TT and FF on memory-controller inputs. The tree stage of run record 30 aimed the head pins at 271.3 ps, below the new 288 ps cap, so the routed pins may again pass 300 ps. The floorplan (26 of 26), cell, shift exception (1,461 of 1,461) and shift simulation (23 of 23 chains) checks pass.
 - The memory controllers' response data inputs needed about 100 ps of hold each at the tree stage of 94eb767 (run record 27), because their budget counts from the mean arrival with 5% derates on both sides and the u_mc_port1 registers were among the top's latest. It is not fixed at its cause: the rebuild of this checkout took 2,257 hold buffers at its tree stage, most of them HB delay cells at these ports, and flat timing still reads -2.3 ps at FF there.
 - Throughput with evictions misses the requirements' rate: 912 lines per 1,000 core cycles with four heads whose every request goes to a new line, and 671 `drs` beats per 1,000 `head_clk` cycles for one head reading new lines (both `test=workload` and `test=one_head_rate`, 546ddbb). The first is lost to refusals for a full hazard set, the second to the head's link side, which takes one S2M message per `head_clk` for each eviction's BISnp as well as the read data. In the same traffic single reads waited up to 3.15 us after their data had come back from the MC while younger reads went past; this is not traced and no bench check bounds a read's wait.
 - No bench run at the top's ports has a core reset shorter than a `core_clk` period, because the MC model misses such a pulse and the host agent keeps its requests through it. The head's boundary in such a pulse is checked on its own.
