@@ -128,15 +128,26 @@ reported nor signed. Two changes followed (commit a247abd):
 
 * The electrical margin is 0 again. With 20% the round took 691 buffers
   against 237 in run record 29, and its 3,012 touched nets against 2,069; the
-  margin did not cause DRT-1231 as far as was read, but it made the round's
-  placement changes three times larger. The detour that it was meant for
+  margin made the round's placement changes three times larger, though it
+  did not cause DRT-1231 (see below). The detour that it was meant for
   stays open.
 * On DRT-1231 the nets of the cell named in the log lose their wires and the
   route runs again, up to three times, and the round then stops. It no longer
-  routes every net again. This path has not run yet.
+  routes every net again.
 
-A second attempt of the round with these changes was started on the same
-routed database. Its result is not part of this record.
+A second attempt of the round with these changes ran on the same routed
+database. With no margin its slew repair took 196 buffers in 249 nets, and
+1,827 nets were touched. Its route stopped on the same pin again, and the new
+path took that flop's 5 nets off and routed again, which then got past pin
+access (16,778 violations after the first pass)::
+
+    [ERROR DRT-1231] Pin g_assembly\[2\].u_write_assembly.high_half\[120\]$_DFF_P_/SE does not have access point
+    [WARNING FLW-0973] detailed routing stopped on a pin of g_assembly\[2\].u_write_assembly.high_half\[120\]$_DFF_P_ without an access point, so its 5 nets are routed again
+
+The same pin failed with and without the margin, so the margin was not its
+cause. Why that pin lost its access point was not traced. The attempt's
+routing, swap passes, final report and GDS had not finished when this record
+was written, and its figures are not part of it.
 
 Not run
 =======
