@@ -145,14 +145,34 @@ access (16,778 violations after the first pass)::
     [WARNING FLW-0973] detailed routing stopped on a pin of g_assembly\[2\].u_write_assembly.high_half\[120\]$_DFF_P_ without an access point, so its 5 nets are routed again
 
 The same pin failed with and without the margin, so the margin was not its
-cause. Why that pin lost its access point was not traced. The attempt's
-routing, swap passes, final report and GDS had not finished when this record
-was written, and its figures are not part of it.
+cause. Why that pin lost its access point was not traced.
+
+The route then stalled at 2,027 violations (16,778, 2,843, 2,553, 2,064, then
+2,027 in every later pass, mostly shorts on M2 to M6), and on the round's own
+extraction setup read -312.8 ps (TNS -10,819.6 ps), hold +5.3 ps, and 276
+pins over the slew limit. Four threshold voltage swap passes took setup to
+-213.2 ps (TNS -803.7 ps)::
+
+    [INFO FLW-0977] setup and hold on the routed, extracted nets before the swaps:
+    worst slack max -312.8
+    worst slack min 5.3
+    [INFO FLW-0993] routed, extracted nets before the swaps: 276 pins over the slew limit, 0 over the capacitance limit
+    [INFO FLW-0979] swap pass 4, setup and hold on the extraction read again:
+    worst slack max -213.2
+    [INFO FLW-0993] after the swaps: 277 pins over the slew limit, 0 over the capacitance limit
+
+The round was stopped while it routed the 475 nets on swapped cells, since its
+route no longer converged, and it was neither reported nor signed. The flop's
+5 nets include its clock and scan enable nets, and whether their reroute left
+the 2,027 violations was not read. Run record 29's round on the previous top
+routed its 2,069 nets clean with the same script apart from the margins.
 
 Not run
 =======
 
 The whole sign-off run, our flat timing, tree, cell and shift checks, the
-hand-off views and the pictures were not run on this build, since no ECO round
-finished. The drc check did not run on the routed ``base``, so the M3.S.6
+hand-off views and the pictures were not run on this build, since neither ECO
+attempt finished. The next step is to read where the 2,027 violations of the
+second attempt lie, and why the flop's SE pin lost its access point after the
+round's placement, before the round runs again. The drc check did not run on the routed ``base``, so the M3.S.6
 markers of run record 29 are not yet shown to be gone.

@@ -87,6 +87,7 @@ are in the files named in the last column.
    "top", "base, rebuilt from synthesis on the signed head's LEF", "a618ddf", "global route", "-8.02 after the tree, +11.55 after repair (global-route parasitics)", "-13.44 after the tree", "+0.59 after the tree, 2,219 hold buffers", "310 gcells after 10 iterations (M4 134, M6 88, M2 65)", "", "core_clk registers 493.7 to 548.8 ps on the clock nets' own routes", "30_top_rebuilt_from_synthesis.rst"
    "top", "base, rebuilt from synthesis", "a618ddf", "detailed route, final report and GDS; macros and lvs checks alone", "-118.39 (flow's extraction)", "-11,060.88", "", "", "0 router violations (68 min, 14 threads); macros and lvs pass", "1,580,677 um of wire", "30_top_rebuilt_from_synthesis.rst"
    "top", "eco, first attempt", "ce0acd8", "ECO round stopped: DRT-1231 in its incremental route, then every net routed again (55 min) to 5,570 violations; not reported or signed", "-1,718.6 (the round's own extraction)", "-250,475.9", "+6.3; 54 + 124 ECO hold buffers", "", "5,570 router violations", "691 ECO slew buffers; 802 pins over the slew limit", "30_top_rebuilt_from_synthesis.rst"
+   "top", "eco, second attempt", "a247abd", "ECO round stopped: DRT-1231 on the same pin, its flop's 5 nets routed again, route stalled at 2,027 violations; not reported or signed", "-312.8, -213.2 after four swap passes (the round's own extraction)", "-803.7 after the swaps", "+5.3; 54 + 122 ECO hold buffers", "", "2,027 router violations", "196 ECO slew buffers; 277 pins over the slew limit", "30_top_rebuilt_from_synthesis.rst"
 
 The top run of commit 1b1066c reached detailed placement only after its rows
 under the head channels were removed from the database by hand, because their

@@ -12,7 +12,7 @@ The second picture is the routed top after one ECO round (run `eco` of the top's
 
 ## Status
 
-**Not signed off.** The head is rebuilt and signed on this checkout's RTL and constraints: SIGNOFF PASS, 28 checks, on its second rebuild (head flow files of c5c0a3a, run record 28). The top's last whole sign-off run (run `eco` of 6ac4bab, run record 29) read SIGNOFF FAIL with 22 checks passed, and its lvs, macros and drc faults at the heads' edges came from a synthesis database that carried the head LEF of the head's first rebuild. The top has since been rebuilt from synthesis on the signed head's LEF (flow files of a618ddf, run record 30): the floorplan stamp now follows the synthesis stamp, global route left 310 gcells over, detailed routing finished clean in 68 min (setup -118.39 ps in the flow's report), and the sign-off's `macros` and `lvs` checks alone pass on that routed database. Its first ECO round (margins of ce0acd8) stopped in its route on DRT-1231 and its fallback, which routed every net again, ended at 5,570 violations and -1,718.6 ps; it was stopped and not signed. The round now reroutes only the named cell's nets and repairs slew without a margin (a247abd); its second attempt stopped on the same pin, rerouted that flop's 5 nets and got past pin access, but had not finished at this commit, so no whole sign-off run exists on the rebuilt top. Hold passes at every corner in both modes on the last signed-off top, and clocks, grid, power, ir, placement, crossings, gate-level runs, mutants and coverage pass there.
+**Not signed off.** The head is rebuilt and signed on this checkout's RTL and constraints: SIGNOFF PASS, 28 checks, on its second rebuild (head flow files of c5c0a3a, run record 28). The top's last whole sign-off run (run `eco` of 6ac4bab, run record 29) read SIGNOFF FAIL with 22 checks passed, and its lvs, macros and drc faults at the heads' edges came from a synthesis database that carried the head LEF of the head's first rebuild. The top has since been rebuilt from synthesis on the signed head's LEF (flow files of a618ddf, run record 30): the floorplan stamp now follows the synthesis stamp, global route left 310 gcells over, detailed routing finished clean in 68 min (setup -118.39 ps in the flow's report), and the sign-off's `macros` and `lvs` checks alone pass on that routed database. Its first ECO round (margins of ce0acd8) stopped in its route on DRT-1231 and its fallback, which routed every net again, ended at 5,570 violations and -1,718.6 ps; it was stopped and not signed. The round now reroutes only the named cell's nets and repairs slew without a margin (a247abd); its second attempt stopped on the same pin, rerouted that flop's 5 nets and got past pin access, but its route stalled at 2,027 violations with setup at -213.2 ps after its swap passes, so it was stopped too, and no whole sign-off run exists on the rebuilt top. Hold passes at every corner in both modes on the last signed-off top, and clocks, grid, power, ir, placement, crossings, gate-level runs, mutants and coverage pass there.
 
 This checkout mends three design faults, each with a test that fails on the RTL before the mend (commit ae7f052) and passes on it (commit f619c75): a head's own Err could go between the two DRS beats of a read, a head offered a request toward the top in the first `core_clk` cycle of a core reset, and a CONTROL bit cleared and set again while two heads' writes waited for each other's snoop responses hung both links. The head's link budgets now count from its link registers' mean arrival, as the interface specification does (850 ps each way at its pins, 800 ps at the top's ports plus the top's port buffer). The SRAM clock pins now count in the `core_clk` skew of our tree check and skew schedule, and `make signoff` fails unless every level's verdict reads SIGNOFF PASS. Each figure in the table names its run and commit; figures of cb21c30 are of the previous top.
 
@@ -60,7 +60,7 @@ Closed:
 - The hand-off target (`make handoff`) and the head's committed views in `handoff/`.
 
 Open (each is in `signoff/pending` or in the review table):
-- The top is not signed off. Its last whole sign-off run (run `eco` of 6ac4bab, run record 29) failed on setup (-1.4 ps, one endpoint into the bank-1 write buffer macro's address), on slew (217 pins at SS, worst 1.287 ns, on a net of one of the ECO round's own buffers whose route wandered 76 um across the rows, 12.6 kOhm and 78 fF), on capacitance (one tree-stage hold buffer, 26.9 fF), on lvs and macros (the stale head LEF in its synthesis database) and on drc (11 M3.S.6 markers at head 2's north edge). The top rebuilt from synthesis (run record 30) passes `macros` and `lvs` before its ECO round; `drc` has not run on it. Its first ECO round failed in routing (DRT-1231, then 5,570 violations after routing every net again); the second attempt got past the same DRT-1231 by rerouting that flop's nets but had not finished, and the 12.6 kOhm detour that the slew margin was meant for is not mended. The round's setup repair runs without its buffering moves, since with them it stopped on GRT-0703, whose cause inside the resizer was not traced. A second ECO round, the skew schedule and the analyses have not run on a rebuilt top.
+- The top is not signed off. Its last whole sign-off run (run `eco` of 6ac4bab, run record 29) failed on setup (-1.4 ps, one endpoint into the bank-1 write buffer macro's address), on slew (217 pins at SS, worst 1.287 ns, on a net of one of the ECO round's own buffers whose route wandered 76 um across the rows, 12.6 kOhm and 78 fF), on capacitance (one tree-stage hold buffer, 26.9 fF), on lvs and macros (the stale head LEF in its synthesis database) and on drc (11 M3.S.6 markers at head 2's north edge). The top rebuilt from synthesis (run record 30) passes `macros` and `lvs` before its ECO round; `drc` has not run on it. Its first ECO round failed in routing (DRT-1231, then 5,570 violations after routing every net again); the second attempt got past the same DRT-1231 by rerouting that flop's nets, then stalled at 2,027 router violations (not read yet), and the 12.6 kOhm detour that the slew margin was meant for is not mended. The round's setup repair runs without its buffering moves, since with them it stopped on GRT-0703, whose cause inside the resizer was not traced. A second ECO round, the skew schedule and the analyses have not run on a rebuilt top.
 - Our own checks on the top of run record 29: the tree check fails on heads 0 and 1, whose `core_clk` pins sit at 301.7 and 305.4 ps against 300 ps (the tree stage aimed them at 274.7 ps on placement parasitics); flat timing of the hierarchy fails functional setup at SS on three paths from the top's scan inputs into head scan inputs (worst -57.4 ps, `scan_in[10]` into head 2), functional hold at FF on 7 memory-controller data inputs (worst -2.3 ps), and shift hold at every corner, worst -231.7 ps at SS on 116 paths inside the heads. Those are traced: one test clock reaches the heads' `core_clk` pins 270 to 325 ps after the root and their `head_clk` pins 29 to 39 ps after it, so the 29 synchronizer first stages a head that capture on `core_clk` miss hold. They belong to the class of first stages that the top already cuts in shift with a proof, and flat timing now carries the head's shift cuts over to each head, but the head's own constraints keep them timed until its next rebuild, because its ECO rounds read them; with the cut in a scratch copy the head's proof passes (60 of 60) and flat shift hold reads +12.7 ps at SS and -6.9 and -11.0 ps at TT and FF on memory-controller inputs. The tree stage of run record 30 aimed the head pins at 271.3 ps, below the new 288 ps cap, so the routed pins may again pass 300 ps. The floorplan (26 of 26), cell, shift exception (1,461 of 1,461) and shift simulation (23 of 23 chains) checks pass.
 - The memory controllers' response data inputs needed about 100 ps of hold each at the tree stage of 94eb767 (run record 27), because their budget counts from the mean arrival with 5% derates on both sides and the u_mc_port1 registers were among the top's latest. It is not fixed at its cause: the rebuild of this checkout took 2,257 hold buffers at its tree stage, most of them HB delay cells at these ports, and flat timing still reads -2.3 ps at FF there.
 - Throughput with evictions misses the requirements' rate: 912 lines per 1,000 core cycles with four heads whose every request goes to a new line, and 671 `drs` beats per 1,000 `head_clk` cycles for one head reading new lines (both `test=workload` and `test=one_head_rate`, 546ddbb). The first is lost to refusals for a full hazard set, the second to the head's link side, which takes one S2M message per `head_clk` for each eviction's BISnp as well as the read data. In the same traffic single reads waited up to 3.15 us after their data had come back from the MC while younger reads went past; this is not traced and no bench check bounds a read's wait.
