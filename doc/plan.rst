@@ -554,13 +554,17 @@ clock           port (top / head)     period   source                       cont
 
 All clocks are asynchronous to each other. Setup uncertainty is 3% of the
 period and hold uncertainty 10 ps. Each clock may run at its rated frequency or
-slower, as long as every ``head_clk`` period is longer than the ``core_clk``
-period by at least 100 ps. The head writes the two DRS beats of a read into
-its S2M crossing FIFO one ``core_clk`` cycle apart, and its link side can send
-beat 1 in the ``head_clk`` cycle after beat 0 only if beat 1 has crossed by
-then. The margin covers the synchronizer's setup and clock-to-output time, so
-that beat 1's pointer never reaches the synchronizer a ``head_clk`` cycle
-after beat 0's. In the ``func`` mode these clocks run. In
+slower, as long as four periods of every ``head_clk`` are longer than five
+``core_clk`` periods by at least 100 ps. A read's DRS beat 1 can wait at the
+top for a landing-buffer credit after beat 0 has gone, and four S2M credits on
+a five-cycle credit loop carry 0.8 messages per ``core_clk`` cycle, so the two
+beats can reach the head's S2M crossing FIFO several ``core_clk`` cycles apart.
+The link side sends them back to back only while it takes S2M messages no
+faster than 0.8 per ``core_clk`` cycle, one per ``head_clk`` cycle; the 100 ps
+cover the synchronizer's setup and clock-to-output time, so that beat 1's
+pointer never reaches the synchronizer a ``head_clk`` cycle after beat 0's. At
+the rated clocks (2.0 ns against 1.25 ns) the margin is 1.75 ns. In the
+``func`` mode these clocks run. In
 ``shift`` one 100 MHz test clock, ``test_clk``, is defined on every clock port,
 ``scan_en`` and ``test_mode`` are held at 1, and clock gates (``ICGx1``) are
 forced open through their ``SE`` pin. Scan chains never cross a clock domain,
