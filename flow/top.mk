@@ -212,10 +212,27 @@ TOP_ECO2_SPEF = $(BUILD)/signoff/top_eco_parasitics/parasitics
 TOP_SIGNED_VARIANT ?= eco2
 TOP_SIGNED = $(TOP_WORK)/results/asap7/mha_top/$(TOP_SIGNED_VARIANT)
 TOP_SIGNED_STAMP = $(TOP_STAMPS)/$(if $(filter eco eco2,$(TOP_SIGNED_VARIANT)),$(TOP_SIGNED_VARIANT),gds).hash
-TOP_ECO_INPUTS = flow/scripts/top_eco.tcl \
+TOP_ECO_INPUTS = flow/scripts/top_eco.tcl flow/scripts/top_eco_route.tcl \
   flow/scripts/top_grt_pre.tcl flow/scripts/top_m7_check.tcl constraints/mha_top_func.sdc \
   constraints/mha_top_shift.sdc \
   $(HEAD_VIEW_FILES)
+
+# Detailed routing of a round (top_eco_route.tcl), each attempt in a session of its own:
+# an attempt that stops on a pin without an access point leaves the database with that
+# cell's nets unwired in 6_0_eco_retry_N.odb, which the next attempt starts from.
+# Arguments: the variant, its results folder, and the folder of the database it started from.
+define top_eco_route
+	db=$(abspath $(2))/6_0_eco_grt.odb; \
+	for attempt in 1 2 3 4; do \
+	  retry=$(abspath $(2))/6_0_eco_retry_$$attempt.odb; \
+	  $(TOP_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(abspath flow/scripts/top_eco_route.tcl) \
+	    RUN_LOG_NAME_STEM=6_0_eco_route_$$attempt TOP_ECO_FROM=$(abspath $(3)) \
+	    TOP_ECO_ROUTE_DB=$$db TOP_ECO_RETRY_DB=$$retry && exit 0; \
+	  test -f $$retry || exit 1; \
+	  db=$$retry; \
+	done; \
+	exit 1
+endef
 
 .PHONY: top-eco
 top-eco: $(TOP_ECO2)/6_final.gds
@@ -229,13 +246,17 @@ $(TOP_STAMPS)/eco2.hash: $(TOP_STAMPS)/eco.hash top-force
 
 $(TOP_ECO)/6_1_fill.odb: $(TOP_STAMPS)/eco.hash | $(TOP_RESULTS)/6_final.odb
 	$(SIGNOFF) run signoff/mha_top.toml -D variant=base --only parasitics --out $(BUILD)/signoff/top_parasitics
+	rm -f $(TOP_ECO)/6_0_eco_*.odb
 	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/scripts/top_eco.tcl) RUN_LOG_NAME_STEM=6_0_eco \
 	  TOP_ECO_FROM=$(abspath $(TOP_RESULTS)) TOP_ECO_SPEF_DIR=$(abspath $(TOP_ECO_SPEF))
+	$(call top_eco_route,eco,$(TOP_ECO),$(TOP_RESULTS))
 
 $(TOP_ECO2)/6_1_fill.odb: $(TOP_STAMPS)/eco2.hash | $(TOP_ECO)/6_final.gds
 	$(SIGNOFF) run signoff/mha_top.toml -D variant=eco --only parasitics --out $(BUILD)/signoff/top_eco_parasitics
+	rm -f $(TOP_ECO2)/6_0_eco_*.odb
 	$(TOP_ORFS) FLOW_VARIANT=eco2 run RUN_SCRIPT=$(abspath flow/scripts/top_eco.tcl) RUN_LOG_NAME_STEM=6_0_eco \
 	  TOP_ECO_FROM=$(abspath $(TOP_ECO)) TOP_ECO_SPEF_DIR=$(abspath $(TOP_ECO2_SPEF))
+	$(call top_eco_route,eco2,$(TOP_ECO2),$(TOP_ECO))
 
 $(TOP_WORK)/results/asap7/mha_top/%/6_final.gds: $(TOP_WORK)/results/asap7/mha_top/%/6_1_fill.odb
 	cp $(<D)/6_1_fill.sdc $(<D)/6_final.sdc

@@ -1,12 +1,12 @@
-# Timing repair on the routed top
+# Timing repair on the routed top, first part: the repairs and their global routes
 # Run through the flow's 'make run' in its own variant, once on the routed database
 # (eco) and once more on the result of that round (eco2). It reads the database of
 # TOP_ECO_FROM and the sign-off's extraction of it (TOP_ECO_SPEF_DIR with SS.spef and
 # FF.spef), buffers again any port whose buffer setup repair took away, repairs hold in
-# shift, then slew, capacitance, setup and hold, routes the touched nets again, repairs
-# setup once more on its own extraction of the routed nets by threshold voltage swaps,
-# counts the pins over the slew and capacitance limits there, and writes 6_1_fill.odb of
-# its own variant.
+# shift, then slew, capacitance, setup and hold, legalizes the new and resized cells,
+# routes the touched nets globally and writes 6_0_eco_grt.odb of its own variant, with
+# the touched nets unwired and their guides in the database. top_eco_route.tcl routes them
+# in detail, in a session of its own.
 
 set script_dir [file dirname [file normalize [info script]]]
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -256,115 +256,4 @@ foreach net [dict values $touched] {
 }
 global_route -end_incremental
 
-# An ECO's detailed route on a routed block can stop with DRT-1231 (a pin without an
-# access point) on a net that was not touched, as the head's did. The nets on the named
-# cell then lose their wires and the route runs again, up to three times. Routing every
-# signal net again from the global routes, as this round did before, ended with 5,570
-# violations that no further pass removed on the top of a618ddf (run record 30), so the
-# round stops instead.
-proc eco_route {report} {
-  set block [ord::get_db_block]
-  for {set attempt 1} {[catch {detailed_route -output_drc $report -verbose 1} message]} {incr attempt} {
-    # The error names only its code, and the log names the pin.
-    set log [open $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log]
-    set lines [split [read $log] "\n"]
-    close $log
-    set name ""
-    foreach line [lreverse $lines] {
-      if {[regexp {DRT-1231\] Pin (\S+)/[^/\s]+ does not have access point} $line -> name]} {
-        break
-      }
-    }
-    if {$attempt > 3 || $name eq ""} {
-      utl::error FLW 994 "detailed routing of the touched nets stopped ($message) on attempt $attempt"
-    }
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ {}} $name]]
-    }
-    if {$inst eq "NULL"} {
-      utl::error FLW 994 "detailed routing stopped on $name, which is no cell: $message"
-    }
-    set nets 0
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr nets
-      }
-    }
-    utl::warn FLW 973 "detailed routing stopped on a pin of $name without an access point, so its $nets nets are routed again"
-  }
-}
-eco_route $::env(REPORTS_DIR)/eco_route_drc.rpt
-source $script_dir/top_m7_check.tcl
-
-# Setup on the routed nets
-# The repairs above judged new and changed nets by estimates. The routed database is
-# extracted here with the flow's own rules, and setup is repaired once more by threshold
-# voltage swaps alone, which change no footprint and no pin shape. The router's
-# incremental mode must be open while cells are swapped (the resizer crashed in
-# GlobalRouter::addDirtyNet without it), and closing it strips the wires of the nets on
-# swapped cells, so those are routed again on the same pins. A swap changes no wire, so
-# after each pass the extraction is read again, which times the swapped cells' nets on
-# their routed wires, and the pass repeats while setup is short of TOP_ECO_SETUP_MARGIN
-# and gains. On cb21c30 a single pass, judged after the incremental mode closed, read
-# +0.4 ps where a timer session on its extraction gave -29.6 ps, and the round signed at
-# -29.1 ps (run record 17); which parasitics that figure used was not traced. On that round's result, a pass
-# on its final extraction swapped 11 cells and the extraction read again gave 0.0 ps
-# (scratch run of this loop's first pass). The loop as a whole has not run in a round.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/6_0_eco.spef
-proc read_eco_spef {} {
-  read_spef -corner slow $::env(RESULTS_DIR)/6_0_eco.spef
-  read_spef -corner fast $::env(RESULTS_DIR)/6_0_eco.spef
-}
-read_eco_spef
-utl::info FLW 977 "setup and hold on the routed, extracted nets before the swaps:"
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
-# Slew and capacitance on the routed nets, counted only: the round repairs neither again.
-proc report_electrical {when} {
-  utl::info FLW 993 [format "%s: %d pins over the slew limit, %d over the capacitance limit" $when \
-    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
-}
-report_electrical "routed, extracted nets before the swaps"
-global_route -start_incremental
-set worst [sta::worst_slack_cmd max]
-set margin [expr {$::env(TOP_ECO_SETUP_MARGIN) * 1e-12}]
-for {set pass 1} {$pass <= 4 && $worst < $margin} {incr pass} {
-  repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -sequence vt_swap -skip_last_gasp -verbose
-  read_eco_spef
-  utl::info FLW 979 "swap pass $pass, setup and hold on the extraction read again:"
-  report_worst_slack -max -digits 1
-  report_worst_slack -min -digits 1
-  report_tns -digits 1
-  set before $worst
-  set worst [sta::worst_slack_cmd max]
-  if {$worst <= $before} {
-    break
-  }
-}
-report_electrical "after the swaps"
-global_route -end_incremental
-set unwired 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    incr unwired
-  }
-}
-utl::info FLW 978 "$unwired nets on swapped cells to route again"
-if {$unwired > 0} {
-  eco_route $::env(REPORTS_DIR)/eco_swap_route_drc.rpt
-  source $script_dir/top_m7_check.tcl
-}
-
-# Fill and supplies
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force $source_dir/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+orfs_write_db $::env(RESULTS_DIR)/6_0_eco_grt.odb
