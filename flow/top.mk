@@ -206,10 +206,11 @@ TOP_ECO2 = $(TOP_WORK)/results/asap7/mha_top/eco2
 TOP_ECO_SPEF = $(BUILD)/signoff/top_parasitics/parasitics
 TOP_ECO2_SPEF = $(BUILD)/signoff/top_eco_parasitics/parasitics
 
-# The signed variant: eco2, after both ECO rounds, or eco or base (TOP_SIGNED_VARIANT=base,
-# the routed top as the flow leaves it). The sign-off, the views, the routed picture and
-# our own checks all read it.
-TOP_SIGNED_VARIANT ?= eco2
+# The signed variant: eco, after the first ECO round, or eco2 after the second, or base
+# (TOP_SIGNED_VARIANT=base, the routed top as the flow leaves it). The sign-off, the views,
+# the routed picture and our own checks all read it. The second round stops in its slew
+# repair with ORD-2018 on the top of 8db1e1e (run record 31), so eco is the default.
+TOP_SIGNED_VARIANT ?= eco
 TOP_SIGNED = $(TOP_WORK)/results/asap7/mha_top/$(TOP_SIGNED_VARIANT)
 TOP_SIGNED_STAMP = $(TOP_STAMPS)/$(if $(filter eco eco2,$(TOP_SIGNED_VARIANT)),$(TOP_SIGNED_VARIANT),gds).hash
 TOP_ECO_INPUTS = flow/scripts/top_eco.tcl flow/scripts/top_eco_route.tcl \
@@ -235,7 +236,7 @@ define top_eco_route
 endef
 
 .PHONY: top-eco
-top-eco: $(TOP_ECO2)/6_final.gds
+top-eco: $(TOP_SIGNED)/6_final.gds
 
 # The rounds read settings from every part of the configuration, the ECO margins among them.
 $(TOP_STAMPS)/eco.hash: $(TOP_STAMPS)/final.hash top-force

@@ -1,6 +1,6 @@
-=========================================================
+===========================================================
 The rebuilt top's ECO round, routed in a session of its own
-=========================================================
+===========================================================
 
 Run record 30 left the top rebuilt from synthesis on the signed head's LEF,
 routed clean (setup -118.39 ps in the flow's report), and two attempts of its
