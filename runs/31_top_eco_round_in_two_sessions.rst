@@ -111,10 +111,13 @@ stopped in its slew repair::
 Scratch sessions on the same database (2 threads each) narrowed it down:
 ``repair_design`` passes after reading the sign-off's extraction without the
 router's incremental mode, and passes in the incremental mode without the
-extraction; with both, and with the port buffering skipped, it stops. The
-round's own sequence between them (the shift hold pass clears the timer and
-reads the extraction again while the incremental mode is open) was not cut
-further. The round also buffers ``scan_out[22]`` again in every round: that
+extraction; with both, and with the port buffering skipped, it stops. With the
+round's shift hold pass and its two mode switches left out (each clears the
+timer and reads the extraction and the constraints again while the incremental
+mode is open), the rest of the round's first session up to and through the slew
+repair passes, port buffering included. So the crash follows the mode switches
+on this database; the first round made the same switches on ``base`` without
+it, and why was not traced. The round also buffers ``scan_out[22]`` again in every round: that
 port shares its net with two logic cells, so the buffer that the round puts on
 the net drives the logic too, and the port is still found without a buffer of
 its own. The second round has therefore not run.
