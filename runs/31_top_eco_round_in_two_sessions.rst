@@ -139,7 +139,14 @@ variant=eco``, 10 jobs). Every check passed except these:
 
 ``lvs`` (7 of 7) and ``macros`` (19 of 19) pass on the result of the round.
 The pending rows for capacitance and M3.S.6 were removed and the setup and slew
-rows restated, and the run was repeated (below).
+rows restated (commit 267727a), and the whole run was repeated on the same
+build with ``--record``. It reads::
+
+    SIGNOFF OPEN mha_top (not signed off): 28 passed; open: slack, electrical; not applicable: frozen, antenna, faults, record
+
+with the same figures as the first run: setup at SS -34.1 ps on 16 endpoints,
+hold +4.1 ps worst, 283 slew pins at SS, 1.58453e6 um of wire and 142.6 mW. Each
+whole run took 71 min at 10 jobs, beside other work.
 
 Our own checks
 ==============
@@ -160,3 +167,18 @@ On the flat SPEF of ``eco`` and the signed head's ``eco2`` (``make flat-spef``):
 * Flat timing, shift: hold -227.1 ps at SS, -190.1 ps at TT and -172.5 ps at
   FF on the 116 synchronizer first stages inside the heads, whose cut waits for
   the head's next rebuild; at TT 2 and at FF 163 top-to-top endpoints as well.
+
+The top's timing model (``scripts/check_model.tcl``, eco of 8db1e1e and its
+views) agrees with the top's own timing on every setup and hold arc within
+0.01 ps, and gives 43 clock-to-output arcs at SS and 192 at FF beyond 1% or
+2 ps, up to 22.0 ps early at ``reg_rdata[5]`` (SS). The skew schedule was
+generated again on this build (no sink scheduled).
+
+Not run
+=======
+
+The second ECO round (see above). The head's synchronizer shift cut waits for
+the head's next rebuild. The head 1 ``core_clk`` pin miss (1.9 ps) and the
+top's scan inputs into the heads' scan pins are not repaired, and the 310
+gcells of global-route overflow and the GRT-0703 of the round's buffering moves
+are not traced.

@@ -90,6 +90,7 @@ are in the files named in the last column.
    "top", "eco, second attempt", "a247abd", "ECO round stopped: DRT-1231 on the same pin, its flop's 5 nets routed again, route stalled at 2,027 violations; not reported or signed", "-312.8, -213.2 after four swap passes (the round's own extraction)", "-803.7 after the swaps", "+5.3; 54 + 122 ECO hold buffers", "", "2,027 router violations", "196 ECO slew buffers; 277 pins over the slew limit", "30_top_rebuilt_from_synthesis.rst"
    "top", "eco, third attempt, routed in sessions of its own", "8db1e1e", "ECO round, detailed route started again once after DRT-1231 (1,854 nets clean in 23 min), swaps, final report and GDS", "-34.06 (flow's report, 16 endpoints); -312.8, then -14.7 after one swap pass (the round's own extraction)", "-170.72", "+3.31; 54 + 122 ECO hold buffers", "", "0 router violations", "196 ECO slew buffers; 289 pins over the slew limit; 1,584,532 um of wire", "31_top_eco_round_in_two_sessions.rst"
    "top", "eco, sign-off", "bd70de8", "whole sign-off run, SIGNOFF FAIL (27 passed; drc and electrical failed on pending rows with nothing left under them, slack open)", "-34.1 (SS, 16 endpoints)", "-170.7", "met at every corner, both modes", "", "drc, lvs, macros and routing pass", "283 pins over the slew limit at SS", "31_top_eco_round_in_two_sessions.rst"
+   "top", "eco, sign-off again with the stale pending rows removed", "267727a", "whole sign-off run, SIGNOFF OPEN (28 passed; slack and electrical open)", "-34.1 (SS, 16 endpoints)", "-170.7", "+4.1, met at every corner, both modes", "", "drc, lvs, macros and routing pass", "283 pins over the slew limit at SS; 142.6 mW", "31_top_eco_round_in_two_sessions.rst"
    "top", "eco2", "8db1e1e", "second ECO round, stopped in repair_design (ORD-2018)", "-34.1 (sign-off's extraction of eco)", "-170.7", "+4.1", "", "", "", "31_top_eco_round_in_two_sessions.rst"
 
 The top run of commit 1b1066c reached detailed placement only after its rows

@@ -6,11 +6,11 @@ design = "design.json"
 patience = 3
 
 # the heads' hand-off views; CI synthesizes the top against views of the placed head
-# the signed variant: eco2, after the two ECO rounds on base's routed database (make top-eco),
-# or eco after the first, or base, the routed top as the flow leaves it (make TOP_SIGNED_VARIANT=base)
+# the signed variant: eco, after the first ECO round on base's routed database (make top-eco),
+# or eco2 after the second, or base, the routed top as the flow leaves it (make TOP_SIGNED_VARIANT=base)
 [vars]
 head_views = "build/views/mha_head"
-variant = "eco2"
+variant = "eco"
 
 [files]
 synth = "build/flow/mha_top/results/asap7/mha_top/base/1_2_yosys.v"

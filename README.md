@@ -8,11 +8,11 @@ The picture is the routed head partition (run `eco2` of `mha_head`, 77.8 x 153.5
 
 ![mha_top routed](runs/mha_top_routed.png)
 
-The second picture is the routed top after one ECO round (run `eco` of the top's flow files at 6ac4bab, built on the signed head's views, 452.5 x 283.6 um; run record 29; the top rebuilt from synthesis in run record 30 has no picture yet) as the flow's final report drew it: the four heads along the south edge, the regfile row and the write-buffer banks along the north edge, and the top's logic between them. `runs/mha_top_routed_clocks.png` shows its clock nets and `runs/mha_top_routed_units.png` its cells by unit.
+The second picture is the routed top after one ECO round (run `eco` of the top's flow files at 8db1e1e, rebuilt from synthesis on the signed head's LEF, 452.5 x 283.6 um; run record 31) as the flow's final report drew it: the four heads along the south edge, the regfile row and the write-buffer banks along the north edge, and the top's logic between them. `runs/mha_top_routed_clocks.png` shows its clock nets and `runs/mha_top_routed_units.png` its cells by unit.
 
 ## Status
 
-**Not signed off.** The head is rebuilt and signed on this checkout's RTL and constraints: SIGNOFF PASS, 28 checks, on its second rebuild (head flow files of c5c0a3a, run record 28). The top's last whole sign-off run (run `eco` of 6ac4bab, run record 29) read SIGNOFF FAIL with 22 checks passed, and its lvs, macros and drc faults at the heads' edges came from a synthesis database that carried the head LEF of the head's first rebuild. The top has since been rebuilt from synthesis on the signed head's LEF (flow files of a618ddf, run record 30): the floorplan stamp now follows the synthesis stamp, global route left 310 gcells over, detailed routing finished clean in 68 min (setup -118.39 ps in the flow's report), and the sign-off's `macros` and `lvs` checks alone pass on that routed database. Its first ECO round (margins of ce0acd8) stopped in its route on DRT-1231 and its fallback, which routed every net again, ended at 5,570 violations and -1,718.6 ps; it was stopped and not signed. The round now reroutes only the named cell's nets and repairs slew without a margin (a247abd); its second attempt stopped on the same pin, rerouted that flop's 5 nets and got past pin access, but its route stalled at 2,027 violations with setup at -213.2 ps after its swap passes, so it was stopped too, and no whole sign-off run exists on the rebuilt top. Hold passes at every corner in both modes on the last signed-off top, and clocks, grid, power, ir, placement, crossings, gate-level runs, mutants and coverage pass there.
+**Not signed off.** The head is rebuilt and signed on this checkout's RTL and constraints: SIGNOFF PASS, 28 checks, on its second rebuild (head flow files of c5c0a3a, run record 28). The top is rebuilt from synthesis on the signed head's LEF (flow files of a618ddf, run record 30) and has one ECO round (run `eco`, flow files of 8db1e1e, run record 31). That round now routes in a session of its own and starts again in a new session when the router stops on a pin without an access point (DRT-1231), which took its route from a stall at 2,027 violations to clean in 23 min. Its whole sign-off run (run record 31) passes every check but two: setup at SS misses by 34.1 ps on 16 of 33,776 endpoints, and 283 pins at SS are over the slew limit, most of them on nets whose loads lie about 110 um apart in the band between the heads and the buffer macros; both stand in pending rows, so the top reads SIGNOFF OPEN (28 checks passed), not PASS. `lvs`, `macros` and `drc` now pass on the top (the stale head LEF of run record 29 was their cause), and hold passes at every corner in both modes. A second ECO round stopped in its slew repair with ORD-2018 and has not run.
 
 This checkout mends three design faults, each with a test that fails on the RTL before the mend (commit ae7f052) and passes on it (commit f619c75): a head's own Err could go between the two DRS beats of a read, a head offered a request toward the top in the first `core_clk` cycle of a core reset, and a CONTROL bit cleared and set again while two heads' writes waited for each other's snoop responses hung both links. The head's link budgets now count from its link registers' mean arrival, as the interface specification does (850 ps each way at its pins, 800 ps at the top's ports plus the top's port buffer). The SRAM clock pins now count in the `core_clk` skew of our tree check and skew schedule, and `make signoff` fails unless every level's verdict reads SIGNOFF PASS. Each figure in the table names its run and commit; figures of cb21c30 are of the previous top.
 
@@ -25,7 +25,8 @@ The table holds the specification's targets against what has been measured. "Not
 | head link inputs | 850 ps after the link registers' mean arrival at the head's pins | met within the setup figure above (the first rebuild missed by 3.5 ps on 79 inputs, run record 28) | `mha_head` eco2, head flow files of c5c0a3a |
 | top after the tree | 1.25 ns; hold 0 | setup -8.02 ps, hold +0.59 ps (placement parasitics, both corners), 2,219 hold buffers; `core_clk` registers 475.5 to 528.7 ps | `mha_top` base, flow files of a618ddf, rebuilt from synthesis (run record 30) |
 | top global route | no overflow; 1.25 ns | 310 gcells over after 10 iterations (M4 134, M6 88, M2 65); setup +11.55 ps after repair on global-route parasitics; `core_clk` registers 493.7 to 548.8 ps on the clock nets' own routes | `mha_top` base, flow files of a618ddf (run record 30) |
-| top routed | 1.25 ns; hold 0 | rebuilt top after detailed routing -118.39 ps (flow's extraction), no ECO round finished (run record 30); previous top after one ECO round, whole sign-off run: setup -1.4 ps at SS (1 endpoint), hold met at every corner in both modes | flow report, `mha_top` base of a618ddf; sign-off `slack`, `mha_top` eco of 6ac4bab (run record 29) |
+| top routed | 1.25 ns; hold 0 | after one ECO round, whole sign-off run: **setup -34.1 ps at SS on 16 endpoints (TNS -170.7 ps), missed**; hold met at every corner in both modes; before the round -118.39 ps (flow's extraction, run record 30) | sign-off `slack`, `mha_top` eco of 8db1e1e (run record 31) |
+| slew and capacitance, top | 320 ps of slew; Liberty's capacitance limits | **283 pins over the slew limit at SS (184 at TT, 180 at FF), worst 833 ps, missed**; capacitance met | sign-off `electrical`, `mha_top` eco of 8db1e1e (run record 31) |
 | throughput, four heads, half reads, each line requested once per 256 requests, no snoop, no eviction | at least 980 lines per 1,000 core cycles | 1001 | `test=workload` (`lines_per_kcycle`), 546ddbb |
 | throughput, four heads, half reads, each write snooping one holder, no eviction | at least 980 | 999 | `test=workload` (`snooping_lines_per_kcycle`), 546ddbb |
 | throughput, four heads, half reads, every request to a new line, each read evicting | at least 980 | **912, missed** | `test=workload` (`evicting_lines_per_kcycle`), 546ddbb |
@@ -37,15 +38,15 @@ The table holds the specification's targets against what has been measured. "Not
 | cells, top's own (synthesized) | 18,000 planned; at most 54,000 without buffers and ties | 53,405 against the bound (59,520 synthesized); by unit in `runs/cells_by_unit.txt` (older RTL) | sign-off `--only size`, f619c75 |
 | utilization, SLVT, hold buffers, head | 58% at the start; SLVT at most 35%; hold buffers under 8% | 58% at the start, 70.4% routed; SLVT 6.2%; hold buffers 7.65% (7,686) | `scripts/check_cells.tcl`, `mha_head` eco2, head flow files of c5c0a3a |
 | clock insertion and skew, head | 250 ps of core_clk and 400 ps of head_clk inside the head; skew 80 ps | core_clk 192.9 to 235.8 ps, skew 43.0 ps; head_clk 188.7 to 251.7 ps, skew 63.0 ps (extracted, after the ECO rounds) | `scripts/check_tree.tcl`, `mha_head` eco2, head flow files of c5c0a3a |
-| clock insertion and skew, top and across the hierarchy, SRAM clock pins included | 595 ps; 80 ps (100 ps across the hierarchy); head pins at most 300 ps | top registers and SRAM pins 511.1 to 567.2 ps (56.1 ps), SRAM pins 546.5 to 567.2 ps, hierarchy 481.4 to 567.2 ps (85.9 ps); **heads 0 and 1 `core_clk` pins at 301.7 and 305.4 ps, missed** | `scripts/check_tree.tcl` on the flat SPEF, `mha_top` eco of 6ac4bab |
-| static IR drop | 1.0% head, 2.0% top | head 0.26%; top passes (`power`, whole run) | sign-off `ir`, `power`, eco of 6ac4bab |
-| DRC, LVS, routing | clean | head: 0 DRC markers beyond the stock rules, LVS and routing pass; rebuilt top (base of a618ddf): 0 router violations, `lvs` and `macros` pass, `drc` not run; previous top (eco of 6ac4bab): 11 M3.S.6 markers | sign-off `drc`, `lvs`, `macros` |
+| clock insertion and skew, top and across the hierarchy, SRAM clock pins included | 595 ps; 80 ps (100 ps across the hierarchy); head pins at most 300 ps | top registers and SRAM pins 507.8 to 570.8 ps (62.9 ps), SRAM pins 542.5 to 568.8 ps, hierarchy 475.5 to 570.8 ps (95.3 ps); **head 1's `core_clk` pin at 301.9 ps, missed** (heads 0, 2, 3 at 299.3, 289.8, 284.4 ps) | `scripts/check_tree.tcl` on the flat SPEF, `mha_top` eco of 8db1e1e |
+| static IR drop | 1.0% head, 2.0% top | head 0.26%; top passes (`power`, whole run) | sign-off `ir`, `power`, eco of 8db1e1e |
+| DRC, LVS, routing | clean | head: 0 DRC markers beyond the stock rules, LVS and routing pass; top after its ECO round: `drc` (267 of 1,334 windows), `lvs`, `macros` and `routing` pass, 0 router violations | sign-off `drc`, `lvs`, `macros`, `routing`, eco of 8db1e1e |
 | RTL line and branch coverage | at least 90% | 100%, 100% | sign-off `coverage`, 546ddbb |
 | mutants caught, top | 85% of 30, 70% of 20 in control | 90% (27 of 30), 95% (19 of 20); survivors 2, 7, 18 and 94 | sign-off `mutants`, 546ddbb |
 | mutants caught, head | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 90% (18 of 20) | sign-off `mutants`, `mha_head` eco2, head flow files of c5c0a3a |
-| gate-level runs | every run from four starts, both netlists | head 22 of 22; top 24 of 24 | sign-off `gatesim`, eco of 6ac4bab |
+| gate-level runs | every run from four starts, both netlists | head 22 of 22; top 24 of 24 | sign-off `gatesim`, eco of 8db1e1e |
 | core reset at the head's boundary | nothing offered toward the top from the first `core_clk` edge of a core reset of any width | 5 of 5 cases on the RTL and on the synthesized head netlist; all 5 fail on the head RTL of ae7f052 | `scripts/head_reset_sim.sh`, f619c75 |
-| scan shift through every chain | every chain of both levels | head 4 of 4 on its final netlist, and the core reset check 5 of 5 on it; top with its heads 23 of 23 | `scripts/shift_sim.sh`, eco of 6ac4bab |
+| scan shift through every chain | every chain of both levels | head 4 of 4 on its final netlist, and the core reset check 5 of 5 on it; top with its heads 23 of 23 | `scripts/shift_sim.sh`, eco of 8db1e1e |
 | protocol models | under 5 minutes each | 153 s and 46 s, no error | `make model`, a6daf08 |
 
 ## What is closed and what is open
@@ -60,17 +61,17 @@ Closed:
 - The hand-off target (`make handoff`) and the head's committed views in `handoff/`.
 
 Open (each is in `signoff/pending` or in the review table):
-- The top is not signed off. Its last whole sign-off run (run `eco` of 6ac4bab, run record 29) failed on setup (-1.4 ps, one endpoint into the bank-1 write buffer macro's address), on slew (217 pins at SS, worst 1.287 ns, on a net of one of the ECO round's own buffers whose route wandered 76 um across the rows, 12.6 kOhm and 78 fF), on capacitance (one tree-stage hold buffer, 26.9 fF), on lvs and macros (the stale head LEF in its synthesis database) and on drc (11 M3.S.6 markers at head 2's north edge). The top rebuilt from synthesis (run record 30) passes `macros` and `lvs` before its ECO round; `drc` has not run on it. Its first ECO round failed in routing (DRT-1231, then 5,570 violations after routing every net again); the second attempt got past the same DRT-1231 by rerouting that flop's nets, then stalled at 2,027 router violations (not read yet), and the 12.6 kOhm detour that the slew margin was meant for is not mended. The round's setup repair runs without its buffering moves, since with them it stopped on GRT-0703, whose cause inside the resizer was not traced. A second ECO round, the skew schedule and the analyses have not run on a rebuilt top.
-- Our own checks on the top of run record 29: the tree check fails on heads 0 and 1, whose `core_clk` pins sit at 301.7 and 305.4 ps against 300 ps (the tree stage aimed them at 274.7 ps on placement parasitics); flat timing of the hierarchy fails functional setup at SS on three paths from the top's scan inputs into head scan inputs (worst -57.4 ps, `scan_in[10]` into head 2), functional hold at FF on 7 memory-controller data inputs (worst -2.3 ps), and shift hold at every corner, worst -231.7 ps at SS on 116 paths inside the heads. Those are traced: one test clock reaches the heads' `core_clk` pins 270 to 325 ps after the root and their `head_clk` pins 29 to 39 ps after it, so the 29 synchronizer first stages a head that capture on `core_clk` miss hold. They belong to the class of first stages that the top already cuts in shift with a proof, and flat timing now carries the head's shift cuts over to each head, but the head's own constraints keep them timed until its next rebuild, because its ECO rounds read them; with the cut in a scratch copy the head's proof passes (60 of 60) and flat shift hold reads +12.7 ps at SS and -6.9 and -11.0 ps at TT and FF on memory-controller inputs. The tree stage of run record 30 aimed the head pins at 271.3 ps, below the new 288 ps cap, so the routed pins may again pass 300 ps. The floorplan (26 of 26), cell, shift exception (1,461 of 1,461) and shift simulation (23 of 23 chains) checks pass.
+- The top is not signed off. Its whole sign-off run on `eco` of 8db1e1e (run record 31) misses setup at SS by 34.1 ps on 16 endpoints (worst `u_mc_port0.b_stored` to `g_dispatch[1].u_s2m_dispatch.data_n[102]`) and has 283 pins over the slew limit at SS, worst 833 ps. 66 of the slew nets have loads spread over 90 to 144 um, in the band between the heads and the buffer macros where global routing left 310 gcells over (not traced); they are driven by the flow's placement buffers and by the ECO round's own slew buffers, which the round placed on estimates that the routes did not keep. The round's setup repair runs without its buffering moves, since with them it stopped on GRT-0703, whose cause inside the resizer was not traced. The second ECO round, which would repair both on the routed extraction, stopped in its slew repair with ORD-2018: scratch sessions show that it follows the round's shift hold pass, whose mode switches clear the timer and read the extraction again while the router's incremental mode is open: without them the round's slew repair passes on the same database. The first round made the same switches on `base` without the crash, and why was not traced. The round also buffers `scan_out[22]` again in every round, since that port shares its net with two logic cells. Why the SE pin of `g_assembly[2].u_write_assembly.high_half[120]` has no access point in the first route session was not traced. The skew schedule and the analyses have not run on the rebuilt top.
+- Our own checks on the top of run record 31 (eco of 8db1e1e with the signed head, on one flat SPEF): the tree check fails on head 1, whose `core_clk` pin sits at 301.9 ps against 300 ps (the tree stage aimed the pins at 271.3 ps on placement parasitics, and routing added 13 to 31 ps); flat timing fails functional setup at SS on the top's own 16 endpoints (-34.1 ps, as the sign-off) and on three paths from the top's scan inputs into head scan inputs (worst -103.2 ps, `scan_in[14]` into head 3, and -13.4 ps at TT), functional hold at FF on 3 endpoints (worst -0.8 ps, `mc0_rsp_data[77]`), and shift hold at every corner: -227.1 ps at SS on the 116 synchronizer first stages inside the heads, and at FF on 163 memory-controller inputs into the top's scan flops as well (worst -11.8 ps). The first are traced: one test clock reaches the heads' `core_clk` pins about 250 ps after their `head_clk` pins, so the 29 synchronizer first stages a head that capture on `core_clk` miss hold. They belong to the class of first stages that the top already cuts in shift with a proof, and flat timing carries the head's shift cuts over to each head, but the head's own constraints keep them timed until its next rebuild, because its ECO rounds read them; with the cut in a scratch copy the head's proof passes (60 of 60). The floorplan (26 of 26), cell (hold buffers 4.11%, SLVT 14.1%), shift exception (1,465 of 1,465) and shift simulation (23 of 23 chains) checks pass.
 - The memory controllers' response data inputs needed about 100 ps of hold each at the tree stage of 94eb767 (run record 27), because their budget counts from the mean arrival with 5% derates on both sides and the u_mc_port1 registers were among the top's latest. It is not fixed at its cause: the rebuild of this checkout took 2,257 hold buffers at its tree stage, most of them HB delay cells at these ports, and flat timing still reads -2.3 ps at FF there.
 - Throughput with evictions misses the requirements' rate: 912 lines per 1,000 core cycles with four heads whose every request goes to a new line, and 671 `drs` beats per 1,000 `head_clk` cycles for one head reading new lines (both `test=workload` and `test=one_head_rate`, 546ddbb). The first is lost to refusals for a full hazard set, the second to the head's link side, which takes one S2M message per `head_clk` for each eviction's BISnp as well as the read data. In the same traffic single reads waited up to 3.15 us after their data had come back from the MC while younger reads went past; this is not traced and no bench check bounds a read's wait.
 - No bench run at the top's ports has a core reset shorter than a `core_clk` period, because the MC model misses such a pulse and the host agent keeps its requests through it. The head's boundary in such a pulse is checked on its own.
 - The top's mutants survive in 2, 7, 18 and 94; of these, two are equivalent, one changes an order that the interface leaves free, and two change when one crossing leaves its reset handshake, which the other crossings hide (reasoning only, run records 7 and 26).
 - After a core reset a link port can still take a transfer for up to four `head_clk` edges (review row C10).
-- The timing models put clock-to-output times too early at ports with a long wire inside the block (head `scan_out[2]` by 11.2 ps at SS on cb21c30's head).
+- The timing models put clock-to-output times too early at ports with a long wire inside the block: head `scan_out[2]` by 11.2 ps at SS on cb21c30's head, and the top's model of eco of 8db1e1e 43 arcs at SS and 192 at FF beyond the check's tolerance, up to 22.0 ps (`reg_rdata[5]`, SS); setup and hold arcs agree within 0.01 ps (`scripts/check_model.tcl`).
 - `make signoff` has not run as one command from an empty build folder. On this machine the head took about 2 h from synthesis through both ECO rounds and its views (8 threads) and 15 min for its whole sign-off run; the top took 2 h 39 min to its final report on cb21c30, 63 min for one ECO round and 56 min for its sign-off run. The chain is therefore run as `make signoff-head`, then `make signoff-top` on the build folder that the first left.
 
-`runs/signoff.csv` is written by `signoff run ... --record`: it holds the head's figures of its whole run on the head flow files of c5c0a3a and the top's of its whole run on `eco` of cb21c30 (the whole run on `eco` of 6ac4bab failed and was not recorded).
+`runs/signoff.csv` is written by `signoff run ... --record`: it holds the head's figures of its whole run on the head flow files of c5c0a3a and the top's of its whole run on `eco` of 8db1e1e (started at commit 267727a, SIGNOFF OPEN: 28 checks passed, slack and electrical open under their pending rows).
 
 ## Running it
 
@@ -90,7 +91,7 @@ It runs the sign-off's function checks (lock, design, bench, coverage, mutants) 
 | `make head-views-cts`, then a top target with `HEAD_BUILD_VIEWS=build/views/mha_head_cts` | the top placed, clocked and routed on estimates from the head's clock-tree database, beside the head's own routing; the top's ECO round, GDS, views and sign-off still read the signed head's views |
 | `make cells-by-unit` | both levels synthesized again with every module kept, their cells by unit against the flow's flat count and the sign-off's size figures, into `runs/cells_by_unit.txt` |
 | `make top-route-report` | the routed top's pictures in `runs/` |
-| `make top-eco` | the top's two ECO rounds on its routed database (`eco`, then `eco2` on the sign-off's extraction of the first): port buffers, hold in shift on scan and reset paths, slew, capacitance, setup and hold repair, incremental routing, threshold voltage swaps on its own extraction |
+| `make top-eco` | the top's ECO rounds on its routed database up to the signed variant (`TOP_SIGNED_VARIANT`, `eco` by default): port buffers, hold in shift on scan and reset paths, slew, capacitance, setup and hold repair and global routing in one session, then detailed routing in another, run again in a new session when the router stops on a pin without an access point, and threshold voltage swaps on its own extraction; `eco2`, a second round on the sign-off's extraction of the first, stops in its slew repair (ORD-2018) |
 | `make head-final`, `make head-eco` | the head to GDS, then its two ECO rounds on the routed database |
 | `make head-views` | the head's LEF abstract, Liberty per corner (one corner a session), netlist, SPEF and GDS |
 | `make handoff` | every hand-off view of both levels from their signed builds into `build/handoff/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, and the SDC of both modes resolved on the layout; then the skew schedule |
