@@ -58,18 +58,18 @@ Closed:
 - Constraints by mode for both levels, the flow with our own hooks, scan swap and stitching at both levels, the shift simulation and the four-state reset check.
 - The head partition signed off on this checkout's RTL and constraints: rebuilt from synthesis through two scripted ECO rounds and its hand-off views, and a whole sign-off run with SIGNOFF PASS (28 checks, head flow files of c5c0a3a, views committed with it), with our floorplan, tree, cell, shift and core reset checks passing on it; the model check finds 2 clock-to-output arcs at SS and 9 at FF beyond its tolerance (scan_out[2] up to 11.2 ps, listed open).
 - Our own checks of what the sign-off does not judge: flat timing (`scripts/flat_timing.tcl`), clock insertion and skew at each level and across the hierarchy with the SRAM clock pins in the skew (`scripts/check_tree.tcl`, seen to fail on an early macro clock in `make skew-fixture`), hold-buffer and SLVT shares and utilization (`scripts/check_cells.tcl`), the timing models against their level (`scripts/check_model.tcl`), each seen to fail on a bad input.
-- The hand-off target (`make handoff`) and the head's committed views in `handoff/`.
+- The hand-off target (`make handoff`) and the committed views of both levels in `handoff/` (the top's from `eco` of 8db1e1e); the skew schedule (`doc/skew_schedule.rst`, no sink scheduled) and the known-risk analyses (`doc/analyses.rst`) generated on that build.
 
 Open (each is in `signoff/pending` or in the review table):
-- The top is not signed off. Its whole sign-off run on `eco` of 8db1e1e (run record 31) misses setup at SS by 34.1 ps on 16 endpoints (worst `u_mc_port0.b_stored` to `g_dispatch[1].u_s2m_dispatch.data_n[102]`) and has 283 pins over the slew limit at SS, worst 833 ps. 66 of the slew nets have loads spread over 90 to 144 um, in the band between the heads and the buffer macros where global routing left 310 gcells over (not traced); they are driven by the flow's placement buffers and by the ECO round's own slew buffers, which the round placed on estimates that the routes did not keep. The round's setup repair runs without its buffering moves, since with them it stopped on GRT-0703, whose cause inside the resizer was not traced. The second ECO round, which would repair both on the routed extraction, stopped in its slew repair with ORD-2018: scratch sessions show that it follows the round's shift hold pass, whose mode switches clear the timer and read the extraction again while the router's incremental mode is open: without them the round's slew repair passes on the same database. The first round made the same switches on `base` without the crash, and why was not traced. The round also buffers `scan_out[22]` again in every round, since that port shares its net with two logic cells. Why the SE pin of `g_assembly[2].u_write_assembly.high_half[120]` has no access point in the first route session was not traced. The skew schedule (`doc/skew_schedule.rst`, no sink scheduled) and the known-risk analyses (`doc/analyses.rst`) are generated on this build.
+- The top is not signed off. Its whole sign-off run on `eco` of 8db1e1e (run record 31) misses setup at SS by 34.1 ps on 16 endpoints (worst `u_mc_port0.b_stored` to `g_dispatch[1].u_s2m_dispatch.data_n[102]`) and has 283 pins over the slew limit at SS, worst 833 ps. 66 of the slew nets have loads spread over 90 to 144 um, in the band between the heads and the buffer macros where global routing left 310 gcells over (not traced); they are driven by the flow's placement buffers and by the ECO round's own slew buffers, which the round placed on estimates that the routes did not keep. The round's setup repair runs without its buffering moves, since with them it stopped on GRT-0703, whose cause inside the resizer was not traced. The second ECO round, which would repair both on the routed extraction, stopped in its slew repair with ORD-2018: scratch sessions show that it follows the round's shift hold pass, whose mode switches clear the timer and read the extraction again while the router's incremental mode is open: without them the round's slew repair passes on the same database. The first round made the same switches on `base` without the crash, and why was not traced. The round also buffers `scan_out[22]` again in every round, since that port shares its net with two logic cells. Why the SE pin of `g_assembly[2].u_write_assembly.high_half[120]` has no access point in the first route session was not traced.
 - Our own checks on the top of run record 31 (eco of 8db1e1e with the signed head, on one flat SPEF): the tree check fails on head 1, whose `core_clk` pin sits at 301.9 ps against 300 ps (the tree stage aimed the pins at 271.3 ps on placement parasitics, and routing added 13 to 31 ps); flat timing fails functional setup at SS on the top's own 16 endpoints (-34.1 ps, as the sign-off) and on three paths from the top's scan inputs into head scan inputs (worst -103.2 ps, `scan_in[14]` into head 3, and -13.4 ps at TT), functional hold at FF on 3 endpoints (worst -0.8 ps, `mc0_rsp_data[77]`), and shift hold at every corner: -227.1 ps at SS on the 116 synchronizer first stages inside the heads, and at FF on 163 memory-controller inputs into the top's scan flops as well (worst -11.8 ps). The first are traced: one test clock reaches the heads' `core_clk` pins about 250 ps after their `head_clk` pins, so the 29 synchronizer first stages a head that capture on `core_clk` miss hold. They belong to the class of first stages that the top already cuts in shift with a proof, and flat timing carries the head's shift cuts over to each head, but the head's own constraints keep them timed until its next rebuild, because its ECO rounds read them; with the cut in a scratch copy the head's proof passes (60 of 60). The floorplan (26 of 26), cell (hold buffers 4.11%, SLVT 14.1%), shift exception (1,465 of 1,465) and shift simulation (23 of 23 chains) checks pass.
-- The memory controllers' response data inputs needed about 100 ps of hold each at the tree stage of 94eb767 (run record 27), because their budget counts from the mean arrival with 5% derates on both sides and the u_mc_port1 registers were among the top's latest. It is not fixed at its cause: the rebuild of this checkout took 2,257 hold buffers at its tree stage, most of them HB delay cells at these ports, and flat timing still reads -2.3 ps at FF there.
+- The memory controllers' response data inputs needed about 100 ps of hold each at the tree stage of 94eb767 (run record 27), because their budget counts from the mean arrival with 5% derates on both sides and the u_mc_port1 registers were among the top's latest. It is not fixed at its cause: the top rebuilt from synthesis took 2,219 hold buffers at its tree stage (run record 30), most of them HB delay cells at these ports, and flat timing still reads -0.8 ps at FF there on the top of run record 31.
 - Throughput with evictions misses the requirements' rate: 912 lines per 1,000 core cycles with four heads whose every request goes to a new line, and 671 `drs` beats per 1,000 `head_clk` cycles for one head reading new lines (both `test=workload` and `test=one_head_rate`, 546ddbb). The first is lost to refusals for a full hazard set, the second to the head's link side, which takes one S2M message per `head_clk` for each eviction's BISnp as well as the read data. In the same traffic single reads waited up to 3.15 us after their data had come back from the MC while younger reads went past; this is not traced and no bench check bounds a read's wait.
 - No bench run at the top's ports has a core reset shorter than a `core_clk` period, because the MC model misses such a pulse and the host agent keeps its requests through it. The head's boundary in such a pulse is checked on its own.
 - The top's mutants survive in 2, 7, 18 and 94; of these, two are equivalent, one changes an order that the interface leaves free, and two change when one crossing leaves its reset handshake, which the other crossings hide (reasoning only, run records 7 and 26).
 - After a core reset a link port can still take a transfer for up to four `head_clk` edges (review row C10).
 - The timing models put clock-to-output times too early at ports with a long wire inside the block: head `scan_out[2]` by 11.2 ps at SS on cb21c30's head, and the top's model of eco of 8db1e1e 43 arcs at SS and 192 at FF beyond the check's tolerance, up to 22.0 ps (`reg_rdata[5]`, SS); setup and hold arcs agree within 0.01 ps (`scripts/check_model.tcl`).
-- `make signoff` has not run as one command from an empty build folder. On this machine the head took about 2 h from synthesis through both ECO rounds and its views (8 threads) and 15 min for its whole sign-off run; the top took 2 h 39 min to its final report on cb21c30, 63 min for one ECO round and 56 min for its sign-off run. The chain is therefore run as `make signoff-head`, then `make signoff-top` on the build folder that the first left.
+- `make signoff` has not run as one command from an empty build folder. On this machine the head took about 2 h from synthesis through both ECO rounds and its views (8 threads) and 15 min for its whole sign-off run; the top took 2 h 39 min to its final report on cb21c30, and on 8db1e1e 97 min for its ECO round with its final report and GDS (14 threads) and 71 min for its whole sign-off run (10 jobs). The chain is therefore run as `make signoff-head`, then `make signoff-top` on the build folder that the first left.
 
 `runs/signoff.csv` is written by `signoff run ... --record`: it holds the head's figures of its whole run on the head flow files of c5c0a3a and the top's of its whole run on `eco` of 8db1e1e (started at commit 267727a, SIGNOFF OPEN: 28 checks passed, slack and electrical open under their pending rows).
 
