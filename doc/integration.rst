@@ -15,7 +15,7 @@ Views
 ``make handoff`` writes every view of both levels into ``build/handoff/mha_head/``
 and ``build/handoff/mha_top/``, from the signed builds: the head after its second
 ECO round (``eco2``) and the top's signed variant (``TOP_SIGNED_VARIANT``, now
-``eco2``). It also writes the skew schedule.
+``eco``, after its first ECO round). It also writes the skew schedule.
 
 =============  =========================================  ==============================================
 view           file, for each level                       written by
@@ -52,9 +52,10 @@ and the sign-off compares them with those of every ``make handoff`` (its
 ``rebuilt`` check). The GDS, netlist and SPEF are listed in ``handoff/MANIFEST``
 with the size and SHA-256 of the signed build, and with the commit that built it.
 ``make handoff-update`` writes both from ``build/handoff``. The head's committed
-views come from ``eco2`` built at cb21c30. The top's are not committed yet: they
-will be written from the signed top, which is being rebuilt on the signed head's
-views.
+views come from its ``eco2`` and the top's from its ``eco``, each named in
+``handoff/MANIFEST`` with the commit that built it. The top's build is not signed
+off: its whole sign-off run reads SIGNOFF OPEN, with setup and slew misses in
+pending rows, as the README states.
 
 ``scripts/check_model.tcl`` compares a level's timing model with that level's own
 timing on its netlist and SPEF, arc by arc, at one corner: the setup and hold
