@@ -198,7 +198,7 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/gds.hash
 
 # ECO on the routed top
 # Two rounds: eco on base's routed database, and eco2 on eco's, each with the sign-off's
-# extraction of the database it starts from (top_eco.tcl). The second repairs what the
+# extraction of the database it starts from (top_eco_shift.tcl, top_eco.tcl). The second repairs what the
 # first left on parasitics that include the first's own cells and wires, as the head's
 # second round does.
 TOP_ECO = $(TOP_WORK)/results/asap7/mha_top/eco
@@ -213,10 +213,23 @@ TOP_ECO2_SPEF = $(BUILD)/signoff/top_eco_parasitics/parasitics
 TOP_SIGNED_VARIANT ?= eco
 TOP_SIGNED = $(TOP_WORK)/results/asap7/mha_top/$(TOP_SIGNED_VARIANT)
 TOP_SIGNED_STAMP = $(TOP_STAMPS)/$(if $(filter eco eco2,$(TOP_SIGNED_VARIANT)),$(TOP_SIGNED_VARIANT),gds).hash
-TOP_ECO_INPUTS = flow/scripts/top_eco.tcl flow/scripts/top_eco_route.tcl \
+TOP_ECO_INPUTS = flow/scripts/top_eco_shift.tcl flow/scripts/top_eco.tcl \
+  flow/scripts/top_eco_common.tcl flow/scripts/top_eco_route.tcl \
   flow/scripts/top_grt_pre.tcl flow/scripts/top_m7_check.tcl constraints/mha_top_func.sdc \
   constraints/mha_top_shift.sdc \
   $(HEAD_VIEW_FILES)
+
+# The repairs of a round, in two sessions: hold in shift (top_eco_shift.tcl), then the
+# functional repairs and the global route (top_eco.tcl). Arguments: the variant, its
+# results folder, the folder of the database it starts from and the sign-off's
+# extraction of that database.
+define top_eco_repair
+	rm -f $(abspath $(2))/6_0_eco_*.odb $(abspath $(2))/6_0_eco_before.tcl
+	$(TOP_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(abspath flow/scripts/top_eco_shift.tcl) \
+	  RUN_LOG_NAME_STEM=6_0_eco_shift TOP_ECO_FROM=$(abspath $(3)) TOP_ECO_SPEF_DIR=$(abspath $(4))
+	$(TOP_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(abspath flow/scripts/top_eco.tcl) \
+	  RUN_LOG_NAME_STEM=6_0_eco TOP_ECO_FROM=$(abspath $(3)) TOP_ECO_SPEF_DIR=$(abspath $(4))
+endef
 
 # Detailed routing of a round (top_eco_route.tcl), each attempt in a session of its own:
 # an attempt that stops on a pin without an access point leaves the database with that
@@ -247,16 +260,12 @@ $(TOP_STAMPS)/eco2.hash: $(TOP_STAMPS)/eco.hash top-force
 
 $(TOP_ECO)/6_1_fill.odb: $(TOP_STAMPS)/eco.hash | $(TOP_RESULTS)/6_final.odb
 	$(SIGNOFF) run signoff/mha_top.toml -D variant=base --only parasitics --out $(BUILD)/signoff/top_parasitics
-	rm -f $(TOP_ECO)/6_0_eco_*.odb
-	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/scripts/top_eco.tcl) RUN_LOG_NAME_STEM=6_0_eco \
-	  TOP_ECO_FROM=$(abspath $(TOP_RESULTS)) TOP_ECO_SPEF_DIR=$(abspath $(TOP_ECO_SPEF))
+	$(call top_eco_repair,eco,$(TOP_ECO),$(TOP_RESULTS),$(TOP_ECO_SPEF))
 	$(call top_eco_route,eco,$(TOP_ECO),$(TOP_RESULTS))
 
 $(TOP_ECO2)/6_1_fill.odb: $(TOP_STAMPS)/eco2.hash | $(TOP_ECO)/6_final.gds
 	$(SIGNOFF) run signoff/mha_top.toml -D variant=eco --only parasitics --out $(BUILD)/signoff/top_eco_parasitics
-	rm -f $(TOP_ECO2)/6_0_eco_*.odb
-	$(TOP_ORFS) FLOW_VARIANT=eco2 run RUN_SCRIPT=$(abspath flow/scripts/top_eco.tcl) RUN_LOG_NAME_STEM=6_0_eco \
-	  TOP_ECO_FROM=$(abspath $(TOP_ECO)) TOP_ECO_SPEF_DIR=$(abspath $(TOP_ECO2_SPEF))
+	$(call top_eco_repair,eco2,$(TOP_ECO2),$(TOP_ECO),$(TOP_ECO2_SPEF))
 	$(call top_eco_route,eco2,$(TOP_ECO2),$(TOP_ECO))
 
 $(TOP_WORK)/results/asap7/mha_top/%/6_final.gds: $(TOP_WORK)/results/asap7/mha_top/%/6_1_fill.odb

@@ -1,90 +1,36 @@
-# Timing repair on the routed top, first part: the repairs and their global routes
-# Run through the flow's 'make run' in its own variant, once on the routed database
-# (eco) and once more on the result of that round (eco2). It reads the database of
-# TOP_ECO_FROM and the sign-off's extraction of it (TOP_ECO_SPEF_DIR with SS.spef and
-# FF.spef), buffers again any port whose buffer setup repair took away, repairs hold in
-# shift, then slew, capacitance, setup and hold, legalizes the new and resized cells,
-# routes the touched nets globally and writes 6_0_eco_grt.odb of its own variant, with
-# the touched nets unwired and their guides in the database. top_eco_route.tcl routes them
-# in detail, in a session of its own.
+# Timing repair on the routed top, second session: the functional repairs and their
+# global routes
+# Run through the flow's 'make run' in the round's variant, after top_eco_shift.tcl. It
+# reads that session's 6_0_eco_shift.odb, the round's start from 6_0_eco_before.tcl and the
+# sign-off's extraction of the database that the round started from (TOP_ECO_SPEF_DIR),
+# checks that the shift hold pass cost no functional setup, buffers again any port whose
+# buffer setup repair took away, repairs slew and capacitance, puts repeaters on the nets
+# that are still over the slew limit on the extraction, repairs setup and hold, legalizes
+# the new and resized cells, routes the touched nets globally and writes 6_0_eco_grt.odb
+# of its own variant, with the touched nets unwired and their guides in the database.
+# top_eco_route.tcl routes them in detail, in a session of its own. The timer reads only
+# the functional constraints here and is never cleared (top_eco_shift.tcl says why).
 
-set script_dir [file dirname [file normalize [info script]]]
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source [file join [file dirname [file normalize [info script]]] top_eco_common.tcl]
 
-set source_dir $::env(TOP_ECO_FROM)
-read_db $source_dir/6_final.odb
+top_eco_open $::env(RESULTS_DIR)/6_0_eco_shift.odb
 set block [ord::get_db_block]
-# The wire RC of the flow's stages, which the repairs estimate new and changed nets by
-# (repair_design stopped with RSZ-0089 without it, on the routed top of 09a0185).
-if {[info exists ::env(LAYER_PARASITICS_FILE)] && $::env(LAYER_PARASITICS_FILE) ne ""} {
-  source $::env(LAYER_PARASITICS_FILE)
-} else {
-  source $::env(PLATFORM_DIR)/setRC.tcl
-}
-
-remove_fillers
-# The router's settings of the global-route stage, without its clock split: the routed
-# tree stays as it is.
-set ::env(CLOCK_SPLIT_SPAN) 0
-source $script_dir/top_grt_pre.tcl
-global_route -start_incremental
-
-# Every net gets the estimate first and the extraction over it, so that the repairs
-# time the unchanged nets on the extraction and give each net that they make or change
-# an estimate from its placement. With the extraction alone they timed new nets without
-# wire (EST-0027), and on cb21c30 their own buffers ended 87 pins over the slew limit and
-# 9 over capacitance once routed (run record 17). The estimate comes once the router's
-# incremental mode is open: taken before it, the first port buffer stopped the round with
-# EST-0104 (inconsistent parasitics state) on the eco database of cb21c30 (run record 23).
-proc read_parasitics {} {
-  estimate_parasitics -placement
-  read_spef -corner slow $::env(TOP_ECO_SPEF_DIR)/SS.spef
-  read_spef -corner fast $::env(TOP_ECO_SPEF_DIR)/FF.spef
-}
-read_parasitics
-set ::clock_tree_built 1
-read_sdc constraints/mha_top_func.sdc
-set_propagated_clock [all_clocks]
+source [top_eco_snapshot_file]
+read_mode constraints/mha_top_func.sdc
 report_worst_slack -min -digits 1
 report_worst_slack -max -digits 1
 
-# Each cell's place and footprint before the repairs: a cell that keeps both is held in
-# place, and a resized one counts as changed, since its pins and width change. A cell
-# swapped to another threshold voltage keeps its footprint (the kit's three flavours of a
-# cell differ only in their implant layer, with the same outline and pin shapes), so it is
-# held too: on the routed top of 09a0185, 193 of the round's 227 resized cells were such
-# swaps. The router still routes their nets again, since it marks every net on a swapped
-# cell while its incremental mode is open.
-proc footprint {inst} {
-  set master [$inst getMaster]
-  regsub {_ASAP7_75t_(R|L|SL)$} [$master getName] {} cell
-  return [list [$inst getLocation] $cell [$master getWidth] [$master getHeight]]
-}
-set locations {}
-foreach inst [$block getInsts] {
-  dict set locations [$inst getName] [footprint $inst]
-}
-proc unchanged {inst} {
-  set name [$inst getName]
-  return [expr {[dict exists $::top_eco_locations $name]
-    && [dict get $::top_eco_locations $name] eq [footprint $inst]}]
-}
-set ::top_eco_locations $locations
-# Each signal net's pins before the repairs: pin swaps and gate clones change a net's
-# pins without moving or resizing the cells on it.
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  }
-  return [lsort $pins]
-}
-set net_pins_before {}
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set net_pins_before [$net getName] [net_pins $net]
-  }
+# Functional setup after the shift pass
+# The pass must cost no functional setup, and the round stops if it did.
+set setup_after [sta::worst_slack_cmd max]
+set tns_after [sta::total_negative_slack_cmd max]
+utl::info FLW 981 [format "functional setup around the shift pass: %.1f to %.1f ps, TNS %.1f to %.1f ps" \
+  [expr {$::top_eco_setup_before * 1e12}] [expr {$setup_after * 1e12}] \
+  [expr {$::top_eco_tns_before * 1e12}] [expr {$tns_after * 1e12}]]
+if {$setup_after < $::top_eco_setup_before - 1e-12 || $tns_after < $::top_eco_tns_before - 1e-12} {
+  utl::error FLW 982 "the shift hold pass made functional setup worse"
 }
 
 # Ports with no buffer
@@ -104,8 +50,15 @@ foreach bterm [$block getBTerms] {
       || [$bterm getName] in {scan_en test_mode}} {
     continue
   }
+  # An input port is bare while it meets a cell that is no buffer; an output port while
+  # its driver is none. A port on a net with logic loads keeps them on its buffer's
+  # output: judged by every cell on the net, scan_out[22] took a buffer again in every
+  # round (run record 31).
   set bare ""
   foreach iterm [$net getITerms] {
+    if {[$bterm getIoType] eq "OUTPUT" && ![$iterm isOutputSignal]} {
+      continue
+    }
     if {![string match BUF* [[[$iterm getInst] getMaster] getName]]
         && ![string match HB* [[[$iterm getInst] getMaster] getName]]} {
       set bare $iterm
@@ -117,11 +70,11 @@ foreach bterm [$block getBTerms] {
   lassign [$bare getAvgXY] found cell_x cell_y
   insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R \
     -location [list [expr {double($cell_x) / $dbu}] [expr {double($cell_y) / $dbu}]] \
-    -buffer_name eco_port_buffer_$port_buffers -net_name eco_port_net_$port_buffers
+    -buffer_name eco_port_buffer_$::env(FLOW_VARIANT)_$port_buffers -net_name eco_port_net_$::env(FLOW_VARIANT)_$port_buffers
   # The port's net keeps its routed wire to the cell's pin, which the new buffer now
   # takes, and the router then found no segment at a pin (GRT-0703 in the setup repair,
   # on the routed top of 2373185): both nets lose their wires and are routed again.
-  foreach changed [list $net [$block findNet eco_port_net_$port_buffers]] {
+  foreach changed [list $net [$block findNet eco_port_net_$::env(FLOW_VARIANT)_$port_buffers]] {
     if {$changed ne "NULL" && [$changed getWire] ne "NULL"} {
       odb::dbWire_destroy [$changed getWire]
     }
@@ -131,42 +84,6 @@ foreach bterm [$block getBTerms] {
 }
 utl::info FLW 975 "$port_buffers ports buffered again"
 
-# Hold in shift
-# The functional constraints hold scan_en at 0, so the paths that the scan flops capture
-# in shift (scan links, scan ports, reset removal) are repaired here under the shift
-# constraints. OpenSTA crashed in enqueueRefPinInputDelays with both modes in one session,
-# so the session's constraints are cleared and read again around this pass; sdc.tcl then
-# forgets the reference pins that it refuses to replace. A scan flop takes SI in shift,
-# so its D checks are off for the pass, which buffers no functional path.
-proc read_mode {sdc} {
-  sta::clear_sta
-  set ::clock_arrival::referenced {}
-  read_parasitics
-  read_sdc $sdc
-  set_propagated_clock [all_clocks]
-}
-set setup_before [sta::worst_slack_cmd max]
-set tns_before [sta::total_negative_slack_cmd max]
-
-read_mode constraints/mha_top_shift.sdc
-report_worst_slack -min -digits 1
-set scan_flops [get_lib_cells */SDF*]
-set_disable_timing -from CLK -to D $scan_flops
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-unset_disable_timing -from CLK -to D $scan_flops
-report_worst_slack -min -digits 1
-
-# Functional setup after the pass
-# The pass must cost no functional setup, and the round stops if it did.
-read_mode constraints/mha_top_func.sdc
-set setup_after [sta::worst_slack_cmd max]
-set tns_after [sta::total_negative_slack_cmd max]
-utl::info FLW 981 [format "functional setup around the shift pass: %.1f to %.1f ps, TNS %.1f to %.1f ps" \
-  [expr {$setup_before * 1e12}] [expr {$setup_after * 1e12}] [expr {$tns_before * 1e12}] [expr {$tns_after * 1e12}]]
-if {$setup_after < $setup_before - 1e-12 || $tns_after < $tns_before - 1e-12} {
-  utl::error FLW 982 "the shift hold pass made functional setup worse"
-}
-
 # Slew, capacitance and setup, then hold at both corners
 # The nets that the repairs change have no extracted parasitics until the final report
 # extracts them again; the resizer estimates them in the meantime.
@@ -175,22 +92,13 @@ if {$setup_after < $setup_before - 1e-12 || $tns_after < $tns_before - 1e-12} {
 # one clone, an AO21x1, came out driving 27 fF at 416 ps of slew once routed, on the worst
 # path after the round (-250.9 ps against +0.003 ps estimated).
 # Nets whose pins the repairs changed lose their routed wires at once, as the port nets
-# above do, so that the next repair finds no wire that misses a pin.
-proc drop_changed_wires {} {
-  set dropped 0
-  foreach net [[ord::get_db_block] getNets] {
-    set name [$net getName]
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-      continue
-    }
-    if {!([dict exists $::top_eco_net_pins $name] && [dict get $::top_eco_net_pins $name] eq [net_pins $net])} {
-      odb::dbWire_destroy [$net getWire]
-      incr dropped
-    }
-  }
-  utl::info FLW 996 "$dropped changed nets lose their routed wires"
-}
-set ::top_eco_net_pins $net_pins_before
+# above do (drop_changed_wires).
+drop_changed_wires
+# Repeaters on the nets over the slew limit on the extraction (add_repeaters), before the
+# slew repair, which then sizes what drives the new halves by their estimates: in a
+# scratch session on the eco top of 8db1e1e, 78 repeaters left 4 of 283 pins over the
+# limit by the estimate, on nets that a hold buffer drives (run record 32).
+add_repeaters
 drop_changed_wires
 # Slew and capacitance are repaired with TOP_ECO_ELECTRICAL_MARGIN percent to spare, since
 # the nets that the round routes again come out longer than their estimate: on the routed
@@ -200,6 +108,7 @@ drop_changed_wires
 repair_design -slew_margin $::env(TOP_ECO_ELECTRICAL_MARGIN) \
   -cap_margin $::env(TOP_ECO_ELECTRICAL_MARGIN) -verbose
 drop_changed_wires
+
 # Setup repair by sizing, pin swaps and threshold voltage swaps: with its buffering moves
 # as well, it stopped with GRT-0703 (no segment of the routing at a pin position) in its
 # first pass on the routed top of 2373185, before and after the changed nets lost their
@@ -241,17 +150,23 @@ foreach inst [$block getInsts] {
   }
 }
 foreach net [$block getNets] {
-  set name [$net getName]
-  if {![$net isSpecial] && !([dict exists $net_pins_before $name]
-      && [dict get $net_pins_before $name] eq [net_pins $net])} {
-    dict set touched $name $net
+  if {![$net isSpecial] && ![same_pins $net]} {
+    dict set touched [$net getName] $net
   }
 }
 utl::info FLW 972 "[dict size $touched] nets on new, moved or resized cells, or with other pins than before"
+# The router routes again the nets that it saw change in this session. The nets that the
+# shift session changed are marked for it too, by taking one pin off the net and putting
+# it back.
 foreach net [dict values $touched] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+  }
+  set iterm [lindex [$net getITerms] 0]
+  if {$iterm ne ""} {
+    $iterm disconnect
+    $iterm connect $net
   }
 }
 global_route -end_incremental
