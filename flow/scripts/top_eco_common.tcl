@@ -113,12 +113,13 @@ proc drop_changed_wires {} {
 
 # Repeaters on slow wires
 # repair_design finds a net over the slew limit by the extraction but places its buffers
-# by the estimate's wire RC, which is right for most nets but not for the long ones
-# routed on the lower layers through the band between the heads and the buffer macros:
-# there, net24938 of the top of 8db1e1e, 130 um between pins, has 6.0 kOhm and 39 fF in
-# the sign-off's extraction against 4.2 kOhm and 23 fF estimated, and 66 of the 83 nets
-# over the limit after the round had their loads 90 to 144 um from their drivers (run
-# record 31). A net over the limit here gets a repeater halfway between its driver
+# by the estimate's wire RC. That is close for most nets: on the eco top of 8db1e1e, the
+# median two-pin net with its pins over 80 um apart has 25.5 ohm and 0.222 fF per um of
+# pin distance in the sign-off's extraction, against 32.3 ohm and 0.173 fF estimated (run
+# record 32). It is not for some long nets in the band between the heads and the buffer
+# macros: net24938, 130 um between its pins, has 6.0 kOhm and 39 fF in the extraction
+# against 4.2 kOhm and 23 fF estimated, and 66 of the 83 nets over the limit after the
+# round spread their pins over 90 to 144 um (run record 31). A net over the limit here gets a repeater halfway between its driver
 # and its loads' centre, which drives the loads beyond that point: each half of such a
 # wire has half its resistance and half its capacitance. Clock nets and port nets keep
 # theirs.

@@ -10,11 +10,14 @@
 # in shift (scan links, scan ports, reset removal) are repaired here under the shift
 # constraints. OpenSTA crashed in enqueueRefPinInputDelays with both modes read in one
 # timer, so the timer is cleared between them (sta::clear_sta), and sdc.tcl then forgets
-# the reference pins that it refuses to replace. Clearing it after a repair left the
-# resizer's list of driver pins by level pointing into the old timing graph when that
-# repair had changed nothing, and the next repair stopped with ORD-2018 (second round on
-# the top of 8db1e1e, run record 31); so the timer is cleared once here, before any
-# repair, and the functional repairs run in a session of their own.
+# the reference pins that it refuses to replace. With the timer cleared after a repair,
+# the next repair stopped with ORD-2018 (a pin that is no pin) when the cleared one had
+# changed nothing: the shift pass of the second round on the top of 8db1e1e found no hold
+# to repair, and the slew repair after it stopped, while the first round's shift pass
+# buffered 54 paths and the round went on (run record 31). The resizer's own lists of the
+# old timing graph are the likely cause, not traced in its source. So the timer is
+# cleared once here, before any repair, and the functional repairs run in a session of
+# their own.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
