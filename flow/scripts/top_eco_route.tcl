@@ -89,6 +89,17 @@ proc eco_route {report} {
   orfs_write_db $::env(TOP_ECO_RETRY_DB)
   utl::error FLW 995 "detailed routing stopped on a pin of $name without an access point; its $nets nets lost their wires in $::env(TOP_ECO_RETRY_DB), to be routed in a new session"
 }
+# Pin access of every cell
+# The router analysed pin access only for part of the pins (8,945 in the round of
+# commit 63531b0), presumably those of the cells that the round changed, while from its
+# second pass on it also rips up and reroutes older nets near its violations. Three
+# attempts of that round stopped with DRT-1231 as their second pass began, each on a pin
+# of another unchanged flop (two SE pins, one D pin), and its first attempt, as in run
+# record 31, on the SE pin of g_assembly[2].u_write_assembly.high_half[120] before its
+# first pass. Every cell's pin access is therefore analysed on the round's placement
+# before routing; why the router's own analysis leaves these pins out was not traced in
+# its source.
+pin_access -verbose 1
 eco_route $::env(REPORTS_DIR)/eco_route_drc.rpt
 source $script_dir/top_m7_check.tcl
 
