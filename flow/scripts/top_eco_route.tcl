@@ -9,7 +9,7 @@
 # An ECO's detailed route on a routed block can stop with DRT-1231 (a pin without an
 # access point) on a net that was not touched. The nets on the cell that the log names
 # then lose their wires, the database goes to TOP_ECO_RETRY_DB and this part stops with
-# FLW 995; the make rule runs it again on that database, in a new session, up to four
+# FLW 995; the make rule runs it again on that database, in a new session, up to eight
 # times in all. On the top of a618ddf (run record 30) a second detailed_route in the
 # session that had stopped on DRT-1231 got past pin access and then left 2,027
 # violations that its last 60 passes did not touch, each in under a second; routing every
@@ -53,8 +53,12 @@ if {$unguided > 0} {
 }
 utl::info FLW 972 "[llength $unwired] unwired nets to route"
 
-proc eco_route {report} {
-  if {![catch {detailed_route -output_drc $report -verbose 1} message]} {
+proc eco_route {report {passes ""}} {
+  set args [list -output_drc $report -verbose 1]
+  if {$passes ne ""} {
+    lappend args -droute_end_iter $passes
+  }
+  if {![catch {detailed_route {*}$args} message]} {
     return
   }
   set block [ord::get_db_block]
@@ -89,17 +93,19 @@ proc eco_route {report} {
   orfs_write_db $::env(TOP_ECO_RETRY_DB)
   utl::error FLW 995 "detailed routing stopped on a pin of $name without an access point; its $nets nets lost their wires in $::env(TOP_ECO_RETRY_DB), to be routed in a new session"
 }
-# Pin access of every cell
-# The router analysed pin access only for part of the pins (8,945 in the round of
-# commit 63531b0), presumably those of the cells that the round changed, while from its
-# second pass on it also rips up and reroutes older nets near its violations. Three
-# attempts of that round stopped with DRT-1231 as their second pass began, each on a pin
-# of another unchanged flop (two SE pins, one D pin), and its first attempt, as in run
-# record 31, on the SE pin of g_assembly[2].u_write_assembly.high_half[120] before its
-# first pass. Every cell's pin access is therefore analysed on the round's placement
-# before routing; why the router's own analysis leaves these pins out was not traced in
-# its source.
-pin_access -verbose 1
+# Detailed route in two calls
+# Three attempts of the round of commit 63531b0 stopped with DRT-1231 as the router's
+# third pass began, each on a pin of another unchanged flop whose nets had all kept their
+# wires (two SE pins and one D pin), so the router was then routing older nets near its
+# violations again. Its pin access covered the same 8,945 pins with and without a
+# pin_access call of its own before it, and why these pins then have no access point was
+# not traced in the router's source. The router writes its routes to the database only when
+# it ends, so each of those attempts lost its first two passes, about 20 minutes. The
+# first call therefore ends after two passes and leaves its routes, with their
+# violations, in the database, and the second routes on from there: an attempt that stops
+# in the second call leaves the first call's routes in the retry database, and the next
+# attempt starts from them.
+eco_route $::env(REPORTS_DIR)/eco_route_first_drc.rpt 2
 eco_route $::env(REPORTS_DIR)/eco_route_drc.rpt
 source $script_dir/top_m7_check.tcl
 
