@@ -101,11 +101,12 @@ proc eco_route {report {passes ""}} {
 # pin_access call of its own before it, and why these pins then have no access point was
 # not traced in the router's source. The router writes its routes to the database only when
 # it ends, so each of those attempts lost its first two passes, about 20 minutes. The
-# first call therefore ends after two passes and leaves its routes, with their
-# violations, in the database, and the second routes on from there: an attempt that stops
-# in the second call leaves the first call's routes in the retry database, and the next
-# attempt starts from them.
-eco_route $::env(REPORTS_DIR)/eco_route_first_drc.rpt 2
+# first call therefore ends after two passes (-droute_end_iter counts from 0, and with 2
+# the router began its third pass and stopped there as before) and leaves its routes,
+# with their violations, in the database, and the second routes on from there: an
+# attempt that stops in the second call leaves the first call's routes in the retry
+# database, and the next attempt starts from them.
+eco_route $::env(REPORTS_DIR)/eco_route_first_drc.rpt 1
 eco_route $::env(REPORTS_DIR)/eco_route_drc.rpt
 source $script_dir/top_m7_check.tcl
 
