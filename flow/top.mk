@@ -232,13 +232,13 @@ define top_eco_repair
 endef
 
 # Detailed routing of a round (top_eco_route.tcl), each attempt in a session of its own,
-# up to eight: an attempt that stops on a pin without an access point leaves the
+# up to four: an attempt that stops on a pin without an access point leaves the
 # database with that cell's nets unwired in 6_0_eco_retry_N.odb, which the next attempt
 # starts from.
 # Arguments: the variant, its results folder, and the folder of the database it started from.
 define top_eco_route
 	db=$(abspath $(2))/6_0_eco_grt.odb; \
-	for attempt in 1 2 3 4 5 6 7 8; do \
+	for attempt in 1 2 3 4; do \
 	  retry=$(abspath $(2))/6_0_eco_retry_$$attempt.odb; \
 	  $(TOP_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(abspath flow/scripts/top_eco_route.tcl) \
 	    RUN_LOG_NAME_STEM=6_0_eco_route_$$attempt TOP_ECO_FROM=$(abspath $(3)) \

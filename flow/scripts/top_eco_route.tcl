@@ -9,11 +9,20 @@
 # An ECO's detailed route on a routed block can stop with DRT-1231 (a pin without an
 # access point) on a net that was not touched. The nets on the cell that the log names
 # then lose their wires, the database goes to TOP_ECO_RETRY_DB and this part stops with
-# FLW 995; the make rule runs it again on that database, in a new session, up to eight
+# FLW 995; the make rule runs it again on that database, in a new session, up to four
 # times in all. On the top of a618ddf (run record 30) a second detailed_route in the
 # session that had stopped on DRT-1231 got past pin access and then left 2,027
 # violations that its last 60 passes did not touch, each in under a second; routing every
 # signal net again in that session ended with 5,570.
+#
+# On the round of f873302 on the rebuilt top (run record 32) the route stopped with
+# DRT-1231 as the router's third pass began, on pins of unchanged flops whose nets had all
+# kept their wires, one more pin in each new attempt (three attempts, the same pin again
+# for the same database). Neither a pin_access call before the route, nor a first call
+# that ends after two passes (a second call then kept the first one's pass limit and ended
+# with 2,092 violations), nor, in a scratch session, every older net's wires marked FIXED
+# changed that; why the router finds no access point there was not traced. The round
+# does not get past its detailed route on that top.
 
 set script_dir [file dirname [file normalize [info script]]]
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -53,12 +62,24 @@ if {$unguided > 0} {
 }
 utl::info FLW 972 "[llength $unwired] unwired nets to route"
 
-proc eco_route {report {passes ""}} {
-  set args [list -output_drc $report -verbose 1]
-  if {$passes ne ""} {
-    lappend args -droute_end_iter $passes
+# The router ends after its last pass with violations left, without an error, and the
+# round then went on as if routed: a route whose report lists a violation stops the
+# round here (FLW 999).
+proc check_route {report} {
+  if {![file exists $report]} {
+    utl::error FLW 999 "the router wrote no report of its violations ($report)"
   }
-  if {![catch {detailed_route {*}$args} message]} {
+  set file [open $report]
+  set violations [regexp -all -line {^\s*violation type:} [read $file]]
+  close $file
+  if {$violations > 0} {
+    utl::error FLW 999 "$violations routing violations left, listed in $report"
+  }
+  utl::info FLW 999 "no routing violations left ($report)"
+}
+proc eco_route {report} {
+  if {![catch {detailed_route -output_drc $report -verbose 1} message]} {
+    check_route $report
     return
   }
   set block [ord::get_db_block]
@@ -93,20 +114,6 @@ proc eco_route {report {passes ""}} {
   orfs_write_db $::env(TOP_ECO_RETRY_DB)
   utl::error FLW 995 "detailed routing stopped on a pin of $name without an access point; its $nets nets lost their wires in $::env(TOP_ECO_RETRY_DB), to be routed in a new session"
 }
-# Detailed route in two calls
-# Three attempts of the round of commit 63531b0 stopped with DRT-1231 as the router's
-# third pass began, each on a pin of another unchanged flop whose nets had all kept their
-# wires (two SE pins and one D pin), so the router was then routing older nets near its
-# violations again. Its pin access covered the same 8,945 pins with and without a
-# pin_access call of its own before it, and why these pins then have no access point was
-# not traced in the router's source. The router writes its routes to the database only when
-# it ends, so each of those attempts lost its first two passes, about 20 minutes. The
-# first call therefore ends after two passes (-droute_end_iter counts from 0, and with 2
-# the router began its third pass and stopped there as before) and leaves its routes,
-# with their violations, in the database, and the second routes on from there: an
-# attempt that stops in the second call leaves the first call's routes in the retry
-# database, and the next attempt starts from them.
-eco_route $::env(REPORTS_DIR)/eco_route_first_drc.rpt 1
 eco_route $::env(REPORTS_DIR)/eco_route_drc.rpt
 source $script_dir/top_m7_check.tcl
 
