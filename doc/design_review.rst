@@ -508,3 +508,21 @@ made but not yet shown on a signed build.
        head's link-side assertion, ``size`` of both levels; no run covers the
        dispatch's rule alone, since every run passes without it; the head's
        rebuild and sign-off open
+   * - T13
+     - The top's ECO round leaves nets over the slew limit that its slew
+       repair has found: on ``eco`` of 8db1e1e 283 pins at SS, 66 of their 83
+       nets with pins spread over 90 to 144 um in the band between the heads
+       and the buffer macros, where the extraction gives a net more resistance
+       and capacitance than the repairs' estimate (``net24938``: 6.0 kOhm and
+       39 fF against 4.2 kOhm and 23 fF). The repair buffers by the estimate,
+       by which the net has no miss, and the worst setup path runs through such
+       a net. The second round, which should repair them on the extraction,
+       stopped with ORD-2018 after its shift pass.
+     - serious
+     - Each net over the limit on the extraction gets a repeater halfway
+       between its driver and its loads' centre before the slew repair, and
+       hold in shift runs in a session of its own, so that the timer is never
+       cleared after a repair. A scratch second round on ``eco`` of 8db1e1e ran
+       through and left one setup endpoint to repair by its estimates.
+     - open: rebuilt with these scripts, the round's detailed route stops with
+       DRT-1231 as the router's third pass begins (run record 32)

@@ -15,7 +15,11 @@ Views
 ``make handoff`` writes every view of both levels into ``build/handoff/mha_head/``
 and ``build/handoff/mha_top/``, from the signed builds: the head after its second
 ECO round (``eco2``) and the top's signed variant (``TOP_SIGNED_VARIANT``, now
-``eco``, after its first ECO round). It also writes the skew schedule.
+``eco``, after its first ECO round). It also writes the skew schedule. The
+committed views of the top are of ``eco`` made with the flow files of commit
+8db1e1e (run record 31); the ECO round's scripts have changed since, and rebuilt
+with them the round stops in its detailed route (run record 32), so at this
+checkout ``make handoff`` does not reach the top's views.
 
 =============  =========================================  ==============================================
 view           file, for each level                       written by

@@ -92,6 +92,9 @@ are in the files named in the last column.
    "top", "eco, sign-off", "bd70de8", "whole sign-off run, SIGNOFF FAIL (27 passed; drc and electrical failed on pending rows with nothing left under them, slack open)", "-34.1 (SS, 16 endpoints)", "-170.7", "met at every corner, both modes", "", "drc, lvs, macros and routing pass", "283 pins over the slew limit at SS", "31_top_eco_round_in_two_sessions.rst"
    "top", "eco, sign-off again with the stale pending rows removed", "267727a", "whole sign-off run, SIGNOFF OPEN (28 passed; slack and electrical open)", "-34.1 (SS, 16 endpoints)", "-170.7", "+4.1, met at every corner, both modes", "", "drc, lvs, macros and routing pass", "283 pins over the slew limit at SS; 142.6 mW", "31_top_eco_round_in_two_sessions.rst"
    "top", "eco2", "8db1e1e", "second ECO round, stopped in repair_design (ORD-2018)", "-34.1 (sign-off's extraction of eco)", "-170.7", "+4.1", "", "", "", "31_top_eco_round_in_two_sessions.rst"
+   "top", "eco2y (scratch)", "f873302", "both repair sessions of a second round on eco of 8db1e1e, not routed", "setup repair on 1 endpoint (estimates)", "", "11 ECO hold buffers", "", "", "78 repeaters, 2 slew buffers; 188 nets to route", "32_top_eco_shift_session_repeaters.rst"
+   "top", "eco, rebuilt round", "63531b0", "ECO round on base: shift session, functional session, detailed route stopped with DRT-1231 as its third pass began (three attempts); not reported or signed", "+5.26 after setup repair (estimates)", "", "54 shift + 123 ECO hold buffers", "", "1,046 after two passes", "145 repeaters, 100 slew buffers; 1,904 nets to route", "32_top_eco_shift_session_repeaters.rst"
+   "top", "eco, rebuilt round, route in two calls", "5b304b1", "detailed route ended after 2 + 2 passes with 2,092 violations; stopped by hand", "-196.7 on its own extraction, +2.9 after one swap pass (layout with violations)", "-4,776.7", "", "", "2,092 router violations", "82 pins over the slew limit", "32_top_eco_shift_session_repeaters.rst"
 
 The top run of commit 1b1066c reached detailed placement only after its rows
 under the head channels were removed from the database by hand, because their

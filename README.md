@@ -12,7 +12,7 @@ The second picture is the routed top after one ECO round (run `eco` of the top's
 
 ## Status
 
-**Not signed off.** The head is rebuilt and signed on this checkout's RTL and constraints: SIGNOFF PASS, 28 checks, on its second rebuild (head flow files of c5c0a3a, run record 28). The top is rebuilt from synthesis on the signed head's LEF (flow files of a618ddf, run record 30) and has one ECO round (run `eco`, flow files of 8db1e1e, run record 31). That round now routes in a session of its own and starts again in a new session when the router stops on a pin without an access point (DRT-1231), which took its route from a stall at 2,027 violations to clean in 23 min. Its whole sign-off run (run record 31) passes every check but two: setup at SS misses by 34.1 ps on 16 of 33,776 endpoints, and 283 pins at SS are over the slew limit, most of them on nets whose loads lie about 110 um apart in the band between the heads and the buffer macros; both stand in pending rows, so the top reads SIGNOFF OPEN (28 checks passed), not PASS. `lvs`, `macros` and `drc` now pass on the top (the stale head LEF of run record 29 was their cause), and hold passes at every corner in both modes. A second ECO round stopped in its slew repair with ORD-2018 and has not run.
+**Not signed off.** The head is rebuilt and signed on this checkout's RTL and constraints: SIGNOFF PASS, 28 checks, on its second rebuild (head flow files of c5c0a3a, run record 28). The top is rebuilt from synthesis on the signed head's LEF (flow files of a618ddf, run record 30) and has one ECO round (run `eco`, flow files of 8db1e1e, run record 31). That round now routes in a session of its own and starts again in a new session when the router stops on a pin without an access point (DRT-1231), which took its route from a stall at 2,027 violations to clean in 23 min. Its whole sign-off run (run record 31) passes every check but two: setup at SS misses by 34.1 ps on 16 of 33,776 endpoints, and 283 pins at SS are over the slew limit, most of them on nets whose loads lie about 110 um apart in the band between the heads and the buffer macros; both stand in pending rows, so the top reads SIGNOFF OPEN (28 checks passed), not PASS. `lvs`, `macros` and `drc` now pass on the top (the stale head LEF of run record 29 was their cause), and hold passes at every corner in both modes. The ECO round's scripts have changed since (run record 32): hold in shift runs in a session of its own, which removes the second round's ORD-2018 in a scratch run, and each net over the slew limit on the extraction gets a repeater halfway to its loads, since the worst setup paths run through those nets. Rebuilt with them on the routed top, the round's detailed route stops with DRT-1231 as the router's third pass begins, on a pin of an unchanged flop, in every attempt (run record 32), so `make top-eco` at this checkout stops there, and every top figure below is of `eco` of 8db1e1e, made with the flow files of that commit.
 
 This checkout mends three design faults, each with a test that fails on the RTL before the mend (commit ae7f052) and passes on it (commit f619c75): a head's own Err could go between the two DRS beats of a read, a head offered a request toward the top in the first `core_clk` cycle of a core reset, and a CONTROL bit cleared and set again while two heads' writes waited for each other's snoop responses hung both links. The head's link budgets now count from its link registers' mean arrival, as the interface specification does (850 ps each way at its pins, 800 ps at the top's ports plus the top's port buffer). The SRAM clock pins now count in the `core_clk` skew of our tree check and skew schedule, and `make signoff` fails unless every level's verdict reads SIGNOFF PASS. Each figure in the table names its run and commit; figures of cb21c30 are of the previous top.
 
@@ -61,7 +61,7 @@ Closed:
 - The hand-off target (`make handoff`) and the committed views of both levels in `handoff/` (the top's from `eco` of 8db1e1e); the skew schedule (`doc/skew_schedule.rst`, no sink scheduled) and the known-risk analyses (`doc/analyses.rst`) generated on that build.
 
 Open (each is in `signoff/pending` or in the review table):
-- The top is not signed off. Its whole sign-off run on `eco` of 8db1e1e (run record 31) misses setup at SS by 34.1 ps on 16 endpoints (worst `u_mc_port0.b_stored` to `g_dispatch[1].u_s2m_dispatch.data_n[102]`) and has 283 pins over the slew limit at SS, worst 833 ps. 66 of the slew nets have loads spread over 90 to 144 um, in the band between the heads and the buffer macros where global routing left 310 gcells over (not traced); they are driven by the flow's placement buffers and by the ECO round's own slew buffers, which the round placed on estimates that the routes did not keep. The round's setup repair runs without its buffering moves, since with them it stopped on GRT-0703, whose cause inside the resizer was not traced. The second ECO round, which would repair both on the routed extraction, stopped in its slew repair with ORD-2018: scratch sessions show that it follows the round's shift hold pass, whose mode switches clear the timer and read the extraction again while the router's incremental mode is open: without them the round's slew repair passes on the same database. The first round made the same switches on `base` without the crash, and why was not traced. The round also buffers `scan_out[22]` again in every round, since that port shares its net with two logic cells. Why the SE pin of `g_assembly[2].u_write_assembly.high_half[120]` has no access point in the first route session was not traced.
+- The top is not signed off. Its whole sign-off run on `eco` of 8db1e1e (run record 31) misses setup at SS by 34.1 ps on 16 endpoints (worst `u_mc_port0.b_stored` to `g_dispatch[1].u_s2m_dispatch.data_n[102]`) and has 283 pins over the slew limit at SS, worst 833 ps. 66 of the slew nets have their pins spread over 90 to 144 um, in the band between the heads and the buffer macros where global routing left 310 gcells over (not traced); the worst setup path runs through one of them, an OA222x2 taking 372 ps on the slew that reaches it. There the extraction gives a net more resistance and capacitance than the repairs' estimate (`net24938`: 6.0 kOhm and 39 fF against 4.2 kOhm and 23 fF), so `repair_design` sees the miss but buffers by the estimate and leaves it (run record 32). The round's scripts now put a repeater halfway on each such net and run hold in shift in a session of its own, which ends the second round's ORD-2018 in a scratch run; the scratch second round on `eco` of 8db1e1e left one setup endpoint to repair by its estimates. Rebuilt with them on `base`, the round's detailed route stops with DRT-1231 as the router's third pass begins, on a pin of an unchanged flop whose nets kept their wires, one more pin in each attempt; a `pin_access` call, the route in two calls and (in a scratch session) the older nets' wires marked FIXED did not change it, and why was not traced. So neither round has run to its end on these scripts, no sign-off run exists of them, and `make top-eco` stops in that route. The round's setup repair runs without its buffering moves, since with them it stopped on GRT-0703, whose cause inside the resizer was not traced.
 - Our own checks on the top of run record 31 (eco of 8db1e1e with the signed head, on one flat SPEF): the tree check fails on head 1, whose `core_clk` pin sits at 301.9 ps against 300 ps (the tree stage aimed the pins at 271.3 ps on placement parasitics, and routing added 13 to 31 ps); flat timing fails functional setup at SS on the top's own 16 endpoints (-34.1 ps, as the sign-off) and on three paths from the top's scan inputs into head scan inputs (worst -103.2 ps, `scan_in[14]` into head 3, and -13.4 ps at TT), functional hold at FF on 3 endpoints (worst -0.8 ps, `mc0_rsp_data[77]`), and shift hold at every corner: -227.1 ps at SS on the 116 synchronizer first stages inside the heads, and at FF on 163 memory-controller inputs into the top's scan flops as well (worst -11.8 ps). The first are traced: one test clock reaches the heads' `core_clk` pins about 250 ps after their `head_clk` pins, so the 29 synchronizer first stages a head that capture on `core_clk` miss hold. They belong to the class of first stages that the top already cuts in shift with a proof, and flat timing carries the head's shift cuts over to each head, but the head's own constraints keep them timed until its next rebuild, because its ECO rounds read them; with the cut in a scratch copy the head's proof passes (60 of 60). The floorplan (26 of 26), cell (hold buffers 4.11%, SLVT 14.1%), shift exception (1,465 of 1,465) and shift simulation (23 of 23 chains) checks pass.
 - The memory controllers' response data inputs needed about 100 ps of hold each at the tree stage of 94eb767 (run record 27), because their budget counts from the mean arrival with 5% derates on both sides and the u_mc_port1 registers were among the top's latest. It is not fixed at its cause: the top rebuilt from synthesis took 2,219 hold buffers at its tree stage (run record 30), most of them HB delay cells at these ports, and flat timing still reads -0.8 ps at FF there on the top of run record 31.
 - Throughput with evictions misses the requirements' rate: 912 lines per 1,000 core cycles with four heads whose every request goes to a new line, and 671 `drs` beats per 1,000 `head_clk` cycles for one head reading new lines (both `test=workload` and `test=one_head_rate`, 546ddbb). The first is lost to refusals for a full hazard set, the second to the head's link side, which takes one S2M message per `head_clk` for each eviction's BISnp as well as the read data. In the same traffic single reads waited up to 3.15 us after their data had come back from the MC while younger reads went past; this is not traced and no bench check bounds a read's wait.
@@ -91,7 +91,7 @@ It runs the sign-off's function checks (lock, design, bench, coverage, mutants) 
 | `make head-views-cts`, then a top target with `HEAD_BUILD_VIEWS=build/views/mha_head_cts` | the top placed, clocked and routed on estimates from the head's clock-tree database, beside the head's own routing; the top's ECO round, GDS, views and sign-off still read the signed head's views |
 | `make cells-by-unit` | both levels synthesized again with every module kept, their cells by unit against the flow's flat count and the sign-off's size figures, into `runs/cells_by_unit.txt` |
 | `make top-route-report` | the routed top's pictures in `runs/` |
-| `make top-eco` | the top's ECO rounds on its routed database up to the signed variant (`TOP_SIGNED_VARIANT`, `eco` by default): port buffers, hold in shift on scan and reset paths, slew, capacitance, setup and hold repair and global routing in one session, then detailed routing in another, run again in a new session when the router stops on a pin without an access point, and threshold voltage swaps on its own extraction; `eco2`, a second round on the sign-off's extraction of the first, stops in its slew repair (ORD-2018) |
+| `make top-eco` | the top's ECO rounds on its routed database up to the signed variant (`TOP_SIGNED_VARIANT`, `eco` by default): hold in shift on scan and reset paths in one session; port buffers, repeaters on the nets over the slew limit, slew, capacitance, setup and hold repair and global routing in a second; then detailed routing in a third, run again in a new session when the router stops on a pin without an access point, stopping the round when the router leaves a violation, and threshold voltage swaps on its own extraction; `eco2` is a second round on the sign-off's extraction of the first. At this checkout the first round's detailed route stops with DRT-1231 on the rebuilt top (run record 32) |
 | `make head-final`, `make head-eco` | the head to GDS, then its two ECO rounds on the routed database |
 | `make head-views` | the head's LEF abstract, Liberty per corner (one corner a session), netlist, SPEF and GDS |
 | `make handoff` | every hand-off view of both levels from their signed builds into `build/handoff/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, and the SDC of both modes resolved on the layout; then the skew schedule |
