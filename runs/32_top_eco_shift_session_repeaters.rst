@@ -134,6 +134,15 @@ older nets near its violations again as its third pass began. What was tried:
   a scratch session (5b304b1's script with its two calls replaced by that one):
   the same passes and the same stop.
 
+The cells around the pins of attempts 2 and 3 of 63531b0 were all unchanged by
+the round (the round's start against its global-route database, read in a
+scratch session); around the first attempt's pin, one hold buffer of the round
+(``hold38195``) sits in the row below. In a scratch session the scratch second
+round ``eco2y`` was routed with the script of commit c0dead4: its 190 unwired
+nets stopped with DRT-1231 in its first pass too, on the SE pin of
+``u_pipe.g_snoop_queue[3].u_queue.g_entry[4].entry[37]``. So the stop does not
+need a large round or the third pass.
+
 Nothing in the round then noticed a route that ended with violations. The route
 script is back to one call a session, as at 8db1e1e, and now stops the round
 (FLW 999) when the router's report lists a violation; that check failed on the

@@ -61,7 +61,7 @@ Closed:
 - The hand-off target (`make handoff`) and the committed views of both levels in `handoff/` (the top's from `eco` of 8db1e1e); the skew schedule (`doc/skew_schedule.rst`, no sink scheduled) and the known-risk analyses (`doc/analyses.rst`) generated on that build.
 
 Open (each is in `signoff/pending` or in the review table):
-- The top is not signed off. Its whole sign-off run on `eco` of 8db1e1e (run record 31) misses setup at SS by 34.1 ps on 16 endpoints (worst `u_mc_port0.b_stored` to `g_dispatch[1].u_s2m_dispatch.data_n[102]`) and has 283 pins over the slew limit at SS, worst 833 ps. 66 of the slew nets have their pins spread over 90 to 144 um, in the band between the heads and the buffer macros where global routing left 310 gcells over (not traced); the worst setup path runs through one of them, an OA222x2 taking 372 ps on the slew that reaches it. There the extraction gives a net more resistance and capacitance than the repairs' estimate (`net24938`: 6.0 kOhm and 39 fF against 4.2 kOhm and 23 fF), so `repair_design` sees the miss but buffers by the estimate and leaves it (run record 32). The round's scripts now put a repeater halfway on each such net and run hold in shift in a session of its own, which ends the second round's ORD-2018 in a scratch run; the scratch second round on `eco` of 8db1e1e left one setup endpoint to repair by its estimates. Rebuilt with them on `base`, the round's detailed route stops with DRT-1231 as the router's third pass begins, on a pin of an unchanged flop whose nets kept their wires, one more pin in each attempt; a `pin_access` call, the route in two calls and (in a scratch session) the older nets' wires marked FIXED did not change it, and why was not traced. So neither round has run to its end on these scripts, no sign-off run exists of them, and `make top-eco` stops in that route. The round's setup repair runs without its buffering moves, since with them it stopped on GRT-0703, whose cause inside the resizer was not traced.
+- The top is not signed off. Its whole sign-off run on `eco` of 8db1e1e (run record 31) misses setup at SS by 34.1 ps on 16 endpoints (worst `u_mc_port0.b_stored` to `g_dispatch[1].u_s2m_dispatch.data_n[102]`) and has 283 pins over the slew limit at SS, worst 833 ps. 66 of the slew nets have their pins spread over 90 to 144 um, in the band between the heads and the buffer macros where global routing left 310 gcells over (not traced); the worst setup path runs through one of them, an OA222x2 taking 372 ps on the slew that reaches it. There the extraction gives a net more resistance and capacitance than the repairs' estimate (`net24938`: 6.0 kOhm and 39 fF against 4.2 kOhm and 23 fF), so `repair_design` sees the miss but buffers by the estimate and leaves it (run record 32). The round's scripts now put a repeater halfway on each such net and run hold in shift in a session of its own, which ends the second round's ORD-2018 in a scratch run; the scratch second round on `eco` of 8db1e1e left one setup endpoint to repair by its estimates. Rebuilt with them on `base`, the round's detailed route stops with DRT-1231 as the router's third pass begins, on a pin of an unchanged flop whose nets kept their wires, one more pin in each attempt, and a scratch second round of 190 nets on `eco` of 8db1e1e stopped the same way in its first pass; a `pin_access` call, the route in two calls and (in a scratch session) the older nets' wires marked FIXED did not change it, and why was not traced. So neither round has run to its end on these scripts, no sign-off run exists of them, and `make top-eco` stops in that route. The round's setup repair runs without its buffering moves, since with them it stopped on GRT-0703, whose cause inside the resizer was not traced.
 - Our own checks on the top of run record 31 (eco of 8db1e1e with the signed head, on one flat SPEF): the tree check fails on head 1, whose `core_clk` pin sits at 301.9 ps against 300 ps (the tree stage aimed the pins at 271.3 ps on placement parasitics, and routing added 13 to 31 ps); flat timing fails functional setup at SS on the top's own 16 endpoints (-34.1 ps, as the sign-off) and on three paths from the top's scan inputs into head scan inputs (worst -103.2 ps, `scan_in[14]` into head 3, and -13.4 ps at TT), functional hold at FF on 3 endpoints (worst -0.8 ps, `mc0_rsp_data[77]`), and shift hold at every corner: -227.1 ps at SS on the 116 synchronizer first stages inside the heads, and at FF on 163 memory-controller inputs into the top's scan flops as well (worst -11.8 ps). The first are traced: one test clock reaches the heads' `core_clk` pins about 250 ps after their `head_clk` pins, so the 29 synchronizer first stages a head that capture on `core_clk` miss hold. They belong to the class of first stages that the top already cuts in shift with a proof, and flat timing carries the head's shift cuts over to each head, but the head's own constraints keep them timed until its next rebuild, because its ECO rounds read them; with the cut in a scratch copy the head's proof passes (60 of 60). The floorplan (26 of 26), cell (hold buffers 4.11%, SLVT 14.1%), shift exception (1,465 of 1,465) and shift simulation (23 of 23 chains) checks pass.
 - The memory controllers' response data inputs needed about 100 ps of hold each at the tree stage of 94eb767 (run record 27), because their budget counts from the mean arrival with 5% derates on both sides and the u_mc_port1 registers were among the top's latest. It is not fixed at its cause: the top rebuilt from synthesis took 2,219 hold buffers at its tree stage (run record 30), most of them HB delay cells at these ports, and flat timing still reads -0.8 ps at FF there on the top of run record 31.
 - Throughput with evictions misses the requirements' rate: 912 lines per 1,000 core cycles with four heads whose every request goes to a new line, and 671 `drs` beats per 1,000 `head_clk` cycles for one head reading new lines (both `test=workload` and `test=one_head_rate`, 546ddbb). The first is lost to refusals for a full hazard set, the second to the head's link side, which takes one S2M message per `head_clk` for each eviction's BISnp as well as the read data. In the same traffic single reads waited up to 3.15 us after their data had come back from the MC while younger reads went past; this is not traced and no bench check bounds a read's wait.
