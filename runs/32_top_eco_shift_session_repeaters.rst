@@ -133,6 +133,12 @@ older nets near its violations again as its third pass began. What was tried:
 * Every net that kept its wires marked FIXED before one call of the route, in
   a scratch session (5b304b1's script with its two calls replaced by that one):
   the same passes and the same stop.
+* ``-min_access_points 5`` on the route of the scratch second round (190
+  nets, script of c0dead4): the router's pin access covered 9,066 pins
+  instead of 8,945, and it stopped on the same SE pin in its first pass. That
+  pin and the SE pin of ``data_n[8]`` hold one access point each in the
+  database, as every pin of a neighbouring flop does, before and after a
+  ``pin_access`` call.
 
 The cells around the pins of attempts 2 and 3 of 63531b0 were all unchanged by
 the round (the round's start against its global-route database, read in a
