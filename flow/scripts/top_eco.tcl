@@ -4,8 +4,8 @@
 # reads that session's 6_0_eco_shift.odb, the round's start from 6_0_eco_before.tcl and the
 # sign-off's extraction of the database that the round started from (TOP_ECO_SPEF_DIR),
 # checks that the shift hold pass cost no functional setup, buffers again any port whose
-# buffer setup repair took away, repairs slew and capacitance, puts repeaters on the nets
-# that are still over the slew limit on the extraction, repairs setup and hold, legalizes
+# buffer setup repair took away, puts repeaters on the nets over the slew limit on the
+# extraction, repairs slew and capacitance, then setup and hold, legalizes
 # the new and resized cells, routes the touched nets globally and writes 6_0_eco_grt.odb
 # of its own variant, with the touched nets unwired and their guides in the database.
 # top_eco_route.tcl routes them in detail, in a session of its own. The timer reads only
