@@ -139,6 +139,9 @@ older nets near its violations again as its third pass began. What was tried:
   pin and the SE pin of ``data_n[8]`` hold one access point each in the
   database, as every pin of a neighbouring flop does, before and after a
   ``pin_access`` call.
+* ``-no_pin_access`` on the same route, so that the router would take the
+  access points stored in the database: the router stopped with a failed
+  vector index assertion (signal 6) before its pin access.
 
 The cells around the pins of attempts 2 and 3 of 63531b0 were all unchanged by
 the round (the round's start against its global-route database, read in a
